@@ -1,0 +1,78 @@
+// Eight-by-eight warp crossbar: one input buffer per slice, one allocator per SE
+module vbc_xbar
+  import vbc_pkg::*;
+(
+  input  logic                              core_clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  input  logic [SLICES-1:0]                 in_valid,
+  input  logic [SLICES-1:0][FLIT_BITS-1:0]  in_flit,
+  input  logic [SLICES-1:0][TAG_BITS-1:0]   in_tag,
+  output logic [SLICES-1:0]                 in_credit,
+
+  output logic [SLICES-1:0]                 out_valid,
+  output logic [SLICES-1:0][FLIT_BITS-1:0]  out_flit,
+  output logic [SLICES-1:0][TAG_BITS-1:0]   out_tag,
+  input  logic [SLICES-1:0]                 out_credit
+);
+
+  logic [SLICES-1:0] head_valid;
+  logic [SLICES-1:0][SE_BITS-1:0] head_se;
+  logic [SLICES-1:0] head_first;
+  logic [SLICES-1:0] head_last;
+  logic [SLICES-1:0][FLIT_BITS-1:0] head_flit;
+  logic [SLICES-1:0][TAG_BITS-1:0] head_tag;
+  logic [SLICES-1:0][SLICES-1:0] output_dequeue;
+  logic [SLICES-1:0] dequeue;
+
+  // input buffers, one per slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_input
+    vbc_xbar_input u_input (
+      .core_clk   (core_clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_valid   (in_valid[slice]),
+      .in_flit    (in_flit[slice]),
+      .in_tag     (in_tag[slice]),
+      .in_credit  (in_credit[slice]),
+      .head_valid (head_valid[slice]),
+      .head_se    (head_se[slice]),
+      .head_first (head_first[slice]),
+      .head_last  (head_last[slice]),
+      .head_flit  (head_flit[slice]),
+      .head_tag   (head_tag[slice]),
+      .dequeue    (dequeue[slice])
+    );
+  end
+
+  // allocators and output registers, one per SE
+  for (genvar engine = 0; engine < SLICES; engine++) begin : gen_output
+    vbc_xbar_output #(
+      .OUTPUT (engine)
+    ) u_output (
+      .core_clk   (core_clk),
+      .rst_n      (rst_n),
+      .head_valid (head_valid),
+      .head_se    (head_se),
+      .head_first (head_first),
+      .head_last  (head_last),
+      .head_flit  (head_flit),
+      .head_tag   (head_tag),
+      .dequeue    (output_dequeue[engine]),
+      .out_valid  (out_valid[engine]),
+      .out_flit   (out_flit[engine]),
+      .out_tag    (out_tag[engine]),
+      .out_credit (out_credit[engine])
+    );
+  end
+
+  // A head flit names one SE, so at most one output dequeues a given input.
+  always_comb begin
+    dequeue = '0;
+    for (int engine = 0; engine < SLICES; engine++) begin
+      dequeue = dequeue | output_dequeue[engine];
+    end
+  end
+
+endmodule

@@ -1,0 +1,121 @@
+// Crossbar output to one SE: round-robin allocator, credit counter and output register.
+// A free output grants the next requesting input, round robin, whose head flit is a
+// warp head for this SE, and then stays with that input until the warp's tail flit
+// has gone. A flit leaves only while a credit from the SE is in hand. The data mux
+// is steered by the grant alone, so the credit check stays off the wide path.
+module vbc_xbar_output
+  import vbc_pkg::*;
+#(
+  parameter int OUTPUT = 0
+) (
+  input  logic                              core_clk,
+  input  logic                              rst_n,
+
+  input  logic [SLICES-1:0]                 head_valid,
+  input  logic [SLICES-1:0][SE_BITS-1:0]    head_se,
+  input  logic [SLICES-1:0]                 head_first,
+  input  logic [SLICES-1:0]                 head_last,
+  input  logic [SLICES-1:0][FLIT_BITS-1:0]  head_flit,
+  input  logic [SLICES-1:0][TAG_BITS-1:0]   head_tag,
+  output logic [SLICES-1:0]                 dequeue,
+
+  output logic                              out_valid,
+  output logic [FLIT_BITS-1:0]              out_flit,
+  output logic [TAG_BITS-1:0]               out_tag,
+  input  logic                              out_credit
+);
+
+  localparam int COUNT_BITS = $clog2(SE_CREDITS + 1);
+
+  logic locked;
+  logic [SLICES-1:0] owner;
+  logic [SLICES-1:0] priority_mask;
+
+  logic [SLICES-1:0] request;
+  logic [SLICES-1:0] masked_request;
+  logic [SLICES-1:0] grant;
+  logic [SLICES-1:0] select;
+  logic selected_valid;
+  logic selected_last;
+  logic credit_available;
+  logic send;
+
+  // requests for a new warp
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_request
+    assign request[slice] = head_valid[slice] && head_first[slice] && head_se[slice] == SE_BITS'(OUTPUT);
+  end
+
+  // round robin, lowest index above the last winner first
+  assign masked_request = request & priority_mask;
+  assign grant = masked_request != '0 ? masked_request & (~masked_request + 1'b1) : request & (~request + 1'b1);
+  assign select = locked ? owner : grant;
+
+  assign selected_valid = (select & head_valid) != '0;
+  assign selected_last = (select & head_last) != '0;
+
+  // credits from the SE
+  logic credit_q;
+  logic [COUNT_BITS-1:0] credit_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= out_credit;
+    end
+  end
+
+  assign credit_available = credit_count != '0 || credit_q;
+  assign send = selected_valid && credit_available;
+  assign dequeue = send ? select : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_count <= COUNT_BITS'(SE_CREDITS);
+    end else begin
+      credit_count <= credit_count + COUNT_BITS'(credit_q) - COUNT_BITS'(send);
+    end
+  end
+
+  // warp lock and round-robin pointer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      owner <= '0;
+      priority_mask <= '0;
+    end else if (send) begin
+      locked <= !selected_last;
+      owner <= select;
+      if (!locked) begin
+        priority_mask <= ~(grant | (grant - 1'b1));
+      end
+    end
+  end
+
+  // output register
+  logic [FLIT_BITS-1:0] selected_flit;
+  logic [TAG_BITS-1:0] selected_tag;
+
+  always_comb begin
+    selected_flit = '0;
+    selected_tag = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      selected_flit = selected_flit | (head_flit[slice] & {FLIT_BITS{select[slice]}});
+      selected_tag = selected_tag | (head_tag[slice] & {TAG_BITS{select[slice]}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= send;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    out_flit <= selected_flit;
+    out_tag <= selected_tag;
+  end
+
+endmodule
