@@ -6,8 +6,8 @@ package vbc_pkg;
   localparam int LANES = 4;
   localparam int TILE_BEATS = 256;
 
-  // bins per tile (accepted range 16 to 48)
-  localparam int BINS = 32;
+  // bins per tile, 16 to 48, set from the first synthesis
+  localparam int BINS = 16;
   localparam int BIN_BITS = $clog2(BINS + 1);
 
   // list storage
