@@ -64,7 +64,7 @@ What one reset does to the other domains:
      - no effect
      - the TAP goes to Test-Logic-Reset with IDCODE selected, and ``test_mode`` and ``bist_select`` go low at once, without a ``tck`` edge
 
-No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low and no ``warp_valid`` is high while the core domain is in reset, and ``ahb_hreadyout`` is high with OKAY responses to local registers only while the core domain is in reset.
+``pix_ready`` and every ``warp_valid`` are low from the fourth ``core_clk`` edge after ``core_rst_n`` falls. No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low and no ``warp_valid`` is high while the core domain is in reset, and ``ahb_hreadyout`` is high with OKAY responses to local registers only while the core domain is in reset.
 
 Pixel input (south edge)
 ------------------------
@@ -163,7 +163,7 @@ Slots at and above the valid count carry no meaning and must be ignored.
 Classification
 --------------
 
-Each lane looks up its pixel's draw ID in the draw table (below). The entry's material code is the bin key. A tile has at most ``B`` bins (``B`` is 32 in this build). Lanes of one beat open bins in lane order, lane 0 first, and bins are numbered in the order they open. A bin's target SE and state index are those of the pixel that opened it. Software keeps them equal for entries with equal material codes; where it does not, the opening pixel's values are used for the whole bin.
+Each lane looks up its pixel's draw ID in the draw table (below). The entry's material code is the bin key. A tile has at most ``B`` bins (``B`` is 16 in this build). Lanes of one beat open bins in lane order, lane 0 first, and bins are numbered in the order they open. A bin's target SE and state index are those of the pixel that opened it. Software keeps them equal for entries with equal material codes; where it does not, the opening pixel's values are used for the whole bin.
 
 When a beat's new materials would take the bin count past ``B``, the tile is flushed early: the bins so far form one finished part, and that beat and the rest of the tile continue in a fresh bin table under the same tile coordinates. The beat that caused the flush is classified wholly in the fresh table. A tile with at most ``B`` materials is never flushed, whatever its material counts.
 
@@ -401,6 +401,6 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b00
      - BIST_RESULT
      - 49 bits captured: 0 busy, 1 done, 2 any macro failed, 3 fail, 6:4 element, 14:7 address, 48:15 failing bits, of the macro selected by BIST_SEL
 
-``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. Note that the update registers load on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle later than IEEE 1149.1 describes, which is not visible at ``tap_tdo``.
+``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change. Note that the update registers load on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle later than IEEE 1149.1 describes, which is not visible at ``tap_tdo``.
 
 In functional use ``scan_en`` is held low and ``scan_out`` carries no meaning.

@@ -132,7 +132,7 @@ module vbc_mbist
     end else if (launch) begin
       busy_q <= 1'b1;
       done_q <= 1'b0;
-    end else if (busy_q && !run_q && !compare_q) begin
+    end else if (busy_q && !run_q && !compare_q && !check_q) begin
       busy_q <= 1'b0;
       done_q <= 1'b1;
     end

@@ -1,0 +1,74 @@
+Design review of lautoka-vbc
+============================
+
+The plan was reviewed before design work started, by working concrete cases through it and recomputing its budgets. Every finding below was shown with a failing case and is fixed in the design as the specification describes it, except where the table gives the reason for no change. The last column names the bench run, assertion or flow check that fails on the faulty behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The emitter started a finished tile three edges after its last list write (W), so it read from W + 3 to W + 258. Tile k + 2 writes the same single-port macros from W + 257, so two edges met, or the input stalled and a tile took 257 to 258 cycles.
+     - high
+     - The emitter sets up the first bin while the tile's last group is in S3 and reads the first row at W + 1. The specification shows every list macro busy in each of 512 cycles per two full tiles.
+     - ``workload`` run (``FIGURE tile_cycles`` at most 256, ``FIGURE tile_latency_cycles`` at most 11)
+   * - 2
+     - With 256 rows per tile, a bin whose count is not a multiple of four pads its last row. A tile of 1,023 pixels of one material and 1 of another needs 257 rows, so nearly every tile flushed at its last group and the stream fell to about 514 cycles per tile.
+     - high
+     - Rows come from a 512-row ring shared by both halves, so a part takes up to 256 + 3B/4 rows and only the bin limit flushes a tile.
+     - ``flush`` and ``random`` runs with tiles of exactly ``B`` materials in unaligned counts, checked by the scoreboard against the model, which flushes only past ``B``. ``FLUSHES`` must read zero after the ``workload`` run.
+   * - 3
+     - Every new bin started in column 0 and bank 0. A tile's first group with four materials sent four writes to bank 0, one stall cycle wrote two of them, and two stale slots went out as valid pixels.
+     - high
+     - The bank is (column + row) mod 4, so bins opened together start in different banks. S3 registers a stall count of the most lanes in one bank minus one, and S4 writes one lane per bank per cycle.
+     - ``conflict`` run, whose tiles open ``B`` bins four to a group and then send groups of one material, checked by the scoreboard
+   * - 4
+     - With bins 0 to 31 full, group g [M32, M0, M0, M1] flushed and opened M32, M0 and M1 in the fresh table. Group g + 1 [M2 ×4] kept its S2 hit on old bin 2, which is now M1, and four pixels went out under M1's state.
+     - high
+     - On a flush, S3 discards the S2 hits of the flushing group and of the group behind it, and matches both only against bins of the fresh table.
+     - ``flush`` run, with ``B`` bins full and then [new, M0, M0, M1] followed by [M2 ×4], and with the new material across a group boundary
+   * - 5
+     - A bank-conflict stall froze S2 while the draw tables' data for the next group was valid for that cycle only, and the macros then latched the following address. The emitter lost a row the same way while waiting for a credit.
+     - high
+     - The S1 draw-ID register readdresses the tables while the pipe holds, and the emitter holds its row address. No stage samples a macro output in the cycle after its ``ce_in`` was low.
+     - ``conflict`` run (bank-conflict stalls) and ``credit`` run (SEs that stop returning credits), checked by the scoreboard
+   * - 6
+     - ``trst_n`` passed through a ``tck`` synchronizer did nothing while ``tck`` was parked at power-up, so the TAP registers that drive ``test_mode`` and ``bist_select`` came up random in functional use.
+     - high
+     - The TAP controller and its registers are asynchronous-reset flops on ``trst_n``, timed by recovery and removal.
+     - ``reset_tap`` run, which sets SCAN_CFG, pulses ``trst_n`` with ``tck`` stopped and expects SCAN_CFG to read zero
+   * - 7
+     - ``hresetn``, already released on an ``hclk`` edge, was synchronized again and held the slave in reset for two more edges. A NONSEQ write in that window completed OKAY and was lost.
+     - medium
+     - The AHB slave takes ``hresetn`` directly as its synchronous reset.
+     - ``reset_ahb`` run, a read and a write in the first cycle after ``hresetn`` ends
+   * - 8
+     - The spine was sized for four input buses (720 wires). With contiguous SE buses and any output able to take any input, all eight cross a cut through the crossbar, about 1,424 wires, which needs about 78 um of spine at 50% of M4 and M6 against the 40 um planned.
+     - high
+     - The spine is sized from the 1,424-wire cut, about 80 um before power straps, and the slice outline follows from it.
+     - top global route with no overflow in the spine, and the track count in the specification
+   * - 9
+     - A locked ``cells`` figure of 48,000 with the ``size`` check's factor of 1.5 allowed 72,000 synthesized cells per slice, three times the estimate.
+     - medium
+     - ``cells`` is locked at 32,000 for the slice and 24,000 for the top, so the enforced ceiling is twice the estimate.
+     - ``size`` check at both levels
+   * - 10
+     - TDO launched on the falling edge of ``tck`` with its 20 ns output delay against the rising edge had about −0.15 ns of slack in every mode.
+     - medium
+     - The TAP output budget is taken against the falling edge, with its reason in the SDC.
+     - top timing on ``tap_tdo`` in every mode
+   * - 11
+     - The fakeram macros have only a typical Liberty view, which needs a 10% derate. A 5% SDC failed the ``sdc`` check on all 96 macros and understated every SRAM read by 11 ps.
+     - medium
+     - 10% early and late on the fakeram instances, SRAM reads budgeted at 240 ps, SRAM figures marked as estimates.
+     - ``signoff run --early`` ``sdc`` check at both levels
+   * - 12
+     - A core reset alone returned the credit counters to full while an SE still held flits.
+     - low
+     - The SEs and their side of the warp links reset with ``core_rst_n``, as the specification states. No logic change.
+     - ``reset_core`` run, a core reset in mid-traffic after which each SE must receive exactly 8 flits with no credit returned

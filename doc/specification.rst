@@ -1,0 +1,634 @@
+Specification of lautoka-vbc
+============================
+
+lautoka-vbc sorts visibility-buffer pixels by material for the eight shader engines (SEs) of a deferred-rendering GPU. It is built as eight identical classifier slices (``vbc_slice``), hardened once and placed eight times, around a shared top (``vbc_top``). Each slice takes one stream of four pixels per cycle, collects the pixels of each 32x32 tile into one list per material, and sends the lists out as warps of up to 32 pixels. The top hands out tile coordinates, broadcasts draw-table writes, switches warps to the SEs through an 8x8 crossbar, and holds the AHB-Lite registers and the test controller.
+
+What is seen at the ports and registers is specified in *Interface of lautoka-vbc*. This document explains how the block does it, and derives its sizes, budgets and floorplan.
+
+Data flow
+---------
+
+A pixel is a 32-bit ID made of an 8-bit draw ID and a 24-bit primitive ID. Slice ``s`` takes a beat of four pixels from ``pix_data[128*s +: 128]``, looks up each lane's draw ID in its copy of the draw table, and gets a material code, a target SE and a state index. The material code is the key of a bin. A tile can have up to ``B`` bins (``BINS`` in ``vbc_pkg``, 16 in this build). Each pixel is written, as its in-tile offset and primitive ID, into the list of its bin in the slice's list macros. When the tile is complete, the emitter walks its bins in order and sends each bin's list as warps of at most eight flits of four pixels. The flits go to the crossbar input buffer of the slice, and the crossbar switches each warp whole to the output of its target SE.
+
+.. code-block:: text
+
+   pix_*[s] (south)
+      |
+      v
+   slice s:  S0 -> S1 -> S2 -> S3 -> S4 -> list macros -> E0 -> E1 -> E2 -> E3
+                    |                                                       |
+              draw-table copies                                             v
+   top:                                     crossbar input buffer s -> allocator of SE n -> output register
+                                                                                             |
+                                                                                             v
+                                                                                    warp_*[n] (north)
+
+Levels and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells
+     - macros
+     - synthesized cell limit
+   * - ``vbc_slice``
+     - 8, one hardened block
+     - 24,000
+     - 12
+     - 48,000
+   * - ``vbc_top``
+     - 1
+     - 18,000 of its own
+     - none of its own
+     - 36,000
+
+The whole block is about 210,000 cells and 96 macros. The cell limit is twice the plan, because the ``size`` check allows 1.5 times the locked ``cells`` figure (32,000 for the slice and 24,000 for the top). The number of bins moves the slice size most. It was planned at 32, and 16 to 48 are acceptable.
+
+The first synthesis of the slice with ``B`` = 32 gave 57,127 cells, 48,421 of them without buffers and ties, which was twice the plan and over the limit. The link table took almost half of them (24,614 cells), because each of its 512 entries decoded four write ports, and it does not depend on ``B``. Its entries now hold a base row and an offset (see List ring and link table). The revised RTL gave 41,523 cells without buffers and ties at ``B`` = 32 and 35,540 at ``B`` = 16, and the slice is built with ``B`` = 16, the setting nearest the plan (run record *Slice size at the first synthesis and the choice of bins per tile*). It is still about 1.5 times the estimate, in parts that do not depend on ``B``: the link table, the emitter, and BIST with the memory wrappers. With 16 bins, a tile with more than 16 materials flushes.
+
+The first synthesis of the top gave 42,352 cells without buffers and ties, also over its limit of 36,000. Its crossbar input buffers alone are 11,264 flops (eight slices, eight entries of 176 bits). Their depth follows from the credit loop (see Input buffer depth), and the top's size can only come down with a shorter loop or with entries in something denser than flops.
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func and bist
+     - shift
+     - contents
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - slices, tile distributor, draw-table broadcast, crossbar, BIST engines, core side of the register handshake
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite slave and its local registers
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other, and none is divided or forwarded inside the block. Every SDC clock takes the name of its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - set by
+     - timed as
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_select`` = 0
+     - each clock at its functional period
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - every scanned clock at 100 MHz from its own port
+   * - ``bist``
+     - ``bist_select`` = 1, by case analysis on the TAP configuration register
+     - ``core_clk`` at speed, the memory wrappers on their BIST path
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - process, supply, temperature
+     - used for
+   * - slow
+     - SS, 0.63 V, 100 C
+     - setup
+   * - fast
+     - FF, 0.77 V, 0 C
+     - hold
+   * - typical
+     - TT, 0.70 V, 25 C
+     - power and static drop
+
+Uncertainty is 30 ps for setup and 8 ps for hold on all clocks in all modes. Cells and nets get 5% on-chip variation, early and late. The fakeram macros get 10%, because the kit gives them only a typical Liberty view and the slow and fast corners reuse it. Their clock-to-output is 218 ps in that view, which we budget as 240 ps for an SRAM read. The macro setup and hold at its inputs are both 50 ps in that view, or 55 ps after the derate. A path out of a macro therefore has about 943 − 30 − 240 = 673 ps for logic, wire and the setup of the next flop, and a path into a macro must arrive 55 ps before the edge. After a read we do no more than S2's compare of the draw-table data before the next register, and the emitter registers the list data as they come. All SRAM timing and power figures in this document and in the run records are estimates for this reason.
+
+Slice
+-----
+
+Pipeline
+~~~~~~~~
+
+The slice takes one beat per cycle through five stages and writes the list macros at the edge after S4. Edges are counted from the rising edge at which a beat is accepted (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registered at edge
+     - work
+   * - S0
+     - 0
+     - two-entry skid buffer and beat count (0 to 255 within the tile), ``pix_ready`` straight from a flop
+   * - S1
+     - 1
+     - draw IDs and primitive IDs registered, and lane ``l`` reads draw-table copy ``l`` at the same edge
+   * - S2
+     - 2
+     - material, target SE and state index from the read data, hits against the ``B`` registered bins, matches with the other lanes of the group and with the group one stage ahead
+   * - S3
+     - 3
+     - the bin-tail loop: join or open bins, row and column of each lane, new rows from the ring, bank of each lane, flush, bin table updated
+   * - S4
+     - 4
+     - order of each lane within its bank, one write step in which each bank takes one lane, registered macro inputs
+   * - write
+     - 5
+     - the list macros take the write
+
+S2 compares the draw-table data as they leave the macros and registers everything S3 needs as one-hot hits and small per-lane counts (rank within the group, count of equal lanes, leading lane). The registered bin table that S2 compares against lacks the bins that the group one stage ahead is opening in S3 in the same cycle. S2 therefore also compares each lane with the materials of that group, and S3 takes the row and fill of those new bins from registers beside the table. The bin count, tails and rows then feed the next group's S3 in the following cycle, which is the one-cycle loop of the design. The four candidate new rows (the allocation pointer plus 0 to 3) are added in parallel with the loop, which only selects among them. S3 ends in flops, and S4 picks one lane per bank from registers, which keeps the fan-out to the macro pins out of the loop. The link table is written one cycle after S3, from registers.
+
+Draw table
+~~~~~~~~~~
+
+Each slice holds four copies of the 256-entry draw table, one ``fakeram7_256x32`` per lane. The entry layout is given in *Interface of lautoka-vbc*, section Draw table. Eight bits of material code are enough for a table of 256 draws.
+
+A broadcast write arrives from the top as a one-cycle ``dtw_valid`` and waits in a pending register (``dtw_pending`` is high meanwhile). It is applied to all four copies in the first cycle in which S1 is not re-reading a held group. S1 reads nothing in that cycle, and the stream loses one beat. The skid buffer takes the beat offered in the write cycle, and ``pix_ready`` is low in the next. A held group's re-read wins over a pending write, because the held group must get its data again (see Holding the pipe). The top sends no new write while any slice still has one pending.
+
+A bin takes its target SE and state index from the pixel that opened it. Software must keep these equal for entries with equal material codes, and where it does not, the opening pixel's values are used for the whole bin.
+
+Bins and the early flush
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bins are numbered in the order they open, lane 0 first within a group. Each bin holds its material code, target SE, state index, first row, current row and fill. The material, SE, state and first row are written once per bin and part, and each bin's copy of them sits behind a clock gate. The valid bins form a thermometer. A group that opens ``n`` bins flushes when bin ``B − n`` is already valid, and no count is needed.
+
+There are two bin tables. S3 fills one, and the emitter holds a copy of the other, taken at the hand-over. When a part is finished, either by its tile's last group or by a flush, the filling table is marked finished, and the emitter copies it in the first cycle in which it is free (the hand-over). The fresh table then starts empty.
+
+A tile is flushed early only when a group's new materials would take the bin count past ``B``. The flushing group does not enter the old table. S3 sends an end-of-part marker down the write stage instead, clears the group's hits in the S2 register and holds it there until the hand-over. The group is then placed in the fresh table as if it were a tile's first. The group behind it was also matched against the old table, and its hits are cleared as it enters S2, because the table is marked finished by then. S3 matches it only against the bins that the flushing group has just opened. The first group of a tile takes the same path at each hand-over, and a tile boundary and a flush share one mechanism.
+
+Example with ``B`` = 16. Bins 0 to 15 hold materials M0 to M15. Group g is [M16, M0, M0, M1] and group g+1 is [M2, M2, M2, M2]. M16 is new and would make 17 bins, and g flushes. After the hand-over g opens bin 0 = M16, bin 1 = M0 and bin 2 = M1 in the fresh table, and its lanes 1 and 2 share bin 1. Group g+1 matched M2 in S2 against the old table as bin 2. Bin 2 is now M1, and keeping that hit would send four M2 pixels under M1's state. Its hits are cleared instead, S3 finds no M2 among the bins that g opened, and g+1 opens bin 3 = M2.
+
+A flush costs at least one cycle, and more while the emitter still holds the other table. A tile with at most ``B`` materials is never flushed, whatever its material counts. While a flushing group waits for the hand-over, the pipe holds and ``pix_ready`` falls once the skid buffer is full.
+
+List ring and link table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+List storage is eight single-port ``fakeram7_256x34`` macros. They form four banks of 512 rows, bank ``b`` being two macros stacked by address (rows 0 to 255 and rows 256 to 511). Row ``r`` across the four banks holds exactly one flit, four slots of 34 bits (10-bit in-tile offset and 24-bit primitive ID).
+
+Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide to tell a full ring (512 rows in use) from an empty one. A part's rows are freed in the cycle in which the emitter fetches its last row. S3 places a group only while the ring has room for one row per distinct material in the group, which bounds the rows the group takes and comes from registers, keeping the check out of the loop. S3 may take freed rows in the cycle they are freed, because its write comes two edges later and the emitter's read one edge later. This is the only way the ring stalls the writer.
+
+A bin keeps its current row and its fill. A new bin counts as a full row, and its first pixel takes a new row as a pixel after slot 3 does. When an existing bin runs into a new row, S3 writes the new row number into the link table at the old row, one cycle later. The link table holds 512 entries in flops, each behind a clock gate because at most four change per cycle, and the emitter follows it to walk a bin's rows in order. The rows that one group takes are consecutive from the allocation pointer. An entry therefore stores the upper bits of that base row, a carry flag and the new row's two low bits (10 bits in all), and the read adds them up. This costs one incrementer at the read port instead of a nine-bit select in every entry. A bin gets at most one new row per group, because a group has four pixels.
+
+Example. Bin A opens at row 40 with its first pixel in column 0, and later pixels fill columns 1 to 3. Its fifth pixel arrives when the ring's next row is 45. It goes to column 0 of row 45, and S3 writes 45 into link entry 40. When the emitter reaches bin A it reads row 40, takes 45 from the link table in the same cycle, and reads row 45 in the next. Row 45 is bin A's current row, and the walk then moves to the first row of bin B without using link entry 45.
+
+Example. A tile of 1,023 pixels of material A and one pixel of M needs 256 rows for A (the last holds three pixels) and one row for M, 257 rows in all. With a fixed 256 rows per tile, any tile with a material count that is not a multiple of four ran out of rows at its last group and flushed, and the stream fell to about 514 cycles per tile. With the ring, this tile takes rows 0 to 256 and the next tile starts at row 257.
+
+Bank skew and the stall count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel in column ``c`` of row ``r`` goes to bank (c + r) mod 4, and the emitter rotates each row back when it reads it. New bins start at column 0 of consecutive rows, which puts the bins that one group opens in different banks.
+
+Example. A group opens four new bins and gets rows 40 to 43. The four pixels go to column 0 of those rows, which are banks 0, 1, 2 and 3. Without the skew all four would land in bank 0.
+
+Lanes of one group can still meet in one bank. S3 registers each lane's bank, and S4 gives each lane its order, the number of earlier lanes of the group in the same bank. The stall count is the largest order (0 to 3), and S4 writes the group in that many extra steps. In step ``k`` each bank takes the lane whose order is ``k``, and no bank sees two writes at once. S0 to S3 hold meanwhile.
+
+The skew separates only bins that open together. In a smoke run with 32 materials per tile in random pixel order, conflicts cost about 2.1 cycles per beat, and full rate needs materials that arrive in runs, as the ``workload`` tiles do.
+
+Example. Bin A is at row 20 with fill 1 and bin C at row 27 with fill 2. Group [A, A, C, C] puts its lanes in row 20 columns 1 and 2 (banks 1 and 2) and row 27 columns 2 and 3 (banks 1 and 2). Lanes 2 and 3 have order 1 in their banks. The stall count is 1, and the group is written in two steps. The worst case is four lanes in one bank. Three bins at rows 20, 21 and 22 with fills 3, 2 and 1, and a fourth whose next pixel starts a new row 27, all put their pixel in bank 3, and that group takes four steps.
+
+Holding the pipe
+~~~~~~~~~~~~~~~~
+
+A macro's read data is valid only in the cycle after the read. When S2 cannot take the group in S1, S1 readdresses the draw tables with its registered draw IDs and ``ce_in`` high. The held group is read again in each held cycle, and S2 finds valid data in the cycle it finally takes the group. The kit's model drives X on the outputs of a macro that was not enabled, and no stage samples a macro output in the cycle after it dropped ``ce_in``. After a BIST run the pipe holds one cycle longer, to keep S2 from sampling a read that the BIST path made.
+
+Example. A bank conflict holds the pipe at cycle t while group g+2's table data is on the macro outputs. Without the re-read the macros would take group g+3's address at the next edge, and g+2's materials would be lost.
+
+The emitter avoids the same loss differently. It reserves a credit for a row before it starts the read, and once a row is read nothing downstream of the macros can stall. While it waits for a credit, it keeps its row address and fetches nothing.
+
+Emitter
+~~~~~~~
+
+The emitter walks the bins of the finished part in bin order and follows each bin's row chain, one row per cycle, moving to the next bin without a gap. It closes a warp after eight rows or at the bin's last row, which may be partial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - walk
+     - current row, next row from the link table or the next bin's first row, credit check, fetch
+   * - E0
+     - row address register, which drives the macros of one half
+   * - read
+     - the four macros of that half read the row
+   * - E1
+     - read data register
+   * - E2
+     - flit register, with the row rotated back from the bank skew and head, tail, count and source slice added
+   * - E3
+     - port register (``warp_valid``, ``warp_flit``, ``warp_tag``)
+
+The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only when the part's end-of-part marker has been written or is being written, and it cannot read a row before the row's last write.
+
+Latency
+~~~~~~~
+
+The latency of a tile counts from the edge at which its last beat is accepted to the first cycle in which its first flit is valid at the block's port. The limit is 11 cycles without contention. The count below holds when the emitter is idle at the hand-over or, in a stream of full tiles, finishes the previous tile in exactly that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - last beat accepted into S0
+   * - 1
+     - S1, draw-table read
+   * - 2
+     - S2
+   * - 3
+     - S3, part finished, hand-over in the cycle after this edge
+   * - 4
+     - S4, emit table and bin 0 loaded
+   * - 5
+     - last write of the tile, first row address in E0
+   * - 6
+     - first row read
+   * - 7
+     - E1 read data register
+   * - 8
+     - E2 flit register
+   * - 9
+     - E3 port register, ``warp_valid`` at the slice boundary
+   * - 10
+     - crossbar input buffer
+   * - 11
+     - crossbar output register, ``warp_valid`` at the block's port
+
+Nine cycles are spent in the slice and two in the crossbar. The ``workload`` run measures the worst tile as ``FIGURE tile_latency_cycles``.
+
+List macro occupancy
+~~~~~~~~~~~~~~~~~~~~
+
+Throughput is one beat per cycle through S0 to S4 and one row per cycle out of the emitter. A full tile with no bank conflict and no partial row takes 256 cycles in and 256 out. Each list macro is single-ported, and this holds only if a macro is never asked for a read and a write in the same cycle, and never idles between two tiles.
+
+Take a stream of full tiles of 256 rows each. Tile k uses the low half of the ring (rows 0 to 255, the even list macros) and tile k+1 the high half. In a cycle without a conflict the four lanes go to four different banks, and each macro of the half being written takes one write. The emitter reads one row per cycle across the four banks of a half, and each macro of the half being read takes one read. Let W be the edge of tile k's last write (edge 5 in the latency table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - low-half macros
+     - high-half macros
+   * - W − 255 to W
+     - 256 writes of tile k
+     - 256 reads of tile k − 1
+   * - W + 1 to W + 256
+     - 256 reads of tile k
+     - 256 writes of tile k + 1
+   * - W + 257 to W + 512
+     - 256 writes of tile k + 2
+     - 256 reads of tile k + 1
+
+Each low-half macro is written at W − 255 to W and read at W + 1 to W + 256, which is one access in each of 512 consecutive edges per two tiles. Tile k + 2's first write comes at W + 257, one edge after tile k's last read, and the high half follows the same pattern 256 edges later. No macro sees a read and a write in one cycle, and no cycle is lost at the hand-over.
+
+The hand-over and the ring meet the same deadline. Tile k's last row is fetched in the cycle that ends at edge W + 255. In that same cycle tile k + 1's table is finished and handed over, and tile k + 2's first group is placed in S3, where it takes tile k's rows as they are freed. Its first write comes two edges later, at W + 257.
+
+This is why the first row read must come at W + 1. An emitter that started only after a separate hand-over cycle would read from W + 3 to W + 258 and meet tile k + 2's writes at W + 257 and W + 258. The input would then stall for two cycles, and a tile would take 258 cycles.
+
+When a part's rows run past one half, or when the emitter waits for a credit, the writer and the emitter can meet in one half. The emitter then goes first and the write step waits for that cycle. This costs throughput but never data.
+
+Warp flits and tags
+-------------------
+
+A flit is 144 bits, four 34-bit slots and an 8-bit control field, and every flit of a warp carries a 32-bit ``warp_tag`` beside it. The layouts are given in *Interface of lautoka-vbc*, section Warp output. The tag travels on its own wires because four full slots leave no room for it, and a separate header flit would cost one cycle in nine. The source slice field comes from ``cfg_slice_id``, which the top ties to the slice's number. The tile coordinates in the tag are those that the tile distributor offered when the tile's first beat was accepted, and all parts of a flushed tile carry them.
+
+Crossbar
+--------
+
+Each slice sends at most one flit per cycle into its crossbar input buffer and gets one credit back for each entry freed. The crossbar has one round-robin allocator per output. A free output grants the next requesting input after the last winner whose head flit is a warp head for that output, and then stays with that input until the warp's tail flit has gone. Warps therefore never interleave on one output. An output register drives each SE port, and an output sends only while it holds a credit from its SE. The data multiplexer is steered by the grant alone, which keeps the credit check off the 176-bit path.
+
+From slice ``warp_valid`` to the block's ``warp_valid`` takes exactly two cycles without contention, one in the input buffer and one in the output register.
+
+Input buffer depth
+~~~~~~~~~~~~~~~~~~
+
+The slice reserves a credit when the walk fetches a row, and the credit loop runs through the whole emitter. Counting from the cycle c in which a row is fetched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - c + 1
+     - credit counter decremented, E0
+   * - c + 2 to c + 4
+     - read, E1, E2
+   * - c + 5
+     - E3, flit at the slice boundary
+   * - c + 6
+     - flit in the input buffer, dequeued in the same cycle when uncontended
+   * - c + 7
+     - crossbar credit register, ``warp_credit`` high at the slice
+   * - c + 8
+     - slice credit counter incremented, and the credit can be used in cycle c + 8
+
+A credit is out for eight cycles. One row per cycle therefore needs eight credits, and ``XBAR_IN_DEPTH`` is 8. The buffer never overflows because it has as many entries as the slice has credits. Note that the depth has no margin. A register added anywhere in this loop (for instance a repeater flop across the spine) drops a slice to eight rows in nine cycles, and must come with a ninth entry. Eight entries also hold a whole warp, and a slice whose output is held by another slice's warp can finish reading its own warp.
+
+SE credits
+~~~~~~~~~~
+
+Each output starts with ``SE_CREDITS`` = 8, the SE's input buffer depth, and counts a returned credit in the same cycle as the registered ``warp_credit``. A flit sent in cycle t is in the output register at edge t + 1 and reaches the SE at edge t + 2. If the SE raises its credit ``d`` edges after it took the flit, the crossbar registers it at edge t + 3 + d and can send on it in that cycle. The loop is therefore 3 + d cycles, and eight credits keep an output busy in each cycle for an SE with ``d`` up to 5. The bench's SE model frees an entry at the earliest one edge after it arrives (``d`` = 1). The SEs reset their side of the link with ``core_rst_n``, and a core reset returns each counter to 8 (see Resets).
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - work
+   * - ``vbc_ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave, local registers (``ID``, ``STATUS``), hclk side of the register handshake
+   * - ``vbc_core_regs``
+     - ``core_clk``
+     - core side of the handshake, frame and BIST control, draw-table hand-off
+   * - ``vbc_tile_dist``
+     - ``core_clk``
+     - next tile coordinates of each slice, frame counters
+   * - ``vbc_dt_bcast``
+     - ``core_clk``
+     - draw-table writes and BIST starts to all eight slices, one register per slice placed near its slice
+   * - ``vbc_xbar``
+     - ``core_clk``
+     - input buffers, eight allocators, output registers and SE credit counters
+   * - ``vbc_test_ctrl``
+     - ``tck`` and ``core_clk``
+     - TAP, scan configuration, BIST start and result readout
+   * - ``vbc_reset_sync``
+     - ``core_clk``
+     - core reset synchronizer and its forwarding flops
+
+A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, which is about six ``hclk`` cycles. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place.
+
+The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates are ready 11 cycles after the take. A slice takes at least 256 cycles per tile, and the division never delays one.
+
+The draw-table broadcast holds one write or BIST start at a time and launches it through one register per slice, placed near that slice. It launches the next only when all slices have reported the previous one finished (``dtw_pending`` or ``bist_busy`` low). These reports return through one register. The round trip from a launch to the first report is three cycles, and the unit ignores the reports for four cycles after a launch. A BIST start that meets a held write goes first, and the write is applied after the run.
+
+The core side of the test controller starts the engines on a pulse from ``BIST_CTRL`` or a request from the TAP, and drops either while any slice is busy. It serves the two readers of the records by alternating ``bist_macro`` between the AHB and the TAP selection, two cycles each, and captures each reader's record into a holding register of its own.
+
+Resets
+------
+
+There are three resets, all active low: ``core_rst_n``, ``hresetn`` and ``trst_n``. Every scanned flop has a synchronous reset, because the kit's scan flops have none. Datapath registers that need no reset have none, and the valid flags beside them are cleared instead. The minimum lengths are tabled in *Interface of lautoka-vbc*, section Clocks and resets, and are derived here.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` goes through a two-flop synchronizer and then through one forwarding flop per slice and one for the spine (``vbc_reset_sync``). The synchronizer flops have no reset and follow the pin whatever their state. A change at the pin reaches the slices and the spine at the third ``core_clk`` edge, and the port flops take it at the fourth. So ``pix_ready`` and every ``warp_valid`` are low from the fourth edge after ``core_rst_n`` falls, and ``pix_ready`` rises at the fourth edge after it rises.
+
+Inside the core domain a low time of two cycles would do. The synchronizer then catches the pulse whatever its phase, and each flop that needs a reset sees it for at least one edge. The length is set by the handshake with the AHB side. The AHB slave samples the spine's core reset through a two-flop synchronizer, and it must see the reset in order to end a waiting core access with ERROR. The core side lets its previous-request flop follow the request synchronizer through the reset. A request that was raised before the reset ended is thereby absorbed and never executed. An AHB side that missed the reset would wait for that acknowledge forever, and the bus would hang. A low time of 4 ``hclk`` cycles gives the hclk synchronizer at least two clean samples whatever the phase. The 16 ``core_clk`` cycles (15.1 ns) cover 4 ``hclk`` cycles at the nominal clocks with margin, and the 4 ``hclk`` cycles are stated as well for a system that runs ``hclk`` slower.
+
+A core reset alone does the following:
+
+* Every slice, the crossbar, the tile distributor, the draw-table broadcast and the BIST engines return to idle. Tiles and warps in flight are dropped, and the BIST records are cleared.
+* Each slice's credit counter returns to ``XBAR_IN_DEPTH`` while the crossbar input buffers empty, and each output's counter returns to 8. The SEs reset their side of the warp links with ``core_rst_n`` and empty their buffers as well. Without that, an SE that still held flits would be overrun after the reset. A warp cut by the reset is dropped on both sides of the link, and no side reports it.
+* An AHB access to a core register, new or waiting, ends with ERROR and sets ``STATUS.abort``, and ``STATUS`` bit 0 shows the reset. The local registers keep working.
+* The TAP keeps its state. A BIST start that the TAP requests during the reset is acknowledged and absorbed, and it is lost. ``BIST_RESULT`` captures zeros. The TAP's BIST selection is kept.
+
+In test mode the forwarding flops take the pin directly, without the synchronizer, and the tester controls each core reset.
+
+AHB reset
+~~~~~~~~~
+
+``hresetn`` is released on an ``hclk`` edge by the AHB system, and the slave uses it directly as its synchronous reset and leaves reset on the same edge as the master. A second synchronizer would keep the slave in reset for two more edges, and a NONSEQ transfer in that window would be answered OKAY and lost. Two ``hclk`` cycles clear the slave's state machine, its request and ``STATUS.abort``, and during them ``ahb_hreadyout`` is high and no transfer is taken.
+
+The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. A new core access after the reset waits until the acknowledge of the old one has fallen.
+
+TAP reset
+~~~~~~~~~
+
+``trst_n`` resets the TAP controller and its instruction and configuration registers asynchronously, as IEEE 1149.1 requires, because ``tck`` may be stopped at power-up. These registers are unscanned flops with an asynchronous reset (the kit's ``DFFASRHQNx1``), and the release of ``trst_n`` is timed by recovery and removal against ``tck``. The SDC takes the release within a quarter period of a rising edge (10 ns), which leaves the falling-edge TDO register its recovery time. ``test_mode`` and ``bist_select`` are therefore low from power-up without any ``tck`` edge. A 10 ns pulse is far above the cell's minimum pulse width.
+
+A TAP reset alone drops ``test_mode`` and ``bist_select`` at once and clears the TAP's BIST requests. A BIST run that has started goes on to its end, because the engines run in the core domain and keep their busy flag. The TAP's selection request comes out of reset pending, and the core side also learns the cleared selection.
+
+Clocking
+--------
+
+Crossings
+~~~~~~~~~
+
+Every crossing between the three clocks goes through a wrapper: ``vbc_sync`` (two flops) for a single bit, or a four-phase request and acknowledge handshake built from ``vbc_sync`` for a word. A word crosses beside its request, is loaded at the same edge as the request rises, and is held until the acknowledge has been seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - register request, with address, write flag and write data held
+     - ``hclk``
+     - ``core_clk``
+     - four-phase handshake
+   * - register acknowledge, with read data held
+     - ``core_clk``
+     - ``hclk``
+     - four-phase handshake
+   * - core reset, ``STATUS`` bits 2 to 6
+     - ``core_clk``
+     - ``hclk``
+     - ``vbc_sync`` for each bit
+   * - TAP BIST start
+     - ``tck``
+     - ``core_clk``
+     - four-phase handshake
+   * - TAP BIST selection, with the 7-bit word held
+     - ``tck``
+     - ``core_clk``
+     - four-phase handshake
+   * - ``BIST_RESULT`` word
+     - ``core_clk``
+     - ``tck``
+     - holding register, captured at Capture-DR
+   * - ``test_mode``, ``bist_select``
+     - ``tck``
+     - ``core_clk``
+     - static, set by case analysis in every mode
+
+The ``BIST_RESULT`` word is held in a core register that changes only when the run status or the selected record changes, and the TAP captures it without a synchronizer. A capture in the cycle of a change can mix old and new bits, and software uses a result only when two captures in a row agree (*Integration of lautoka-vbc*, section Memory BIST). ``test_mode`` and ``bist_select`` change only while the core is idle.
+
+Each crossing is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` between the two clocks, with ``set_false_path -hold`` beside it. The bound is one core period (943 ps) in both directions, which keeps a held word within one core cycle of the synchronized request or acknowledge that qualifies it. We use no clock groups, because they would remove the bound as well.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its port. The SRAM clock pins hang on the register tree of the core clock, not on a branch of their own. The macros and the flops that drive and sample them then see the same latency. Hold at the macro inputs (50 ps in the typical view) is then met with buffers in the channels beside the pins.
+
+Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely and have no reset: the crossbar input buffer entries, the per-bin material, state and first row, the link-table entries and the emit table.
+
+TDO timing
+~~~~~~~~~~
+
+TDO leaves on the falling edge of TCK, as IEEE 1149.1 requires, so its 20 ns output budget is set against that edge (``set_output_delay -clock_fall``). TDO then has to settle within 20 ns of the falling edge that launched it, and the downstream device has the half period before its rising-edge sample. Against the rising edge, TDO would have had to settle at the launching edge itself, and it failed by about 0.15 ns in every mode.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is about 2:1, with the slices in two rows of four and the shared logic in a central spine between the rows. The north row is placed in R0 and the south row mirrored (MX), which turns the port edge of each slice to the spine. Channels between slices are plain (no logic) and 5 um wide, against a limit of 10 um.
+
+.. code-block:: text
+
+                   warp pins (north, middle)
+   +----------+----------+----------+----------+
+   | slice 0  | slice 1  | slice 2  | slice 3  |   R0
+   +----------+----------+----------+----------+
+   | regs, TAP   buffers  crossbar  buffers    |   spine
+   +----------+----------+----------+----------+
+   | slice 4  | slice 5  | slice 6  | slice 7  |   MX
+   +----------+----------+----------+----------+
+       pixel pins (south, at each slice's column)
+
+AHB-Lite, TAP, scan, clocks and resets enter on the west edge, where the register block and the test controller sit at the west end of the spine. Pixel streams enter on the south edge at their slices' columns and reach the spine-facing port edge on M7 over the south row. The crossbar sits at the centre of the spine, with each slice's input buffer at that slice's column. The warp pins are in the middle of the north edge with each SE's bus contiguous, and the eight output buses leave the crossbar northward on M7 over the two middle north slices.
+
+With slices ``w`` wide and ``h`` tall, 5 um channels, a 5 um margin round the top and a spine ``s`` tall, the top is 4w + 25 um wide and 2h + s + 10 um tall. It is 2:1 when w − h = (2s + 10 − 15) / 4, which is 41.25 um for the 85 um spine below. The slice outline is chosen to meet this.
+
+Spine height
+~~~~~~~~~~~~
+
+Above the slices the top has only M7, which runs north and south, and all horizontal top wires run in the spine. Any output can take any input, and a vertical cut through the crossbar is crossed by all eight input buses. Each carries 144 flit bits, 32 tag bits, a valid and a credit, 178 wires, and the cut carries 8 × 178 = 1,424 wires.
+
+The horizontal layers of the spine are M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um), 36.5 tracks per um of height. At no more than 50% use the cut needs 1,424 / (0.5 × 36.5) = 78 um. The spine's M6 power straps (two of 0.288 um in every 5.4 um) take about 14% of the M6 tracks, which leaves 34.2 tracks per um and raises the need to 1,424 / (0.5 × 34.2) = 83 um. M2 is left to the cells, and the vertical M5 and M7 straps cost no horizontal track. We set the spine at 85 um. A spine of 40 um, sized for four input buses (720 wires), would overflow.
+
+The eight output buses (1,424 wires) leave north on M7 at 64 nm pitch. At 50% use they need 1,424 × 0.064 / 0.5 = 182 um of width, which the two middle north slices give. The pixel buses (130 wires per slice) need 17 um of M7 each over the south row.
+
+Slice
+~~~~~
+
+The twelve macros of a slice stand in one row along the north edge, away from the port edge. Each macro is 42 um tall with its pins on one long side (8.36 um wide for the draw-table copies, 8.93 um for the list macros), and they are placed as back-to-back pairs, R0 then MY. Each channel between two pairs then serves two pin edges. The list banks take the middle of the row and the draw-table copies sit at its ends, copies 0 and 1 at the west and 2 and 3 at the east. S2, S3 and the write crossbar go directly below the list banks, and the emitter sits beside their read side.
+
+The macro row is 104.9 um wide before channels. The width left over in the core is split into equal channels between the six pairs, with half a channel at each end. A channel must hold about five hold buffers for each macro input on its two pin edges (44 inputs per list macro). That is 440 buffers or about 32 um², under a tenth of a 10 um channel 42 um tall.
+
+We define utilization as standard-cell area over core area less the macros with their halos (1 um on the pin sides and below, because the row is flush with the north edge). The slice starts at 56%. The core area is then A / 0.56 + (104.9 + 12 × 1) × (42 + 1), where A is the standard-cell area from synthesis, and the core's width and height follow from that area and the 41.25 um excess of width over height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first synthesis
+   * - standard-cell area A, after the scan flops are swapped in
+     - 8,751 um²
+   * - macros with halos
+     - 5,026 um²
+   * - core, width by height
+     - 165.9 by 124.7 um
+   * - slice outline (1.08 um core margin)
+     - 168.0 by 126.9 um
+   * - utilization as defined
+     - 0.559
+   * - channels in the macro row
+     - 10.2 um between pairs, 5.1 um at the ends
+   * - top outline
+     - 697.5 by 348.8 um (2.00:1)
+   * - channels between slices
+     - 4.99 um
+
+These figures come from the first synthesis of the slice, with ``B`` = 32. The floorplan step recomputes them from each netlist, and the outline shrinks with the smaller slice of ``B`` = 16.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice port sits on the port edge, on M5, in groups from west to east: pixel lanes 0 and 1 below the west draw-table copies, the pixel handshake and tile coordinates, the first half of the warp bus, the clock and reset, the rest of the warp bus with the tag, valid and credit, the control, BIST and scan ports, and pixel lanes 2 and 3 below the east copies. The warp bus thus leaves from below the list banks and the emitter, with the clock between its halves.
+
+Slices route M1 to M6. The top routes signals up to M7, and M8 and M9 carry only power.
+
+Power grid
+~~~~~~~~~~
+
+A slice has rails on M1 and M2 at the 0.54 um row pitch, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAM supply pins are M4 bars, which the M5 straps above them pick up. The top has M7 straps over the slices that land on those M6 straps, and an M8 and M9 mesh fed from bumps on a 50 um grid over the whole block.
+
+The static drop budget is 3% of the supply at 1.25 times the peak power of the full-rate workload, which is 2.4% at peak power. The drops of the two levels add. The top takes 1.8% from bump to slice pin and the slice 0.6% from pin to cell, both at the workload's power. At the typical 0.70 V these are 12.6 mV and 4.2 mV. Each macro is counted at 1.2 mW, or 14.4 mW per slice and 115.2 mW for the block, and the logic's share is taken from the power of the ``workload`` run at each level.
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan uses the kit's ``SDFH`` flops, swapped in for the plain flops after synthesis and stitched by our script, ordered by placement. There are four chains in each slice and four at the top, 36 in all, on ``scan_in[35:0]`` and ``scan_out[35:0]``. Chains 0 to 3 are the top's, and chains 4s + 4 to 4s + 7 belong to slice ``s``. Slice 0 has chains 4 to 7 and slice 7 chains 32 to 35. Each chain is within 5% of its level's mean length. A lockup latch (the kit's ``DLL`` cell) sits where a chain crosses from one clock domain to another and at each slice's scan output.
+
+Every flop clocked by ``tck`` stays a plain flop. The TAP controller and its instruction and configuration registers must hold ``test_mode`` through shift, and the rest of the TAP is reached through the TAP itself. The scanned clocks are therefore ``core_clk`` and ``hclk``, each shifted at 100 MHz from its port. In test mode the core reset bypasses its synchronizer, and the resets are controlled from ports during capture.
+
+A chain holds a quarter of its level's scanned flops. The slice with ``B`` = 16 has 9,448 flops in synthesis and the top 14,640 (besides its 40 TAP flops), which gives chains of about 2,360 flops in a slice and 3,660 at the top. The top's chains are the longest and take 37 us to load at 100 MHz.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each slice has a March C- engine in RTL, which runs all twelve macros together at core speed and compares each read with the expected word. No fault aliases. The elements and their order are tabled in *Interface of lautoka-vbc*, section Memory BIST. A run is 256 + 4 × 512 + 256 = 2,560 macro operations and a few cycles of pipeline. Each wrapper registers the difference between its read data and the expected word, and the engine records, for each macro, a fail flag and the element, address and differing bits of the first failing read. The engine drives one shared address and operation into all twelve wrappers, whose multiplexers select the BIST path while ``bist_select`` or the engine's busy flag is high.
+
+The top starts the eight engines together from the TAP or from ``BIST_CTRL`` and collects their records, which both the TAP and AHB-Lite can read. A run overwrites the list macros and leaves every draw-table entry at zero, and the pipe holds during the run and for one cycle after it. Our netlist simulation runs BIST on good memories and again with one macro's model given a stuck bit, and must report that macro, address and bit.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The top's port budgets bind ``pix_*`` (425 ps) and ``warp_*`` (470 ps) in func and bist. The slice's budgets follow from them and from where each slice port meets the top's logic. All are counted from the mean clock arrival, like the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - budget outside the slice
+     - derivation
+   * - ``pix_valid``, ``pix_data``, ``pix_ready``
+     - 525 ps in and out
+     - no top register on the pixel path, so the top's 425 ps plus up to 100 ps of top wiring from the south pin (a north-row slice is 127 um and the spine away on M7, with repeaters)
+   * - ``warp_valid``, ``warp_flit``, ``warp_tag``
+     - 350 ps out
+     - spine wire to the input buffer at the slice's column (under 40 ps), the buffer's write enable fan-out to eight entries, and setup
+   * - ``warp_credit``, ``tile_*``, ``dtw_*``, ``cfg_slice_id``, ``bist_start``, ``bist_macro``, ``core_rst_n``
+     - 300 ps in
+     - clock to output of a spine register (about 65 ps), spine wire and buffers (about 60 ps), and margin
+   * - ``tile_take``, ``tile_done``, ``dtw_pending``, ``sts_flush``, ``bist_busy``, ``bist_done``, ``bist_fail``, ``bist_record``
+     - 350 ps out
+     - as for the warp outputs
+   * - ``scan_en``, ``test_mode``, ``bist_select``, ``scan_in``, ``scan_out``
+     - 300 ps in, 350 ps out
+     - as for the other spine ports, in every mode
+
+With 30 ps of uncertainty the slice keeps 943 − 30 − 525 = 388 ps for its pixel paths and 563 ps or more for the others. The top's paths to and from these ports are timed at the top against the slice's Liberty model, and the flat timing across both levels is checked by our script on the routed netlists.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - setup and hold, in func, shift and bist, at the slow and fast corners
+     - no negative slack
+     - sign-off timing at each level, and flat timing across both
+   * - tile throughput in the ``workload`` run
+     - 256 cycles per tile
+     - ``FIGURE tile_cycles``
+   * - tile latency without contention
+     - 11 cycles
+     - ``FIGURE tile_latency_cycles``
+   * - synthesized cells
+     - 48,000 per slice, 36,000 at the top
+     - ``size`` check
+   * - SLVT cells
+     - 25%
+     - our own count on the final netlists
+   * - static drop at the workload's power
+     - 0.6% in the slice, 1.8% at the top
+     - ``ir`` check
+   * - scan chain length
+     - within 5% of the level's mean
+     - our own count on the stitched netlists
+   * - channel between slices
+     - 10 um
+     - our own check of the top's floorplan
