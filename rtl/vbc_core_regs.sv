@@ -108,12 +108,13 @@ module vbc_core_regs
   assign dtw_data = request_wdata;
 
   // request execution
+  // The read data word keeps its value through a core reset, because the hclk
+  // side may still take it behind an acknowledge that the reset cut short.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
-      acknowledge_rdata <= 32'd0;
       request_stale <= request_sync;
       frame_start <= 1'b0;
       bist_start <= 1'b0;
