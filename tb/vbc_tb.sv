@@ -1,0 +1,1667 @@
+`timescale 1ns/1ps
+// Top-level testbench of lautoka-vbc
+module vbc_tb;
+  import vbc_pkg::*;
+  import vbc_model::*;
+
+  // register map
+  localparam logic [31:0] REG_ID = 32'h000;
+  localparam logic [31:0] REG_STATUS = 32'h004;
+  localparam logic [31:0] REG_FRAME_CTRL = 32'h010;
+  localparam logic [31:0] REG_SCREEN = 32'h014;
+  localparam logic [31:0] REG_FRAME_TILES = 32'h018;
+  localparam logic [31:0] REG_TILES_DONE = 32'h01C;
+  localparam logic [31:0] REG_FLUSHES = 32'h020;
+  localparam logic [31:0] REG_BIST_CTRL = 32'h030;
+  localparam logic [31:0] REG_BIST_SEL = 32'h034;
+  localparam logic [31:0] REG_BIST_REC0 = 32'h038;
+  localparam logic [31:0] REG_BIST_REC1 = 32'h03C;
+  localparam logic [31:0] REG_BIST_REC2 = 32'h040;
+  localparam logic [31:0] REG_DRAW_TABLE = 32'h400;
+  localparam logic [31:0] ID_VALUE = 32'h5642_4301;
+
+  localparam int STATUS_CORE_RESET = 0;
+  localparam int STATUS_ABORT = 1;
+  localparam int STATUS_BIST_BUSY = 2;
+  localparam int STATUS_BIST_DONE = 3;
+  localparam int STATUS_BIST_FAIL = 4;
+  localparam int STATUS_FRAME_DONE = 5;
+  localparam int STATUS_DT_PENDING = 6;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_SCAN_CFG = 4'b0010;
+  localparam logic [3:0] IR_BIST_START = 4'b0011;
+  localparam logic [3:0] IR_BIST_SEL = 4'b0100;
+  localparam logic [3:0] IR_BIST_RESULT = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1A7C_0A03;
+
+  // draw-table layout used by the runs
+  localparam int WORKLOAD_MATERIALS = 8;
+  localparam int RANDOM_FIRST_DRAW = 64;
+  localparam int RANDOM_MATERIALS = BINS + 8;
+  localparam int RANDOM_ALIASES = 16;
+  localparam int RANDOM_DRAWS = RANDOM_MATERIALS + RANDOM_ALIASES;
+  localparam int NEW_FIRST_DRAW = 192;
+  localparam int NEW_DRAWS = 32;
+
+  // Minimum reset lengths. The core reset must also cover 4 hclk cycles.
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AHB_RESET_CYCLES = 2;
+  localparam realtime TAP_RESET_NS = 10.0;
+  localparam realtime HCLK_PERIOD = 2.5;
+
+  // Ports must be quiet this many core edges into a core reset: two
+  // synchronizer flops, the forwarding flop, the slice's own reset flop and
+  // one edge for the outputs to fall.
+  localparam int RESET_QUIET_EDGES = 6;
+
+  // limits of the workload
+  localparam int TILE_CYCLES_LIMIT = 256;
+  localparam int LATENCY_LIMIT = 11;
+
+  // clocks and resets
+  real core_period;
+  realtime core_high;
+  realtime core_low;
+  logic core_clk;
+  logic hclk;
+  logic core_rst_n;
+  logic hresetn;
+  logic trst_n;
+
+  // ports
+  logic [SLICES-1:0] pix_valid;
+  logic [SLICES*LANES*PIX_BITS-1:0] pix_data;
+  logic [SLICES-1:0] pix_ready;
+  logic [SLICES-1:0] warp_valid;
+  logic [SLICES*FLIT_BITS-1:0] warp_flit;
+  logic [SLICES*TAG_BITS-1:0] warp_tag;
+  logic [SLICES-1:0] warp_credit;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic tck;
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_tdo;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  vbc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .pix_ready(pix_ready),
+    .warp_valid(warp_valid),
+    .warp_flit(warp_flit),
+    .warp_tag(warp_tag),
+    .warp_credit(warp_credit),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  int ahb_protocol_errors;
+
+  vbc_tb_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hrdata(ahb_hrdata),
+    .hresp(ahb_hresp),
+    .protocol_errors(ahb_protocol_errors)
+  );
+
+  vbc_tb_tap u_tap (
+    .tck(tck),
+    .tms(tap_tms),
+    .tdi(tap_tdi),
+    .tdo(tap_tdo)
+  );
+
+  // shader engines
+  int drain_percent [SLICES];
+  int se_in_flight [SLICES];
+  int se_received [SLICES];
+  int se_overruns [SLICES];
+
+  for (genvar se = 0; se < SLICES; se++) begin : g_se
+    vbc_tb_se u_se (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .flit_valid(warp_valid[se]),
+      .drain_percent(drain_percent[se]),
+      .credit(warp_credit[se]),
+      .in_flight(se_in_flight[se]),
+      .received(se_received[se]),
+      .overruns(se_overruns[se])
+    );
+  end
+
+  // ---------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    core_clk = 1'b0;
+    hclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    core_low = core_period - core_high;
+  end
+
+  always begin
+    #(core_low) core_clk = 1'b1;
+    #(core_high) core_clk = 1'b0;
+  end
+
+  always begin
+    #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+    #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------
+  // Checks and run end
+
+  string test_name;
+  int errors;
+  classifier model;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %0t ns: %s", $realtime, text);
+    if (errors >= 8) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Pixel drivers and the core-side monitor
+
+  logic [LANES*PIX_BITS-1:0] beats [SLICES][$];
+  int offer_percent [SLICES];
+  longint cycle;
+  int reset_edges;
+  longint accepted [SLICES];
+  longint first_accept_cycle [SLICES];
+  realtime first_accept_time [SLICES];
+  longint ready_rise_cycle [SLICES];
+
+  // statistics of the measured run
+  bit measure;
+  longint tile_in_cycle [SLICES][$];
+  longint tile_out_cycle [SLICES][$];
+  int worst_latency;
+  int latency_samples;
+
+  // scoreboard state, one warp in progress per SE
+  bit open_warp [SLICES];
+  int open_slice [SLICES];
+  logic [TAG_BITS-1:0] open_tag [SLICES];
+  slot_t open_slots [SLICES][$];
+  int open_flits [SLICES];
+  longint open_head_cycle [SLICES];
+  int warps_checked;
+  int flits_checked;
+  int tiles_seen;
+  bit frame_known;
+
+  initial begin
+    pix_valid = '0;
+    pix_data = '0;
+    cycle = 0;
+    reset_edges = 0;
+    measure = 1'b0;
+    worst_latency = 0;
+    latency_samples = 0;
+    warps_checked = 0;
+    flits_checked = 0;
+    tiles_seen = 0;
+    frame_known = 1'b0;
+    errors = 0;
+    foreach (offer_percent[s]) begin
+      offer_percent[s] = 100;
+      drain_percent[s] = 100;
+      accepted[s] = 0;
+      first_accept_cycle[s] = -1;
+      first_accept_time[s] = 0;
+      ready_rise_cycle[s] = -1;
+      open_warp[s] = 1'b0;
+      open_slice[s] = 0;
+      open_tag[s] = '0;
+      open_flits[s] = 0;
+      open_head_cycle[s] = 0;
+    end
+    model = new();
+  end
+
+  function automatic void check_warp(int se);
+    warp_item item;
+    int slice = open_slice[se];
+    logic [TAG_BITS-1:0] tag_mask;
+
+    if (model.slices[slice].expected[se].size() == 0) begin
+      fail($sformatf("SE %0d: extra warp from slice %0d, tag %h, %0d pixels",
+                     se, slice, open_tag[se], open_slots[se].size()));
+      return;
+    end
+    item = model.slices[slice].expected[se].pop_front();
+
+    tag_mask = '1;
+    if (!item.coords_known) begin
+      tag_mask[TAG_X_LSB +: TILE_COORD_BITS] = '0;
+      tag_mask[TAG_Y_LSB +: TILE_COORD_BITS] = '0;
+    end
+    if ((open_tag[se] & tag_mask) != (item.tag & tag_mask)) begin
+      fail($sformatf("SE %0d slice %0d tile %0d: tag %h, expected %h", se, slice, item.tile,
+                     open_tag[se], item.tag));
+    end
+    if (open_slots[se].size() != item.slots.size()) begin
+      fail($sformatf("SE %0d slice %0d tile %0d tag %h: %0d pixels, expected %0d", se, slice,
+                     item.tile, item.tag, open_slots[se].size(), item.slots.size()));
+    end else begin
+      foreach (item.slots[p]) begin
+        if (open_slots[se][p] !== item.slots[p]) begin
+          fail($sformatf("SE %0d slice %0d tile %0d tag %h: pixel %0d is %h (offset %0d), expected %h (offset %0d)",
+                         se, slice, item.tile, item.tag, p, open_slots[se][p],
+                         open_slots[se][p][OFFSET_BITS-1:0], item.slots[p],
+                         item.slots[p][OFFSET_BITS-1:0]));
+          break;
+        end
+      end
+    end
+
+    if (item.tile_first && measure) begin
+      tile_out_cycle[slice].push_back(open_head_cycle[se]);
+      if (!item.tile_flushed) begin
+        int latency = int'(open_head_cycle[se] - 1 - item.tile_end_cycle);
+        latency_samples++;
+        if (latency > worst_latency) worst_latency = latency;
+      end
+    end
+    if (item.tile_last) tiles_seen++;
+    warps_checked++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+
+    if (!core_rst_n) begin
+      reset_edges = reset_edges + 1;
+    end else begin
+      reset_edges = 0;
+    end
+
+    // no transfer while the core is in reset
+    if (reset_edges >= RESET_QUIET_EDGES) begin
+      if (pix_ready != '0) fail($sformatf("pix_ready %b during core reset", pix_ready));
+      if (warp_valid != '0) fail($sformatf("warp_valid %b during core reset", warp_valid));
+    end
+
+    // accepted beats
+    for (int s = 0; s < SLICES; s++) begin
+      if (core_rst_n && pix_ready[s] && ready_rise_cycle[s] < 0) ready_rise_cycle[s] = cycle;
+      if (pix_valid[s] && pix_ready[s]) begin
+        if (beats[s].size() == 0) begin
+          fail($sformatf("slice %0d accepted a beat the bench did not offer", s));
+        end else begin
+          if (core_rst_n) begin
+            model.slices[s].beat_in(beats[s][0], cycle);
+            accepted[s]++;
+            if (first_accept_cycle[s] < 0) begin
+              first_accept_cycle[s] = cycle;
+              first_accept_time[s] = $realtime;
+            end
+            if (measure && model.slices[s].beat == 1) tile_in_cycle[s].push_back(cycle);
+          end
+          void'(beats[s].pop_front());
+        end
+      end
+    end
+
+    // warp flits
+    for (int se = 0; se < SLICES; se++) begin
+      logic [FLIT_BITS-1:0] flit;
+      logic [TAG_BITS-1:0] tag;
+      int count;
+      int source;
+
+      if (!core_rst_n) begin
+        open_warp[se] = 1'b0;
+        open_slots[se].delete();
+      end else if (warp_valid[se]) begin
+        flit = warp_flit[se*FLIT_BITS +: FLIT_BITS];
+        tag = warp_tag[se*TAG_BITS +: TAG_BITS];
+        count = int'(flit[FLIT_COUNT_LSB +: 2]) + 1;
+        source = int'(flit[FLIT_SRC_LSB +: 3]);
+        flits_checked++;
+
+        if ($isunknown(flit[FLIT_BITS-1:FLIT_HEAD]) || $isunknown(tag)) begin
+          fail($sformatf("SE %0d: unknown bits in flit control %b or tag %h", se,
+                         flit[FLIT_BITS-1:FLIT_HEAD], tag));
+        end
+        if (flit[FLIT_BITS-1] !== 1'b0) fail($sformatf("SE %0d: flit bit 143 set", se));
+        if (tag[TAG_SE_LSB +: SE_BITS] != SE_BITS'(se)) begin
+          fail($sformatf("SE %0d: warp with tag %h for SE %0d", se, tag, tag[TAG_SE_LSB +: SE_BITS]));
+        end
+
+        if (flit[FLIT_HEAD]) begin
+          if (open_warp[se]) begin
+            fail($sformatf("SE %0d: head flit from slice %0d inside a warp of slice %0d", se,
+                           source, open_slice[se]));
+          end
+          open_warp[se] = 1'b1;
+          open_slice[se] = source;
+          open_tag[se] = tag;
+          open_slots[se].delete();
+          open_flits[se] = 0;
+          open_head_cycle[se] = cycle;
+        end else if (!open_warp[se]) begin
+          fail($sformatf("SE %0d: flit from slice %0d outside a warp", se, source));
+        end
+
+        if (open_warp[se]) begin
+          if (source != open_slice[se]) begin
+            fail($sformatf("SE %0d: flit of slice %0d inside a warp of slice %0d", se, source,
+                           open_slice[se]));
+          end
+          if (tag != open_tag[se]) begin
+            fail($sformatf("SE %0d: tag %h changed to %h inside a warp", se, open_tag[se], tag));
+          end
+          if (count < LANES && !flit[FLIT_TAIL]) begin
+            fail($sformatf("SE %0d: partial flit (%0d slots) before the tail", se, count));
+          end
+          open_flits[se]++;
+          if (open_flits[se] > WARP_ROWS) fail($sformatf("SE %0d: warp longer than %0d flits", se, WARP_ROWS));
+          for (int k = 0; k < count; k++) open_slots[se].push_back(flit[k*SLOT_BITS +: SLOT_BITS]);
+          if (flit[FLIT_TAIL]) begin
+            check_warp(se);
+            open_warp[se] = 1'b0;
+            open_slots[se].delete();
+          end
+        end
+      end
+    end
+
+    if (!core_rst_n) model.reset();
+
+    // offer the next beats; an offered beat stays until it is taken
+    for (int s = 0; s < SLICES; s++) begin
+      bit offer;
+      offer = 1'b0;
+      if (beats[s].size() > 0) begin
+        if (pix_valid[s] && !pix_ready[s]) begin
+          offer = 1'b1;
+        end else begin
+          offer = (($urandom % 100) < offer_percent[s]);
+        end
+      end
+      pix_valid[s] <= offer;
+      if (offer) pix_data[s*LANES*PIX_BITS +: LANES*PIX_BITS] <= beats[s][0];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite monitor: the slave idles with HREADYOUT high in its reset
+
+  int ahb_reset_edges;
+
+  initial ahb_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_reset_edges++;
+      if (ahb_reset_edges >= 2 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low during hresetn");
+    end else begin
+      ahb_reset_edges = 0;
+    end
+  end
+
+  bit throttle_on;
+  realtime last_busy_time;
+
+  function automatic int queued_beats();
+    int total = 0;
+    foreach (beats[s]) total += beats[s].size();
+    return total;
+  endfunction
+
+  function automatic int open_warps();
+    int total = 0;
+    foreach (open_warp[se]) total += open_warp[se];
+    return total;
+  endfunction
+
+  // The runs live in a class because Verilator copies every timed task
+  // of a module into each place that calls it.
+  class bench_program;
+
+    // ---------------------------------------------------------------------
+    // AHB-Lite accesses
+
+    task automatic ahb_access(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output bit aborted);
+      int waits;
+      @(posedge hclk);
+      u_ahb.transfer(write, address, wdata, size, rdata, error, aborted, waits);
+    endtask
+
+    task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      ahb_access(1'b1, address, data, 3'd2, rdata, error, aborted);
+      if (error || aborted) fail($sformatf("AHB write %h to %h: error %0d aborted %0d", data, address, error, aborted));
+    endtask
+
+    task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+      bit error;
+      bit aborted;
+      ahb_access(1'b0, address, 32'h0, 3'd2, data, error, aborted);
+      if (error || aborted) fail($sformatf("AHB read of %h: error %0d aborted %0d", address, error, aborted));
+    endtask
+
+    task automatic ahb_expect(input logic [31:0] address, input logic [31:0] mask, input logic [31:0] value);
+      logic [31:0] data;
+      ahb_read(address, data);
+      if ((data & mask) !== (value & mask)) begin
+        fail($sformatf("AHB read of %h gave %h, expected %h under mask %h", address, data, value, mask));
+      end
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+      ahb_read(REG_STATUS, status);
+    endtask
+
+    // poll STATUS until (STATUS & mask) == value
+    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit_ns,
+                               input string what);
+      logic [31:0] status;
+      realtime start = $realtime;
+      forever begin
+        read_status(status);
+        if ((status & mask) == value) break;
+        if ($realtime - start > limit_ns) begin
+          fail($sformatf("timed out waiting for %s, STATUS %h", what, status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic wait_core_ready();
+      wait_status(32'h1 << STATUS_CORE_RESET, 32'h0, 2000, "core reset to end in STATUS");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Draw table
+
+    function automatic logic [31:0] table_entry(logic [7:0] material, int se, int state);
+      logic [31:0] entry = '0;
+      entry[DT_MAT_LSB +: MAT_BITS] = material;
+      entry[DT_SE_LSB +: SE_BITS] = SE_BITS'(se);
+      entry[DT_STATE_LSB +: STATE_BITS] = STATE_BITS'(state);
+      return entry;
+    endfunction
+
+    // workload draw s*8+m: material 16s+m, SE s
+    function automatic logic [31:0] workload_entry(int draw);
+      int s = draw / WORKLOAD_MATERIALS;
+      int m = draw % WORKLOAD_MATERIALS;
+      return table_entry(8'(s * 16 + m), s, draw * 5 + 1);
+    endfunction
+
+    // Random materials crowd SEs 0 to 2, so several slices contend for one SE.
+    function automatic int random_se(int material);
+      return (material % 2 == 0) ? (material / 2) % 3 : material % SLICES;
+    endfunction
+
+    function automatic logic [31:0] random_entry(int material);
+      return table_entry(8'(128 + material), random_se(material), material * 97 + 11);
+    endfunction
+
+    // the first materials have a second draw ID
+    function automatic logic [7:0] random_draw(int material);
+      if (material < RANDOM_ALIASES && ($urandom % 2) == 1) return 8'(RANDOM_FIRST_DRAW + RANDOM_MATERIALS + material);
+      return 8'(RANDOM_FIRST_DRAW + material);
+    endfunction
+
+    task automatic dt_write(input int draw, input logic [31:0] entry);
+      model.lookup.entry[draw] = entry;
+      ahb_write(REG_DRAW_TABLE + 32'(4 * draw), entry);
+    endtask
+
+    task automatic load_workload_table();
+      for (int d = 0; d < SLICES * WORKLOAD_MATERIALS; d++) dt_write(d, workload_entry(d));
+    endtask
+
+    task automatic load_random_table();
+      for (int i = 0; i < RANDOM_DRAWS; i++) dt_write(RANDOM_FIRST_DRAW + i, random_entry(i % RANDOM_MATERIALS));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Tiles
+
+    logic [7:0] tile_draw [LANES * TILE_BEATS];
+    int material_list [$];
+
+    function automatic void push_tile(int s);
+      logic [PRIM_BITS-1:0] primitive_id = PRIM_BITS'($urandom);
+      for (int b = 0; b < TILE_BEATS; b++) begin
+        logic [LANES*PIX_BITS-1:0] data;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (($urandom % 8) == 0) primitive_id = PRIM_BITS'($urandom);
+          data[lane*PIX_BITS +: PIX_BITS] = {tile_draw[b*LANES + lane], primitive_id};
+        end
+        beats[s].push_back(data);
+      end
+    endfunction
+
+    // whole beats of one material in runs, all for slice s's own SE
+    function automatic void make_workload_tile(int s);
+      int b = 0;
+      while (b < TILE_BEATS) begin
+        int run = 1 + $urandom % 24;
+        logic [7:0] draw = 8'(s * WORKLOAD_MATERIALS + $urandom % WORKLOAD_MATERIALS);
+        for (int i = 0; i < run && b < TILE_BEATS; i++) begin
+          for (int lane = 0; lane < LANES; lane++) tile_draw[b*LANES + lane] = draw;
+          b++;
+        end
+      end
+    endfunction
+
+    function automatic void pick_materials(int count);
+      int pool [$];
+      material_list.delete();
+      for (int m = 0; m < RANDOM_MATERIALS; m++) pool.push_back(m);
+      pool.shuffle();
+      for (int i = 0; i < count; i++) material_list.push_back(pool[i]);
+    endfunction
+
+    // pixels from material_list, each kept from the pixel before with the given odds
+    function automatic void make_random_tile(int keep_percent);
+      int current = material_list[$urandom % material_list.size()];
+      for (int p = 0; p < LANES * TILE_BEATS; p++) begin
+        if (($urandom % 100) >= keep_percent) current = material_list[$urandom % material_list.size()];
+        tile_draw[p] = random_draw(current);
+      end
+    endfunction
+
+    function automatic int material_of(logic [7:0] draw);
+      return int'(draw) - RANDOM_FIRST_DRAW - ((int'(draw) >= RANDOM_FIRST_DRAW + RANDOM_MATERIALS) ? RANDOM_MATERIALS : 0);
+    endfunction
+
+    // exactly `count` materials, with unaligned counts
+    function automatic void make_exact_tile(int count);
+      int uses [RANDOM_MATERIALS];
+      pick_materials(count);
+      make_random_tile(60);
+      foreach (uses[m]) uses[m] = 0;
+      foreach (tile_draw[p]) uses[material_of(tile_draw[p])]++;
+      foreach (material_list[i]) begin
+        int m = material_list[i];
+        while (uses[m] == 0) begin
+          int p = $urandom % (LANES * TILE_BEATS);
+          int other = material_of(tile_draw[p]);
+          if (uses[other] > 1) begin
+            uses[other]--;
+            uses[m]++;
+            tile_draw[p] = random_draw(m);
+          end
+        end
+      end
+    endfunction
+
+    // B materials opened in order, lane by lane, the first beats opening four
+    // bins each; pads with the first material
+    function automatic void open_bins_in_order(output int next_pixel);
+      int p = 0;
+      for (int i = 0; i < BINS; i++) begin
+        tile_draw[p] = random_draw(material_list[i]);
+        p++;
+      end
+      while (p % LANES != 0) begin
+        tile_draw[p] = random_draw(material_list[0]);
+        p++;
+      end
+      next_pixel = p;
+    endfunction
+
+    function automatic void fill_from(int first_pixel, int last_pixel, int pool_size, int keep_percent);
+      int current = material_list[$urandom % pool_size];
+      for (int p = first_pixel; p < last_pixel; p++) begin
+        if (($urandom % 100) >= keep_percent) current = material_list[$urandom % pool_size];
+        tile_draw[p] = random_draw(current);
+      end
+    endfunction
+
+    // B+1 materials inside one group: [M_B, M0, M0, M1] then [M2 x4], after
+    // which a stale match would put M2's pixels in M1's bin
+    function automatic void make_flush_inside_tile();
+      int p;
+      int group;
+      pick_materials(BINS + 1);
+      open_bins_in_order(p);
+      group = 21;
+      fill_from(p, group * LANES, BINS, 50);
+      p = group * LANES;
+      tile_draw[p + 0] = random_draw(material_list[BINS]);
+      tile_draw[p + 1] = random_draw(material_list[0]);
+      tile_draw[p + 2] = random_draw(material_list[0]);
+      tile_draw[p + 3] = random_draw(material_list[1]);
+      for (int lane = 0; lane < LANES; lane++) tile_draw[p + LANES + lane] = random_draw(material_list[2]);
+      fill_from(p + 2 * LANES, LANES * TILE_BEATS, BINS / 2, 50);
+    endfunction
+
+    // B+1 materials across a group boundary: the group right after the one
+    // that opened the last bin brings M_B along with that bin's material
+    function automatic void make_flush_across_tile();
+      int p;
+      pick_materials(BINS + 1);
+      open_bins_in_order(p);
+      tile_draw[p + 0] = random_draw(material_list[BINS]);
+      tile_draw[p + 1] = random_draw(material_list[BINS - 1]);
+      tile_draw[p + 2] = random_draw(material_list[0]);
+      tile_draw[p + 3] = random_draw(material_list[BINS - 1]);
+      tile_draw[p + 4] = random_draw(material_list[BINS - 1]);
+      tile_draw[p + 5] = random_draw(material_list[BINS - 1]);
+      tile_draw[p + 6] = random_draw(material_list[0]);
+      tile_draw[p + 7] = random_draw(material_list[BINS]);
+      fill_from(p + 2 * LANES, LANES * TILE_BEATS, BINS / 2, 50);
+    endfunction
+
+    // groups that open four bins at fill 0, then aligned groups of four
+    function automatic void make_open_four_tile();
+      int p;
+      pick_materials(BINS);
+      open_bins_in_order(p);
+      while (p < LANES * TILE_BEATS) begin
+        logic [7:0] draw = random_draw(material_list[$urandom % BINS]);
+        for (int lane = 0; lane < LANES; lane++) tile_draw[p + lane] = draw;
+        p += LANES;
+      end
+    endfunction
+
+    // all beats taken and every expected warp seen
+    task automatic wait_idle(input int limit_cycles);
+      int waited = 0;
+      while (queued_beats() != 0 || model.pending_warps() != 0 || open_warps() != 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > limit_cycles) begin
+          fail($sformatf("not idle after %0d cycles: %0d beats queued, %0d warps expected, %0d open",
+                         limit_cycles, queued_beats(), model.pending_warps(), open_warps()));
+          foreach (model.slices[s]) begin
+            foreach (model.slices[s].expected[se]) begin
+              if (model.slices[s].expected[se].size() != 0) begin
+                $display("  slice %0d to SE %0d: %0d warps missing, first tag %h", s, se,
+                         model.slices[s].expected[se].size(), model.slices[s].expected[se][0].tag);
+              end
+            end
+            if (beats[s].size() != 0) $display("  slice %0d: %0d beats not taken, pix_ready %b", s, beats[s].size(), pix_ready[s]);
+          end
+          break;
+        end
+      end
+      repeat (4) @(posedge core_clk);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Frames
+
+    task automatic start_frame(input int width_field, input int interleave, input int tiles);
+      ahb_write(REG_SCREEN, 32'((interleave << 8) | (width_field & 255)));
+      ahb_write(REG_FRAME_TILES, 32'(tiles));
+      ahb_write(REG_FRAME_CTRL, 32'h1);
+      model.start_frame(width_field, interleave);
+      tiles_seen = 0;
+      frame_known = 1'b1;
+    endtask
+
+    // counters against the model once the traffic has drained
+    task automatic check_frame(input int frame_tiles);
+      repeat (8) @(posedge hclk);
+      ahb_expect(REG_TILES_DONE, 32'hffff, 32'(tiles_seen));
+      ahb_expect(REG_FLUSHES, 32'hffff, 32'(model.flushes()));
+      if (tiles_seen >= frame_tiles) begin
+        ahb_expect(REG_STATUS, 32'h1 << STATUS_FRAME_DONE, 32'h1 << STATUS_FRAME_DONE);
+      end else begin
+        ahb_expect(REG_STATUS, 32'h1 << STATUS_FRAME_DONE, 32'h0);
+      end
+      $display("frame: %0d tiles, %0d flushes, %0d warps, %0d flits checked", tiles_seen,
+               model.flushes(), warps_checked, flits_checked);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Resets
+
+    function automatic int core_reset_cycles();
+      int cycles = CORE_RESET_CYCLES;
+      int cover_ahb = int'($ceil(4.0 * HCLK_PERIOD / core_period)) + 1;
+      return (cover_ahb > cycles) ? cover_ahb : cycles;
+    endfunction
+
+    task automatic power_on_reset();
+      core_rst_n = 1'b0;
+      hresetn = 1'b0;
+      trst_n = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+      repeat (core_reset_cycles()) @(posedge core_clk);
+      @(posedge hclk);
+      hresetn <= 1'b1;
+      @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      u_tap.move(1'b0);
+      wait_core_ready();
+    endtask
+
+    // Held at the minimum length. While it is held, the slices' queues are
+    // replaced by fresh tiles so that the first beat waits at the port for
+    // the first cycle of pix_ready.
+    task automatic core_reset(input int cycles, input int fresh_tiles, input bit workload_tiles);
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      repeat (RESET_QUIET_EDGES + 1) @(posedge core_clk);
+      foreach (beats[s]) begin
+        beats[s].delete();
+        ready_rise_cycle[s] = -1;
+        first_accept_cycle[s] = -1;
+        for (int t = 0; t < fresh_tiles; t++) begin
+          if (workload_tiles) begin
+            make_workload_tile(s);
+          end else begin
+            pick_materials(12);
+            make_random_tile(40);
+          end
+          push_tile(s);
+        end
+      end
+      frame_known = 1'b0;
+      repeat (cycles - RESET_QUIET_EDGES - 1) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+    endtask
+
+    // the first beat goes in at the first edge that sees pix_ready
+    task automatic check_first_beats(input longint released);
+      repeat (64) @(posedge core_clk);
+      foreach (beats[s]) begin
+        if (ready_rise_cycle[s] < 0) begin
+          fail($sformatf("slice %0d: pix_ready still low 64 cycles after the core reset", s));
+        end else if (first_accept_cycle[s] != ready_rise_cycle[s]) begin
+          fail($sformatf("slice %0d: pix_ready rose at cycle %0d but the first beat went in at %0d", s,
+                         ready_rise_cycle[s] - released, first_accept_cycle[s] - released));
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // TAP
+
+    task automatic tap_read_idcode_from_reset();
+      logic [63:0] data_out;
+      u_tap.move(1'b0);
+      u_tap.scan_dr(32, 64'h0, data_out);
+      if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE %h after reset", data_out[31:0]));
+    endtask
+
+    task automatic tap_instruction(input logic [3:0] code);
+      logic [3:0] captured;
+      u_tap.scan_ir(code, captured);
+      if (captured !== 4'b0001) fail($sformatf("TAP: IR captured %b", captured));
+    endtask
+
+    task automatic tap_scan_cfg(input logic [1:0] value, output logic [1:0] captured);
+      logic [63:0] data_out;
+      tap_instruction(IR_SCAN_CFG);
+      u_tap.scan_dr(2, 64'(value), data_out);
+      captured = data_out[1:0];
+    endtask
+
+    task automatic tap_bist_start();
+      logic [63:0] data_out;
+      tap_instruction(IR_BIST_START);
+      u_tap.scan_dr(1, 64'h1, data_out);
+    endtask
+
+    task automatic tap_bist_result(input int slice, input int macro, output logic [48:0] result);
+      logic [63:0] data_out;
+      tap_instruction(IR_BIST_SEL);
+      u_tap.scan_dr(7, 64'((64'(slice) << 4) | 64'(macro)), data_out);
+      u_tap.idle(8);
+      tap_instruction(IR_BIST_RESULT);
+      u_tap.scan_dr(49, 64'h0, data_out);
+      result = data_out[48:0];
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Traffic helpers
+
+    // SEs change pace every 150 cycles and sometimes stop for a while
+    task automatic throttle_credits(input int stop_percent, input int low, input int high);
+      while (throttle_on) begin
+        foreach (drain_percent[se]) begin
+          if (($urandom % 100) < stop_percent) drain_percent[se] = 0;
+          else drain_percent[se] = low + $urandom % (high - low + 1);
+        end
+        repeat (150) @(posedge core_clk);
+      end
+      foreach (drain_percent[se]) drain_percent[se] = 100;
+    endtask
+
+    task automatic run_random_traffic(input int tiles_per_slice, input int limit_cycles);
+      foreach (beats[s]) begin
+        offer_percent[s] = 70 + $urandom % 31;
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          case ((s + t) % 5)
+            0: begin
+              pick_materials(12);
+              make_random_tile(70);
+            end
+            1: make_exact_tile(BINS);
+            2: make_exact_tile(BINS + 1);
+            3: make_exact_tile(BINS + 4);
+            default: begin
+              pick_materials(6);
+              make_random_tile(0);
+            end
+          endcase
+          push_tile(s);
+        end
+      end
+      throttle_on = 1'b1;
+      fork
+        throttle_credits(10, 20, 100);
+      join_none
+      wait_idle(limit_cycles);
+      throttle_on = 1'b0;
+      repeat (160) @(posedge core_clk);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Runs
+
+    task automatic run_workload();
+      int frame_tiles;
+      int tiles_per_slice = 8;
+      int tile_cycles = 0;
+      realtime traffic_start;
+
+      power_on_reset();
+      load_workload_table();
+      frame_tiles = SLICES * tiles_per_slice;
+      start_frame(12, 0, frame_tiles);
+
+      foreach (beats[s]) begin
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          make_workload_tile(s);
+          push_tile(s);
+        end
+      end
+      measure = 1'b1;
+      traffic_start = $realtime;
+      wait_idle(tiles_per_slice * TILE_BEATS * 2);
+      measure = 1'b0;
+      $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
+      $display("FIGURE traffic_end_ns %0d", int'($realtime));
+
+      // steady state: every tile after the first, both at the input and at the output
+      foreach (tile_in_cycle[s]) begin
+        if (tile_in_cycle[s].size() != tiles_per_slice || tile_out_cycle[s].size() != tiles_per_slice) begin
+          fail($sformatf("slice %0d: %0d tiles in and %0d out, expected %0d", s, tile_in_cycle[s].size(),
+                         tile_out_cycle[s].size(), tiles_per_slice));
+        end
+        for (int t = 1; t + 1 < tile_in_cycle[s].size(); t++) begin
+          int gap = int'(tile_in_cycle[s][t + 1] - tile_in_cycle[s][t]);
+          if (gap > tile_cycles) tile_cycles = gap;
+        end
+        for (int t = 1; t + 1 < tile_out_cycle[s].size(); t++) begin
+          int gap = int'(tile_out_cycle[s][t + 1] - tile_out_cycle[s][t]);
+          if (gap > tile_cycles) tile_cycles = gap;
+        end
+      end
+      $display("FIGURE tile_cycles %0d", tile_cycles);
+      $display("FIGURE tile_latency_cycles %0d", worst_latency);
+      if (tile_cycles > TILE_CYCLES_LIMIT) fail($sformatf("tile_cycles %0d above %0d", tile_cycles, TILE_CYCLES_LIMIT));
+      if (latency_samples != SLICES * tiles_per_slice) fail($sformatf("latency measured on %0d tiles", latency_samples));
+      if (worst_latency > LATENCY_LIMIT) fail($sformatf("tile latency %0d above %0d", worst_latency, LATENCY_LIMIT));
+
+      check_frame(frame_tiles);
+      ahb_expect(REG_FLUSHES, 32'hffff, 32'h0);
+    endtask
+
+    task automatic run_random();
+      power_on_reset();
+      load_random_table();
+      start_frame(5, 1, 32'hffff);
+      run_random_traffic(5, 60000);
+      check_frame(32'hffff);
+      if (model.flushes() == 0) fail("random traffic never flushed");
+    endtask
+
+    task automatic run_flush();
+      int tiles_per_slice = 6;
+      power_on_reset();
+      load_random_table();
+      start_frame(0, 2, SLICES * tiles_per_slice);
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          case ((s + t) % tiles_per_slice)
+            0: make_exact_tile(BINS);
+            1: make_flush_inside_tile();
+            2: make_flush_across_tile();
+            3: make_exact_tile(BINS + 1);
+            4: make_exact_tile(BINS + 4);
+            default: make_exact_tile(BINS - 1);
+          endcase
+          push_tile(s);
+        end
+      end
+      wait_idle(30000);
+      check_frame(SLICES * tiles_per_slice);
+    endtask
+
+    task automatic run_conflict();
+      int tiles_per_slice = 4;
+      power_on_reset();
+      load_random_table();
+      start_frame(9, 0, SLICES * tiles_per_slice);
+      foreach (beats[s]) begin
+        offer_percent[s] = (s < 4) ? 100 : 80;
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          case ((s + t) % 4)
+            0: make_open_four_tile();
+            1: begin
+              pick_materials(4);
+              make_random_tile(0);
+            end
+            2: begin
+              pick_materials(12);
+              make_random_tile(0);
+            end
+            default: begin
+              pick_materials(BINS);
+              make_random_tile(20);
+            end
+          endcase
+          push_tile(s);
+        end
+      end
+      wait_idle(40000);
+      check_frame(SLICES * tiles_per_slice);
+    endtask
+
+    task automatic run_credit();
+      int tiles_per_slice = 3;
+      power_on_reset();
+      load_random_table();
+      start_frame(7, 3, SLICES * tiles_per_slice);
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          pick_materials((t == 1) ? BINS : 10);
+          make_random_tile(50);
+          push_tile(s);
+        end
+      end
+      throttle_on = 1'b1;
+      fork
+        throttle_credits(30, 5, 60);
+      join_none
+      wait_idle(60000);
+      throttle_on = 1'b0;
+      repeat (160) @(posedge core_clk);
+      check_frame(SLICES * tiles_per_slice);
+    endtask
+
+    // tiles that use only the given draw IDs
+    function automatic void push_draw_tiles(int first_draw, int count, int tiles);
+      foreach (beats[s]) begin
+        for (int t = 0; t < tiles; t++) begin
+          logic [7:0] draw = 8'(first_draw + $urandom % count);
+          for (int p = 0; p < LANES * TILE_BEATS; p++) begin
+            if (($urandom % 100) >= 60) draw = 8'(first_draw + $urandom % count);
+            tile_draw[p] = draw;
+          end
+          push_tile(s);
+        end
+      end
+    endfunction
+
+    task automatic run_dtwrite();
+      power_on_reset();
+      load_random_table();
+      start_frame(16, 1, 32'hffff);
+
+      // new entries while tiles of the random entries run
+      push_draw_tiles(RANDOM_FIRST_DRAW, RANDOM_MATERIALS, 4);
+      repeat (100) @(posedge core_clk);
+      for (int i = 0; i < NEW_DRAWS; i++) begin
+        dt_write(NEW_FIRST_DRAW + i, table_entry(8'(200 + i), (i * 3) % SLICES, 4000 + i));
+      end
+      if (queued_beats() == 0) fail("draw-table writes were not made during traffic");
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes to be applied");
+
+      // The new entries, while the old ones are rewritten once no beat that
+      // uses them is left at the port or in the first stages.
+      push_draw_tiles(NEW_FIRST_DRAW, NEW_DRAWS, 4);
+      foreach (beats[s]) begin
+        while (beats[s].size() > 4 * TILE_BEATS) @(posedge core_clk);
+      end
+      repeat (20) @(posedge core_clk);
+      for (int i = 0; i < RANDOM_MATERIALS; i++) begin
+        dt_write(RANDOM_FIRST_DRAW + i, table_entry(8'(i), (i * 5 + 1) % SLICES, 6000 + i * 3));
+      end
+      if (queued_beats() == 0) fail("draw-table writes were not made during traffic");
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes to be applied");
+
+      // the rewritten entries
+      push_draw_tiles(RANDOM_FIRST_DRAW, RANDOM_MATERIALS, 1);
+      wait_idle(20000);
+      check_frame(32'hffff);
+    endtask
+
+    task automatic run_ahb();
+      logic [31:0] unmapped [8] = '{32'h008, 32'h00C, 32'h024, 32'h044, 32'h100, 32'h3FC, 32'h800, 32'hFFC};
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+
+      power_on_reset();
+
+      // identity, status and its alias above the decoded bits
+      ahb_expect(REG_ID, 32'hffffffff, ID_VALUE);
+      ahb_expect(32'h0000_1000 | REG_ID, 32'hffffffff, ID_VALUE);
+      ahb_expect(REG_STATUS, 32'h7f, 32'h0);
+
+      // read and write registers
+      ahb_write(REG_SCREEN, 32'h0000_02A5);
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h2A5);
+      ahb_write(REG_SCREEN, 32'h0000_015A);
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h15A);
+      ahb_write(REG_FRAME_TILES, 32'h0000_A5C3);
+      ahb_expect(REG_FRAME_TILES, 32'hffff, 32'hA5C3);
+      ahb_write(REG_BIST_SEL, 32'h0000_005B);
+      ahb_expect(REG_BIST_SEL, 32'h7f, 32'h5B);
+
+      // any size but a word gets ERROR and changes nothing
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        ahb_access(1'b1, REG_SCREEN, 32'h0000_0000, 3'(size), data, error, aborted);
+        if (!error) fail($sformatf("AHB write of size %0d to SCREEN: no ERROR", size));
+        ahb_access(1'b0, REG_SCREEN, 32'h0, 3'(size), data, error, aborted);
+        if (!error) fail($sformatf("AHB read of size %0d from SCREEN: no ERROR", size));
+        ahb_access(1'b0, REG_ID, 32'h0, 3'(size), data, error, aborted);
+        if (!error) fail($sformatf("AHB read of size %0d from ID: no ERROR", size));
+        ahb_access(1'b1, REG_FRAME_TILES, 32'h0000_0000, 3'(size), data, error, aborted);
+        if (!error) fail($sformatf("AHB write of size %0d to FRAME_TILES: no ERROR", size));
+      end
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h15A);
+      ahb_expect(REG_FRAME_TILES, 32'hffff, 32'hA5C3);
+
+      // unmapped offsets read zero and ignore writes
+      foreach (unmapped[i]) begin
+        ahb_write(unmapped[i], 32'hFFFF_FFFF);
+        ahb_expect(unmapped[i], 32'hffffffff, 32'h0);
+      end
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h15A);
+
+      // draw-table entries read zero
+      dt_write(7, table_entry(8'h33, 2, 77));
+      ahb_expect(REG_DRAW_TABLE + 32'd28, 32'hffffffff, 32'h0);
+
+      // counters over a short frame with one flush per slice
+      load_random_table();
+      start_frame(3, 1, SLICES * 2);
+      ahb_expect(REG_TILES_DONE, 32'hffff, 32'h0);
+      ahb_expect(REG_FLUSHES, 32'hffff, 32'h0);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_FRAME_DONE, 32'h0);
+      foreach (beats[s]) begin
+        make_exact_tile(BINS + 1);
+        push_tile(s);
+      end
+      wait_idle(8000);
+      check_frame(SLICES * 2);
+      foreach (beats[s]) begin
+        pick_materials(8);
+        make_random_tile(80);
+        push_tile(s);
+      end
+      wait_idle(8000);
+      check_frame(SLICES * 2);
+
+      // a new frame clears the counters and frame done
+      start_frame(3, 1, SLICES * 2);
+      ahb_expect(REG_TILES_DONE, 32'hffff, 32'h0);
+      ahb_expect(REG_FLUSHES, 32'hffff, 32'h0);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_FRAME_DONE, 32'h0);
+    endtask
+
+    // STATUS polled from busy until done; returns the busy time seen
+    task automatic wait_bist(output realtime busy_ns);
+      logic [31:0] status;
+      realtime start = $realtime;
+      realtime busy_from = -1;
+      busy_ns = 0;
+      forever begin
+        read_status(status);
+        if (status[STATUS_BIST_BUSY]) begin
+          if (busy_from < 0) busy_from = $realtime;
+          last_busy_time = $realtime;
+        end
+        if (busy_from >= 0 && status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) break;
+        if ($realtime - start > 20000) begin
+          fail($sformatf("BIST not done after 20 us, STATUS %h", status));
+          break;
+        end
+      end
+      if (busy_from >= 0) busy_ns = $realtime - busy_from;
+      $display("wait_bist: busy from %0.1f to %0.1f, %0.1f ns", busy_from, $realtime, busy_ns);
+      if (status[STATUS_BIST_FAIL]) fail("BIST failed on good memories");
+    endtask
+
+    task automatic check_bist_records_ahb();
+      int macros [4] = '{0, 3, 4, 11};
+      for (int s = 0; s < SLICES; s += 7) begin
+        foreach (macros[i]) begin
+          ahb_write(REG_BIST_SEL, 32'((s << 4) | macros[i]));
+          ahb_expect(REG_BIST_SEL, 32'h7f, 32'((s << 4) | macros[i]));
+          ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+          ahb_expect(REG_BIST_REC1, 32'hffffffff, 32'h0);
+          ahb_expect(REG_BIST_REC2, 32'h3, 32'h0);
+        end
+      end
+    endtask
+
+    task automatic check_bist_result_tap(input int slice, input int macro);
+      logic [48:0] result;
+      tap_bist_result(slice, macro, result);
+      if (result[0] || !result[1] || result[2] || result[48:3] != '0) begin
+        fail($sformatf("TAP BIST_RESULT %h for slice %0d macro %0d", result, slice, macro));
+      end
+    endtask
+
+    task automatic run_bist();
+      realtime single_ns;
+      realtime both_ns;
+      logic [31:0] status;
+      logic [63:0] data_out;
+
+      power_on_reset();
+
+      // over the TAP, with a tile waiting at the port during the run
+      tap_bist_start();
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the TAP start");
+      model.lookup.clear();
+      foreach (beats[s]) begin
+        first_accept_cycle[s] = -1;
+        pick_materials(4);
+        make_random_tile(50);
+        push_tile(s);
+      end
+      wait_bist(single_ns);
+
+      // STATUS trails the core by a few hclk cycles and a read takes two more
+      repeat (20) @(posedge core_clk);
+      foreach (beats[s]) begin
+        if (first_accept_cycle[s] < 0) begin
+          fail($sformatf("slice %0d took no pixel after BIST", s));
+        end else if (first_accept_time[s] < last_busy_time - 6 * HCLK_PERIOD) begin
+          fail($sformatf("slice %0d took a pixel at %0t ns during BIST (busy until %0t ns)", s,
+                         first_accept_time[s], last_busy_time));
+        end
+      end
+      check_bist_result_tap(0, 0);
+      check_bist_records_ahb();
+
+      // a BIST run leaves every entry at zero: the waiting tile goes to SE 0
+      wait_idle(4000);
+      frame_known = 1'b0;
+
+      // over AHB
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      model.lookup.clear();
+      wait_bist(single_ns);
+      $display("BIST run: %0d ns busy", int'(single_ns));
+      check_bist_records_ahb();
+      check_bist_result_tap(7, 11);
+
+      // both at once: Update-DR comes 15 tck cycles after this edge
+      u_tap.move(1'b0);
+      fork
+        begin
+          tap_instruction(IR_BIST_START);
+          u_tap.scan_dr(1, 64'h1, data_out);
+        end
+        begin
+          #(600.0 - 6.0);
+          ahb_write(REG_BIST_CTRL, 32'h1);
+        end
+      join
+      model.lookup.clear();
+      wait_bist(both_ns);
+      $display("BIST with two starts: %0d ns busy", int'(both_ns));
+      if (both_ns > single_ns * 1.5) fail("a TAP start and an AHB start gave two BIST runs");
+      repeat (1000) @(posedge core_clk);
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) fail("a second BIST run started after the first");
+      check_bist_result_tap(3, 5);
+
+      // entries are rewritten after BIST and pixels go where they did before
+      load_random_table();
+      start_frame(4, 0, SLICES);
+      foreach (beats[s]) begin
+        pick_materials(20);
+        make_random_tile(50);
+        push_tile(s);
+      end
+      wait_idle(6000);
+      check_frame(SLICES);
+    endtask
+
+    // one access with a core reset starting `offset` core cycles after its address phase
+    task automatic sweep_core_access(input bit write, input int offset);
+      logic [31:0] old_value = 32'h0000_0100 | 32'(offset);
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      bit aborted;
+      int waits;
+
+      ahb_write(REG_SCREEN, old_value);
+      @(posedge hclk);
+      fork
+        u_ahb.transfer(write, REG_SCREEN, 32'h0000_0200 | 32'(offset), 3'd2, data, error, aborted, waits);
+        begin
+          @(posedge hclk);
+          repeat (offset) @(posedge core_clk);
+          core_rst_n <= 1'b0;
+          repeat (core_reset_cycles()) @(posedge core_clk);
+          core_rst_n <= 1'b1;
+        end
+      join
+      if (aborted) fail("AHB access aborted without hresetn");
+      if (!write && !error && (data & 32'h3ff) != old_value) begin
+        fail($sformatf("read cut by a core reset at %0d returned %h, expected %h or ERROR", offset, data, old_value));
+      end
+
+      wait_core_ready();
+      read_status(status);
+      if (status[STATUS_ABORT] != error) begin
+        fail($sformatf("core reset at %0d: response %s but STATUS.abort %0d", offset, error ? "ERROR" : "OKAY",
+                       status[STATUS_ABORT]));
+      end
+      if (status[STATUS_ABORT]) begin
+        ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+        ahb_expect(REG_STATUS, 32'h1 << STATUS_ABORT, 32'h0);
+      end
+      ahb_write(REG_SCREEN, 32'h0000_0300 | 32'(offset));
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h0000_0300 | 32'(offset));
+    endtask
+
+    task automatic run_reset_core();
+      longint released;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [48:0] result;
+      bit error;
+      bit aborted;
+
+      power_on_reset();
+      load_workload_table();
+      load_random_table();
+
+      // random start state: traffic with back-pressure
+      start_frame(6, 1, 32'hffff);
+      foreach (beats[s]) begin
+        offer_percent[s] = 90;
+        pick_materials(16);
+        make_random_tile(50);
+        push_tile(s);
+        make_exact_tile(BINS + 1);
+        push_tile(s);
+      end
+      foreach (drain_percent[se]) drain_percent[se] = 40;
+      repeat (400 + $urandom % 200) @(posedge core_clk);
+
+      // Core reset in mid-traffic. SEs keep their credits afterwards, so each
+      // must get exactly its 8 flits from full counters.
+      foreach (offer_percent[s]) offer_percent[s] = 100;
+      core_reset(core_reset_cycles(), 2, 1'b1);
+      foreach (drain_percent[se]) drain_percent[se] = 0;
+      released = cycle;
+      check_first_beats(released);
+      repeat (TILE_BEATS + 64) @(posedge core_clk);
+      foreach (se_in_flight[se]) begin
+        if (se_in_flight[se] != SE_CREDITS) begin
+          fail($sformatf("SE %0d: %0d flits after the core reset with no credit returned, expected %0d", se,
+                         se_in_flight[se], SE_CREDITS));
+        end
+      end
+      foreach (drain_percent[se]) drain_percent[se] = 100;
+      wait_idle(6000);
+
+      // a core access during a long core reset ends with ERROR, a local one is served
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      repeat (20) @(posedge hclk);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_CORE_RESET, 32'h1 << STATUS_CORE_RESET);
+      ahb_expect(REG_ID, 32'hffffffff, ID_VALUE);
+      ahb_access(1'b0, REG_SCREEN, 32'h0, 3'd2, data, error, aborted);
+      if (!error) fail("core register read during core reset: no ERROR");
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_ABORT, 32'h1 << STATUS_ABORT);
+      ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_ABORT, 32'h0);
+
+      // a TAP BIST start during the core reset is lost, and the result reads zero
+      tap_bist_start();
+      tap_bist_result(2, 6, result);
+      if (result != '0) fail($sformatf("TAP BIST_RESULT %h during core reset", result));
+      @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      wait_core_ready();
+      repeat (200) @(posedge hclk);
+      ahb_expect(REG_STATUS, 32'h3 << STATUS_BIST_BUSY, 32'h0);
+
+      // the core reset swept over every core cycle of a core-register access
+      for (int offset = 0; offset < 24; offset++) sweep_core_access(1'b0, offset);
+      for (int offset = 0; offset < 24; offset++) sweep_core_access(1'b1, offset);
+
+      // traffic again from a known frame
+      start_frame(6, 1, SLICES);
+      foreach (beats[s]) begin
+        pick_materials(BINS);
+        make_random_tile(40);
+        push_tile(s);
+      end
+      wait_idle(6000);
+      check_frame(SLICES);
+    endtask
+
+    task automatic run_reset_ahb();
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+
+      power_on_reset();
+      load_random_table();
+      start_frame(5, 0, 32'hffff);
+
+      // pixel traffic runs on through every AHB reset
+      foreach (beats[s]) begin
+        offer_percent[s] = 95;
+        pick_materials(16);
+        make_random_tile(60);
+        push_tile(s);
+        make_exact_tile(BINS);
+        push_tile(s);
+      end
+
+      // hresetn in mid-transfer, then a NONSEQ write in the first cycle after it
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [31:0] old_value = 32'h0000_0040 | 32'(offset);
+        logic [31:0] cut = 32'h0000_0280 | 32'(offset);
+        logic [31:0] first = 32'h0000_0300 | 32'(offset);
+        ahb_write(REG_FRAME_TILES, old_value);
+        @(posedge hclk);
+        fork
+          u_ahb.transfer(1'b1, REG_FRAME_TILES, cut, 3'd2, data, error, aborted, waits);
+          begin
+            repeat (offset) @(posedge hclk);
+            hresetn <= 1'b0;
+            repeat (AHB_RESET_CYCLES) @(posedge hclk);
+          end
+        join
+
+        // released on this edge together with the first address phase
+        hresetn <= 1'b1;
+        if (offset % 2 == 0) begin
+          u_ahb.transfer(1'b0, REG_FRAME_TILES, 32'h0, 3'd2, data, error, aborted, waits);
+          if (error || aborted) fail($sformatf("first read after hresetn (%0d): error %0d", offset, error));
+          if ((data & 32'hffff) != old_value && (data & 32'hffff) != cut) begin
+            fail($sformatf("FRAME_TILES %h after a write cut by hresetn, expected %h or %h", data, old_value, cut));
+          end
+        end else begin
+          u_ahb.transfer(1'b1, REG_FRAME_TILES, first, 3'd2, data, error, aborted, waits);
+          if (error || aborted) fail($sformatf("first write after hresetn (%0d): error %0d", offset, error));
+          ahb_expect(REG_FRAME_TILES, 32'hffff, first);
+        end
+      end
+      ahb_expect(REG_ID, 32'hffffffff, ID_VALUE);
+      wait_idle(20000);
+
+      // the counters of the core were not touched
+      ahb_write(REG_FRAME_TILES, 32'h0000_ffff);
+      check_frame(32'hffff);
+    endtask
+
+    task automatic run_reset_tap();
+      logic [1:0] captured;
+      logic [63:0] data_out;
+      realtime busy_ns;
+
+      power_on_reset();
+      load_random_table();
+      start_frame(8, 2, 32'hffff);
+
+      // trst_n in mid-traffic, then IDCODE straight from Test-Logic-Reset
+      foreach (beats[s]) begin
+        pick_materials(14);
+        make_random_tile(60);
+        push_tile(s);
+      end
+      tap_instruction(IR_BYPASS);
+      u_tap.scan_dr(9, 64'h1A5, data_out);
+      if (data_out[8:0] !== 9'h14A) fail($sformatf("TAP BYPASS shifted out %h", data_out[8:0]));
+      #(13.0);
+      trst_n = 1'b0;
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+      tap_read_idcode_from_reset();
+      wait_idle(6000);
+
+      // a BIST run goes on to its end through trst_n
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      model.lookup.clear();
+      #(101.0);
+      trst_n = 1'b0;
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+      wait_bist(busy_ns);
+      tap_read_idcode_from_reset();
+      load_random_table();
+
+      // trst_n with tck stopped clears test_mode and bist_select
+      tap_scan_cfg(2'b11, captured);
+      tap_scan_cfg(2'b11, captured);
+      if (captured !== 2'b11) fail($sformatf("SCAN_CFG captured %b after writing 11", captured));
+      u_tap.stop();
+      #(200.0);
+      trst_n = 1'b0;
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+      #(200.0);
+      u_tap.start();
+      tap_read_idcode_from_reset();
+      tap_scan_cfg(2'b00, captured);
+      if (captured !== 2'b00) fail($sformatf("SCAN_CFG %b after trst_n with tck stopped", captured));
+
+      // functional memories are back on their own path
+      foreach (beats[s]) begin
+        pick_materials(BINS);
+        make_random_tile(30);
+        push_tile(s);
+      end
+      wait_idle(6000);
+      check_frame(32'hffff);
+    endtask
+
+    task automatic run_reset_all();
+      longint released;
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+
+      power_on_reset();
+      load_random_table();
+      start_frame(5, 1, 32'hffff);
+      foreach (beats[s]) begin
+        offer_percent[s] = 85;
+        pick_materials(20);
+        make_random_tile(50);
+        push_tile(s);
+        make_exact_tile(BINS + 4);
+        push_tile(s);
+      end
+      foreach (drain_percent[se]) drain_percent[se] = 50;
+      repeat (300 + $urandom % 300) @(posedge core_clk);
+
+      // all three at once, each released at its own minimum
+      foreach (offer_percent[s]) offer_percent[s] = 100;
+      foreach (drain_percent[se]) drain_percent[se] = 100;
+      @(posedge hclk);
+      hresetn <= 1'b0;
+      trst_n = 1'b0;
+      fork
+        core_reset(core_reset_cycles(), 2, 1'b0);
+        begin
+          #(TAP_RESET_NS);
+          trst_n = 1'b1;
+          tap_read_idcode_from_reset();
+        end
+        begin
+          repeat (AHB_RESET_CYCLES) @(posedge hclk);
+          hresetn <= 1'b1;
+          u_ahb.transfer(1'b1, REG_STATUS, 32'h1 << STATUS_ABORT, 3'd2, data, error, aborted, waits);
+          if (error || aborted) fail("first AHB write after hresetn failed");
+          ahb_expect(REG_ID, 32'hffffffff, ID_VALUE);
+        end
+      join
+      released = cycle;
+      check_first_beats(released);
+      wait_core_ready();
+      ahb_write(REG_SCREEN, 32'h0000_0123);
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h123);
+      wait_idle(8000);
+
+      start_frame(5, 1, SLICES);
+      foreach (beats[s]) begin
+        pick_materials(10);
+        make_random_tile(50);
+        push_tile(s);
+      end
+      wait_idle(6000);
+      check_frame(SLICES);
+    endtask
+
+  endclass
+
+  bench_program runs;
+
+  // ---------------------------------------------------------------------
+  // Main
+
+  function automatic void finish_run();
+    foreach (se_overruns[se]) begin
+      if (se_overruns[se] != 0) fail($sformatf("SE %0d: more than %0d flits in flight", se, SE_CREDITS));
+    end
+    if (ahb_protocol_errors != 0) fail($sformatf("%0d AHB protocol errors", ahb_protocol_errors));
+    if (model.pending_warps() != 0) fail($sformatf("%0d expected warps never arrived", model.pending_warps()));
+    if (open_warps() != 0) fail("a warp never got its tail flit");
+    if (warps_checked == 0 && test_name != "ahb") fail("no warp was checked");
+    $display("%0d warps and %0d flits checked, %0d flushes in the last frame", warps_checked, flits_checked,
+             model.flushes());
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // watchdog
+  initial begin
+    automatic realtime limit = 400000.0;
+    #(limit);
+    $display("BENCH FAIL watchdog: run %s still going at %0t ns", test_name, $realtime);
+    $finish;
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    throttle_on = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("run %s, core clock %0.3f ns, %0d bins", test_name, core_period, BINS);
+
+    runs = new();
+    case (test_name)
+      "workload": runs.run_workload();
+      "random": runs.run_random();
+      "flush": runs.run_flush();
+      "conflict": runs.run_conflict();
+      "credit": runs.run_credit();
+      "dtwrite": runs.run_dtwrite();
+      "ahb": runs.run_ahb();
+      "bist": runs.run_bist();
+      "reset_core": runs.run_reset_core();
+      "reset_ahb": runs.run_reset_ahb();
+      "reset_tap": runs.run_reset_tap();
+      "reset_all": runs.run_reset_all();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

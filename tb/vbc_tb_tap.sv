@@ -1,0 +1,116 @@
+// IEEE 1149.1 driver for the bench, with a test clock that can be stopped
+module vbc_tb_tap (
+  output logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+
+  localparam realtime HALF_PERIOD = 20.0;
+
+  bit running;
+
+  initial begin
+    tck = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    running = 1'b1;
+  end
+
+  // tck parks low while stopped
+  always begin
+    if (!running) begin
+      @(posedge running);
+    end
+    #(HALF_PERIOD) tck = 1'b1;
+    #(HALF_PERIOD) tck = 1'b0;
+  end
+
+  task automatic stop();
+    @(negedge tck);
+    running = 1'b0;
+  endtask
+
+  task automatic start();
+    running = 1'b1;
+  endtask
+
+  // One process clocks TMS and TDI and callers post to it, which keeps the
+  // bench small: Verilator copies a timed task into every place that calls it.
+  typedef enum int {MOVE, IDLE, SCAN_IR, SCAN_DR} operation_t;
+
+  bit request_pending;
+  operation_t request_operation;
+  int request_length;
+  logic [63:0] request_data;
+  logic [63:0] response_data;
+
+  initial request_pending = 1'b0;
+
+  task automatic post(input operation_t operation, input int length, input logic [63:0] data,
+                      output logic [63:0] result);
+    request_operation = operation;
+    request_length = length;
+    request_data = data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    result = response_data;
+  endtask
+
+  // TMS and TDI change on the falling edge, TDO is taken on the rising edge
+  task automatic step(input bit mode, input bit data, output bit out);
+    @(negedge tck);
+    tms <= mode;
+    tdi <= data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  // A scan starts and ends in Run-Test/Idle and leaves Shift through
+  // Exit1 and Update.
+  always begin
+    bit out;
+
+    wait (request_pending);
+    response_data = '0;
+    case (request_operation)
+      MOVE: step(request_data[0], 1'b0, out);
+      IDLE: for (int i = 0; i < request_length; i++) step(1'b0, 1'b0, out);
+      default: begin
+        step(1'b1, 1'b0, out);
+        if (request_operation == SCAN_IR) step(1'b1, 1'b0, out);
+        step(1'b0, 1'b0, out);
+        step(1'b0, 1'b0, out);
+        for (int i = 0; i < request_length; i++) begin
+          step(i == request_length - 1, request_data[i], out);
+          response_data[i] = out;
+        end
+        step(1'b1, 1'b0, out);
+        step(1'b0, 1'b0, out);
+      end
+    endcase
+    request_pending = 1'b0;
+  end
+
+  task automatic move(input bit mode);
+    logic [63:0] result;
+    post(MOVE, 1, 64'(mode), result);
+  endtask
+
+  task automatic idle(input int cycles);
+    logic [63:0] result;
+    post(IDLE, cycles, 64'h0, result);
+  endtask
+
+  // From Run-Test/Idle
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] result;
+    post(SCAN_IR, 4, 64'(code), result);
+    captured = result[3:0];
+  endtask
+
+  task automatic scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    post(SCAN_DR, length, data_in, data_out);
+  endtask
+
+endmodule
