@@ -64,7 +64,7 @@ What one reset does to the other domains:
      - no effect
      - the TAP goes to Test-Logic-Reset with IDCODE selected, and ``test_mode`` and ``bist_select`` go low at once, without a ``tck`` edge
 
-``pix_ready`` and every ``warp_valid`` are low from the fourth ``core_clk`` edge after ``core_rst_n`` falls. No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low and no ``warp_valid`` is high while the core domain is in reset, and ``ahb_hreadyout`` is high with OKAY responses to local registers only while the core domain is in reset.
+``pix_ready`` and every ``warp_valid`` are low from the sixth ``core_clk`` edge after ``core_rst_n`` falls. No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low and no ``warp_valid`` is high while the core domain is in reset, and ``ahb_hreadyout`` is high with OKAY responses to local registers only while the core domain is in reset.
 
 Pixel input (south edge)
 ------------------------

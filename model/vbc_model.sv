@@ -15,10 +15,6 @@ package vbc_model;
     bit tile_last;
     bit tile_flushed;
     longint tile_end_cycle;
-
-    function int flits();
-      return (slots.size() + LANES - 1) / LANES;
-    endfunction
   endclass
 
   class draw_table;
@@ -82,7 +78,6 @@ package vbc_model;
     int beat;
     int tile;
     int flushes;
-    int tiles_finished;
     logic [15:0] coords;
     bit coords_known;
     bit part_first;
@@ -109,7 +104,6 @@ package vbc_model;
       beat = 0;
       tile = 0;
       flushes = 0;
-      tiles_finished = 0;
       bin_count = 0;
       first_warp = null;
       foreach (bin_slots[b]) bin_slots[b].delete();
@@ -172,7 +166,6 @@ package vbc_model;
           first_warp.tile_end_cycle = cycle;
           first_warp.tile_flushed = flushed;
         end
-        tiles_finished++;
         tile++;
       end
     endfunction
@@ -246,7 +239,6 @@ package vbc_model;
       foreach (slices[s]) begin
         slices[s].tiles.start(width_field, interleave);
         slices[s].flushes = 0;
-        slices[s].tiles_finished = 0;
       end
     endfunction
 

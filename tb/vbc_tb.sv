@@ -165,7 +165,6 @@ module vbc_tb;
   // shader engines
   int drain_percent [SLICES];
   int se_in_flight [SLICES];
-  int se_received [SLICES];
   int se_overruns [SLICES];
 
   for (genvar se = 0; se < SLICES; se++) begin : g_se
@@ -176,7 +175,6 @@ module vbc_tb;
       .drain_percent(drain_percent[se]),
       .credit(warp_credit[se]),
       .in_flight(se_in_flight[se]),
-      .received(se_received[se]),
       .overruns(se_overruns[se])
     );
   end
@@ -184,22 +182,24 @@ module vbc_tb;
   // ---------------------------------------------------------------------
   // Clocks
 
+  // The core clock's high phase is rounded down to the picosecond.
   initial begin
     core_clk = 1'b0;
-    hclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
     core_high = real'(int'(core_period * 500.0)) / 1000.0;
     core_low = core_period - core_high;
+    forever begin
+      #(core_low) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
+    end
   end
 
-  always begin
-    #(core_low) core_clk = 1'b1;
-    #(core_high) core_clk = 1'b0;
-  end
-
-  always begin
-    #(HCLK_PERIOD / 2.0) hclk = 1'b1;
-    #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+  initial begin
+    hclk = 1'b0;
+    forever begin
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -211,7 +211,7 @@ module vbc_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("BENCH FAIL %0t ns: %s", $realtime, text);
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
     if (errors >= 8) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
@@ -225,7 +225,6 @@ module vbc_tb;
   int offer_percent [SLICES];
   longint cycle;
   int reset_edges;
-  longint accepted [SLICES];
   longint first_accept_cycle [SLICES];
   realtime first_accept_time [SLICES];
   longint ready_rise_cycle [SLICES];
@@ -245,9 +244,10 @@ module vbc_tb;
   int open_flits [SLICES];
   longint open_head_cycle [SLICES];
   int warps_checked;
+  int input_stalls;
+  int credit_limited;
   int flits_checked;
   int tiles_seen;
-  bit frame_known;
 
   initial begin
     pix_valid = '0;
@@ -258,14 +258,14 @@ module vbc_tb;
     worst_latency = 0;
     latency_samples = 0;
     warps_checked = 0;
+    input_stalls = 0;
+    credit_limited = 0;
     flits_checked = 0;
     tiles_seen = 0;
-    frame_known = 1'b0;
     errors = 0;
     foreach (offer_percent[s]) begin
       offer_percent[s] = 100;
       drain_percent[s] = 100;
-      accepted[s] = 0;
       first_accept_cycle[s] = -1;
       first_accept_time[s] = 0;
       ready_rise_cycle[s] = -1;
@@ -344,13 +344,13 @@ module vbc_tb;
     // accepted beats
     for (int s = 0; s < SLICES; s++) begin
       if (core_rst_n && pix_ready[s] && ready_rise_cycle[s] < 0) ready_rise_cycle[s] = cycle;
+      if (core_rst_n && pix_valid[s] && !pix_ready[s]) input_stalls++;
       if (pix_valid[s] && pix_ready[s]) begin
         if (beats[s].size() == 0) begin
           fail($sformatf("slice %0d accepted a beat the bench did not offer", s));
         end else begin
           if (core_rst_n) begin
             model.slices[s].beat_in(beats[s][0], cycle);
-            accepted[s]++;
             if (first_accept_cycle[s] < 0) begin
               first_accept_cycle[s] = cycle;
               first_accept_time[s] = $realtime;
@@ -378,6 +378,7 @@ module vbc_tb;
         count = int'(flit[FLIT_COUNT_LSB +: 2]) + 1;
         source = int'(flit[FLIT_SRC_LSB +: 3]);
         flits_checked++;
+        if (se_in_flight[se] >= SE_CREDITS - 1) credit_limited++;
 
         if ($isunknown(flit[FLIT_BITS-1:FLIT_HEAD]) || $isunknown(tag)) begin
           fail($sformatf("SE %0d: unknown bits in flit control %b or tag %h", se,
@@ -522,12 +523,13 @@ module vbc_tb;
                                input string what);
       logic [31:0] status;
       realtime start = $realtime;
-      forever begin
+      bit done = 1'b0;
+      while (!done) begin
         read_status(status);
-        if ((status & mask) == value) break;
-        if ($realtime - start > limit_ns) begin
+        done = ((status & mask) == value);
+        if (!done && $realtime - start > limit_ns) begin
           fail($sformatf("timed out waiting for %s, STATUS %h", what, status));
-          break;
+          done = 1'b1;
         end
       end
     endtask
@@ -758,7 +760,6 @@ module vbc_tb;
       ahb_write(REG_FRAME_CTRL, 32'h1);
       model.start_frame(width_field, interleave);
       tiles_seen = 0;
-      frame_known = 1'b1;
     endtask
 
     // counters against the model once the traffic has drained
@@ -822,8 +823,7 @@ module vbc_tb;
           push_tile(s);
         end
       end
-      frame_known = 1'b0;
-      repeat (cycles - RESET_QUIET_EDGES - 1) @(posedge core_clk);
+        repeat (cycles - RESET_QUIET_EDGES - 1) @(posedge core_clk);
       core_rst_n <= 1'b1;
     endtask
 
@@ -880,7 +880,7 @@ module vbc_tb;
     endtask
 
     // ---------------------------------------------------------------------
-    // Traffic helpers
+    // Traffic shaping
 
     // SEs change pace every 150 cycles and sometimes stop for a while
     task automatic throttle_credits(input int stop_percent, input int low, input int high);
@@ -1188,21 +1188,20 @@ module vbc_tb;
       logic [31:0] status;
       realtime start = $realtime;
       realtime busy_from = -1;
-      busy_ns = 0;
-      forever begin
+      bit done = 1'b0;
+      while (!done) begin
         read_status(status);
         if (status[STATUS_BIST_BUSY]) begin
           if (busy_from < 0) busy_from = $realtime;
           last_busy_time = $realtime;
         end
-        if (busy_from >= 0 && status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) break;
-        if ($realtime - start > 20000) begin
+        done = (busy_from >= 0 && status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]);
+        if (!done && $realtime - start > 20000) begin
           fail($sformatf("BIST not done after 20 us, STATUS %h", status));
-          break;
+          done = 1'b1;
         end
       end
-      if (busy_from >= 0) busy_ns = $realtime - busy_from;
-      $display("wait_bist: busy from %0.1f to %0.1f, %0.1f ns", busy_from, $realtime, busy_ns);
+      busy_ns = (busy_from >= 0) ? $realtime - busy_from : 0;
       if (status[STATUS_BIST_FAIL]) fail("BIST failed on good memories");
     endtask
 
@@ -1253,17 +1252,16 @@ module vbc_tb;
         if (first_accept_cycle[s] < 0) begin
           fail($sformatf("slice %0d took no pixel after BIST", s));
         end else if (first_accept_time[s] < last_busy_time - 6 * HCLK_PERIOD) begin
-          fail($sformatf("slice %0d took a pixel at %0t ns during BIST (busy until %0t ns)", s,
+          fail($sformatf("slice %0d took a pixel at %0.1f ns during BIST (busy until %0.1f ns)", s,
                          first_accept_time[s], last_busy_time));
         end
       end
       check_bist_result_tap(0, 0);
       check_bist_records_ahb();
 
-      // a BIST run leaves every entry at zero: the waiting tile goes to SE 0
+      // every entry is zero after BIST, so the waiting tile goes to SE 0
       wait_idle(4000);
-      frame_known = 1'b0;
-
+  
       // over AHB
       ahb_write(REG_BIST_CTRL, 32'h1);
       model.lookup.clear();
@@ -1347,6 +1345,7 @@ module vbc_tb;
 
     task automatic run_reset_core();
       longint released;
+      int sweep_length;
       logic [31:0] status;
       logic [31:0] data;
       logic [48:0] result;
@@ -1370,8 +1369,8 @@ module vbc_tb;
       foreach (drain_percent[se]) drain_percent[se] = 40;
       repeat (400 + $urandom % 200) @(posedge core_clk);
 
-      // Core reset in mid-traffic. SEs keep their credits afterwards, so each
-      // must get exactly its 8 flits from full counters.
+      // Core reset in mid-traffic. The SEs then return no credit, so each
+      // must receive exactly 8 flits from the full counters.
       foreach (offer_percent[s]) offer_percent[s] = 100;
       core_reset(core_reset_cycles(), 2, 1'b1);
       foreach (drain_percent[se]) drain_percent[se] = 0;
@@ -1410,8 +1409,17 @@ module vbc_tb;
       ahb_expect(REG_STATUS, 32'h3 << STATUS_BIST_BUSY, 32'h0);
 
       // the core reset swept over every core cycle of a core-register access
-      for (int offset = 0; offset < 24; offset++) sweep_core_access(1'b0, offset);
-      for (int offset = 0; offset < 24; offset++) sweep_core_access(1'b1, offset);
+      sweep_length = 0;
+      for (int i = 0; i < 4; i++) begin
+        longint from;
+        @(posedge hclk);
+        from = cycle;
+        ahb_read(REG_SCREEN, data);
+        if (int'(cycle - from) > sweep_length) sweep_length = int'(cycle - from);
+      end
+      $display("core-register access: %0d core cycles", sweep_length);
+      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b0, offset);
+      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b1, offset);
 
       // traffic again from a known frame
       start_frame(6, 1, SLICES);
@@ -1444,7 +1452,7 @@ module vbc_tb;
         push_tile(s);
       end
 
-      // hresetn in mid-transfer, then a NONSEQ write in the first cycle after it
+      // hresetn in mid-transfer, then a NONSEQ read or write in the first cycle after it
       for (int offset = 0; offset < 10; offset++) begin
         logic [31:0] old_value = 32'h0000_0040 | 32'(offset);
         logic [31:0] cut = 32'h0000_0280 | 32'(offset);
@@ -1500,6 +1508,9 @@ module vbc_tb;
       tap_instruction(IR_BYPASS);
       u_tap.scan_dr(9, 64'h1A5, data_out);
       if (data_out[8:0] !== 9'h14A) fail($sformatf("TAP BYPASS shifted out %h", data_out[8:0]));
+      tap_instruction(IR_IDCODE);
+      u_tap.scan_dr(32, 64'h0, data_out);
+      if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE %h", data_out[31:0]));
       #(13.0);
       trst_n = 1'b0;
       #(TAP_RESET_NS);
@@ -1580,9 +1591,10 @@ module vbc_tb;
         begin
           repeat (AHB_RESET_CYCLES) @(posedge hclk);
           hresetn <= 1'b1;
-          u_ahb.transfer(1'b1, REG_STATUS, 32'h1 << STATUS_ABORT, 3'd2, data, error, aborted, waits);
-          if (error || aborted) fail("first AHB write after hresetn failed");
-          ahb_expect(REG_ID, 32'hffffffff, ID_VALUE);
+          u_ahb.transfer(1'b0, REG_ID, 32'h0, 3'd2, data, error, aborted, waits);
+          if (error || aborted || data !== ID_VALUE) begin
+            fail($sformatf("first AHB read after hresetn: %h, error %0d", data, error));
+          end
         end
       join
       released = cycle;
@@ -1617,6 +1629,7 @@ module vbc_tb;
     if (model.pending_warps() != 0) fail($sformatf("%0d expected warps never arrived", model.pending_warps()));
     if (open_warps() != 0) fail("a warp never got its tail flit");
     if (warps_checked == 0 && test_name != "ahb") fail("no warp was checked");
+    $display("%0d stalled pixel beats, %0d flits sent on the last credits", input_stalls, credit_limited);
     $display("%0d warps and %0d flits checked, %0d flushes in the last frame", warps_checked, flits_checked,
              model.flushes());
     if (errors == 0) begin
@@ -1631,7 +1644,7 @@ module vbc_tb;
   initial begin
     automatic realtime limit = 400000.0;
     #(limit);
-    $display("BENCH FAIL watchdog: run %s still going at %0t ns", test_name, $realtime);
+    $display("BENCH FAIL watchdog: run %s still going at %0.1f ns", test_name, $realtime);
     $finish;
   end
 

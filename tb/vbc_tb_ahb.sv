@@ -34,7 +34,7 @@ module vbc_tb_ahb (
 
   // One process drives the bus and callers post to it, which keeps the
   // bench small: Verilator copies a timed task into every place that calls it.
-  bit request_pending;
+  bit request_pending = 1'b0;
   bit request_write;
   logic [31:0] request_address;
   logic [31:0] request_wdata;
@@ -43,8 +43,6 @@ module vbc_tb_ahb (
   bit response_error;
   bit response_aborted;
   int response_waits;
-
-  initial request_pending = 1'b0;
 
   // The caller must be at a rising edge of hclk. The transfer ends at the
   // edge that completes its data phase, or at the first edge that sees

@@ -8,11 +8,11 @@ module vbc_tb_se
   input  int   drain_percent,
   output logic credit,
   output int   in_flight,
-  output int   received,
   output int   overruns
 );
 
   int occupancy;
+  int received;
   int returned;
 
   initial begin

@@ -8,27 +8,23 @@ module vbc_tb_tap (
 
   localparam realtime HALF_PERIOD = 20.0;
 
-  bit running;
+  bit running = 1'b1;
 
   initial begin
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    running = 1'b1;
   end
 
-  // tck parks low while stopped
+  // tck finishes its high phase and parks low while stopped
   always begin
-    if (!running) begin
-      @(posedge running);
-    end
-    #(HALF_PERIOD) tck = 1'b1;
-    #(HALF_PERIOD) tck = 1'b0;
+    #(HALF_PERIOD);
+    if (running || tck) tck = ~tck;
   end
 
   task automatic stop();
-    @(negedge tck);
     running = 1'b0;
+    wait (!tck);
   endtask
 
   task automatic start();
@@ -39,13 +35,11 @@ module vbc_tb_tap (
   // bench small: Verilator copies a timed task into every place that calls it.
   typedef enum int {MOVE, IDLE, SCAN_IR, SCAN_DR} operation_t;
 
-  bit request_pending;
+  bit request_pending = 1'b0;
   operation_t request_operation;
   int request_length;
   logic [63:0] request_data;
   logic [63:0] response_data;
-
-  initial request_pending = 1'b0;
 
   task automatic post(input operation_t operation, input int length, input logic [63:0] data,
                       output logic [63:0] result);
