@@ -14,7 +14,7 @@ module vbc_bin_match
   input  logic                                s1_valid,
   input  logic [LANES-1:0][PRIM_BITS-1:0]     s1_prim,
   input  logic [7:0]                          s1_beat,
-  input  logic [LANES-1:0][31:0]              dt_rdata,
+  input  logic [LANES-1:0][31:0]              s1_entry,
 
   input  logic [BINS-1:0]                     bin_valid,
   input  logic [BINS-1:0][MAT_BITS-1:0]       bin_material,
@@ -48,7 +48,7 @@ module vbc_bin_match
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      entry[lane] = dt_rdata[lane];
+      entry[lane] = s1_entry[lane];
       material[lane] = entry[lane][DT_MAT_LSB +: MAT_BITS];
     end
   end

@@ -18,16 +18,12 @@ module vbc_bin_tail
   input  logic                                hold,
   input  logic                                s3_free,
   input  logic                                handover,
-  input  logic                                release_table,
   input  logic [ROW_BITS:0]                   free_pointer,
-  input  logic [ROW_BITS:0]                   release_pointer,
   output logic                                take,
   output logic                                clear_hits,
   output logic                                sts_flush,
 
-  input  logic                                tile_take,
-  input  logic [TILE_COORD_BITS-1:0]          tile_x,
-  input  logic [TILE_COORD_BITS-1:0]          tile_y,
+  input  logic [2*TILE_COORD_BITS-1:0]        tile_coord,
 
   // S2 register
   input  logic                                s2_valid,
@@ -50,6 +46,8 @@ module vbc_bin_tail
   output logic [BINS-1:0][SE_BITS-1:0]        bin_se,
   output logic [BINS-1:0][STATE_BITS-1:0]     bin_state,
   output logic [BINS-1:0][ROW_BITS-1:0]       bin_head,
+  output logic [BINS-1:0][ROW_BITS-1:0]       bin_second,
+  output logic [BINS-1:0][1:0]                bin_rows,
   output logic [BINS-1:0][ROW_BITS-1:0]       bin_row,
   output logic [BINS-1:0][1:0]                bin_fill,
   output logic                                table_done,
@@ -59,6 +57,7 @@ module vbc_bin_tail
 
   // S3 register
   output logic                                s3_valid,
+  output logic                                s3_room,
   output logic                                s3_write,
   output logic                                s3_part_end,
   output logic [LANES-1:0][ROW_BITS-1:0]      s3_row,
@@ -70,8 +69,6 @@ module vbc_bin_tail
   output logic [LANES-1:0][ROW_BITS-1:0]      link_row,
   output logic [ROW_BITS-1:0]                 link_base
 );
-
-  logic [2*TILE_COORD_BITS-1:0]        pending_coord;
 
   // bins opened by the group ahead, with the state it left them in
   logic [LANES-1:0]                    prev_open;
@@ -88,6 +85,10 @@ module vbc_bin_tail
   logic [BINS-1:0]                     bin_hit [LANES];
   logic [ROW_BITS-1:0]                 current_row [LANES];
   logic [1:0]                          current_fill [LANES];
+  logic [ROW_BITS-1:0]                 current_prev [LANES];
+  logic [LANES-1:0]                    current_single;
+  logic [BINS-1:0][ROW_BITS-1:0]       bin_prev;
+  logic [BINS-1:0]                     second_write;
   logic [2:0]                          used [LANES];
   logic [2:0]                          position [LANES];
   logic [3:0]                          reach [LANES];
@@ -96,7 +97,7 @@ module vbc_bin_tail
   logic [LANES-1:0]                    opens;
   logic [1:0]                          next_fill [LANES];
 
-  logic [ROW_BITS-1:0]                 alloc_plus [4];
+  logic [ROW_BITS:0]                   alloc_plus [LANES+1];
   logic [3:0]                          row_offset [LANES];
   logic [3:0]                          lane_row_offset [LANES];
   logic [1:0]                          open_offset [LANES];
@@ -104,11 +105,15 @@ module vbc_bin_tail
   logic [ROW_BITS-1:0]                 row [LANES];
   logic [1:0]                          bank [LANES];
   logic [2:0]                          rows_taken;
+  logic                                opens_one;
   logic                                opens_two;
   logic                                opens_three;
+  logic                                opens_four;
+  logic [BINS-1:0]                     open_slot;
+  logic [BINS-1:0]                     open_slot_next;
+  logic [LANES:1]                      open_room;
 
   logic [BINS-1:0]                     valid_now;
-  logic [BINS-1:0]                     free_slot;
   logic [BINS-1:0]                     new_bin [LANES];
   logic [BINS-1:0]                     select [LANES];
   logic [BINS-1:0]                     touched;
@@ -123,24 +128,12 @@ module vbc_bin_tail
   logic [LANES-1:0]                    link_port_write;
   logic [ROW_BITS-1:0]                 link_port_row [LANES];
 
-  logic [2:0]                          materials;
   logic [ROW_BITS:0]                   ring_used;
-  logic [ROW_BITS:0]                   ring_used_released;
-  logic                                room_now;
-  logic                                room_released;
-  logic                                room;
 
   logic                                flush;
   logic                                advance;
   logic                                commit;
   logic                                flush_now;
-
-  // tile coordinates of the tile now entering
-  always_ff @(posedge clk) begin
-    if (tile_take) begin
-      pending_coord <= {tile_x, tile_y};
-    end
-  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -159,9 +152,13 @@ module vbc_bin_tail
       bin_hit[lane] = hit[lane];
       current_row[lane] = '0;
       current_fill[lane] = '0;
+      current_prev[lane] = '0;
+      current_single[lane] = |prev_select[lane];
       for (int bin = 0; bin < BINS; bin++) begin
         current_row[lane] = current_row[lane] | (bin_row[bin] & {ROW_BITS{hit[lane][bin]}});
         current_fill[lane] = current_fill[lane] | (bin_fill[bin] & {2{hit[lane][bin]}});
+        current_prev[lane] = current_prev[lane] | (bin_prev[bin] & {ROW_BITS{hit[lane][bin]}});
+        current_single[lane] = current_single[lane] | (hit[lane][bin] & (bin_rows[bin] == 2'd0));
       end
       for (int other = 0; other < LANES; other++) begin
         bin_hit[lane] = bin_hit[lane] | (prev_bin[other] & {BINS{prev_select[lane][other]}});
@@ -190,11 +187,11 @@ module vbc_bin_tail
   end
 
   // New rows go to the growing bins in lane order. The offsets are one-hot,
-  // and the four candidate rows are added from the alloc register in parallel
-  // with the loop.
+  // and the candidate rows and next alloc values are added from the alloc
+  // register in parallel with the loop, so the loop only selects.
   always_comb begin
-    for (int step = 0; step < 4; step++) begin
-      alloc_plus[step] = alloc[ROW_BITS-1:0] + ROW_BITS'(step);
+    for (int step = 0; step <= LANES; step++) begin
+      alloc_plus[step] = alloc + (ROW_BITS+1)'(step);
     end
     for (int lane = 0; lane < LANES; lane++) begin
       row_offset[lane] = 4'b0001;
@@ -222,26 +219,19 @@ module vbc_bin_tail
       end
       new_row[lane] = '0;
       for (int step = 0; step < 4; step++) begin
-        new_row[lane] = new_row[lane] | (alloc_plus[step] & {ROW_BITS{lane_row_offset[lane][step]}});
+        new_row[lane] = new_row[lane] | (alloc_plus[step][ROW_BITS-1:0] & {ROW_BITS{lane_row_offset[lane][step]}});
       end
       row[lane] = position[lane][2] ? new_row[lane] : current_row[lane];
       bank[lane] = position[lane][1:0] + row[lane][1:0];
     end
   end
 
-  // new bins take the next free places of the table
+  // New bins take the next free places of the table. The first free place
+  // is kept one-hot in a register, which also reads 1 while the table is
+  // finished, because the group that waits then opens its bins in the fresh
+  // table.
   assign valid_now = table_done ? '0 : bin_valid;
 
-  always_comb begin
-    free_slot = ~valid_now & {valid_now[BINS-2:0], 1'b1};
-    for (int lane = 0; lane < LANES; lane++) begin
-      new_bin[lane] = free_slot << open_offset[lane];
-    end
-  end
-
-  // A group that would pass BINS bins flushes. The thermometer of valid bins
-  // shows it without a count: with n bins to open, the flush comes when bin
-  // BINS-n is already taken.
   always_comb begin
     opens_two = 1'b0;
     opens_three = 1'b0;
@@ -257,11 +247,51 @@ module vbc_bin_tail
         end
       end
     end
-    flush = ((|opens) & bin_valid[BINS-1]) |
-            (opens_two & bin_valid[BINS-2]) |
-            (opens_three & bin_valid[BINS-3]) |
-            ((&opens) & bin_valid[BINS-4]);
-    flush = flush & ~table_done;
+    opens_one = |opens;
+    opens_four = &opens;
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_bin[lane] = open_slot << open_offset[lane];
+    end
+    opened = (open_slot & {BINS{opens_one}}) |
+             ((open_slot << 1) & {BINS{opens_two}}) |
+             ((open_slot << 2) & {BINS{opens_three}}) |
+             ((open_slot << 3) & {BINS{opens_four}});
+  end
+
+  // A group that would pass BINS bins flushes: with n bins to open, when the
+  // first free place lies above bin BINS-n.
+  always_comb begin
+    for (int need = 1; need <= LANES; need++) begin
+      open_room[need] = |(open_slot & ({BINS{1'b1}} >> (need - 1)));
+    end
+    flush = (opens_one & ~open_room[1]) |
+            (opens_two & ~open_room[2]) |
+            (opens_three & ~open_room[3]) |
+            (opens_four & ~open_room[4]);
+  end
+
+  always_comb begin
+    if (opens_four) begin
+      open_slot_next = open_slot << 4;
+    end else if (opens_three) begin
+      open_slot_next = open_slot << 3;
+    end else if (opens_two) begin
+      open_slot_next = open_slot << 2;
+    end else if (opens_one) begin
+      open_slot_next = open_slot << 1;
+    end else begin
+      open_slot_next = open_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_slot <= BINS'(1);
+    end else if (commit & ~s2_last) begin
+      open_slot <= open_slot_next;
+    end else if (commit | flush_now | handover) begin
+      open_slot <= BINS'(1);
+    end
   end
 
   // per-bin update, each bin from its leading lane
@@ -273,7 +303,6 @@ module vbc_bin_tail
     for (int bin = 0; bin < BINS; bin++) begin
       touched[bin] = 1'b0;
       moved[bin] = 1'b0;
-      opened[bin] = 1'b0;
       bin_row_next[bin] = '0;
       bin_fill_next[bin] = '0;
       bin_material_next[bin] = '0;
@@ -282,7 +311,6 @@ module vbc_bin_tail
       for (int lane = 0; lane < LANES; lane++) begin
         touched[bin] = touched[bin] | select[lane][bin];
         moved[bin] = moved[bin] | (select[lane][bin] & grows[lane]);
-        opened[bin] = opened[bin] | (select[lane][bin] & opens[lane]);
         bin_row_next[bin] = bin_row_next[bin] | (new_row[lane] & {ROW_BITS{select[lane][bin]}});
         bin_fill_next[bin] = bin_fill_next[bin] | (next_fill[lane] & {2{select[lane][bin]}});
         bin_material_next[bin] = bin_material_next[bin] | (s2_material[lane] & {MAT_BITS{select[lane][bin]}});
@@ -292,27 +320,17 @@ module vbc_bin_tail
     end
   end
 
-  // A row may be taken again once the emitter has started the last read of
-  // its part, at the latest in this cycle, because the write comes two
-  // cycles later. The check keeps room for one row per material of the
-  // group, which bounds the rows it takes and comes from registers, so that
-  // the check stays out of the loop.
-  always_comb begin
-    materials = 3'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      materials = materials + {2'd0, primary[lane]};
-    end
-  end
-
+  // The ring check sits at the write stage rather than in the loop. The S3
+  // register holds the newest group, so alloc is the end of its rows, and
+  // the group may be written once alloc is no more than a ring ahead of the
+  // free pointer. A row is freed when its part's last read issues, and the
+  // earliest write then comes two edges later, after that read.
   assign ring_used = alloc - free_pointer;
-  assign ring_used_released = alloc - release_pointer;
-  assign room_now = (ring_used <= (ROW_BITS+1)'(RING_ROWS) - {{(ROW_BITS-2){1'b0}}, materials});
-  assign room_released = (ring_used_released <= (ROW_BITS+1)'(RING_ROWS) - {{(ROW_BITS-2){1'b0}}, materials});
-  assign room = release_table ? room_released : room_now;
+  assign s3_room = (ring_used <= (ROW_BITS+1)'(RING_ROWS));
 
   // group control
   assign advance = s2_valid & s3_free & ~hold;
-  assign commit = advance & ~flush & (~table_done | handover) & room;
+  assign commit = advance & ~flush & (~table_done | handover);
   assign flush_now = advance & flush;
   assign take = (~s2_valid | commit) & ~hold;
   assign clear_hits = flush_now | handover;
@@ -350,14 +368,29 @@ module vbc_bin_tail
     end
   end
 
+  // Each bin also keeps the row before its current one, the count of its
+  // rows up to four, and its second row, which the emitter's two-step walk
+  // starts from.
   always_ff @(posedge clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
       if (commit & moved[bin]) begin
         bin_row[bin] <= bin_row_next[bin];
+        bin_prev[bin] <= bin_row[bin];
       end
       if (commit & touched[bin]) begin
         bin_fill[bin] <= bin_fill_next[bin];
       end
+      if (commit & opened[bin]) begin
+        bin_rows[bin] <= 2'd0;
+      end else if (commit & moved[bin] & (bin_rows[bin] != 2'd3)) begin
+        bin_rows[bin] <= bin_rows[bin] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      second_write[bin] = commit & moved[bin] & ~opened[bin] & (bin_rows[bin] == 2'd0);
     end
   end
 
@@ -384,6 +417,21 @@ module vbc_bin_tail
       head_q <= bin_row_next[bin];
     end
 
+    logic                  second_clk;
+    logic [ROW_BITS-1:0]   second_q;
+
+    vbc_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_write[bin]),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_q <= bin_row_next[bin];
+    end
+
+    assign bin_second[bin] = second_q;
     assign bin_material[bin] = material_q;
     assign bin_se[bin] = se_q;
     assign bin_state[bin] = state_q;
@@ -405,7 +453,7 @@ module vbc_bin_tail
         table_done <= 1'b0;
       end
       if (commit) begin
-        alloc <= alloc + {{(ROW_BITS-2){1'b0}}, rows_taken};
+        alloc <= alloc_plus[rows_taken];
       end
       sts_flush <= flush_now;
     end
@@ -413,7 +461,7 @@ module vbc_bin_tail
 
   always_ff @(posedge clk) begin
     if (commit & s2_first) begin
-      table_coord <= pending_coord;
+      table_coord <= tile_coord;
     end
   end
 
@@ -442,15 +490,17 @@ module vbc_bin_tail
   end
 
   // Link-table writes go out one cycle after the group, each on the port
-  // given by the low bits of its new row.
+  // given by the low bits of its new row. The new row is linked from the
+  // row before the bin's current one. A bin that had a single row gets its
+  // second row in the table instead.
   always_comb begin
     for (int port = 0; port < LANES; port++) begin
       link_port_write[port] = 1'b0;
       link_port_row[port] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (grows[lane] && exists[lane] && new_row[lane][1:0] == 2'(port)) begin
+        if (grows[lane] && exists[lane] && !current_single[lane] && new_row[lane][1:0] == 2'(port)) begin
           link_port_write[port] = 1'b1;
-          link_port_row[port] = link_port_row[port] | current_row[lane];
+          link_port_row[port] = link_port_row[port] | current_prev[lane];
         end
       end
     end

@@ -2,12 +2,18 @@
 //
 // A finished table is copied into the emit table at the hand-over, and its
 // first bin is loaded in the same cycle. The walk then reads one row per cycle,
-// following each bin's chain through the link table and moving to the next bin
-// without a gap, and it reserves a credit for every row it reads. The read data
-// are registered, rotated back from the bank skew into a flit, and registered
+// following each bin's chain and moving to the next bin without a gap, and it
+// reserves a credit for every row it reads. The link table gives the row two
+// places on, in two cycles, so the walk keeps the current and the next row and
+// asks for the link of the row it is about to move to. The read data are
+// registered, rotated back from the bank skew into a flit, and registered
 // again at the port.
 module vbc_emitter
   import vbc_pkg::*;
+#(
+  parameter int LOOKUP_BITS = 5,
+  parameter int LOOKUP_LINES = 1 << LOOKUP_BITS
+)
 (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -24,6 +30,8 @@ module vbc_emitter
   input  logic [BINS-1:0][SE_BITS-1:0]        bin_se,
   input  logic [BINS-1:0][STATE_BITS-1:0]     bin_state,
   input  logic [BINS-1:0][ROW_BITS-1:0]       bin_head,
+  input  logic [BINS-1:0][ROW_BITS-1:0]       bin_second,
+  input  logic [BINS-1:0][1:0]                bin_rows,
   input  logic [BINS-1:0][ROW_BITS-1:0]       bin_row,
   input  logic [BINS-1:0][1:0]                bin_fill,
   output logic                                handover,
@@ -32,12 +40,11 @@ module vbc_emitter
   input  logic                                marker_in_flight,
   input  logic                                marker_write,
   output logic [ROW_BITS:0]                   free_pointer,
-  output logic                                release_table,
-  output logic [ROW_BITS:0]                   release_pointer,
 
   // link table and list macros
-  output logic [ROW_BITS-1:0]                 walk_row,
-  input  logic [ROW_BITS-1:0]                 link_next,
+  output logic [LOOKUP_LINES-1:0]             lookup_line,
+  output logic [ROW_BITS-LOOKUP_BITS-1:0]     lookup_high,
+  input  logic [ROW_BITS-1:0]                 lookup_next,
   output logic [1:0]                          read_half,
   output logic [7:0]                          read_addr,
   input  logic [2*BANKS-1:0][SLOT_BITS-1:0]   list_rdata,
@@ -57,32 +64,57 @@ module vbc_emitter
   logic [BINS-1:0][SE_BITS-1:0]        emit_se;
   logic [BINS-1:0][STATE_BITS-1:0]     emit_state;
   logic [BINS-1:0][ROW_BITS-1:0]       emit_head;
+  logic [BINS-1:0][ROW_BITS-1:0]       emit_second;
+  logic [BINS-1:0][1:0]                emit_rows;
   logic [BINS-1:0][ROW_BITS-1:0]       emit_last;
   logic [BINS-1:0][1:0]                emit_fill;
   logic                                emit_tile_end;
   logic [2*TILE_COORD_BITS-1:0]        emit_coord;
+  logic [ROW_BITS:0]                   release_pointer;
   logic                                emit_clk;
 
   // walk
   logic                                walk_active;
   logic                                walk_written;
+  logic [ROW_BITS-1:0]                 walk_row;
+  logic [ROW_BITS-1:0]                 walk_after;
   logic [ROW_BITS-1:0]                 walk_last;
   logic [1:0]                          walk_fill;
   logic [SE_BITS-1:0]                  walk_se;
   logic [STATE_BITS-1:0]               walk_state;
-  logic [BINS-1:0]                     walk_next;
-  logic                                walk_more;
+  logic                                walk_first;
+  logic                                walk_three;
   logic [2:0]                          warp_rows;
   logic [CREDIT_BITS-1:0]              credit;
+  logic [CREDIT_BITS-1:0]              credit_next;
+  logic                                credit_ok;
   logic                                last_row;
   logic                                fetch;
+  logic                                advance;
+  logic                                switch_bin;
+  logic                                release_table;
   logic                                dropped;
 
-  logic [ROW_BITS-1:0]                 next_head;
-  logic [ROW_BITS-1:0]                 next_last;
-  logic [1:0]                          next_fill;
-  logic [SE_BITS-1:0]                  next_se;
-  logic [STATE_BITS-1:0]               next_state;
+  // next bin of the walk, one-hot in the emit table
+  logic [BINS-1:0]                     queue_bin;
+  logic                                queue_valid;
+  logic [ROW_BITS-1:0]                 queue_head;
+  logic [ROW_BITS-1:0]                 queue_second;
+  logic [ROW_BITS-1:0]                 queue_last;
+  logic [1:0]                          queue_fill;
+  logic [1:0]                          queue_rows;
+  logic [SE_BITS-1:0]                  queue_se;
+  logic [STATE_BITS-1:0]               queue_state;
+
+  logic [BINS-1:0]                     pick_bin;
+  logic                                pick_valid;
+  logic [ROW_BITS-1:0]                 pick_head;
+  logic [ROW_BITS-1:0]                 pick_second;
+  logic [ROW_BITS-1:0]                 pick_last;
+  logic [1:0]                          pick_fill;
+  logic [1:0]                          pick_rows;
+  logic [SE_BITS-1:0]                  pick_se;
+  logic [STATE_BITS-1:0]               pick_state;
 
   // E0, macro read, E1, E2
   logic                                e0_valid;
@@ -118,9 +150,10 @@ module vbc_emitter
   logic [FLIT_BITS-1:0]                flit;
 
   // walk control
-  assign last_row = (walk_row == walk_last);
-  assign fetch = walk_active & (credit != '0) & (walk_written | marker_write) & ~hold;
-  assign release_table = fetch & last_row & ~walk_more;
+  assign fetch = walk_active & credit_ok & (walk_written | marker_write) & ~hold;
+  assign advance = fetch & ~last_row;
+  assign switch_bin = fetch & last_row & queue_valid;
+  assign release_table = fetch & last_row & ~queue_valid;
   assign handover = table_done & (~walk_active | release_table);
 
   // emit table, loaded once per part
@@ -136,6 +169,8 @@ module vbc_emitter
     emit_se <= bin_se;
     emit_state <= bin_state;
     emit_head <= bin_head;
+    emit_second <= bin_second;
+    emit_rows <= bin_rows;
     emit_last <= bin_row;
     emit_fill <= bin_fill;
     emit_tile_end <= table_tile_end;
@@ -143,19 +178,25 @@ module vbc_emitter
     release_pointer <= alloc;
   end
 
-  // next bin of the walk
+  // The bin after the queued one, for the queue register
   always_comb begin
-    next_head = '0;
-    next_last = '0;
-    next_fill = '0;
-    next_se = '0;
-    next_state = '0;
+    pick_bin = queue_bin << 1;
+    pick_valid = |(emit_valid & pick_bin);
+    pick_head = '0;
+    pick_second = '0;
+    pick_last = '0;
+    pick_fill = '0;
+    pick_rows = '0;
+    pick_se = '0;
+    pick_state = '0;
     for (int bin = 0; bin < BINS; bin++) begin
-      next_head = next_head | (emit_head[bin] & {ROW_BITS{walk_next[bin]}});
-      next_last = next_last | (emit_last[bin] & {ROW_BITS{walk_next[bin]}});
-      next_fill = next_fill | (emit_fill[bin] & {2{walk_next[bin]}});
-      next_se = next_se | (emit_se[bin] & {SE_BITS{walk_next[bin]}});
-      next_state = next_state | (emit_state[bin] & {STATE_BITS{walk_next[bin]}});
+      pick_head = pick_head | (emit_head[bin] & {ROW_BITS{pick_bin[bin]}});
+      pick_second = pick_second | (emit_second[bin] & {ROW_BITS{pick_bin[bin]}});
+      pick_last = pick_last | (emit_last[bin] & {ROW_BITS{pick_bin[bin]}});
+      pick_fill = pick_fill | (emit_fill[bin] & {2{pick_bin[bin]}});
+      pick_rows = pick_rows | (emit_rows[bin] & {2{pick_bin[bin]}});
+      pick_se = pick_se | (emit_se[bin] & {SE_BITS{pick_bin[bin]}});
+      pick_state = pick_state | (emit_state[bin] & {STATE_BITS{pick_bin[bin]}});
     end
   end
 
@@ -180,28 +221,82 @@ module vbc_emitter
     end
   end
 
+  // The row the walk will stand on in the next cycle goes to the link table,
+  // which answers with its link in that cycle. Its low bits go as one-hot
+  // lines, decoded from each candidate register ahead of the late select.
+  always_comb begin
+    if (handover) begin
+      lookup_line = LOOKUP_LINES'(1) << bin_head[0][LOOKUP_BITS-1:0];
+      lookup_high = bin_head[0][ROW_BITS-1:LOOKUP_BITS];
+    end else if (switch_bin) begin
+      lookup_line = LOOKUP_LINES'(1) << queue_head[LOOKUP_BITS-1:0];
+      lookup_high = queue_head[ROW_BITS-1:LOOKUP_BITS];
+    end else if (advance) begin
+      lookup_line = LOOKUP_LINES'(1) << walk_after[LOOKUP_BITS-1:0];
+      lookup_high = walk_after[ROW_BITS-1:LOOKUP_BITS];
+    end else begin
+      lookup_line = LOOKUP_LINES'(1) << walk_row[LOOKUP_BITS-1:0];
+      lookup_high = walk_row[ROW_BITS-1:LOOKUP_BITS];
+    end
+  end
+
+  // A bin of exactly three rows gets its third row linked in its last group,
+  // which may write the link table in the hand-over cycle, after the lookup
+  // of bin 0's head was made. That link is the bin's last row, so it is
+  // taken from there.
   always_ff @(posedge clk) begin
     if (handover) begin
       walk_row <= bin_head[0];
+      walk_after <= bin_second[0];
       walk_last <= bin_row[0];
       walk_fill <= bin_fill[0];
       walk_se <= bin_se[0];
       walk_state <= bin_state[0];
-      walk_next <= BINS'(2);
-      walk_more <= bin_valid[1];
+      walk_first <= 1'b1;
+      walk_three <= (bin_rows[0] == 2'd2);
+      last_row <= (bin_rows[0] == 2'd0);
       warp_rows <= 3'd0;
-    end else if (fetch & last_row) begin
-      walk_row <= next_head;
-      walk_last <= next_last;
-      walk_fill <= next_fill;
-      walk_se <= next_se;
-      walk_state <= next_state;
-      walk_next <= walk_next << 1;
-      walk_more <= |(emit_valid & (walk_next << 1));
+    end else if (switch_bin) begin
+      walk_row <= queue_head;
+      walk_after <= queue_second;
+      walk_last <= queue_last;
+      walk_fill <= queue_fill;
+      walk_se <= queue_se;
+      walk_state <= queue_state;
+      walk_first <= 1'b1;
+      walk_three <= (queue_rows == 2'd2);
+      last_row <= (queue_rows == 2'd0);
       warp_rows <= 3'd0;
-    end else if (fetch) begin
-      walk_row <= link_next;
+    end else if (advance) begin
+      walk_row <= walk_after;
+      walk_after <= (walk_first & walk_three) ? walk_last : lookup_next;
+      walk_first <= 1'b0;
+      last_row <= (walk_after == walk_last);
       warp_rows <= warp_rows + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      queue_bin <= BINS'(2);
+      queue_valid <= bin_valid[1];
+      queue_head <= bin_head[1];
+      queue_second <= bin_second[1];
+      queue_last <= bin_row[1];
+      queue_fill <= bin_fill[1];
+      queue_rows <= bin_rows[1];
+      queue_se <= bin_se[1];
+      queue_state <= bin_state[1];
+    end else if (switch_bin) begin
+      queue_bin <= pick_bin;
+      queue_valid <= pick_valid;
+      queue_head <= pick_head;
+      queue_second <= pick_second;
+      queue_last <= pick_last;
+      queue_fill <= pick_fill;
+      queue_rows <= pick_rows;
+      queue_se <= pick_se;
+      queue_state <= pick_state;
     end
   end
 
@@ -217,12 +312,15 @@ module vbc_emitter
   // One credit is taken per row read. A flit dropped in a BIST run gives its
   // credit back, because it never reaches the crossbar.
   assign dropped = e2_valid & hold;
+  assign credit_next = credit + CREDIT_BITS'(warp_credit) + CREDIT_BITS'(dropped) - CREDIT_BITS'(fetch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= CREDIT_BITS'(XBAR_IN_DEPTH);
+      credit_ok <= 1'b1;
     end else begin
-      credit <= credit + CREDIT_BITS'(warp_credit) + CREDIT_BITS'(dropped) - CREDIT_BITS'(fetch);
+      credit <= credit_next;
+      credit_ok <= (credit_next != '0);
     end
   end
 

@@ -1,6 +1,10 @@
-// Row link table: the next row of each bin's chain, one entry per ring row
+// Row link table: for each ring row, the row two places further on in its bin's chain
 module vbc_link_table
   import vbc_pkg::*;
+#(
+  parameter int GROUP_BITS = 5,
+  parameter int GROUP_ROWS = 1 << GROUP_BITS
+)
 (
   input  logic                            clk,
   input  logic                            scan_en,
@@ -9,14 +13,22 @@ module vbc_link_table
   input  logic [LANES-1:0][ROW_BITS-1:0]  write_row,
   input  logic [ROW_BITS-1:0]             write_base,
 
-  input  logic [ROW_BITS-1:0]             read_row,
-  output logic [ROW_BITS-1:0]             read_next
+  input  logic [GROUP_ROWS-1:0]           lookup_line,
+  input  logic [ROW_BITS-GROUP_BITS-1:0]  lookup_high,
+  output logic [ROW_BITS-1:0]             lookup_next
 );
 
   localparam int ENTRY_BITS = ROW_BITS + 1;
+  localparam int GROUPS = RING_ROWS / GROUP_ROWS;
 
   logic [RING_ROWS-1:0][ENTRY_BITS-1:0] entry_q;
   logic [LANES-1:0]                     port_wraps;
+  logic [63:0]                          select_low [LANES];
+  logic [7:0]                           select_high [LANES];
+
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]    group_entry;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]    group_q;
+  logic [ROW_BITS-GROUP_BITS-1:0]       group_select;
   logic [ENTRY_BITS-1:0]                read_entry;
 
   // The rows that a group takes are consecutive from write_base, so port p
@@ -30,6 +42,16 @@ module vbc_link_table
     end
   end
 
+  // Each port's row is decoded once, as its low six and high three bits,
+  // and an entry takes the AND of one line from each.
+  for (genvar port = 0; port < LANES; port++) begin : g_port
+    logic [ROW_BITS-1:0] row;
+
+    assign row = write_row[port];
+    assign select_low[port] = {63'd0, write[port]} << row[5:0];
+    assign select_high[port] = 8'd1 << row[8:6];
+  end
+
   // At most four entries change per cycle, so every entry has its own clock
   // gate and no hold multiplexer. The ports never address one row together.
   for (genvar entry = 0; entry < RING_ROWS; entry++) begin : g_entry
@@ -40,7 +62,7 @@ module vbc_link_table
 
     always_comb begin
       for (int port = 0; port < LANES; port++) begin
-        port_hit[port] = write[port] & (write_row[port] == ROW_BITS'(entry));
+        port_hit[port] = select_low[port][entry % 64] & select_high[port][entry / 64];
       end
       entry_next[ENTRY_BITS-1:3] = write_base[ROW_BITS-1:2];
       entry_next[2] = |(port_hit & port_wraps);
@@ -62,9 +84,25 @@ module vbc_link_table
     assign entry_q[entry] = next_q;
   end
 
-  // read
-  assign read_entry = entry_q[read_row];
-  assign read_next[ROW_BITS-1:2] = read_entry[ENTRY_BITS-1:3] + (ROW_BITS-2)'(read_entry[2]);
-  assign read_next[1:0] = read_entry[1:0];
+  // The read takes two cycles. The first picks one entry in each group of
+  // 32 by the one-hot low bits of the row asked for and registers it, the
+  // second picks the group by the high bits and adds the upper bits up.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_entry[group] = '0;
+      for (int line = 0; line < GROUP_ROWS; line++) begin
+        group_entry[group] = group_entry[group] | (entry_q[group*GROUP_ROWS + line] & {ENTRY_BITS{lookup_line[line]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_q <= group_entry;
+    group_select <= lookup_high;
+  end
+
+  assign read_entry = group_q[group_select];
+  assign lookup_next[ROW_BITS-1:2] = read_entry[ENTRY_BITS-1:3] + (ROW_BITS-2)'(read_entry[2]);
+  assign lookup_next[1:0] = read_entry[1:0];
 
 endmodule

@@ -41,6 +41,9 @@ module vbc_slice
   output logic [3:0]            scan_out
 );
 
+  // The link table is read in groups of 32 rows.
+  localparam int LINK_GROUP_BITS = 5;
+
   // stage wiring
   logic                                hold;
   logic                                bist_busy_last;
@@ -49,7 +52,9 @@ module vbc_slice
   logic                                handover;
   logic                                clear_hits;
 
+  logic [2*TILE_COORD_BITS-1:0]        tile_coord;
   logic                                s1_valid;
+  logic [LANES-1:0][31:0]              s1_entry;
   logic [LANES-1:0][PRIM_BITS-1:0]     s1_prim;
   logic [7:0]                          s1_beat;
 
@@ -78,6 +83,8 @@ module vbc_slice
   logic [BINS-1:0][SE_BITS-1:0]        bin_se;
   logic [BINS-1:0][STATE_BITS-1:0]     bin_state;
   logic [BINS-1:0][ROW_BITS-1:0]       bin_head;
+  logic [BINS-1:0][ROW_BITS-1:0]       bin_second;
+  logic [BINS-1:0][1:0]                bin_rows;
   logic [BINS-1:0][ROW_BITS-1:0]       bin_row;
   logic [BINS-1:0][1:0]                bin_fill;
   logic                                table_done;
@@ -86,6 +93,7 @@ module vbc_slice
   logic [ROW_BITS:0]                   alloc;
 
   logic                                s3_valid;
+  logic                                s3_room;
   logic                                s3_write;
   logic                                s3_part_end;
   logic [LANES-1:0][ROW_BITS-1:0]      s3_row;
@@ -95,8 +103,9 @@ module vbc_slice
   logic [LANES-1:0]                    link_write;
   logic [LANES-1:0][ROW_BITS-1:0]      link_row;
   logic [ROW_BITS-1:0]                 link_base;
-  logic [ROW_BITS-1:0]                 walk_row;
-  logic [ROW_BITS-1:0]                 walk_link;
+  logic [(1 << LINK_GROUP_BITS)-1:0]   lookup_line;
+  logic [ROW_BITS-LINK_GROUP_BITS-1:0] lookup_high;
+  logic [ROW_BITS-1:0]                 lookup_next;
 
   logic [2*BANKS-1:0]                  write_macro;
   logic [BANKS-1:0][7:0]               write_addr;
@@ -104,8 +113,6 @@ module vbc_slice
   logic                                marker_in_flight;
   logic                                marker_write;
   logic [ROW_BITS:0]                   free_pointer;
-  logic                                release_table;
-  logic [ROW_BITS:0]                   release_pointer;
   logic [1:0]                          read_half;
   logic [7:0]                          read_addr;
 
@@ -134,7 +141,10 @@ module vbc_slice
     .pix_valid   (pix_valid),
     .pix_data    (pix_data),
     .pix_ready   (pix_ready),
+    .tile_x      (tile_x),
+    .tile_y      (tile_y),
     .tile_take   (tile_take),
+    .tile_coord  (tile_coord),
     .dtw_valid   (dtw_valid),
     .dtw_addr    (dtw_addr),
     .dtw_data    (dtw_data),
@@ -142,14 +152,16 @@ module vbc_slice
     .hold        (hold),
     .bist_start  (bist_start),
     .bist_busy   (bist_busy),
-    .s1_ready    (s2_take),
+    .s2_take     (s2_take),
     .s1_valid    (s1_valid),
+    .s1_entry    (s1_entry),
     .s1_prim     (s1_prim),
     .s1_beat     (s1_beat),
     .dt_ce       (dt_ce),
     .dt_we       (dt_we),
     .dt_addr     (dt_addr),
-    .dt_wdata    (dt_wdata)
+    .dt_wdata    (dt_wdata),
+    .dt_rdata    (dt_rdata)
   );
 
   // S2
@@ -160,7 +172,7 @@ module vbc_slice
     .s1_valid      (s1_valid),
     .s1_prim       (s1_prim),
     .s1_beat       (s1_beat),
-    .dt_rdata      (dt_rdata),
+    .s1_entry      (s1_entry),
     .bin_valid     (bin_valid),
     .bin_material  (bin_material),
     .table_done    (table_done),
@@ -188,15 +200,11 @@ module vbc_slice
     .hold           (hold),
     .s3_free        (s3_free),
     .handover       (handover),
-    .release_table  (release_table),
     .free_pointer   (free_pointer),
-    .release_pointer(release_pointer),
     .take           (s2_take),
     .clear_hits     (clear_hits),
     .sts_flush      (sts_flush),
-    .tile_take      (tile_take),
-    .tile_x         (tile_x),
-    .tile_y         (tile_y),
+    .tile_coord     (tile_coord),
     .s2_valid       (s2_valid),
     .s2_first       (s2_first),
     .s2_last        (s2_last),
@@ -215,6 +223,8 @@ module vbc_slice
     .bin_se         (bin_se),
     .bin_state      (bin_state),
     .bin_head       (bin_head),
+    .bin_second     (bin_second),
+    .bin_rows       (bin_rows),
     .bin_row        (bin_row),
     .bin_fill       (bin_fill),
     .table_done     (table_done),
@@ -222,6 +232,7 @@ module vbc_slice
     .table_coord    (table_coord),
     .alloc          (alloc),
     .s3_valid       (s3_valid),
+    .s3_room        (s3_room),
     .s3_write       (s3_write),
     .s3_part_end    (s3_part_end),
     .s3_row         (s3_row),
@@ -238,6 +249,7 @@ module vbc_slice
     .rst_n            (core_rst_n),
     .hold             (hold),
     .s3_valid         (s3_valid),
+    .s3_room          (s3_room),
     .s3_write         (s3_write),
     .s3_part_end      (s3_part_end),
     .s3_row           (s3_row),
@@ -253,18 +265,23 @@ module vbc_slice
   );
 
   // row chains
-  vbc_link_table u_link (
+  vbc_link_table #(
+    .GROUP_BITS (LINK_GROUP_BITS)
+  ) u_link (
     .clk        (core_clk),
     .scan_en    (scan_en),
     .write      (link_write),
     .write_row  (link_row),
     .write_base (link_base),
-    .read_row   (walk_row),
-    .read_next  (walk_link)
+    .lookup_line(lookup_line),
+    .lookup_high(lookup_high),
+    .lookup_next(lookup_next)
   );
 
   // E0 to E3
-  vbc_emitter u_emitter (
+  vbc_emitter #(
+    .LOOKUP_BITS (LINK_GROUP_BITS)
+  ) u_emitter (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -278,16 +295,17 @@ module vbc_slice
     .bin_se           (bin_se),
     .bin_state        (bin_state),
     .bin_head         (bin_head),
+    .bin_second       (bin_second),
+    .bin_rows         (bin_rows),
     .bin_row          (bin_row),
     .bin_fill         (bin_fill),
     .handover         (handover),
     .marker_in_flight (marker_in_flight),
     .marker_write     (marker_write),
     .free_pointer     (free_pointer),
-    .release_table    (release_table),
-    .release_pointer  (release_pointer),
-    .walk_row         (walk_row),
-    .link_next        (walk_link),
+    .lookup_line      (lookup_line),
+    .lookup_high      (lookup_high),
+    .lookup_next      (lookup_next),
     .read_half        (read_half),
     .read_addr        (read_addr),
     .list_rdata       (list_rdata),

@@ -13,6 +13,7 @@ module vbc_slice_write
   input  logic                                hold,
 
   input  logic                                s3_valid,
+  input  logic                                s3_room,
   input  logic                                s3_write,
   input  logic                                s3_part_end,
   input  logic [LANES-1:0][ROW_BITS-1:0]      s3_row,
@@ -70,7 +71,7 @@ module vbc_slice_write
   assign blocked = |(write_macro & {BANKS{read_half}});
   assign s4_free = ~s4_valid | (~blocked & ~hold);
 
-  assign s3_move = s3_valid & s4_free & ~hold;
+  assign s3_move = s3_valid & s3_room & s4_free & ~hold;
   assign s3_done = s3_move & (step == s3_stall);
   assign s3_free = ~s3_valid | s3_done;
 
