@@ -327,6 +327,28 @@ module vbc_slice
     end
   end
 
+  // A write that meets the emitter's read in one macro must still be there
+  // in the next cycle, so no list macro loses a write to a read.
+  logic [2*BANKS-1:0] write_met_read;
+  logic [BANKS-1:0][7:0] write_addr_before;
+  logic [BANKS-1:0][SLOT_BITS-1:0] write_data_before;
+
+  always_ff @(posedge core_clk) begin
+    for (int macro = 0; macro < 2*BANKS; macro++) begin
+      write_met_read[macro] <= core_rst_n && write_macro[macro] && read_half[macro % 2];
+    end
+    write_addr_before <= write_addr;
+    write_data_before <= write_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int macro = 0; macro < 2*BANKS; macro++) begin
+      if (core_rst_n && write_met_read[macro]) begin
+        assert (write_macro[macro] && write_addr[macro / 2] == write_addr_before[macro / 2] && write_data[macro / 2] == write_data_before[macro / 2]);
+      end
+    end
+  end
+
   // macros and BIST
   vbc_slice_mem u_mem (
     .clk         (core_clk),
