@@ -1,0 +1,20 @@
+# vbc_top, scan shift
+
+# Every scanned clock runs at the shift rate from its own port, in phase, so
+# chains that pass from one clock to another through a lockup latch are timed.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+create_clock -name tck -period 40000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode
+# Every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# The TAP's test-mode register puts clock gates and resets under scan control.
+set_case_analysis 1 [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
+
+source constraints/vbc_top_interface.sdc
+
+# The TAP stays asynchronous to the scan clocks during shift.
+source constraints/vbc_top_tap_crossings.sdc

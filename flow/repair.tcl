@@ -1,0 +1,44 @@
+# Electrical and setup repair at the slow corner
+
+source flow/common.tcl
+read_views $build_dir/7_global_place.odb
+
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# The functional SDC holds the test controls constant, and buffer_ports and
+# repair_design leave constant nets alone. They are freed here so that scan_en
+# gets a port buffer and a buffer tree, then held again for setup repair.
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# Buffers of the edge buses go to the cell strip beside their pins, so that
+# the port drivers see no wire across a row of slices. The strips are open to
+# repair from here on.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [ord::microns_to_dbu 0.27]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $edge_buffer_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] + $row_height : [$core yMax] - 2 * $row_height}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setLocation $x $y
+        [$iterm getInst] setPlacementStatus PLACED
+    }
+}
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+repair_design -slew_margin 10 -cap_margin 10
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $build_dir/8_repair.odb

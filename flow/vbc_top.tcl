@@ -1,0 +1,64 @@
+# lautoka-vbc top: eight hardened slices around the spine
+
+set top vbc_top
+set rtl_files {
+    rtl/vbc_pkg.sv
+    rtl/vbc_sync.sv
+    rtl/vbc_clock_gate.sv
+    rtl/vbc_reset_sync.sv
+    rtl/vbc_ahb_regs.sv
+    rtl/vbc_core_regs.sv
+    rtl/vbc_tile_dist.sv
+    rtl/vbc_dt_bcast.sv
+    rtl/vbc_xbar_input.sv
+    rtl/vbc_xbar_output.sv
+    rtl/vbc_xbar.sv
+    rtl/vbc_tap_fsm.sv
+    rtl/vbc_tap_regs.sv
+    rtl/vbc_bist_ctrl.sv
+    rtl/vbc_test_ctrl.sv
+    rtl/vbc_sram_256x32.sv
+    rtl/vbc_sram_256x34.sv
+    rtl/vbc_mbist.sv
+    rtl/vbc_slice_mem.sv
+    rtl/vbc_slice_input.sv
+    rtl/vbc_bin_match.sv
+    rtl/vbc_bin_tail.sv
+    rtl/vbc_slice_write.sv
+    rtl/vbc_link_table.sv
+    rtl/vbc_emitter.sv
+    rtl/vbc_slice.sv
+    rtl/vbc_top.sv
+}
+
+# macros
+set sram_masters {}
+set blocks {vbc_slice}
+set black_boxes {vbc_slice}
+
+# clocks and modes
+set clock_period_ps 943
+set mode_constraints {
+    func constraints/vbc_top_func.sdc
+    shift constraints/vbc_top_shift.sdc
+    bist constraints/vbc_top_bist.sdc
+}
+
+# floorplan
+set core_margin 1.08
+set macro_halo 1.0
+
+# placement and the layers its routing estimates use
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# port buffers placed at their pins, in the edge strips
+set edge_buffer_ports {pix_* warp_*}
+
+# test control ports held by case analysis in the functional SDC
+set test_controls {scan_en}
+
+# The slices tie their scan outputs until their chains are stitched, so the
+# top's scan outputs have no timing arc yet.
+set unconstrained_allowed {scan_out*}
