@@ -120,3 +120,8 @@ endif
 
 clean_level:
 	rm -rf $(BUILD)
+
+# checks of every landing (CI)
+.PHONY: check
+check:
+	THREADS=$(THREADS) scripts/ci_checks.sh
