@@ -15,48 +15,48 @@ The plan was reviewed before design work started, by working concrete cases thro
    * - 1
      - The emitter started a finished tile three edges after its last list write (W), so it read from W + 3 to W + 258. Tile k + 2 writes the same single-port macros from W + 257, so two edges met, or the input stalled and a tile took 257 to 258 cycles.
      - high
-     - The emitter sets up the first bin while the tile's last group is in S3 and reads the first row at W + 1. The specification shows every list macro busy in each of 512 cycles per two full tiles.
-     - ``workload`` run (``FIGURE tile_cycles`` at most 256, ``FIGURE tile_latency_cycles`` at most 11)
+     - The emitter sets up the first bin while the tile's last group is in S3 and reads the first row at W + 1. The specification shows every list macro busy in each of 512 cycles per two full tiles. Where a read and a write still meet in one macro (a part past one half, or a credit wait), the read goes first and the write waits a cycle.
+     - ``workload`` run (``FIGURE tile_cycles`` at most 256, ``FIGURE tile_latency_cycles`` at most 11), and the ``write_met_read`` assertion in ``vbc_slice``, that a write meeting a read is presented again in the next cycle with the same address and data (seen to fail in the ``random``, ``credit`` and ``conflict`` runs on a copy whose write stage ignores the read)
    * - 2
      - With 256 rows per tile, a bin whose count is not a multiple of four pads its last row. A tile of 1,023 pixels of one material and 1 of another needs 257 rows, so nearly every tile flushed at its last group and the stream fell to about 514 cycles per tile.
      - high
      - Rows come from a 512-row ring shared by both halves, so a part takes up to 256 + 3B/4 rows and only the bin limit flushes a tile.
-     - ``flush`` and ``random`` runs with tiles of exactly ``B`` materials in unaligned counts, checked by the scoreboard against the model, which flushes only past ``B``. ``FLUSHES`` must read zero after the ``workload`` run.
+     - ``random``, ``flush``, ``ahb`` and ``dtwrite`` runs with tiles of exactly ``B`` and ``B`` − 1 materials in unaligned counts. ``FLUSHES`` must equal the model's flush count at the end of every frame, and a spurious flush shows in the scoreboard as a split tile.
    * - 3
      - Every new bin started in column 0 and bank 0. A tile's first group with four materials sent four writes to bank 0, one stall cycle wrote two of them, and two stale slots went out as valid pixels.
      - high
      - The bank is (column + row) mod 4, so bins opened together start in different banks. S3 registers a stall count of the most lanes in one bank minus one, and S4 writes one lane per bank per cycle.
-     - ``conflict`` run, whose tiles open ``B`` bins four to a group and then send groups of one material, checked by the scoreboard
+     - ``conflict`` and ``random`` runs, whose tiles open bins four to a group at fill 0 and then send aligned groups, and tiles of 4 and 12 materials in random order, every slot checked by the scoreboard
    * - 4
-     - With bins 0 to 31 full, group g [M32, M0, M0, M1] flushed and opened M32, M0 and M1 in the fresh table. Group g + 1 [M2 ×4] kept its S2 hit on old bin 2, which is now M1, and four pixels went out under M1's state.
+     - With all 32 planned bins full (M0 to M31), group g [M32, M0, M0, M1] flushed and opened M32, M0 and M1 in the fresh table. Group g + 1 [M2 ×4] kept its S2 hit on old bin 2, which is now M1, and four pixels went out under M1's state.
      - high
      - On a flush, S3 discards the S2 hits of the flushing group and of the group behind it, and matches both only against bins of the fresh table.
-     - ``flush`` run, with ``B`` bins full and then [new, M0, M0, M1] followed by [M2 ×4], and with the new material across a group boundary
+     - ``flush``, ``random`` and ``ahb`` runs, with ``B`` bins full and then [new, M0, M0, M1] followed by [M2 ×4], with the last bin opened one group before the new material, and with tiles of ``B`` + 1 and ``B`` + 4 materials
    * - 5
      - A bank-conflict stall froze S2 while the draw tables' data for the next group was valid for that cycle only, and the macros then latched the following address. The emitter lost a row the same way while waiting for a credit.
      - high
-     - The S1 draw-ID register readdresses the tables while the pipe holds, and the emitter holds its row address. No stage samples a macro output in the cycle after its ``ce_in`` was low.
-     - ``conflict`` run (bank-conflict stalls) and ``credit`` run (SEs that stop returning credits), checked by the scoreboard
+     - When S2 cannot take a group, its table data go into a held register, and S1 reads its own group again until the held one has gone. The emitter reserves a credit before each read and holds its row address while it waits. No stage samples a macro output in the cycle after its ``ce_in`` was low.
+     - ``conflict`` run (bank-conflict stalls with gaps in ``pix_valid``), ``credit`` run (SEs throttled and stopped for long spells) and ``random`` run, with every pixel and slot checked in order by the scoreboard
    * - 6
      - ``trst_n`` passed through a ``tck`` synchronizer did nothing while ``tck`` was parked at power-up, so the TAP registers that drive ``test_mode`` and ``bist_select`` came up random in functional use.
      - high
      - The TAP controller and its registers are asynchronous-reset flops on ``trst_n``, timed by recovery and removal.
-     - ``reset_tap`` run, which sets SCAN_CFG, pulses ``trst_n`` with ``tck`` stopped and expects SCAN_CFG to read zero
+     - ``reset_tap`` run, which sets SCAN_CFG, pulses ``trst_n`` for 10 ns with ``tck`` stopped, and expects IDCODE and then SCAN_CFG to capture zero
    * - 7
      - ``hresetn``, already released on an ``hclk`` edge, was synchronized again and held the slave in reset for two more edges. A NONSEQ write in that window completed OKAY and was lost.
      - medium
      - The AHB slave takes ``hresetn`` directly as its synchronous reset.
-     - ``reset_ahb`` run, a read and a write in the first cycle after ``hresetn`` ends
+     - ``reset_ahb`` run, a read or a write in the first cycle after ``hresetn`` ends, swept over a core-register access, and ``reset_all``, which reads ``ID`` in that cycle
    * - 8
      - The spine was sized for four input buses (720 wires). With contiguous SE buses and any output able to take any input, all eight cross a cut through the crossbar, about 1,424 wires, which needs about 78 um of spine at 50% of M4 and M6 against the 40 um planned.
      - high
-     - The spine is sized from the 1,424-wire cut, about 80 um before power straps, and the slice outline follows from it.
+     - The spine is sized from the 1,424-wire cut, 85 um with its power straps, and the slice outline follows from it.
      - top global route with no overflow in the spine, and the track count in the specification
    * - 9
      - A locked ``cells`` figure of 48,000 with the ``size`` check's factor of 1.5 allowed 72,000 synthesized cells per slice, three times the estimate.
      - medium
      - ``cells`` is locked at 32,000 for the slice and 24,000 for the top, so the enforced ceiling is twice the estimate.
-     - ``size`` check at both levels
+     - ``size`` check at both levels. The top misses it (42,449 cells against 36,000), which the specification keeps as an open item.
    * - 10
      - TDO launched on the falling edge of ``tck`` with its 20 ns output delay against the rising edge had about −0.15 ns of slack in every mode.
      - medium

@@ -37,8 +37,8 @@ Ports and edges
    * - scan
      - west
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
-     - ``core_clk`` and ``hclk`` in shift
-     - set by the shift mode's SDC
+     - ``core_clk``, and ``core_clk`` and ``hclk`` at the shift rate in shift
+     - 300 ps in, 350 ps out
    * - clocks and resets
      - west
      - ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``
@@ -112,7 +112,7 @@ Software sequence
 The register map is tabled in *Interface of lautoka-vbc*, section AHB-Lite registers. A frame is run as follows:
 
 #. Read ``ID`` (0x5642_4301) and wait until ``STATUS`` bit 0 is zero.
-#. Write all 256 entries of ``DRAW_TABLE`` (0x400 to 0x7FC). Each write completes when the core domain has taken it. Wait until ``STATUS`` bit 6 is zero before the first pixel of the frame, so that every slice sees the new table.
+#. Write all 256 entries of ``DRAW_TABLE`` (0x400 to 0x7FC). Each write completes when the draw-table broadcast unit has taken it. Wait until ``STATUS`` bit 6 is zero before the first pixel of the frame, so that every slice sees the new table.
 #. Write ``SCREEN`` with the screen width in tiles and the interleave ``k``, and ``FRAME_TILES`` with the number of tiles in the frame.
 #. Write 1 to ``FRAME_CTRL``. The write completes when every slice has its first tile coordinates.
 #. Stream the frame's tiles into the slices, tile ``n`` to slice (n >> k) & 7.
@@ -177,4 +177,4 @@ These views are built by make from a clean checkout with the installed tools, on
 Not yet delivered
 -----------------
 
-The flow runs to detailed placement at each level, and writes the slice's LEF and Liberty from its placed database for use at the top. Clock tree synthesis, routing, extraction and the top's views are not in place yet. No GDS, routed netlist or SPEF can be handed off, the first syntheses of both levels are over their cell limits, and the block is not signed off. The chain lengths and scan stitching are also still open.
+The flow runs to detailed placement at each level, and writes the slice's LEF and Liberty from its placed database for use at the top. Clock tree synthesis, routing, extraction and the top's views are not in place yet. No GDS, routed netlist or SPEF can be handed off, the top's synthesis is over its cell limit (*Specification of lautoka-vbc*, section Levels and size), and the block is not signed off. The chain lengths and scan stitching are also still open.

@@ -91,7 +91,7 @@ Pixel input (south edge)
 
 A beat moves when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``core_clk``. A pixel is a 32-bit ID, with the draw ID in bits 31 to 24 and the primitive ID in bits 23 to 0. Every pixel of a tile is classified. A tile is 32 by 32 pixels sent as 256 consecutive beats in raster order, so lane ``l`` of beat ``b`` is the pixel at in-tile offset ``4*b + l`` (row ``offset / 32``, column ``offset % 32``). The first beat accepted after reset starts a tile, and beats are counted modulo 256 from there. ``pix_valid`` may drop between beats.
 
-``pix_ready`` is low during reset, during a BIST run, for one cycle for each draw-table write that a slice applies, while a bank conflict is being written out, while a flush waits for the emitter to release the other bin table, and while the list ring is full.
+``pix_ready`` is low during reset, during a BIST run, for one cycle for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full.
 
 Warp output (north edge)
 ------------------------
@@ -195,7 +195,7 @@ The table contents after power-up are undefined, and a BIST run leaves every ent
 Throughput and latency
 ----------------------
 
-A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles. Nine of them are spent inside the slice and two in the crossbar.
+A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when the tile's last group has no bank conflict and does not flush and the emitter has released the previous part. A stall in a tile's last groups lets the slice take the last beat earlier, so the count from the last beat can then read up to 13 while the first flit leaves on the same cycle as it would without the stall.
 
 AHB-Lite registers (west edge)
 ------------------------------

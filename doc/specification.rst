@@ -47,9 +47,9 @@ Levels and size
 
 The whole block is about 210,000 cells and 96 macros. The cell limit is twice the plan, because the ``size`` check allows 1.5 times the locked ``cells`` figure (32,000 for the slice and 24,000 for the top). The number of bins moves the slice size most. It was planned at 32, and 16 to 48 are acceptable.
 
-The first synthesis of the slice with ``B`` = 32 gave 57,127 cells, 48,421 of them without buffers and ties, which was twice the plan and over the limit. The link table took almost half of them (24,614 cells), because each of its 512 entries decoded four write ports, and it does not depend on ``B``. Its entries now hold a base row and an offset (see List ring and link table). The revised RTL gave 41,523 cells without buffers and ties at ``B`` = 32 and 35,540 at ``B`` = 16, and the slice is built with ``B`` = 16, the setting nearest the plan (run record *Slice size at the first synthesis and the choice of bins per tile*). It is still about 1.5 times the estimate, in parts that do not depend on ``B``: the link table, the emitter, and BIST with the memory wrappers. With 16 bins, a tile with more than 16 materials flushes.
+The first synthesis of the slice with ``B`` = 32 gave 57,127 cells, 48,421 of them without buffers and ties, which was twice the plan and over the limit. The link table took almost half of them (24,614 cells), because each of its 512 entries compared its row with four write ports, and it does not depend on ``B``. Its entries now hold a base row and an offset, and each write port is decoded once (see List ring and link table). The revised RTL gave 47,629 cells at ``B`` = 32 and 40,683 at ``B`` = 16, and the slice is built with ``B`` = 16, the setting nearest the plan (run record *Slice size at the first synthesis and the choice of bins per tile*). The timing changes that followed (held draw-table register, ring check at the write stage, two-cycle link read) brought it to 37,209 cells. That is still about 1.5 times the estimate, in parts that do not depend on ``B``: the link table, the emitter, and BIST with the memory wrappers. With 16 bins, a tile with more than 16 materials flushes.
 
-The first synthesis of the top gave 42,352 cells without buffers and ties, also over its limit of 36,000. Its crossbar input buffers alone are 11,264 flops (eight slices, eight entries of 176 bits). Their depth follows from the credit loop (see Input buffer depth), and the top's size can only come down with a shorter loop or with entries in something denser than flops.
+The top misses its size limit, and this is open. Its synthesis gives 42,449 cells without buffers and ties against the ceiling of 36,000. The crossbar input buffers alone are 11,264 flops (eight slices, eight entries of 176 bits). Their depth is set by the credit round trip (see Input buffer depth), which is eight cycles as built, and the round trip needs at least seven entries even with one register taken out of the loop. Seven entries would save 1,408 flops and still leave the top about 5,000 cells over, so shallower buffers alone cannot bring it under the ceiling. The way out is still open, for example buffer entries in something denser than flops.
 
 Clocks, modes and corners
 -------------------------
@@ -129,35 +129,35 @@ The slice takes one beat per cycle through five stages and writes the list macro
      - two-entry skid buffer and beat count (0 to 255 within the tile), ``pix_ready`` straight from a flop
    * - S1
      - 1
-     - draw IDs and primitive IDs registered, and lane ``l`` reads draw-table copy ``l`` at the same edge
+     - draw IDs and primitive IDs registered, and lane ``l`` reads draw-table copy ``l`` at the same edge. A held register takes the read data when S2 cannot take the group
    * - S2
      - 2
      - material, target SE and state index from the read data, hits against the ``B`` registered bins, matches with the other lanes of the group and with the group one stage ahead
    * - S3
      - 3
-     - the bin-tail loop: join or open bins, row and column of each lane, new rows from the ring, bank of each lane, flush, bin table updated
+     - the bin-tail loop: join or open bins, row and column of each lane, new rows from the ring, bank of each lane, flush, bin table updated, link-table writes registered
    * - S4
      - 4
-     - order of each lane within its bank, one write step in which each bank takes one lane, registered macro inputs
+     - ring check, order of each lane within its bank, one write step in which each bank takes one lane, registered macro inputs
    * - write
      - 5
      - the list macros take the write
 
-S2 compares the draw-table data as they leave the macros and registers everything S3 needs as one-hot hits and small per-lane counts (rank within the group, count of equal lanes, leading lane). The registered bin table that S2 compares against lacks the bins that the group one stage ahead is opening in S3 in the same cycle. S2 therefore also compares each lane with the materials of that group, and S3 takes the row and fill of those new bins from registers beside the table. The bin count, tails and rows then feed the next group's S3 in the following cycle, which is the one-cycle loop of the design. The four candidate new rows (the allocation pointer plus 0 to 3) are added in parallel with the loop, which only selects among them. S3 ends in flops, and S4 picks one lane per bank from registers, which keeps the fan-out to the macro pins out of the loop. The link table is written one cycle after S3, from registers.
+S2 compares the draw-table data as they leave the macros, or from the held register while it is full, and registers everything S3 needs as one-hot hits and small per-lane counts (rank within the group, count of equal lanes, leading lane). The registered bin table that S2 compares against lacks the bins that the group one stage ahead is opening in S3 in the same cycle. S2 therefore also compares each lane with the materials of that group, and S3 takes the row and fill of those new bins from registers beside the table. The bin count, tails and rows then feed the next group's S3 in the following cycle, which is the one-cycle loop of the design. The four candidate new rows (the allocation pointer plus 0 to 3) are added in parallel with the loop, which only selects among them. S3 ends in flops, and S4 picks one lane per bank from registers, which keeps the fan-out to the macro pins out of the loop. The ring check is made at S4 for the same reason (see List ring and link table). The link table is written one cycle after S3, from registers.
 
 Draw table
 ~~~~~~~~~~
 
 Each slice holds four copies of the 256-entry draw table, one ``fakeram7_256x32`` per lane. The entry layout is given in *Interface of lautoka-vbc*, section Draw table. Eight bits of material code are enough for a table of 256 draws.
 
-A broadcast write arrives from the top as a one-cycle ``dtw_valid`` and waits in a pending register (``dtw_pending`` is high meanwhile). It is applied to all four copies in the first cycle in which S1 is not re-reading a held group. S1 reads nothing in that cycle, and the stream loses one beat. The skid buffer takes the beat offered in the write cycle, and ``pix_ready`` is low in the next. A held group's re-read wins over a pending write, because the held group must get its data again (see Holding the pipe). The top sends no new write while any slice still has one pending.
+A broadcast write arrives from the top as a one-cycle ``dtw_valid`` and waits in a pending register (``dtw_pending`` is high meanwhile). It is applied to all four copies in the first cycle in which S1 is not re-reading its group and the pipe is not held for BIST. S1 takes no new group in that cycle, and the stream loses one beat. The skid buffer takes the beat offered in the write cycle, and ``pix_ready`` is low in the next. A re-read wins over a pending write, because the group in S1 must get its data again (see Holding the pipe). The top sends no new write while any slice still has one pending.
 
 A bin takes its target SE and state index from the pixel that opened it. Software must keep these equal for entries with equal material codes, and where it does not, the opening pixel's values are used for the whole bin.
 
 Bins and the early flush
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bins are numbered in the order they open, lane 0 first within a group. Each bin holds its material code, target SE, state index, first row, current row and fill. The material, SE, state and first row are written once per bin and part, and each bin's copy of them sits behind a clock gate. The valid bins form a thermometer. A group that opens ``n`` bins flushes when bin ``B − n`` is already valid, and no count is needed.
+Bins are numbered in the order they open, lane 0 first within a group. Each bin holds its material code, target SE, state index, first and second rows, current row, the row before the current one, a row count (1, 2, 3, or 4 and more) and its fill. The extra rows and the count serve the two-cycle link read (see List ring and link table). The material, SE, state and first row are written once per bin and part, and so is the second row, and each bin's copy of them sits behind clock gates of its own. The first free bin is kept in a one-hot register. A group that opens ``n`` bins flushes when that bit lies above bin ``B − n``, so the test needs no count and no adder. The register points at bin 0 while the table is finished, because the group that waits then opens its bins in the fresh table.
 
 There are two bin tables. S3 fills one, and the emitter holds a copy of the other, taken at the hand-over. When a part is finished, either by its tile's last group or by a flush, the filling table is marked finished, and the emitter copies it in the first cycle in which it is free (the hand-over). The fresh table then starts empty.
 
@@ -165,18 +165,28 @@ A tile is flushed early only when a group's new materials would take the bin cou
 
 Example with ``B`` = 16. Bins 0 to 15 hold materials M0 to M15. Group g is [M16, M0, M0, M1] and group g+1 is [M2, M2, M2, M2]. M16 is new and would make 17 bins, and g flushes. After the hand-over g opens bin 0 = M16, bin 1 = M0 and bin 2 = M1 in the fresh table, and its lanes 1 and 2 share bin 1. Group g+1 matched M2 in S2 against the old table as bin 2. Bin 2 is now M1, and keeping that hit would send four M2 pixels under M1's state. Its hits are cleared instead, S3 finds no M2 among the bins that g opened, and g+1 opens bin 3 = M2.
 
-A flush costs at least one cycle, and more while the emitter still holds the other table. A tile with at most ``B`` materials is never flushed, whatever its material counts. While a flushing group waits for the hand-over, the pipe holds and ``pix_ready`` falls once the skid buffer is full.
+A flush costs at least one cycle, and more while the emitter still holds the other table. A tile with at most ``B`` materials is never flushed, whatever its material counts. While a flushing group waits for the hand-over, the pipe holds and ``pix_ready`` falls once the held register and the skid buffer are full.
 
 List ring and link table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 List storage is eight single-port ``fakeram7_256x34`` macros. They form four banks of 512 rows, bank ``b`` being two macros stacked by address (rows 0 to 255 and rows 256 to 511). Row ``r`` across the four banks holds exactly one flit, four slots of 34 bits (10-bit in-tile offset and 24-bit primitive ID).
 
-Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide to tell a full ring (512 rows in use) from an empty one. A part's rows are freed in the cycle in which the emitter fetches its last row. S3 places a group only while the ring has room for one row per distinct material in the group, which bounds the rows the group takes and comes from registers, keeping the check out of the loop. S3 may take freed rows in the cycle they are freed, because its write comes two edges later and the emitter's read one edge later. This is the only way the ring stalls the writer.
+Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide to tell a full ring (512 rows in use) from an empty one. A part's rows are freed in the cycle in which the emitter fetches its last row.
 
-A bin keeps its current row and its fill. A new bin counts as a full row, and its first pixel takes a new row as a pixel after slot 3 does. When an existing bin runs into a new row, S3 writes the new row number into the link table at the old row, one cycle later. The link table holds 512 entries in flops, each behind a clock gate because at most four change per cycle, and the emitter follows it to walk a bin's rows in order. The rows that one group takes are consecutive from the allocation pointer. An entry therefore stores the upper bits of that base row, a carry flag and the new row's two low bits (10 bits in all), and the read adds them up. This costs one incrementer at the read port instead of a nine-bit select in every entry. A bin gets at most one new row per group, because a group has four pixels.
+S3 places groups without looking at the ring, and the check is made as a group leaves the S3 register for S4. The S3 register holds the newest group, so the allocation pointer is the end of that group's rows, and the group goes on only while the allocation pointer is no more than 512 rows ahead of the free pointer. The check is exact and works from registers. A part never waits for its own rows, and freed rows are written at the earliest two edges after the free pointer moves, one edge after the emitter's read of the part's last row. This is the only way the ring stalls the writer.
 
-Example. Bin A opens at row 40 with its first pixel in column 0, and later pixels fill columns 1 to 3. Its fifth pixel arrives when the ring's next row is 45. It goes to column 0 of row 45, and S3 writes 45 into link entry 40. When the emitter reaches bin A it reads row 40, takes 45 from the link table in the same cycle, and reads row 45 in the next. Row 45 is bin A's current row, and the walk then moves to the first row of bin B without using link entry 45.
+A bin keeps its current row and its fill. A new bin counts as a full row, and its first pixel takes a new row as a pixel after slot 3 does. A bin gets at most one new row per group, because a group has four pixels.
+
+The emitter follows the link table to walk a bin's rows. Entry ``r`` holds the row two places after ``r`` in its bin's chain rather than the next one, because a 512-way read and the walk's own select do not fit in one cycle. When a bin takes a new row ``n``, S3 writes ``n`` into the entry of the row before the bin's current one, one cycle later. A bin that had a single row takes ``n`` as its second row instead and writes no link. The walk starts each bin from its first and second rows, which it takes from the bin table.
+
+The table holds 512 entries in flops, each behind a clock gate because at most four change per cycle. The rows that one group takes are consecutive from the allocation pointer, so write port ``p`` carries the new row whose two low bits are ``p``. Each port writes the entry of a different bin's row, and no two ports meet in one entry. An entry stores the upper bits of that base row, a carry flag and the port number (10 bits in all), and the read adds them up. This costs one incrementer at the read port instead of a nine-bit select in every entry. Each port's target row is decoded once, into 64 lines from its low six bits and 8 from its high three, and an entry takes the AND of one line from each.
+
+The read takes two cycles. In the first, the low five bits of the row asked for pick one entry in each of the 16 groups of 32 rows, and the 16 entries are registered. In the second, the high four bits pick the group and the carry is added. The emitter keeps the row it stands on and the next one, and in each cycle it asks for the link of the row it will stand on in the next cycle. The answer is the row after its next one, which is what the walk needs then.
+
+One case goes around the table. The lookup of bin 0's first row is made in the hand-over cycle, before the link written by the part's last group has landed. That link matters only when it joins bin 0's first row to its third, so when bin 0 has exactly three rows the walk takes the third from the bin's last row instead.
+
+Example. Bin A opens at row 40 and fills columns 0 to 3. Its fifth pixel gets row 45, which becomes A's second row, and no link is written. Its ninth pixel gets row 52, and S3 writes 52 into entry 40, the row before A's current row 45. Its thirteenth pixel gets row 60, and S3 writes 60 into entry 45. When the emitter reaches bin A it loads rows 40 and 45 and asks for entry 40. It reads row 40 and moves to 45, with 52 from entry 40 as its next row, while it asks for entry 45. It reads row 45 and moves to 52 with 60 next, then reads 52 and 60. Row 60 is A's last row, and the walk moves to the first row of the next bin without using the entries it asked for on the way.
 
 Example. A tile of 1,023 pixels of material A and one pixel of M needs 256 rows for A (the last holds three pixels) and one row for M, 257 rows in all. With a fixed 256 rows per tile, any tile with a material count that is not a multiple of four ran out of rows at its last group and flushed, and the stream fell to about 514 cycles per tile. With the ring, this tile takes rows 0 to 256 and the next tile starts at row 257.
 
@@ -187,18 +197,18 @@ A pixel in column ``c`` of row ``r`` goes to bank (c + r) mod 4, and the emitter
 
 Example. A group opens four new bins and gets rows 40 to 43. The four pixels go to column 0 of those rows, which are banks 0, 1, 2 and 3. Without the skew all four would land in bank 0.
 
-Lanes of one group can still meet in one bank. S3 registers each lane's bank, and S4 gives each lane its order, the number of earlier lanes of the group in the same bank. The stall count is the largest order (0 to 3), and S4 writes the group in that many extra steps. In step ``k`` each bank takes the lane whose order is ``k``, and no bank sees two writes at once. S0 to S3 hold meanwhile.
+Lanes of one group can still meet in one bank. S3 registers each lane's bank, and S4 gives each lane its order, the number of earlier lanes of the group in the same bank. The stall count is the largest order (0 to 3), and S4 writes the group in that many extra steps. In step ``k`` each bank takes the lane whose order is ``k``, and no bank sees two writes at once. The stages before S4 hold meanwhile (see Holding the pipe).
 
-The skew separates only bins that open together. In a smoke run with 32 materials per tile in random pixel order, conflicts cost about 2.1 cycles per beat, and full rate needs materials that arrive in runs, as the ``workload`` tiles do.
+The skew separates only bins that open together. Pixels of many materials in random order meet in one bank often, and full rate needs materials that arrive in runs, as the ``workload`` tiles do.
 
 Example. Bin A is at row 20 with fill 1 and bin C at row 27 with fill 2. Group [A, A, C, C] puts its lanes in row 20 columns 1 and 2 (banks 1 and 2) and row 27 columns 2 and 3 (banks 1 and 2). Lanes 2 and 3 have order 1 in their banks. The stall count is 1, and the group is written in two steps. The worst case is four lanes in one bank. Three bins at rows 20, 21 and 22 with fills 3, 2 and 1, and a fourth whose next pixel starts a new row 27, all put their pixel in bank 3, and that group takes four steps.
 
 Holding the pipe
 ~~~~~~~~~~~~~~~~
 
-A macro's read data is valid only in the cycle after the read. When S2 cannot take the group in S1, S1 readdresses the draw tables with its registered draw IDs and ``ce_in`` high. The held group is read again in each held cycle, and S2 finds valid data in the cycle it finally takes the group. The kit's model drives X on the outputs of a macro that was not enabled, and no stage samples a macro output in the cycle after it dropped ``ce_in``. After a BIST run the pipe holds one cycle longer, to keep S2 from sampling a read that the BIST path made.
+A macro's read data is valid only in the cycle after the read. When S2 cannot take the group offered by S1, that group's table data go into a held register at the same edge, and S2 later takes the group from there. S1 meanwhile loads the next group and reads it. While the held register is full, S1 reads its own group again in every cycle, so its data are on the macro outputs in the cycle after the held group leaves. The enables of S0 and S1 and the table address then depend on registers only (held flag, S1 valid, BIST hold, pending write) and never on the S3 loop, and the pipe takes one more group before ``pix_ready`` falls. The kit's model drives X on the outputs of a macro that was not enabled, and no stage samples a macro output in the cycle after it dropped ``ce_in``. After a BIST run the pipe holds one cycle longer, to keep S2 from sampling a read that the BIST path made.
 
-Example. A bank conflict holds the pipe at cycle t while group g+2's table data is on the macro outputs. Without the re-read the macros would take group g+3's address at the next edge, and g+2's materials would be lost.
+Example. A bank conflict stops S2 at cycle t while group g+2's table data are on the macro outputs. They go into the held register, and S1 takes g+3 and reads it. While the conflict lasts, S1 reads g+3 again in every cycle. When S2 takes g+2 from the held register, g+3's data are on the outputs in the next cycle. Without the held register, g+2's data would be gone at the next edge, when the macros take g+3's address.
 
 The emitter avoids the same loss differently. It reserves a credit for a row before it starts the read, and once a row is read nothing downstream of the macros can stall. While it waits for a credit, it keeps its row address and fetches nothing.
 
@@ -213,7 +223,7 @@ The emitter walks the bins of the finished part in bin order and follows each bi
    * - stage
      - work
    * - walk
-     - current row, next row from the link table or the next bin's first row, credit check, fetch
+     - current and next row, link lookup for the row after, next bin queued in a register, credit check, fetch
    * - E0
      - row address register, which drives the macros of one half
    * - read
@@ -225,12 +235,12 @@ The emitter walks the bins of the finished part in bin order and follows each bi
    * - E3
      - port register (``warp_valid``, ``warp_flit``, ``warp_tag``)
 
-The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only when the part's end-of-part marker has been written or is being written, and it cannot read a row before the row's last write.
+The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only when the part's end-of-part marker has been written or is being written, and it cannot read a row before the row's last write. The next bin waits in a queue register, loaded with bin 1 at the hand-over and refilled from the emit table at each change of bin, so the walk goes from one bin's last row to the next bin's first row without a gap.
 
 Latency
 ~~~~~~~
 
-The latency of a tile counts from the edge at which its last beat is accepted to the first cycle in which its first flit is valid at the block's port. The limit is 11 cycles without contention. The count below holds when the emitter is idle at the hand-over or, in a stream of full tiles, finishes the previous tile in exactly that cycle.
+The latency of a tile counts from the edge at which its last beat is accepted to the first cycle in which its first flit is valid at the block's port. The limit is 11 cycles without contention. The count below holds when the tile's last group has no bank conflict and does not flush, a credit is free, and the emitter has released the previous part by the hand-over. In a stream of full tiles it releases it in exactly that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +258,7 @@ The latency of a tile counts from the edge at which its last beat is accepted to
    * - 4
      - S4, emit table and bin 0 loaded
    * - 5
-     - last write of the tile, first row address in E0
+     - last write of the tile, first row address in E0, credit taken
    * - 6
      - first row read
    * - 7
@@ -263,6 +273,8 @@ The latency of a tile counts from the edge at which its last beat is accepted to
      - crossbar output register, ``warp_valid`` at the block's port
 
 Nine cycles are spent in the slice and two in the crossbar. The ``workload`` run measures the worst tile as ``FIGURE tile_latency_cycles``.
+
+A stall in a tile's last few groups changes the count. Because the held register takes one more group, the last beat can be accepted up to two cycles earlier while the first flit still leaves in the same cycle, and the latency counted from that beat then reads up to two more. A smoke run with the ring full measured 13.
 
 List macro occupancy
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,16 +301,16 @@ Take a stream of full tiles of 256 rows each. Tile k uses the low half of the ri
 
 Each low-half macro is written at W − 255 to W and read at W + 1 to W + 256, which is one access in each of 512 consecutive edges per two tiles. Tile k + 2's first write comes at W + 257, one edge after tile k's last read, and the high half follows the same pattern 256 edges later. No macro sees a read and a write in one cycle, and no cycle is lost at the hand-over.
 
-The hand-over and the ring meet the same deadline. Tile k's last row is fetched in the cycle that ends at edge W + 255. In that same cycle tile k + 1's table is finished and handed over, and tile k + 2's first group is placed in S3, where it takes tile k's rows as they are freed. Its first write comes two edges later, at W + 257.
+The hand-over and the ring meet the same deadline. Tile k's last row is fetched in the cycle that ends at edge W + 255, and the free pointer moves at that edge. In that same cycle tile k + 1's table is finished and handed over, and tile k + 2's first group enters the S3 register at W + 255 without a ring check. It needs rows that tile k frees, and the check at S4 lets it on at W + 256 because the free pointer has moved. Its first write comes at W + 257, one edge after tile k's last read.
 
 This is why the first row read must come at W + 1. An emitter that started only after a separate hand-over cycle would read from W + 3 to W + 258 and meet tile k + 2's writes at W + 257 and W + 258. The input would then stall for two cycles, and a tile would take 258 cycles.
 
-When a part's rows run past one half, or when the emitter waits for a credit, the writer and the emitter can meet in one half. The emitter then goes first and the write step waits for that cycle. This costs throughput but never data.
+When a part's rows run past one half, or when the emitter waits for a credit, the writer and the emitter can meet in one half. The emitter then goes first and the write step waits for that cycle with its address and data unchanged. This costs throughput but never data. An assertion in ``vbc_slice`` (``write_met_read``) checks that such a write is still presented, with the same address and data, in the next cycle (run record *Assertion: a list macro never loses a write to a read*).
 
 Warp flits and tags
 -------------------
 
-A flit is 144 bits, four 34-bit slots and an 8-bit control field, and every flit of a warp carries a 32-bit ``warp_tag`` beside it. The layouts are given in *Interface of lautoka-vbc*, section Warp output. The tag travels on its own wires because four full slots leave no room for it, and a separate header flit would cost one cycle in nine. The source slice field comes from ``cfg_slice_id``, which the top ties to the slice's number. The tile coordinates in the tag are those that the tile distributor offered when the tile's first beat was accepted, and all parts of a flushed tile carry them.
+A flit is 144 bits, four 34-bit slots and an 8-bit control field, and every flit of a warp carries a 32-bit ``warp_tag`` beside it. The layouts are given in *Interface of lautoka-vbc*, section Warp output. The tag travels on its own wires because four full slots leave no room for it, and a separate header flit would cost one cycle in nine. The source slice field comes from ``cfg_slice_id``, which the top ties to the slice's number. The tile coordinates in the tag are those that the tile distributor offered when the tile's first beat was accepted, and all parts of a flushed tile carry them. The slice registers the offered coordinates in every cycle and raises ``tile_take`` from a flop in the cycle after that beat's handshake, which keeps ``pix_valid`` off the path to the port. The pulse then loads the coordinates of the handshake cycle from that register.
 
 Crossbar
 --------
@@ -368,9 +380,9 @@ Top units
      - ``core_clk``
      - core reset synchronizer and its forwarding flops
 
-A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, which is about six ``hclk`` cycles. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place.
+A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, for the number of ``hclk`` cycles given in *Interface of lautoka-vbc*, section AHB-Lite registers. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place.
 
-The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates are ready 11 cycles after the take. A slice takes at least 256 cycles per tile, and the division never delays one.
+The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates reach the slice 12 cycles after the edge that samples ``tile_take``. A slice takes at least 256 cycles per tile, and the division never delays one.
 
 The draw-table broadcast holds one write or BIST start at a time and launches it through one register per slice, placed near that slice. It launches the next only when all slices have reported the previous one finished (``dtw_pending`` or ``bist_busy`` low). These reports return through one register. The round trip from a launch to the first report is three cycles, and the unit ignores the reports for four cycles after a launch. A BIST start that meets a held write goes first, and the write is applied after the run.
 
@@ -384,7 +396,7 @@ There are three resets, all active low: ``core_rst_n``, ``hresetn`` and ``trst_n
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` goes through a two-flop synchronizer and then through one forwarding flop per slice and one for the spine (``vbc_reset_sync``). The synchronizer flops have no reset and follow the pin whatever their state. A change at the pin reaches the slices and the spine at the third ``core_clk`` edge, and the port flops take it at the fourth. So ``pix_ready`` and every ``warp_valid`` are low from the fourth edge after ``core_rst_n`` falls, and ``pix_ready`` rises at the fourth edge after it rises.
+``core_rst_n`` goes through a two-flop synchronizer and then through one forwarding flop per slice and one for the spine (``vbc_reset_sync``). The synchronizer flops have no reset and follow the pin whatever their state. A change at the pin reaches the slices and the spine at the third ``core_clk`` edge, and the port flops take it at the fourth. So ``pix_ready`` and every ``warp_valid`` are low from the fourth edge after ``core_rst_n`` falls, or the fifth when the fall comes too close to the first edge for the synchronizer, and ``pix_ready`` rises at the fourth edge after it rises. The interface states the sixth edge, which leaves a margin.
 
 Inside the core domain a low time of two cycles would do. The synchronizer then catches the pulse whatever its phase, and each flop that needs a reset sees it for at least one edge. The length is set by the handshake with the AHB side. The AHB slave samples the spine's core reset through a two-flop synchronizer, and it must see the reset in order to end a waiting core access with ERROR. The core side lets its previous-request flop follow the request synchronizer through the reset. A request that was raised before the reset ended is thereby absorbed and never executed. An AHB side that missed the reset would wait for that acknowledge forever, and the bus would hang. A low time of 4 ``hclk`` cycles gives the hclk synchronizer at least two clean samples whatever the phase. The 16 ``core_clk`` cycles (15.1 ns) cover 4 ``hclk`` cycles at the nominal clocks with margin, and the 4 ``hclk`` cycles are stated as well for a system that runs ``hclk`` slower.
 
@@ -464,7 +476,7 @@ Clock trees
 
 Each clock has one tree from its port. The SRAM clock pins hang on the register tree of the core clock, not on a branch of their own. The macros and the flops that drive and sample them then see the same latency. Hold at the macro inputs (50 ps in the typical view) is then met with buffers in the channels beside the pins.
 
-Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely and have no reset: the crossbar input buffer entries, the per-bin material, state and first row, the link-table entries and the emit table.
+Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely and have no reset: the crossbar input buffer entries, the per-bin material, state, first row and second row, the link-table entries and the emit table.
 
 TDO timing
 ~~~~~~~~~~
@@ -509,7 +521,7 @@ Slice
 
 The twelve macros of a slice stand in one row along the north edge, away from the port edge. Each macro is 42 um tall with its pins on one long side (8.36 um wide for the draw-table copies, 8.93 um for the list macros), and they are placed as back-to-back pairs, R0 then MY. Each channel between two pairs then serves two pin edges. The list banks take the middle of the row and the draw-table copies sit at its ends, copies 0 and 1 at the west and 2 and 3 at the east. S2, S3 and the write crossbar go directly below the list banks, and the emitter sits beside their read side.
 
-The macro row is 104.9 um wide before channels. The width left over in the core is split into equal channels between the six pairs, with half a channel at each end. A channel must hold about five hold buffers for each macro input on its two pin edges (44 inputs per list macro). That is 440 buffers or about 32 um², under a tenth of a 10 um channel 42 um tall.
+The macro row is 104.9 um wide before channels. The width left over in the core is split into equal channels between the six pairs, with half a channel at each end. A channel must hold about five hold buffers for each macro input on its two pin edges (44 inputs per list macro). That is 440 buffers or about 32 um², a tenth of a 7.6 um channel 42 um tall.
 
 We define utilization as standard-cell area over core area less the macros with their halos (1 um on the pin sides and below, because the row is flush with the north edge). The slice starts at 56%. The core area is then A / 0.56 + (104.9 + 12 × 1) × (42 + 1), where A is the standard-cell area from synthesis, and the core's width and height follow from that area and the 41.25 um excess of width over height.
 
@@ -517,25 +529,34 @@ We define utilization as standard-cell area over core area less the macros with 
    :header-rows: 1
 
    * - quantity
-     - first synthesis
+     - first synthesis, ``B`` = 32
+     - current netlist, ``B`` = 16
    * - standard-cell area A, after the scan flops are swapped in
      - 8,751 um²
+     - 6,374 um²
    * - macros with halos
+     - 5,026 um²
      - 5,026 um²
    * - core, width by height
      - 165.9 by 124.7 um
+     - 150.6 by 109.6 um
    * - slice outline (1.08 um core margin)
      - 168.0 by 126.9 um
+     - 152.7 by 111.8 um
    * - utilization as defined
      - 0.559
+     - 0.556
    * - channels in the macro row
      - 10.2 um between pairs, 5.1 um at the ends
+     - 7.6 um between pairs, 3.8 um at the ends
    * - top outline
      - 697.5 by 348.8 um (2.00:1)
+     - 636.1 by 318.6 um (2.00:1)
    * - channels between slices
      - 4.99 um
+     - about 5 um
 
-These figures come from the first synthesis of the slice, with ``B`` = 32. The floorplan step recomputes them from each netlist, and the outline shrinks with the smaller slice of ``B`` = 16.
+The floorplan step recomputes these figures from each netlist. The core height is rounded up to whole pairs of rows, so the width excess comes out at 40.9 um rather than 41.25 um, and the top stays at 2:1.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +582,7 @@ Full scan uses the kit's ``SDFH`` flops, swapped in for the plain flops after sy
 
 Every flop clocked by ``tck`` stays a plain flop. The TAP controller and its instruction and configuration registers must hold ``test_mode`` through shift, and the rest of the TAP is reached through the TAP itself. The scanned clocks are therefore ``core_clk`` and ``hclk``, each shifted at 100 MHz from its port. In test mode the core reset bypasses its synchronizer, and the resets are controlled from ports during capture.
 
-A chain holds a quarter of its level's scanned flops. The slice with ``B`` = 16 has 9,448 flops in synthesis and the top 14,640 (besides its 40 TAP flops), which gives chains of about 2,360 flops in a slice and 3,660 at the top. The top's chains are the longest and take 37 us to load at 100 MHz.
+A chain holds a quarter of its level's scanned flops. The slice has 10,343 flops in synthesis and the top 14,640 (besides its 40 TAP flops), which gives chains of about 2,590 flops in a slice and 3,660 at the top. The top's chains are the longest and take 37 us to load at 100 MHz.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -582,12 +603,12 @@ The top's port budgets bind ``pix_*`` (425 ps) and ``warp_*`` (470 ps) in func a
      - budget outside the slice
      - derivation
    * - ``pix_valid``, ``pix_data``, ``pix_ready``
-     - 525 ps in and out
-     - no top register on the pixel path, so the top's 425 ps plus up to 100 ps of top wiring from the south pin (a north-row slice is 127 um and the spine away on M7, with repeaters)
+     - 625 ps in and out
+     - no top register on the pixel path, so the top's 425 ps plus 200 ps of top wiring to a north-row slice, as measured on the placed top (91 ps from the port across the south row on unbuffered M7, 108 ps through two spine buffers)
    * - ``warp_valid``, ``warp_flit``, ``warp_tag``
      - 350 ps out
      - spine wire to the input buffer at the slice's column (under 40 ps), the buffer's write enable fan-out to eight entries, and setup
-   * - ``warp_credit``, ``tile_*``, ``dtw_*``, ``cfg_slice_id``, ``bist_start``, ``bist_macro``, ``core_rst_n``
+   * - ``warp_credit``, ``tile_x``, ``tile_y``, ``dtw_*``, ``cfg_slice_id``, ``bist_start``, ``bist_macro``, ``core_rst_n``
      - 300 ps in
      - clock to output of a spine register (about 65 ps), spine wire and buffers (about 60 ps), and margin
    * - ``tile_take``, ``tile_done``, ``dtw_pending``, ``sts_flush``, ``bist_busy``, ``bist_done``, ``bist_fail``, ``bist_record``
@@ -597,7 +618,7 @@ The top's port budgets bind ``pix_*`` (425 ps) and ``warp_*`` (470 ps) in func a
      - 300 ps in, 350 ps out
      - as for the other spine ports, in every mode
 
-With 30 ps of uncertainty the slice keeps 943 − 30 − 525 = 388 ps for its pixel paths and 563 ps or more for the others. The top's paths to and from these ports are timed at the top against the slice's Liberty model, and the flat timing across both levels is checked by our script on the routed netlists.
+With 30 ps of uncertainty the slice keeps 943 − 30 − 625 = 288 ps for its pixel paths, so the pixel inputs go straight into flops and ``pix_ready`` leaves one. It keeps 563 ps for the other outputs and 613 ps for the other inputs. The top's paths to and from these ports are timed at the top against the slice's Liberty model, and the flat timing across both levels is checked by our script on the routed netlists.
 
 Targets
 -------

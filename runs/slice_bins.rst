@@ -29,4 +29,6 @@ The first synthesis of the complete slice (Yosys with read_slang, flat, ASAP7 LV
 
 Note that 16 bins flush every tile with more than 16 materials, where 32 bins flushed only above 32. The bench's random run reports the flushes.
 
+The timing changes that followed (commit b9a790d) took the slice to 37,209 cells (33,530 without buffers and ties) at 16 bins, mostly by decoding the link table's write ports once per port.
+
 What was not checked here: timing (the placed runs are recorded separately) and the cell count after scan insertion and repair.
