@@ -25,7 +25,7 @@ SETTINGS := flow/common.tcl flow/$(LEVEL).tcl
 STAGES := 1_synth 2_floorplan 3_place_macros 4_place_pins 5_tapcell 6_pdn 7_global_place 8_repair 9_detail_place
 
 # the top reads the slice's views
-BLOCK_VIEWS := $(if $(filter vbc_top,$(LEVEL)),build/vbc_slice/vbc_slice.lef build/vbc_slice/vbc_slice_slow.lib build/vbc_slice/vbc_slice_fast.lib)
+BLOCK_VIEWS := $(if $(filter vbc_top,$(LEVEL)),build/vbc_slice/vbc_slice.lef build/vbc_slice/vbc_slice_slow.lib build/vbc_slice/vbc_slice_fast.lib build/vbc_slice/vbc_slice_typical.lib)
 
 .PHONY: all synth floorplan place_macros place_pins tapcell pdn gpl global_place repair detail_place place views clean_level FORCE
 all: place
@@ -103,7 +103,7 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/9_detail_place.inputs
 	$(call openroad_stage,9_detail_place,detail_place)
 
 # Views of the placed slice for the top: LEF abstract and Liberty per corner.
-views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_fast.lib
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib
 
 $(eval $(call stage_inputs,views,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/views.tcl))
 
@@ -112,6 +112,9 @@ $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib &: $(BUILD)/views.inputs
 
 $(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_slow.lib
 	$(call run_stage,views_fast,VIEW_CORNER=fast $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
+
+$(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_fast.lib
+	$(call run_stage,views_typical,VIEW_CORNER=typical $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
 
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS): FORCE

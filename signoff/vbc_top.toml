@@ -99,7 +99,7 @@ name = "fakeram7_256x34"
 name = "vbc_slice"
 lef = "build/vbc_slice/vbc_slice.lef"
 gds = "build/vbc_slice/final.gds"
-lib = { slow = "build/vbc_slice/vbc_slice_slow.lib", fast = "build/vbc_slice/vbc_slice_fast.lib" }
+lib = { slow = "build/vbc_slice/vbc_slice_slow.lib", typical = "build/vbc_slice/vbc_slice_typical.lib", fast = "build/vbc_slice/vbc_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
