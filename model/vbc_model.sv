@@ -15,6 +15,8 @@ package vbc_model;
     bit tile_last;
     bit tile_flushed;
     longint tile_end_cycle;
+    int order;
+    longint ready_cycle;
   endclass
 
   class draw_table;
@@ -78,6 +80,7 @@ package vbc_model;
     int beat;
     int tile;
     int flushes;
+    int warps_made;
     logic [15:0] coords;
     bit coords_known;
     bit part_first;
@@ -104,6 +107,7 @@ package vbc_model;
       beat = 0;
       tile = 0;
       flushes = 0;
+      warps_made = 0;
       bin_count = 0;
       first_warp = null;
       foreach (bin_slots[b]) bin_slots[b].delete();
@@ -122,6 +126,17 @@ package vbc_model;
       int total = 0;
       foreach (expected[se]) total += expected[se].size();
       return total;
+    endfunction
+
+    // the slice's next warp to leave, whatever its SE
+    function warp_item next_warp();
+      warp_item first = null;
+      foreach (expected[se]) begin
+        if (expected[se].size() != 0) begin
+          if (first == null || expected[se][0].order < first.order) first = expected[se][0];
+        end
+      end
+      return first;
     endfunction
 
     function void start_tile();
@@ -147,6 +162,9 @@ package vbc_model;
           item.tile = tile;
           item.tile_first = part_first;
           item.tile_flushed = flushed;
+          item.order = warps_made;
+          item.ready_cycle = cycle;
+          warps_made++;
           part_first = 0;
           for (int p = 0; p < WARP_ROWS * LANES && taken < bin_slots[b].size(); p++) begin
             item.slots.push_back(bin_slots[b][taken]);

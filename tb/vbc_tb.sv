@@ -249,6 +249,19 @@ module vbc_tb;
   int flits_checked;
   int tiles_seen;
 
+  // Round robin at the outputs. A slice counts as waiting once its next warp
+  // has been finished and its previous warp has left, both at least
+  // WAIT_SETTLE_CYCLES ago, so that its head flit is surely at the crossbar
+  // (bank-conflict stalls delay it by up to about 23 cycles). While it waits
+  // for an output, no other slice may get two warps through that output.
+  localparam int WAIT_SETTLE_CYCLES = 48;
+  longint last_tail_cycle [SLICES];
+  bit serving [SLICES];
+  bit waiting [SLICES];
+  int waiting_se [SLICES];
+  int grants_while_waiting [SLICES][SLICES];
+  int warps_past_waiting;
+
   initial begin
     pix_valid = '0;
     pix_data = '0;
@@ -262,6 +275,7 @@ module vbc_tb;
     credit_limited = 0;
     flits_checked = 0;
     tiles_seen = 0;
+    warps_past_waiting = 0;
     errors = 0;
     foreach (offer_percent[s]) begin
       offer_percent[s] = 100;
@@ -274,6 +288,11 @@ module vbc_tb;
       open_tag[s] = '0;
       open_flits[s] = 0;
       open_head_cycle[s] = 0;
+      last_tail_cycle[s] = 0;
+      serving[s] = 1'b0;
+      waiting[s] = 1'b0;
+      waiting_se[s] = 0;
+      foreach (grants_while_waiting[s][other]) grants_while_waiting[s][other] = 0;
     end
     model = new();
   end
@@ -324,6 +343,34 @@ module vbc_tb;
     end
     if (item.tile_last) tiles_seen++;
     warps_checked++;
+  endfunction
+
+  function automatic void note_grant(int se, int source);
+    serving[source] = 1'b1;
+    foreach (waiting[s]) begin
+      if (waiting[s] && waiting_se[s] == se && s != source) begin
+        warps_past_waiting++;
+        grants_while_waiting[s][source]++;
+        if (grants_while_waiting[s][source] == 2) begin
+          fail($sformatf("SE %0d: slice %0d got a second warp while slice %0d waited", se, source, s));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void update_waiting();
+    foreach (waiting[s]) begin
+      warp_item next = model.slices[s].next_warp();
+      bit now_waiting = core_rst_n && !serving[s] && next != null &&
+                        cycle >= next.ready_cycle + WAIT_SETTLE_CYCLES &&
+                        cycle >= last_tail_cycle[s] + WAIT_SETTLE_CYCLES;
+      if (!core_rst_n) serving[s] = 1'b0;
+      if (!now_waiting || !waiting[s] || waiting_se[s] != next.se) begin
+        foreach (grants_while_waiting[s][other]) grants_while_waiting[s][other] = 0;
+      end
+      waiting[s] = now_waiting;
+      if (now_waiting) waiting_se[s] = next.se;
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -400,6 +447,7 @@ module vbc_tb;
           open_slots[se].delete();
           open_flits[se] = 0;
           open_head_cycle[se] = cycle;
+          note_grant(se, source);
         end else if (!open_warp[se]) begin
           fail($sformatf("SE %0d: flit from slice %0d outside a warp", se, source));
         end
@@ -422,12 +470,15 @@ module vbc_tb;
             check_warp(se);
             open_warp[se] = 1'b0;
             open_slots[se].delete();
+            serving[open_slice[se]] = 1'b0;
+            last_tail_cycle[open_slice[se]] = cycle;
           end
         end
       end
     end
 
     if (!core_rst_n) model.reset();
+    update_waiting();
 
     // offer the next beats; an offered beat stays until it is taken
     for (int s = 0; s < SLICES; s++) begin
@@ -608,6 +659,20 @@ module vbc_tb;
       while (b < TILE_BEATS) begin
         int run = 1 + $urandom % 24;
         logic [7:0] draw = 8'(s * WORKLOAD_MATERIALS + $urandom % WORKLOAD_MATERIALS);
+        for (int i = 0; i < run && b < TILE_BEATS; i++) begin
+          for (int lane = 0; lane < LANES; lane++) tile_draw[b*LANES + lane] = draw;
+          b++;
+        end
+      end
+    endfunction
+
+    // runs of whole beats as in the workload, each run for one of two SEs
+    function automatic void make_two_se_tile(int first_se, int second_se);
+      int b = 0;
+      while (b < TILE_BEATS) begin
+        int run = 1 + $urandom % 12;
+        int se = ($urandom % 2 == 0) ? first_se : second_se;
+        logic [7:0] draw = 8'(se * WORKLOAD_MATERIALS + $urandom % WORKLOAD_MATERIALS);
         for (int i = 0; i < run && b < TILE_BEATS; i++) begin
           for (int lane = 0; lane < LANES; lane++) tile_draw[b*LANES + lane] = draw;
           b++;
@@ -1039,6 +1104,7 @@ module vbc_tb;
 
     task automatic run_credit();
       int tiles_per_slice = 3;
+      int contended;
       power_on_reset();
       load_random_table();
       start_frame(7, 3, SLICES * tiles_per_slice);
@@ -1058,6 +1124,27 @@ module vbc_tb;
       throttle_on = 1'b0;
       repeat (160) @(posedge core_clk);
       check_frame(SLICES * tiles_per_slice);
+
+      // Every slice sends to SEs 3 and 6, which take half a flit per cycle, so
+      // each slice waits long enough at both outputs for the round-robin
+      // check in the monitor to see many grants.
+      for (int m = 0; m < WORKLOAD_MATERIALS; m++) begin
+        dt_write(3 * WORKLOAD_MATERIALS + m, workload_entry(3 * WORKLOAD_MATERIALS + m));
+        dt_write(6 * WORKLOAD_MATERIALS + m, workload_entry(6 * WORKLOAD_MATERIALS + m));
+      end
+      start_frame(7, 3, SLICES);
+      contended = warps_past_waiting;
+      foreach (drain_percent[se]) drain_percent[se] = 50;
+      foreach (beats[s]) begin
+        make_two_se_tile(3, 6);
+        push_tile(s);
+      end
+      wait_idle(12000);
+      foreach (drain_percent[se]) drain_percent[se] = 100;
+      check_frame(SLICES);
+      contended = warps_past_waiting - contended;
+      $display("contention: %0d warps granted past a waiting slice", contended);
+      if (contended < 4 * SLICES) fail($sformatf("only %0d warps granted past a waiting slice", contended));
     endtask
 
     // tiles that use only the given draw IDs
@@ -1218,6 +1305,16 @@ module vbc_tb;
       end
     endtask
 
+    // REC0 of every macro: no fail flag, and element and address still zero
+    task automatic check_bist_rec0_every_macro();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < SLICE_MACROS; m++) begin
+          ahb_write(REG_BIST_SEL, 32'((s << 4) | m));
+          ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+        end
+      end
+    endtask
+
     task automatic check_bist_result_tap(input int slice, input int macro);
       logic [48:0] result;
       tap_bist_result(slice, macro, result);
@@ -1267,6 +1364,7 @@ module vbc_tb;
       model.lookup.clear();
       wait_bist(single_ns);
       $display("BIST run: %0d ns busy", int'(single_ns));
+      check_bist_rec0_every_macro();
       check_bist_records_ahb();
       check_bist_result_tap(7, 11);
 
@@ -1290,6 +1388,7 @@ module vbc_tb;
       read_status(status);
       if (status[STATUS_BIST_BUSY]) fail("a second BIST run started after the first");
       check_bist_result_tap(3, 5);
+      check_bist_result_tap(6, 8);
 
       // entries are rewritten after BIST and pixels go where they did before
       load_random_table();
@@ -1492,6 +1591,7 @@ module vbc_tb;
 
     task automatic run_reset_tap();
       logic [1:0] captured;
+      logic [3:0] captured_ir;
       logic [63:0] data_out;
       realtime busy_ns;
 
@@ -1511,6 +1611,16 @@ module vbc_tb;
       tap_instruction(IR_IDCODE);
       u_tap.scan_dr(32, 64'h0, data_out);
       if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE %h", data_out[31:0]));
+
+      // scans that rest in Pause-IR or Pause-DR partway and carry on through Exit2
+      u_tap.scan_ir_paused(IR_BIST_SEL, 1, captured_ir);
+      if (captured_ir !== 4'b0001) fail($sformatf("TAP: IR captured %b in a scan through Pause-IR", captured_ir));
+      u_tap.scan_dr_paused(7, 64'h5A, 2, data_out);
+      u_tap.scan_dr_paused(7, 64'h00, 4, data_out);
+      if (data_out[6:0] !== 7'h5A) fail($sformatf("TAP: BIST_SEL %h after scans through Pause-DR, expected 5a", data_out[6:0]));
+      u_tap.scan_ir_paused(IR_IDCODE, 2, captured_ir);
+      u_tap.scan_dr_paused(32, 64'h0, 19, data_out);
+      if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE %h in a scan through Pause-DR", data_out[31:0]));
       #(13.0);
       trst_n = 1'b0;
       #(TAP_RESET_NS);
@@ -1630,6 +1740,7 @@ module vbc_tb;
     if (open_warps() != 0) fail("a warp never got its tail flit");
     if (warps_checked == 0 && test_name != "ahb") fail("no warp was checked");
     $display("%0d stalled pixel beats, %0d flits sent on the last credits", input_stalls, credit_limited);
+    $display("%0d warps granted past a waiting slice", warps_past_waiting);
     $display("%0d warps and %0d flits checked, %0d flushes in the last frame", warps_checked, flits_checked,
              model.flushes());
     if (errors == 0) begin

@@ -38,14 +38,16 @@ module vbc_tb_tap (
   bit request_pending = 1'b0;
   operation_t request_operation;
   int request_length;
+  int request_pause;
   logic [63:0] request_data;
   logic [63:0] response_data;
 
   task automatic post(input operation_t operation, input int length, input logic [63:0] data,
-                      output logic [63:0] result);
+                      input int pause, output logic [63:0] result);
     request_operation = operation;
     request_length = length;
     request_data = data;
+    request_pause = pause;
     request_pending = 1'b1;
     wait (!request_pending);
     result = response_data;
@@ -61,9 +63,13 @@ module vbc_tb_tap (
   endtask
 
   // A scan starts and ends in Run-Test/Idle and leaves Shift through
-  // Exit1 and Update.
+  // Exit1 and Update. With a pause position it also leaves Shift after that
+  // bit, rests in Pause for a few cycles and comes back through Exit2.
+  localparam int PAUSE_CYCLES = 3;
+
   always begin
     bit out;
+    bit pause_here;
 
     wait (request_pending);
     response_data = '0;
@@ -76,8 +82,14 @@ module vbc_tb_tap (
         step(1'b0, 1'b0, out);
         step(1'b0, 1'b0, out);
         for (int i = 0; i < request_length; i++) begin
-          step(i == request_length - 1, request_data[i], out);
+          pause_here = (i == request_pause) && (i < request_length - 1);
+          step(i == request_length - 1 || pause_here, request_data[i], out);
           response_data[i] = out;
+          if (pause_here) begin
+            for (int j = 0; j < PAUSE_CYCLES; j++) step(1'b0, 1'b0, out);
+            step(1'b1, 1'b0, out);
+            step(1'b0, 1'b0, out);
+          end
         end
         step(1'b1, 1'b0, out);
         step(1'b0, 1'b0, out);
@@ -88,23 +100,32 @@ module vbc_tb_tap (
 
   task automatic move(input bit mode);
     logic [63:0] result;
-    post(MOVE, 1, 64'(mode), result);
+    post(MOVE, 1, 64'(mode), -1, result);
   endtask
 
   task automatic idle(input int cycles);
     logic [63:0] result;
-    post(IDLE, cycles, 64'h0, result);
+    post(IDLE, cycles, 64'h0, -1, result);
   endtask
 
-  // From Run-Test/Idle
-  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+  // From Run-Test/Idle. A pause of -1 shifts straight through.
+  task automatic scan_ir_paused(input logic [3:0] code, input int pause, output logic [3:0] captured);
     logic [63:0] result;
-    post(SCAN_IR, 4, 64'(code), result);
+    post(SCAN_IR, 4, 64'(code), pause, result);
     captured = result[3:0];
   endtask
 
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    scan_ir_paused(code, -1, captured);
+  endtask
+
+  task automatic scan_dr_paused(input int length, input logic [63:0] data_in, input int pause,
+                                output logic [63:0] data_out);
+    post(SCAN_DR, length, data_in, pause, data_out);
+  endtask
+
   task automatic scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    post(SCAN_DR, length, data_in, data_out);
+    scan_dr_paused(length, data_in, -1, data_out);
   endtask
 
 endmodule
