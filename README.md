@@ -33,6 +33,7 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
 - The slice is about 1.4 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
+- A trial global route of the placed top overflowed (179,665 overflows, vertical on M3 and M5 over the slices, M7 nearly unused), so the spine's track budget is not yet shown in a route. The scan inputs share one temporary tie net until the chains are stitched, which shows as a slew miss.
 - Two mutants survive the bench because no port shows them (runs/mutants.rst).
 - The timing rework of the slice (a held draw-table register and a two-cycle link-table walk) changed the slice's architecture after the design review, and has not been reviewed again.
 
