@@ -5,11 +5,12 @@ THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-BUILD := build/$(LEVEL)
+BUILD ?= build/$(LEVEL)
 LIBS := build/lib
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export LEVEL THREADS RTL_FILES
+export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -117,7 +118,7 @@ $(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_fast.lib
 	$(call run_stage,views_typical,VIEW_CORNER=typical $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
 
 ifneq ($(BLOCK_VIEWS),)
-$(BLOCK_VIEWS): FORCE
+$(BLOCK_VIEWS) &: FORCE
 	$(MAKE) LEVEL=vbc_slice views
 endif
 
@@ -128,3 +129,5 @@ clean_level:
 .PHONY: check
 check:
 	THREADS=$(THREADS) scripts/ci_checks.sh
+
+include mk/signoff.mk

@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 set lib_dir build/lib
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 

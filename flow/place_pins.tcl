@@ -6,7 +6,6 @@ read_db $build_dir/3_place_macros.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
 set placed {}
 
 # bit-blasted port names of a pattern, lowest bit first

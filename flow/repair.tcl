@@ -15,8 +15,7 @@ foreach port $test_controls { unset_case_analysis [get_ports $port] }
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # Buffers of the edge buses go to the cell strip beside their pins, so that
-# the port drivers see no wire across a row of slices. The strips are open to
-# repair from here on.
+# the port drivers see no wire across a row of slices.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 0.27]
@@ -31,7 +30,11 @@ foreach bterm [$block getBTerms] {
         [$iterm getInst] setPlacementStatus PLACED
     }
 }
+
+# The strips are open to repair from here on, so that repeaters on these
+# wires can stay beside the edge.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+
 repair_design -slew_margin 10 -cap_margin 10
 foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 

@@ -1,0 +1,1 @@
+# sign-off of every level and the project's own checks
