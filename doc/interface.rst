@@ -91,7 +91,7 @@ Pixel input (south edge)
 
 A beat moves when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``core_clk``. A pixel is a 32-bit ID, with the draw ID in bits 31 to 24 and the primitive ID in bits 23 to 0. Every pixel of a tile is classified. A tile is 32 by 32 pixels sent as 256 consecutive beats in raster order, so lane ``l`` of beat ``b`` is the pixel at in-tile offset ``4*b + l`` (row ``offset / 32``, column ``offset % 32``). The first beat accepted after reset starts a tile, and beats are counted modulo 256 from there. ``pix_valid`` may drop between beats.
 
-``pix_ready`` is low during reset, during a BIST run, for one cycle for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full.
+``pix_ready`` is low during reset, during a BIST run, for up to two cycles for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full.
 
 Warp output (north edge)
 ------------------------
@@ -192,10 +192,12 @@ Each slice holds the table in four copies, one per lane. Writes go to all copies
 
 The table contents after power-up are undefined, and a BIST run leaves every entry at zero. Software writes the whole table before the first frame and again after a BIST run.
 
+A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight.
+
 Throughput and latency
 ----------------------
 
-A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when the tile's last group has no bank conflict and does not flush and the emitter has released the previous part. A stall in a tile's last groups lets the slice take the last beat earlier, so the count from the last beat can then read up to 13 while the first flit leaves on the same cycle as it would without the stall.
+A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. After a tile with padded rows (more than 256 rows) or a flush, the list ring is brought back into step within two tiles, and from the third tile without padding or flush on, each such tile takes 256 cycles again. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when the tile's last group has no bank conflict and does not flush and the emitter has released the previous part. A stall in a tile's last groups lets the slice take the last beat earlier, so the count from the last beat can then read up to 13 while the first flit leaves on the same cycle as it would without the stall.
 
 AHB-Lite registers (west edge)
 ------------------------------

@@ -174,7 +174,7 @@ List storage is eight single-port ``fakeram7_256x34`` macros. They form four ban
 
 Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide to tell a full ring (512 rows in use) from an empty one. A part's rows are freed in the cycle in which the emitter fetches its last row.
 
-S3 places groups without looking at the ring, and the check is made as a group leaves the S3 register for S4. The S3 register holds the newest group, so the allocation pointer is the end of that group's rows, and the group goes on only while the allocation pointer is no more than 512 rows ahead of the free pointer. The check is exact and works from registers. A part never waits for its own rows, and freed rows are written at the earliest two edges after the free pointer moves, one edge after the emitter's read of the part's last row. This is the only way the ring stalls the writer.
+S3 places groups without looking at the ring, and the check is made as a group leaves the S3 register for S4. The S3 register holds the newest group, so the end of that group's rows (``rows_end``, the allocation pointer before any alignment below) is the end of the rows in use, and the group goes on only while ``rows_end`` is no more than 512 rows ahead of the free pointer. The check is exact and works from registers. A part never waits for its own rows, and freed rows are written at the earliest two edges after the free pointer moves, one edge after the emitter's read of the part's last row. This is the only way the ring stalls the writer.
 
 A bin keeps its current row and its fill. A new bin counts as a full row, and its first pixel takes a new row as a pixel after slot 3 does. A bin gets at most one new row per group, because a group has four pixels.
 
@@ -189,6 +189,13 @@ One case goes around the table. The lookup of bin 0's first row is made in the h
 Example. Bin A opens at row 40 and fills columns 0 to 3. Its fifth pixel gets row 45, which becomes A's second row, and no link is written. Its ninth pixel gets row 52, and S3 writes 52 into entry 40, the row before A's current row 45. Its thirteenth pixel gets row 60, and S3 writes 60 into entry 45. When the emitter reaches bin A it loads rows 40 and 45 and asks for entry 40. It reads row 40 and moves to 45, with 52 from entry 40 as its next row, while it asks for entry 45. It reads row 45 and moves to 52 with 60 next, then reads 52 and 60. Row 60 is A's last row, and the walk moves to the first row of the next bin without using the entries it asked for on the way.
 
 Example. A tile of 1,023 pixels of material A and one pixel of M needs 256 rows for A (the last holds three pixels) and one row for M, 257 rows in all. With a fixed 256 rows per tile, any tile with a material count that is not a multiple of four ran out of rows at its last group and flushed, and the stream fell to about 514 cycles per tile. With the ring, this tile takes rows 0 to 256 and the next tile starts at row 257.
+
+Half alignment
+~~~~~~~~~~~~~~
+
+Full tiles reach 256 cycles only when each one fills one half of the ring (rows 0 to 255 or 256 to 511) while the emitter reads the other. A tile that straddles the boundary is read from both halves, and the next tile's writes then meet the emitter's reads in the same macros, where the emitter wins. So a part that used no more than 256 rows moves the allocation pointer on to the next multiple of 256 when it finishes (at its last group or at a flush), and the rows it skips are freed together with its own. A part that used more than 256 rows leaves the pointer where it ended. Aligning after such a part would make the next part wait for the whole of its emission, which would roughly double the time of every tile in a stream of tiles with padded rows.
+
+Example. After reset, eight tiles of 264 rows each (16 materials, each count 2 mod 4) leave the pointer at 8 x 264 mod 512 = 64. Full tiles with beats alternating between materials X and Y follow. The first, F1, takes rows 64 to 319, because the tile before it was longer than a half. Without alignment every later tile would straddle the boundary in the same way, and with X on every other row the emitter reads the upper macros for part of each tile while the writer is there, which cost a tile about 64 cycles for good. With alignment, F1 ends at 320 and moves the pointer to 512, so F2 starts at row 0. F2 writes rows 0 to 63 and then waits for F1's rows to be freed, so F2 is slow once. F3 starts at row 256, the upper half, while F2 is read from the lower half, and from F3 on every full tile takes 256 cycles.
 
 Bank skew and the stall count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +392,8 @@ A register held in the core domain is reached through one four-phase request and
 The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates reach the slice 12 cycles after the edge that samples ``tile_take``. A slice takes at least 256 cycles per tile, and the division never delays one.
 
 The draw-table broadcast holds one write or BIST start at a time and launches it through one register per slice, placed near that slice. It launches the next only when all slices have reported the previous one finished (``dtw_pending`` or ``bist_busy`` low). These reports return through one register. The round trip from a launch to the first report is three cycles, and the unit ignores the reports for four cycles after a launch. A BIST start that meets a held write goes first, and the write is applied after the run.
+
+A slice applies a broadcast write in the cycle after it arrives, whatever its pipe is doing, except during a BIST run. The write takes the draw-table copies ahead of S1's own read and ahead of the re-read of a held group. S1 then reads its group again in a later cycle and offers it to S2 only after that read, so the held group never sees the written word as its own data. A slice that is held by its SE's credits, a full ring or a bank conflict therefore takes every write in fixed time, the broadcast finishes each write within six cycles of its launch, and an AHB-Lite draw-table write never waits on a shader engine. Each write costs the stream up to two cycles (the write and the re-read).
 
 The core side of the test controller starts the engines on a pulse from ``BIST_CTRL`` or a request from the TAP, and drops either while any slice is busy. It serves the two readers of the records by alternating ``bist_macro`` between the AHB and the TAP selection, two cycles each, and captures each reader's record into a holding register of its own.
 

@@ -129,6 +129,11 @@ module vbc_bin_tail
   logic [ROW_BITS-1:0]                 link_port_row [LANES];
 
   logic [ROW_BITS:0]                   ring_used;
+  logic [ROW_BITS:0]                   rows_end;
+  logic [ROW_BITS:0]                   part_start;
+  logic [ROW_BITS:0]                   part_rows [LANES+1];
+  logic [ROW_BITS:0]                   part_next [LANES+1];
+  logic [ROW_BITS:0]                   flush_next;
 
   logic                                flush;
   logic                                advance;
@@ -321,11 +326,11 @@ module vbc_bin_tail
   end
 
   // The ring check sits at the write stage rather than in the loop. The S3
-  // register holds the newest group, so alloc is the end of its rows, and
-  // the group may be written once alloc is no more than a ring ahead of the
-  // free pointer. A row is freed when its part's last read issues, and the
-  // earliest write then comes two edges later, after that read.
-  assign ring_used = alloc - free_pointer;
+  // register holds the newest group, so rows_end is the end of its rows, and
+  // the group may be written once rows_end is no more than a ring ahead of
+  // the free pointer. A row is freed when its part's last read issues, and
+  // the earliest write then comes two edges later, after that read.
+  assign ring_used = rows_end - free_pointer;
   assign s3_room = (ring_used <= (ROW_BITS+1)'(RING_ROWS));
 
   // group control
@@ -438,12 +443,41 @@ module vbc_bin_tail
     assign bin_head[bin] = head_q;
   end
 
+  // Half alignment of the ring. A part that fits in one half (256 rows or
+  // fewer) moves the pointer on to the next half boundary when it finishes,
+  // and the rows it skips are freed with it. Full tiles then each fill one
+  // half while the emitter reads the other, so writer and emitter never meet
+  // in a macro. A longer part keeps the pointer where it ends, because the
+  // next part could not start on a boundary without waiting for a whole
+  // tile's emission. The candidates for every row count are formed from
+  // registers, so the loop only selects among them.
+  function automatic logic [ROW_BITS:0] half_boundary(input logic [ROW_BITS:0] pointer);
+    if (pointer[ROW_BITS-2:0] == '0) begin
+      return pointer;
+    end
+    return {pointer[ROW_BITS:ROW_BITS-1] + 2'd1, {(ROW_BITS-1){1'b0}}};
+  endfunction
+
+  always_comb begin
+    for (int step = 0; step <= LANES; step++) begin
+      part_rows[step] = alloc_plus[step] - part_start;
+      if (part_rows[step] <= (ROW_BITS+1)'(RING_ROWS / 2)) begin
+        part_next[step] = half_boundary(alloc_plus[step]);
+      end else begin
+        part_next[step] = alloc_plus[step];
+      end
+    end
+    flush_next = part_next[0];
+  end
+
   // table state and ring allocation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_done <= 1'b0;
       table_tile_end <= 1'b0;
       alloc <= '0;
+      rows_end <= '0;
+      part_start <= '0;
       sts_flush <= 1'b0;
     end else begin
       if (flush_now | (commit & s2_last)) begin
@@ -452,8 +486,17 @@ module vbc_bin_tail
       end else if (handover) begin
         table_done <= 1'b0;
       end
-      if (commit) begin
+      if (commit & s2_last) begin
+        alloc <= part_next[rows_taken];
+        part_start <= part_next[rows_taken];
+      end else if (commit) begin
         alloc <= alloc_plus[rows_taken];
+      end else if (flush_now) begin
+        alloc <= flush_next;
+        part_start <= flush_next;
+      end
+      if (commit) begin
+        rows_end <= alloc_plus[rows_taken];
       end
       sts_flush <= flush_now;
     end

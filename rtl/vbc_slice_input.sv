@@ -5,7 +5,9 @@
 // draw-table copies. When S2 does not take a group, its table entries go into
 // the held register and S1 reads its own group again until the held one has
 // gone, so S0, S1 and the table address never wait for the S3 decision. A
-// pending draw-table write uses the first cycle in which S1 is not re-reading.
+// pending draw-table write goes first, in the cycle after it arrives, and S1
+// then reads its group again before offering it, so a held pipe never delays
+// a broadcast write.
 module vbc_slice_input
   import vbc_pkg::*;
 (
@@ -61,6 +63,8 @@ module vbc_slice_input
   logic                    s1_load;
   logic                    reread;
   logic                    read_valid;
+  logic                    read_fresh;
+  logic                    read_ready;
   logic [LANES-1:0][DRAW_BITS-1:0] s0_draw;
   logic [LANES-1:0][DRAW_BITS-1:0] draw_q;
   logic [LANES-1:0][PRIM_BITS-1:0] prim_q;
@@ -105,9 +109,11 @@ module vbc_slice_input
   end
 
   // Stage hand-off, from registers only. While the held register is full, S1
-  // keeps its group and reads it again, and so it does during a hold.
-  assign reread = read_valid & (held_valid | hold);
-  assign table_write = dtw_pending & ~reread & ~hold;
+  // keeps its group and reads it again, and so it does during a hold and after
+  // a table write took the tables from it.
+  assign read_ready = read_valid & read_fresh;
+  assign reread = read_valid & (held_valid | hold | ~read_fresh);
+  assign table_write = dtw_pending & ~hold;
   assign s1_load = ~reread & ~table_write & ~hold;
   assign s0_take = s0_valid & s1_load;
   assign s0_free = ~s0_valid | s0_take;
@@ -167,6 +173,15 @@ module vbc_slice_input
     end
   end
 
+  // The table outputs belong to S1's group unless the last cycle wrote them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_fresh <= 1'b0;
+    end else begin
+      read_fresh <= ~table_write;
+    end
+  end
+
   // held register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,19 +189,19 @@ module vbc_slice_input
     end else if (held_valid) begin
       held_valid <= ~s2_take;
     end else begin
-      held_valid <= read_valid & ~hold & ~s2_take;
+      held_valid <= read_ready & ~hold & ~s2_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~held_valid & read_valid & ~hold) begin
+    if (~held_valid & read_ready & ~hold) begin
       held_beat <= beat_q;
       held_prim <= prim_q;
     end
   end
 
   // group offered to S2
-  assign s1_valid = held_valid | read_valid;
+  assign s1_valid = held_valid | read_ready;
   assign s1_beat = held_valid ? held_beat : beat_q;
   assign s1_prim = held_valid ? held_prim : prim_q;
 
@@ -196,7 +211,7 @@ module vbc_slice_input
     assign read_entry = dt_rdata[lane][ENTRY_BITS-1:0];
 
     always_ff @(posedge clk) begin
-      if (~held_valid & read_valid & ~hold) begin
+      if (~held_valid & read_ready & ~hold) begin
         held_entry[lane] <= read_entry;
       end
     end
@@ -222,8 +237,8 @@ module vbc_slice_input
     end
   end
 
-  // Draw-table copies: write, held re-read or new read. A read nobody takes
-  // is harmless.
+  // Draw-table copies: write, re-read or new read. A read nobody takes is
+  // harmless.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       dt_ce[lane] = s0_valid | read_valid | dtw_pending;
