@@ -57,7 +57,14 @@
   "timescale": "1ns/1ps",
   "instance": "dut.gen_slice[0].u_slice",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random",
+   "+test=flush",
+   "+test=conflict",
+   "+test=credit",
+   "+test=dtwrite",
+   "+test=bist",
+   "+test=reset_all"
   ]
  },
  "flow": {

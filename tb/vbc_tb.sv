@@ -45,6 +45,9 @@ module vbc_tb;
   localparam int RANDOM_DRAWS = RANDOM_MATERIALS + RANDOM_ALIASES;
   localparam int NEW_FIRST_DRAW = 192;
   localparam int NEW_DRAWS = 32;
+  localparam int RING_FIRST_DRAW = 128;
+  localparam int RING_EXTRA_DRAW = 112;
+  localparam int RING_EXTRA_MATERIAL = 160;
 
   // Minimum reset lengths. The core reset must also cover 4 hclk cycles.
   localparam int CORE_RESET_CYCLES = 16;
@@ -60,6 +63,10 @@ module vbc_tb;
   // limits of the workload
   localparam int TILE_CYCLES_LIMIT = 256;
   localparam int LATENCY_LIMIT = 11;
+
+  // An AHB-Lite draw-table write must end within this many hclk cycles of
+  // its address phase, whatever the slices are doing.
+  localparam int DT_WRITE_CYCLES_LIMIT = 40;
 
   // clocks and resets
   real core_period;
@@ -500,8 +507,14 @@ module vbc_tb;
   // AHB-Lite monitor: the slave idles with HREADYOUT high in its reset
 
   int ahb_reset_edges;
+  longint hcycle;
 
-  initial ahb_reset_edges = 0;
+  initial begin
+    ahb_reset_edges = 0;
+    hcycle = 0;
+  end
+
+  always @(posedge hclk) hcycle <= hcycle + 1;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -622,9 +635,29 @@ module vbc_tb;
       return 8'(RANDOM_FIRST_DRAW + material);
     endfunction
 
-    task automatic dt_write(input int draw, input logic [31:0] entry);
+    // Every draw-table write is timed from its address phase to the edge that
+    // ends its data phase.
+    task automatic timed_dt_write(input int draw, input logic [31:0] entry, output int cycles);
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      longint start;
       model.lookup.entry[draw] = entry;
-      ahb_write(REG_DRAW_TABLE + 32'(4 * draw), entry);
+      @(posedge hclk);
+      start = hcycle;
+      u_ahb.transfer(1'b1, REG_DRAW_TABLE + 32'(4 * draw), entry, 3'd2, rdata, error, aborted, cycles);
+      cycles = int'(hcycle - start);
+      if (error || aborted) begin
+        fail($sformatf("draw-table write %h to draw %0d: error %0d aborted %0d", entry, draw, error, aborted));
+      end else if (cycles > DT_WRITE_CYCLES_LIMIT) begin
+        fail($sformatf("draw-table write to draw %0d took %0d hclk cycles, limit %0d", draw, cycles,
+                       DT_WRITE_CYCLES_LIMIT));
+      end
+    endtask
+
+    task automatic dt_write(input int draw, input logic [31:0] entry);
+      int cycles;
+      timed_dt_write(draw, entry, cycles);
     endtask
 
     task automatic load_workload_table();
@@ -789,6 +822,70 @@ module vbc_tb;
         logic [7:0] draw = random_draw(material_list[$urandom % BINS]);
         for (int lane = 0; lane < LANES; lane++) tile_draw[p + lane] = draw;
         p += LANES;
+      end
+    endfunction
+
+    // ring draw 128+16s+m: material 16s+m, SE s, so every slice has its own SE
+    function automatic logic [31:0] ring_entry(int slice, int material);
+      return table_entry(8'(slice * BINS + material), slice, 3000 + slice * BINS + material);
+    endfunction
+
+    function automatic logic [7:0] ring_draw(int slice, int material);
+      return 8'(RING_FIRST_DRAW + slice * BINS + material);
+    endfunction
+
+    // B materials of 2 mod 4 pixels each, in runs, so that every bin pads
+    // its last row and the tile takes 256 + B/2 rows
+    function automatic void make_partial_row_tile(int s);
+      int counts [BINS];
+      int order [$];
+      int p = 0;
+      foreach (counts[m]) begin
+        counts[m] = 2;
+        order.push_back(m);
+      end
+      for (int i = 0; i < (LANES * TILE_BEATS - 2 * BINS) / 4; i++) begin
+        int m = $urandom % BINS;
+        counts[m] += 4;
+      end
+      order.shuffle();
+      foreach (order[i]) begin
+        for (int k = 0; k < counts[order[i]]; k++) begin
+          tile_draw[p] = ring_draw(s, order[i]);
+          p++;
+        end
+      end
+    endfunction
+
+    // Whole beats alternating between two materials: 256 rows, no conflict.
+    // The flushing variant opens the other B - 2 materials two pixels each
+    // in beats 2 to 8, and a further one at beat 128. It flushes once, into
+    // parts of 135 and 128 rows.
+    function automatic void make_alternating_tile(int s, bit flush);
+      for (int b = 0; b < TILE_BEATS; b++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [7:0] draw = ring_draw(s, b % 2);
+          if (flush && b >= 2 && b < 2 + (BINS - 2) / 2) draw = ring_draw(s, 2 * b - 2 + lane / 2);
+          if (flush && b == TILE_BEATS / 2) draw = 8'(RING_EXTRA_DRAW + s);
+          tile_draw[b*LANES + lane] = draw;
+        end
+      end
+    endfunction
+
+    // Link entries written with the carry set. Run as the first tile after
+    // reset, it gives X rows 68 and 69 and F row 70. From row 71 the groups
+    // [A, B, C, X] take four rows at a time from a base of 3 mod 4, so every
+    // link port writes with its carry, and X's third row (74) reaches entry
+    // 68 through port 2.
+    function automatic void make_link_carry_tile();
+      pick_materials(5);
+      for (int b = 0; b < TILE_BEATS; b++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int m = 0;
+          if (b == 68 || b == 69) m = 1;
+          if (b > 70) m = (lane == 3) ? 1 : 2 + lane;
+          tile_draw[b*LANES + lane] = random_draw(material_list[m]);
+        end
       end
     endfunction
 
@@ -1049,9 +1146,93 @@ module vbc_tb;
       if (model.flushes() == 0) fail("random traffic never flushed");
     endtask
 
+    // Full tiles after tile `first` of the measured stream: from the third on,
+    // each must take 256 cycles, counted as in the workload.
+    function automatic void check_full_tiles(int first, int count, string after);
+      int slow_slices = 0;
+      int slowest = 0;
+      int slowest_slice = 0;
+      int slowest_tile = 0;
+
+      foreach (tile_in_cycle[s]) begin
+        string line = "";
+        int worst = 0;
+        int worst_tile = 0;
+        if (tile_in_cycle[s].size() <= first + count || tile_out_cycle[s].size() <= first + count) begin
+          fail($sformatf("slice %0d: only %0d tiles in and %0d out were measured", s, tile_in_cycle[s].size(),
+                         tile_out_cycle[s].size()));
+          continue;
+        end
+        for (int k = 1; k < count; k++) begin
+          int t = first + k;
+          int in_gap = int'(tile_in_cycle[s][t + 1] - tile_in_cycle[s][t]);
+          int out_gap = int'(tile_out_cycle[s][t + 1] - tile_out_cycle[s][t]);
+          int cycles = (in_gap > out_gap) ? in_gap : out_gap;
+          line = {line, $sformatf(" %0d", cycles)};
+          if (k >= 3 && cycles > worst) begin
+            worst = cycles;
+            worst_tile = k;
+          end
+        end
+        $display("slice %0d: full tiles 1 to %0d after %s took%s cycles", s, count - 1, after, line);
+        if (worst > TILE_CYCLES_LIMIT) begin
+          slow_slices++;
+          if (worst > slowest) begin
+            slowest = worst;
+            slowest_slice = s;
+            slowest_tile = worst_tile;
+          end
+        end
+      end
+      if (slow_slices != 0) begin
+        fail($sformatf("%0d slices over %0d cycles per full tile after %s, slice %0d tile %0d took %0d", slow_slices,
+                       TILE_CYCLES_LIMIT, after, slowest_slice, slowest_tile, slowest));
+      end
+    endfunction
+
+    // Ring alignment. Eight tiles of 264 rows leave the ring pointer off a
+    // half boundary, and so does a tile of 263 rows that flushes once. Full
+    // tiles follow each, with no conflict and no contention.
+    task automatic check_ring_alignment();
+      int partial_tiles = 8;
+      int full_tiles = 8;
+      int tiles = partial_tiles + 2 * full_tiles + 1;
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < BINS; m++) dt_write(ring_draw(s, m), ring_entry(s, m));
+        dt_write(RING_EXTRA_DRAW + s, table_entry(8'(RING_EXTRA_MATERIAL + s), s, 3500 + s));
+      end
+      start_frame(0, 0, SLICES * tiles);
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        drain_percent[s] = 100;
+        tile_in_cycle[s].delete();
+        tile_out_cycle[s].delete();
+        for (int t = 0; t < partial_tiles; t++) begin
+          make_partial_row_tile(s);
+          push_tile(s);
+        end
+        for (int t = 0; t < 2 * full_tiles + 1; t++) begin
+          make_alternating_tile(s, t == full_tiles);
+          push_tile(s);
+        end
+      end
+      measure = 1'b1;
+      wait_idle(tiles * TILE_BEATS * 3);
+      measure = 1'b0;
+
+      check_full_tiles(partial_tiles - 1, full_tiles, "partial rows");
+      check_full_tiles(partial_tiles + full_tiles, full_tiles, "a flush");
+      check_frame(SLICES * tiles);
+      if (model.flushes() != SLICES) begin
+        fail($sformatf("%0d flushes in the alignment frame, expected %0d", model.flushes(), SLICES));
+      end
+    endtask
+
     task automatic run_flush();
       int tiles_per_slice = 6;
       power_on_reset();
+      check_ring_alignment();
       load_random_table();
       start_frame(0, 2, SLICES * tiles_per_slice);
       foreach (beats[s]) begin
@@ -1073,13 +1254,15 @@ module vbc_tb;
     endtask
 
     task automatic run_conflict();
-      int tiles_per_slice = 4;
+      int tiles_per_slice = 5;
       power_on_reset();
       load_random_table();
       start_frame(9, 0, SLICES * tiles_per_slice);
       foreach (beats[s]) begin
         offer_percent[s] = (s < 4) ? 100 : 80;
-        for (int t = 0; t < tiles_per_slice; t++) begin
+        make_link_carry_tile();
+        push_tile(s);
+        for (int t = 1; t < tiles_per_slice; t++) begin
           case ((s + t) % 4)
             0: make_open_four_tile();
             1: begin
@@ -1161,6 +1344,63 @@ module vbc_tb;
       end
     endfunction
 
+    // Draw-table writes while one slice is held. SE 3 returns no credit until
+    // slice 3's list ring is full and its pipe has held for a while, and the
+    // writes are made then. Pixels of the written draws go to slice 3 only
+    // after the writes have ended, and must see the new entries.
+    task automatic held_slice_writes();
+      int held = 3;
+      int changed_draws [3] = '{5, 6, 7};
+      int held_cycles = 0;
+      int cycles [3];
+      bit writes_done = 1'b0;
+
+      load_workload_table();
+      start_frame(16, 1, 32'hffff);
+      drain_percent[held] = 0;
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        if (s != 0) begin
+          for (int t = 0; t < ((s == held) ? 3 : 2); t++) begin
+            make_workload_tile(s);
+            push_tile(s);
+          end
+        end
+      end
+      while (held_cycles < 64) begin
+        @(posedge core_clk);
+        held_cycles = (pix_valid[held] && !pix_ready[held]) ? held_cycles + 1 : 0;
+      end
+
+      // credits come back 200 hclk cycles after the first write starts
+      fork
+        begin
+          repeat (200) @(posedge hclk);
+          if (!writes_done) $display("slice %0d: credits returned before the draw-table writes ended", held);
+          drain_percent[held] = 100;
+        end
+      join_none
+      foreach (changed_draws[i]) begin
+        if (pix_ready[held]) fail($sformatf("slice %0d not held at the write to draw %0d", held, changed_draws[i]));
+        timed_dt_write(changed_draws[i], table_entry(8'(224 + i), (i == 1) ? 6 : held, 5000 + i), cycles[i]);
+      end
+      writes_done = 1'b1;
+      $display("draw-table writes to a held slice: %0d, %0d and %0d hclk cycles", cycles[0], cycles[1], cycles[2]);
+
+      // pixels of the new entries, behind the held tiles
+      for (int t = 0; t < 2; t++) begin
+        logic [7:0] draw = 8'(changed_draws[0]);
+        for (int p = 0; p < LANES * TILE_BEATS; p++) begin
+          if (($urandom % 100) >= 80) draw = 8'(changed_draws[$urandom % 3]);
+          tile_draw[p] = draw;
+        end
+        push_tile(held);
+      end
+      wait_idle(20000);
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes to be applied");
+      check_frame(32'hffff);
+    endtask
+
     task automatic run_dtwrite();
       power_on_reset();
       load_random_table();
@@ -1192,6 +1432,8 @@ module vbc_tb;
       push_draw_tiles(RANDOM_FIRST_DRAW, RANDOM_MATERIALS, 1);
       wait_idle(20000);
       check_frame(32'hffff);
+
+      held_slice_writes();
     endtask
 
     task automatic run_ahb();
@@ -1305,6 +1547,17 @@ module vbc_tb;
       end
     endtask
 
+    // every record of slices 0 and 7 reads zero
+    task automatic check_bist_records_clear();
+      for (int s = 0; s < SLICES; s += 7) begin
+        for (int m = 0; m < SLICE_MACROS; m++) begin
+          ahb_write(REG_BIST_SEL, 32'((s << 4) | m));
+          ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+          ahb_expect(REG_BIST_REC1, 32'hffffffff, 32'h0);
+        end
+      end
+    endtask
+
     // REC0 of every macro: no fail flag, and element and address still zero
     task automatic check_bist_rec0_every_macro();
       for (int s = 0; s < SLICES; s++) begin
@@ -1330,6 +1583,9 @@ module vbc_tb;
       logic [63:0] data_out;
 
       power_on_reset();
+
+      // the core reset clears the records before any run
+      check_bist_records_clear();
 
       // over the TAP, with a tile waiting at the port during the run
       tap_bist_start();
