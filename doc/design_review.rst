@@ -1,7 +1,7 @@
 Design review of lautoka-vbc
 ============================
 
-The plan was reviewed before design work started, by working concrete cases through it and recomputing its budgets. Every finding below was shown with a failing case and is fixed in the design as the specification describes it, except where the table gives the reason for no change. The last column names the bench run, assertion or flow check that fails on the faulty behaviour.
+The plan was reviewed before design work started, by working concrete cases through it and recomputing its budgets, and a second review of the plan later added findings 13 and 14. Every finding below was shown with a failing case and is fixed in the design as the specification describes it, except where the table gives the reason for no change. The last column names the bench run, assertion or flow check that fails on the faulty behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,14 @@ The plan was reviewed before design work started, by working concrete cases thro
      - low
      - The SEs and their side of the warp links reset with ``core_rst_n``, as the specification states. No logic change.
      - ``reset_core`` run, a core reset in mid-traffic after which each SE must receive exactly 8 flits with no credit returned
+   * - 13
+     - Eight tiles of 264 rows after reset leave the ring pointer at row 64. Every later full tile then straddled the two macro halves, so the next tile's writes met the emitter's reads in the same macros, and each full tile took 288 cycles for good (320 with the pointer at 128).
+     - high
+     - A part of at most 256 rows moves the pointer to the next half boundary when it finishes, and the skipped rows are freed with it. The two full tiles after the misaligned one are slow once (448 cycles each in the bench), and from the third on every full tile takes 256.
+     - ``flush`` run, eight padded tiles and eight full tiles, and a flushed tile and eight full tiles, each full tile from the third on at most 256 cycles
+   * - 14
+     - SE 3 withheld its credits, so slice 3's ring filled and its pipe held. The held group's re-read had priority over a draw-table write, so slice 3 could not take a broadcast write until credits came back. The broadcast waited for it, and the third AHB-Lite table write in a row waited 280 ``hclk`` cycles, without a bound.
+     - high
+     - A slice gives a pending table write priority over the held group's re-read and reads the group again in a later cycle before offering it to S2, so every slice takes a write in fixed time outside a BIST run.
+     - ``dtwrite`` run, three table writes while slice 3 is held, each within 40 ``hclk`` cycles, and the rewritten draws checked by the scoreboard once credits return
+

@@ -192,7 +192,7 @@ Each slice holds the table in four copies, one per lane. Writes go to all copies
 
 The table contents after power-up are undefined, and a BIST run leaves every entry at zero. Software writes the whole table before the first frame and again after a BIST run.
 
-A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight.
+A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight. During a BIST run the broadcast unit holds one write and applies it after the run, so a second table write waits in its data phase until the run has ended (about 2,600 core cycles).
 
 Throughput and latency
 ----------------------
