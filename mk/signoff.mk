@@ -1,1 +1,137 @@
 # sign-off of every level and the project's own checks
+
+SIGNOFF_DIR ?= build/signoff
+CHECKS_DIR ?= $(SIGNOFF_DIR)/own
+STA ?= sta
+
+# Netlist simulations under scripts/sim/, each an executable run from the
+# project root. A simulation passes on exit status 0, and the last line of its
+# log stands as its figure in the summary.
+OWN_SIMS :=
+
+sta_check = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+openroad_check = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+FLAT_MODES := func shift bist
+FLAT_CORNERS := slow fast
+FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat_$(mode)_$(corner)))
+SIM_CHECKS := $(foreach sim,$(OWN_SIMS),sim_$(basename $(notdir $(sim))))
+OWN_CHECKS := $(FLAT_CHECKS) slvt_vbc_slice slvt_vbc_top chains_vbc_slice chains_vbc_top \
+	utilization_vbc_slice placed_vbc_slice channels_vbc_top $(SIM_CHECKS)
+
+# the slice as placed, before the clock tree
+PLACED_SLICE_DB ?= build/vbc_slice/9_detail_place.odb
+
+.PHONY: signoff own-checks
+
+# Every level from its sources to GDS, then sign-off at each level, slice
+# first, because the top's run needs the slice's.
+signoff:
+	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) final
+	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) views
+	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) final
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.status
+	for level in vbc_slice vbc_top; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$level.status; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	done
+	$(MAKE) THREADS=$(THREADS) own-checks SIGNOFF_LEVELS="vbc_slice vbc_top"
+
+# A check's log and exit status. A failing check never stops the others.
+run_check = mkdir -p $(CHECKS_DIR); { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; echo $$? > $(CHECKS_DIR)/$(1).status
+
+$(CHECKS_DIR)/flat_%.status: FORCE
+	$(call run_check,flat_$*,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORTS=$(CHECKS_DIR)/flat $(sta_check) scripts/flat_timing.tcl)
+
+$(CHECKS_DIR)/slvt_%.status: FORCE
+	$(call run_check,slvt_$*,LEVEL=$* $(sta_check) scripts/check_slvt.tcl)
+
+$(CHECKS_DIR)/chains_%.status: FORCE
+	$(call run_check,chains_$*,LEVEL=$* $(openroad_check) scripts/check_chains.tcl)
+
+$(CHECKS_DIR)/utilization_vbc_slice.status: FORCE
+	$(call run_check,utilization_vbc_slice,LEVEL=vbc_slice FLOORPLAN_DB=build/vbc_slice/2_floorplan.odb $(openroad_check) scripts/check_floorplan.tcl)
+
+$(CHECKS_DIR)/placed_vbc_slice.status: FORCE
+	$(call run_check,placed_vbc_slice,LEVEL=vbc_slice PLACED_DB=$(PLACED_SLICE_DB) LEGALIZED=1 $(openroad_check) scripts/check_floorplan.tcl)
+
+$(CHECKS_DIR)/channels_vbc_top.status: FORCE
+	$(call run_check,channels_vbc_top,LEVEL=vbc_top PLACED_DB=build/vbc_top/final.odb LEGALIZED=1 $(openroad_check) scripts/check_floorplan.tcl)
+
+define sim_rule
+$(CHECKS_DIR)/sim_$(basename $(notdir $(1))).status: FORCE
+	$$(call run_check,sim_$(basename $(notdir $(1))),$(1))
+endef
+$(foreach sim,$(OWN_SIMS),$(eval $(call sim_rule,$(sim))))
+
+# Summary: sign-off's verdict line at each level as it stands, then every
+# check of our own with its figure and first miss. Make fails if any of our
+# checks failed or a level's sign-off run exited with an error.
+own-checks: $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).status)
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; \
+	{ \
+	  echo "# sign-off summary, written by mk/signoff.mk on $$(date -u '+%Y-%m-%d %H:%M UTC') at commit $$(git rev-parse --short HEAD)"; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    printf '%-24s %s\n' signoff_$$level "$$(tail -1 $(SIGNOFF_DIR)/$$level.log)"; \
+	    [ "$$(cat $(SIGNOFF_DIR)/$$level.status)" = 0 ] || failed=1; \
+	  done; \
+	  for check in $(OWN_CHECKS); do \
+	    log=$(CHECKS_DIR)/$$check.log; \
+	    case $$check in \
+	      flat_*) pattern='^(PASS|FAIL) flat timing' ;; \
+	      slvt_*) pattern='^(PASS|FAIL) SLVT share' ;; \
+	      chains_*) pattern='^(PASS|FAIL) chain balance' ;; \
+	      utilization_*) pattern='^(PASS|FAIL) utilization' ;; \
+	      placed_*) pattern='^FIGURE utilization' ;; \
+	      channels_*) pattern='^(PASS|FAIL) (channels|no standard cell in)' ;; \
+	      *) pattern='.' ;; \
+	    esac; \
+	    figure=$$(grep -E "$$pattern" $$log | tail -2 | sed 's/^\(PASS\|FAIL\|FIGURE\) //' | paste -sd ';' -); \
+	    if [ "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 ]; then \
+	      verdict=PASS; \
+	    else \
+	      verdict=FAIL; \
+	      failed=1; \
+	      miss=$$(grep -E -m1 '^FAIL|^Error|ERROR' $$log); \
+	      case "$$figure" in *"$${miss#FAIL }"*) ;; *) figure="$$figure;first miss: $$miss" ;; esac; \
+	    fi; \
+	    printf '%-24s %-5s %s\n' $$check $$verdict "$${figure#;}"; \
+	  done; \
+	} > $(SIGNOFF_DIR)/summary.txt; \
+	cat $(SIGNOFF_DIR)/summary.txt; \
+	exit $$failed
+
+# Each of our checks must reject its bad input in tests/cases/. The flat and
+# channel cases damage copies of the final databases.
+CASES_DIR ?= $(SIGNOFF_DIR)/cases
+CASE_TOP_DB ?= build/vbc_top/final.odb
+CASE_SLICE_DB ?= build/vbc_slice/final.odb
+
+.PHONY: own-check-cases
+own-check-cases:
+	@mkdir -p $(CASES_DIR)
+	LEVEL=vbc_slice DESIGN=slvt_heavy NETLIST=tests/cases/slvt_heavy.v \
+	  $(sta_check) scripts/check_slvt.tcl > $(CASES_DIR)/slvt_heavy.log 2>&1; \
+	  grep '^FAIL SLVT share' $(CASES_DIR)/slvt_heavy.log
+	LEVEL=vbc_slice DESIGN=chains_unbalanced NETLIST=tests/cases/chains_unbalanced.v CHAIN_LIST=tests/cases/chains_unbalanced.txt \
+	  $(openroad_check) scripts/check_chains.tcl > $(CASES_DIR)/chains_unbalanced.log 2>&1; \
+	  grep '^FAIL chain balance' $(CASES_DIR)/chains_unbalanced.log
+	LEVEL=vbc_slice DESIGN=chains_unbalanced NETLIST=tests/cases/chains_unbalanced.v CHAIN_LIST=tests/cases/chains_miscounted.txt \
+	  $(openroad_check) scripts/check_chains.tcl > $(CASES_DIR)/chains_miscounted.log 2>&1; \
+	  grep '^FAIL chain list agrees' $(CASES_DIR)/chains_miscounted.log
+	FLOORPLAN_DB=build/vbc_slice/2_floorplan.odb BAD_DB=$(CASES_DIR)/utilization_dense.odb \
+	  $(openroad_check) tests/cases/utilization_dense.tcl > $(CASES_DIR)/utilization_dense_made.log 2>&1
+	LEVEL=vbc_slice FLOORPLAN_DB=$(CASES_DIR)/utilization_dense.odb $(openroad_check) scripts/check_floorplan.tcl > $(CASES_DIR)/utilization_dense.log 2>&1; \
+	  grep '^FAIL utilization' $(CASES_DIR)/utilization_dense.log
+	PLACED_DB=$(CASE_TOP_DB) BAD_DB=$(CASES_DIR)/channels_wide.odb \
+	  $(openroad_check) tests/cases/channels_wide.tcl > $(CASES_DIR)/channels_wide_made.log 2>&1
+	LEVEL=vbc_top LEGALIZED=1 PLACED_DB=$(CASES_DIR)/channels_wide.odb $(openroad_check) scripts/check_floorplan.tcl > $(CASES_DIR)/channels_wide.log 2>&1; \
+	  grep '^FAIL channels between' $(CASES_DIR)/channels_wide.log && grep '^FAIL no standard cell in' $(CASES_DIR)/channels_wide.log
+	SLICE_DB=$(CASE_SLICE_DB) BAD_NETLIST=$(CASES_DIR)/flat_slow_slice.v BAD_SPEF=$(CASES_DIR)/flat_slow_slice.spef \
+	  $(openroad_check) tests/cases/flat_slow_slice.tcl > $(CASES_DIR)/flat_slow_slice_made.log 2>&1
+	FLAT_MODE=func FLAT_CORNER=slow SLICE_NETLIST=$(CASES_DIR)/flat_slow_slice.v SLICE_SPEF=$(CASES_DIR)/flat_slow_slice.spef \
+	  FLAT_REPORTS=$(CASES_DIR)/flat $(sta_check) scripts/flat_timing.tcl > $(CASES_DIR)/flat_slow_slice.log 2>&1; \
+	  grep '^FAIL flat timing' $(CASES_DIR)/flat_slow_slice.log && grep -q slow_warp_valid $(CASES_DIR)/flat/func_slow.setup.rpt

@@ -19,10 +19,10 @@ proc verdict {ok what} {
 
 proc um {value} { return [ord::dbu_to_microns $value] }
 
-# utilization as the plan defines it, on the floorplan
-if {[info exists ::env(FLOORPLAN_DB)]} {
-    read_db $::env(FLOORPLAN_DB)
-    set block [ord::get_db_block]
+# Utilization as the plan defines it. Taps, fill and decap are left out,
+# which matters only once they are placed.
+proc utilization {block} {
+    global macro_halo
     set core [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set cell_area 0.0
@@ -35,12 +35,19 @@ if {[info exists ::env(FLOORPLAN_DB)]} {
             # back to back in a row flush with the north edge, so a halo on the
             # pin side and below only
             set macro_blocked [expr {$macro_blocked + ($width + $macro_halo) * ($height + $macro_halo)}]
-        } else {
+        } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![regexp {^(DECAP|FILLER)} [$master getName]]} {
             set cell_area [expr {$cell_area + $width * $height}]
         }
     }
+    return [expr {$cell_area / ($core_area - $macro_blocked)}]
+}
+
+# utilization on the floorplan
+if {[info exists ::env(FLOORPLAN_DB)]} {
+    read_db $::env(FLOORPLAN_DB)
+    set block [ord::get_db_block]
     if {$level eq "vbc_slice"} {
-        set utilization_now [expr {$cell_area / ($core_area - $macro_blocked)}]
+        set utilization_now [utilization $block]
         verdict [expr {abs($utilization_now - $utilization) <= 0.01}] \
             [format "utilization %.3f against %.2f (cells over core less macros with halos)" $utilization_now $utilization]
     }
@@ -119,6 +126,10 @@ switch $level {
         set gap [expr {[um [$core yMax]] - [um [lindex $tops 0]]}]
         verdict [expr {[llength $tops] == 1 && $gap >= 0 && $gap < 0.3}] \
             [format "macro row flush with the north core edge (%.3f um)" $gap]
+
+        # Repair and the tree add cells after the floorplan, so the placed
+        # figure is reported beside the floorplan's verdict.
+        puts [format "FIGURE utilization %.3f as placed (cells over core less macros with halos)" [utilization $block]]
     }
     vbc_top {
         # two rows of four, north R0 and south MX, plain channels
@@ -127,13 +138,37 @@ switch $level {
         verdict [expr {[llength $macros] == 8 && [llength $north] == 4 && [llength $south] == 4}] \
             "slices: four R0 in the north row, four MX in the south row"
         set widest 0.0
+        set channels {}
         foreach row [list $north $south] {
             foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-                set channel [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+                set west_box [$west getBBox]
+                set east_box [$east getBBox]
+                set channel [expr {[um [$east_box xMin]] - [um [$west_box xMax]]}]
                 set widest [expr {max($widest, $channel)}]
+                lappend channels [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+                    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
             }
         }
         verdict [expr {$widest <= 10.0}] [format "channels between slices at most 10 um (widest %.2f)" $widest]
+
+        # Channels stay plain, with no cell of any kind once legalized.
+        # Global placement may still spread cells over them.
+        if {[info exists ::env(LEGALIZED)]} {
+            set in_channels {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+                set box [$inst getBBox]
+                foreach channel $channels {
+                    lassign $channel x0 y0 x1 y1
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        lappend in_channels [$inst getName]
+                        break
+                    }
+                }
+            }
+            verdict [expr {[llength $channels] == 6 && [llength $in_channels] == 0}] \
+                "no standard cell in the [llength $channels] channels between slices ([llength $in_channels] inside: [lrange $in_channels 0 3])"
+        }
         set ratio [expr {$die_width / $die_height}]
         verdict [expr {abs($ratio - 2.0) <= 0.2}] [format "die aspect %.2f : 1" $ratio]
     }
