@@ -3,10 +3,14 @@ include = "signoff/vbc_slice.limits.toml"
 design = "designs/vbc_slice.json"
 patience = 4
 
+# build folder; -D level_build=DIR judges another copy of the layout
+[vars]
+level_build = "build/vbc_slice"
+
 [files]
-synth = "build/vbc_slice/1_synth.v"
-odb = "build/vbc_slice/final.odb"
-gds = "build/vbc_slice/final.gds"
+synth = "$level_build/1_synth.v"
+odb = "$level_build/final.odb"
+gds = "$level_build/final.gds"
 
 # port budgets, derived from the top's in the specification: the pixel
 # stream crosses the south row on top wiring without a register, and every
@@ -49,3 +53,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["warp_flit[143]"]
+reason = "the top bit of the flit's control field is reserved and always sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates take scan_en as their test enable and its resets are synchronous, so no slice logic reads test_mode"

@@ -3,10 +3,15 @@ include = "signoff/vbc_top.limits.toml"
 design = "design.json"
 patience = 8
 
+# build folders; -D judges another copy of the views or the layout
+[vars]
+slice_views = "build/vbc_slice"
+level_build = "build/vbc_top"
+
 [files]
-synth = "build/vbc_top/1_synth.v"
-odb = "build/vbc_top/final.odb"
-gds = "build/vbc_top/final.gds"
+synth = "$level_build/1_synth.v"
+odb = "$level_build/final.odb"
+gds = "$level_build/final.gds"
 
 # in scan shift the functional ports keep their functional budgets
 [[timing.port]]
@@ -97,12 +102,65 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "vbc_slice"
-lef = "build/vbc_slice/vbc_slice.lef"
+lef = "$slice_views/vbc_slice.lef"
 gds = "build/vbc_slice/final.gds"
-lib = { slow = "build/vbc_slice/vbc_slice_slow.lib", typical = "build/vbc_slice/vbc_slice_typical.lib", fast = "build/vbc_slice/vbc_slice_fast.lib" }
+lib = { slow = "$slice_views/vbc_slice_slow.lib", typical = "$slice_views/vbc_slice_typical.lib", fast = "$slice_views/vbc_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# AHB-Lite fields that the register map does not decode: word addresses
+# use haddr[11:2], every access is taken as a single word, and protection
+# is not checked; htrans[1] alone tells an access from IDLE and BUSY
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register map decodes haddr[11:2] of single-word accesses; bursts, sizes and protection need no decode"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_acknowledge", "core_request", "top_rst_n", "u_ahb_regs.gen_status_sync[*].u_sync.d", "u_test_ctrl.select_ack", "u_test_ctrl.select_request", "u_test_ctrl.start_ack", "u_test_ctrl.start_request"]
+reason = "request, acknowledge, reset state and status bits, each through a two-flop vbc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_addr", "core_wdata", "core_write"]
+reason = "AHB-Lite request words, held by the hclk side from before the request rises until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata", "core_acknowledge_error"]
+reason = "read data and error flag, held by the core side with its acknowledge and used only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_test_ctrl.select_word"]
+reason = "BIST selection written over the TAP, held from before its request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from = ["u_test_ctrl.tap_result"]
+reason = "BIST result word, which changes only when a run starts, records a failure or ends; the TAP user polls the done bit and captures the record again after it is set, as the interface describes"
+
+# The test-mode bypass in front of the forwarding flops is built from OA21
+# and NAND2 gates, which the reset scheme's structural search does not hold
+# by case analysis, so the entry is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+reason = "core reset, released through the two-flop reset synchronizer and forwarded to the slices and the spine through one flop each; only in test mode (test_mode static high) does the pin reach the forwarding flops directly"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode from the TAP, set before scan and held for a whole test; it selects the scan-controlled reset"
+
+[[crossing]]
+scheme = "other"
+from = ["gen_slice[*].u_slice.scan_out"]
+to = ["scan_out"]
+reason = "scan data from each slice's output lockup latch to its port, which carries chain data only in shift mode"
