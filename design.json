@@ -85,7 +85,7 @@
    "+test=credit",
    "+test=dtwrite",
    "+test=ahb",
-   "+test=bist",
+   "+test=bist +stuck_macro=gen_slice[0].u_slice.u_mem.g_list[5] +stuck_address=150 +stuck_bit=33 +stuck_value=0 +stuck_from_ns=36000",
    "+test=reset_core",
    "+test=reset_ahb",
    "+test=reset_tap",

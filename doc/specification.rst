@@ -197,7 +197,7 @@ Full tiles reach 256 cycles only when each one fills one half of the ring (rows 
 
 Example. After reset, eight tiles of 264 rows each (16 materials, each count 2 mod 4) leave the pointer at 8 x 264 mod 512 = 64. Full tiles with beats alternating between materials X and Y follow. The first, F1, takes rows 64 to 319, because the tile before it was longer than a half. Without alignment every later tile would straddle the boundary in the same way, and with X on every other row the emitter reads the upper macros for part of each tile while the writer is there, which cost a tile about 64 cycles for good. With alignment, F1 ends at 320 and moves the pointer to 512, so F2 starts at row 0. F2 writes rows 0 to 63 and then waits for F1's rows to be freed, so F2 is slow once. F3 starts at row 256, the upper half, while F2 is read from the lower half, and from F3 on every full tile takes 256 cycles. In the ``flush`` run, which sends exactly this stream, F1 and F2 take 448 cycles each by the workload's measure and F3 to F7 take 256. Without alignment every full tile took 288 cycles.
 
-The cost of an alignment is the wait for the previous part's rows in the new half, up to one tile's emission, paid once. A stream in which a padded tile comes before every second or third full tile is therefore slower than it was without alignment, and the specification gives no throughput for such streams. A stream of padded tiles alone is never aligned and is not affected.
+The cost of an alignment is the wait for the previous part's rows in the new half, up to one tile's emission, paid once. A stream in which a padded tile comes before every second or third full tile is therefore slower than it was without alignment, and the specification gives no throughput for such streams. A stream of padded tiles alone is never aligned and is not affected. Such a tile never waits for the whole emission of the tile before it, so a tile of 264 rows in a stream of them takes at most 528 cycles, two emissions (475 in the ``flush`` run, whose padded tiles also meet bank conflicts).
 
 Bank skew and the stall count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

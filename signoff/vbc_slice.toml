@@ -43,9 +43,11 @@ sdc = ["constraints/vbc_slice_bist.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = "tb/models/fakeram7_256x32.sv"
 
 [[macro]]
 name = "fakeram7_256x34"
+model = "tb/models/fakeram7_256x34.sv"
 
 # scan chains are stitched in the netlist; the RTL carries the ports tied low
 [[inserted]]

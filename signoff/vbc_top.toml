@@ -96,9 +96,11 @@ sdc = ["constraints/vbc_top_bist.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = "tb/models/fakeram7_256x32.sv"
 
 [[macro]]
 name = "fakeram7_256x34"
+model = "tb/models/fakeram7_256x34.sv"
 
 [[macro]]
 name = "vbc_slice"

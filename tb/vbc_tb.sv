@@ -64,6 +64,10 @@ module vbc_tb;
   localparam int TILE_CYCLES_LIMIT = 256;
   localparam int LATENCY_LIMIT = 11;
 
+  // A padded tile (264 rows) must overlap the emission of the tile before
+  // it. Waiting for that emission instead would cost two emissions.
+  localparam int PADDED_TILE_CYCLES_LIMIT = 2 * 264;
+
   // An AHB-Lite draw-table write must end within this many hclk cycles of
   // its address phase, whatever the slices are doing.
   localparam int DT_WRITE_CYCLES_LIMIT = 40;
@@ -835,7 +839,9 @@ module vbc_tb;
     endfunction
 
     // B materials of 2 mod 4 pixels each, in runs, so that every bin pads
-    // its last row and the tile takes 256 + B/2 rows
+    // its last row and the tile takes 256 + B/2 rows. The last four runs
+    // each keep one pixel back for the last beat, which then lands in rows
+    // that have room, so the tile ends with a group that takes no new row.
     function automatic void make_partial_row_tile(int s);
       int counts [BINS];
       int order [$];
@@ -850,10 +856,15 @@ module vbc_tb;
       end
       order.shuffle();
       foreach (order[i]) begin
-        for (int k = 0; k < counts[order[i]]; k++) begin
+        int kept = (i >= BINS - LANES) ? 1 : 0;
+        for (int k = 0; k < counts[order[i]] - kept; k++) begin
           tile_draw[p] = ring_draw(s, order[i]);
           p++;
         end
+      end
+      for (int i = BINS - LANES; i < BINS; i++) begin
+        tile_draw[p] = ring_draw(s, order[i]);
+        p++;
       end
     endfunction
 
@@ -1190,6 +1201,42 @@ module vbc_tb;
       end
     endfunction
 
+    // Padded tiles of 264 rows, measured as the full tiles are. A part of
+    // more than 256 rows keeps the ring pointer where it ends, so each tile
+    // may start while the one before it is still read out. Aligning them
+    // too would make every tile wait for the emission of the one before.
+    function automatic void check_padded_tiles(int count);
+      int worst = 0;
+      int worst_slice = 0;
+      int worst_tile = 0;
+
+      foreach (tile_in_cycle[s]) begin
+        string line = "";
+        if (tile_in_cycle[s].size() <= count || tile_out_cycle[s].size() <= count) begin
+          fail($sformatf("slice %0d: only %0d padded tiles in and %0d out were measured", s,
+                         tile_in_cycle[s].size(), tile_out_cycle[s].size()));
+          continue;
+        end
+        for (int t = 0; t < count; t++) begin
+          int in_gap = int'(tile_in_cycle[s][t + 1] - tile_in_cycle[s][t]);
+          int out_gap = int'(tile_out_cycle[s][t + 1] - tile_out_cycle[s][t]);
+          int cycles = (in_gap > out_gap) ? in_gap : out_gap;
+          line = {line, $sformatf(" %0d", cycles)};
+          if (cycles > worst) begin
+            worst = cycles;
+            worst_slice = s;
+            worst_tile = t;
+          end
+        end
+        $display("slice %0d: padded tiles 0 to %0d took%s cycles", s, count - 1, line);
+      end
+      $display("FIGURE padded_tile_cycles %0d", worst);
+      if (worst > PADDED_TILE_CYCLES_LIMIT) begin
+        fail($sformatf("padded tile %0d of slice %0d took %0d cycles, limit %0d", worst_tile, worst_slice, worst,
+                       PADDED_TILE_CYCLES_LIMIT));
+      end
+    endfunction
+
     // Ring alignment. Eight tiles of 264 rows leave the ring pointer off a
     // half boundary, and so does a tile of 263 rows that flushes once. Full
     // tiles follow each, with no conflict and no contention.
@@ -1221,6 +1268,7 @@ module vbc_tb;
       wait_idle(tiles * TILE_BEATS * 3);
       measure = 1'b0;
 
+      check_padded_tiles(partial_tiles);
       check_full_tiles(partial_tiles - 1, full_tiles, "partial rows");
       check_full_tiles(partial_tiles + full_tiles, full_tiles, "a flush");
       check_frame(SLICES * tiles);
@@ -1513,7 +1561,7 @@ module vbc_tb;
     endtask
 
     // STATUS polled from busy until done; returns the busy time seen
-    task automatic wait_bist(output realtime busy_ns);
+    task automatic wait_bist(output realtime busy_ns, input bit expect_fail = 1'b0);
       logic [31:0] status;
       realtime start = $realtime;
       realtime busy_from = -1;
@@ -1531,7 +1579,8 @@ module vbc_tb;
         end
       end
       busy_ns = (busy_from >= 0) ? $realtime - busy_from : 0;
-      if (status[STATUS_BIST_FAIL]) fail("BIST failed on good memories");
+      if (!expect_fail && status[STATUS_BIST_FAIL]) fail("BIST failed on good memories");
+      if (expect_fail && !status[STATUS_BIST_FAIL]) fail("BIST passed with a stuck cell");
     endtask
 
     task automatic check_bist_records_ahb();
@@ -1576,11 +1625,112 @@ module vbc_tb;
       end
     endtask
 
+    // Stuck cell of the run, read from the plusargs that the memory models
+    // take. The slice and macro come from the instance path, for example
+    // gen_slice[0].u_slice.u_mem.g_list[5] for list macro 9 of slice 0.
+    int stuck_slice;
+    int stuck_macro;
+    int stuck_address;
+    int stuck_bit;
+    int stuck_value;
+    int stuck_from_ns;
+
+    function automatic int index_after(string path, string key);
+      for (int i = 0; i + key.len() <= path.len(); i++) begin
+        if (path.substr(i, i + key.len() - 1) == key) begin
+          int value = 0;
+          int j = i + key.len();
+          if (j >= path.len() || path[j] < "0" || path[j] > "9") return -1;
+          while (j < path.len() && path[j] >= "0" && path[j] <= "9") begin
+            value = 10 * value + int'(path[j] - "0");
+            j++;
+          end
+          return value;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic bit read_stuck_cell();
+      string path;
+      int list;
+      if (!$value$plusargs("stuck_macro=%s", path) || !$value$plusargs("stuck_address=%d", stuck_address) ||
+          !$value$plusargs("stuck_bit=%d", stuck_bit) || !$value$plusargs("stuck_value=%d", stuck_value) ||
+          !$value$plusargs("stuck_from_ns=%d", stuck_from_ns)) begin
+        fail("the bist run needs +stuck_macro, +stuck_address, +stuck_bit, +stuck_value and +stuck_from_ns");
+        return 1'b0;
+      end
+      stuck_slice = index_after(path, "gen_slice[");
+      list = index_after(path, "g_list[");
+      stuck_macro = (list >= 0) ? LANES + list : index_after(path, "g_draw_table[");
+      if (stuck_slice < 0 || stuck_slice >= SLICES || stuck_macro < 0 || stuck_macro >= SLICE_MACROS ||
+          stuck_address < 0 || stuck_address > 255 || stuck_bit < 0 || stuck_bit >= ((list >= 0) ? SLOT_BITS : 32) ||
+          stuck_value < 0 || stuck_value > 1) begin
+        fail($sformatf("no single macro cell in +stuck_macro=%s, address %0d, bit %0d, value %0d", path,
+                       stuck_address, stuck_bit, stuck_value));
+        return 1'b0;
+      end
+      $display("stuck cell: slice %0d macro %0d address %0d bit %0d at %0d from %0d ns", stuck_slice, stuck_macro,
+               stuck_address, stuck_bit, stuck_value, stuck_from_ns);
+      return 1'b1;
+    endfunction
+
+    // BIST on a memory with a stuck cell. A cell stuck at 0 first fails
+    // the read of ones in element 2, and one stuck at 1 the read of zeros
+    // in element 1. The record keeps that first read, although the cell
+    // fails again later in the run.
+    task automatic faulty_bist();
+      realtime busy_ns;
+      logic [48:0] result;
+      logic [SLOT_BITS-1:0] bits = SLOT_BITS'(1) << stuck_bit;
+      logic [2:0] element = (stuck_value != 0) ? 3'd1 : 3'd2;
+      logic [11:0] rec0 = {8'(stuck_address), element, 1'b1};
+      int other_slice = (stuck_slice + 5) % SLICES;
+
+      if ($realtime >= stuck_from_ns) begin
+        fail($sformatf("good-memory BIST ran until %0d ns, past +stuck_from_ns", int'($realtime)));
+      end else begin
+        #(stuck_from_ns - $realtime);
+      end
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_bist(busy_ns, 1'b1);
+
+      // the faulty macro's record over AHB
+      ahb_write(REG_BIST_SEL, 32'((stuck_slice << 4) | stuck_macro));
+      ahb_expect(REG_BIST_REC0, 32'hfff, 32'(rec0));
+      ahb_expect(REG_BIST_REC1, 32'hffffffff, bits[31:0]);
+      ahb_expect(REG_BIST_REC2, 32'h3, 32'(bits[SLOT_BITS-1:32]));
+
+      // every other macro of its slice, and its twin in another slice, stay clear
+      for (int m = 0; m < SLICE_MACROS; m++) begin
+        if (m != stuck_macro) begin
+          ahb_write(REG_BIST_SEL, 32'((stuck_slice << 4) | m));
+          ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+          ahb_expect(REG_BIST_REC1, 32'hffffffff, 32'h0);
+        end
+      end
+      ahb_write(REG_BIST_SEL, 32'((other_slice << 4) | stuck_macro));
+      ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+      ahb_expect(REG_BIST_REC2, 32'h3, 32'h0);
+
+      // and over the TAP, with the any-fail bit set for every macro
+      tap_bist_result(stuck_slice, stuck_macro, result);
+      if (result !== {bits, 8'(stuck_address), element, 4'b1110}) begin
+        fail($sformatf("TAP BIST_RESULT %h for the stuck cell, expected %h", result,
+                       {bits, 8'(stuck_address), element, 4'b1110}));
+      end
+      tap_bist_result(other_slice, stuck_macro, result);
+      if (result !== 49'b110) fail($sformatf("TAP BIST_RESULT %h for slice %0d macro %0d", result, other_slice,
+                                             stuck_macro));
+    endtask
+
     task automatic run_bist();
       realtime single_ns;
       realtime both_ns;
       logic [31:0] status;
       logic [63:0] data_out;
+
+      bit faulty = read_stuck_cell();
 
       power_on_reset();
 
@@ -1656,6 +1806,10 @@ module vbc_tb;
       end
       wait_idle(6000);
       check_frame(SLICES);
+      $display("good-memory BIST passes and traffic ended at %0d ns", int'($realtime));
+
+      // the stuck cell appears now
+      if (faulty) faulty_bist();
     endtask
 
     // one access with a core reset starting `offset` core cycles after its address phase
