@@ -1,7 +1,7 @@
 Design review of lautoka-vbc
 ============================
 
-The plan was reviewed before design work started, by working concrete cases through it and recomputing its budgets, and a second review of the plan later added findings 13 and 14. Every finding below was shown with a failing case and is fixed in the design as the specification describes it, except where the table gives the reason for no change. The last column names the bench run, assertion or flow check that fails on the faulty behaviour.
+The plan was reviewed before design work started, by working concrete cases through it and recomputing its budgets, a second review of the plan later added findings 13 and 14, and a review of the slice's architecture changes since the plan (held draw-table register, ring check at the write stage, two-step link walk, table-write priority and half alignment), made from the specification and interface alone, added findings 15 to 17. Every finding below was shown with a failing case and is fixed in the design as the specification describes it, except where the table gives the reason for no change. The last column names the bench run, assertion or flow check that fails on the faulty behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -82,4 +82,19 @@ The plan was reviewed before design work started, by working concrete cases thro
      - high
      - A slice gives a pending table write priority over the held group's re-read and reads the group again in a later cycle before offering it to S2, so every slice takes a write in fixed time outside a BIST run.
      - ``dtwrite`` run, three table writes while slice 3 is held, each within 40 ``hclk`` cycles, and the rewritten draws checked by the scoreboard once credits return
+   * - 15
+     - The specification gave two opposite rules for a table write that meets a held group. Built as the Draw table section said (the re-read wins), a slice held by its SE's credits kept the write out and the third AHB-Lite table write waited for the SE. Built with write priority but without a stale flag, a write in the cycle that ends a conflict hold left the write cycle's read on the macro outputs, and S2 took group g + 3 with entry d's material.
+     - high
+     - The specification now gives one rule: the write goes first, S1 marks its data stale, reads its group again and offers it only after that read. The design already worked this way (finding 14).
+     - ``dtwrite`` run (writes to a held slice). A write in the very cycle that ends a conflict hold has no directed test.
+   * - 16
+     - The interface bounded the latency at 13 cycles when the last group has no conflict. A stall count of 3 in the second-last group, with the last group clean, gives 14, and each conflicting group ahead of the last beat adds up to three more.
+     - medium
+     - The interface now states the 11-cycle bound only when none of the last six groups conflicts or flushes and no table write is applied, and says what each stall adds.
+     - ``workload`` run, ``FIGURE tile_latency_cycles`` at most 11 on conflict-free tiles
+   * - 17
+     - With the pointer at row 240 and a flush that leaves part P in rows 240 to 375 and the rest Q in the lower half, the emitter's read of P's last row made Q's last write wait, and a walk allowed to fetch while the marker was "being written" read Q's rows while that write kept waiting, so stale slots went out as pixels.
+     - high
+     - The walk fetches a part's first row only in a cycle whose edge performs the marker's write step, so a marker write that waits also holds the walk. The design already did this and the specification now says so.
+     - ``read_met_write`` assertion in ``vbc_slice``, that the emitter never reads a row while S4 holds a write to it, seen to fail in the ``flush`` run on a copy whose walk ignores the marker
 

@@ -197,7 +197,7 @@ A write reaches every slice within a fixed time, even while a slice is held by i
 Throughput and latency
 ----------------------
 
-A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. After a tile with padded rows (more than 256 rows) or a flush, the list ring is brought back into step within two tiles, and from the third tile without padding or flush on, each such tile takes 256 cycles again. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when the tile's last group has no bank conflict and does not flush and the emitter has released the previous part. A stall in a tile's last groups lets the slice take the last beat earlier, so the count from the last beat can then read up to 13 while the first flit leaves on the same cycle as it would without the stall.
+A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. After a tile with padded rows (more than 256 rows) or a flush, the list ring is brought back into step within two tiles, and from the third tile without padding or flush on, each such tile takes 256 cycles again. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when none of the tile's last six groups has a bank conflict or flushes, no draw-table write is applied meanwhile, and the emitter has released the previous part. Otherwise each conflicting group's extra write steps (up to three each) and each applied write (up to two) add to the count, and a stall in the last groups can also let the slice take the last beat up to two cycles earlier.
 
 AHB-Lite registers (west edge)
 ------------------------------

@@ -150,7 +150,7 @@ Draw table
 
 Each slice holds four copies of the 256-entry draw table, one ``fakeram7_256x32`` per lane. The entry layout is given in *Interface of lautoka-vbc*, section Draw table. Eight bits of material code are enough for a table of 256 draws.
 
-A broadcast write arrives from the top as a one-cycle ``dtw_valid`` and waits in a pending register (``dtw_pending`` is high meanwhile). It is applied to all four copies in the first cycle in which S1 is not re-reading its group and the pipe is not held for BIST. S1 takes no new group in that cycle, and the stream loses one beat. The skid buffer takes the beat offered in the write cycle, and ``pix_ready`` is low in the next. A re-read wins over a pending write, because the group in S1 must get its data again (see Holding the pipe). The top sends no new write while any slice still has one pending.
+A broadcast write arrives from the top as a one-cycle ``dtw_valid`` and waits in a pending register (``dtw_pending`` is high meanwhile). It is applied to all four copies in the cycle after it arrives, unless the pipe is held for BIST, and it goes ahead of S1's own read and of the re-read of a held group. S1 takes no new group in that cycle. Because the macro outputs of the next cycle then belong to the write, S1 marks its group's data stale, reads the group again, and offers it to S2 only from the cycle after that read. A write therefore costs the stream up to two beats. The skid buffer takes the beat offered in the write cycle, and ``pix_ready`` is low in the next. The top sends no new write while any slice still has one pending.
 
 A bin takes its target SE and state index from the pixel that opened it. Software must keep these equal for entries with equal material codes, and where it does not, the opening pixel's values are used for the whole bin.
 
@@ -172,7 +172,7 @@ List ring and link table
 
 List storage is eight single-port ``fakeram7_256x34`` macros. They form four banks of 512 rows, bank ``b`` being two macros stacked by address (rows 0 to 255 and rows 256 to 511). Row ``r`` across the four banks holds exactly one flit, four slots of 34 bits (10-bit in-tile offset and 24-bit primitive ID).
 
-Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide to tell a full ring (512 rows in use) from an empty one. A part's rows are freed in the cycle in which the emitter fetches its last row.
+Rows are handed out in order from a 512-row ring, and a tile takes as many rows as its bins need. A bin's last row may be padded by up to three empty slots, which bounds a part at 256 + 3B/4 rows (268 for ``B`` = 16), and only the bin limit flushes a tile. The allocation pointer and the free pointer are 10 bits wide, and every distance between them is their difference modulo 1,024. With the half alignment below, the allocation pointer can run up to 771 rows ahead of the free pointer (512 rows in use, 255 skipped and one group of four), so the difference never wraps. A part always holds at least one row. A part's rows are freed in the cycle in which the emitter fetches its last row.
 
 S3 places groups without looking at the ring, and the check is made as a group leaves the S3 register for S4. The S3 register holds the newest group, so the end of that group's rows (``rows_end``, the allocation pointer before any alignment below) is the end of the rows in use, and the group goes on only while ``rows_end`` is no more than 512 rows ahead of the free pointer. The check is exact and works from registers. A part never waits for its own rows, and freed rows are written at the earliest two edges after the free pointer moves, one edge after the emitter's read of the part's last row. This is the only way the ring stalls the writer.
 
@@ -193,7 +193,7 @@ Example. A tile of 1,023 pixels of material A and one pixel of M needs 256 rows 
 Half alignment
 ~~~~~~~~~~~~~~
 
-Full tiles reach 256 cycles only when each one fills one half of the ring (rows 0 to 255 or 256 to 511) while the emitter reads the other. A tile that straddles the boundary is read from both halves, and the next tile's writes then meet the emitter's reads in the same macros, where the emitter wins. So a part that used no more than 256 rows moves the allocation pointer on to the next multiple of 256 when it finishes (at its last group or at a flush), and the rows it skips are freed together with its own. A part that used more than 256 rows leaves the pointer where it ended. Aligning after such a part would make the next part wait for the whole of its emission, which would roughly double the time of every tile in a stream of tiles with padded rows.
+Full tiles reach 256 cycles only when each one fills one half of the ring (rows 0 to 255 or 256 to 511) while the emitter reads the other. A tile that straddles the boundary is read from both halves, and the next tile's writes then meet the emitter's reads in the same macros, where the emitter wins. So a part that used no more than 256 rows moves the allocation pointer on to the next multiple of 256 when it finishes (at its last group or at a flush), leaving it unchanged when it already stands on one, and the rows it skips are freed together with its own. A part that used more than 256 rows leaves the pointer where it ended. Aligning after such a part would make the next part wait for the whole of its emission, which would roughly double the time of every tile in a stream of tiles with padded rows.
 
 Example. After reset, eight tiles of 264 rows each (16 materials, each count 2 mod 4) leave the pointer at 8 x 264 mod 512 = 64. Full tiles with beats alternating between materials X and Y follow. The first, F1, takes rows 64 to 319, because the tile before it was longer than a half. Without alignment every later tile would straddle the boundary in the same way, and with X on every other row the emitter reads the upper macros for part of each tile while the writer is there, which cost a tile about 64 cycles for good. With alignment, F1 ends at 320 and moves the pointer to 512, so F2 starts at row 0. F2 writes rows 0 to 63 and then waits for F1's rows to be freed, so F2 is slow once. F3 starts at row 256, the upper half, while F2 is read from the lower half, and from F3 on every full tile takes 256 cycles. In the ``flush`` run, which sends exactly this stream, F1 and F2 take 448 cycles each by the workload's measure and F3 to F7 take 256. Without alignment every full tile took 288 cycles.
 
@@ -215,7 +215,7 @@ Example. Bin A is at row 20 with fill 1 and bin C at row 27 with fill 2. Group [
 Holding the pipe
 ~~~~~~~~~~~~~~~~
 
-A macro's read data is valid only in the cycle after the read. When S2 cannot take the group offered by S1, that group's table data go into a held register at the same edge, and S2 later takes the group from there. S1 meanwhile loads the next group and reads it. While the held register is full, S1 reads its own group again in every cycle, so its data are on the macro outputs in the cycle after the held group leaves. The enables of S0 and S1 and the table address then depend on registers only (held flag, S1 valid, BIST hold, pending write) and never on the S3 loop, and the pipe takes one more group before ``pix_ready`` falls. The kit's model drives X on the outputs of a macro that was not enabled, and no stage samples a macro output in the cycle after it dropped ``ce_in``. After a BIST run the pipe holds one cycle longer, to keep S2 from sampling a read that the BIST path made.
+A macro's read data is valid only in the cycle after the read. When S2 cannot take the group offered by S1, that group's table data go into a held register at the same edge, and S2 later takes the group from there. S1 meanwhile loads the next group and reads it. While the held register is full, S1 reads its own group again in every cycle, so its data are on the macro outputs in the cycle after the held group leaves. A draw-table write takes one of these cycles, and S1 then holds a stale flag until its next read, during which it offers nothing to S2. If the write cycle is also the cycle in which S2 declines S1's group, the group goes into the held register as usual, because its data were read in the cycle before, and S1 is then empty. The enables of S0 and S1 and the table address depend on registers only (held flag, S1 valid, S1 stale, BIST hold, pending write) and never on the S3 loop, and the pipe takes one more group before ``pix_ready`` falls. The kit's model drives X on the outputs of a macro that was not enabled, and no stage samples a macro output in the cycle after it dropped ``ce_in``. After a BIST run the pipe holds one cycle longer, to keep S2 from sampling a read that the BIST path made.
 
 Example. A bank conflict stops S2 at cycle t while group g+2's table data are on the macro outputs. They go into the held register, and S1 takes g+3 and reads it. While the conflict lasts, S1 reads g+3 again in every cycle. When S2 takes g+2 from the held register, g+3's data are on the outputs in the next cycle. Without the held register, g+2's data would be gone at the next edge, when the macros take g+3's address.
 
@@ -244,7 +244,7 @@ The emitter walks the bins of the finished part in bin order and follows each bi
    * - E3
      - port register (``warp_valid``, ``warp_flit``, ``warp_tag``)
 
-The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only when the part's end-of-part marker has been written or is being written, and it cannot read a row before the row's last write. The next bin waits in a queue register, loaded with bin 1 at the hand-over and refilled from the emit table at each change of bin, so the walk goes from one bin's last row to the next bin's first row without a gap.
+The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only once the part's end-of-part marker has been written, or in the cycle whose edge writes it, which means a cycle in which the marker's write step is in the S4 register and no emitter read meets it. A marker write that waits for a read therefore also holds the walk, and the walk cannot read a row before the row's last write. An assertion in ``vbc_slice`` (``read_met_write``) checks that the emitter never reads a row while S4 holds a write to that same row. The next bin waits in a queue register, loaded with bin 1 at the hand-over and refilled from the emit table at each change of bin, so the walk goes from one bin's last row to the next bin's first row without a gap.
 
 Latency
 ~~~~~~~
@@ -283,7 +283,7 @@ The latency of a tile counts from the edge at which its last beat is accepted to
 
 Nine cycles are spent in the slice and two in the crossbar. The ``workload`` run measures the worst tile as ``FIGURE tile_latency_cycles``.
 
-A stall in a tile's last few groups changes the count. Because the held register takes one more group, the last beat can be accepted up to two cycles earlier while the first flit still leaves in the same cycle, and the latency counted from that beat then reads up to two more. A smoke run with the ring full measured 13.
+A stall in a tile's last few groups changes the count. Because the held register takes one more group, the last beat can be accepted up to two cycles earlier while the first flit still leaves in the same cycle, and the latency counted from that beat then reads up to two more. A smoke run with the ring full measured 13. A bank conflict in a group ahead of the last beat adds its extra write steps on top (up to three for each of the five groups that can be ahead of it in S3, S2, the held register, S1 and the skid buffer), and so does a draw-table write applied meanwhile (up to two). For example, a stall count of three in the second-last group gives 14. The 11 cycles of the specification hold only without such stalls.
 
 List macro occupancy
 ~~~~~~~~~~~~~~~~~~~~

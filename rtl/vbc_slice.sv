@@ -349,6 +349,16 @@ module vbc_slice
     end
   end
 
+  // The emitter never reads a row whose write is still waiting in S4, so a
+  // part's rows are read only after their last write.
+  always_ff @(posedge core_clk) begin
+    for (int macro = 0; macro < 2*BANKS; macro++) begin
+      if (core_rst_n && write_macro[macro] && read_half[macro % 2]) begin
+        read_met_write: assert (write_addr[macro / 2] != read_addr);
+      end
+    end
+  end
+
   // macros and BIST
   vbc_slice_mem u_mem (
     .clk         (core_clk),

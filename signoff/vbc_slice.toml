@@ -65,3 +65,9 @@ reason = "the top bit of the flit's control field is reserved and always sent as
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's clock gates take scan_en as their test enable and its resets are synchronous, so no slice logic reads test_mode"
+
+# power at the full-rate workload; each SRAM macro adds the specification's
+# 1.2 mW to the small figures of its Liberty view
+[power]
+macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram7_256x34 = 1.2

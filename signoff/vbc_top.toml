@@ -166,3 +166,9 @@ scheme = "other"
 from = ["gen_slice[*].u_slice.scan_out"]
 to = ["scan_out"]
 reason = "scan data from each slice's output lockup latch to its port, which carries chain data only in shift mode"
+
+# power at the full-rate workload; each SRAM macro adds the specification's
+# 1.2 mW to the small figures of its Liberty view
+[power]
+macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram7_256x34 = 1.2
