@@ -9,4 +9,4 @@ In all three the RTL already followed the safe rule and the documents did not. T
 
 On the design, all twelve runs pass with it (commit 9fe14bf).
 
-The review also listed places where two designers could read the documents differently. Three are now settled in the specification: an aligned pointer that already stands on a boundary stays put, the pointer distances are taken modulo 1,024 (the gap reaches at most 771 rows), and S1 is empty after a write cycle in which its group went into the held register. Two are not yet written down: the link address the walk asks for while it waits for a credit or the marker, and whether a link write lands one edge after its group enters S3 or after it leaves. The RTL takes the first in both, and the ``credit`` and ``conflict`` runs check the result through the scoreboard, but the specification does not yet say so.
+The review also listed places where two designers could read the documents differently. Three are now settled in the specification: an aligned pointer that already stands on a boundary stays put, the pointer distances are taken modulo 1,024 (the gap reaches at most 771 rows), and S1 is empty after a write cycle in which its group went into the held register. Two are not yet written down: the link address the walk asks for while it waits for a credit or the marker, and whether a link write lands one edge after its group enters S3 or after it leaves. The RTL writes the link one edge after the group enters S3, and its lookup during a wait was not traced for this record. The ``credit`` run (long credit waits) and the ``conflict`` run check every pixel of those cases through the scoreboard, but the specification does not yet say either.
