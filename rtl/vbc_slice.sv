@@ -351,11 +351,17 @@ module vbc_slice
 
   // The emitter never reads a row whose write is still waiting in S4, so a
   // part's rows are read only after their last write.
-  always_ff @(posedge core_clk) begin
+  logic [2*BANKS-1:0] read_met_write;
+
+  always_comb begin
     for (int macro = 0; macro < 2*BANKS; macro++) begin
-      if (core_rst_n && write_macro[macro] && read_half[macro % 2]) begin
-        read_met_write: assert (write_addr[macro / 2] != read_addr);
-      end
+      read_met_write[macro] = write_macro[macro] && read_half[macro % 2] && write_addr[macro / 2] == read_addr;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (read_met_write == '0);
     end
   end
 

@@ -5,8 +5,8 @@ The slice's architecture changed after the plan was reviewed: a held register fo
 
 In all three the RTL already followed the safe rule and the documents did not. The documents now give one rule each. For finding 17 a new assertion (``read_met_write`` in ``vbc_slice``) checks that the emitter never reads a row while S4 holds a write to that row. On a scratch copy whose walk fetches without waiting for the end-of-part marker, it failed in the ``flush`` run::
 
-    %Error: vbc_slice.sv:357: Assertion failed in vbc_tb.dut.gen_slice[0].u_slice.unnamedblk4.read_met_write: 'assert' failed.
+    %Error: vbc_slice.sv:364: Assertion failed in vbc_tb.dut.gen_slice[0].u_slice: 'assert' failed.
 
-On the design, all twelve runs pass with it (commit 9fe14bf).
+On the design, all twelve runs pass with it.
 
 The review also listed places where two designers could read the documents differently. Three are now settled in the specification: an aligned pointer that already stands on a boundary stays put, the pointer distances are taken modulo 1,024 (the gap reaches at most 771 rows), and S1 is empty after a write cycle in which its group went into the held register. Two are not yet written down: the link address the walk asks for while it waits for a credit or the marker, and whether a link write lands one edge after its group enters S3 or after it leaves. The RTL writes the link one edge after the group enters S3, and its lookup during a wait was not traced for this record. The ``credit`` run (long credit waits) and the ``conflict`` run check every pixel of those cases through the scoreboard, but the specification does not yet say either.
