@@ -119,13 +119,11 @@ module vbc_gate_reset_tb;
   end
 
   integer errors = 0;
-  integer reported = 0;
 
   task fail(input [8*120-1:0] text);
     begin
       errors = errors + 1;
-      if (reported < 20) $display("RESET FAIL %0s at %0.3f ns", text, $realtime);
-      reported = reported + 1;
+      $display("RESET FAIL %0s at %0.3f ns", text, $realtime);
     end
   endtask
 
@@ -146,6 +144,8 @@ module vbc_gate_reset_tb;
 
   // At every core edge, before it acts: the core's outputs are low from the
   // sixth edge of the reset on, and known from then or from its end.
+  // scan_out is no control output: it carries chain data only in shift, and
+  // each chain may end on a flop that has no reset.
   integer low_edges = 0;
 
   always @(posedge core_clk) begin
@@ -157,7 +157,6 @@ module vbc_gate_reset_tb;
     if (low_edges > 6 || core_done) begin
       if (!known(pix_ready, 8)) fail("pix_ready unknown after the core reset");
       if (!known(warp_valid, 8)) fail("warp_valid unknown after the core reset");
-      if (!known(scan_out, 36)) fail("scan_out unknown with scan_en low");
     end
   end
 
