@@ -23,13 +23,16 @@ RTL := $(if $(RTL_FILES),$(RTL_FILES),$(call level_setting,join $$rtl_files))
 CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)_*.sdc constraints/common_*.sdc)
 SETTINGS := flow/common.tcl flow/$(LEVEL).tcl
 
-STAGES := 1_synth 2_floorplan 3_place_macros 4_place_pins 5_tapcell 6_pdn 7_global_place 8_repair 9_detail_place
+STAGES := 1_synth 2_floorplan 3_place_macros 4_place_pins 5_tapcell 6_pdn 7_global_place 8_repair 9_detail_place \
+	10_cts 11_scan 12_cts_repair 13_global_route 14_detail_route 15_eco
 
-# the top reads the slice's views
+# the top reads the slice's views, and its GDS goes into the top's
 BLOCK_VIEWS := $(if $(filter vbc_top,$(LEVEL)),build/vbc_slice/vbc_slice.lef build/vbc_slice/vbc_slice_slow.lib build/vbc_slice/vbc_slice_fast.lib build/vbc_slice/vbc_slice_typical.lib)
+BLOCK_GDS := $(if $(filter vbc_top,$(LEVEL)),build/vbc_slice/final.gds)
 
-.PHONY: all synth floorplan place_macros place_pins tapcell pdn gpl global_place repair detail_place place views clean_level FORCE
-all: place
+.PHONY: all synth floorplan place_macros place_pins tapcell pdn gpl global_place repair detail_place place \
+	cts scan cts_repair global_route detail_route route eco final gds views handoff clean_level FORCE
+all: final
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -40,6 +43,14 @@ pdn: $(BUILD)/6_pdn.odb
 gpl global_place: $(BUILD)/7_global_place.odb
 repair: $(BUILD)/8_repair.odb
 detail_place place: $(BUILD)/9_detail_place.odb
+cts: $(BUILD)/10_cts.odb
+scan: $(BUILD)/11_scan.odb
+cts_repair: $(BUILD)/12_cts_repair.odb
+global_route: $(BUILD)/13_global_route.odb
+detail_route route: $(BUILD)/14_detail_route.odb
+eco: $(BUILD)/15_eco.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+gds: $(BUILD)/final.gds
 
 # run-time copies of the kit's Liberty, unpacked
 $(LIBS)/.unpacked: $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*) $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM)/lib/NLDM/fakeram7_256x34.lib
@@ -68,6 +79,13 @@ $(eval $(call stage_inputs,6_pdn,$(BUILD)/5_tapcell.odb $(SETTINGS) flow/pdn.tcl
 $(eval $(call stage_inputs,7_global_place,$(BUILD)/6_pdn.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_place.tcl))
 $(eval $(call stage_inputs,8_repair,$(BUILD)/7_global_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/repair.tcl))
 $(eval $(call stage_inputs,9_detail_place,$(BUILD)/8_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/detail_place.tcl))
+$(eval $(call stage_inputs,10_cts,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts.tcl))
+$(eval $(call stage_inputs,11_scan,$(BUILD)/10_cts.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts_repair.tcl))
+$(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl))
+$(eval $(call stage_inputs,14_detail_route,$(BUILD)/13_global_route.odb $(SETTINGS) flow/detail_route.tcl))
+$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco.tcl))
+$(eval $(call stage_inputs,final,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
 
 # stage runner: log, elapsed time, and the log's tail on failure
 run_stage = start=$$(date +%s); \
@@ -103,10 +121,50 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.inputs
 $(BUILD)/9_detail_place.odb: $(BUILD)/9_detail_place.inputs
 	$(call openroad_stage,9_detail_place,detail_place)
 
-# Views of the placed slice for the top: LEF abstract and Liberty per corner.
+$(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
+	$(call openroad_stage,10_cts,cts)
+
+$(BUILD)/11_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/11_scan.inputs
+	$(call openroad_stage,11_scan,scan_stitch)
+
+$(BUILD)/12_cts_repair.odb: $(BUILD)/12_cts_repair.inputs
+	$(call openroad_stage,12_cts_repair,cts_repair)
+
+$(BUILD)/13_global_route.odb: $(BUILD)/13_global_route.inputs
+	$(call openroad_stage,13_global_route,global_route)
+
+$(BUILD)/14_detail_route.odb: $(BUILD)/14_detail_route.inputs
+	$(call openroad_stage,14_detail_route,detail_route)
+
+$(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
+	$(call openroad_stage,15_eco,eco)
+
+FINAL_FILES := $(addprefix $(BUILD)/,final.odb final.def final.v final_slow.spef final_fast.spef final_typical.spef)
+$(FINAL_FILES) &: $(BUILD)/final.inputs
+	$(call openroad_stage,final,final)
+
+# GDS: the routed DEF streamed with the kit's cell layouts (and, at the top,
+# the slice's GDS) through a run-time copy of the kit's KLayout technology.
+# The platform ships no layout for the fakeram macros, so they stay empty
+# cells, as in the stock flow.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stage_inputs,gds,$(BUILD)/final.def $(BLOCK_GDS) $(SETTINGS)))
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(call level_setting,join [concat [list $$tech_lef] $$cell_lefs $$macro_lefs])
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# Views of the routed level for the level above: LEF abstract and Liberty
+# per corner, each corner in a session of its own.
 views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib
 
-$(eval $(call stage_inputs,views,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/views.tcl))
+$(eval $(call stage_inputs,views,$(FINAL_FILES) $(SETTINGS) $(CONSTRAINT_FILES) flow/views.tcl))
 
 $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib &: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,VIEW_CORNER=slow $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
@@ -117,10 +175,23 @@ $(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_slow.lib
 $(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_fast.lib
 	$(call run_stage,views_typical,VIEW_CORNER=typical $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
 
+# The slice is built in its own folder, whatever BUILD this run was given.
 ifneq ($(BLOCK_VIEWS),)
-$(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=vbc_slice views
+$(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
+	$(MAKE) LEVEL=vbc_slice BUILD=build/vbc_slice views gds
 endif
+
+# hand-off of a level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := build/handoff/$(LEVEL)
+handoff: $(BUILD)/final.gds $(FINAL_FILES) $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib $(HANDOFF)/
+	for corner in slow fast typical; do cp $(BUILD)/final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
+	cp $(CONSTRAINT_FILES) $(HANDOFF)/sdc/
+	$(if $(wildcard $(BUILD)/scan_chains.txt),cp $(BUILD)/scan_chains.txt $(HANDOFF)/)
 
 clean_level:
 	rm -rf $(BUILD)
@@ -131,3 +202,20 @@ check:
 	THREADS=$(THREADS) scripts/ci_checks.sh
 
 include mk/signoff.mk
+
+# Early views of the placed level, for checks of the level above that cannot
+# wait for routing (CI reads them).
+PLACED_VIEWS := $(BUILD)/placed_views
+$(eval $(call stage_inputs,placed_views,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/views.tcl))
+
+.PHONY: placed_views
+placed_views: $(PLACED_VIEWS)/$(LEVEL)_typical.lib
+
+$(PLACED_VIEWS)/$(LEVEL).lef $(PLACED_VIEWS)/$(LEVEL)_slow.lib &: $(BUILD)/placed_views.inputs
+	$(call run_stage,placed_views_slow,VIEW_SOURCE=placed VIEW_CORNER=slow $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
+
+$(PLACED_VIEWS)/$(LEVEL)_fast.lib: $(BUILD)/placed_views.inputs $(PLACED_VIEWS)/$(LEVEL)_slow.lib
+	$(call run_stage,placed_views_fast,VIEW_SOURCE=placed VIEW_CORNER=fast $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
+
+$(PLACED_VIEWS)/$(LEVEL)_typical.lib: $(BUILD)/placed_views.inputs $(PLACED_VIEWS)/$(LEVEL)_fast.lib
+	$(call run_stage,placed_views_typical,VIEW_SOURCE=placed VIEW_CORNER=typical $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)

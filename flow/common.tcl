@@ -31,11 +31,14 @@ set design_srams {fakeram7_256x32 fakeram7_256x34}
 
 # Macros of a level: SRAMs with their only (typical) Liberty view, and
 # hardened blocks with a view for each corner.
+set views_root build
+if {[info exists ::env(VIEWS_ROOT)]} { set views_root $::env(VIEWS_ROOT) }
+
 proc macro_libs {corner} {
-    global lib_dir sram_masters blocks
+    global lib_dir sram_masters blocks views_root
     set files {}
     foreach master $sram_masters { lappend files $lib_dir/$master.lib }
-    foreach block $blocks { lappend files build/$block/${block}_$corner.lib }
+    foreach block $blocks { lappend files $views_root/$block/${block}_$corner.lib }
     return $files
 }
 
@@ -54,6 +57,28 @@ set tie_high_cell TIEHIx1_ASAP7_75t_$primary_suffix
 set buffer_cell BUFx2_ASAP7_75t_$primary_suffix
 set tap_cell TAPCELL_ASAP7_75t_$primary_suffix
 
+# clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_suffix
+set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_$primary_suffix }]
+set setup_margin 10
+# Hold is repaired 10 ps past the SDC, because flat timing across the
+# hierarchy reads hold inside a block 4 to 6 ps worse than the block alone.
+set hold_margin 10
+set hold_buffers HB*xp67_ASAP7_75t_*
+# Clock gates whose enable has less slack than this before the tree lose
+# their subtree (see cts.tcl): up to so many registers, this drive.
+set late_enable_slack 170
+set direct_gate_sizes {12 2 40 4}
+
+# routing
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
+    }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
 # Top frame: slices in two rows of four around the spine, with plain
 # channels between them. The slice outline is sized from these.
 set spine_height 85.0
@@ -65,7 +90,7 @@ source flow/$level.tcl
 
 set macro_lefs {}
 foreach master $sram_masters { lappend macro_lefs $platform_dir/lef/$master.lef }
-foreach block $blocks { lappend macro_lefs build/$block/$block.lef }
+foreach block $blocks { lappend macro_lefs $views_root/$block/$block.lef }
 
 # The kit's Liberty has timing groups on output pins, which OpenSTA reports
 # by the hundred while it reads them.

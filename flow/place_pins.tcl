@@ -90,17 +90,35 @@ switch $level {
         set to [ord::dbu_to_microns [[dict get $slices 2] xMax]]
         spread_pins $warps top M7 $from $to
 
-        # South edge: each slice's pixel stream at its own column, the south
-        # row's beside the north row's, on M7 over the south row.
-        for {set column 0} {$column < 4} {incr column} {
-            set pixels {}
-            foreach slice [list $column [expr {$column + 4}]] {
-                lappend pixels pix_valid\[$slice\]
-                for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} { lappend pixels pix_data\[$bit\] }
-                lappend pixels pix_ready\[$slice\]
+        # South edge: every pixel pin straight below the slice pin that it
+        # feeds, one M7 track west of it for the south row and one track east
+        # for the north row. The two rows' buses then run up over the south
+        # row without a jog, because the global router has no horizontal layer
+        # over a slice.
+        set layer [[ord::get_db_tech] findLayer M7]
+        set pitch [ord::dbu_to_microns [$layer getPitch]]
+        set first [ord::dbu_to_microns [lindex [[$block findTrackGrid $layer] getGridX] 0]]
+        set width [ord::dbu_to_microns [$layer getWidth]]
+        set length [expr {max(0.3, [$layer getArea] / $width)}]
+        set pixel_tracks {}
+        foreach name [ports_matching {pix_*}] {
+            set slice_pin {}
+            foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "vbc_slice"} { set slice_pin $iterm }
             }
-            set box [dict get $slices $column]
-            spread_pins $pixels bottom M7 [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+            if {$slice_pin eq ""} { error "$name reaches no slice" }
+            set box [$slice_pin getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set side [expr {[[$slice_pin getInst] getOrient] eq "MX" ? -1 : 1}]
+            set track [expr {round(($x - $first) / $pitch) + $side}]
+            place_pin -pin_name $name -layer M7 -location [list [expr {$first + $track * $pitch}] 0] \
+                -pin_size [list $width $length] -force_to_die_boundary
+            lappend pixel_tracks $track
+            lappend placed $name
+        }
+        set pixel_tracks [lsort -integer $pixel_tracks]
+        foreach west [lrange $pixel_tracks 0 end-1] east [lrange $pixel_tracks 1 end] {
+            if {$east - $west < 2} { error "pixel pins closer than two M7 tracks at track $west" }
         }
 
         # West edge, within the spine: clocks and resets, AHB-Lite, TAP, scan.

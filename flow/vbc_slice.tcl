@@ -42,6 +42,11 @@ set place_density 0.66
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# global-route capacity kept back on each layer range
+set routing_adjustments {M2-M6 0.25}
+set global_route_layers $signal_layers
+set global_route_closed_layers {}
+
 # port buffers placed at their pins: none, the ports face the spine
 set edge_buffer_ports {}
 

@@ -53,6 +53,18 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Global-route capacity kept back on each layer range. M7 keeps all of its
+# tracks, because over the slices it carries only straight runs and the
+# router already takes half of it there (see below).
+set routing_adjustments {M2-M6 0.25}
+
+# The global router takes the top routing layer as blocked over a block
+# whose obstructions reach the layer just below it, which left no M7 over
+# the slices. It therefore routes up to M8 with all of M8's capacity taken
+# away, so that M7 keeps its tracks over the slices and no signal reaches M8.
+set global_route_layers M2-M8
+set global_route_closed_layers {M8}
+
 # port buffers placed at their pins, in the edge strips
 set edge_buffer_ports {pix_* warp_*}
 

@@ -4,10 +4,11 @@ SIGNOFF_DIR ?= build/signoff
 CHECKS_DIR ?= $(SIGNOFF_DIR)/own
 STA ?= sta
 
-# Netlist simulations under scripts/sim/, each an executable run from the
-# project root. A simulation passes on exit status 0, and the last line of its
-# log stands as its figure in the summary.
-OWN_SIMS :=
+# Netlist simulations under scripts/sim/ on both final netlists, each ending
+# with PASS or FAIL: scan shift through every chain, BIST with a stuck bit,
+# and the four-state reset check in Icarus.
+FINAL_NETLISTS := build/vbc_top/final.v build/vbc_slice/final.v
+OWN_SIMS := scan_sim bist_sim reset_sim
 
 sta_check = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 openroad_check = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
@@ -15,7 +16,7 @@ openroad_check = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 FLAT_MODES := func shift bist
 FLAT_CORNERS := slow fast
 FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat_$(mode)_$(corner)))
-SIM_CHECKS := $(foreach sim,$(OWN_SIMS),sim_$(basename $(notdir $(sim))))
+SIM_CHECKS := $(addprefix sim_,$(OWN_SIMS))
 OWN_CHECKS := $(FLAT_CHECKS) slvt_vbc_slice slvt_vbc_top chains_vbc_slice chains_vbc_top \
 	utilization_vbc_slice placed_vbc_slice channels_vbc_top $(SIM_CHECKS)
 
@@ -60,11 +61,8 @@ $(CHECKS_DIR)/placed_vbc_slice.status: FORCE
 $(CHECKS_DIR)/channels_vbc_top.status: FORCE
 	$(call run_check,channels_vbc_top,LEVEL=vbc_top PLACED_DB=build/vbc_top/final.odb LEGALIZED=1 $(openroad_check) scripts/check_floorplan.tcl)
 
-define sim_rule
-$(CHECKS_DIR)/sim_$(basename $(notdir $(1))).status: FORCE
-	$$(call run_check,sim_$(basename $(notdir $(1))),$(1))
-endef
-$(foreach sim,$(OWN_SIMS),$(eval $(call sim_rule,$(sim))))
+$(CHECKS_DIR)/sim_%.status: FORCE
+	$(call run_check,sim_$*,scripts/sim/$*.sh $(FINAL_NETLISTS))
 
 # Summary: sign-off's verdict line at each level as it stands, then every
 # check of our own with its figure and first miss. Make fails if any of our

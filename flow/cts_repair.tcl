@@ -1,0 +1,47 @@
+# Setup and hold repair on the clock tree, at SS and FF
+
+source flow/common.tcl
+read_views $build_dir/11_scan.odb {slow fast}
+
+# Port budgets follow the tree, so the SDC is read once it exists.
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# BIST is timed at speed with the functional paths. Scan enable stays low
+# for setup, because it only switches at the shift rate. Shift hold is
+# repaired apart with scan enable high: the repair leaves alone any endpoint
+# that misses setup, and a flop's functional input would otherwise keep its
+# scan input from being repaired.
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
+set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
+set_dont_use $hold_buffers
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "after repair, BIST and shift free"
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+puts "functional mode"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $build_dir/12_cts_repair.odb

@@ -1,0 +1,88 @@
+# Global route, repair on its parasitics, antennas
+
+source flow/common.tcl
+read_views $build_dir/12_cts_repair.odb {slow fast}
+
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# layers and their capacity
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach layer $global_route_closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+
+# The tree builder gives the root net of every subtree double spacing. With
+# some 500 small gated subtrees the router spent minutes per pass trying to
+# keep those rules in a few crowded spots, so they are taken off.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+    }
+}
+puts "global route: non-default rule taken off $relaxed clock nets"
+
+global_route \
+    -congestion_report_file $build_dir/congestion.rpt \
+    -congestion_iterations 50 \
+    -verbose
+
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Electrical and hold repair on global-route parasitics. Setup is left to
+# the ECO on extracted parasitics: a setup repair here took the slice from
+# -83 to -195 ps once the moved cells were legalized and routed again. Only
+# the nets that repair touched are routed again.
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_buffers
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+# no guide may use a closed layer
+set closed_use 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+    }
+}
+if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing today.
+check_antennas
+
+estimate_parasitics -global_routing
+puts "after repair, BIST free"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "shift"
+set_case_analysis 1 [get_ports scan_en]
+report_worst_slack -min -digits 1
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+puts "functional mode"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build_dir/13_global_route.odb
