@@ -1,0 +1,52 @@
+Slice to GDS, first pass (run slice-route-1)
+============================================
+
+The first run of the slice through every stage to GDS. It started from the slice placed at commit 0bb37dd, that is the RTL before the table-write priority and the half alignment (commit a1e69f1), and several of its stages were run by hand while the clock-tree and repair scripts were still changing. The stage scripts as they now stand are in commit a2ddc6a. The figures below are therefore those of a slightly older RTL and of stage scripts close to the committed ones, not of any one commit, and a rerun from the current sources is the next step.
+
+.. image:: vbc_slice_routed.png
+
+The twelve macros stand in one row along the north edge, back-to-back pairs with the list banks in the middle, and the logic fills the rows below them (orange: standard cells).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 30 clock gates whose enables come from the bin-tail loop drive their registers directly, the other 515 gates get subtrees; SRAM clock pins hung on register leaves
+   * - scan stitching
+     - four chains of 2,585, 2,587, 2,587 and 2,584 elements (0.07% from the mean), a DLLx1 lockup latch at each scan output; wirelength +17%
+   * - repair after the tree
+     - setup −98.9 ps before and −64.0 ps after, TNS −4.15 ns; 12,167 um² of cells, 74% of the core
+   * - global route
+     - no overflow; setup −82.5 ps before repair and −158.9 ps after (TNS −31.7 ns), hold +5.6 ps
+   * - detailed route
+     - 29,810, 6,893, 6,271, 3 and 0 violations over five iterations, 52 minutes at 8 threads; no antenna violation
+   * - final, extracted
+     - setup −166.6 ps, TNS −32.6 ns, hold −5.6 ps; GDS 80.7 MB with the fakeram macros as empty cells (the platform has no layout for them)
+
+``signoff run signoff/vbc_slice.toml --only timing`` on the final database gave SIGNOFF FAIL:
+
+.. code-block:: text
+
+   slack setup/func/SS fail -0.16662 ns (at least 0), u_write.write_macro[0]$_SDFFE_PN0P_/QN to u_link.group_q[55]$_DFF_P_/D; 1087 of 21755 endpoints miss, by 32.49 ns in all
+   slack output_setup/func/SS fail -0.005405 ns (at least 0), scan_lockup_0_out/Q to scan_out[0]; 2 of 234 endpoints miss
+   slack hold/func/FF fail -0.005204 ns (at least 0), tile_y[7] to u_input.coord_q[7]$_DFF_P_/D; 10 of 21755 endpoints miss
+   clocks slew/func/TT fail 263.58 ps (at most 60), bin_state[125]$_DFF_P_/CLK; 628 of 10347 pins over
+   electrical slew/func/SS fail 13 pins over; worst _35090_/A2 0.348 ns (at most 0.32)
+
+Parasitics, corners, sdc, constrained and exceptions passed. The mean clock arrival is 397 ps at SS and the skew 195 ps.
+
+Diagnosis
+---------
+
+Three causes stand out, none fixed yet.
+
+* The clock gates of the per-bin material and head registers take their enable from the bin-tail loop. With a subtree of their own they are clocked about 170 ps ahead of the registers and their enables missed by 196 ps, so the run let 30 of them drive their registers directly. That halved the enable miss but left 628 register clock pins with a slew of up to 264 ps against 60 ps. Either the gated nets need buffering once the gates hang on the tree, or the enable must come from a register, which is an RTL change.
+* Repair after global route made setup worse (−82.5 ps to −158.9 ps). It was not traced in this run; hold repair inserting delay on paths that also miss setup is the first suspect.
+* Cells take 74% of the core after the tree, against 56% at the floorplan. The worst path (write stage to the link table's group register) runs across the core on long wires through small gates.
+
+The ECO stage (``flow/eco.tcl``) was not run, so ``15_eco.odb`` is a copy of the routed database. No placement, routing, antenna, grid, equivalence, DRC or LVS check of sign-off has been run on this database.
