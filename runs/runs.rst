@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something, with the figures it gave. WNS and TNS are setup at SS after detailed placement with ideal clocks, unless the stage says otherwise. No run has reached the clock tree, so hold, global-route overflow and DRC counts are not available yet.
+Each run that decided something, with the figures it gave. WNS and TNS are setup at SS, after detailed placement with ideal clocks unless the stage says otherwise, and hold is at FF. DRC is the detailed router's violation count; the kit's DRC deck has not been run on any GDS yet.
 
 .. list-table::
    :header-rows: 1
@@ -94,5 +94,60 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - mutants.rst
+   * - top-route-trial
+     - a2ddc6a
+     - top
+     - global route (trial)
+     - -72.9 ps placed, -225.6 ps on router parasitics
+     - -0.56 ns placed
+     - not run
+     - 0 (was 179,962)
+     - not run
+     - 46,441
+     - top_route_trial.rst
+   * - slice-route-1
+     - RTL of 0bb37dd, stage scripts as in a2ddc6a with some stages run by hand
+     - slice
+     - GDS
+     - -166.6 ps (extracted)
+     - -32.6 ns
+     - -5.6 ps
+     - 0
+     - 0
+     - 37,307 synthesized, 42,822 after the tree
+     - slice_route.rst
+   * - review-cases
+     - 0bb37dd, then a1e69f1
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - review_cases.rst
+   * - mutants-2
+     - 9aa094d bench, c18d68b
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - top-place-2
+     - a2ddc6a, with the placed views of the current slice
+     - top
+     - detailed placement
+     - -99.9 ps
+     - -0.58 ns
+     - not run
+     - 
+     - 
+     - 46,433 synthesized
+     - pending list
 
-Other records: assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-1, drawn by scripts/layout_picture.py.

@@ -8,60 +8,75 @@ The placed top (run `top-place` in runs/runs.rst, drawn by scripts/layout_pictur
 
 ## Status
 
-Built so far: the full RTL with its testbench, and both levels synthesized and placed at 943 ps. Clock trees, routing, GDS and a full sign-off run are not built yet, so nothing is signed off. Figures are from commit 270fb19 and the runs named in runs/runs.rst.
+Built so far: the full RTL with its testbench, both levels synthesized and placed, the slice taken through clock tree, scan stitching, routing and GDS once, and the top placed with a clean trial global route. The top has no clock tree, routing or GDS yet, no full `signoff run` has been made at either level, and nothing is signed off. Figures are from the runs named below (runs/runs.rst), at commit a2ddc6a unless a run says otherwise. The RTL is not frozen: the slice's timing may still call for RTL changes (see below).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | bench `workload` | met |
 | tile latency (`bench_tile_latency_cycles`) | at most 11 cycles | 11 | bench `workload` | met |
-| bench runs | all pass | 12 of 12 | `signoff run --only bench` | met |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` | met |
-| slice placed WNS at SS | no worse than -47 ps (5% of 943) | +4.8 ps (TNS 0) | `slice-place` | met |
-| top placed WNS at SS | no worse than -47 ps | -25.3 ps (TNS -0.34 ns) | `top-place` | met at placement |
-| slice size (`size` check) | 48,000 cells (1.5 x 32,000) | 33,607 without buffers, 37,307 in all | `slice-place` synthesis | met; the plan's 24,000 is not |
-| top size (`size` check) | 36,000 cells (1.5 x 24,000) | 42,449 without buffers, 46,441 in all | `top-place` synthesis | missed |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | both syntheses | met |
-| slice utilization (as the plan defines it) | 56% | 55.6% at the floorplan | `slice-place` | met |
-| channels between slices | at most 10 um | 5.0 um | `top-place` | met |
-| top aspect | about 2:1 | 2.00 : 1 | `top-place` | met |
-| `signoff run --early` | passes | SIGNOFF PARTIAL, every check passed | both levels, placed | met |
-| setup and hold in all modes, both corners | closed | not run (no clock tree or routing yet) | | open |
+| full tiles after padded tiles | 256 cycles from the third | 256 (448 for the first two) | bench `flush` | met |
+| table writes to a held slice | within 40 `hclk` cycles | 7 | bench `dtwrite` | met |
+| bench runs | all pass | 12 of 12 at the top, 8 at the slice | `signoff run --only bench` | met |
+| coverage | 90% of lines and branches | top 98.5% / 97.7%, slice 99.6% / 99.6% | `--only coverage` (mutants-2) | met |
+| mutants | 85% of 30, 70% of 20 | top 28/30, 20/20; slice 29/30, 20/20 | `--only mutants` (mutants-2) | met |
+| setup in all modes at SS | closed | slice −166.6 ps (1,087 endpoints); top −99.9 ps placed | slice-route-1, top-place-2 | missed |
+| hold in all modes at FF | closed | slice −5.2 ps (10 input paths); top not built | slice-route-1 | missed |
+| clock slew | 60 ps | slice 263.6 ps on 628 pins | slice-route-1 | missed |
+| slice routing | no overflow, no violation | 0 overflow, 0 router violations | slice-route-1 | met |
+| top global route | no overflow | 0 (trial on the placed top; was 179,962) | top-route-trial | met in trial |
+| slice size (`size` check) | 48,000 cells (1.5 x 32,000) | 34,199 without buffers, 37,946 in all | `--only size` | met; the plan's 24,000 is not |
+| top size (`size` check) | 36,000 cells (1.5 x 24,000) | 42,441 without buffers, 46,433 in all | `--only size` | missed |
+| SLVT share | at most 25% of cells | 0% at both levels | scripts/check_slvt.tcl on the slice after the tree and the placed top | met so far |
+| slice utilization (as the plan defines it) | 56% | 55.5% at the floorplan | scripts/check_floorplan.tcl | met |
+| channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on the placed top | met |
+| scan chain balance | within 5% | slice 0.07%; top chains not in a routed top yet | slice-route-1, scripts/check_chains.tcl | open at the top |
+| clock-domain crossings | every crossing listed | 12 of 12 at the top, 4 of 4 at the slice, on placed databases | `--only crossings` | met so far |
 | static IR drop | 3% at 1.25 times peak power | not run | | open |
-| scan chain balance | within 5% | chains not stitched yet | | open |
+| BIST netlist simulation | passes, and locates a stuck bit | passes, three planted faults located | scripts/sim/bist_sim.sh on the synthesized netlists | met on synthesized netlists |
+| four-state reset simulation | no control output unknown | passes | scripts/sim/reset_sim.sh on the RTL and synthesized netlists | met on synthesized netlists |
+| scan shift simulation | every chain shifts | the slice's four chains | scripts/sim/scan_sim.sh on the stitched slice | open at the top |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
+- The slice misses setup by 166.6 ps after routing, and 628 register clock pins are slow. The clock gates of the per-bin registers take their enables from the bin-tail loop, and neither a subtree nor direct drive worked (runs/slice_route.rst). Repair on global-route parasitics also made setup worse there, which is not yet traced. slice-route-1 was built from the RTL before the table-write and alignment changes, with some stages run by hand; a rerun from the current sources is the next step.
+- The top's placement loses timing because cells that global placement and repair put over the slices are legalized into the edge strips, up to 118 um away.
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
-- The slice is about 1.4 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
-- A trial global route of the placed top overflowed (179,665 overflows, vertical on M3 and M5 over the slices, M7 nearly unused), so the spine's track budget is not yet shown in a route. The scan inputs share one temporary tie net until the chains are stitched, which shows as a slew miss.
-- Two mutants survive the bench because no port shows them (runs/mutants.rst).
-- The timing rework of the slice (a held draw-table register and a two-cycle link-table walk) changed the slice's architecture after the design review, and has not been reviewed again.
+- The slice is about 1.5 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
+- The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
+- One slice mutant and two top mutants survive because no port shows them (runs/mutants.rst).
+- The platform has no layout for the fakeram macros, so they are empty cells in the GDS.
+- None of the flat timing, scan, BIST and reset scripts has run on final netlists, because the top has none yet. `make signoff` and `make own-checks` have not been run end to end.
 
 ## Tools
 
-The project needs the machine's installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The repository holds no kit file.
+The project needs the machine's installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The repository holds no kit file.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks: sign-off's lock, design, bench and mutant checks, the slice through global placement, `signoff run --early` on both levels, and the floorplan target script |
+| `make check` | the landing checks (CI): sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement, `signoff run --early` on both levels, the floorplan target script and bad inputs of our own checks |
 | `make LEVEL=vbc_slice place` | synthesis to detailed placement of the slice, a database after each stage under build/vbc_slice/ |
-| `make LEVEL=vbc_slice views` | the slice's LEF abstract and timing views for the top |
-| `make LEVEL=vbc_top place` | the top with eight slice instances |
+| `make LEVEL=vbc_slice final` | on to clock tree, scan stitching, repair, routing, fill, final netlist, SPEF and GDS |
+| `make LEVEL=vbc_slice views` | the routed slice's LEF abstract and timing views for the top, one corner per session |
+| `make LEVEL=vbc_slice placed_views` | early views of the placed slice, which CI reads |
+| `make LEVEL=vbc_top final` | the top with eight slice instances, to GDS |
+| `make LEVEL=... handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level under build/handoff/ |
+| `make signoff` | every level from the sources to GDS, `signoff run` on the slice and then the top, and our own checks, summarized in build/signoff/summary.txt |
+| `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels and the netlist simulations |
 
-The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI.
+The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 25 minutes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/, model/ | self-checking top-level testbench and reference model |
+| tb/, model/ | self-checking top-level testbench, memory models and reference model; tb/gate/ holds the netlist benches |
 | doc/ | specification, interface, integration notes and design-review table |
 | constraints/ | SDC by level, mode and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| scripts/ | own checks and the layout picture |
+| scripts/ | own checks, netlist simulations (scripts/sim/) and the layout picture |
 | runs/ | table of runs and their records |
 | tests/cases/ | inputs that our own checks must reject |
