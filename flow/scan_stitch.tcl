@@ -35,6 +35,31 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $scan_flops] scan flops in [llength [lsort -unique [dict values $domain_of]]] clock domains"
 
+# The second stage keeps its name only where synthesis did not name it after
+# the net it drives. Otherwise it is the scan flop whose D the first stage
+# drives through a few gates at most: buffers, the inverter that QN needs,
+# and the gate of a synchronous reset.
+proc next_stage {inst} {
+    set frontier [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} { return $load }
+                if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} continue
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return NULL
+}
+
 # A synchronizer's first stage is always followed by its own second stage,
 # so that no chain ends on it and its output reaches only the second stage.
 set units {}
@@ -44,6 +69,7 @@ foreach inst $scan_flops {
     if {[dict exists $paired $name]} continue
     if {[regexp {^(.*)first_q(.*)$} $name -> prefix suffix]} {
         set second [$block findInst ${prefix}last_q$suffix]
+        if {$second eq "NULL"} { set second [next_stage $inst] }
         if {$second eq "NULL"} { error "synchronizer stage $name has no second stage" }
         dict set paired [$second getName] 1
         lappend units [list $inst $second]
@@ -172,14 +198,21 @@ proc port_net {bterm} {
         return $net
     }
     if {$net ne "NULL"} {
+        # The RTL ties the output low. Synthesis may share that constant with
+        # other loads, so only a driver other than a tie cell is an error.
+        set loads 0
         foreach iterm [$net getITerms] {
-            if {![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
                 error "scan port [$bterm getName] is driven by [[$iterm getInst] getName]"
             }
         }
         $bterm disconnect
         if {[llength [$net getBTerms]]} {
             $net rename [[lindex [$net getBTerms] 0] getName]
+        } elseif {$loads} {
+            $net rename [$bterm getName]_tie
         } else {
             foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
             odb::dbNet_destroy $net
