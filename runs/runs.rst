@@ -160,7 +160,18 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - chains 3,641 / 3,655 / 3,640 / 3,647
      - pending list
+   * - slice-route-2
+     - a2ddc6a (RTL of c570e58)
+     - slice
+     - GDS, without the ECO
+     - -233.2 ps (extracted)
+     - -42.8 ns
+     - -4.7 ps
+     - 0
+     - 0
+     - 37,736 synthesized, 43,856 in the final netlist
+     - slice_route.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-1, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-2, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.

@@ -5,7 +5,7 @@ The first run of the slice through every stage to GDS. It started from the slice
 
 .. image:: vbc_slice_routed.png
 
-The twelve macros stand in one row along the north edge, back-to-back pairs with the list banks in the middle, and the logic fills the rows below them (orange: standard cells).
+The picture is of the second pass below. The twelve macros stand in one row along the north edge, back-to-back pairs with the list banks in the middle, and the logic fills the rows below them (orange: standard cells).
 
 Figures
 -------
@@ -50,3 +50,50 @@ Three causes stand out, none fixed yet.
 * Cells take 74% of the core after the tree, against 56% at the floorplan. The worst path (write stage to the link table's group register) runs across the core on long wires through small gates.
 
 The ECO stage (``flow/eco.tcl``) was not run, so ``15_eco.odb`` is a copy of the routed database. No placement, routing, antenna, grid, equivalence, DRC or LVS check of sign-off has been run on this database.
+
+Second pass from the current sources (run slice-route-2)
+--------------------------------------------------------
+
+The slice was built again with ``make LEVEL=vbc_slice final`` from the sources of commit a2ddc6a (the RTL is that of c570e58, unchanged since), from synthesis on, at 8 threads. Detailed routing took 48 minutes and ended with no violation. The ECO stage then repaired 1,310 cells on the extracted parasitics, but its detailed route of the touched nets reported 931,632 violations at 30% and was stopped (log kept outside the repository). The final database was therefore written from the routed database without the ECO, by ``flow/final.tcl`` and the GDS rule run by hand, because a later edit of ``flow/scan_stitch.tcl`` (which changes nothing at the slice) would otherwise have made ``make`` start again from the scan stage. The picture above is of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-1
+     - slice-route-2
+   * - setup after the tree and repair
+     - −64.0 ps, TNS −4.15 ns
+     - −76.8 ps, TNS −0.76 ns
+   * - setup at global route, before and after repair
+     - −82.5 and −158.9 ps
+     - −242.3 and −170.8 ps
+   * - router violations after detailed route
+     - 0
+     - 0
+   * - setup, extracted
+     - −166.6 ps, TNS −32.6 ns
+     - −233.2 ps, TNS −42.8 ns
+   * - hold at FF, extracted
+     - −5.6 ps
+     - −4.7 ps
+   * - scan chains
+     - 2,585 / 2,587 / 2,587 / 2,584
+     - 2,590 / 2,590 / 2,594 / 2,590 (0.12% from the mean)
+   * - SLVT share
+     - 0%
+     - 0% of 43,856 cells (38.2% LVT, 61.8% RVT)
+
+Sign-off checks run on this database (``signoff run signoff/vbc_slice.toml --only ...``, each group in its own folder):
+
+.. code-block:: text
+
+   PASS  placement, grid, routing, macros; N/A antenna (the kit has no antenna rules)
+   PASS  size, equiv, rtl, crossings; structure after the lockup latches were listed under [[allow]]
+   PASS  parasitics, corners
+   OPEN  slack        setup/func/SS -0.23319 ns, link_row[21]$_DFFE_PP_/QN to u_link.g_entry[343].u_gate/ENA; 1410 of 21797 endpoints miss
+                      output_setup/func/SS -0.10004 ns, scan_lockup_0_out/Q to scan_out[0]
+                      hold/func/FF -0.004719 ns, s2_state[31]$_DFFE_PP_/QN to bin_state[96]$_DFF_P_/D; 13 endpoints
+   OPEN  electrical   slew/func/SS 218 pins over; worst _38794_/A2 0.8606 ns (at most 0.32)
+
+The worst setup path now ends at the enable of a link-table entry's clock gate. Those 512 gates are clocked ahead of their registers, so their enables lose the tree's insertion delay. Together with the per-bin gates of slice-route-1, the clock gates whose enables come from the S3 loop are the slice's main timing problem. The scan output misses its 350 ps budget by 100 ps from the falling-edge lockup latch. The gatesim, power, ir, drc and lvs checks were not run on this database.

@@ -71,3 +71,10 @@ reason = "the slice's clock gates take scan_en as their test enable and its rese
 [power]
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeram7_256x34 = 1.2
+
+# DLLx1 lockup latches that the scan stitcher puts at each scan output and
+# at each change of clock domain in a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low so that the next element captures the previous cycle's bit"

@@ -8,7 +8,7 @@ The placed top (run `top-place` in runs/runs.rst, drawn by scripts/layout_pictur
 
 ## Status
 
-Built so far: the full RTL with its testbench, both levels synthesized and placed, the slice taken through clock tree, scan stitching, routing and GDS once, and the top placed with a clean trial global route. The top has no clock tree, routing or GDS yet, no full `signoff run` has been made at either level, and nothing is signed off. Figures are from the runs named below (runs/runs.rst), at commit a2ddc6a unless a run says otherwise. The RTL is not frozen: the slice's timing may still call for RTL changes (see below).
+Built so far: the full RTL with its testbench, both levels synthesized and placed, the slice taken through clock tree, scan stitching, routing and GDS from the current sources (run slice-route-2), and the top placed with a clean trial global route and its chains stitched in a trial. The top has no routing or GDS yet. Sign-off's layout, logic and timing checks have run on the slice group by group, but no whole `signoff run` has been made at either level, and nothing is signed off. Figures are from the runs named below (runs/runs.rst), at commit a2ddc6a unless a run says otherwise. The RTL is not frozen: the slice's timing may still call for RTL changes (see below).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -19,17 +19,18 @@ Built so far: the full RTL with its testbench, both levels synthesized and place
 | bench runs | all pass | 12 of 12 at the top, 8 at the slice | `signoff run --only bench` | met |
 | coverage | 90% of lines and branches | top 98.5% / 97.7%, slice 99.6% / 99.6% | `--only coverage` (mutants-2) | met |
 | mutants | 85% of 30, 70% of 20 | top 28/30, 20/20; slice 29/30, 20/20 | `--only mutants` (mutants-2) | met |
-| setup in all modes at SS | closed | slice −166.6 ps (1,087 endpoints); top −99.9 ps placed | slice-route-1, top-place-2 | missed |
-| hold in all modes at FF | closed | slice −5.2 ps (10 input paths); top not built | slice-route-1 | missed |
+| setup in all modes at SS | closed | slice −233.2 ps (1,410 endpoints); top −99.9 ps placed | slice-route-2, top-place-2 | missed |
+| hold in all modes at FF | closed | slice −4.7 ps (13 endpoints); top not built | slice-route-2 | missed |
 | clock slew | 60 ps | slice 263.6 ps on 628 pins | slice-route-1 | missed |
-| slice routing | no overflow, no violation | 0 overflow, 0 router violations | slice-route-1 | met |
+| slice routing and layout checks | placement, grid, routing, macros pass | pass (antenna N/A in ASAP7) | slice-route-2, `--only` groups | met |
+| slice equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | slice-route-2 | met |
 | top global route | no overflow | 0 (trial on the placed top; was 179,962) | top-route-trial | met in trial |
 | slice size (`size` check) | 48,000 cells (1.5 x 32,000) | 34,199 without buffers, 37,946 in all | `--only size` | met; the plan's 24,000 is not |
 | top size (`size` check) | 36,000 cells (1.5 x 24,000) | 42,441 without buffers, 46,433 in all | `--only size` | missed |
-| SLVT share | at most 25% of cells | 0% at both levels | scripts/check_slvt.tcl on the slice after the tree and the placed top | met so far |
+| SLVT share | at most 25% of cells | slice 0% of 43,856; top 0% placed | scripts/check_slvt.tcl, slice-route-2 | met so far |
 | slice utilization (as the plan defines it) | 56% | 55.5% at the floorplan | scripts/check_floorplan.tcl | met |
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on the placed top | met |
-| scan chain balance | within 5% | slice 0.07%; top chains not in a routed top yet | slice-route-1, scripts/check_chains.tcl | open at the top |
+| scan chain balance | within 5% | slice 0.12%; top 0.25% in an unrouted trial | slice-route-2, top-cts-trial, scripts/check_chains.tcl | open at the top |
 | clock-domain crossings | every crossing listed | 12 of 12 at the top, 4 of 4 at the slice, on placed databases | `--only crossings` | met so far |
 | static IR drop | 3% at 1.25 times peak power | not run | | open |
 | BIST netlist simulation | passes, and locates a stuck bit | passes, three planted faults located | scripts/sim/bist_sim.sh on the synthesized netlists | met on synthesized netlists |
@@ -38,7 +39,7 @@ Built so far: the full RTL with its testbench, both levels synthesized and place
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The slice misses setup by 166.6 ps after routing, and 628 register clock pins are slow. The clock gates of the per-bin registers take their enables from the bin-tail loop, and neither a subtree nor direct drive worked (runs/slice_route.rst). Repair on global-route parasitics also made setup worse there, which is not yet traced. slice-route-1 was built from the RTL before the table-write and alignment changes, with some stages run by hand; a rerun from the current sources is the next step.
+- The slice misses setup by 233.2 ps after routing. The clock gates whose enables come from the S3 loop (per-bin registers and link-table entries) are clocked ahead of their registers, and neither a subtree nor direct drive worked; direct drive also left 628 slow clock pins in slice-route-1 (runs/slice_route.rst). Timing falls by about 165 ps from the repaired tree to global-route parasitics, not yet traced. The ECO stage's detailed route failed (931,632 violations at 30%), so the final slice has no ECO. A fix may need the gates' enables registered, which is why the RTL is not frozen.
 - The top's placement loses timing because cells that global placement and repair put over the slices are legalized into the edge strips, up to 118 um away.
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
 - The slice is about 1.5 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
