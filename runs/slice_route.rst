@@ -95,5 +95,8 @@ Sign-off checks run on this database (``signoff run signoff/vbc_slice.toml --onl
                       output_setup/func/SS -0.10004 ns, scan_lockup_0_out/Q to scan_out[0]
                       hold/func/FF -0.004719 ns, s2_state[31]$_DFFE_PP_/QN to bin_state[96]$_DFF_P_/D; 13 endpoints
    OPEN  electrical   slew/func/SS 218 pins over; worst _38794_/A2 0.8606 ns (at most 0.32)
+   OPEN  clocks       slew/func/TT 351.93 ps (at most 60), bin_state[81]$_DFF_P_/CLK; 713 of 10368 pins over
+                      port_skew/func/SS 0.085019 ns (at most 0.04715), scan_lockup_0_out/CLK
+   PASS  sdc, constrained, exceptions
 
 The worst setup path now ends at the enable of a link-table entry's clock gate. Those 512 gates are clocked ahead of their registers, so their enables lose the tree's insertion delay. Together with the per-bin gates of slice-route-1, the clock gates whose enables come from the S3 loop are the slice's main timing problem. The scan output misses its 350 ps budget by 100 ps from the falling-edge lockup latch. The gatesim, power, ir, drc and lvs checks were not run on this database.

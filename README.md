@@ -21,7 +21,7 @@ Built so far: the full RTL with its testbench, both levels synthesized and place
 | mutants | 85% of 30, 70% of 20 | top 28/30, 20/20; slice 29/30, 20/20 | `--only mutants` (mutants-2) | met |
 | setup in all modes at SS | closed | slice −233.2 ps (1,410 endpoints); top −99.9 ps placed | slice-route-2, top-place-2 | missed |
 | hold in all modes at FF | closed | slice −4.7 ps (13 endpoints); top not built | slice-route-2 | missed |
-| clock slew | 60 ps | slice 263.6 ps on 628 pins | slice-route-1 | missed |
+| clock slew | 60 ps | slice 351.9 ps on 713 pins | slice-route-2 | missed |
 | slice routing and layout checks | placement, grid, routing, macros pass | pass (antenna N/A in ASAP7) | slice-route-2, `--only` groups | met |
 | slice equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | slice-route-2 | met |
 | top global route | no overflow | 0 (trial on the placed top; was 179,962) | top-route-trial | met in trial |
