@@ -17,3 +17,9 @@ set_case_analysis 1 [get_pins -of_objects [get_nets bist_select] -filter "direct
 
 source constraints/vbc_top_interface.sdc
 source constraints/vbc_top_crossings.sdc
+
+# Outside shift, scan_en is held low and scan_out carries no meaning
+# (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
+# shift mode only. The last element of each chain is a falling-edge lockup
+# latch, which a full-cycle budget would otherwise judge as a half-cycle path.
+set_false_path -to [get_ports {scan_out[*]}]

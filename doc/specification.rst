@@ -157,7 +157,7 @@ A bin takes its target SE and state index from the pixel that opened it. Softwar
 Bins and the early flush
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bins are numbered in the order they open, lane 0 first within a group. Each bin holds its material code, target SE, state index, first and second rows, current row, the row before the current one, a row count (1, 2, 3, or 4 and more) and its fill. The extra rows and the count serve the two-cycle link read (see List ring and link table). The material, SE, state and first row are written once per bin and part, and so is the second row, and each bin's copy of them sits behind clock gates of its own. The first free bin is kept in a one-hot register. A group that opens ``n`` bins flushes when that bit lies above bin ``B − n``, so the test needs no count and no adder. The register points at bin 0 while the table is finished, because the group that waits then opens its bins in the fresh table.
+Bins are numbered in the order they open, lane 0 first within a group. Each bin holds its material code, target SE, state index, first and second rows, current row, the row before the current one, a row count (1, 2, 3, or 4 and more) and its fill. The extra rows and the count serve the two-cycle link read (see List ring and link table). The material, SE, state and first row are written once per bin and part, and so is the second row. They hold by enable on the common clock tree: the enables come from the one-cycle bin-tail loop, and a clock gate would be clocked ahead of the loop's registers and take that time from the loop. The first free bin is kept in a one-hot register. A group that opens ``n`` bins flushes when that bit lies above bin ``B − n``, so the test needs no count and no adder. The register points at bin 0 while the table is finished, because the group that waits then opens its bins in the fresh table.
 
 There are two bin tables. S3 fills one, and the emitter holds a copy of the other, taken at the hand-over. When a part is finished, either by its tile's last group or by a flush, the filling table is marked finished, and the emitter copies it in the first cycle in which it is free (the hand-over). The fresh table then starts empty.
 
@@ -180,7 +180,7 @@ A bin keeps its current row and its fill. A new bin counts as a full row, and it
 
 The emitter follows the link table to walk a bin's rows. Entry ``r`` holds the row two places after ``r`` in its bin's chain rather than the next one, because a 512-way read and the walk's own select do not fit in one cycle. When a bin takes a new row ``n``, S3 writes ``n`` into the entry of the row before the bin's current one, one cycle later. A bin that had a single row takes ``n`` as its second row instead and writes no link. The walk starts each bin from its first and second rows, which it takes from the bin table.
 
-The table holds 512 entries in flops, each behind a clock gate because at most four change per cycle. The rows that one group takes are consecutive from the allocation pointer, so write port ``p`` carries the new row whose two low bits are ``p``. Each port writes the entry of a different bin's row, and no two ports meet in one entry. An entry stores the upper bits of that base row, a carry flag and the port number (10 bits in all), and the read adds them up. This costs one incrementer at the read port instead of a nine-bit select in every entry. Each port's target row is decoded once, into 64 lines from its low six bits and 8 from its high three, and an entry takes the AND of one line from each.
+The table holds 512 entries in flops, each holding by enable, since at most four change per cycle. They sit on the common clock tree rather than behind clock gates of their own, whose enables would arrive late: a gate is clocked ahead of the write registers that drive it. The rows that one group takes are consecutive from the allocation pointer, so write port ``p`` carries the new row whose two low bits are ``p``. Each port writes the entry of a different bin's row, and no two ports meet in one entry. An entry stores the upper bits of that base row, a carry flag and the port number (10 bits in all), and the read adds them up. This costs one incrementer at the read port instead of a nine-bit select in every entry. Each port's target row is decoded once, into 64 lines from its low six bits and 8 from its high three, and an entry takes the AND of one line from each.
 
 The read takes two cycles. In the first, the low five bits of the row asked for pick one entry in each of the 16 groups of 32 rows, and the 16 entries are registered. In the second, the high four bits pick the group and the carry is added. The emitter keeps the row it stands on and the next one, and in each cycle it asks for the link of the row it will stand on in the next cycle. The answer is the row after its next one, which is what the walk needs then.
 
@@ -487,7 +487,7 @@ Clock trees
 
 Each clock has one tree from its port. The SRAM clock pins hang on the register tree of the core clock, not on a branch of their own. The macros and the flops that drive and sample them then see the same latency. Hold at the macro inputs (50 ps in the typical view) is then met with buffers in the channels beside the pins.
 
-Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely and have no reset: the crossbar input buffer entries, the per-bin material, state, first row and second row, the link-table entries and the emit table.
+Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely, have no reset and take their enable early in the cycle: the crossbar input buffer entries and the emit table. The per-bin registers and the link-table entries hold by enable instead, because their enables come late from the bin-tail loop.
 
 TDO timing
 ~~~~~~~~~~

@@ -41,10 +41,20 @@ detailed_placement
 # The tree builder clocks such sinks well ahead of the registers: an SRAM
 # by 150 ps, and a gate by 170 ps, which the enable paths from the bin-tail
 # loop lost against it. They are hung on the register tree's leaves after.
+# A hardened block goes the same way: the tree builder put the slices on a
+# tree of their own and, balancing it against the registers with the
+# slices' insertion delay, chained 4,292 delay buffers into the register
+# tree (run top-cts-trial). The slice's Liberty view carries its own
+# insertion delay in its arcs, so its clock pin belongs at the registers'
+# latency, on a leaf.
 set leaf_sinks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
-    lappend leaf_sinks [$inst findITerm clk]
+    set master [[$inst getMaster] getName]
+    if {$master in $sram_masters} {
+        lappend leaf_sinks [$inst findITerm clk]
+    } elseif {$master in $blocks} {
+        lappend leaf_sinks [$inst findITerm $block_clock_pin]
+    }
 }
 foreach inst $direct_gates { lappend leaf_sinks [$inst findITerm CLK] }
 set leaf_roots {}

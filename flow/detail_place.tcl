@@ -7,6 +7,17 @@ read_constraints func
 source $platform_dir/setRC.tcl
 
 detailed_placement
+
+# Repair places its buffers where the wires run, over the macros too, and
+# legalization then moves them; at the top by up to 118 um out from over
+# the slices (run top-place-2). Setup is therefore repaired once more on
+# the legal placement, and the few new cells legalized in their turn.
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 check_macros

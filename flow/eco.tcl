@@ -83,24 +83,33 @@ if {[misses]} {
     check_placement -verbose
     puts "eco: [llength $changed] new or resized cells"
 
-    # Wires of every net on a changed cell are removed and routed again.
-    set nets [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    # The incremental global route gives every net new guides, and the
+    # detailed router then routes every net again. Routed over the old
+    # wires, it reported 931,632 violations at 30% (run slice-route-2), so
+    # every signal wire is removed first and the whole block routed anew
+    # on the guides.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    puts "eco: wires of $rerouted nets removed"
     global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route \
         -output_drc $build_dir/eco_drc.rpt \
+        -drc_report_iter_step 5 \
         -verbose 1
+    set channel [open $build_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: detailed route, $violations violations"
+    check_antennas
 
     load_parasitics
     foreach corner {slow fast} { read_spef -corner $corner $spef }

@@ -21,6 +21,7 @@ set rtl_files {
 # macros
 set sram_masters {fakeram7_256x32 fakeram7_256x34}
 set blocks {}
+set block_clock_pin {}
 set black_boxes {}
 
 # clocks and modes

@@ -34,6 +34,7 @@ set rtl_files {
 # macros
 set sram_masters {}
 set blocks {vbc_slice}
+set block_clock_pin core_clk
 set black_boxes {vbc_slice}
 
 # clocks and modes

@@ -13,7 +13,6 @@ module vbc_bin_tail
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   input  logic                                hold,
   input  logic                                s3_free,
@@ -399,41 +398,30 @@ module vbc_bin_tail
     end
   end
 
-  // Material, state and head row are written once per bin and part, so each
-  // bin's copy of them sits behind its own clock gate.
+  // Material, state and head row are written once per bin and part. They
+  // hold by enable on the common clock tree: a clock gate here would take
+  // its enable from the one-cycle loop and be clocked ahead of the loop's
+  // registers (run slice-route-2).
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-    logic                  open_clk;
     logic [MAT_BITS-1:0]   material_q;
     logic [SE_BITS-1:0]    se_q;
     logic [STATE_BITS-1:0] state_q;
     logic [ROW_BITS-1:0]   head_q;
-
-    vbc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (commit & opened[bin]),
-      .test_enable (scan_en),
-      .gated_clk   (open_clk)
-    );
-
-    always_ff @(posedge open_clk) begin
-      material_q <= bin_material_next[bin];
-      se_q <= bin_se_next[bin];
-      state_q <= bin_state_next[bin];
-      head_q <= bin_row_next[bin];
-    end
-
-    logic                  second_clk;
     logic [ROW_BITS-1:0]   second_q;
 
-    vbc_clock_gate u_second_gate (
-      .clk         (clk),
-      .enable      (second_write[bin]),
-      .test_enable (scan_en),
-      .gated_clk   (second_clk)
-    );
+    always_ff @(posedge clk) begin
+      if (commit & opened[bin]) begin
+        material_q <= bin_material_next[bin];
+        se_q <= bin_se_next[bin];
+        state_q <= bin_state_next[bin];
+        head_q <= bin_row_next[bin];
+      end
+    end
 
-    always_ff @(posedge second_clk) begin
-      second_q <= bin_row_next[bin];
+    always_ff @(posedge clk) begin
+      if (second_write[bin]) begin
+        second_q <= bin_row_next[bin];
+      end
     end
 
     assign bin_second[bin] = second_q;

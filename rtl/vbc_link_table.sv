@@ -7,7 +7,6 @@ module vbc_link_table
 )
 (
   input  logic                            clk,
-  input  logic                            scan_en,
 
   input  logic [LANES-1:0]                write,
   input  logic [LANES-1:0][ROW_BITS-1:0]  write_row,
@@ -52,12 +51,13 @@ module vbc_link_table
     assign select_high[port] = 8'd1 << row[8:6];
   end
 
-  // At most four entries change per cycle, so every entry has its own clock
-  // gate and no hold multiplexer. The ports never address one row together.
+  // At most four entries change per cycle, and the ports never address one
+  // row together. Each entry holds by enable on the common clock tree: a
+  // clock gate an entry would be clocked ahead of the write registers that
+  // drive its enable (run slice-route-2).
   for (genvar entry = 0; entry < RING_ROWS; entry++) begin : g_entry
     logic [LANES-1:0]      port_hit;
     logic [ENTRY_BITS-1:0] entry_next;
-    logic                  entry_clk;
     logic [ENTRY_BITS-1:0] next_q;
 
     always_comb begin
@@ -70,15 +70,10 @@ module vbc_link_table
       entry_next[0] = port_hit[1] | port_hit[3];
     end
 
-    vbc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (|port_hit),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      next_q <= entry_next;
+    always_ff @(posedge clk) begin
+      if (|port_hit) begin
+        next_q <= entry_next;
+      end
     end
 
     assign entry_q[entry] = next_q;

@@ -196,7 +196,6 @@ module vbc_slice
   vbc_bin_tail u_tail (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .hold           (hold),
     .s3_free        (s3_free),
     .handover       (handover),
@@ -269,7 +268,6 @@ module vbc_slice
     .GROUP_BITS (LINK_GROUP_BITS)
   ) u_link (
     .clk        (core_clk),
-    .scan_en    (scan_en),
     .write      (link_write),
     .write_row  (link_row),
     .write_base (link_base),
