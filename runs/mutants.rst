@@ -68,3 +68,36 @@ Slice mutants
 
 The last run (after commit 9aa094d's bench with these tests) caught 29 of 30 and 20 of 20 at the slice and 28 of 30 and 20 of 20 at the top, with 99.6% of lines and branches covered at the slice and 98.5% and 97.7% at the top. The survivor needs a table write that arrives while the slice holds for BIST. The broadcast unit launches no write during a run and the first one after it reaches the slice two cycles after the hold has ended, so no port of the top can show it.
 
+BIST records of every macro
+---------------------------
+
+The slice run on commit 681eafd caught 29 of 30 and 19 of 20 and left a new survivor in control logic, ``vbc_mbist.sv:157`` with the condition of a first-fail record stuck at 0 in the logic of ``u_mem.u_mbist.fail_address_q``. In the mutated netlist it holds only the address field of record 5 (list macro 1) at zero, while the fail flag, element and failing bits of that record still fill. ``bist`` makes a single macro faulty (list macro 9 of slice 0) and expects every other record to stay clear, so a record of another macro that never fills was not seen.
+
+The new run ``bist_faults`` gives each of the twelve macros of slice 5 its own stuck cell. Our memory models take a list of cells for this (``+stuck_cell0`` to ``+stuck_cell11``, each as address, bit, value and instance) beside the single ``+stuck_macro`` cell, which still works as before. The cells sit at distinct addresses (0, 1, 254 and 255 among them) and bits (32 and 33 among them), six stuck at 0 and six at 1. After one BIST run the bench reads every record of all eight slices over AHB-Lite and compares it exactly with the expected fail flag, element, address and bit, and reads macros 1, 5 and 10 of slice 5 and macro 5 of slice 2 over the TAP. The run simulates 25 us in about 1.5 s.
+
+To see the new check fail, we built the bench with the sign-off's Verilator command on a scratch copy of ``vbc_mbist.sv`` in the build folder, with the record condition of macro 5 forced to 0. ``bist`` still passed on it and ``bist_faults`` failed::
+
+   BENCH FAIL 7471.2 ns: AHB read of 00000038 gave 00000000, expected 000008c5 under mask 00000fff
+   BENCH FAIL 7508.8 ns: AHB read of 00000040 gave 00000000, expected 00000001 under mask 00000003
+   BENCH FAIL 17300.0 ns: TAP BIST_RESULT 0000000000006 for slice 5 macro 5, expected 080000000462e
+   BENCH FAIL 3 errors
+
+The scratch copy was not kept. On the design every run passes, and the mutant itself now fails ``bist_faults`` with record 5 reading ``005`` (element 2, address 0) instead of ``8c5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice run
+     - all modules
+     - control logic
+     - survivors
+   * - commit 681eafd
+     - 29 of 30
+     - 19 of 20
+     - ``vbc_slice_input.sv:116``, ``vbc_mbist.sv:157``
+   * - with ``bist_faults``, 198 s
+     - 29 of 30
+     - 20 of 20
+     - ``vbc_slice_input.sv:116``
+
+The top's bench already has twelve runs, the most that the sign-off's design check takes, so ``bist_faults`` is in the slice's list only. In a trial with it as a thirteenth run of the top, which the design check refuses (``fail bench/runs: 13 runs (at most 12)``), every top run passed and the top's mutants caught 28 of 30 and 20 of 20 in 791 s, with the two survivors listed above for the top.

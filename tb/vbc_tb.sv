@@ -1812,6 +1812,125 @@ module vbc_tb;
       if (faulty) faulty_bist();
     endtask
 
+    // Stuck cells of the bist_faults run, one in each macro of one slice,
+    // read from the +stuck_cell list that the memory models take
+    int cells_slice;
+    int cell_address [SLICE_MACROS];
+    int cell_bit [SLICE_MACROS];
+    int cell_value [SLICE_MACROS];
+
+    function automatic bit read_stuck_cells();
+      bit seen [SLICE_MACROS] = '{default: 1'b0};
+      bit value_seen [2] = '{default: 1'b0};
+      string text;
+      int index = 0;
+
+      cells_slice = -1;
+      while ($value$plusargs($sformatf("stuck_cell%0d=%%s", index), text)) begin
+        string path;
+        int address;
+        int bit_index;
+        int value;
+        int slice;
+        int list;
+        int macro;
+
+        if ($sscanf(text, "%d,%d,%d,%s", address, bit_index, value, path) != 4) begin
+          fail($sformatf("+stuck_cell%0d=%s is not ADDRESS,BIT,VALUE,INSTANCE", index, text));
+          return 1'b0;
+        end
+        slice = index_after(path, "gen_slice[");
+        list = index_after(path, "g_list[");
+        macro = (list >= 0) ? LANES + list : index_after(path, "g_draw_table[");
+        if (slice < 0 || slice >= SLICES || macro < 0 || macro >= SLICE_MACROS || address < 0 || address > 255 ||
+            bit_index < 0 || bit_index >= ((list >= 0) ? SLOT_BITS : 32) || value < 0 || value > 1) begin
+          fail($sformatf("no single macro cell in +stuck_cell%0d=%s", index, text));
+          return 1'b0;
+        end
+        if ((cells_slice >= 0 && slice != cells_slice) || seen[macro]) begin
+          fail($sformatf("+stuck_cell%0d=%s: the run takes one cell in each macro of one slice", index, text));
+          return 1'b0;
+        end
+
+        // distinct addresses and bits, so a record that takes another macro's read is seen
+        for (int m = 0; m < SLICE_MACROS; m++) begin
+          if (seen[m] && (cell_address[m] == address || cell_bit[m] == bit_index)) begin
+            fail($sformatf("+stuck_cell%0d=%s shares its address or bit with macro %0d", index, text, m));
+            return 1'b0;
+          end
+        end
+
+        cells_slice = slice;
+        seen[macro] = 1'b1;
+        value_seen[value] = 1'b1;
+        cell_address[macro] = address;
+        cell_bit[macro] = bit_index;
+        cell_value[macro] = value;
+        index++;
+      end
+
+      if (index != SLICE_MACROS || !value_seen[0] || !value_seen[1]) begin
+        fail($sformatf("bist_faults needs +stuck_cell0 to +stuck_cell%0d, one per macro of one slice, both values",
+                       SLICE_MACROS - 1));
+        return 1'b0;
+      end
+      for (int m = 0; m < SLICE_MACROS; m++) begin
+        $display("stuck cell: slice %0d macro %0d address %0d bit %0d at %0d", cells_slice, m, cell_address[m],
+                 cell_bit[m], cell_value[m]);
+      end
+      return 1'b1;
+    endfunction
+
+    // record of one macro after a run: a stuck-at-1 cell fails first in
+    // element 1 and a stuck-at-0 cell in element 2, as in faulty_bist
+    function automatic logic [BIST_REC_BITS-1:0] expected_record(input int slice, input int macro);
+      logic [SLOT_BITS-1:0] bits = SLOT_BITS'(1) << cell_bit[macro];
+      logic [2:0] element = (cell_value[macro] != 0) ? 3'd1 : 3'd2;
+      if (slice != cells_slice) return '0;
+      return {bits, 8'(cell_address[macro]), element, 1'b1};
+    endfunction
+
+    task automatic check_record_tap(input int slice, input int macro);
+      logic [48:0] result;
+      logic [48:0] expected = {expected_record(slice, macro), 3'b110};
+      tap_bist_result(slice, macro, result);
+      if (result !== expected) begin
+        fail($sformatf("TAP BIST_RESULT %h for slice %0d macro %0d, expected %h", result, slice, macro, expected));
+      end
+    endtask
+
+    // BIST with a stuck cell in every macro of one slice. Each record must
+    // hold exactly its own cell, so a record that never fills, or fills
+    // from a read of another macro, fails the run.
+    task automatic run_bist_faults();
+      realtime busy_ns;
+      bit cells_read = read_stuck_cells();
+
+      power_on_reset();
+      if (!cells_read) return;
+
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_bist(busy_ns, 1'b1);
+      $display("BIST run with a stuck cell in every macro of slice %0d: %0d ns busy", cells_slice, int'(busy_ns));
+
+      // every record of every slice over AHB
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < SLICE_MACROS; m++) begin
+          logic [BIST_REC_BITS-1:0] expected = expected_record(s, m);
+          ahb_write(REG_BIST_SEL, 32'((s << 4) | m));
+          ahb_expect(REG_BIST_REC0, 32'hfff, 32'(expected[11:0]));
+          ahb_expect(REG_BIST_REC1, 32'hffffffff, expected[43:12]);
+          ahb_expect(REG_BIST_REC2, 32'h3, 32'(expected[45:44]));
+        end
+      end
+
+      // a draw-table and two list records over the TAP, and a clear twin
+      check_record_tap(cells_slice, 1);
+      check_record_tap(cells_slice, 5);
+      check_record_tap(cells_slice, 10);
+      check_record_tap((cells_slice + 5) % SLICES, 5);
+    endtask
+
     // one access with a core reset starting `offset` core cycles after its address phase
     task automatic sweep_core_access(input bit write, input int offset);
       logic [31:0] old_value = 32'h0000_0100 | 32'(offset);
@@ -2148,7 +2267,9 @@ module vbc_tb;
     if (ahb_protocol_errors != 0) fail($sformatf("%0d AHB protocol errors", ahb_protocol_errors));
     if (model.pending_warps() != 0) fail($sformatf("%0d expected warps never arrived", model.pending_warps()));
     if (open_warps() != 0) fail("a warp never got its tail flit");
-    if (warps_checked == 0 && test_name != "ahb") fail("no warp was checked");
+    if (warps_checked == 0 && test_name != "ahb" && test_name != "bist_faults") begin
+      fail("no warp was checked");
+    end
     $display("%0d stalled pixel beats, %0d flits sent on the last credits", input_stalls, credit_limited);
     $display("%0d warps granted past a waiting slice", warps_past_waiting);
     $display("%0d warps and %0d flits checked, %0d flushes in the last frame", warps_checked, flits_checked,
@@ -2189,6 +2310,7 @@ module vbc_tb;
       "dtwrite": runs.run_dtwrite();
       "ahb": runs.run_ahb();
       "bist": runs.run_bist();
+      "bist_faults": runs.run_bist_faults();
       "reset_core": runs.run_reset_core();
       "reset_ahb": runs.run_reset_ahb();
       "reset_tap": runs.run_reset_tap();
