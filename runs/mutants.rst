@@ -26,7 +26,7 @@ Mutants of the top-level testbench
      - the core's copy of the TAP selection is loaded every cycle, not only on a new request
      - none found
      - survives
-   * - ``vbc_clock_gate.sv:17``, one link entry
+   * - ``vbc_clock_gate.sv:17``, one link entry (one crossbar entry since commit 681eafd)
      - the entry's flops see the enable in place of the clock
      - none found
      - survives
@@ -99,5 +99,7 @@ The scratch copy was not kept. On the design every run passes, and the mutant it
      - 29 of 30
      - 20 of 20
      - ``vbc_slice_input.sv:116``
+
+The top's own run on commit 681eafd, whose link-table entries hold by enable instead of clock gates, caught 28 of 30 and 20 of 20 in 773 s. Its clock-gate survivor now sits in a crossbar input entry (``u_xbar.gen_input[7].u_input.gen_entry[4]``), with the same effect as before: the entry takes its data half a cycle early, when the gate's enable latch opens, and no bench run shows a difference. Why no port shows it for a crossbar entry was not traced.
 
 The top's bench already has twelve runs, the most that the sign-off's design check takes, so ``bist_faults`` is in the slice's list only. In a trial with it as a thirteenth run of the top, which the design check refuses (``fail bench/runs: 13 runs (at most 12)``), every top run passed and the top's mutants caught 28 of 30 and 20 of 20 in 791 s, with the two survivors listed above for the top.
