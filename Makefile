@@ -79,7 +79,7 @@ $(eval $(call stage_inputs,6_pdn,$(BUILD)/5_tapcell.odb $(SETTINGS) flow/pdn.tcl
 $(eval $(call stage_inputs,7_global_place,$(BUILD)/6_pdn.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_place.tcl))
 $(eval $(call stage_inputs,8_repair,$(BUILD)/7_global_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/repair.tcl))
 $(eval $(call stage_inputs,9_detail_place,$(BUILD)/8_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/detail_place.tcl))
-$(eval $(call stage_inputs,10_cts,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts.tcl))
+$(eval $(call stage_inputs,10_cts,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,11_scan,$(BUILD)/10_cts.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts_repair.tcl))
 $(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl))

@@ -23,3 +23,7 @@ source constraints/vbc_top_crossings.sdc
 # shift mode only. The last element of each chain is a falling-edge lockup
 # latch, which a full-cycle budget would otherwise judge as a half-cycle path.
 set_false_path -to [get_ports {scan_out[*]}]
+# The same holds for scan_in, at the ports and at the slices' pins, whose
+# views time them against the slice's clock.
+set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -edge_triggered]
+set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]

@@ -59,9 +59,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_case_analysis 0 [get_pins {*/warp_flit[143]}]
 
 # core reset
-set_input_delay {*}$core 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous and enters through a two-flop synchronizer, so
-# it gets a bound on top of the zero delay above.
+# it gets a bound on top of a zero delay. The delay is taken from the clock
+# edge itself, not from the tree's mean arrival as elsewhere, because the
+# bound ignores clock latency and would otherwise start some 900 ps late.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold at the synchronizer's first stage has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -405,4 +405,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b00
 
 ``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change. Note that the update registers load on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle later than IEEE 1149.1 describes, which is not visible at ``tap_tdo``.
 
-In functional use and during BIST ``scan_en`` is held low and ``scan_out`` carries no meaning: nothing may read it then. Its timing is therefore specified for scan shift only, and the functional and BIST constraints of both levels declare paths to it false.
+In functional use and during BIST ``scan_en`` is held low, ``scan_in`` is not read and ``scan_out`` carries no meaning, so nothing may read it then. Their timing is therefore specified for scan shift only, and the functional and BIST constraints declare paths to ``scan_out`` false at both levels and paths from ``scan_in`` false at the top.

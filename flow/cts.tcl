@@ -1,6 +1,7 @@
 # Clock tree, with SRAMs and small clock gates hung on its register leaves
 
 source flow/common.tcl
+source flow/blocks.tcl
 read_views $build_dir/9_detail_place.odb {slow fast}
 
 read_constraints func
@@ -41,20 +42,23 @@ detailed_placement
 # The tree builder clocks such sinks well ahead of the registers: an SRAM
 # by 150 ps, and a gate by 170 ps, which the enable paths from the bin-tail
 # loop lost against it. They are hung on the register tree's leaves after.
-# A hardened block goes the same way: the tree builder put the slices on a
-# tree of their own and, balancing it against the registers with the
-# slices' insertion delay, chained 4,292 delay buffers into the register
-# tree (run top-cts-trial). The slice's Liberty view carries its own
-# insertion delay in its arcs, so its clock pin belongs at the registers'
-# latency, on a leaf.
 set leaf_sinks {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $sram_masters} {
-        lappend leaf_sinks [$inst findITerm clk]
-    } elseif {$master in $blocks} {
-        lappend leaf_sinks [$inst findITerm $block_clock_pin]
-    }
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    lappend leaf_sinks [$inst findITerm clk]
+}
+
+# Hardened blocks off the tree
+# Given the slices as macros, the tree builder balanced their tree against
+# the registers' and chained 4,292 delay buffers into the register tree
+# (run top-cts-trial). They get a branch of their own after the tree.
+set block_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} continue
+    set pin [$inst findITerm $block_clock_pin]
+    lappend block_pins $pin
+    set block_root [[$pin getNet] getName]
+    $pin disconnect
 }
 foreach inst $direct_gates { lappend leaf_sinks [$inst findITerm CLK] }
 set leaf_roots {}
@@ -131,6 +135,115 @@ foreach pin $leaf_sinks root $leaf_roots {
     if {$macro} {
         puts [format "macro clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
             [$net getName] [ord::dbu_to_microns $distance]]
+    }
+}
+
+# Block branch
+# A slice's view carries its insertion delay in its arcs, so its clock pin
+# must lead the top's registers by that much. The slices get a binary tree
+# of their own, down to one buffer a pin, which leaves the register tree's
+# root chain just ahead of the tree builder's root buffer. The earlier of
+# the two is then delayed at that point until they meet. Wires over 80 um
+# get repeaters: unbuffered, the hop from the port to the sinks' centre
+# took 260 ps and gave 500 ps of slew.
+proc clock_buffer {name x y input} {
+    global block clock_root_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+proc clock_hop {name input x0 y0 x1 y1} {
+    set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu 80])}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / ($steps + 1)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / ($steps + 1)}]
+        set input [clock_buffer ${name}_hop$step $x $y $input]
+    }
+    return $input
+}
+
+proc block_branch {pins input x0 y0 level} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set name block_clkbuf_${level}_[string map {[ _ ] _ . _} [[[lindex $pins 0] getInst] getName]]
+    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
+    if {[llength $pins] == 1} {
+        [lindex $pins 0] connect $output
+        return
+    }
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $pins]
+    set half [expr {[llength $sorted] / 2}]
+    block_branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}]
+    block_branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $block_pins]} {
+    # The root chain runs from the port through buffers of one load each
+    # to the tree builder's root buffer, whose input net is the branch point.
+    set branch_net [$block findNet $block_root]
+    while 1 {
+        set loads [lmap iterm [$branch_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { error "clock root chain: net [$branch_net getName] has [llength $loads] loads" }
+        set tree_root [lindex $loads 0]
+        set next [[[$tree_root getInst] findITerm Y] getNet]
+        if {[llength [$next getITerms]] != 2} break
+        set branch_net $next
+    }
+    puts "block branch: from net [$branch_net getName], ahead of [[$tree_root getInst] getName]"
+
+    lassign [[$tree_root getInst] getLocation] x y
+    block_branch $block_pins $branch_net $x $y 0
+    global_connect
+    detailed_placement
+
+    set insertion [block_insertion]
+
+    set_propagated_clock [all_clocks]
+    set register_pins [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
+    set block_sinks [lmap pin $block_pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    set branch_root [lindex [lmap iterm [$branch_net getITerms] {
+        expr {[string match block_clkbuf_0_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }] 0]
+    set delays 0
+    while 1 {
+        estimate_parasitics -placement
+        set registers [mean_arrival $register_pins]
+        set slices [expr {[mean_arrival $block_sinks] + $insertion}]
+        puts [format "block branch: registers %.1f ps, slice registers %.1f ps (insertion %.1f ps), %d delay buffers" \
+            $registers $slices $insertion $delays]
+        set side [expr {$registers < $slices}]
+        if {abs($registers - $slices) <= 12.0 || ($delays > 0 && $side != $last_side)} break
+        if {$delays >= 40} { error "block branch: registers and slices still [expr {$registers - $slices}] ps apart" }
+        set last_side $side
+        set early [expr {$side ? [lindex $tree_root 0] : $branch_root}]
+        set input [$early getNet]
+        lassign [[$early getInst] getLocation] x y
+        $early disconnect
+        $early connect [clock_buffer block_delay_$delays $x $y $input]
+        incr delays
+        global_connect
+        detailed_placement
     }
 }
 

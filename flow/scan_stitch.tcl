@@ -266,10 +266,9 @@ foreach order $chains index [lsearch -all $chains *] {
         }
     }
 
-    # The output lockup latch launches on the falling edge, which leaves it
-    # less than 100 ps to the port in functional timing, so it sits at the pin.
+    # The output lockup latch stays beside the last flop, on its clock leaf.
+    # Only shift mode times scan_out, so the wire to the port is no concern.
     set latch [add_lockup scan_lockup_${index}_out $previous]
-    place_at_pin $latch $scan_out
     [$latch findITerm D] connect $feed
     set feed [odb::dbNet_create $block scan_chain_${index}_out]
     [$latch findITerm Q] connect $feed
