@@ -961,9 +961,15 @@ module vbc_tb;
     task automatic power_on_reset();
       core_rst_n = 1'b0;
       hresetn = 1'b0;
-      trst_n = 1'b0;
+      trst_n = 1'b1;
       scan_en = 1'b0;
       scan_in = '0;
+
+      // trst_n is driven high first and falls a little later. A random start
+      // can leave it low from time zero, and tck has no edge in the pulse, so
+      // without a falling edge the TAP flops would keep their random state.
+      #1.0;
+      trst_n = 1'b0;
       #(TAP_RESET_NS);
       trst_n = 1'b1;
       repeat (core_reset_cycles()) @(posedge core_clk);

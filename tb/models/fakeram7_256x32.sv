@@ -11,7 +11,7 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [0:255];
 
-  // Stuck-at cells for BIST tests. The instance whose path (%m) contains
+  // Stuck-at cells for BIST tests. The instance whose path (%m) matches
   // +stuck_macro reads bit +stuck_bit of word +stuck_address as
   // +stuck_value. More cells, in any instances, come as a list
   // +stuck_cell0, +stuck_cell1 and so on up to the first missing index,
@@ -27,11 +27,46 @@ module fakeram7_256x32 (
   bit cell_value [MAX_CELLS];
   realtime stuck_from;
 
-  function automatic bit path_contains(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
-      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+  // Netlists flatten the slice below its top, so %m holds names such as
+  // u_u_mem.g_list[5].u_sram.u_macro or an escaped \u_mem.g_list[5].u_sram.u_macro.
+  // Every component of the pattern must therefore match a later component
+  // of %m, either exactly or as its end after a character other than a
+  // letter or digit (u_mem in u_u_mem, but not g_list[1] in g_list[11]).
+  typedef string names_t[$];
+
+  function automatic names_t split_path(string path);
+    names_t names;
+    int start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path.getc(i) == "." || path.getc(i) == "/" || path.getc(i) == " ") begin
+        if (i > start) names.push_back(path.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    return 1'b0;
+    return names;
+  endfunction
+
+  function automatic bit name_matches(string name, string part);
+    int offset = name.len() - part.len();
+    byte previous;
+    if (offset < 0 || name.substr(offset, name.len() - 1) != part) return 1'b0;
+    if (offset == 0) return 1'b1;
+    previous = name.getc(offset - 1);
+    return !((previous >= "a" && previous <= "z") || (previous >= "A" && previous <= "Z") ||
+             (previous >= "0" && previous <= "9"));
+  endfunction
+
+  function automatic bit path_matches(string path, string pattern);
+    names_t names = split_path(path);
+    names_t parts = split_path(pattern);
+    int next = 0;
+    if (parts.size() == 0) return 1'b0;
+    foreach (parts[p]) begin
+      while (next < names.size() && !name_matches(names[next], parts[p])) next++;
+      if (next == names.size()) return 1'b0;
+      next++;
+    end
+    return 1'b1;
   endfunction
 
   function automatic void add_cell(string path, int address, int bit_index, int value);
@@ -58,7 +93,7 @@ module fakeram7_256x32 (
     if ($value$plusargs("stuck_from_ns=%d", value)) stuck_from = value;
 
     // single cell
-    if ($value$plusargs("stuck_macro=%s", part) && path_contains($sformatf("%m"), part)) begin
+    if ($value$plusargs("stuck_macro=%s", part) && path_matches($sformatf("%m"), part)) begin
       address = 0;
       bit_index = 0;
       value = 0;
@@ -72,7 +107,7 @@ module fakeram7_256x32 (
     for (int index = 0; $value$plusargs($sformatf("stuck_cell%0d=%%s", index), text); index++) begin
       if ($sscanf(text, "%d,%d,%d,%s", address, bit_index, value, part) != 4) begin
         $error("%m: +stuck_cell%0d=%s is not ADDRESS,BIT,VALUE,INSTANCE", index, text);
-      end else if (path_contains($sformatf("%m"), part)) begin
+      end else if (path_matches($sformatf("%m"), part)) begin
         add_cell(part, address, bit_index, value);
       end
     end
