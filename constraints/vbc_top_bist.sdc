@@ -25,5 +25,5 @@ source constraints/vbc_top_crossings.sdc
 set_false_path -to [get_ports {scan_out[*]}]
 # The same holds for scan_in, at the ports and at the slices' pins, whose
 # views time them against the slice's clock.
-set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -edge_triggered]
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk hclk}]
 set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]

@@ -111,9 +111,13 @@ if {[misses]} {
     puts "eco: detailed route, $violations violations"
     check_antennas
 
+    # Extraction turns the router's patches into wires that the GDS writer
+    # draws differently (run slice-route-3), so the database is written first.
+    write_db $build_dir/15_eco.odb
     load_parasitics
     foreach corner {slow fast} { read_spef -corner $corner $spef }
     misses
+} else {
+    # The database in memory has been extracted, so the routed one is kept.
+    file copy -force $build_dir/14_detail_route.odb $build_dir/15_eco.odb
 }
-
-write_db $build_dir/15_eco.odb
