@@ -5,7 +5,7 @@ The first run of the slice through every stage to GDS. It started from the slice
 
 .. image:: vbc_slice_routed.png
 
-The picture is of the second pass below. The twelve macros stand in one row along the north edge, back-to-back pairs with the list banks in the middle, and the logic fills the rows below them (orange: standard cells).
+The picture is of the third pass below. The twelve macros stand in one row along the north edge, back-to-back pairs with the list banks in the middle, and the logic fills the rows below them (orange: standard cells).
 
 Figures
 -------
@@ -100,3 +100,49 @@ Sign-off checks run on this database (``signoff run signoff/vbc_slice.toml --onl
    PASS  sdc, constrained, exceptions
 
 The worst setup path now ends at the enable of a link-table entry's clock gate. Those 512 gates are clocked ahead of their registers, so their enables lose the tree's insertion delay. Together with the per-bin gates of slice-route-1, the clock gates whose enables come from the S3 loop are the slice's main timing problem. The scan output misses its 350 ps budget by 100 ps from the falling-edge lockup latch. The gatesim, power, ir, drc and lvs checks were not run on this database.
+
+Third pass, registers held by enable (run slice-route-3)
+--------------------------------------------------------
+
+The second pass pointed at the clock gates whose enables come from the bin-tail loop. Commit 681eafd replaced them in the RTL: the per-bin material, state, first-row and second-row registers and the 512 link-table entries now hold by enable on the common clock tree, which adds a multiplexer to each of about 5,800 flops and removes 528 clock gates. The crossbar entries and the emit table keep theirs, because their enables come early in the cycle. The same commit gave the ECO stage a whole new detailed route instead of one over the old wires, and repaired setup once more after legalization.
+
+The run used the stage scripts of commit 681eafd, at 8 threads. Two small differences from that commit: global placement and the first repair ran before the scan-output false path was in the SDC, and the output lockup latches were still placed at the scan-output pins (``flow/scan_stitch.tcl`` of commit 0862a67 leaves them beside the last flop of the chain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-2
+     - slice-route-3
+   * - cells without buffers and ties at synthesis
+     - 34,199 (sign-off's count)
+     - 43,950 (the flow's count)
+   * - placed, ideal clocks
+     - +4.8 ps
+     - +3.0 ps
+   * - setup after the tree and repair
+     - −76.8 ps
+     - −20.1 ps
+   * - setup at global route, after repair
+     - −170.8 ps
+     - −49.5 ps, TNS −4.76 ns, no overflow
+   * - detailed route
+     - 0 violations, 48 minutes
+     - 28,319 to 0 violations in five iterations, 44 minutes
+   * - setup, extracted, before the ECO
+     - −233.2 ps
+     - −61.9 ps, hold +5.8 ps
+   * - ECO
+     - its route failed
+     - 316 new or resized cells, every wire routed again (0 violations), 54 minutes
+   * - final, extracted
+     - −233.2 ps, hold −4.7 ps
+     - −24.3 ps, TNS −1.56 ns, hold +3.4 ps
+   * - scan chains
+     - 2,590 / 2,590 / 2,594 / 2,590
+     - 2,590 / 2,588 / 2,590 / 2,596 (0.19%)
+   * - cell area after routing
+     - 
+     - 12,790 um², 71% of the core
+
+The die grew with the cells, from 153.1 x 111.8 um to 158.8 x 117.7 um, because the floorplan keeps the slice at 56% as the plan defines it. The worst path now ends at a link-table group register (``u_link.group_q``), the read of the table, rather than at a clock gate.
