@@ -14,6 +14,12 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# At the top, setup repair of the endpoints between the slices and the
+# crossbar stalled after each pass for over ten minutes in full arrival
+# updates, at every effort tried (run top-route). A level with hardened
+# blocks therefore skips it here, which leaves its misses to the ECO.
+set setup_repair [expr {[llength $blocks] == 0}]
+
 # BIST is timed at speed with the functional paths. Scan enable stays low
 # for setup, because it only switches at the shift rate. Shift hold is
 # repaired apart with scan enable high: the repair leaves alone any endpoint
@@ -22,7 +28,7 @@ report_worst_slack -min -digits 1
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+if {$setup_repair} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 1 [get_ports scan_en]
