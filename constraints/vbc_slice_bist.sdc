@@ -15,8 +15,12 @@ set_case_analysis 1 [get_ports bist_select]
 
 source constraints/vbc_slice_interface.sdc
 
-# Outside shift, scan_en is held low and scan_out carries no meaning
-# (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
-# shift mode only. The last element of each chain is a falling-edge lockup
-# latch, which a full-cycle budget would otherwise judge as a half-cycle path.
-set_false_path -to [get_ports {scan_out[*]}]
+# Before the chains are stitched, the scan outputs are tied low and no
+# scan path exists, so the exceptions below apply to stitched netlists.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # Outside shift, scan_en is held low and scan_out carries no meaning
+    # (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
+    # shift mode only. The last element of each chain is a falling-edge lockup
+    # latch, which a full-cycle budget would otherwise judge as a half-cycle path.
+    set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -18,12 +18,16 @@ set_case_analysis 0 [get_pins -of_objects [get_nets bist_select] -filter "direct
 source constraints/vbc_top_interface.sdc
 source constraints/vbc_top_crossings.sdc
 
-# Outside shift, scan_en is held low and scan_out carries no meaning
-# (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
-# shift mode only. The last element of each chain is a falling-edge lockup
-# latch, which a full-cycle budget would otherwise judge as a half-cycle path.
-set_false_path -to [get_ports {scan_out[*]}]
-# The same holds for scan_in, at the ports and at the slices' pins, whose
-# views time them against the slice's clock.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk hclk}]
-set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]
+# Before the chains are stitched, the scan outputs are tied low and no
+# scan path exists, so the exceptions below apply to stitched netlists.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # Outside shift, scan_en is held low and scan_out carries no meaning
+    # (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
+    # shift mode only. The last element of each chain is a falling-edge lockup
+    # latch, which a full-cycle budget would otherwise judge as a half-cycle path.
+    set_false_path -to [get_ports {scan_out[*]}]
+    # The same holds for scan_in, at the ports and at the slices' pins, whose
+    # views time them against the slice's clock.
+    set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk hclk}]
+    set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]
+}

@@ -21,7 +21,8 @@ proc ports_matching {patterns} {
 }
 
 # Spread pins evenly from one point of an edge to another, each on a track
-# of the layer, in the order given.
+# of the layer, in the order given. A pin runs along its track into the die:
+# drawn across it on the west edge, the top's pins had no access point.
 proc spread_pins {names side layer from to} {
     global block placed
     set routing_layer [[ord::get_db_tech] findLayer $layer]
@@ -38,7 +39,8 @@ proc spread_pins {names side layer from to} {
     foreach name $names {
         set on_track [expr {$first + round(($position - $first) / $pitch) * $pitch}]
         set location [expr {$vertical ? [list $on_track $edge] : [list $edge $on_track]}]
-        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $length] -force_to_die_boundary
+        set size [expr {$vertical ? [list $width $length] : [list $length $width]}]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set position [expr {$position + $step}]
     }
     lappend placed {*}$names
