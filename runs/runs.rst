@@ -171,7 +171,53 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 0
      - 37,736 synthesized, 43,856 in the final netlist
      - slice_route.rst
+   * - slice-route-3
+     - 681eafd (RTL frozen there); ECO and final again with the ECO stage of 52bbfff
+     - slice
+     - GDS, with the ECO
+     - -24.3 ps (extracted)
+     - -1.56 ns
+     - +3.4 ps
+     - 0
+     - 0
+     - 49,128 synthesized (sign-off's count)
+     - slice_route.rst
+   * - signoff-slice-1
+     - 52bbfff, on slice-route-3 before its ECO was run again
+     - slice
+     - whole sign-off run
+     - -24.3 ps
+     - -1.56 ns
+     - +3.5 ps
+     - 
+     - drc, lvs and routing fail
+     - 
+     - signoff_runs.rst
+   * - signoff-slice-2
+     - 7d4a43b bench, on slice-route-3
+     - slice
+     - whole sign-off run, SIGNOFF FAIL (ir)
+     - -24.3 ps
+     - -1.56 ns
+     - +3.5 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
+   * - top-route
+     - TOPCOMMIT, with the views of slice-route-3
+     - top
+     - TOPSTAGE
+     - TOPROW
+     - top_clock.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-2, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-3, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
+
+The run top-cts-trial's −23.4 ns came from the tree builder's 4,292 delay buffers together with a reset constraint that counted the clock's latency; both are explained and fixed in top_clock.rst.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 681eafd. Its last change, the slice's per-bin and link-table registers held by enable instead of behind 528 clock gates, was called for by run slice-route-2 (setup −233.2 ps at a link-table gate's enable, 713 clock pins over the slew limit) and took the routed slice to −24.3 ps in slice-route-3. Later commits change the testbench, its memory models, constraints and flow scripts, but no file under rtl/.
