@@ -178,7 +178,7 @@ proc block_branch {pins input x0 y0 level} {
     }
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
-    set name block_clkbuf_${level}_[string map {[ _ ] _ . _} [[[lindex $pins 0] getInst] getName]]
+    set name block_clkbuf_${level}_[string map {\\ {} [ _ ] _ . _} [[[lindex $pins 0] getInst] getName]]
     set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
     if {[llength $pins] == 1} {
         [lindex $pins 0] connect $output

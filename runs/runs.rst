@@ -205,10 +205,15 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - signoff_runs.rst
    * - top-route
-     - TOPCOMMIT, with the views of slice-route-3
+     - d6b013f, with the views of slice-route-3
      - top
-     - TOPSTAGE
-     - TOPROW
+     - GDS, without setup repair on the tree and without the ECO
+     - -359.7 ps (extracted)
+     - -140.2 ns
+     - -10.6 ps
+     - 0
+     - 1
+     - 42,441 without buffers
      - top_clock.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-3, drawn by scripts/layout_picture.py.

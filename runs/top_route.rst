@@ -22,9 +22,9 @@ Figures
    * - global route
      - no overflow; setup −308.6 ps before and −176.6 ps after electrical repair, TNS −75.8 ns; hold +9.3 ps after 501 more hold buffers
    * - detailed route
-     - TOPDR
+     - 37,168 violations after the first iteration, 1 left at the end (about 60 minutes at 14 threads); no antenna violation
    * - final, extracted
-     - TOPFINAL
+     - setup −359.7 ps, TNS −140.2 ns, hold −10.6 ps (flow/final.tcl on extracted parasitics, all corners); GDS of 217 MB with the slices' GDS merged
 
 What went wrong
 ---------------
@@ -40,4 +40,4 @@ Detailed routing was started with setup still missed by 176.6 ps at global route
 Not checked
 -----------
 
-The unused set and reset pins of the TAP's registers share one tie net, whose slew reached 2.9 ns at global route. No whole sign-off run of the top was made in this pass.
+The unused set and reset pins of the TAP's registers share one tie net, whose slew reached 2.9 ns at global route. No whole sign-off run of the top was made in this pass, and the router's one remaining violation was not looked at. The slices' clock buffers were named with the backslash of the slice instance's escaped name, which the SPEF reader refused; they were renamed on the routed database before the final stage, and flow/cts.tcl no longer keeps the backslash.
