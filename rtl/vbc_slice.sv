@@ -325,6 +325,15 @@ module vbc_slice
     end
   end
 
+  // The checks below hold from the first core reset on. Before it, the
+  // registers hold whatever they started with, which is no state of the
+  // design (gate-level runs start from random or all-ones values).
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
   // A write that meets the emitter's read in one macro must still be there
   // in the next cycle, so no list macro loses a write to a read.
   logic [2*BANKS-1:0] write_met_read;
@@ -341,7 +350,7 @@ module vbc_slice
 
   always_ff @(posedge core_clk) begin
     for (int macro = 0; macro < 2*BANKS; macro++) begin
-      if (core_rst_n && write_met_read[macro]) begin
+      if (reset_seen && core_rst_n && write_met_read[macro]) begin
         assert (write_macro[macro] && write_addr[macro / 2] == write_addr_before[macro / 2] && write_data[macro / 2] == write_data_before[macro / 2]);
       end
     end
@@ -358,7 +367,7 @@ module vbc_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (read_met_write == '0);
     end
   end
