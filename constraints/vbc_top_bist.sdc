@@ -28,6 +28,9 @@ if {[llength [get_cells -quiet scan_lockup_*]]} {
     set_false_path -to [get_ports {scan_out[*]}]
     # The same holds for scan_in, at the ports and at the slices' pins, whose
     # views time them against the slice's clock.
-    set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk hclk}]
+    set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+    # Chain 0 starts on an hclk register. Its budget counts against core_clk,
+    # so that path is a crossing and keeps the crossings' one-cycle bound.
+    set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
     set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]
 }

@@ -18,3 +18,14 @@ source constraints/vbc_top_interface.sdc
 
 # The TAP stays asynchronous to the scan clocks during shift.
 source constraints/vbc_top_tap_crossings.sdc
+
+# With scan_en high every scan flop takes its scan input, so in shift the
+# data pins of scan flops capture nothing. The kit's scan flop times D
+# whatever its scan enable, so the functional crossings between core_clk and
+# hclk (held words and synchronizers, bounded in func and bist by the
+# crossings' constraints) are taken out here at those data pins only. Scan
+# paths between the two clocks run through lockup latches into SI and stay
+# timed, as do the data pins of registers without scan.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through $scan_data_pins -to [get_clocks hclk]

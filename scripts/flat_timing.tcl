@@ -95,7 +95,7 @@ set srams [get_lib_cells [lmap master $design_srams { string cat */ $master }]]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
-# Annotation. Tie cells and inputs that drive nothing need no parasitics.
+# Annotation. Tie cells, and inputs and outputs that drive nothing, need no parasitics.
 set missing {}
 if {$parasitics eq "spef"} {
     sta::redirect_string_begin
@@ -113,7 +113,13 @@ if {$parasitics eq "spef"} {
         set net [get_nets -quiet $driver]
         set unloaded [expr {$port ne "" && $net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0}]
         set tie [expr {$port eq "" && [string match TIE* [get_property [get_cells -of_objects [get_pins $driver]] ref_name]]}]
-        if {$unloaded || $tie} {
+        # The clock tree's dummy loads (clkload*) leave their outputs open.
+        set open_output 0
+        if {$port eq ""} {
+            set output_net [get_nets -quiet -of_objects [get_pins $driver]]
+            set open_output [expr {$output_net eq "" || [llength [get_pins -quiet -of_objects $output_net]] <= 1}]
+        }
+        if {$unloaded || $tie || $open_output} {
             incr excused
         } else {
             lappend missing $driver
@@ -122,7 +128,7 @@ if {$parasitics eq "spef"} {
     if {$excused + [llength $missing] != $unannotated + $partial} {
         error "parasitic annotation report lists [expr {$excused + [llength $missing]}] drivers, not [expr {$unannotated + $partial}]"
     }
-    puts "parasitics: $unannotated unannotated and $partial partially annotated drivers, $excused of them tie cells or unloaded inputs"
+    puts "parasitics: $unannotated unannotated and $partial partially annotated drivers, $excused of them tie cells, unloaded inputs or open outputs"
     if {[llength $missing]} { puts "drivers without parasitics: [lrange $missing 0 9]" }
 }
 
