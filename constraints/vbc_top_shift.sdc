@@ -26,6 +26,10 @@ source constraints/vbc_top_tap_crossings.sdc
 # crossings' constraints) are taken out here at those data pins only. Scan
 # paths between the two clocks run through lockup latches into SI and stay
 # timed, as do the data pins of registers without scan.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through $scan_data_pins -to [get_clocks hclk]
+# Before scan insertion there are no scan flops, and these apply to stitched
+# netlists only.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+    set_false_path -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -through $scan_data_pins -to [get_clocks hclk]
+}
