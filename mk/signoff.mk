@@ -133,3 +133,10 @@ own-check-cases:
 	FLAT_MODE=func FLAT_CORNER=slow SLICE_NETLIST=$(CASES_DIR)/flat_slow_slice.v SLICE_SPEF=$(CASES_DIR)/flat_slow_slice.spef \
 	  FLAT_REPORTS=$(CASES_DIR)/flat $(sta_check) scripts/flat_timing.tcl > $(CASES_DIR)/flat_slow_slice.log 2>&1; \
 	  grep '^FAIL flat timing' $(CASES_DIR)/flat_slow_slice.log && grep -q slow_warp_valid $(CASES_DIR)/flat/func_slow.setup.rpt
+	$(PYTHON_EXE) tests/cases/scan_chains_mismatch.py build/vbc_top/scan_chains.txt $(CASES_DIR)/scan_chains_mismatch.txt \
+	  > $(CASES_DIR)/scan_chains_mismatch_made.log 2>&1
+	scripts/sim/scan_sim.sh --top-chains $(CASES_DIR)/scan_chains_mismatch.txt $(FINAL_NETLISTS) > $(CASES_DIR)/scan_chains_mismatch.log 2>&1; \
+	  grep '^FAIL: chain trace' $(CASES_DIR)/scan_chains_mismatch.log && \
+	  [ "$$(grep -c '^problem: top chain [012]: element' $(CASES_DIR)/scan_chains_mismatch.log)" = 3 ] && \
+	  ! grep -q '^problem: top chain 3' $(CASES_DIR)/scan_chains_mismatch.log && \
+	  grep '^resized: top chain 3: element 1 ' $(CASES_DIR)/scan_chains_mismatch.log

@@ -24,6 +24,8 @@ rtl_files() {
 cell_models() {
     cell_file=$SIM_BUILD/cell_models_$(build_key "$ROOT/tb/gate/icg_cells.v").v
     [ -s "$cell_file" ] && return 0
+    hold_lock "$cell_file"
+    [ -s "$cell_file" ] && { release_lock; return 0; }
     local script=""
     for file in $NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_TT_nldm_2*.lib*; do
         script+="read_liberty -ignore_miss_func -ignore_miss_dir $file; "
@@ -32,7 +34,8 @@ cell_models() {
     yosys -q -p "$script" > "$cell_file.log" 2>&1 || fail "cell models from Liberty, see $cell_file.log"
     grep -q "^module SDFHx1_ASAP7_75t_R" "$cell_file.tmp" || fail "no scan flop among the cell models"
     grep -q "^module ICGx1_ASAP7_75t_R" "$cell_file.tmp" || fail "no clock gate among the cell models"
-    mv "$cell_file.tmp" "$cell_file"
+    mv "$cell_file.tmp" "$cell_file" || fail "cell models not written"
+    release_lock
 }
 
 # Folds the cell models into a netlist, which Verilator compiles several
@@ -46,12 +49,25 @@ flatten_netlist() {
     script+="read_verilog $netlist; delete t:TAPCELL* t:FILLER* t:DECAP*; hierarchy -check -top $top; "
     script+="proc; flatten; opt_clean -purge; write_verilog -noattr $out.tmp"
     yosys -q -p "$script" > "$out.log" 2>&1 || fail "reading $netlist with the cell models, see $out.log"
-    mv "$out.tmp" "$out"
+    mv "$out.tmp" "$out" || fail "flat netlist $out not written"
 }
 
 # Key of a build: the content of every input file and the options.
 build_key() {
     cat "$@" | sha256sum | cut -c1-16
+}
+
+# Make runs these scripts side by side, and they share the cell models, the
+# flat netlists and the netlist bench. Each of those is built under a lock,
+# so a second script waits for the first one's result instead of writing
+# the same files at the same time.
+hold_lock() {
+    exec {build_lock}> "$1.lock"
+    flock "$build_lock" || fail "no lock on $1"
+}
+
+release_lock() {
+    exec {build_lock}>&-
 }
 
 # Verilator build of a bench, kept while its inputs are unchanged. The C++
@@ -78,8 +94,10 @@ flat_netlists() {
     cell_models
     flat_dir=$SIM_BUILD/netlists/$(build_key "$top" "$slice" "$cell_file")
     mkdir -p "$flat_dir"
+    hold_lock "$flat_dir/flatten"
     [ -s "$flat_dir/vbc_slice.v" ] || flatten_netlist "$slice" vbc_slice "$flat_dir/vbc_slice.v"
     [ -s "$flat_dir/vbc_top.v" ] || flatten_netlist "$top" vbc_top "$flat_dir/vbc_top.v" "$slice"
+    release_lock
 }
 
 # The netlist bench of BIST and scan, built once for each pair of netlists.
@@ -99,9 +117,12 @@ gate_model() {
     fi
 
     model_dir=$SIM_BUILD/gate/$(build_key "${bench[@]}" "${sources[@]}" "${tail[@]}")
+    mkdir -p "$model_dir"
+    hold_lock "$model_dir/build"
     if [ ! -x "$model_dir/obj/sim" ]; then
         local start=$(date +%s)
         verilate "$model_dir" vbc_gate_tb "${bench[@]}" "${sources[@]}" "${tail[@]}"
         echo "bench built in $(( $(date +%s) - start )) s: $model_dir"
     fi
+    release_lock
 }

@@ -26,14 +26,15 @@ need_file "$slice_chains" "slice chain file"
 # chains in the netlists
 mkdir -p "$SIM_BUILD"
 cell_models
-trace=$SIM_BUILD/scan_trace.txt
+trace=$SIM_BUILD/scan_trace_$(build_key "$top" "$slice" "$top_chains" "$slice_chains").txt
 $PYTHON "$ROOT/scripts/sim/scan_trace.py" --top "$top" --slice "$slice" \
     --cells "$cell_file" "$ROOT/tb/gate/fakeram7_256x32.sv" \
     "$ROOT/tb/gate/fakeram7_256x34.sv" --top-chains "$top_chains" --slice-chains "$slice_chains" \
-    --out "$trace" > "$SIM_BUILD/scan_trace.log" 2>&1
+    --out "$trace" > "${trace%.txt}.log" 2>&1
 trace_status=$?
-grep "^problem" "$SIM_BUILD/scan_trace.log" | head -20
-[ $trace_status -eq 0 ] || fail "chain trace: $(grep -m1 '^problem' "$SIM_BUILD/scan_trace.log" || tail -1 "$SIM_BUILD/scan_trace.log")"
+echo "chain elements resized after stitching: $(grep -c '^resized' "${trace%.txt}.log")"
+grep -E "^(resized|problem)" "${trace%.txt}.log" | head -20
+[ $trace_status -eq 0 ] || fail "chain trace: $(grep -m1 '^problem' "${trace%.txt}.log" || tail -1 "${trace%.txt}.log")"
 longest=$(awk '!/^#/ && $2 > max { max = $2 } END { print max + 0 }' "$trace")
 [ "$longest" -gt 0 ] || fail "no chain traced"
 

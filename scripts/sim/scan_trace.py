@@ -20,6 +20,7 @@ INVERTER = re.compile(r"^(INVx|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^(DLL|DHL)x")
 CLOCK_GATE = re.compile(r"^ICGx")
+KIT_CELL = re.compile(r"^(?P<function>[A-Z][A-Za-z0-9]*?)x(?:\d+|p\d+)(?:p\d+)?[a-z]?_ASAP7_75t_(?:L|R|SL|SRAM)$")
 
 
 class TraceError(Exception):
@@ -117,6 +118,12 @@ class Level:
         raise TraceError(f"{self.module.name}: clock of {show(start)} not found")
 
 
+def cell_function(master):
+    """A kit cell without its drive strength and threshold voltage (DLL for DLLx3_ASAP7_75t_R)."""
+    match = KIT_CELL.match(master)
+    return match.group("function") if match else master
+
+
 def show(bit):
     if bit[0] == "const":
         return f"constant {bit[1]}"
@@ -204,8 +211,12 @@ def read_chain_file(path):
     return chains
 
 
-def compare_chain_file(label, listed, traced, problems):
-    """traced: {index: (elements, inversions)} of one level's own chains."""
+def compare_chain_file(label, listed, traced, problems, resized):
+    """traced: {index: (elements, inversions)} of one level's own chains.
+
+    Repair after stitching may resize a chain element or change its threshold
+    voltage, so an element passes when its name and its cell's function match.
+    """
     for index in sorted(set(listed) | set(traced)):
         if index not in traced:
             problems.append(f"{label} chain {index}: in the chain file but not in the netlist")
@@ -225,10 +236,13 @@ def compare_chain_file(label, listed, traced, problems):
                 problems.append(f"{label} chain {index}: {netlist_count} {what} in the netlist, "
                                 f"{file_count} in the chain file")
         for position, (found, expected) in enumerate(zip(elements, chain["elements"]), 1):
-            if found[1] != expected[0] or found[2] != expected[1]:
+            if found[1] != expected[0] or cell_function(found[2]) != cell_function(expected[1]):
                 problems.append(f"{label} chain {index}: element {position} is {found[1]} ({found[2]}) in the "
                                 f"netlist and {expected[0]} ({expected[1]}) in the chain file")
                 break
+            if found[2] != expected[1]:
+                resized.append(f"{label} chain {index}: element {position} {found[1]} is {found[2]} in the "
+                               f"netlist, {expected[1]} in the chain file")
 
 
 def main():
@@ -302,8 +316,9 @@ def main():
             top_chains[chain] = (elements, inversions)
 
     # the chain lists from the flow
-    compare_chain_file("slice", read_chain_file(args.slice_chains), slice_chains, problems)
-    compare_chain_file("top", read_chain_file(args.top_chains), top_chains, problems)
+    resized = []
+    compare_chain_file("slice", read_chain_file(args.slice_chains), slice_chains, problems, resized)
+    compare_chain_file("top", read_chain_file(args.top_chains), top_chains, problems, resized)
 
     with open(args.out, "w") as handle:
         handle.write("# chain flops latches inverted clocks, written by scripts/sim/scan_trace.py\n")
@@ -311,6 +326,8 @@ def main():
             handle.write(" ".join(str(field) for field in row) + "\n")
     for row in rows:
         print(f"chain {row[0]:2d}: {row[1]} flops, {row[2]} lockup latches, inverted {row[3]}, clocks {row[4]}")
+    for element in resized:
+        print(f"resized: {element}")
     for problem in problems:
         print(f"problem: {problem}")
     return 1 if problems else 0

@@ -32,18 +32,16 @@ module fakeram7_256x34 (
   // Every component of the pattern must therefore match a later component
   // of %m, either exactly or as its end after a character other than a
   // letter or digit (u_mem in u_u_mem, but not g_list[1] in g_list[11]).
-  typedef string names_t[$];
+  // Both strings are walked in place by index, because Icarus has no getc()
+  // and crashes on the size of a queue inside an automatic function.
+  function automatic bit separator(byte character);
+    return character == "." || character == "/" || character == " ";
+  endfunction
 
-  function automatic names_t split_path(string path);
-    names_t names;
-    int start = 0;
-    for (int i = 0; i <= path.len(); i++) begin
-      if (i == path.len() || path.getc(i) == "." || path.getc(i) == "/" || path.getc(i) == " ") begin
-        if (i > start) names.push_back(path.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
-    return names;
+  function automatic int component_end(string text, int start);
+    int i = start;
+    while (i < text.len() && !separator(text[i])) i++;
+    return i;
   endfunction
 
   function automatic bit name_matches(string name, string part);
@@ -51,22 +49,35 @@ module fakeram7_256x34 (
     byte previous;
     if (offset < 0 || name.substr(offset, name.len() - 1) != part) return 1'b0;
     if (offset == 0) return 1'b1;
-    previous = name.getc(offset - 1);
+    previous = name[offset - 1];
     return !((previous >= "a" && previous <= "z") || (previous >= "A" && previous <= "Z") ||
              (previous >= "0" && previous <= "9"));
   endfunction
 
   function automatic bit path_matches(string path, string pattern);
-    names_t names = split_path(path);
-    names_t parts = split_path(pattern);
+    string part;
+    int part_start = 0;
+    int part_end;
+    int name_end;
     int next = 0;
-    if (parts.size() == 0) return 1'b0;
-    foreach (parts[p]) begin
-      while (next < names.size() && !name_matches(names[next], parts[p])) next++;
-      if (next == names.size()) return 1'b0;
-      next++;
+    int parts = 0;
+    bit found;
+    while (part_start < pattern.len()) begin
+      part_end = component_end(pattern, part_start);
+      if (part_end > part_start) begin
+        part = pattern.substr(part_start, part_end - 1);
+        found = 1'b0;
+        while (!found && next < path.len()) begin
+          name_end = component_end(path, next);
+          found = name_end > next && name_matches(path.substr(next, name_end - 1), part);
+          next = name_end + 1;
+        end
+        if (!found) return 1'b0;
+        parts++;
+      end
+      part_start = part_end + 1;
     end
-    return 1'b1;
+    return parts > 0;
   endfunction
 
   function automatic void add_cell(string path, int address, int bit_index, int value);
