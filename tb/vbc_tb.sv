@@ -82,6 +82,13 @@ module vbc_tb;
   logic hresetn;
   logic trst_n;
 
+  // The design sees hresetn through a non-blocking copy. Driven straight from
+  // the class tasks, Verilator left gate-level logic behind hresetn one edge
+  // stale, so a netlist run saw the reset's old value for a cycle.
+  logic hresetn_port;
+
+  always @(hresetn) hresetn_port <= hresetn;
+
   // ports
   logic [SLICES-1:0] pix_valid;
   logic [SLICES*LANES*PIX_BITS-1:0] pix_data;
@@ -114,7 +121,7 @@ module vbc_tb;
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .hclk(hclk),
-    .hresetn(hresetn),
+    .hresetn(hresetn_port),
     .pix_valid(pix_valid),
     .pix_data(pix_data),
     .pix_ready(pix_ready),
