@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something, with the figures it gave. WNS and TNS are setup at SS, after detailed placement with ideal clocks unless the stage says otherwise, and hold is at FF. DRC is the detailed router's violation count; the kit's DRC deck has not been run on any GDS yet.
+Each run that decided something, with the figures it gave. WNS and TNS are setup at SS, after detailed placement with ideal clocks unless the stage says otherwise, and hold is at FF. DRC is the detailed router's violation count, or the kit's deck where sign-off ran it.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +215,19 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 1
      - 42,441 without buffers
      - top_clock.rst
+   * - signoff-top-1
+     - a9689b9, on top-route with slice-route-3
+     - top
+     - whole sign-off run, SIGNOFF FAIL (gatesim, crossings, routing, power, ir, clocks, electrical, constrained, levels)
+     - -362.4 ps (output), -238.6 ps (internal)
+     - -134.9 ns
+     - -5.6 ps (-532.9 ps in shift)
+     - 
+     - deck passes, router 1
+     - 42,441 without buffers
+     - signoff_runs.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, and vbc_slice_routed.png from slice-route-3, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-route, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 
@@ -225,4 +236,6 @@ The run top-cts-trial's −23.4 ns came from the tree builder's 4,292 delay buff
 RTL freeze
 ----------
 
-The RTL is frozen at commit 681eafd. Its last change, the slice's per-bin and link-table registers held by enable instead of behind 528 clock gates, was called for by run slice-route-2 (setup −233.2 ps at a link-table gate's enable, 713 clock pins over the slew limit) and took the routed slice to −24.3 ps in slice-route-3. Later commits change the testbench, its memory models, constraints and flow scripts, but no file under rtl/.
+The RTL is frozen at commit 681eafd. Its last change, the slice's per-bin and link-table registers held by enable instead of behind 528 clock gates, was called for by run slice-route-2 (setup −233.2 ps at a link-table gate's enable, 713 clock pins over the slew limit) and took the routed slice to −24.3 ps in slice-route-3. Commits after it changed the testbench, its memory models, constraints and flow scripts, but no file under rtl/, until signoff-top-1.
+
+That run called for one more change, in assertion code only. The list-macro assertions of vbc_slice fired at time 0 in every gate-level run of the top, where the slices run as RTL from random and all-ones starts. They are now held off until the core reset has been seen once (commit cca3754). No synthesized logic changed: the slice's rtl check passes against the netlist of slice-route-3, and the slice's bench and coverage pass. The RTL freeze now stands at cca3754.

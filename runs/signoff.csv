@@ -16,3 +16,20 @@ vbc_slice,setup_slack_ns,-0.024296
 vbc_slice,synth_cells,49128
 vbc_slice,timed_endpoints,64453
 vbc_slice,wire_length_um,445068
+vbc_top,bench_padded_tile_cycles,475
+vbc_top,bench_tile_cycles,256
+vbc_top,bench_tile_latency_cycles,11
+vbc_top,bench_traffic_end_ns,3605
+vbc_top,bench_traffic_start_ns,1416
+vbc_top,cell_area_um2,10560.7
+vbc_top,core_area_um2,216084
+vbc_top,die_area_um2,218220
+vbc_top,excepted_endpoints,1314
+vbc_top,exceptions,25
+vbc_top,hold_slack_ns,-0.532884
+vbc_top,max_delays_ns,0.943
+vbc_top,period_ns,0.943
+vbc_top,setup_slack_ns,-0.362426
+vbc_top,synth_cells,46433
+vbc_top,timed_endpoints,96993
+vbc_top,wire_length_um,1.36955e+06

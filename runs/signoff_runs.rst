@@ -48,3 +48,76 @@ The same slice after its ECO stage was run again with the database written befor
 Routing, drc and lvs now pass, and gatesim passes from every start on both netlists with the bench fixes of runs/gatesim.rst. The electrical row has been removed from the pending list since, and an IR row added, so the same database now reads SIGNOFF OPEN by the list; that was not run again. The figures are in runs/signoff.csv: power 77.5 mW at the full-rate workload, 49,128 cells at synthesis, 445,068 um of signal wire.
 
 The drop on VSS was not traced. The slice's grid is fed at its M6 pins, and the worst point lies at (23.9, 106.9 um), in the macro row near the north edge, between the first two macro pairs.
+
+signoff-top-1: the top of top-route
+-----------------------------------
+
+The first whole run of the top, on the database of run top-route (no ECO) with the views and GDS of slice-route-3, at commit a9689b9. Run at 10 cores, 62 minutes, of which drc took 50 (456 of the die's 2,278 windows); verdict SIGNOFF FAIL.
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24: vbc_slice.sv:345: Assertion failed in vbc_tb.dut.u_gen_slice[0].u_slice, at time 0
+   FAIL  crossings    unlisted/func: 32 crossings scan_in[35] (asynchronous) to gen_slice[7].u_slice.scan_in[3];
+                      other/gen_slice[*].u_slice.scan_out matches no crossing
+   FAIL  routing      rules/Metal_Spacing/M6: 1, gen_slice[1].u_slice and net29539 at (326.5, 224.7)
+   ERROR power, ir    power.macro_mw: fakeram7_256x32 must be a macro of the layout
+   FAIL  electrical   slew/func/SS: 251 pins over, _42981_/Y 2.123 ns (at most 0.32), 130.5 fF
+   FAIL  clocks       port_skew/func/SS/core_clk 84.7 ps (at most 47.2), warp_tag[44]; slew/func/TT 175 ps at warp_flit[867]/CLK
+   FAIL  constrained  crossings/func: core_clk to hclk: no bound on the paths to u_ahb_regs.u_acknowledge_sync.first_q/SI
+   FAIL  levels       build/signoff/vbc_slice/report.json says FAIL
+   OPEN  size         42,441 cells without buffers and ties (at most 36,000)
+   OPEN  slack        setup/func/SS -238.6 ps, 1,810 of 30,808 endpoints, TNS -134.9 ns; output_setup/func/SS -362.4 ps
+                      at warp_flit[786]; hold/func/SS -10.6 ps (1 endpoint); hold/shift/SS -532.9 ps, 113 endpoints
+   PASS  lock, design, bench, structure, placement, coverage, grid, equiv, macros, parasitics, corners, rtl,
+         lvs, mutants, exceptions, sdc, drc, goals
+
+Layout and function mostly hold: drc and lvs pass on the merged GDS with the slices' layouts inside, and bench, coverage, mutants, equiv and rtl pass. The misses fall into four groups.
+
+Configuration and constraints. The top's configuration still gave the SRAMs a power of their own, although they are macros of the slices and each slice counts at the top with its own run's power, so power and ir stopped before running. The scan-out crossing entry described a path that the functional false path on scan_out already removes, and the scan inputs that feed the slices' chains had no entry. Chain 0 begins at an hclk register, so its scan input is a core_clk-to-hclk crossing, which the false path on scan_in left unbounded. In shift mode, every clock runs in phase from its own port, and the kit's scan flop times its D pin whatever its scan enable, so the functional crossings between core_clk and hclk read as 113 hold misses of up to 533 ps. All four are mended in the configuration and the SDC (see below).
+
+The RTL. The list-macro assertions in vbc_slice fire at time 0 when the slices run as RTL in the top's gate-level bench, which starts its registers from random or all-ones values. They are now held off until the core reset has been seen once. The assertion logic is not synthesized, so the slice's netlist is unchanged.
+
+Electrical. The 251 slew misses sit on the BIST-select net (an INVx1 driving nine pins across the die, 130 fF) and on the TAP registers' set and reset pins. The flow repairs with bist_select and test_mode held by case analysis, so repair_design sees those nets as constant and leaves them alone.
+
+Timing. Setup misses by 239 ps inside the top and 362 ps at the warp outputs, where an INVx1 drives the long wire to the pin (490 ps). The register tree spreads by 140 ps between launch and capture on the worst paths. The top's ECO, which would repair the slews and setup on the routed database, was started after this run and stopped, because its detailed route would not finish within this pass.
+
+Checks of these fixes, each an ``signoff run --only`` with its own output folder, on the same databases:
+
+.. code-block:: text
+
+   crossings (top)                        PASS  12 of 12
+   power (top)                            PASS  642.36 mW, each slice at the 77.49 mW of its own run
+   ir (top)                               FAIL  drop/VDD 7.4447 % (at most 1.8), 52.1 mV at gen_slice[1].u_slice (248.1, 266.4)
+                                                drop/VSS 6.015 % (at most 1.8), 42.1 mV at gen_slice[6].u_slice (411.9, 64.5)
+   gatesim (top, after cca3754)           FAIL  20 of 24: reset_ahb and reset_all fail on both netlists from every start
+   bench, gatesim (top, bench fix)        PASS  17 of 17, 24 of 24
+   structure, bench, coverage, rtl        PASS  (slice, after cca3754)
+
+The top's IR drop was not traced in this pass. Its worst points lie over slices, and power is 642 mW over 0.22 mm2.
+
+The two gate-level reset runs failed because of the bench, not the netlist. The bench drove hresetn from its class tasks, and Verilator then left some gates behind hresetn one edge stale, so the AHB register block's state register, which synthesis recodes one-hot, took two states at once on the edge after the reset and then an empty code from which the netlist has no way back. In the RTL, hresetn is read only inside clocked blocks, so the RTL runs were not affected. The bench now drives the port through a non-blocking copy. The empty code is unreachable in hardware, where hresetn is released on an hclk edge.
+
+Own checks on the final databases
+---------------------------------
+
+``make own-checks`` at commit a9689b9, on top-route and slice-route-3, beside signoff-top-1 (build/signoff/summary.txt):
+
+.. code-block:: text
+
+   flat_func_slow     FAIL  setup WNS -374.2 ps TNS -203196.7 ps, hold WNS -10.6 ps (8324 drivers without parasitics)
+   flat_func_fast     FAIL  setup WNS -38.9 ps TNS -126.7 ps, hold WNS -5.6 ps
+   flat_shift_slow    FAIL  setup WNS -1093.2 ps, hold WNS -532.9 ps
+   flat_shift_fast    FAIL  setup WNS -317.3 ps, hold WNS -354.7 ps
+   flat_bist_slow     FAIL  as func slow
+   flat_bist_fast     FAIL  as func fast
+   slvt_vbc_slice     PASS  0.0% of 52247 cells
+   slvt_vbc_top       PASS  0.0% of 60109 cells
+   chains_vbc_slice   PASS  2590, 2588, 2590, 2596, widest 0.19% from the mean
+   chains_vbc_top     PASS  3652, 3638, 3655, 3638, widest 0.25% from the mean
+   utilization        PASS  0.557 at the floorplan, 0.601 placed
+   channels_vbc_top   PASS  widest 5.02 um, no standard cell in the 6 channels
+   sim_scan_sim       FAIL  top chain 3: element 3639 is scan_lockup_3_out (DLLx3) in the netlist and (DLLx1) in the chain file
+   sim_bist_sim       PASS  record: slice 5 macro 9 element 1 address 200 bits 000020000
+   sim_reset_sim      FAIL  Icarus build: "Method getc is not a string method" in the SRAM models
+
+The 8,324 drivers without parasitics are the clock trees' dummy loads, whose outputs are open; the flat script now leaves them out, and flat_func_slow then fails on slack alone (-374.2 ps). The shift figures come from the slews of the BIST-select net (2.1 ns, 834 ps into one slice input buffer) and from the functional crossings, which the shift exceptions now take out. The scan trace now accepts a resized element of the same function, and the memory models build in Icarus. Run again on the same netlists, all three simulations pass: 36 chains shifted over 7,838 cycles, the BIST located the stuck bit, and the reset check ran to 1,661 ns with no control output unknown. The flat timing of shift and bist was not run again.

@@ -6,50 +6,56 @@ lautoka-vbc is the visibility-buffer material classifier of a deferred-rendering
 
 The routed slice (run `slice-route-3` in runs/runs.rst, drawn by scripts/layout_picture.py): twelve macros along the north edge in back-to-back pairs, and the logic in the rows below them (orange: standard cells). The top places eight of these in two rows of four around a central spine.
 
+![routed top](runs/vbc_top_routed.png)
+
+The routed top (run `top-route`): the eight slices (blue, the southern row mirrored) and the crossbar, tile distributor, registers and TAP in the spine between them.
+
 ## Status
 
-Both levels have been taken through every stage to GDS. A whole `signoff run` has been made of the slice (SIGNOFF FAIL on IR drop, with setup and clock slew open, runs/signoff_runs.rst), but not yet of the top, whose layout was finished too late in this pass. Nothing is signed off. Every miss stands in signoff/pending with its figure.
+Both levels have been taken through every stage to GDS, and each has had a whole `signoff run` (runs/signoff_runs.rst). The slice's (signoff-slice-2) fails on IR drop, with setup and clock slew open. The top's (signoff-top-1) passes drc, lvs, equiv, rtl, bench, coverage and mutants, and fails on setup, slews, clock skew, one router violation and several configuration and constraint faults. The faults of configuration, constraints and RTL assertions have been mended since and checked by `signoff run --only` runs, but the top's layout is still that of run top-route, without its ECO. Nothing is signed off. Every miss stands in signoff/pending with its figure.
 
-**RTL freeze.** The RTL is frozen at commit 681eafd, whose last change held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). No file under rtl/ has changed since. From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
+**RTL freeze.** The RTL is frozen at commit cca3754. The last change of logic (681eafd) held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). cca3754 changed assertion code only, called for by the top's gate-level bench (runs/runs.rst, RTL freeze). From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off run signoff-slice-2, the top's from run top-route (runs/top_route.rst). The function figures were measured again by CI on commit 71ec124.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off run signoff-slice-2, the top's from run top-route (runs/top_route.rst) and its whole sign-off run signoff-top-1. The function figures were measured again by CI on commit 6550d3c.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-2, bench `workload` | met |
 | tile latency (`bench_tile_latency_cycles`) | at most 11 cycles | 11 | signoff-slice-2, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL, 18 of 18 on both netlists (gatesim) | signoff-slice-2 | met |
+| bench runs | all pass | slice 12 of 12 on RTL, 18 of 18 on both netlists (gatesim); top 17 of 17 on RTL, 24 of 24 on both netlists | signoff-slice-2, `--only bench,gatesim` on top-route | met |
 | coverage | 90% of lines and branches | top 98.5% / 97.7%, slice 99.6% / 99.6% | signoff-slice-2, CI | met |
 | mutants | 85% of 30, 70% of 20 | slice 29/30, 20/20; top 28/30, 20/20 | signoff-slice-2, CI | met |
-| setup, all modes, SS | closed | slice −24.3 ps (213 endpoints); top −359.7 ps, TNS −140.2 ns (extracted, no ECO) | signoff-slice-2, top-route | missed |
-| hold, all modes, FF | closed | slice +3.5 ps; top −10.6 ps (extracted, no ECO) | signoff-slice-2, top-route | missed at the top |
-| clock-pin slew | 60 ps at TT | slice 99.1 ps on 3 lockup latches | signoff-slice-2 | missed |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%) | slice VSS 0.82%; top not run | signoff-slice-2 | missed |
-| slice power | | 77.5 mW at the full-rate workload | signoff-slice-2 | |
-| DRC and LVS | no marker beyond a stock block's | slice pass; top not run | signoff-slice-2 | met at the slice |
+| setup, all modes, SS | closed | slice −24.3 ps (213 endpoints); top −238.6 ps inside (1,810 endpoints, TNS −134.9 ns) and −362.4 ps at the warp outputs, no ECO | signoff-slice-2, signoff-top-1 | missed |
+| hold, all modes, FF | closed | slice +3.5 ps; top −5.6 ps at FF, −10.6 ps at SS (one endpoint), shift −532.9 ps before the shift exceptions | signoff-slice-2, signoff-top-1 | missed at the top |
+| clock-pin slew | 60 ps at TT | slice 99.1 ps on 3 lockup latches; top 175 ps at one pin | signoff-slice-2, signoff-top-1 | missed |
+| port skew | 47.2 ps | top 84.7 ps at SS on 5 of 1,424 port registers | signoff-top-1 | missed |
+| slew and capacitance | Liberty's limits | slice pass; top 251 pins, up to 2.12 ns | signoff-slice-2, signoff-top-1 | missed at the top |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice VSS 0.82%; top VDD 7.44%, VSS 6.02%, worst over the slices | signoff-slice-2, `--only power,ir` on top-route | missed |
+| power | | slice 77.5 mW, top 642.4 mW (eight slices at 77.5 mW each) at the full-rate workload | signoff-slice-2, `--only power,ir` on top-route | |
+| DRC and LVS | no marker beyond a stock block's | pass at both levels; the top's router left one M6 spacing violation (routing check) | signoff-slice-2, signoff-top-1 | met |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-2 | met |
 | slice size (`size` check) | 48,000 cells (1.5 x 32,000) | pass (49,128 cells in the synthesized netlist, buffers included) | signoff-slice-2 | met; the plan's 24,000 is not |
 | top size (`size` check) | 36,000 cells | 42,441 without buffers | signoff run --only size | missed |
-| SLVT share | at most 25% of cells | slice 0% of 52,247 cells; top not run on its final netlist | scripts/check_slvt.tcl | met at the slice |
+| SLVT share | at most 25% of cells | slice 0% of 52,247 cells; top 0% of 60,109 | scripts/check_slvt.tcl on slice-route-3 and top-route | met |
 | slice utilization (as the plan defines it) | 56% | 55.7% at the floorplan, 60.1% placed, 71% routed | scripts/check_floorplan.tcl, slice-route-3 | met |
-| channels between slices | at most 10 um | 5.0 um, no cell inside, on the placed top of the previous pass | scripts/check_floorplan.tcl | met on the placed top |
-| scan chain balance | within 5% | slice 0.19% (scripts/check_chains.tcl); top 0.25% as stitched | slice-route-3, top-route | met at the slice; the script has not run on the top's final database |
-| clock-domain crossings | every crossing listed | slice 4 of 4; top 12 of 12 on its placed database in the previous pass | signoff-slice-2 | met at the slice |
-| flat timing across the hierarchy | closed | not run | scripts/flat_timing.tcl | open |
-| BIST netlist simulation | passes, and locates a stuck bit | the slice's synthesized and final netlists pass bist and bist_faults in gatesim; scripts/sim/bist_sim.sh passed on the synthesized netlists, not yet run on the final ones | signoff-slice-2 | met at the slice |
-| scan shift simulation | every chain shifts | not run on the final netlists | scripts/sim/scan_sim.sh | open |
-| four-state reset simulation | no control output unknown | passed on the RTL and the synthesized netlists; not run on the final ones | scripts/sim/reset_sim.sh | open |
+| channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-route | met |
+| scan chain balance | within 5% | slice 0.19%, top 0.25% | scripts/check_chains.tcl on slice-route-3 and top-route | met |
+| clock-domain crossings | every crossing listed | slice 4 of 4; top 12 of 12 after the scan-input entry (9 of 12 in signoff-top-1) | signoff-slice-2, `--only crossings` on top-route | met |
+| flat timing across the hierarchy | closed | func setup −374.2 ps at SS, −38.9 ps at FF; hold −10.6 ps at SS | scripts/flat_timing.tcl on top-route with slice-route-3 | missed |
+| BIST netlist simulation | passes, and locates a stuck bit | scripts/sim/bist_sim.sh passes on the final netlists and reports the stuck bit (slice 5, macro 9, address 200, bits 000020000); the slice's netlists pass bist and bist_faults in gatesim | `make own-checks` on top-route, signoff-slice-2 | met |
+| scan shift simulation | every chain shifts | all 36 chains shift on the final netlists (7,838 cycles); four output lockup latches of the top were resized by repair, which the trace lists | scripts/sim/scan_sim.sh on top-route and slice-route-3 | met |
+| four-state reset simulation | no control output unknown | passes on the final netlists in Icarus (run to 1,661 ns), and rejects the three cases without a reset | scripts/sim/reset_sim.sh on top-route and slice-route-3 | met |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The slice misses setup by 24.3 ps at the read of the link table, and its VSS drop is 0.82% against its 0.6% share; neither was traced in this pass. Its output lockup latches still sit at the pins; the scan script now puts them beside the last flop, which the next build of the slice will show.
-- The top's tree is balanced against the slice's insertion delay by hand (runs/top_clock.rst). Setup repair on the built tree stalled at the top and is skipped there, and the top's ECO stage was not run in this pass, so the top's setup misses stand as global routing left them. Detailed routing of the top was started with setup still missed, to reach GDS in this pass.
+- The top's tree is balanced against the slice's insertion delay by hand (runs/top_clock.rst). Setup repair on the built tree stalled at the top and is skipped there, and the top's ECO stage was not run in this pass, so the top's setup misses stand as global routing left them. Detailed routing of the top was started with setup still missed, to reach GDS in this pass. An ECO of the top was started after signoff-top-1 and stopped in its repair, because its detailed route could not finish within the pass.
+- The flow repairs slews with the mode's test controls held by case analysis, so the BIST-select net (an INVx1 driving nine pins across the die) and the TAP registers' set and reset pins keep slews of up to 2.1 ns at the top (251 pins). The ECO stage frees the test controls, but has not run at the top.
 - The unused set and reset pins of the TAP registers hang on one tie net with a slew of up to 2.9 ns at global route.
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
 - The slice is about 1.5 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
 - One slice mutant and two top mutants survive because no port shows them (runs/mutants.rst).
-- The RTL assertion on list-macro writes (vbc_slice.sv) has no reset guard, so a bench run from a random start stops on it at time 0. The sign-off bench starts from a known state and is not affected.
 - The platform has no layout for the fakeram macros, so they are empty cells in the GDS.
 
 ## Tools
