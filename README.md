@@ -16,7 +16,7 @@ Both levels have been taken through every stage to GDS, and each has had a whole
 
 **RTL freeze.** The RTL is frozen at commit cca3754. The last change of logic (681eafd) held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). cca3754 changed assertion code only, called for by the top's gate-level bench (runs/runs.rst, RTL freeze). From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off run signoff-slice-2, the top's from run top-route (runs/top_route.rst) and its whole sign-off run signoff-top-1. The function figures were measured again by CI on commit 6550d3c.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off run signoff-slice-2, the top's from run top-route (runs/top_route.rst) and its whole sign-off run signoff-top-1. The function figures were measured again by CI on commit 84bdf33.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -26,7 +26,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | coverage | 90% of lines and branches | top 98.5% / 97.7%, slice 99.6% / 99.6% | signoff-slice-2, CI | met |
 | mutants | 85% of 30, 70% of 20 | slice 29/30, 20/20; top 28/30, 20/20 | signoff-slice-2, CI | met |
 | setup, all modes, SS | closed | slice −24.3 ps (213 endpoints); top −238.6 ps inside (1,810 endpoints, TNS −134.9 ns) and −362.4 ps at the warp outputs, no ECO | signoff-slice-2, signoff-top-1 | missed |
-| hold, all modes, FF | closed | slice +3.5 ps; top −5.6 ps at FF, −10.6 ps at SS (one endpoint), shift −532.9 ps before the shift exceptions | signoff-slice-2, signoff-top-1 | missed at the top |
+| hold, all modes, FF | closed | slice +3.5 ps; top −5.6 ps at FF, −10.6 ps at SS (one scan input, in func and shift); shift was −532.9 ps before the shift exceptions | signoff-slice-2, signoff-top-1, shift hold reports of an `--only slack` run on top-route | missed at the top |
 | clock-pin slew | 60 ps at TT | slice 99.1 ps on 3 lockup latches; top 175 ps at one pin | signoff-slice-2, signoff-top-1 | missed |
 | port skew | 47.2 ps | top 84.7 ps at SS on 5 of 1,424 port registers | signoff-top-1 | missed |
 | slew and capacitance | Liberty's limits | slice pass; top 251 pins, up to 2.12 ns | signoff-slice-2, signoff-top-1 | missed at the top |
