@@ -120,4 +120,4 @@ Own checks on the final databases
    sim_bist_sim       PASS  record: slice 5 macro 9 element 1 address 200 bits 000020000
    sim_reset_sim      FAIL  Icarus build: "Method getc is not a string method" in the SRAM models
 
-The 8,324 drivers without parasitics are the clock trees' dummy loads, whose outputs are open; the flat script now leaves them out, and flat_func_slow then fails on slack alone (-374.2 ps). The shift figures come from the slews of the BIST-select net (2.1 ns, 834 ps into one slice input buffer) and from the functional crossings, which the shift exceptions now take out. The scan trace now accepts a resized element of the same function, and the memory models build in Icarus. Run again on the same netlists, all three simulations pass: 36 chains shifted over 7,838 cycles, the BIST located the stuck bit, and the reset check ran to 1,661 ns with no control output unknown. The flat timing of shift and bist was not run again.
+The 8,324 drivers without parasitics are the clock trees' dummy loads, whose outputs are open; the flat script now leaves them out, and flat_func_slow then fails on slack alone (-374.2 ps). The shift figures come from the slews of the BIST-select net (2.1 ns, 834 ps into one slice input buffer) and from the functional crossings, which the shift exceptions now take out. The scan trace now accepts a resized element of the same function, and the memory models build in Icarus. Run again on the same netlists, all three simulations pass: 36 chains shifted over 7,838 cycles, the BIST located the stuck bit, and the reset check ran to 1,661 ns with no control output unknown. Run again after the shift exceptions, flat timing of shift at SS reads hold +22.7 ps and setup -1093.2 ps (the BIST-select slew); shift at FF and bist were not run again.
