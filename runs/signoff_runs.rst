@@ -93,6 +93,8 @@ Checks of these fixes, each an ``signoff run --only`` with its own output folder
    bench, gatesim (top, bench fix)        PASS  17 of 17, 24 of 24
    structure, bench, coverage, rtl        PASS  (slice, after cca3754)
 
+An ``--only slack,constrained,exceptions,sdc`` run with the new SDC was stopped after 75 minutes: the shift mode's timing at each corner was still writing its path facts, about half of what signoff-top-1 wrote, whose whole run took 62 minutes. The shift exceptions name 14,583 data pins in each direction, which slows every path query there. The hold reports that it had written read −10.6 ps at SS (the same scan input that misses in func) and −0.2 ps at FF in shift, against −532.9 ps before. Its slack, constrained, exceptions and sdc verdicts were not reached, so the constrained fix and the new exceptions are not yet judged by sign-off, and a narrower form of the shift exceptions is still to be found.
+
 The top's IR drop was not traced in this pass. Its worst points lie over slices, and power is 642 mW over 0.22 mm2.
 
 The two gate-level reset runs failed because of the bench, not the netlist. The bench drove hresetn from its class tasks, and Verilator then left some gates behind hresetn one edge stale, so the AHB register block's state register, which synthesis recodes one-hot, took two states at once on the edge after the reset and then an empty code from which the netlist has no way back. In the RTL, hresetn is read only inside clocked blocks, so the RTL runs were not affected. The bench now drives the port through a non-blocking copy. The empty code is unreachable in hardware, where hresetn is released on an hclk edge.

@@ -50,6 +50,7 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The slice misses setup by 24.3 ps at the read of the link table, and its VSS drop is 0.82% against its 0.6% share; neither was traced in this pass. Its output lockup latches still sit at the pins; the scan script now puts them beside the last flop, which the next build of the slice will show.
 - The top's tree is balanced against the slice's insertion delay by hand (runs/top_clock.rst). Setup repair on the built tree stalled at the top and is skipped there, and the top's ECO stage was not run in this pass, so the top's setup misses stand as global routing left them. Detailed routing of the top was started with setup still missed, to reach GDS in this pass. An ECO of the top was started after signoff-top-1 and stopped in its repair, because its detailed route could not finish within the pass.
+- The shift exceptions at the scan flops' data pins name 14,583 pins in each direction, and sign-off's timing of shift then ran over 75 minutes a corner; the run that was to judge them and the scan-input bound was stopped, so they are not yet judged by sign-off.
 - The flow repairs slews with the mode's test controls held by case analysis, so the BIST-select net (an INVx1 driving nine pins across the die) and the TAP registers' set and reset pins keep slews of up to 2.1 ns at the top (251 pins). The ECO stage frees the test controls, but has not run at the top.
 - The unused set and reset pins of the TAP registers hang on one tie net with a slew of up to 2.9 ns at global route.
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
