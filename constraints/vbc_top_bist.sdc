@@ -29,8 +29,12 @@ if {[llength [get_cells -quiet scan_lockup_*]]} {
     # The same holds for scan_in, at the ports and at the slices' pins, whose
     # views time them against the slice's clock.
     set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
-    # Chain 0 starts on an hclk register. Its budget counts against core_clk,
-    # so that path is a crossing and keeps the crossings' one-cycle bound.
-    set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+    # Chain 0 starts on an hclk register, so that path is a crossing and
+    # needs a bound. Its budget counts from core_clk's mean arrival at the
+    # registers, which the core tree puts about 650 ps after hclk's, so a
+    # core-cycle bound could not be met by any wiring. Outside shift the path
+    # carries nothing, and it is bounded here by one cycle of its capturing
+    # clock, hclk; in shift it is timed against both clocks in phase.
+    set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
     set_false_path -to [get_pins -of_objects [get_cells gen_slice*] -filter "name =~ scan_in*"]
 }

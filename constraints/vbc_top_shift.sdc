@@ -29,7 +29,16 @@ source constraints/vbc_top_tap_crossings.sdc
 # Before scan insertion there are no scan flops, and these apply to stitched
 # netlists only.
 if {[llength [get_cells -quiet scan_lockup_*]]} {
-    set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-    set_false_path -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through $scan_data_pins -to [get_clocks hclk]
+    # The exceptions name the data pins of each capturing clock's scan flops
+    # as endpoints. Given as -through points, the same pins kept sign-off's
+    # timing of this mode busy for more than 75 minutes at the top.
+    foreach {launch capture} {hclk core_clk core_clk hclk} {
+        set scan_data_pins {}
+        foreach flop [all_registers -cells -clock [get_clocks $capture]] {
+            if {[string match SDFH* [get_property $flop ref_name]]} {
+                lappend scan_data_pins [get_pins -of_objects $flop -filter "name == D"]
+            }
+        }
+        set_false_path -from [get_clocks $launch] -to $scan_data_pins
+    }
 }
