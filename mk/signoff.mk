@@ -140,3 +140,14 @@ own-check-cases:
 	  [ "$$(grep -c '^problem: top chain [012]: element' $(CASES_DIR)/scan_chains_mismatch.log)" = 3 ] && \
 	  ! grep -q '^problem: top chain 3' $(CASES_DIR)/scan_chains_mismatch.log && \
 	  grep '^resized: top chain 3: element 1 ' $(CASES_DIR)/scan_chains_mismatch.log
+	$(PYTHON_EXE) tests/cases/scan_bad_netlist.py swap build/vbc_slice/final.v $(CASES_DIR)/scan_swapped_slice.v \
+	  > $(CASES_DIR)/scan_swapped_made.log 2>&1
+	scripts/sim/scan_sim.sh build/vbc_top/final.v $(CASES_DIR)/scan_swapped_slice.v > $(CASES_DIR)/scan_swapped.log 2>&1; \
+	  grep '^FAIL: scan shift' $(CASES_DIR)/scan_swapped.log
+	scripts/sim/bist_sim.sh $$(grep -v '^#' tests/cases/bist_wrong_bit.args) $(FINAL_NETLISTS) > $(CASES_DIR)/bist_wrong_bit.log 2>&1; \
+	  grep '^FAIL' $(CASES_DIR)/bist_wrong_bit.log
+	for reset in ahb core tap; do \
+	  scripts/sim/reset_sim.sh $$(grep -v '^#' tests/cases/reset_$${reset}_missing.args) $(FINAL_NETLISTS) \
+	    > $(CASES_DIR)/reset_$${reset}_missing.log 2>&1; \
+	  grep '^FAIL' $(CASES_DIR)/reset_$${reset}_missing.log || exit 1; \
+	done

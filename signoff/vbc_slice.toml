@@ -72,7 +72,7 @@ reason = "the slice's clock gates take scan_en as their test enable and its rese
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeram7_256x34 = 1.2
 
-# DLLx1 lockup latches that the scan stitcher puts at each scan output and
+# Lockup latches (DLL, sized by repair) that the scan stitcher puts at each scan output and
 # at each change of clock domain in a chain
 [[allow]]
 what = "latch"

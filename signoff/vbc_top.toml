@@ -651,7 +651,7 @@ sources.VSS = [
     ["M9", 641.580, 308.073],
 ]
 
-# DLLx1 lockup latches that the scan stitcher puts at each scan output and
+# Lockup latches (DLL, sized by repair) that the scan stitcher puts at each scan output and
 # at each change of clock domain in a chain
 [[allow]]
 what = "latch"
