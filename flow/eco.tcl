@@ -17,16 +17,128 @@ set spef $build_dir/eco.spef
 # The kit has one extraction rule set, so both corners read the same SPEF.
 # The SDC measures the tree from these parasitics, and its set_load is timed
 # only once the SPEF is read again.
+# Placement estimates are made first, so that the repairs below estimate each
+# net that they change; every other net keeps its extracted parasitics. With
+# the SPEF alone, the resizer took changed nets as wire-load models and its
+# setup repair at the top made no headway (run top-route).
 proc load_parasitics {} {
     global rcx_rules spef
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
+    estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
-load_parasitics
-set ::clock_tree_built 1
-read_constraints func
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+# A register hung straight on an inner buffer of a register tree skips the
+# leaf level and comes early, with a slow edge when it is far (warp_flit[867],
+# 132 um from its buffer and 175 ps at TT in signoff-top-1). It takes the
+# nearest leaf of the same tree, or with no leaf within 40 um a clock buffer
+# of its own beside it.
+proc clock_driver {inst} {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} { return "" }
+    foreach iterm [[$clk getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc move_clock_pin {inst leaf why} {
+    set clk [$inst findITerm CLK]
+    set old [clock_driver $inst]
+    set wire [[$clk getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $clk disconnect
+    set net [[$leaf findITerm Y] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $clk connect $net
+    puts "eco: [$inst getName] moved from [$old getName] to [$leaf getName], $why"
+}
+
+proc clock_moves {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} { dict lappend leaves $tree $inst }
+    }
+    set moves {}
+
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]} continue
+        set driver [clock_driver $inst]
+        if {$driver eq "" || [string match clkbuf_leaf_* [$driver getName]]} continue
+        if {![regexp {^clkbuf_[0-9_]+(.+)$} [$driver getName] -> tree] || ![dict exists $leaves $tree]} continue
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] dx dy
+        set far [expr {hypot($x - $dx, $y - $dy)}]
+        if {$far <= 40 * $dbu} continue
+        set nearest ""
+        foreach leaf [dict get $leaves $tree] {
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {hypot($x - $lx, $y - $ly)}]
+            if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+        }
+        set why [format "%.1f um from its inner buffer, %.1f um from the nearest leaf" [expr {$far / $dbu}] [expr {$best / $dbu}]]
+        if {$best <= 40 * $dbu} {
+            lappend moves $inst $nearest $why
+        } else {
+            lappend moves $inst buffer $why
+        }
+    }
+
+    set moved [dict create]
+    foreach {inst leaf why} $moves {
+        if {[dict exists $moved [$inst getName]]} continue
+        if {$leaf eq "buffer"} {
+            buffer_clock_pin $inst [dict size $moved] $why
+        } else {
+            move_clock_pin $inst $leaf $why
+        }
+        dict set moved [$inst getName] 1
+    }
+    return [dict size $moved]
+}
+
+# With no leaf near, the register gets a clock buffer of its own beside it.
+proc buffer_clock_pin {inst index why} {
+    global clock_buffers
+    set block [ord::get_db_block]
+    set clk [$inst findITerm CLK]
+    set old [$clk getNet]
+    set wire [$old getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_eco_$index]
+    set net [odb::dbNet_create $block clknet_eco_$index]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $clk disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $clk connect $net
+    global_connect
+    puts "eco: [$inst getName] gets [$buffer getName] on [$old getName], $why"
+}
+
+# The TAP registers' unused set and reset pins shared one tie cell (53 loads,
+# 2.1 ns slew in signoff-top-1), so each load gets a tie of its own.
+proc tie_moves {} {
+    global tie_high_cell tie_low_cell
+    set block [ord::get_db_block]
+    set count [llength [$block getInsts]]
+    foreach net [$block getNets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    repair_tie_fanout -separation 2 $tie_high_cell/H
+    repair_tie_fanout -separation 2 $tie_low_cell/L
+    return [expr {[llength [$block getInsts]] - $count}]
+}
 
 # Misses in functional timing with BIST free, as in repair, and in hold
 # in shift mode as well.
@@ -45,18 +157,31 @@ proc misses {} {
     return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]
 }
 
-if {[misses]} {
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+# The tree and the tie cells are edited first, and their nets lose their
+# wires.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set edited [clock_moves]
+incr edited [tie_moves]
+load_parasitics
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+if {[misses] || $edited} {
 
     # repairs on the routed parasitics
     global_route -start_incremental
     foreach port $test_controls { unset_case_analysis [get_ports $port] }
     set_case_analysis 0 [get_ports scan_en]
     repair_design -slew_margin 5 -cap_margin 5
+    if {[info exists ::env(ECO_DRY_RUN)]} {
+        puts "eco: dry run ends after repair_design"
+        exit
+    }
     repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
     unset_dont_use $hold_buffers
     repair_timing -hold -hold_margin 2
