@@ -39,6 +39,7 @@ if {[llength [get_cells -quiet scan_lockup_*]]} {
                 lappend scan_data_pins [get_pins -of_objects $flop -filter "name == D"]
             }
         }
+        # data pins of this clock's scan flops, from the other clock
         set_false_path -from [get_clocks $launch] -to $scan_data_pins
     }
 }
