@@ -46,13 +46,8 @@ proc clock_driver {inst} {
 proc move_clock_pin {inst leaf why} {
     set clk [$inst findITerm CLK]
     set old [clock_driver $inst]
-    set wire [[$clk getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     $clk disconnect
-    set net [[$leaf findITerm Y] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    $clk connect $net
+    $clk connect [[$leaf findITerm Y] getNet]
     puts "eco: [$inst getName] moved from [$old getName] to [$leaf getName], $why"
 }
 
@@ -107,8 +102,6 @@ proc buffer_clock_pin {inst index why} {
     set block [ord::get_db_block]
     set clk [$inst findITerm CLK]
     set old [$clk getNet]
-    set wire [$old getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_eco_$index]
     set net [odb::dbNet_create $block clknet_eco_$index]
     $net setSigType CLOCK
@@ -128,13 +121,6 @@ proc tie_moves {} {
     global tie_high_cell tie_low_cell
     set block [ord::get_db_block]
     set count [llength [$block getInsts]]
-    foreach net [$block getNets] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
     repair_tie_fanout -separation 2 $tie_high_cell/H
     repair_tie_fanout -separation 2 $tie_low_cell/L
     return [expr {[llength [$block getInsts]] - $count}]
@@ -157,39 +143,41 @@ proc misses {} {
     return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]
 }
 
-# The tree and the tie cells are edited first, and their nets lose their
-# wires.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set edited [clock_moves]
-incr edited [tie_moves]
 load_parasitics
 set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
-if {[misses] || $edited} {
+if {[misses]} {
 
     # repairs on the routed parasitics
     global_route -start_incremental
     foreach port $test_controls { unset_case_analysis [get_ports $port] }
     set_case_analysis 0 [get_ports scan_en]
     repair_design -slew_margin 5 -cap_margin 5
-    if {[info exists ::env(ECO_DRY_RUN)]} {
-        puts "eco: dry run ends after repair_design"
-        exit
+    # A dry run leaves out timing repair and routing, to try the edits.
+    set dry_run [info exists ::env(ECO_DRY_RUN)]
+    if {!$dry_run} {
+        repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
+        unset_dont_use $hold_buffers
+        repair_timing -hold -hold_margin 2
+        set_case_analysis 1 [get_ports scan_en]
+        repair_timing -hold -hold_margin 2
+        unset_case_analysis [get_ports scan_en]
+        set_dont_use $hold_buffers
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
-    unset_dont_use $hold_buffers
-    repair_timing -hold -hold_margin 2
-    set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin 2
-    unset_case_analysis [get_ports scan_en]
-    set_dont_use $hold_buffers
     foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+
+    # The tree and the tie cells are edited last: made before the repairs,
+    # these edits left the parasitics or the global route inconsistent for
+    # them (EST-0104, GRT-0703), and no repair needs them.
+    clock_moves
+    tie_moves
 
     # Unchanged cells are locked, so that only new and resized cells move.
     set changed {}
@@ -207,6 +195,12 @@ if {[misses] || $edited} {
     }
     check_placement -verbose
     puts "eco: [llength $changed] new or resized cells"
+    if {$dry_run} {
+        estimate_parasitics -placement
+        misses
+        puts "eco: dry run ends before routing"
+        exit
+    }
 
     # The incremental global route gives every net new guides, and the
     # detailed router then routes every net again. Routed over the old
