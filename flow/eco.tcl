@@ -156,7 +156,6 @@ foreach corner {slow fast} { read_spef -corner $corner $spef }
 if {[misses]} {
 
     # repairs on the routed parasitics
-    global_route -start_incremental
     foreach port $test_controls { unset_case_analysis [get_ports $port] }
     set_case_analysis 0 [get_ports scan_en]
     repair_design -slew_margin 5 -cap_margin 5
@@ -202,11 +201,11 @@ if {[misses]} {
         exit
     }
 
-    # The incremental global route gives every net new guides, and the
-    # detailed router then routes every net again. Routed over the old
-    # wires, it reported 931,632 violations at 30% (run slice-route-2), so
-    # every signal wire is removed first and the whole block routed anew
-    # on the guides.
+    # Routed over the old wires after an incremental global route, the
+    # detailed router reported 931,632 violations at 30% (run slice-route-2),
+    # and at the top the incremental global route stopped the setup repair
+    # (GRT-0703 on guides read back from the database). So every signal wire
+    # is removed and the whole block is routed anew, globally and in detail.
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -217,7 +216,15 @@ if {[misses]} {
         }
     }
     puts "eco: wires of $rerouted nets removed"
-    global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+    global_route -congestion_report_file $build_dir/congestion_eco.rpt -congestion_iterations 50
+    set closed_use 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+        }
+    }
+    if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
 
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route \
