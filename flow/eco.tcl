@@ -19,12 +19,16 @@ set spef $build_dir/eco.spef
 # only once the SPEF is read again.
 # Placement estimates are made first, so that the repairs below estimate each
 # net that they change; every other net keeps its extracted parasitics. With
-# the SPEF alone, the resizer took changed nets as wire-load models and its
-# setup repair at the top made no headway (run top-route).
+# the SPEF alone, the resizer took changed nets as wire-load models.
+#
+# The extracted network is taken out of the database once written: left in,
+# it made every edit of the repairs slow (setup repair at the top stood for
+# minutes at its first pass).
 proc load_parasitics {} {
     global rcx_rules spef
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
+    foreach net [[ord::get_db_block] getNets] { $net destroyParasitics }
     estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
