@@ -4,13 +4,6 @@ source flow/common.tcl
 read_views $build_dir/14_detail_route.odb {slow fast}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $global_route_layers -clock $clock_layers
-foreach {layers adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-foreach layer $global_route_closed_layers {
-    set_global_routing_layer_adjustment $layer 1.0
-}
 define_process_corner -ext_model_index 0 X
 set spef $build_dir/eco.spef
 
@@ -21,9 +14,8 @@ set spef $build_dir/eco.spef
 # net that they change; every other net keeps its extracted parasitics. With
 # the SPEF alone, the resizer took changed nets as wire-load models.
 #
-# The extracted network is taken out of the database once written: left in,
-# it made every edit of the repairs slow (setup repair at the top stood for
-# minutes at its first pass).
+# The extracted network is taken out of the database once written, since the
+# timer reads it from the SPEF and the repairs' edits need not keep it.
 proc load_parasitics {} {
     global rcx_rules spef
     extract_parasitics -ext_model_file $rcx_rules
@@ -157,97 +149,99 @@ set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
-if {[misses]} {
-
-    # repairs on the routed parasitics
-    foreach port $test_controls { unset_case_analysis [get_ports $port] }
-    set_case_analysis 0 [get_ports scan_en]
-    repair_design -slew_margin 5 -cap_margin 5
-    # A dry run leaves out timing repair and routing, to try the edits.
-    set dry_run [info exists ::env(ECO_DRY_RUN)]
-    if {!$dry_run} {
-        repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
-        unset_dont_use $hold_buffers
-        repair_timing -hold -hold_margin 2
-        set_case_analysis 1 [get_ports scan_en]
-        repair_timing -hold -hold_margin 2
-        unset_case_analysis [get_ports scan_en]
-        set_dont_use $hold_buffers
-    }
-    foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
-
-    # The tree and the tie cells are edited last: made before the repairs,
-    # these edits left the parasitics or the global route inconsistent for
-    # them (EST-0104, GRT-0703), and no repair needs them.
-    clock_moves
-    tie_moves
-
-    # Unchanged cells are locked, so that only new and resized cells move.
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-        } elseif {![[$inst getMaster] isBlock]} {
-            lappend changed $inst
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-    }
-    check_placement -verbose
-    puts "eco: [llength $changed] new or resized cells"
-    if {$dry_run} {
-        estimate_parasitics -placement
-        misses
-        puts "eco: dry run ends before routing"
-        exit
-    }
-
-    # Routed over the old wires after an incremental global route, the
-    # detailed router reported 931,632 violations at 30% (run slice-route-2),
-    # and at the top the incremental global route stopped the setup repair
-    # (GRT-0703 on guides read back from the database). So every signal wire
-    # is removed and the whole block is routed anew, globally and in detail.
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-    puts "eco: wires of $rerouted nets removed"
-    global_route -congestion_report_file $build_dir/congestion_eco.rpt -congestion_iterations 50
-    set closed_use 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
-        }
-    }
-    if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
-
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route \
-        -output_drc $build_dir/eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    set channel [open $build_dir/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-    puts "eco: detailed route, $violations violations"
-    check_antennas
-
-    # Extraction turns the router's patches into wires that the GDS writer
-    # draws differently (run slice-route-3), so the database is written first.
-    write_db $build_dir/15_eco.odb
-    load_parasitics
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-    misses
-} else {
-    # The database in memory has been extracted, so the routed one is kept.
-    file copy -force $build_dir/14_detail_route.odb $build_dir/15_eco.odb
+# The repairs always run, and the misses are reported after routing.
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
+set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+# A dry run leaves out timing repair and routing, to try the edits.
+set dry_run [info exists ::env(ECO_DRY_RUN)]
+if {!$dry_run} {
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
+    unset_dont_use $hold_buffers
+    repair_timing -hold -hold_margin 2
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin 2
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use $hold_buffers
 }
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+
+# The tree and the tie cells are edited last: made before the repairs,
+# these edits left the parasitics or the global route inconsistent for
+# them (EST-0104, GRT-0703), and no repair needs them.
+clock_moves
+tie_moves
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or resized cells"
+if {$dry_run} {
+    estimate_parasitics -placement
+    misses
+    puts "eco: dry run ends before routing"
+    exit
+}
+
+# Routed over the old wires after an incremental global route, the
+# detailed router reported 931,632 violations at 30% (run slice-route-2),
+# and at the top the incremental global route stopped the setup repair
+# (GRT-0703 on guides read back from the database). So every signal wire
+# is removed and the whole block is routed anew, globally and in detail.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted nets removed"
+
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach layer $global_route_closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+global_route -congestion_report_file $build_dir/congestion_eco.rpt -congestion_iterations 50
+set closed_use 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+    }
+}
+if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
+    -output_drc $build_dir/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+set channel [open $build_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: detailed route, $violations violations"
+check_antennas
+
+# Extraction turns the router's patches into wires that the GDS writer
+# draws differently (run slice-route-3), so the database is written first.
+write_db $build_dir/15_eco.odb
+load_parasitics
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+misses

@@ -18,7 +18,7 @@ FLAT_CORNERS := slow fast
 FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat_$(mode)_$(corner)))
 SIM_CHECKS := $(addprefix sim_,$(OWN_SIMS))
 OWN_CHECKS := $(FLAT_CHECKS) slvt_vbc_slice slvt_vbc_top chains_vbc_slice chains_vbc_top \
-	utilization_vbc_slice placed_vbc_slice channels_vbc_top $(SIM_CHECKS)
+	utilization_vbc_slice placed_vbc_slice channels_vbc_top ir_vbc_top $(SIM_CHECKS)
 
 # the slice as placed, before the clock tree
 PLACED_SLICE_DB ?= build/vbc_slice/9_detail_place.odb
@@ -61,6 +61,11 @@ $(CHECKS_DIR)/placed_vbc_slice.status: FORCE
 $(CHECKS_DIR)/channels_vbc_top.status: FORCE
 	$(call run_check,channels_vbc_top,LEVEL=vbc_top PLACED_DB=build/vbc_top/final.odb LEGALIZED=1 $(openroad_check) scripts/check_floorplan.tcl)
 
+# The top's drop with each slice's power spread over its straps, from the
+# power figures of the top's sign-off run.
+$(CHECKS_DIR)/ir_vbc_top.status: FORCE
+	$(call run_check,ir_vbc_top,TOP_IR_OUT=$(CHECKS_DIR)/top_ir $(openroad_check) scripts/top_ir.tcl)
+
 $(CHECKS_DIR)/sim_%.status: FORCE
 	$(call run_check,sim_$*,scripts/sim/$*.sh $(FINAL_NETLISTS))
 
@@ -85,6 +90,7 @@ own-checks: $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).status)
 	      utilization_*) pattern='^(PASS|FAIL) utilization' ;; \
 	      placed_*) pattern='^FIGURE utilization' ;; \
 	      channels_*) pattern='^(PASS|FAIL) (channels|no standard cell in)' ;; \
+	      ir_*) pattern='worst drop' ;; \
 	      *) pattern='.' ;; \
 	    esac; \
 	    figure=$$(grep -E "$$pattern" $$log | tail -2 | sed 's/^\(PASS\|FAIL\|FIGURE\) //' | paste -sd ';' -); \
@@ -151,3 +157,6 @@ own-check-cases:
 	    > $(CASES_DIR)/reset_$${reset}_missing.log 2>&1; \
 	  grep '^FAIL' $(CASES_DIR)/reset_$${reset}_missing.log || exit 1; \
 	done
+	env $$(grep -v '^#' tests/cases/top_ir_overload.args) TOP_IR_OUT=$(CASES_DIR)/top_ir_overload \
+	  $(openroad_check) scripts/top_ir.tcl > $(CASES_DIR)/top_ir_overload.log 2>&1; \
+	  grep '^top_ir: FAIL' $(CASES_DIR)/top_ir_overload.log

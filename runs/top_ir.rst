@@ -1,0 +1,75 @@
+Top IR drop
+===========
+
+Sign-off's ir check on the top of run top-route (``signoff run --only power,ir``, after the configuration fix) read a static drop of 7.44% on VDD (52.1 mV) and 6.02% on VSS (42.1 mV) at 642.4 mW, against the top's 1.8% share. This record traces the figure and measures the top's grid again with the slices' current spread over their pins.
+
+How sign-off loads the slices
+-----------------------------
+
+The power run gives each slice instance its 77.5 mW, and the grid solver then feeds that current into the slice's supply straps at the slice's centre column. In the solver's current file the M6 straps of slice 3 each carry 5 to 10 mA into a 0.42 um segment at x = 575.70 um, the slice's centre, and the voltage file reports each slice at its centre (slice 1 at 248.148, 266.421 um). The drop map follows the slices rather than the 50 um bump grid: along the north edge of the die it peaks above each slice's centre, and the slices differ by how close their centre falls to a bump of the rail.
+
+.. list-table:: Drop at each slice's centre node, sign-off's run on top-route
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - VDD (mV)
+     - 50.7
+     - 52.1
+     - 43.1
+     - 36.4
+     - 47.4
+     - 48.5
+     - 40.1
+     - 33.8
+   * - VSS (mV)
+     - 37.2
+     - 35.5
+     - 37.9
+     - 30.6
+     - 41.5
+     - 39.6
+     - 42.1
+     - 34.3
+
+In the slice itself the current reaches its M6 straps at every M5 crossing, so it enters the top's M7 straps through the V6 cuts along the whole strap.
+
+The drop with the current spread
+--------------------------------
+
+scripts/top_ir.tcl measures the top from bump to slice pin in OpenROAD's grid solver on a scratch copy of the final database. It takes each slice out and puts 5,104 small loads on the slices' M6 straps, one for each crossing top M7 strap, with the slice's power shared by strap length. The top's own cells keep the power of sign-off's power run (its per-instance table), and the bumps are the feed points of the sign-off configuration. The largest V6 current is then 1.2 mA, against 10 mA with the load at the centre, and each slice's cuts carry its 110.7 mA.
+
+.. list-table:: Top of run top-route, own check
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - limit
+   * - VDD
+     - 27.1 mV (3.87%)
+     - slice 3's top strap, 650.2, 323.1 um
+     - 1.8%, missed
+   * - VSS
+     - 28.1 mV (4.01%)
+     - slice 4, 12.7, 7.8 um
+     - 1.8%, missed
+
+So the top misses its share with either way of loading the slices, and the sign-off figure is about twice the spread one. The rest has two causes:
+
+- The VDD and VSS bump grids are offset by half a pitch, so each rail has no bump in a strip of 40 to 47 um along two edges of the die (VDD at the top and right, VSS at the bottom and left). Both worst points lie in these strips.
+- Inside the bump arrays the slices' pins still reach about 17 mV (2.5%) through the M8 and M9 mesh, 1.6 um straps at a 12.5 um pitch.
+
+The fix is a grid change at the top: bumps of both rails out to the die's edges, and a wider or denser M8 and M9 mesh. It needs the top rebuilt from its power-grid stage and was not made in this pass.
+
+Checks on the check
+-------------------
+
+The bad case tests/cases/top_ir_overload.args gives every slice four times its power, and the check fails with 108.2 mV on VDD and 111.4 mV on VSS. The check fails on the real design as well, so no input has been seen to pass it yet. In a scratch run with the slices' power put back on the slice instances, the same setup read 50.6 mV on VDD and 41.8 mV on VSS, within 3% of sign-off's figures; that mode is not kept in the script. The M8 and M9 sheet resistance, which the kit's RC table does not give, is taken from M7 (0.401 ohm per square), as in sign-off's run, and is the assumption that weighs most on the result. The slice's power is taken as even over its area, which it is not.
