@@ -49,6 +49,22 @@ Routing, drc and lvs now pass, and gatesim passes from every start on both netli
 
 The drop on VSS was not traced. The slice's grid is fed at its M6 pins, and the worst point lies at (23.9, 106.9 um), in the macro row near the north edge, between the first two macro pairs.
 
+signoff-slice-3: the slice of slice-route-3, current sources
+------------------------------------------------------------
+
+The same database as signoff-slice-2, run again with the sources of commit 7e9fd90 (the RTL of the freeze at cca3754, whose change since signoff-slice-2 is assertion code only, and the bench of 899c087), so that the top's run finds a current run of the slice. Run at 3 cores beside other work, 45 minutes; verdict SIGNOFF OPEN: everything that fails stands in signoff/pending.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -0.024296 ns, u_write.write_macro[0] to u_link.group_q[123]; 213 of 21253 endpoints
+   OPEN  ir           drop/VSS 0.81857 % (at most 0.6), 5.73 mV at place10433 (23.895, 106.92)
+   OPEN  clocks       slew/func/TT 99.13 ps (at most 60), scan_lockup_0_out/CLK; 3 of 10368 pins over
+   PASS  lock, design, size, structure, equiv, grid, crossings, lvs, placement, bench (12 of 12),
+         routing, macros, coverage, parasitics, electrical, corners, power, rtl, gatesim (18 of 18),
+         drc, mutants, exceptions, constrained, sdc, goals
+
+The figures written to runs/signoff.csv are those of signoff-slice-2, unchanged.
+
 signoff-top-1: the top of top-route
 -----------------------------------
 
