@@ -226,6 +226,28 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - deck passes, router 1
      - 42,441 without buffers
      - signoff_runs.rst
+   * - signoff-slice-3
+     - 7e9fd90, on slice-route-3
+     - slice
+     - whole sign-off run, SIGNOFF OPEN (ir, slack, clocks)
+     - -24.3 ps
+     - -1.56 ns
+     - +3.5 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
+   * - top-eco-1
+     - 39c8344 (its commands; comments changed after the start), on top-route
+     - top
+     - ECO repairs done, stopped in global route (GRT-0116, 2,258 gcells over the north slices)
+     - -92.7 ps (repair's estimate)
+     - -28.8 ns (repair's estimate)
+     - -1.9 ps against the 2 ps margin
+     - 2,258 gcells
+     - not run
+     - 
+     - top_eco.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-route, drawn by scripts/layout_picture.py.
 

@@ -12,11 +12,11 @@ The routed top (run `top-route`): the eight slices (blue, the southern row mirro
 
 ## Status
 
-Both levels have been taken through every stage to GDS, and each has had a whole `signoff run` (runs/signoff_runs.rst). The slice's (signoff-slice-2) fails on IR drop, with setup and clock slew open. The top's (signoff-top-1) passes drc, lvs, equiv, rtl, bench, coverage and mutants, and fails on setup, slews, clock skew, one router violation and several configuration and constraint faults. The faults of configuration, constraints and RTL assertions have been mended since and checked by `signoff run --only` runs, but the top's layout is still that of run top-route, without its ECO. Nothing is signed off. Every miss stands in signoff/pending with its figure.
+Both levels have been taken through every stage to GDS, and each has had a whole `signoff run` (runs/signoff_runs.rst). The slice's latest (signoff-slice-3) reads SIGNOFF OPEN: all of its misses, IR drop, setup and clock slew, stand in the pending list. The top's (signoff-top-1) passes drc, lvs, equiv, rtl, bench, coverage and mutants, and fails on setup, slews, clock skew, one router violation, IR drop and several faults of configuration and constraints. Those faults have been mended since and checked by `signoff run --only` runs on the same layout (runs/signoff_runs.rst). The top's layout is still that of run top-route: its ECO stage repairs setup to about −93 ps, but the block's new global route then ends with congestion along the north edge (runs/top_eco.rst), so `make LEVEL=vbc_top final` stops there. Nothing is signed off. Every miss stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen at commit cca3754. The last change of logic (681eafd) held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). cca3754 changed assertion code only, called for by the top's gate-level bench (runs/runs.rst, RTL freeze). From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off run signoff-slice-2, the top's from run top-route (runs/top_route.rst) and its whole sign-off run signoff-top-1. The function figures were measured again by CI on commit 84bdf33.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off runs signoff-slice-2 and signoff-slice-3, the top's from run top-route (runs/top_route.rst), its whole sign-off run signoff-top-1 and the `--only timing` run top-timing-3 on the same layout with the constraints of commit 2eadc65. The function figures were measured again by CI on commit 454c8a4.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -26,11 +26,11 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | coverage | 90% of lines and branches | top 98.5% / 97.7%, slice 99.6% / 99.6% | signoff-slice-2, CI | met |
 | mutants | 85% of 30, 70% of 20 | slice 29/30, 20/20; top 28/30, 20/20 | signoff-slice-2, CI | met |
 | setup, all modes, SS | closed | slice −24.3 ps (213 endpoints); top −238.6 ps inside (1,810 endpoints, TNS −134.9 ns) and −362.4 ps at the warp outputs, no ECO | signoff-slice-2, signoff-top-1 | missed |
-| hold, all modes, FF | closed | slice +3.5 ps; top −5.6 ps at FF, −10.6 ps at SS (one scan input, in func and shift); shift was −532.9 ps before the shift exceptions | signoff-slice-2, signoff-top-1, shift hold reports of an `--only slack` run on top-route | missed at the top |
+| hold, all modes, FF | closed | slice +3.5 ps; top −5.6 ps at FF and −10.6 ps at SS at one scan input, in func and in shift (shift was −532.9 ps before the shift exceptions) | signoff-slice-3, signoff-top-1, `--only timing` on top-route (top-timing-3) | missed at the top |
 | clock-pin slew | 60 ps at TT | slice 99.1 ps on 3 lockup latches; top 175 ps at one pin | signoff-slice-2, signoff-top-1 | missed |
 | port skew | 47.2 ps | top 84.7 ps at SS on 5 of 1,424 port registers | signoff-top-1 | missed |
 | slew and capacitance | Liberty's limits | slice pass; top 251 pins, up to 2.12 ns | signoff-slice-2, signoff-top-1 | missed at the top |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice VSS 0.82%; top VDD 7.44%, VSS 6.02%, worst over the slices | signoff-slice-2, `--only power,ir` on top-route | missed |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice VSS 0.82%; top VDD 7.44%, VSS 6.02% in sign-off, which feeds each slice at its centre; 3.87% and 4.01% with the slices' power spread (scripts/top_ir.tcl) | signoff-slice-3, `--only power,ir` and scripts/top_ir.tcl on top-route | missed |
 | power | | slice 77.5 mW, top 642.4 mW (eight slices at 77.5 mW each) at the full-rate workload | signoff-slice-2, `--only power,ir` on top-route | |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels; the top's router left one M6 spacing violation (routing check) | signoff-slice-2, signoff-top-1 | met |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-2 | met |
@@ -41,7 +41,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-route | met |
 | scan chain balance | within 5% | slice 0.19%, top 0.25% | scripts/check_chains.tcl on slice-route-3 and top-route | met |
 | clock-domain crossings | every crossing listed | slice 4 of 4; top 12 of 12 after the scan-input entry (9 of 12 in signoff-top-1) | signoff-slice-2, `--only crossings` on top-route | met |
-| flat timing across the hierarchy | closed | func setup −374.2 ps at SS, −38.9 ps at FF; hold −10.6 ps at SS | scripts/flat_timing.tcl on top-route with slice-route-3 | missed |
+| flat timing across the hierarchy | closed | func and bist setup −374.2 ps at SS, −38.9 ps at FF; hold −10.6 ps at SS, −5.6 ps at FF; shift setup −317.3 ps at FF on the BIST-select net, shift hold +0.9 ps at FF | scripts/flat_timing.tcl on top-route with slice-route-3 | missed |
 | BIST netlist simulation | passes, and locates a stuck bit | scripts/sim/bist_sim.sh passes on the final netlists and reports the stuck bit (slice 5, macro 9, address 200, bits 000020000); the slice's netlists pass bist and bist_faults in gatesim | `make own-checks` on top-route, signoff-slice-2 | met |
 | scan shift simulation | every chain shifts | all 36 chains shift on the final netlists (7,838 cycles); four output lockup latches of the top were resized by repair, which the trace lists | scripts/sim/scan_sim.sh on top-route and slice-route-3 | met |
 | four-state reset simulation | no control output unknown | passes on the final netlists in Icarus (run to 1,661 ns), and rejects the three cases without a reset | scripts/sim/reset_sim.sh on top-route and slice-route-3 | met |
@@ -49,10 +49,10 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The slice misses setup by 24.3 ps at the read of the link table, and its VSS drop is 0.82% against its 0.6% share; neither was traced in this pass. Its output lockup latches still sit at the pins; the scan script now puts them beside the last flop, which the next build of the slice will show.
-- The top's tree is balanced against the slice's insertion delay by hand (runs/top_clock.rst). Setup repair on the built tree stalled at the top and is skipped there, and the top's ECO stage was not run in this pass, so the top's setup misses stand as global routing left them. Detailed routing of the top was started with setup still missed, to reach GDS in this pass. An ECO of the top was started after signoff-top-1 and stopped in its repair, because its detailed route could not finish within the pass.
-- The shift exceptions at the scan flops' data pins name 14,583 pins in each direction, and sign-off's timing of shift then ran over 75 minutes a corner; the run that was to judge them and the scan-input bound was stopped, so they are not yet judged by sign-off.
-- The flow repairs slews with the mode's test controls held by case analysis, so the BIST-select net (an INVx1 driving nine pins across the die) and the TAP registers' set and reset pins keep slews of up to 2.1 ns at the top (251 pins). The ECO stage frees the test controls, but has not run at the top.
-- The unused set and reset pins of the TAP registers hang on one tie net with a slew of up to 2.9 ns at global route.
+- The top's tree is balanced against the slice's insertion delay by hand (runs/top_clock.rst). Setup repair on the built tree is skipped at the top and left to the ECO stage. That stage now repairs the routed top to about −93 ps of setup (by the resizer's estimate), splits the TAP's shared tie cell and buffers the one far clock pin, but the block's new global route ends with 2,258 overflowing gcells along the north edge and over the top of slices 1 and 2 (runs/top_eco.rst). The top therefore stays at top-route, and `make LEVEL=vbc_top final` stops in the ECO stage.
+- What setup repair cannot reach at the top is the path from the crossbar's output multiplexers in the spine to the warp registers at the north edge, across a slice (about 930 ps of logic and wire from a register in the crossbar, −141 to −93 ps after repair). A pipeline stage there would need an RTL change.
+- The BIST-select net (an INVx1 driving nine pins across the die) and the TAP registers' set and reset pins on one tie keep slews of up to 2.1 ns at the top (251 pins). The ECO stage's electrical repair, with the test controls free, worked on 235 nets in top-eco-1, but top-route keeps them.
+- The top's IR drop misses with the slices' power spread as well (runs/top_ir.rst): the VDD and VSS bumps leave strips of 40 to 47 um along two edges without a bump of the rail, and the M8/M9 mesh drops about 2.5% inside the bump arrays. A new top grid is needed. Sign-off feeds each slice's power at the slice's centre, which about doubles the figure.
 - The top misses its cell ceiling because the crossbar's input buffers (eight inputs, eight entries of 176 bits) are 11,264 flops on their own, and the credit round trip needs at least seven entries. The top's estimate of 18,000 cells did not count them.
 - The slice is about 1.5 times the plan's 24,000 cells with the bins per tile at 16, the low end of the accepted range (runs/slice_bins.rst).
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
@@ -75,7 +75,7 @@ The project needs the machine's installed tools: `signoff` (the sign-off command
 | `make LEVEL=vbc_top final` | the top with eight slice instances, to GDS |
 | `make LEVEL=... handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level under build/handoff/ |
 | `make signoff` | every level from the sources to GDS, `signoff run` on the slice and then the top, and our own checks, summarized in build/signoff/summary.txt |
-| `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels and the netlist simulations |
+| `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels, the top's IR drop with the slices' power spread, and the netlist simulations |
 
 The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 25 minutes.
 
