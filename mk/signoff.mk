@@ -148,8 +148,9 @@ own-check-cases:
 	  grep '^resized: top chain 3: element 1 ' $(CASES_DIR)/scan_chains_mismatch.log
 	$(PYTHON_EXE) tests/cases/scan_bad_netlist.py swap build/vbc_slice/final.v $(CASES_DIR)/scan_swapped_slice.v \
 	  > $(CASES_DIR)/scan_swapped_made.log 2>&1
-	scripts/sim/scan_sim.sh build/vbc_top/final.v $(CASES_DIR)/scan_swapped_slice.v > $(CASES_DIR)/scan_swapped.log 2>&1; \
-	  grep '^FAIL: scan shift' $(CASES_DIR)/scan_swapped.log
+	scripts/sim/scan_sim.sh --slice-chains build/vbc_slice/scan_chains.txt build/vbc_top/final.v $(CASES_DIR)/scan_swapped_slice.v \
+	  > $(CASES_DIR)/scan_swapped.log 2>&1; \
+	  grep -E '^FAIL: (chain trace|scan shift)' $(CASES_DIR)/scan_swapped.log
 	scripts/sim/bist_sim.sh $$(grep -v '^#' tests/cases/bist_wrong_bit.args) $(FINAL_NETLISTS) > $(CASES_DIR)/bist_wrong_bit.log 2>&1; \
 	  grep '^FAIL' $(CASES_DIR)/bist_wrong_bit.log
 	for reset in ahb core tap; do \
@@ -159,4 +160,4 @@ own-check-cases:
 	done
 	env $$(grep -v '^#' tests/cases/top_ir_overload.args) TOP_IR_OUT=$(CASES_DIR)/top_ir_overload \
 	  $(openroad_check) scripts/top_ir.tcl > $(CASES_DIR)/top_ir_overload.log 2>&1; \
-	  grep '^top_ir: FAIL' $(CASES_DIR)/top_ir_overload.log
+	  grep -E '^top_ir: (VDD|VSS) power .* FAIL$$' $(CASES_DIR)/top_ir_overload.log
