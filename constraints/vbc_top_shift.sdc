@@ -23,7 +23,8 @@ source constraints/vbc_top_tap_crossings.sdc
 # data pins of scan flops capture nothing. The kit's scan flop times D
 # whatever its scan enable, so the functional crossings between core_clk and
 # hclk (held words and synchronizers, bounded in func and bist by the
-# crossings' constraints) are taken out here at those data pins only. Scan
+# crossings' constraints) lose their hold check here at those data pins only,
+# and keep a setup bound of one shift cycle. Scan
 # paths between the two clocks run through lockup latches into SI and stay
 # timed, as do the data pins of registers without scan.
 # Before scan insertion there are no scan flops, and these apply to stitched
@@ -39,7 +40,10 @@ if {[llength [get_cells -quiet scan_lockup_*]]} {
                 lappend scan_data_pins [get_pins -of_objects $flop -filter "name == D"]
             }
         }
-        # data pins of this clock's scan flops, from the other clock
-        set_false_path -from [get_clocks $launch] -to $scan_data_pins
+        # Data pins of this clock's scan flops, from the other clock: bounded
+        # by one shift cycle for setup, as a crossing needs, and no hold.
+        set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to $scan_data_pins
+        # hold of the same crossings at the scan flops' data pins
+        set_false_path -hold -from [get_clocks $launch] -to $scan_data_pins
     }
 }
