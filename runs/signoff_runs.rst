@@ -139,3 +139,20 @@ Own checks on the final databases
    sim_reset_sim      FAIL  Icarus build: "Method getc is not a string method" in the SRAM models
 
 The 8,324 drivers without parasitics are the clock trees' dummy loads, whose outputs are open; the flat script now leaves them out, and flat_func_slow then fails on slack alone (-374.2 ps). The shift figures come from the slews of the BIST-select net (2.1 ns, 834 ps into one slice input buffer) and from the functional crossings, which the shift exceptions now take out. The scan trace now accepts a resized element of the same function, and the memory models build in Icarus. Run again on the same netlists, all three simulations pass: 36 chains shifted over 7,838 cycles, the BIST located the stuck bit, and the reset check ran to 1,661 ns with no control output unknown. Run again after the shift exceptions, flat timing of shift at SS reads hold +22.7 ps and setup -1093.2 ps (the BIST-select slew); shift at FF and bist were not run again.
+
+top-timing-3: the top's timing group with the new constraints
+-------------------------------------------------------------
+
+A ``signoff run --only timing`` on the layout of top-route, with the constraints of commit 2eadc65 (shift exceptions named by the capturing clock's scan-flop data pins, scan_in into hclk bounded by one hclk cycle). Run at 3 cores, 91 minutes; the shift mode's path facts took 28 minutes, against the 75 minutes after which the run with -through exceptions was stopped.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -0.23859 ns, 1810 of 30809 endpoints; output_setup/func/SS -0.36243 ns at warp_flit[786];
+                      hold/func/SS and hold/shift/SS -0.01055 ns at u_xbar.gen_input[3].u_input.entry_tag[163]/SI
+   OPEN  electrical   slew/func/SS 251 pins over, _42981_/Y 2.123 ns
+   OPEN  clocks       port_skew/func/SS 0.084736 ns at warp_tag[44]; slew/func/TT 174.97 ps at warp_flit[867]/CLK
+   OPEN  constrained  crossings/shift: core_clk to hclk, no bound on the paths to ahb_hrdata[0]/D and 42 more;
+                      hclk to core_clk, core_acknowledge/D, core_rdata[0]/D and 110 more
+   PASS  parasitics, corners, exceptions, sdc
+
+The scan-input bound now satisfies the crossing checks of func and bist, and shift hold is down from −532.9 ps to the same −10.6 ps scan input as in func. The shift exceptions were false paths, which leave a crossing without any bound, so the constrained check failed in shift. They are now a one-shift-cycle set_max_delay with hold cut (commit bbf0982); in our own session on the same layout shift setup reads +277.4 ps and hold +22.7 ps at SS, and the crossing endpoints are bounded.
