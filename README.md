@@ -16,7 +16,7 @@ Both levels have been taken through every stage to GDS, and each has had a whole
 
 **RTL freeze.** The RTL is frozen at commit cca3754. The last change of logic (681eafd) held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). cca3754 changed assertion code only, called for by the top's gate-level bench (runs/runs.rst, RTL freeze). From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off runs signoff-slice-2 and signoff-slice-3, the top's from run top-route (runs/top_route.rst), its whole sign-off run signoff-top-1 and the `--only timing` run top-timing-3 on the same layout with the constraints of commit 2eadc65. The function figures were measured again by CI on commit 454c8a4.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-3 and its whole sign-off runs signoff-slice-2 and signoff-slice-3, the top's from run top-route (runs/top_route.rst), its whole sign-off run signoff-top-1 and the `--only timing` run top-timing-3 on the same layout with the constraints of commit 2eadc65. The function figures were measured again by CI on commit bbf0982.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
