@@ -237,6 +237,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - pass
      - 
      - signoff_runs.rst
+   * - top-timing-3
+     - 2eadc65, on top-route with slice-route-3
+     - top
+     - sign-off's timing group only (PARTIAL; open slack, clocks, electrical, constrained in shift)
+     - -362.4 ps (output), -238.6 ps (internal)
+     - -134.9 ns
+     - -10.6 ps at SS (func and shift)
+     - 
+     - 
+     - 
+     - signoff_runs.rst
    * - top-eco-1
      - 39c8344 (its commands; comments changed after the start), on top-route
      - top
