@@ -248,6 +248,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - signoff_runs.rst
+   * - top-timing-4
+     - bbf0982, on top-route with slice-route-3
+     - top
+     - constrained, exceptions and sdc only; all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff_runs.rst
    * - top-eco-1
      - 39c8344 (its commands; comments changed after the start), on top-route
      - top

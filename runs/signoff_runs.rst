@@ -156,3 +156,8 @@ A ``signoff run --only timing`` on the layout of top-route, with the constraints
    PASS  parasitics, corners, exceptions, sdc
 
 The scan-input bound now satisfies the crossing checks of func and bist, and shift hold is down from −532.9 ps to the same −10.6 ps scan input as in func. The shift exceptions were false paths, which leave a crossing without any bound, so the constrained check failed in shift. They are now a one-shift-cycle set_max_delay with hold cut (commit bbf0982); in our own session on the same layout shift setup reads +277.4 ps and hold +22.7 ps at SS, and the crossing endpoints are bounded.
+
+top-timing-4: the constraints after the shift bounds
+----------------------------------------------------
+
+``signoff run --only constrained,exceptions,sdc`` on the layout of top-route with the constraints of commit bbf0982, at 6 cores, 59 minutes. constrained passes every item (26 of 27; the 27th says that nothing fails under the pending row, which has been removed since), and exceptions and sdc pass. The run's verdict line reads SIGNOFF FAIL for that stale pending row alone.

@@ -12,7 +12,7 @@ The routed top (run `top-route`): the eight slices (blue, the southern row mirro
 
 ## Status
 
-Both levels have been taken through every stage to GDS, and each has had a whole `signoff run` (runs/signoff_runs.rst). The slice's latest (signoff-slice-3) reads SIGNOFF OPEN: all of its misses, IR drop, setup and clock slew, stand in the pending list. The top's (signoff-top-1) passes drc, lvs, equiv, rtl, bench, coverage and mutants, and fails on setup, slews, clock skew, one router violation, IR drop and several faults of configuration and constraints. Those faults have been mended since and checked by `signoff run --only` runs on the same layout (runs/signoff_runs.rst), except the shift mode's crossing bounds, changed after the last such run and so far checked only in our own timing session. The top's layout is still that of run top-route: its ECO stage repairs setup to about −93 ps, but the block's new global route then ends with congestion along the north edge (runs/top_eco.rst), so `make LEVEL=vbc_top final` stops there. Nothing is signed off. Every miss stands in signoff/pending with its figure.
+Both levels have been taken through every stage to GDS, and each has had a whole `signoff run` (runs/signoff_runs.rst). The slice's latest (signoff-slice-3) reads SIGNOFF OPEN: all of its misses, IR drop, setup and clock slew, stand in the pending list. The top's (signoff-top-1) passes drc, lvs, equiv, rtl, bench, coverage and mutants, and fails on setup, slews, clock skew, one router violation, IR drop and several faults of configuration and constraints. Those faults have been mended since and checked by `signoff run --only` runs on the same layout (runs/signoff_runs.rst). The last of them, the shift mode's crossing bounds, passed sign-off's constrained check in top-timing-4. The top's layout is still that of run top-route: its ECO stage repairs setup to about −93 ps, but the block's new global route then ends with congestion along the north edge (runs/top_eco.rst), so `make LEVEL=vbc_top final` stops there. Nothing is signed off. Every miss stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen at commit cca3754. The last change of logic (681eafd) held the slice's per-bin and link-table registers by enable instead of behind clock gates (runs/slice_route.rst). cca3754 changed assertion code only, called for by the top's gate-level bench (runs/runs.rst, RTL freeze). From here on an RTL change needs a reason from a report, a review finding or a failing test. The testbench and its memory models have changed after the freeze (runs/mutants.rst, runs/gatesim.rst).
 
@@ -40,7 +40,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | slice utilization (as the plan defines it) | 56% | 55.7% at the floorplan, 60.1% placed, 71% routed | scripts/check_floorplan.tcl, slice-route-3 | met |
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-route | met |
 | scan chain balance | within 5% | slice 0.19%, top 0.25% | scripts/check_chains.tcl on slice-route-3 and top-route | met |
-| clock-domain crossings | every crossing listed and bounded | slice 4 of 4; top 12 of 12 listed; bounded in func and bist, while shift left 156 crossing endpoints unbounded in top-timing-3, since given a one-cycle bound (commit bbf0982) | signoff-slice-3, `--only crossings` and top-timing-3 on top-route | met at the slice |
+| clock-domain crossings | every crossing listed and bounded | slice 4 of 4; top 12 of 12 listed, and every crossing bounded in every mode (constrained passes) | signoff-slice-3, `--only crossings` and top-timing-4 on top-route | met |
 | flat timing across the hierarchy | closed | func and bist setup −374.2 ps at SS, −38.9 ps at FF; hold −10.6 ps at SS, −5.6 ps at FF; shift setup −317.3 ps at FF on the BIST-select net, shift hold +0.9 ps at FF | scripts/flat_timing.tcl on top-route with slice-route-3 | missed |
 | BIST netlist simulation | passes, and locates a stuck bit | scripts/sim/bist_sim.sh passes on the final netlists and reports the stuck bit (slice 5, macro 9, address 200, bits 000020000); the slice's netlists pass bist and bist_faults in gatesim | `make own-checks` on top-route, signoff-slice-2 | met |
 | scan shift simulation | every chain shifts | all 36 chains shift on the final netlists (7,838 cycles); four output lockup latches of the top were resized by repair, which the trace lists | scripts/sim/scan_sim.sh on top-route and slice-route-3 | met |
