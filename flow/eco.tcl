@@ -149,11 +149,27 @@ set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
+# The global router starts from the routed block's guides, and after the
+# edits routes again only the nets whose cells were added, resized or moved.
+# A global route of the whole block from scratch overflowed at the top (run
+# top-eco-1: 2,258 gcells beside the north slices' west and east edges),
+# and so did one of top-route's own netlist with no ECO edit, while stage 13
+# had routed the same cells in place. The repairs estimate parasitics from
+# placement, so the router is asked for nothing until the edits end.
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach layer $global_route_closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+global_route -start_incremental
+
 # The repairs always run, and the misses are reported after routing.
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
-# A dry run leaves out timing repair and routing, to try the edits.
+# A dry run leaves out timing repair and detailed routing, to try the edits.
 set dry_run [info exists ::env(ECO_DRY_RUN)]
 if {!$dry_run} {
     repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
@@ -188,18 +204,26 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+set closed_use 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+    }
+}
+if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
+write_db $build_dir/15_eco_global_route.odb
 if {$dry_run} {
     estimate_parasitics -placement
     misses
-    puts "eco: dry run ends before routing"
+    puts "eco: dry run ends before detailed routing"
     exit
 }
 
-# Routed over the old wires after an incremental global route, the
-# detailed router reported 931,632 violations at 30% (run slice-route-2),
-# and at the top the incremental global route stopped the setup repair
-# (GRT-0703 on guides read back from the database). So every signal wire
-# is removed and the whole block is routed anew, globally and in detail.
+# Routed over the old wires, the detailed router reported 931,632
+# violations at 30% (run slice-route-2), so every signal wire is removed and
+# the whole block is routed in detail on the guides.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -210,23 +234,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires of $rerouted nets removed"
-
-set_routing_layers -signal $global_route_layers -clock $clock_layers
-foreach {layers adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-foreach layer $global_route_closed_layers {
-    set_global_routing_layer_adjustment $layer 1.0
-}
-global_route -congestion_report_file $build_dir/congestion_eco.rpt -congestion_iterations 50
-set closed_use 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
-    }
-}
-if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
