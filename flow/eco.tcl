@@ -139,47 +139,40 @@ proc misses {} {
     return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]
 }
 
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set before_nets [$net getName] [net_pins $net] }
 }
 load_parasitics
 set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
-# The global router starts from the routed block's guides, and after the
-# edits routes again only the nets whose cells were added, resized or moved.
-# A global route of the whole block from scratch overflowed at the top (run
-# top-eco-1: 2,258 gcells beside the north slices' west and east edges),
-# and so did one of top-route's own netlist with no ECO edit, while stage 13
-# had routed the same cells in place. The repairs estimate parasitics from
-# placement, so the router is asked for nothing until the edits end.
-set_routing_layers -signal $global_route_layers -clock $clock_layers
-foreach {layers adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-foreach layer $global_route_closed_layers {
-    set_global_routing_layer_adjustment $layer 1.0
-}
-global_route -start_incremental
-
 # The repairs always run, and the misses are reported after routing.
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
-# A dry run leaves out timing repair and detailed routing, to try the edits.
+# A dry run leaves out setup repair and detailed routing, to try the edits.
 set dry_run [info exists ::env(ECO_DRY_RUN)]
 if {!$dry_run} {
     repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
-    unset_dont_use $hold_buffers
-    repair_timing -hold -hold_margin 2
-    set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin 2
-    unset_case_analysis [get_ports scan_en]
-    set_dont_use $hold_buffers
 }
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 2
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+unset_case_analysis [get_ports scan_en]
+set_dont_use $hold_buffers
 foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 
 # The tree and the tie cells are edited last: made before the repairs,
@@ -204,15 +197,75 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-set closed_use 0
+
+# The global router keeps the routed block's guides and routes again only
+# the nets that changed. A route of the whole block from scratch overflowed
+# (run top-eco-1, and top-route's own netlist with no edit), where stage 13
+# had routed the same cells in place. Started before the repairs, the
+# incremental route stopped setup repair with GRT-0703, and started after
+# them it takes for changed only a net whose pins sit elsewhere than when it
+# started. So every cell on a changed net is set 3 um aside while the router
+# starts, and put back.
+set moved {}
+foreach inst $changed { dict set moved [$inst getName] $inst }
+set changed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
+    incr changed_nets
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} { dict set moved [$inst getName] $inst }
+    }
+}
+puts "eco: $changed_nets changed nets, [dict size $moved] cells set aside"
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set aside [expr {3 * [$block getDbUnitsPerMicron]}]
+set places {}
+dict for {name inst} $moved {
+    lassign [$inst getLocation] x y
+    lappend places $inst $x $y
+    $inst setLocation [expr {$x < $die_centre ? $x + $aside : $x - $aside}] $y
+}
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach layer $global_route_closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+global_route -start_incremental
+foreach {inst x y} $places { $inst setLocation $x $y }
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# every pin inside its net's guides, and no guide on a closed layer
+set closed_use 0
+set uncovered {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set boxes {}
     foreach guide [$net getGuides] {
         if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set inside 0
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {[$pin xMax] >= $left && [$pin xMin] <= $right && [$pin yMax] >= $bottom && [$pin yMin] <= $top} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend uncovered [$net getName]; break }
     }
 }
 if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
+if {[llength $uncovered]} { error "[llength $uncovered] nets with a pin outside their guides: [lrange $uncovered 0 9]" }
 write_db $build_dir/15_eco_global_route.odb
 if {$dry_run} {
     estimate_parasitics -placement
