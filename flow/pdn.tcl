@@ -29,7 +29,7 @@ switch $level {
     vbc_top {
         # Spine rails and straps as in a slice, M7 straps over everything to
         # reach the slices' M6 straps, and an M8/M9 mesh under the 50 um bump
-        # grid. V6 and V8 cuts get a pitch of their own, because the default
+        # array. V6 and V8 cuts get a pitch of their own, because the default
         # arrays break the kit's via spacing.
         define_pdn_grid -name core -voltage_domains CORE -pins M9
         add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -37,8 +37,13 @@ switch $level {
         add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
         add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
         add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-        add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
-        add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
+
+        # M8 and M9 carry only supply, so their straps take the kit's largest
+        # width (2 um) and a VDD/VSS pair every 8 um. Straps this wide need
+        # 1 um to their neighbours, and at this pitch every 16 um pad covers
+        # two straps of its own rail wherever it lands.
+        add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 8.0 -offset 3.0
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 8.0 -offset 3.0
         add_pdn_connect -grid core -layers {M1 M2}
         add_pdn_connect -grid core -layers {M2 M5}
         add_pdn_connect -grid core -layers {M5 M6}
