@@ -7,23 +7,7 @@ set_dont_use $dont_use_cells
 define_process_corner -ext_model_index 0 X
 set spef $build_dir/eco.spef
 
-# The kit has one extraction rule set, so both corners read the same SPEF.
-# The SDC measures the tree from these parasitics, and its set_load is timed
-# only once the SPEF is read again.
-# Placement estimates are made first, so that the repairs below estimate each
-# net that they change; every other net keeps its extracted parasitics. With
-# the SPEF alone, the resizer took changed nets as wire-load models.
-#
-# The extracted network is taken out of the database once written, since the
-# timer reads it from the SPEF and the repairs' edits need not keep it.
-proc load_parasitics {} {
-    global rcx_rules spef
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
-    foreach net [[ord::get_db_block] getNets] { $net destroyParasitics }
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-}
+source flow/eco_common.tcl
 
 # A register hung straight on an inner buffer of a register tree skips the
 # leaf level and comes early, with a slow edge when it is far (warp_flit[867],
@@ -122,23 +106,6 @@ proc tie_moves {} {
     return [expr {[llength [$block getInsts]] - $count}]
 }
 
-# Misses in functional timing with BIST free, as in repair, and in hold
-# in shift mode as well.
-proc misses {} {
-    global test_controls
-    foreach port $test_controls { unset_case_analysis [get_ports $port] }
-    set_case_analysis 0 [get_ports scan_en]
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set_case_analysis 1 [get_ports scan_en]
-    set shift_hold [sta::worst_slack_cmd min]
-    foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
-    puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew or capacitance misses" \
-        [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] [sta::time_sta_ui $shift_hold] $electrical]
-    return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]
-}
-
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
@@ -198,16 +165,9 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
 
-# The global router keeps the routed block's guides and routes again only
-# the nets that changed. A route of the whole block from scratch overflowed
-# (run top-eco-1, and top-route's own netlist with no edit), where stage 13
-# had routed the same cells in place. Started before the repairs, the
-# incremental route stopped setup repair with GRT-0703, and started after
-# them it takes for changed only a net whose pins sit elsewhere than when it
-# started. So every cell on a changed net is set 3 um aside while the router
-# starts, and put back.
-set moved {}
-foreach inst $changed { dict set moved [$inst getName] $inst }
+# The cells of every net whose pins or cells changed, for the route step
+set aside [dict create]
+foreach inst $changed { dict set aside [$inst getName] 1 }
 set changed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -216,92 +176,15 @@ foreach net [$block getNets] {
     incr changed_nets
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock]} { dict set moved [$inst getName] $inst }
+        if {![[$inst getMaster] isBlock]} { dict set aside [$inst getName] 1 }
     }
 }
-puts "eco: $changed_nets changed nets, [dict size $moved] cells set aside"
-set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set aside [expr {3 * [$block getDbUnitsPerMicron]}]
-set places {}
-dict for {name inst} $moved {
-    lassign [$inst getLocation] x y
-    lappend places $inst $x $y
-    $inst setLocation [expr {$x < $die_centre ? $x + $aside : $x - $aside}] $y
-}
-set_routing_layers -signal $global_route_layers -clock $clock_layers
-foreach {layers adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-foreach layer $global_route_closed_layers {
-    set_global_routing_layer_adjustment $layer 1.0
-}
-global_route -start_incremental
-foreach {inst x y} $places { $inst setLocation $x $y }
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-
-# every pin inside its net's guides, and no guide on a closed layer
-set closed_use 0
-set uncovered {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set boxes {}
-    foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
-        set box [$guide getBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
-        set inside 0
-        foreach box $boxes {
-            lassign $box left bottom right top
-            if {[$pin xMax] >= $left && [$pin xMin] <= $right && [$pin yMax] >= $bottom && [$pin yMin] <= $top} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} { lappend uncovered [$net getName]; break }
-    }
-}
-if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
-if {[llength $uncovered]} { error "[llength $uncovered] nets with a pin outside their guides: [lrange $uncovered 0 9]" }
-write_db $build_dir/15_eco_global_route.odb
+puts "eco: $changed_nets changed nets, [dict size $aside] cells on them"
+set channel [open $build_dir/eco_aside.txt w]
+puts $channel [join [dict keys $aside] "\n"]
+close $channel
+write_db $build_dir/15_eco_placed.odb
 if {$dry_run} {
     estimate_parasitics -placement
     misses
-    puts "eco: dry run ends before detailed routing"
-    exit
 }
-
-# Routed over the old wires, the detailed router reported 931,632
-# violations at 30% (run slice-route-2), so every signal wire is removed and
-# the whole block is routed in detail on the guides.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted nets removed"
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-set channel [open $build_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: detailed route, $violations violations"
-check_antennas
-
-# Extraction turns the router's patches into wires that the GDS writer
-# draws differently (run slice-route-3), so the database is written first.
-write_db $build_dir/15_eco.odb
-load_parasitics
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-misses

@@ -1,0 +1,152 @@
+# Routing of the ECO's repaired and legalized database
+
+source flow/common.tcl
+read_views $build_dir/15_eco_placed.odb {slow fast}
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+set spef $build_dir/eco.spef
+source flow/eco_common.tcl
+set block [ord::get_db_block]
+set dry_run [info exists ::env(ECO_DRY_RUN)]
+
+# The global router keeps the routed block's guides and routes again only
+# the nets that changed. A route of the whole block from scratch overflowed
+# (run top-eco-1, and top-route's own netlist with no edit), where stage 13
+# had routed the same cells in place. Started before the repairs, the
+# incremental route stopped setup repair with GRT-0703, and started after
+# them it takes for changed only a net whose pins sit elsewhere than when it
+# started. So the cells of changed nets are set 3 um aside while the router
+# starts, and put back.
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach layer $global_route_closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+
+proc route_again {cells} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    set step [expr {3 * [$block getDbUnitsPerMicron]}]
+    set places {}
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        lappend places $inst $x $y
+        $inst setLocation [expr {$x < $centre ? $x + $step : $x - $step}] $y
+    }
+    global_route -start_incremental
+    foreach {inst x y} $places { $inst setLocation $x $y }
+    global_route -end_incremental -congestion_report_file [file join $::build_dir congestion_eco.rpt]
+}
+
+# nets with a pin outside their guides
+proc uncovered_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set boxes [lmap guide [$net getGuides] { $guide getBox }]
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set inside 0
+            foreach box $boxes {
+                if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax] && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+proc cells_of {nets} {
+    set cells [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} { dict set cells [$inst getName] $inst }
+        }
+    }
+    return [dict values $cells]
+}
+
+set channel [open $build_dir/eco_aside.txt]
+set cells {}
+foreach name [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "cell $name of eco_aside.txt is not in the database" }
+    lappend cells $inst
+}
+close $channel
+puts "eco: [llength $cells] cells set aside"
+route_again $cells
+
+# A net that the router left on guides that miss one of its pins is routed
+# again with its cells, at most twice.
+for {set round 1} {$round <= 3} {incr round} {
+    set uncovered [uncovered_nets]
+    if {![llength $uncovered] || $round == 3} break
+    puts "eco: [llength $uncovered] nets with a pin outside their guides, routed again"
+    foreach net [lrange $uncovered 0 2] {
+        puts "eco:   [$net getName]: [llength [$net getGuides]] guides, cells [lmap iterm [$net getITerms] { [$iterm getInst] getName }]"
+    }
+    route_again [cells_of $uncovered]
+}
+if {[llength $uncovered]} {
+    error "[llength $uncovered] nets with a pin outside their guides: [lmap net [lrange $uncovered 0 9] { $net getName }]"
+}
+
+set closed_use 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in $global_route_closed_layers} { incr closed_use }
+    }
+}
+if {$closed_use} { error "$closed_use route guides on the closed layers $global_route_closed_layers" }
+write_db $build_dir/15_eco_global_route.odb
+if {$dry_run} {
+    puts "eco: dry run ends before detailed routing"
+    exit
+}
+
+# Routed over the old wires, the detailed router reported 931,632
+# violations at 30% (run slice-route-2), so every signal wire is removed and
+# the whole block is routed in detail on the guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted nets removed"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
+    -output_drc $build_dir/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+set channel [open $build_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: detailed route, $violations violations"
+check_antennas
+
+# Extraction turns the router's patches into wires that the GDS writer
+# draws differently (run slice-route-3), so the database is written first.
+write_db $build_dir/15_eco.odb
+load_parasitics
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+misses
