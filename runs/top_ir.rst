@@ -67,9 +67,56 @@ So the top misses its share with either way of loading the slices, and the sign-
 - The VDD and VSS bump grids are offset by half a pitch, so each rail has no bump in a strip of 40 to 47 um along two edges of the die (VDD at the top and right, VSS at the bottom and left). Both worst points lie in these strips.
 - Inside the bump arrays the slices' pins still reach about 17 mV (2.5%) through the M8 and M9 mesh, 1.6 um straps at a 12.5 um pitch.
 
-The fix is a grid change at the top: bumps of both rails out to the die's edges, and a wider or denser M8 and M9 mesh. It needs the top rebuilt from its power-grid stage and was not made in this pass.
+The fix is a grid change at the top: bumps of both rails out to the die's edges, and a wider or denser M8 and M9 mesh.
+
+The new grid
+------------
+
+The grid was changed in two ways (commit 1a84ee5). The bump sites stay the 156 of the staggered 50 um array, but a site now takes VDD or VSS so that the rails alternate along every row and column, and each rail has bumps 18 um from the left and right edges and 28 um from the top and bottom. M8 and M9 have 2.0 um straps, the largest width that the kit's LEF allows, with 1.0 um between them and a VDD/VSS pair every 8 um, so that every 16 um pad covers two straps of its rail. Sign-off's feed points were generated again from it (78 bumps and 468 points a rail).
+
+Each variant below was built on a scratch copy of top-route's final database, with the top's own supply wiring removed and the grid script run on the routed cells, the steps that scripts/regrid_top.tcl now takes, and measured by scripts/top_ir.tcl with the power of sign-off's power run on top-route (642.0 mW, each slice 77.5 mW).
+
+.. list-table:: Own check on top-route with the grid rebuilt
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - bump rails
+     - VDD
+     - VSS
+   * - 1.6 um, 0.8 um apart, 12.5 um pitch (old)
+     - old offset grids
+     - 27.1 mV (3.87%)
+     - 28.1 mV (4.01%)
+   * - same
+     - alternating
+     - 21.5 mV (3.07%)
+     - 20.5 mV (2.93%)
+   * - 2.0 um, 1.0 um apart, 12.5 um pitch
+     - alternating
+     - 16.6 mV (2.37%)
+     - 16.6 mV (2.37%)
+   * - 2.0 um, 10 um pitch
+     - alternating
+     - 10.6 mV (1.51%)
+     - 12.1 mV (1.73%)
+   * - 2.0 um, 8 um pitch
+     - old offset grids
+     - 10.3 mV (1.48%)
+     - 12.7 mV (1.82%)
+   * - 2.0 um, 8 um pitch (new)
+     - alternating
+     - 7.6 mV (1.08%)
+     - 9.5 mV (1.36%)
+   * - 2.0 um, 6 um pitch
+     - alternating
+     - 5.8 mV (0.82%)
+     - 6.5 mV (0.93%)
+
+Both changes are needed: the new rails alone leave 3.07%, and the new mesh with the old rails leaves 1.82% on VSS at the bare south-west corner. With the new grid the worst points lie at the die's edges (VDD at 156.1, 18.2 um on slice 4's south edge, VSS at a filler in the south-east corner), and more than 50 um inside the edges the drop is at most 6.7 mV. With one feed point a bump instead of three on each strap under the pad, the same grid reads 2.24% and 2.17%, so the pad model carries the result.
+
+The kit's deck was run on three windows of 60 to 100 um of the new grid, M6 to M9 (the centre, the north-east corner and a spot at the spine's edge). It found only V6.M7.AUX.2 and V7.M8.AUX.2, which the routed top already has. The old grid's 0.8 um gap breaks M8.S.8 and M9.S.8, which want 1 um beside straps this wide, and the new 1.0 um gap does not. The whole die was not run through the deck in this check, and pads and V9 are not drawn.
 
 Checks on the check
 -------------------
 
-The bad case tests/cases/top_ir_overload.args gives every slice four times its power, and the check fails with 108.2 mV on VDD and 111.4 mV on VSS. The check fails on the real design as well, so no input has been seen to pass it yet. In a scratch run with the slices' power put back on the slice instances, the same setup read 50.6 mV on VDD and 41.8 mV on VSS, within 3% of sign-off's figures; that mode is not kept in the script. The M8 and M9 sheet resistance, which the kit's RC table does not give, is taken from M7 (0.401 ohm per square), as in sign-off's run, and is the assumption that weighs most on the result. The slice's power is taken as even over its area, which it is not.
+The bad case tests/cases/top_ir_overload.args gives every slice four times its power, and the check fails with 108.2 mV on VDD and 111.4 mV on VSS. With the old grid the check failed on the real design as well, so the case did not tell the two apart; with the new grid the real design reads 1.08% and 1.36%. In a scratch run with the slices' power put back on the slice instances, the same setup read 50.6 mV on VDD and 41.8 mV on VSS, within 3% of sign-off's figures; that mode is not kept in the script. The M8 and M9 sheet resistance, which the kit's RC table does not give, is taken from M7 (0.401 ohm per square), as in sign-off's run, and is the assumption that weighs most on the result. The slice's power is taken as even over its area, which it is not.
