@@ -43,4 +43,16 @@ Earlier attempts
 - With an incremental global route around the repairs, setup repair stopped on GRT-0703 (no route segment at a pin position) for guides read back from the database, and tie-fanout repair before the other repairs left the estimator inconsistent (EST-0104). The stage now routes globally from scratch and edits the tree and ties after the repairs.
 - Setup repair without -verbose prints only its first and last pass, and its log is written in blocks. Two runs that showed nothing past their first pass for several minutes were stopped as stalled. They were most likely still working, and the changes made for them (the extracted network taken out of the database, and the repairs run without a decision on the misses first) are kept but were not what made the later run go. This cost about an hour.
 
-With this, `make LEVEL=vbc_top final` stops in the ECO stage. The top's figures in the README remain those of top-route.
+Global route from scratch
+-------------------------
+
+To find which of the ECO's cells tip the north edge over, the same global route (same layers and adjustments, every signal wire removed) was run on top-route's own database with no ECO edit at all (run top-groute-base). It also ended in GRT-0116, after all 50 extra passes, with 636 overflowing edges on M2, M4 and M6 and the same pattern: nets from the spine up to the warp registers in the north edge strip are pushed sideways into the 5 um channels between the north slices, and from there over the slices, where no horizontal layer is open. Stage 13 had routed these cells in place, first before its repair and then incrementally, and needed 15 extra passes to do so. So the overflow is not the ECO's doing: the block routes globally only from the order in which stage 13 built it.
+
+The route step therefore keeps the routed block's guides and sends only the changed nets through the router again:
+
+- The router is started after all edits, since started before the repairs it stopped setup repair with GRT-0703 (run top-eco-2's first attempt).
+- Started after the edits, it takes as changed only a net whose pins lie elsewhere than when it started. The cells of every net whose pins or cells changed are therefore set 3 um aside while the router starts, and put back before it ends (tried on single cells first: a cell moved before the start kept its old guides, one set aside and put back got new ones).
+- Every pin of every net must then lie inside its net's guides. The check passes on top-route as routed and fails on a copy with one buffer moved 20 um (2 nets). On the second attempt of top-eco-2, 11 nets failed it, so nets that fail are routed again with their cells, at most twice, before the stage stops.
+- The repairs and legalization write 15_eco_placed.odb first, so a failure in routing no longer costs the hour of repairs.
+
+In a dry run on top-route (electrical and hold repair, tree and tie edits, no setup repair), 416 nets changed, 706 cells were set aside, and every pin came out inside its guides.
