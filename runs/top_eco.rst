@@ -46,7 +46,7 @@ Earlier attempts
 Global route from scratch
 -------------------------
 
-To find which of the ECO's cells tip the north edge over, the same global route (same layers and adjustments, every signal wire removed) was run on top-route's own database with no ECO edit at all (run top-groute-base). It also ended in GRT-0116, after all 50 extra passes, with 636 overflowing edges on M2, M4 and M6 and the same pattern: nets from the spine up to the warp registers in the north edge strip are pushed sideways into the 5 um channels between the north slices, and from there over the slices, where no horizontal layer is open. Stage 13 had routed these cells in place, first before its repair and then incrementally, and needed 15 extra passes to do so. So the overflow is not the ECO's doing: the block routes globally only from the order in which stage 13 built it.
+To find which of the ECO's cells tip the north edge over, the same global route (same layers and adjustments, every signal wire removed) was run on top-route's own database with no ECO edit at all (run top-groute-base). It also ended in GRT-0116, after all 50 extra passes, with 636 overflowing edges on M2, M4 and M6 and the same pattern: nets from the spine up to the warp registers in the north edge strip are pushed sideways into the 5 um channels between the north slices, and from there over the slices, where no horizontal layer is open. Stage 13 had routed the block before its repair's 330 buffers, with its 2,112 clock nets known, in 15 extra passes, and then routed the repaired nets incrementally. The base run read no constraints, so it found no clock nets, and it routed the repaired netlist in one go. Which of these differences matters was not traced, but the overflow is not the ECO's doing.
 
 The route step therefore keeps the routed block's guides and sends only the changed nets through the router again:
 
