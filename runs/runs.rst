@@ -270,8 +270,30 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 
      - top_eco.rst
+   * - top-groute-base
+     - 0f9a186 (a scratch script), on top-route
+     - top
+     - global route from scratch of top-route with no ECO edit, GRT-0116 after 50 extra passes
+     - 
+     - 
+     - 
+     - 636 (M2, M4, M6)
+     - 
+     - 
+     - top_eco.rst
+   * - top-eco-2
+     - 345cfcd, on top-route; grid rebuilt to 1a84ee5 by scripts/regrid_top.tcl
+     - top
+     - GDS (ECO repairs, incremental global route, detailed route, final)
+     - -124.6 ps (extracted, flow's own)
+     - -72.1 ns
+     - -5.5 ps
+     - 0
+     - 1
+     - 60,316
+     - top_eco.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-route, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

@@ -1,7 +1,7 @@
 Top ECO
 =======
 
-The ECO stage (flow/eco.tcl) was run on the routed top of run top-route to repair its setup, slews, hold and the clock pin of one register, and then route the block again. The repairs worked, but the new global route ended with congestion, so the top stays at top-route in this pass.
+The ECO stage (flow/eco.tcl, then flow/eco_route.tcl) was run on the routed top of run top-route to repair its setup, slews, hold and the clock pin of one register, and then route the block again. In run top-eco-1 the repairs worked but a global route of the whole block from scratch ended with congestion. In run top-eco-2 only the changed nets were routed again, and the block was routed to GDS.
 
 What the stage does
 -------------------
@@ -11,7 +11,7 @@ It extracts the routed database, writes the SPEF, takes the extracted network ou
 - A register hung on an inner clock buffer more than 40 um away takes the nearest leaf buffer, or a clock buffer of its own beside it. On top-route this found one register, warp_flit[867], 132 um from its buffer (175 ps clock slew at TT in signoff-top-1), which got clkbuf_eco_0.
 - repair_tie_fanout gives each load of a tie cell a tie of its own. The TAP registers' 53 unused set and reset pins shared one (2.1 ns slew), and 52 TIEHI and 12 TIELO cells were added.
 
-New and resized cells are legalized with every other cell locked, every signal wire is removed, and the block is routed globally and in detail.
+New and resized cells are legalized with every other cell locked, and the result is written as 15_eco_placed.odb. The route step then routes the changed nets globally (see below), removes every signal wire and routes the block in detail.
 
 Run top-eco-1
 -------------
@@ -56,3 +56,26 @@ The route step therefore keeps the routed block's guides and sends only the chan
 - The repairs and legalization write 15_eco_placed.odb first, so a failure in routing no longer costs the hour of repairs.
 
 In a dry run on top-route (electrical and hold repair, tree and tie edits, no setup repair), 416 nets changed, 706 cells were set aside, and every pin came out inside its guides.
+
+Run top-eco-2
+-------------
+
+The same repairs on top-route as in top-eco-1 (commit 345cfcd), with the incremental route step. After it the top's grid was rebuilt to the M8/M9 mesh of commit 1a84ee5 by scripts/regrid_top.tcl (runs/top_ir.rst), which leaves signals and the grid below M8 as they were, and the final stage and the GDS were run on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - repairs and legalization
+     - as in top-eco-1: 167 buffers for 235 slew misses, setup −238.6 to −92.7 ps by the resizer's estimate, 8 hold buffers, warp_flit[867] buffered, 64 tie cells; 1,273 cells new or resized, largest move 64 um
+   * - incremental global route
+     - 729 changed nets, 2,477 cells set aside; 11 nets left with a pin one gcell outside their guides, unchanged by two more rounds
+   * - detailed route
+     - 16 passes, 1 violation (an M6 short between gen_slice[2].u_slice and net29537 at 333.6, 216.1 um); the 11 nets routed with no warning
+   * - extracted, flow's own timing (func)
+     - setup −124.6 ps at SS, TNS −72.1 ns; hold −5.5 ps; shift hold +0.3 ps; 83 slew or capacitance misses
+
+The detailed route spent most of its time in the spine's centre (x 320 to 340 um, y 160 to 180 um), where the crossbar's output multiplexers and the buffers that repair added to them sit: one pass there took 19 minutes, and at pass 10 it held 48 of the 52 violations left. The repair step took 20 minutes at 10 threads and the route step 1 h 45 min at 14 threads.
+
+Setup came out 32 ps worse than the resizer's estimate, and its worst paths are still the crossbar's outputs to the warp registers at the north edge.
