@@ -292,6 +292,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 1
      - 60,316
      - top_eco.rst
+   * - signoff-top-2
+     - c74be70, on top-eco-2 with slice-route-3
+     - top
+     - whole sign-off run, SIGNOFF OPEN (size, routing, ir, slack, clocks, electrical, levels; all pending)
+     - -124.6 ps (internal), -118.9 ps (output)
+     - -67.5 ns
+     - -5.5 ps
+     - 
+     - deck passes, router 1
+     - 42,441 without buffers
+     - signoff_runs.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 

@@ -21,15 +21,16 @@ vbc_top,bench_tile_cycles,256
 vbc_top,bench_tile_latency_cycles,11
 vbc_top,bench_traffic_end_ns,3605
 vbc_top,bench_traffic_start_ns,1416
-vbc_top,cell_area_um2,10560.7
+vbc_top,cell_area_um2,10602
 vbc_top,core_area_um2,216084
 vbc_top,die_area_um2,218220
-vbc_top,excepted_endpoints,1314
-vbc_top,exceptions,25
-vbc_top,hold_slack_ns,-0.532884
-vbc_top,max_delays_ns,0.943
+vbc_top,excepted_endpoints,1626
+vbc_top,exceptions,29
+vbc_top,hold_slack_ns,-0.005518
+vbc_top,max_delays_ns,13.443
 vbc_top,period_ns,0.943
-vbc_top,setup_slack_ns,-0.362426
+vbc_top,power_mw,642.412
+vbc_top,setup_slack_ns,-0.124579
 vbc_top,synth_cells,46433
-vbc_top,timed_endpoints,96993
-vbc_top,wire_length_um,1.36955e+06
+vbc_top,timed_endpoints,96995
+vbc_top,wire_length_um,1.35923e+06

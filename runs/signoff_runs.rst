@@ -161,3 +161,26 @@ top-timing-4: the constraints after the shift bounds
 ----------------------------------------------------
 
 ``signoff run --only constrained,exceptions,sdc`` on the layout of top-route with the constraints of commit bbf0982, at 6 cores, 59 minutes. constrained passes every item (26 of 27; the 27th says that nothing fails under the pending row, which has been removed since), and exceptions and sdc pass. The run's verdict line reads SIGNOFF FAIL for that stale pending row alone.
+
+signoff-top-2: the top of top-eco-2
+-----------------------------------
+
+The second whole run of the top, on the database of run top-eco-2 (top-route after the ECO stage, with the new grid) and the views and GDS of slice-route-3, at commit c74be70, with ``--record``. Run at 14 cores, 51 minutes, nearly all of it in drc (3,053 s, 456 of the die's 2,278 windows, beside the other checks); verdict SIGNOFF OPEN, with 22 checks passing and every failing item under a pending row.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -124.6 ps, u_xbar.gen_input[1].u_input.field[3] to warp_flit[1020], 1,401 of 30,809
+                      endpoints, 67.45 ns in all; output_setup/func/SS -118.9 ps at warp_tag[85]; hold/func/FF -5.5 ps at
+                      warp_flit[867]/SI, 3 endpoints; bist and shift alike
+   OPEN  electrical   slew/func/SS 86 pins over, _73849_/A1 and _42981_/Y 2.132 ns; capacitance/shift _42981_/Y 131.1 fF
+   OPEN  clocks       port_skew/func/SS/core_clk 116.5 ps (at most 47.2), warp_tag[44] at 863.5 ps, mean 747.0 ps
+   OPEN  ir           drop/VSS 4.38%, 30.7 mV at gen_slice[4].u_slice; drop/VDD 4.12%, 28.8 mV at gen_slice[5].u_slice
+   OPEN  routing      rules/Short/M6: 1, gen_slice[2].u_slice and net29537 at (333.7, 216.1)
+   OPEN  size         42,441 cells without buffers and ties (at most 36,000)
+   OPEN  levels       build/signoff/vbc_slice/report.json says OPEN
+   PASS  lock, design, bench, structure, placement, crossings, coverage, equiv, grid, gatesim, parasitics, macros,
+         power, corners, rtl, lvs, mutants, exceptions, constrained, sdc, drc, goals
+
+Against signoff-top-1, the configuration and constraint faults are gone (power, crossings, constrained and gatesim pass), setup inside the top went from −238.6 to −124.6 ps and at the warp outputs from −362.4 to −118.9 ps, hold from −10.6 ps at SS to −5.5 ps at FF, the slew misses from 251 to 86 pins, and the clock-pin slew at warp_flit[867] passes. lvs passes with the 11 nets whose guides missed a pin (runs/top_eco.rst). Port skew rose from 84.7 to 116.5 ps at the same register, warp_tag[44], and this was not traced.
+
+The ir check still loads each slice at its centre column. With the new grid it reads 4.12% and 4.38%, against 7.44% and 6.02% on top-route, and our own check with the slices' power spread reads 1.08% on VDD on the same database (runs/top_ir.rst).
