@@ -42,9 +42,9 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | scan chain balance | within 5% | slice 0.19%, top 0.25% | scripts/check_chains.tcl on slice-route-3 and top-eco-2 | met |
 | clock-domain crossings | every crossing listed and bounded | slice 4 of 4; top 12 of 12 listed, and every crossing bounded in every mode (constrained passes) | signoff-slice-3, signoff-top-2 | met |
 | flat timing across the hierarchy | closed | func and bist setup −242.5 ps at SS (pix_data[500] into slice 3), −3.8 ps at FF; hold +10.9 ps at SS, −5.5 ps at FF; shift setup −316.7 ps at FF on the BIST-select net, shift hold +1.5 ps at FF | scripts/flat_timing.tcl on top-eco-2 with slice-route-3 | missed |
-| BIST netlist simulation | passes, and locates a stuck bit | scripts/sim/bist_sim.sh passes on the final netlists and reports the stuck bit (slice 5, macro 9, address 200, bits 000020000); the slice's netlists pass bist and bist_faults in gatesim | `make own-checks` on top-route, signoff-slice-2 | met |
-| scan shift simulation | every chain shifts | all 36 chains shift on the final netlists (7,838 cycles); four output lockup latches of the top were resized by repair, which the trace lists | scripts/sim/scan_sim.sh on top-route and slice-route-3 | met |
-| four-state reset simulation | no control output unknown | passes on the final netlists in Icarus (run to 1,661 ns), and rejects the three cases without a reset | scripts/sim/reset_sim.sh on top-route and slice-route-3 | met |
+| BIST netlist simulation | passes, and locates a stuck bit | scripts/sim/bist_sim.sh passes on the final netlists and reports the stuck bit (slice 5, macro 9, address 200, bits 000020000); the slice's netlists pass bist and bist_faults in gatesim | scripts/sim/bist_sim.sh on top-eco-2 and slice-route-3, signoff-slice-2 | met |
+| scan shift simulation | every chain shifts | all 36 chains shift on the final netlists (7,838 cycles); output lockup latches that repair resized are listed by the trace | scripts/sim/scan_sim.sh on top-eco-2 and slice-route-3 | met |
+| four-state reset simulation | no control output unknown | passes on the final netlists in Icarus (run to 1,661 ns), and rejects the three cases without a reset | scripts/sim/reset_sim.sh on top-eco-2 and slice-route-3 | met |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
