@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 24,000 cells; set so that the size check's 1.5 times
-# puts the ceiling at twice the estimate (48,000)
-cells = 32000
+# planned size 34,000 cells, corrected from 24,000 after the first
+# synthesis at 16 bins per tile (33,530 without buffers and ties); set so
+# that the size check's 1.5 times puts the ceiling at twice the estimate
+cells = 45000
 
 [timing]
 
@@ -38,3 +39,9 @@ max = 256
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 11
+
+# outline frozen at RTL freeze: 158.8 x 117.7 um, the slice at 56%
+# utilization as the specification defines it
+[[goal]]
+figure = "die_area_um2"
+max = 18700
