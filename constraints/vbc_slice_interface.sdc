@@ -11,13 +11,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Pixel stream from the top's south-edge ports, unregistered at the top. The
-# top's 425 ps budget grows by its wiring across the south row and the spine,
-# about 200 ps to a north-row slice.
+# Pixel stream from the top's skid buffer, which may sit across the spine
+# from a north slice.
 set pixel_inputs [get_ports {pix_valid pix_data[*]}]
-set_input_delay {*}$outside -max 625 $pixel_inputs
+set_input_delay {*}$outside -max 425 $pixel_inputs
 set_input_delay {*}$outside -min 0 $pixel_inputs
-set_output_delay {*}$outside -max 625 [get_ports pix_ready]
+set_output_delay {*}$outside -max 425 [get_ports pix_ready]
 set_output_delay {*}$outside -min 0 [get_ports pix_ready]
 
 # warp link to the crossbar input buffer

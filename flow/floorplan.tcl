@@ -40,25 +40,14 @@ puts [format "cell area %.1f um2, macro row %.2f um wide" $cell_area $macro_widt
 
 switch $level {
     vbc_slice {
-        # The top is 2:1 when a slice is wider than tall by this much.
-        set width_excess [expr {(2 * $spine_height + 2 * $top_margin - 3 * $slice_channel) / 4}]
-
-        # Back-to-back pairs leave a halo only on their pin sides and
-        # below, because the row is flush with the north edge.
+        # The outline was frozen with the RTL, so a later change of logic
+        # moves the utilization and not the die.
+        lassign $die_size die_width die_height
         set pairs [expr {$macro_count / 2}]
         set macro_blocked [expr {($macro_widths + 2 * $pairs * $macro_halo) * ($macro_height + $macro_halo)}]
-        set core_area [expr {$cell_area / $utilization + $macro_blocked}]
-        set core_height [expr {(-$width_excess + sqrt($width_excess ** 2 + 4 * $core_area)) / 2}]
-        set core_width [expr {max($core_height + $width_excess, $macro_widths + 6 * $min_channel)}]
-        set core_height [expr {$core_area / $core_width}]
-
-        # rows in pairs, width on the placement grid
-        set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-        set core_width [expr {ceil($core_width / 0.216) * 0.216}]
-        set die_width [expr {$core_width + 2 * $core_margin}]
-        set die_height [expr {$core_height + 2 * $core_margin}]
-        puts [format "slice: core %.3f x %.3f um, die %.3f x %.3f um, %d macro pairs" \
-            $core_width $core_height $die_width $die_height $pairs]
+        set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+        puts [format "slice: die %.3f x %.3f um, %d macro pairs, utilization %.3f" \
+            $die_width $die_height $pairs [expr {$cell_area / ($core_area - $macro_blocked)}]]
     }
     vbc_top {
         # Two rows of four slices around the spine, plain channels between
@@ -68,7 +57,7 @@ switch $level {
         set slice_height [ord::dbu_to_microns [$slice getHeight]]
         # A little slack lets each slice sit on the M5 track grid.
         set die_width [expr {ceil((4 * $slice_width + 3 * $slice_channel + 2 * $top_margin + 0.2) / 0.216) * 0.216}]
-        set die_height [expr {ceil((2 * $slice_height + $spine_height + 2 * $top_margin) / 0.54) * 0.54}]
+        set die_height [expr {ceil((2 * $slice_height + $spine_height + 2 * $top_margin + $north_strip_extra) / 0.54) * 0.54}]
         puts [format "top: die %.3f x %.3f um (%.2f:1), slices %.3f x %.3f um" \
             $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height]
     }

@@ -68,7 +68,7 @@ switch $level {
         set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
         set track [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
         set south_y [expr {ceil($top_margin / $track) * $track}]
-        set north_y [expr {floor(($die_height - $top_margin - $slice_height) / $track) * $track}]
+        set north_y [expr {floor(($die_height - $top_margin - $north_strip_extra - $slice_height) / $track) * $track}]
         foreach name $slices index [lsearch -all $slices *] {
             set column [expr {$index % 4}]
             set x [expr {ceil(($top_margin + $column * ($slice_width + $slice_channel)) / $track) * $track}]

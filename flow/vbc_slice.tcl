@@ -32,11 +32,12 @@ set mode_constraints {
     bist constraints/vbc_slice_bist.sdc
 }
 
-# floorplan
+# floorplan: the outline frozen with the RTL, which gave the planned
+# utilization (as the specification defines it) at the first synthesis
+set die_size {158.76 117.72}
 set utilization 0.56
 set core_margin 1.08
 set macro_halo 1.0
-set min_channel 4.0
 
 # placement and the layers its routing estimates use
 set place_density 0.66
@@ -48,11 +49,15 @@ set routing_adjustments {M2-M6 0.25}
 set global_route_layers $signal_layers
 set global_route_closed_layers {}
 
+# registers placed at their pins: none
+set strip_registers {}
+
 # port buffers placed at their pins: none, the ports face the spine
 set edge_buffer_ports {}
 
 # test controls held by case analysis in the functional SDC
 set test_controls {scan_en test_mode bist_select}
+set test_control_nets {}
 
 # endpoints that may stay unconstrained: none
 set unconstrained_allowed {}

@@ -12,9 +12,8 @@ synth = "$level_build/1_synth.v"
 odb = "$level_build/final.odb"
 gds = "$level_build/final.gds"
 
-# port budgets, derived from the top's in the specification: the pixel
-# stream crosses the south row on top wiring without a register, and every
-# other port meets a register in the spine
+# port budgets, derived from the top's in the specification: every slice
+# port meets a register in the spine
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.3]
@@ -22,10 +21,11 @@ output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# the pixel skid may sit across the spine from a north slice
 [[timing.port]]
 name = "pix_*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
