@@ -132,6 +132,29 @@ proc read_constraints {{mode func}} {
     }
 }
 
+# Test controls: the ports in test_controls and the nets in
+# test_control_nets, held at 0 by case analysis in the functional SDC.
+# Repair leaves a constant net alone, so they are released for every repair
+# of slews and hold and held again for setup, which would leave a control
+# such as the BIST select as one small driver across the die.
+proc test_control_pins {} {
+    global test_controls test_control_nets
+    set pins {}
+    foreach port $test_controls { lappend pins [get_ports $port] }
+    foreach net $test_control_nets {
+        lappend pins [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    }
+    return $pins
+}
+
+proc release_test_controls {} {
+    foreach pins [test_control_pins] { unset_case_analysis $pins }
+}
+
+proc hold_test_controls {} {
+    foreach pins [test_control_pins] { set_case_analysis 0 $pins }
+}
+
 # every endpoint constrained, every input and output budgeted
 proc check_constraints {} {
     global unconstrained_allowed

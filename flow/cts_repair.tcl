@@ -25,7 +25,7 @@ set setup_repair [expr {[llength $blocks] == 0}]
 # repaired apart with scan enable high: the repair leaves alone any endpoint
 # that misses setup, and a flop's functional input would otherwise keep its
 # scan input from being repaired.
-foreach port $test_controls { unset_case_analysis [get_ports $port] }
+release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_repair} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 }
@@ -43,7 +43,7 @@ puts "after repair, BIST and shift free"
 report_worst_slack -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
-foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+hold_test_controls
 puts "functional mode"
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -126,7 +126,7 @@ read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
 # The repairs always run, and the misses are reported after routing.
-foreach port $test_controls { unset_case_analysis [get_ports $port] }
+release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 # A dry run leaves out setup repair and detailed routing, to try the edits.
@@ -140,7 +140,7 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 2
 unset_case_analysis [get_ports scan_en]
 set_dont_use $hold_buffers
-foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+hold_test_controls
 
 # The tree and the tie cells are edited last: made before the repairs,
 # these edits left the parasitics or the global route inconsistent for

@@ -21,15 +21,14 @@ proc load_parasitics {} {
 # Misses in functional timing with BIST free, as in repair, and in hold
 # in shift mode as well.
 proc misses {} {
-    global test_controls
-    foreach port $test_controls { unset_case_analysis [get_ports $port] }
+    release_test_controls
     set_case_analysis 0 [get_ports scan_en]
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set_case_analysis 1 [get_ports scan_en]
     set shift_hold [sta::worst_slack_cmd min]
-    foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+    hold_test_controls
     puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew or capacitance misses" \
         [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] [sta::time_sta_ui $shift_hold] $electrical]
     return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]

@@ -43,7 +43,7 @@ report_worst_slack -min -digits 1
 # the ECO on extracted parasitics: a setup repair here took the slice from
 # -83 to -195 ps once the moved cells were legalized and routed again. Only
 # the nets that repair touched are routed again.
-foreach port $test_controls { unset_case_analysis [get_ports $port] }
+release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -77,7 +77,7 @@ report_worst_slack -min -digits 1
 puts "shift"
 set_case_analysis 1 [get_ports scan_en]
 report_worst_slack -min -digits 1
-foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+hold_test_controls
 puts "functional mode"
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # The functional SDC holds the test controls constant, and buffer_ports and
 # repair_design leave constant nets alone. They are freed here so that scan_en
 # gets a port buffer and a buffer tree, then held again for setup repair.
-foreach port $test_controls { unset_case_analysis [get_ports $port] }
+release_test_controls
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # Buffers of the edge buses go to the cell strip beside their pins, so that
@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 
 repair_design -slew_margin 10 -cap_margin 10
-foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+hold_test_controls
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 
