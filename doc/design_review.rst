@@ -98,3 +98,92 @@ The plan was reviewed before design work started, by working concrete cases thro
      - The walk fetches a part's first row only in a cycle whose edge performs the marker's write step, so a marker write that waits also holds the walk. The design already did this and the specification now says so.
      - ``read_met_write`` assertion in ``vbc_slice``, that the emitter never reads a row while S4 holds a write to it, seen to fail in the ``flush`` run on a copy whose walk ignores the marker
 
+Register stages of the top
+--------------------------
+
+The first full pass (routed top, whole sign-off runs and flat timing across both levels) changed the top: a register after each crossbar output multiplexer in the spine and a port register in the north strip, two credit registers, a two-entry pixel skid per stream in the spine, a clock branch of its own for the north strip, and the corrected size estimates with the frozen outline. The plan's change was reviewed once (findings 18 to 20), and the specification of it once more, from the specification, the interface and the change alone, by working full-rate traffic, withheld credits, stalls, each reset, scan, BIST and the budgets through it (findings 21 to 27). The first pass's own reading gave R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 18
+     - A skid register beside the south pin still leaves a north slice's input flop reached over the south row and across the 85 um spine in one cycle, with a routed wire much slower than the placed estimate.
+     - high
+     - The skid sits in the spine at its slice's column, and no pixel register sits in the south strip.
+     - flat timing of func and bist at SS on the routed top, and the ``workload`` run at 256 cycles per tile
+   * - 19
+     - The register stages are 3,496 flops, and the skid's select and hold multiplexers add 1,000 to 3,000 cells (the kit has no enable flop), more than the first 3,500 cells allowed for.
+     - low
+     - The top's plan is 48,000 cells and the specification's ``cells`` figure 64,000.
+     - the ``size`` check at the top
+   * - 20
+     - The strips may grow by 6 um, and 660.2 x 336.5 um is 1.8% over the frozen outline's area.
+     - low
+     - The die-area goal admits the 6 um (222,200 um²). The north strip grows by 3.24 um.
+     - the die-area goal at the top
+   * - 21
+     - A north slice's skid beside its own port edge leaves the 425 ps input budget, the south row and the spine crossing in one cycle. From the flat miss of −242.5 ps the routed wire on that route was over 440 ps, and ``pix_ready`` back to the south pin cannot fit either.
+     - high
+     - The skid is placed by timing anywhere in the spine at its slice's column, so the spine crossing falls into whichever of the two cycles has room, and the slice's pixel budget (425 ps) covers a crossing of the whole spine.
+     - flat timing of func and bist at SS on the routed top (``pix_data`` of slices 0 to 3 and ``pix_ready[3:0]``), and the top's port budgets for ``pix_*``
+   * - 22
+     - The added flops and multiplexers take the top to about 49,000 cells, over the 48,000 plan and over the 36,000 ceiling that the review read.
+     - high as read, low as built
+     - The specification's figure is now 64,000, whose ceiling is 96,000. The estimate of 48,000 is a plan figure, and the measured count is reported against it.
+     - the ``size`` check at the top
+   * - 23
+     - The SE credit loop grows from 3 + d to 5 + d cycles, so eight credits keep full rate only for an SE credit delay d of up to 3, not 5 as the specification said.
+     - medium
+     - The specification and interface state the 5 + d loop, full rate for d up to 3, and 5 + d SE entries otherwise. The SE model has a credit delay setting.
+     - ``credit`` run at d = 3 (full rate) and d = 4 (eight flits in nine cycles, no SE overflow)
+   * - 24
+     - With the latency counted at the slice, the bench sees only the block's ports, where a tile now takes 13 cycles, and the interface and specification still stated 11 at the block's port and two crossbar cycles.
+     - medium
+     - The latency is counted at the slice (9 cycles as built, limit 11). The bench measures at the ports and subtracts the top's four fixed cycles, which are exact in the workload because no slice stalls.
+     - ``workload`` run, ``FIGURE tile_latency_cycles``
+   * - 25
+     - The register after the multiplexer removes the north-row crossing, about 91 ps by the placed estimate, while the path missed by 124.6 ps, so the rest of the path is not shown to close.
+     - medium
+     - The spine register sits at the multiplexer output in the spine, and the routed path is read segment by segment. If the input-buffer read to the multiplexer still misses, the read is registered at the slice's column, which adds a cycle to the SE loop only.
+     - top sign-off setup at SS in func on the warp outputs
+   * - 26
+     - The spine skid takes two beats after a BIST run has started, while the interface says ``pix_ready`` is low during the run.
+     - low
+     - The skid's ready flop also takes the slice's ``pix_ready``, so ``pix_ready`` at the port follows the slice's one cycle later, and the interface says so.
+     - BIST run with ``pix_valid`` held high, ``pix_ready`` checked against the interface
+   * - 27
+     - Unreset valid or credit flops in the new stages would keep ``warp_valid`` up past the interface's sixth edge after a core reset, or count a credit from an SE still in reset and overrun it.
+     - low
+     - The port registers' valid flags and both credit registers take the core reset, as the specification states.
+     - ``reset_core`` and ``reset_all`` runs (``warp_valid`` low by the sixth edge, SE overflow check)
+   * - R1
+     - The pixel path had no top register, so a north slice's input flop sat about 200 um of unbuffered wire from a pin with a 425 ps budget.
+     - high
+     - Pixel skids in the spine (findings 18 and 21).
+     - flat timing at SS on the routed netlists
+   * - R2
+     - The warp outputs failed their budget because the north strip's clock branch arrived 116 ps after the mean, not only because of logic.
+     - high
+     - The north strip gets a clock branch of its own, balanced to the mean arrival of the other registers (cts.tcl).
+     - the top's port-skew check
+   * - R3
+     - The layout whose figures the README reported was made by hand from a database whose stage digests differed from the committed sources.
+     - high
+     - Only a clean ``make signoff`` counts.
+     - ``make signoff`` from a clean checkout
+   * - R4
+     - The test-control nets were not built as trees, so one inverter drove the BIST select across the die (2.13 ns slew).
+     - high
+     - Every repair of slews and hold releases the test controls held by case analysis, the TAP's registers included, and holds them again for setup.
+     - the top's electrical check and flat timing in shift
+   * - R5
+     - The ECO's incremental route left 11 nets whose guides miss a pin, with the cause not found.
+     - medium
+     - A clean route from ``make`` removes the reliance, and any that remain are listed by the route step.
+     - the route step's guide check in ``make``

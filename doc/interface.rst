@@ -91,7 +91,7 @@ Pixel input (south edge)
 
 A beat moves when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``core_clk``. A pixel is a 32-bit ID, with the draw ID in bits 31 to 24 and the primitive ID in bits 23 to 0. Every pixel of a tile is classified. A tile is 32 by 32 pixels sent as 256 consecutive beats in raster order, so lane ``l`` of beat ``b`` is the pixel at in-tile offset ``4*b + l`` (row ``offset / 32``, column ``offset % 32``). The first beat accepted after reset starts a tile, and beats are counted modulo 256 from there. ``pix_valid`` may drop between beats.
 
-``pix_ready`` is low during reset, during a BIST run, for up to two cycles for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full.
+``pix_ready`` is low during reset, during a BIST run, for up to two cycles for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full. Each stream passes a two-entry skid buffer in the top before its slice, so ``pix_ready`` at the port falls one cycle after the slice stops taking beats, and one more beat can be accepted in that cycle. It rises one cycle after the slice takes beats again.
 
 Warp output (north edge)
 ------------------------
@@ -120,7 +120,7 @@ Warp output (north edge)
      - 1 per SE
      - the SE freed one flit entry
 
-The warp link is credit based, with no ready. After reset the block holds 8 credits for each SE (the SE's input buffer depth), uses one for each flit it sends and gets one back for each cycle in which ``warp_credit`` is high. ``warp_credit`` is ignored during the core reset. An SE that returns more credits than it was given breaks the protocol and the outcome is undefined.
+The warp link is credit based, with no ready. After reset the block holds 8 credits for each SE (the SE's input buffer depth), uses one for each flit it sends and gets one back for each cycle in which ``warp_credit`` is high. ``warp_credit`` is registered at the north edge and again in the spine, so a credit sampled at edge e can pay for a flit sent in the cycle after edge e + 1, and that flit is on ``warp_valid`` from edge e + 3, and taken by the SE at edge e + 4. An SE that raises ``warp_credit`` ``d`` edges after it takes a flit therefore sees a loop of 5 + ``d`` cycles, and 8 entries give one flit per cycle for ``d`` up to 3. An SE with a longer credit delay needs 5 + ``d`` entries for full rate. ``warp_credit`` is ignored during the core reset. An SE that returns more credits than it was given breaks the protocol and the outcome is undefined.
 
 Flit layout:
 
@@ -192,12 +192,12 @@ Each slice holds the table in four copies, one per lane. Writes go to all copies
 
 The table contents after power-up are undefined, and a BIST run leaves every entry at zero. Software writes the whole table before the first frame and again after a BIST run.
 
-A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight. During a BIST run the broadcast unit holds one write and applies it after the run, so a second table write waits in its data phase until the run has ended (about 2,600 core cycles).
+A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight. During a BIST run with ``bist_select`` low, the broadcast unit holds one write and applies it after the run, so a second table write waits in its data phase until the run has ended (about 2,600 core cycles).
 
 Throughput and latency
 ----------------------
 
-A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. After a tile with padded rows (more than 256 rows) or a flush, the list ring is brought back into step within two tiles, and from the third tile without padding or flush on, each such tile takes 256 cycles again. The latency of a tile is counted from the rising edge at which its last beat is accepted to the first cycle in which its first flit is valid on ``warp_valid`` at the block's port. With no contention it is at most 11 cycles, nine inside the slice and two in the crossbar, when none of the tile's last six groups has a bank conflict or flushes, no draw-table write is applied meanwhile, and the emitter has released the previous part. Otherwise each conflicting group's extra write steps (up to three each) and each applied write (up to two) add to the count, and a stall in the last groups can also let the slice take the last beat up to two cycles earlier.
+A slice takes one beat every cycle and sends one flit every cycle when no bank conflict, partial flit or output contention slows it, so a tile takes 256 cycles in steady state. After a tile with padded rows (more than 256 rows) or a flush, the list ring is brought back into step within two tiles, and from the third tile without padding or flush on, each such tile takes 256 cycles again. The latency of a tile is counted at the slice, from the rising edge at which the slice accepts its last beat to the first cycle in which its first flit is valid at the slice's warp port. At the block's ports the top adds four cycles without contention: one in the pixel skid buffer ahead of the slice, and three in the crossbar (input buffer, spine register, port register). With no contention the slice's latency is at most 11 cycles (nine as built, and 13 from the block's pixel handshake to its ``warp_valid``), when none of the tile's last six groups has a bank conflict or flushes, no draw-table write is applied meanwhile, and the emitter has released the previous part. Otherwise each conflicting group's extra write steps (up to three each) and each applied write (up to two) add to the count, and a stall in the last groups can also let the slice take the last beat up to two cycles earlier.
 
 AHB-Lite registers (west edge)
 ------------------------------
@@ -315,7 +315,13 @@ A core access ends with a two-cycle ERROR and sets ``STATUS.abort`` when the cor
 
 STATUS bits 2 to 6 are synchronized from the core domain and trail it by up to three ``hclk`` cycles.
 
-A write to ``DRAW_TABLE`` completes when the broadcast unit has taken it. One write can be held and one in flight, so a third write waits. A write cut off by a core reset may reach some slices and not others, so software rewrites the entry after a core reset. A write made while the TAP holds ``bist_select`` set is lost. ``STATUS`` bit 6 then stays high until every slice has applied it. A pixel accepted after bit 6 reads zero again sees the new entry. A pixel accepted while the write is pending may see the old entry or the new one, lane by lane, and the order is free.
+A write to ``DRAW_TABLE`` completes when the broadcast unit has taken it. One write can be held and one in flight, so a third write waits. ``STATUS`` bit 6 then stays high until every slice has applied the write. A pixel accepted after bit 6 reads zero again sees the new entry. A pixel accepted while the write is pending may see the old entry or the new one, lane by lane, and the order is free. A write cut off by a core reset may reach some slices and not others, so software rewrites the entry after a core reset.
+
+While the TAP holds ``bist_select`` high, the memory wrappers are on their BIST path and cannot take a table write, so a ``DRAW_TABLE`` write is refused. Its data phase ends with the two-cycle ERROR response after the usual wait for the core domain, no entry changes, ``STATUS`` bit 6 stays low, and ``STATUS.abort`` is set as for any core access that ends with ERROR. We answer with ERROR because that is what a driver expects from a write the block did not carry out, and it reaches software with the write itself.
+
+The core domain sees ``bist_select`` through a two-flop synchronizer and checks it when the write is about to be handed to the broadcast unit. A write whose address phase is sampled one ``core_clk`` cycle or more after the falling edge of ``tck`` at which ``bist_select`` rises is refused, provided ``bist_select`` stays high until the write ends. This holds during a BIST run as well, and such a write is not held for the end of the run. Once ``bist_select`` has fallen again (through SCAN_CFG or ``trst_n``), a write whose address phase is sampled one ``core_clk`` cycle or more later is taken as usual.
+
+The memory wrappers switch as soon as ``bist_select`` rises, without the synchronizer. A write that was handed over before the core domain saw ``bist_select`` therefore ends with OKAY, and each slice applies it if ``bist_select`` is still low when the slice does so and drops it otherwise, with nothing to report the loss. This can only happen to a write whose OKAY data phase ends after the rise or less than nine core cycles before it, or to a write that a BIST run is holding when ``bist_select`` rises. The tester should therefore raise ``bist_select`` only while no draw-table write is in progress and ``STATUS`` bit 6 is low.
 
 Tile distribution
 -----------------
@@ -352,7 +358,7 @@ Each slice has its own March C- engine, which tests all twelve of its macros at 
      - any
      - read 0
 
-For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. A start from the TAP or from ``BIST_CTRL`` clears every record. A start that arrives while a run is busy is ignored, so a TAP start and an AHB start that meet give one run. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
+For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. With ``bist_select`` high the write is refused instead (see AHB-Lite registers). A start from the TAP or from ``BIST_CTRL`` clears every record. A start that arrives while a run is busy is ignored, so a TAP start and an AHB start that meet give one run. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
 
 Test access (west edge)
 -----------------------
@@ -403,6 +409,6 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b00
      - BIST_RESULT
      - 49 bits captured: 0 busy, 1 done, 2 any macro failed, 3 fail, 6:4 element, 14:7 address, 48:15 failing bits, of the macro selected by BIST_SEL
 
-``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change. Note that the update registers load on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle later than IEEE 1149.1 describes, which is not visible at ``tap_tdo``.
+``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The update registers load on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires. They are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load, so ``test_mode`` and ``bist_select`` change, and a BIST start request leaves for the core, on the falling edge of ``tck`` in Update-DR. The instruction returns to IDCODE on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change.
 
 In functional use and during BIST ``scan_en`` is held low, ``scan_in`` is not read and ``scan_out`` carries no meaning, so nothing may read it then. Their timing is therefore specified for scan shift only, and the functional and BIST constraints declare paths to ``scan_out`` false at both levels and paths from ``scan_in`` false at the top.

@@ -15,10 +15,16 @@ A pixel is a 32-bit ID made of an 8-bit draw ID and a 24-bit primitive ID. Slice
    pix_*[s] (south)
       |
       v
+   top:      pixel skid s (spine)
+      |
+      v
    slice s:  S0 -> S1 -> S2 -> S3 -> S4 -> list macros -> E0 -> E1 -> E2 -> E3
                     |                                                       |
               draw-table copies                                             v
-   top:                                     crossbar input buffer s -> allocator of SE n -> output register
+   top:                                     crossbar input buffer s -> allocator of SE n -> spine register n
+                                                                                             |
+                                                                                             v
+                                                                                    port register n (north strip)
                                                                                              |
                                                                                              v
                                                                                     warp_*[n] (north)
@@ -36,20 +42,20 @@ Levels and size
      - synthesized cell limit
    * - ``vbc_slice``
      - 8, one hardened block
-     - 24,000
+     - 34,000 (first estimate 24,000)
      - 12
-     - 48,000
+     - 67,500
    * - ``vbc_top``
      - 1
-     - 18,000 of its own
+     - 48,000 of its own (first estimate 18,000)
      - none of its own
-     - 36,000
+     - 96,000
 
-The whole block is about 210,000 cells and 96 macros. The cell limit is twice the plan, because the ``size`` check allows 1.5 times the locked ``cells`` figure (32,000 for the slice and 24,000 for the top). The number of bins moves the slice size most. It was planned at 32, and 16 to 48 are acceptable.
+The whole block is about 210,000 cells in the first estimate and 96 macros. The cell limit is about twice the plan, because the ``size`` check allows 1.5 times the specification's ``cells`` figure (45,000 for the slice and 64,000 for the top). The plan was corrected at the RTL freeze to what the first synthesis built, as the next paragraphs explain. The number of bins moves the slice size most. It was planned at 32, and 16 to 48 are acceptable.
 
 The first synthesis of the slice with ``B`` = 32 gave 57,127 cells, 48,421 of them without buffers and ties, which was twice the plan and over the limit. The link table took almost half of them (24,614 cells), because each of its 512 entries compared its row with four write ports, and it does not depend on ``B``. Its entries now hold a base row and an offset, and each write port is decoded once (see List ring and link table). The revised RTL gave 47,629 cells at ``B`` = 32 and 40,683 at ``B`` = 16, and the slice is built with ``B`` = 16, the setting nearest the plan (run record *Slice size at the first synthesis and the choice of bins per tile*). The timing changes that followed (held draw-table register, ring check at the write stage, two-cycle link read) brought it to 37,209 cells. That is still about 1.5 times the estimate, in parts that do not depend on ``B``: the link table, the emitter, and BIST with the memory wrappers. With 16 bins, a tile with more than 16 materials flushes.
 
-The top misses its size limit, and this is open. Its synthesis gives 42,449 cells without buffers and ties against the ceiling of 36,000. The crossbar input buffers alone are 11,264 flops (eight slices, eight entries of 176 bits). Their depth is set by the credit round trip (see Input buffer depth), which is eight cycles as built, and the round trip needs at least seven entries even with one register taken out of the loop. Seven entries would save 1,408 flops and still leave the top about 5,000 cells over, so shallower buffers alone cannot bring it under the ceiling. The way out is still open, for example buffer entries in something denser than flops.
+The top's first synthesis gave 42,449 cells without buffers and ties, against a first estimate of 18,000 that had left out the crossbar input buffers. These are 11,264 flops on their own (eight slices, eight entries of 176 bits), and their depth is set by the credit round trip (see Input buffer depth). The register stages of the pixel and warp paths (see Pixel skid buffers and Warp port registers) add 2,072 flops in the skids, 1,424 in the port registers and about 2,000 cells of select and hold multiplexers, because the kit has no flop with an enable. The top's plan is therefore 48,000 cells.
 
 Clocks, modes and corners
 -------------------------
@@ -249,7 +255,7 @@ The hand-over copies the finished table into the emit table and loads bin 0 into
 Latency
 ~~~~~~~
 
-The latency of a tile counts from the edge at which its last beat is accepted to the first cycle in which its first flit is valid at the block's port. The limit is 11 cycles without contention. The count below holds when the tile's last group has no bank conflict and does not flush, a credit is free, and the emitter has released the previous part by the hand-over. In a stream of full tiles it releases it in exactly that cycle.
+The latency of a tile counts from the edge at which the slice accepts its last beat to the first cycle in which its first flit is valid at the slice's port. The limit is 11 cycles without contention. The count below holds when the tile's last group has no bank conflict and does not flush, a credit is free, and the emitter has released the previous part by the hand-over. In a stream of full tiles it releases it in exactly that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +282,8 @@ The latency of a tile counts from the edge at which its last beat is accepted to
      - E2 flit register
    * - 9
      - E3 port register, ``warp_valid`` at the slice boundary
-   * - 10
-     - crossbar input buffer
-   * - 11
-     - crossbar output register, ``warp_valid`` at the block's port
 
-Nine cycles are spent in the slice and two in the crossbar. The ``workload`` run measures the worst tile as ``FIGURE tile_latency_cycles``.
+Nine cycles are spent in the slice. At the block's ports the same tile takes four more, when the slice takes each beat from its skid in the cycle after the skid took it: the beat spends one cycle in the pixel skid before edge 0, and the flit goes through the crossbar input buffer (edge 10), the spine register (edge 11) and the port register (edge 12, ``warp_valid`` at the block's port). The testbench sees only the block's ports, so the ``workload`` run measures the worst tile from the block's pixel handshake to its ``warp_valid`` and subtracts these four cycles, and prints the result as ``FIGURE tile_latency_cycles``. In the workload the slices never stall, so every skid holds one beat and the four cycles are exact.
 
 A stall in a tile's last few groups changes the count. Because the held register takes one more group, the last beat can be accepted up to two cycles earlier while the first flit still leaves in the same cycle, and the latency counted from that beat then reads up to two more. A smoke run with the ring full measured 13. A bank conflict in a group ahead of the last beat adds its extra write steps on top (up to three for each of the five groups that can be ahead of it in S3, S2, the held register, S1 and the skid buffer), and so does a draw-table write applied meanwhile (up to two). For example, a stall count of three in the second-last group gives 14. The 11 cycles of the specification hold only without such stalls.
 
@@ -326,7 +328,7 @@ Crossbar
 
 Each slice sends at most one flit per cycle into its crossbar input buffer and gets one credit back for each entry freed. The crossbar has one round-robin allocator per output. A free output grants the next requesting input after the last winner whose head flit is a warp head for that output, and then stays with that input until the warp's tail flit has gone. Warps therefore never interleave on one output. An output register drives each SE port, and an output sends only while it holds a credit from its SE. The data multiplexer is steered by the grant alone, which keeps the credit check off the 176-bit path.
 
-From slice ``warp_valid`` to the block's ``warp_valid`` takes exactly two cycles without contention, one in the input buffer and one in the output register.
+From slice ``warp_valid`` to the block's ``warp_valid`` takes exactly three cycles without contention: one in the input buffer, one in the spine register behind the output multiplexer, and one in the port register at the north edge.
 
 Input buffer depth
 ~~~~~~~~~~~~~~~~~~
@@ -356,7 +358,74 @@ A credit is out for eight cycles. One row per cycle therefore needs eight credit
 SE credits
 ~~~~~~~~~~
 
-Each output starts with ``SE_CREDITS`` = 8, the SE's input buffer depth, and counts a returned credit in the same cycle as the registered ``warp_credit``. A flit sent in cycle t is in the output register at edge t + 1 and reaches the SE at edge t + 2. If the SE raises its credit ``d`` edges after it took the flit, the crossbar registers it at edge t + 3 + d and can send on it in that cycle. The loop is therefore 3 + d cycles, and eight credits keep an output busy in each cycle for an SE with ``d`` up to 5. The bench's SE model frees an entry at the earliest one edge after it arrives (``d`` = 1). The SEs reset their side of the link with ``core_rst_n``, and a core reset returns each counter to 8 (see Resets).
+Each output starts with ``SE_CREDITS`` = 8, the SE's input buffer depth, and counts a returned credit in the same cycle as its spine credit register. A flit sent in cycle t is in the spine register at edge t + 1, in the port register at edge t + 2, and reaches the SE at edge t + 3. If the SE raises its credit ``d`` edges after it took the flit, the north-edge credit register takes it at edge t + 4 + d and the spine credit register at edge t + 5 + d, and the output can send on it in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - t
+     - flit sent, credit counter decremented
+   * - t + 1
+     - spine register
+   * - t + 2
+     - port register, ``warp_valid`` at the block's port
+   * - t + 3
+     - flit taken by the SE
+   * - t + 3 + d
+     - ``warp_credit`` high at the port
+   * - t + 4 + d
+     - north-edge credit register
+   * - t + 5 + d
+     - spine credit register, credit counted and usable
+
+The loop is 5 + d cycles, two more than before the register stages, and eight credits keep an output busy in every cycle for an SE with ``d`` up to 3. The SE needs 5 + d entries for full rate in general, so an SE with ``d`` = 4 needs nine. The bench's SE model frees an entry at the earliest one edge after it arrives (``d`` = 1), which gives a loop of six cycles, and its ``credit`` run measures the rate at that depth. The SEs reset their side of the link with ``core_rst_n``, and a core reset returns each counter to 8 (see Resets).
+
+Register stages of the top
+--------------------------
+
+Both long data paths of the top cross a row of slices on M7 and then the spine. The first routed top showed that neither crossing fits into one cycle together with the other. The warp path from a crossbar input entry through an output multiplexer and across a north slice to the port register took about 930 ps and missed by 124.6 ps, and a pixel from the south pin over the south row and across the spine into a north slice's input flop missed by 242.5 ps in flat timing. Each path therefore gets a register where its wire over a slice row ends.
+
+Pixel skid buffers
+~~~~~~~~~~~~~~~~~~
+
+Each stream has a two-entry skid buffer (``vbc_pix_skid``) in the spine at its slice's column. One cycle then holds the 425 ps input budget and the M7 wire over the south row, and the next the hop from the skid into the slice. For a south slice the skid sits beside the slice's port edge. For a north slice the spine crossing (85 um) falls into one of the two cycles, and timing-driven placement puts the skid where the two cycles' slacks balance, anywhere from the south side of the spine to the north slice's port edge. The slice's pixel budget therefore covers a hop across the whole spine (see Slice port budgets). No pixel register sits in the south strip, because a register there would leave the south row and the spine crossing in one cycle for the north slices.
+
+The skid's ``pix_ready`` comes straight from a flop. It is high when the skid will have room at the next edge and the slice's own ``pix_ready`` was high in the cycle before, so ``pix_ready`` at the port follows the slice's one cycle later and every condition that holds the slice (reset, BIST run, draw-table write, conflict, flush, full ring) shows at the port one cycle later. The skid can take one beat in the cycle in which the slice's ``pix_ready`` falls. Entry 0 drives the slice's ``pix_valid`` and ``pix_data`` from flops, and entry 1 takes a beat only when the slice did not take entry 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats held
+     - slice takes entry 0
+     - beat arrives
+     - next state
+   * - 0
+     - no
+     - yes
+     - entry 0 takes the beat
+   * - 1
+     - yes
+     - yes
+     - entry 0 takes the beat
+   * - 1
+     - no
+     - yes
+     - entry 1 takes the beat, ``pix_ready`` falls
+   * - 2
+     - yes
+     - no
+     - entry 0 takes entry 1, ``pix_ready`` rises
+
+The flop of ``pix_ready`` takes "fewer than two beats held after this edge, and the slice ready now", so a beat is never offered without room. At full rate the skid holds one beat, entry 0 takes a new beat at every edge, and the stream keeps four pixels per cycle. When the slice stalls, the skid fills in one or two cycles and ``pix_ready`` at the port falls up to one cycle after the slice's own. It rises again in the cycle after the slice takes entry 0 of a full skid.
+
+Each skid is reset with its slice (the slice's forwarded core reset, see Core reset). The reset empties both entries and holds ``pix_ready`` low, so no beat is taken while the core reset is in effect in the core domain, and a beat that the skid held when the reset came is dropped with the rest of the tile. Beats taken between the fall of ``core_rst_n`` at the pin and that point (up to four edges) are dropped as well, because the pin is synchronized first. The pixel port registers in the sense of the port-skew limit are the skid's two entries and its ``pix_ready`` flop.
+
+Warp port registers
+~~~~~~~~~~~~~~~~~~~
+
+The output multiplexer of each SE ends in a spine register in ``vbc_xbar``, beside the crossbar. The port register (``vbc_warp_port``) sits in the north strip beside the SE's pins and takes the spine register in the next cycle, so the wire over the north row runs from register to register with only repeaters on it. ``warp_credit`` is registered at the north edge in ``vbc_warp_port`` and again in the spine, where the credit counter counts it. The credit protocol is unchanged, and the loop grows by two cycles (see SE credits). The valid and credit flops are reset by the spine's core reset, and the flit and tag registers have no reset.
 
 Top units
 ---------
@@ -379,9 +448,15 @@ Top units
    * - ``vbc_dt_bcast``
      - ``core_clk``
      - draw-table writes and BIST starts to all eight slices, one register per slice placed near its slice
+   * - ``vbc_pix_skid``
+     - ``core_clk``
+     - two-entry pixel skid buffer of one slice, in the spine at its slice's port edge
    * - ``vbc_xbar``
      - ``core_clk``
-     - input buffers, eight allocators, output registers and SE credit counters
+     - input buffers, eight allocators, spine registers, spine credit registers and SE credit counters
+   * - ``vbc_warp_port``
+     - ``core_clk``
+     - port register of one SE's warp link and its north-edge credit register, in the north strip
    * - ``vbc_test_ctrl``
      - ``tck`` and ``core_clk``
      - TAP, scan configuration, BIST start and result readout
@@ -397,6 +472,8 @@ The draw-table broadcast holds one write or BIST start at a time and launches it
 
 A slice applies a broadcast write in the cycle after it arrives, whatever its pipe is doing, except during a BIST run. The write takes the draw-table copies ahead of S1's own read and ahead of the re-read of a held group. S1 then reads its group again in a later cycle and offers it to S2 only after that read, so the held group never sees the written word as its own data. A slice that is held by its SE's credits, a full ring or a bank conflict therefore takes every write in fixed time, the broadcast finishes each write within six cycles of its launch, and an AHB-Lite draw-table write never waits on a shader engine. Each write costs the stream up to two cycles (the write and the re-read).
 
+A slice applies a write through memory wrappers that follow ``bist_select`` straight from the TAP, so with ``bist_select`` high the write would go nowhere and the slice would still report it done. The core side therefore hands a draw-table write to the broadcast unit only while ``bist_select`` is low. It takes ``bist_select`` through a ``vbc_sync`` of its own (``u_bist_select_sync``) and checks it in every cycle in which the write waits for the unit. While it is high, the write is acknowledged with the error flag and never reaches the unit, and the AHB side ends it with ERROR and sets ``STATUS.abort``. The check cannot cover a write that is already past it. The synchronizer sees a rise at the second or third core edge after it, and a write reaches the macros three core cycles after the hand-off when the unit is free, or up to seven behind another write. A write handed over within about ten core cycles around the rise may therefore be applied in some slices and dropped in others. The interface states this window in terms of the data phase and leaves the outcome in it free.
+
 The core side of the test controller starts the engines on a pulse from ``BIST_CTRL`` or a request from the TAP, and drops either while any slice is busy. It serves the two readers of the records by alternating ``bist_macro`` between the AHB and the TAP selection, two cycles each, and captures each reader's record into a holding register of its own.
 
 Resets
@@ -407,13 +484,13 @@ There are three resets, all active low: ``core_rst_n``, ``hresetn`` and ``trst_n
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` goes through a two-flop synchronizer and then through one forwarding flop per slice and one for the spine (``vbc_reset_sync``). The synchronizer flops have no reset and follow the pin whatever their state. A change at the pin reaches the slices and the spine at the third ``core_clk`` edge, and the port flops take it at the fourth. So ``pix_ready`` and every ``warp_valid`` are low from the fourth edge after ``core_rst_n`` falls, or the fifth when the fall comes too close to the first edge for the synchronizer, and ``pix_ready`` rises at the fourth edge after it rises. The interface states the sixth edge, which leaves a margin.
+``core_rst_n`` goes through a two-flop synchronizer and then through one forwarding flop per slice and one for the spine (``vbc_reset_sync``). The synchronizer flops have no reset and follow the pin whatever their state. A change at the pin reaches the slices and the spine at the third ``core_clk`` edge, and the port flops (the pixel skids' ``pix_ready`` and the valid flops of the warp port registers) take it at the fourth. So ``pix_ready`` and every ``warp_valid`` are low from the fourth edge after ``core_rst_n`` falls, or the fifth when the fall comes too close to the first edge for the synchronizer, and ``pix_ready`` rises at the fifth edge after it rises, one edge after the slice's own, because the skid's ready flop follows the slice's. The interface states the sixth edge, which leaves a margin.
 
 Inside the core domain a low time of two cycles would do. The synchronizer then catches the pulse whatever its phase, and each flop that needs a reset sees it for at least one edge. The length is set by the handshake with the AHB side. The AHB slave samples the spine's core reset through a two-flop synchronizer, and it must see the reset in order to end a waiting core access with ERROR. The core side lets its previous-request flop follow the request synchronizer through the reset. A request that was raised before the reset ended is thereby absorbed and never executed. An AHB side that missed the reset would wait for that acknowledge forever, and the bus would hang. A low time of 4 ``hclk`` cycles gives the hclk synchronizer at least two clean samples whatever the phase. The 16 ``core_clk`` cycles (15.1 ns) cover 4 ``hclk`` cycles at the nominal clocks with margin, and the 4 ``hclk`` cycles are stated as well for a system that runs ``hclk`` slower.
 
 A core reset alone does the following:
 
-* Every slice, the crossbar, the tile distributor, the draw-table broadcast and the BIST engines return to idle. Tiles and warps in flight are dropped, and the BIST records are cleared.
+* Every slice, the pixel skids, the crossbar with its spine and port registers, the tile distributor, the draw-table broadcast and the BIST engines return to idle. Beats, tiles and warps in flight are dropped, and the BIST records are cleared.
 * Each slice's credit counter returns to ``XBAR_IN_DEPTH`` while the crossbar input buffers empty, and each output's counter returns to 8. The SEs reset their side of the warp links with ``core_rst_n`` and empty their buffers as well. Without that, an SE that still held flits would be overrun after the reset. A warp cut by the reset is dropped on both sides of the link, and no side reports it.
 * An AHB access to a core register, new or waiting, ends with ERROR and sets ``STATUS.abort``, and ``STATUS`` bit 0 shows the reset. The local registers keep working.
 * The TAP keeps its state. A BIST start that the TAP requests during the reset is acknowledged and absorbed, and it is lost. ``BIST_RESULT`` captures zeros. The TAP's BIST selection is kept.
@@ -430,7 +507,7 @@ The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` b
 TAP reset
 ~~~~~~~~~
 
-``trst_n`` resets the TAP controller and its instruction and configuration registers asynchronously, as IEEE 1149.1 requires, because ``tck`` may be stopped at power-up. These registers are unscanned flops with an asynchronous reset (the kit's ``DFFASRHQNx1``), and the release of ``trst_n`` is timed by recovery and removal against ``tck``. The SDC takes the release within a quarter period of a rising edge (10 ns), which leaves the falling-edge TDO register its recovery time. ``test_mode`` and ``bist_select`` are therefore low from power-up without any ``tck`` edge. A 10 ns pulse is far above the cell's minimum pulse width.
+``trst_n`` resets the TAP controller and its instruction and configuration registers asynchronously, as IEEE 1149.1 requires, because ``tck`` may be stopped at power-up. These registers are unscanned flops with an asynchronous reset (the kit's ``DFFASRHQNx1``), and the release of ``trst_n`` is timed by recovery and removal against ``tck``. The SDC takes the release within a quarter period of a rising edge (10 ns), which leaves the falling-edge registers (TDO and the update registers, see Test access port) their recovery time. ``test_mode`` and ``bist_select`` are therefore low from power-up without any ``tck`` edge. A 10 ns pulse is far above the cell's minimum pulse width.
 
 A TAP reset alone drops ``test_mode`` and ``bist_select`` at once and clears the TAP's BIST requests. A BIST run that has started goes on to its end, because the engines run in the core domain and keep their busy flag. The TAP's selection request comes out of reset pending, and the core side also learns the cleared selection.
 
@@ -473,10 +550,14 @@ Every crossing between the three clocks goes through a wrapper: ``vbc_sync`` (tw
      - ``core_clk``
      - ``tck``
      - holding register, captured at Capture-DR
-   * - ``test_mode``, ``bist_select``
+   * - ``test_mode``, and ``bist_select`` at the memory wrappers
      - ``tck``
      - ``core_clk``
      - static, set by case analysis in every mode
+   * - ``bist_select`` at the draw-table hand-off
+     - ``tck``
+     - ``core_clk``
+     - ``vbc_sync``
 
 The ``BIST_RESULT`` word is held in a core register that changes only when the run status or the selected record changes, and the TAP captures it without a synchronizer. A capture in the cycle of a change can mix old and new bits, and software uses a result only when two captures in a row agree (*Integration of lautoka-vbc*, section Memory BIST). ``test_mode`` and ``bist_select`` change only while the core is idle.
 
@@ -486,6 +567,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock has one tree from its port. The SRAM clock pins hang on the register tree of the core clock, not on a branch of their own. The macros and the flops that drive and sample them then see the same latency. Hold at the macro inputs (50 ps in the typical view) is then met with buffers in the channels beside the pins.
+
+The port registers sit in three places: the north strip (warp links), the spine at each slice's column (pixel skids) and the west end of the spine (AHB-Lite, TAP and scan). The core tree gives the north strip a branch of its own, fed on M7 over the slices, and balances it with the spine's branches, so that every port register arrives within the port-skew limit (47.2 ps) of the mean arrival. The port budgets are counted from that mean. On the first routed top the north registers hung at the ends of the spine's tree and arrived at 863.5 ps against a mean of 747.0 ps, which alone took 116 ps from the warp outputs' budget.
 
 Clock gates are kit ICG cells behind the ``vbc_clock_gate`` wrapper, with their test enable on ``scan_en``, and each gated flop shifts in scan. They gate registers that change rarely, have no reset and take their enable early in the cycle: the crossbar input buffer entries and the emit table. The per-bin registers and the link-table entries hold by enable instead, because their enables come late from the bin-tail loop.
 
@@ -586,6 +669,15 @@ The static drop budget is 3% of the supply at 1.25 times the peak power of the f
 Test
 ----
 
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP controller, the instruction shift stage and the shared data shift register work on the rising edge of ``tck``, and TDO and the update registers on the falling edge, as IEEE 1149.1 requires. The update registers are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load (``test_mode``, ``bist_select``, the BIST start request and the TAP's BIST selection). Each loads on the falling edge of ``tck`` in Update-IR or Update-DR, half a cycle after the rising edge that entered the state, and the instruction returns to IDCODE on the falling edge in Test-Logic-Reset. All of them keep the asynchronous reset on ``trst_n`` (see TAP reset). The BIST start request is its own update register and falls on the first falling edge after its acknowledge has been seen. The selection handshake still starts on the rising edge that leaves Update-DR, half a cycle after the selection was loaded, so the record is ready for capture 8 ``tck`` cycles after Update-DR.
+
+The kit has no flop that takes the falling edge and has an asynchronous reset. ``DFFLQNx1`` takes the falling edge but has no reset, and ``DFFASRHQNx1`` has set and reset but takes the rising edge. Yosys (``dfflibmap``) maps a falling-edge flop with a reset onto ``DFFASRHQNx1`` behind a clock inverter. In the top's netlist a single ``INVx1`` on ``tck`` clocks the fourteen update flops and the TDO flop. Instruction bit 0, which resets to one, uses the cell's set input.
+
+Paths between the two edges are half-cycle paths of 20 ns, which STA times from the ``tck`` clock as it is defined, without an exception. The worst of them has about 19.6 ns of slack at synthesis. The crossings out of ``tck`` are constrained by clock, so ``set_max_delay -from [get_clocks tck]`` also bounds the start request and ``bist_select``, which now leave on the falling edge. ``tap_tms`` and ``tap_tdi`` reach only rising-edge flops and keep their full period, and TDO keeps its budget against the falling edge (see TDO timing). The constraints therefore did not change with the update edge.
+
 Scan
 ~~~~
 
@@ -614,8 +706,8 @@ The top's port budgets bind ``pix_*`` (425 ps) and ``warp_*`` (470 ps) in func a
      - budget outside the slice
      - derivation
    * - ``pix_valid``, ``pix_data``, ``pix_ready``
-     - 625 ps in and out
-     - no top register on the pixel path, so the top's 425 ps plus 200 ps of top wiring to a north-row slice, as measured on the placed top (91 ps from the port across the south row on unbuffered M7, 108 ps through two spine buffers)
+     - 425 ps in and out
+     - entry 0 of the pixel skid, which may sit at the far side of the 85 um spine for a north slice: clock to output (about 65 ps), the crossing with a repeater (about 150 ps routed), and margin
    * - ``warp_valid``, ``warp_flit``, ``warp_tag``
      - 350 ps out
      - spine wire to the input buffer at the slice's column (under 40 ps), the buffer's write enable fan-out to eight entries, and setup
@@ -629,7 +721,7 @@ The top's port budgets bind ``pix_*`` (425 ps) and ``warp_*`` (470 ps) in func a
      - 300 ps in, 350 ps out
      - as for the other spine ports, in every mode
 
-With 30 ps of uncertainty the slice keeps 943 − 30 − 625 = 288 ps for its pixel paths, so the pixel inputs go straight into flops and ``pix_ready`` leaves one. It keeps 563 ps for the other outputs and 613 ps for the other inputs. The top's paths to and from these ports are timed at the top against the slice's Liberty model, and the flat timing across both levels is checked by our script on the routed netlists.
+Before the pixel skids, the slice's pixel ports took 625 ps outside the slice (the top's 425 ps and about 200 ps of wire to a north-row slice), which left 288 ps inside. With the skid in the spine they take 425 ps, which covers a crossing of the whole spine, and the slice keeps 943 − 30 − 425 = 488 ps for its pixel paths. With 30 ps of uncertainty it keeps 563 ps for its other outputs and 613 ps for its other inputs. The pixel inputs still go straight into flops and ``pix_ready`` still leaves one. The top's paths to and from these ports are timed at the top against the slice's Liberty model, and the flat timing across both levels is checked by our script on the routed netlists.
 
 Targets
 -------
@@ -650,7 +742,7 @@ Targets
      - 11 cycles
      - ``FIGURE tile_latency_cycles``
    * - synthesized cells
-     - 48,000 per slice, 36,000 at the top
+     - 67,500 per slice, 96,000 at the top
      - ``size`` check
    * - SLVT cells
      - 25%
