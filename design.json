@@ -20,9 +20,11 @@
   "rtl/vbc_core_regs.sv",
   "rtl/vbc_tile_dist.sv",
   "rtl/vbc_dt_bcast.sv",
+  "rtl/vbc_pix_skid.sv",
   "rtl/vbc_xbar_input.sv",
   "rtl/vbc_xbar_output.sv",
   "rtl/vbc_xbar.sv",
+  "rtl/vbc_warp_port.sv",
   "rtl/vbc_tap_fsm.sv",
   "rtl/vbc_tap_regs.sv",
   "rtl/vbc_bist_ctrl.sv",
@@ -83,6 +85,7 @@
    "+test=flush",
    "+test=conflict",
    "+test=credit",
+   "+test=credit_loop",
    "+test=dtwrite",
    "+test=ahb",
    "+test=bist +stuck_macro=gen_slice[0].u_slice.u_mem.g_list[5] +stuck_address=150 +stuck_bit=33 +stuck_value=0 +stuck_from_ns=36000",

@@ -10,9 +10,11 @@ set rtl_files {
     rtl/vbc_core_regs.sv
     rtl/vbc_tile_dist.sv
     rtl/vbc_dt_bcast.sv
+    rtl/vbc_pix_skid.sv
     rtl/vbc_xbar_input.sv
     rtl/vbc_xbar_output.sv
     rtl/vbc_xbar.sv
+    rtl/vbc_warp_port.sv
     rtl/vbc_tap_fsm.sv
     rtl/vbc_tap_regs.sv
     rtl/vbc_bist_ctrl.sv
@@ -47,6 +49,10 @@ set mode_constraints {
 
 # floorplan
 set core_margin 1.08
+# The north strip holds the warp port registers (1,424 scan flops, about
+# six rows over the two middle slices), their port buffers and the strip's
+# clock branch, and is 3.24 um (12 rows) taller than the south strip.
+set north_strip_extra 3.24
 set macro_halo 1.0
 
 # placement and the layers its routing estimates use
@@ -66,11 +72,18 @@ set routing_adjustments {M2-M6 0.25}
 set global_route_layers M2-M8
 set global_route_closed_layers {M8}
 
+# warp port registers, placed in the north strip above their pins
+set strip_registers {gen_warp*.u_port.*}
+set strip_buffer_rows 2
+set strip_leaf_size 16
+
 # port buffers placed at their pins, in the edge strips
 set edge_buffer_ports {pix_* warp_*}
 
-# test control ports held by case analysis in the functional SDC
+# test controls held by case analysis in the functional SDC: the scan
+# enable port, and the TAP's scan configuration and BIST select registers
 set test_controls {scan_en}
+set test_control_nets {test_mode bist_select}
 
 # The slices tie their scan outputs until their chains are stitched, so the
 # top's scan outputs have no timing arc yet.

@@ -3,7 +3,8 @@
 // acknowledge then stays high with the read data until the request falls. A
 // request still up when the core reset ends is answered with the error flag
 // instead. Draw-table writes and frame starts are acknowledged only once the
-// broadcast unit or the tile distributor has taken them.
+// broadcast unit or the tile distributor has taken them, and a draw-table
+// write is refused with the error flag while the TAP holds the BIST select.
 module vbc_core_regs
   import vbc_pkg::*;
 (
@@ -34,6 +35,8 @@ module vbc_core_regs
   output logic [31:0]              dtw_data,
   input  logic                     dtw_ready,
   input  logic                     dtw_pending,
+
+  input  logic                     bist_select,
 
   output logic                     bist_start,
   output logic [6:0]               bist_sel,
@@ -87,6 +90,18 @@ module vbc_core_regs
   assign request_new = request_sync && !request_seen;
   assign table_write = request_write && request_addr[11:10] == 2'b01;
 
+  // BIST select from the TAP
+  // While it is high every memory wrapper is on its BIST path and a slice
+  // would drop the write, so the write is refused at the hand-off instead.
+  logic bist_select_seen;
+
+  vbc_sync u_bist_select_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (bist_select),
+    .q     (bist_select_seen)
+  );
+
   // register read mux
   always_comb begin
     case (request_addr)
@@ -103,7 +118,7 @@ module vbc_core_regs
   end
 
   // draw-table hand-off
-  assign dtw_take = state == STATE_WAIT_TABLE && dtw_ready;
+  assign dtw_take = state == STATE_WAIT_TABLE && dtw_ready && !bist_select_seen;
   assign dtw_addr = request_addr[9:2];
   assign dtw_data = request_wdata;
 
@@ -167,7 +182,11 @@ module vbc_core_regs
         end
 
         STATE_WAIT_TABLE: begin
-          if (dtw_ready) begin
+          if (bist_select_seen) begin
+            state <= STATE_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+            acknowledge_error <= 1'b1;
+          end else if (dtw_take) begin
             state <= STATE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
           end

@@ -26,9 +26,10 @@ module vbc_reset_sync
 
   // one forwarding flop per slice and one for the spine
   // The flops carry keep, so that synthesis does not merge these equal flops
-  // into one, because each is placed at its own slice.
+  // into one, because each is placed at its own slice. Their nets carry it
+  // too, so that the flops keep these names and not those of the loads.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice_reset
-    logic forward_q;
+    (* keep *) logic forward_q;
 
     (* keep *)
     always_ff @(posedge core_clk) begin

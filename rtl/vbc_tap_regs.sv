@@ -1,8 +1,9 @@
 // TAP instruction and data registers, and the tck side of the BIST handshakes.
 // One shift register serves every data register, with TDI entering at the
-// top bit of the selected length. A BIST start and a new BIST selection each
-// go to the core as a four-phase request, and the result word is sampled from
-// a core-domain holding register at Capture-DR.
+// top bit of the selected length. The update registers load on the falling
+// edge of tck in Update-IR or Update-DR, as IEEE 1149.1 has them. A BIST start
+// and a new BIST selection each go to the core as a four-phase request, and
+// the result word is sampled from a core-domain holding register at Capture-DR.
 module vbc_tap_regs
   import vbc_pkg::*;
 (
@@ -42,9 +43,6 @@ module vbc_tap_regs
   localparam logic [31:0] ID_CODE = 32'h1A7C_0A03;
 
   // instruction register
-  // Update registers load on the rising edge that leaves Update-IR or
-  // Update-DR, half a period after the standard's falling edge. No
-  // instruction here can observe the difference.
   logic [3:0] ir_q;
   logic [3:0] instruction_q;
 
@@ -56,7 +54,7 @@ module vbc_tap_regs
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_q <= IDCODE;
     end else if (test_logic_reset) begin
@@ -135,7 +133,7 @@ module vbc_tap_regs
   assign tdo = tdo_q;
 
   // scan configuration
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode_q <= 1'b0;
       bist_select_q <= 1'b0;
@@ -170,9 +168,11 @@ module vbc_tap_regs
   );
 
   // BIST start request
+  // The request is itself the update register of BIST_START. It falls on the
+  // falling edge after the acknowledge has been seen.
   logic start_request_q;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request_q <= 1'b0;
     end else if (start_ack_seen) begin
@@ -194,7 +194,7 @@ module vbc_tap_regs
   assign select_update = update_dr && (instruction_q == BIST_SEL);
   assign select_idle = !select_request_q && !select_ack_seen;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_select_q <= '0;
     end else if (select_update) begin

@@ -42,7 +42,7 @@ module vbc_top
 
   // core reset
   logic [SLICES-1:0] slice_rst_n;
-  logic top_rst_n;
+  (* keep *) logic top_rst_n;
   logic test_mode;
   logic bist_select;
 
@@ -53,6 +53,24 @@ module vbc_top
     .slice_rst_n (slice_rst_n),
     .top_rst_n   (top_rst_n)
   );
+
+  // pixel skid buffers, in the spine at each slice's port edge
+  logic [SLICES-1:0] slice_pix_valid;
+  logic [SLICES-1:0][LANES*PIX_BITS-1:0] slice_pix_data;
+  logic [SLICES-1:0] slice_pix_ready;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_pixel
+    vbc_pix_skid u_skid (
+      .core_clk  (core_clk),
+      .rst_n     (slice_rst_n[s]),
+      .in_valid  (pix_valid[s]),
+      .in_data   (pix_data[s*LANES*PIX_BITS +: LANES*PIX_BITS]),
+      .in_ready  (pix_ready[s]),
+      .out_valid (slice_pix_valid[s]),
+      .out_data  (slice_pix_data[s]),
+      .out_ready (slice_pix_ready[s])
+    );
+  end
 
   // slice signals
   logic [SLICES-1:0] slice_warp_valid;
@@ -80,9 +98,9 @@ module vbc_top
     vbc_slice u_slice (
       .core_clk     (core_clk),
       .core_rst_n   (slice_rst_n[s]),
-      .pix_valid    (pix_valid[s]),
-      .pix_data     (pix_data[s*LANES*PIX_BITS +: LANES*PIX_BITS]),
-      .pix_ready    (pix_ready[s]),
+      .pix_valid    (slice_pix_valid[s]),
+      .pix_data     (slice_pix_data[s]),
+      .pix_ready    (slice_pix_ready[s]),
       .warp_valid   (slice_warp_valid[s]),
       .warp_flit    (slice_warp_flit[s]),
       .warp_tag     (slice_warp_tag[s]),
@@ -114,20 +132,41 @@ module vbc_top
   // top chains are stitched in the netlist
   assign scan_out[3:0] = 4'd0;
 
-  // warp crossbar
+  // warp crossbar, ending in the spine registers
+  logic [SLICES-1:0] spine_valid;
+  logic [SLICES-1:0][FLIT_BITS-1:0] spine_flit;
+  logic [SLICES-1:0][TAG_BITS-1:0] spine_tag;
+  logic [SLICES-1:0] port_credit;
+
   vbc_xbar u_xbar (
-    .core_clk   (core_clk),
-    .rst_n      (top_rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (slice_warp_valid),
-    .in_flit    (slice_warp_flit),
-    .in_tag     (slice_warp_tag),
-    .in_credit  (slice_warp_credit),
-    .out_valid  (warp_valid),
-    .out_flit   (warp_flit),
-    .out_tag    (warp_tag),
-    .out_credit (warp_credit)
+    .core_clk    (core_clk),
+    .rst_n       (top_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (slice_warp_valid),
+    .in_flit     (slice_warp_flit),
+    .in_tag      (slice_warp_tag),
+    .in_credit   (slice_warp_credit),
+    .spine_valid (spine_valid),
+    .spine_flit  (spine_flit),
+    .spine_tag   (spine_tag),
+    .port_credit (port_credit)
   );
+
+  // warp port registers, in the north strip beside each SE's pins
+  for (genvar n = 0; n < SLICES; n++) begin : gen_warp
+    vbc_warp_port u_port (
+      .core_clk    (core_clk),
+      .rst_n       (top_rst_n),
+      .spine_valid (spine_valid[n]),
+      .spine_flit  (spine_flit[n]),
+      .spine_tag   (spine_tag[n]),
+      .port_credit (port_credit[n]),
+      .warp_valid  (warp_valid[n]),
+      .warp_flit   (warp_flit[n*FLIT_BITS +: FLIT_BITS]),
+      .warp_tag    (warp_tag[n*TAG_BITS +: TAG_BITS]),
+      .warp_credit (warp_credit[n])
+    );
+  end
 
   // register handshake
   logic core_request;
@@ -217,6 +256,7 @@ module vbc_top
     .dtw_data          (table_data),
     .dtw_ready         (table_ready),
     .dtw_pending       (table_pending),
+    .bist_select       (bist_select),
     .bist_start        (reg_bist_start),
     .bist_sel          (reg_bist_sel),
     .bist_record       (reg_bist_record),

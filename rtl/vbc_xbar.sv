@@ -11,10 +11,10 @@ module vbc_xbar
   input  logic [SLICES-1:0][TAG_BITS-1:0]   in_tag,
   output logic [SLICES-1:0]                 in_credit,
 
-  output logic [SLICES-1:0]                 out_valid,
-  output logic [SLICES-1:0][FLIT_BITS-1:0]  out_flit,
-  output logic [SLICES-1:0][TAG_BITS-1:0]   out_tag,
-  input  logic [SLICES-1:0]                 out_credit
+  output logic [SLICES-1:0]                 spine_valid,
+  output logic [SLICES-1:0][FLIT_BITS-1:0]  spine_flit,
+  output logic [SLICES-1:0][TAG_BITS-1:0]   spine_tag,
+  input  logic [SLICES-1:0]                 port_credit
 );
 
   logic [SLICES-1:0] head_valid;
@@ -46,24 +46,24 @@ module vbc_xbar
     );
   end
 
-  // allocators and output registers, one per SE
+  // allocators and spine registers, one per SE
   for (genvar engine = 0; engine < SLICES; engine++) begin : gen_output
     vbc_xbar_output #(
       .OUTPUT (engine)
     ) u_output (
-      .core_clk   (core_clk),
-      .rst_n      (rst_n),
-      .head_valid (head_valid),
-      .head_se    (head_se),
-      .head_first (head_first),
-      .head_last  (head_last),
-      .head_flit  (head_flit),
-      .head_tag   (head_tag),
-      .dequeue    (output_dequeue[engine]),
-      .out_valid  (out_valid[engine]),
-      .out_flit   (out_flit[engine]),
-      .out_tag    (out_tag[engine]),
-      .out_credit (out_credit[engine])
+      .core_clk    (core_clk),
+      .rst_n       (rst_n),
+      .head_valid  (head_valid),
+      .head_se     (head_se),
+      .head_first  (head_first),
+      .head_last   (head_last),
+      .head_flit   (head_flit),
+      .head_tag    (head_tag),
+      .dequeue     (output_dequeue[engine]),
+      .spine_valid (spine_valid[engine]),
+      .spine_flit  (spine_flit[engine]),
+      .spine_tag   (spine_tag[engine]),
+      .port_credit (port_credit[engine])
     );
   end
 

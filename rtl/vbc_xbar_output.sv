@@ -1,8 +1,10 @@
-// Crossbar output to one SE: round-robin allocator, credit counter and output register.
+// Crossbar output to one SE: round-robin allocator, credit counter and spine register.
 // A free output grants the next requesting input, round robin, whose head flit is a
 // warp head for this SE, and then stays with that input until the warp's tail flit
 // has gone. A flit leaves only while a credit from the SE is in hand. The data mux
-// is steered by the grant alone, so the credit check stays off the wide path.
+// is steered by the grant alone, so the credit check stays off the wide path. The
+// spine register and the spine credit register sit beside the crossbar, one cycle
+// from the port registers in the north strip.
 module vbc_xbar_output
   import vbc_pkg::*;
 #(
@@ -19,10 +21,12 @@ module vbc_xbar_output
   input  logic [SLICES-1:0][TAG_BITS-1:0]   head_tag,
   output logic [SLICES-1:0]                 dequeue,
 
-  output logic                              out_valid,
-  output logic [FLIT_BITS-1:0]              out_flit,
-  output logic [TAG_BITS-1:0]               out_tag,
-  input  logic                              out_credit
+  // The spine register's outputs carry keep, so that synthesis names its flops
+  // after them and not after the port register's inputs, whose names sort first.
+  (* keep *) output logic                   spine_valid,
+  (* keep *) output logic [FLIT_BITS-1:0]   spine_flit,
+  (* keep *) output logic [TAG_BITS-1:0]    spine_tag,
+  input  logic                              port_credit
 );
 
   localparam int COUNT_BITS = $clog2(SE_CREDITS + 1);
@@ -53,19 +57,20 @@ module vbc_xbar_output
   assign selected_valid = (select & head_valid) != '0;
   assign selected_last = (select & head_last) != '0;
 
-  // credits from the SE
-  logic credit_q;
+  // SE credits, from the north-edge credit register
+  // A credit counts, and can be spent, in the cycle it is in the spine credit register.
+  logic spine_credit;
   logic [COUNT_BITS-1:0] credit_count;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      credit_q <= 1'b0;
+      spine_credit <= 1'b0;
     end else begin
-      credit_q <= out_credit;
+      spine_credit <= port_credit;
     end
   end
 
-  assign credit_available = credit_count != '0 || credit_q;
+  assign credit_available = credit_count != '0 || spine_credit;
   assign send = selected_valid && credit_available;
   assign dequeue = send ? select : '0;
 
@@ -73,7 +78,7 @@ module vbc_xbar_output
     if (!rst_n) begin
       credit_count <= COUNT_BITS'(SE_CREDITS);
     end else begin
-      credit_count <= credit_count + COUNT_BITS'(credit_q) - COUNT_BITS'(send);
+      credit_count <= credit_count + COUNT_BITS'(spine_credit) - COUNT_BITS'(send);
     end
   end
 
@@ -92,7 +97,7 @@ module vbc_xbar_output
     end
   end
 
-  // output register
+  // spine register
   logic [FLIT_BITS-1:0] selected_flit;
   logic [TAG_BITS-1:0] selected_tag;
 
@@ -107,15 +112,15 @@ module vbc_xbar_output
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      spine_valid <= 1'b0;
     end else begin
-      out_valid <= send;
+      spine_valid <= send;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    out_flit <= selected_flit;
-    out_tag <= selected_tag;
+    spine_flit <= selected_flit;
+    spine_tag <= selected_tag;
   end
 
 endmodule
