@@ -55,14 +55,22 @@ module vbc_tb;
   localparam realtime TAP_RESET_NS = 10.0;
   localparam realtime HCLK_PERIOD = 2.5;
 
-  // Ports must be quiet this many core edges into a core reset: two
-  // synchronizer flops, the forwarding flop, the slice's own reset flop and
-  // one edge for the outputs to fall.
+  // pix_ready and warp_valid are low from the sixth core edge after
+  // core_rst_n falls, and the core domain leaves reset three core edges
+  // after core_rst_n rises.
   localparam int RESET_QUIET_EDGES = 6;
+  localparam int RELEASE_EDGES = 3;
 
   // limits of the workload
   localparam int TILE_CYCLES_LIMIT = 256;
   localparam int LATENCY_LIMIT = 11;
+
+  // one skid and three crossbar cycles, the least the top adds, so the slice's figure is never understated
+  localparam int TOP_LATENCY_CYCLES = 4;
+
+  // An SE that raises warp_credit d edges after taking a flit sees a credit
+  // loop of CREDIT_LOOP_EDGES + d cycles.
+  localparam int CREDIT_LOOP_EDGES = 5;
 
   // A padded tile (264 rows) must overlap the emission of the tile before
   // it. Waiting for that emission instead would cost two emissions.
@@ -182,6 +190,10 @@ module vbc_tb;
 
   // shader engines
   int drain_percent [SLICES];
+  int se_credit_delay [SLICES];
+  int default_credit_delay;
+  bit credit_delay_given;
+  bit credit_in_reset;
   int se_in_flight [SLICES];
   int se_overruns [SLICES];
 
@@ -191,6 +203,8 @@ module vbc_tb;
       .rst_n(core_rst_n),
       .flit_valid(warp_valid[se]),
       .drain_percent(drain_percent[se]),
+      .credit_delay(se_credit_delay[se]),
+      .credit_in_reset(credit_in_reset),
       .credit(warp_credit[se]),
       .in_flight(se_in_flight[se]),
       .overruns(se_overruns[se])
@@ -243,6 +257,8 @@ module vbc_tb;
   int offer_percent [SLICES];
   longint cycle;
   int reset_edges;
+  int release_edges;
+  int reset_length;
   longint first_accept_cycle [SLICES];
   realtime first_accept_time [SLICES];
   longint ready_rise_cycle [SLICES];
@@ -253,6 +269,28 @@ module vbc_tb;
   longint tile_out_cycle [SLICES][$];
   int worst_latency;
   int latency_samples;
+
+  // credit loop: first and last flit of each output while measured
+  bit loop_measure;
+  longint loop_first [SLICES];
+  longint loop_last [SLICES];
+  int loop_flits [SLICES];
+  int loop_peak;
+
+  // Pixels pushed before a checked core reset carry the top bit of their
+  // primitive ID set and those pushed after it carry it clear, so a beat that
+  // outlives the reset shows in the flits. -1 leaves the bit random.
+  int stale_mark;
+  bit stale_watch;
+
+  // pix_ready samples taken while a BIST run is watched
+  bit bist_watch;
+  realtime ready_high_time [SLICES][$];
+  realtime first_busy_time;
+
+  // A tile in flight when BIST starts comes out with undefined pixels, so
+  // only its warps' sizes and tags are checked.
+  int undefined_tile [SLICES];
 
   // scoreboard state, one warp in progress per SE
   bit open_warp [SLICES];
@@ -285,7 +323,22 @@ module vbc_tb;
     pix_data = '0;
     cycle = 0;
     reset_edges = 0;
+    release_edges = 0;
+    reset_length = 0;
     measure = 1'b0;
+    loop_measure = 1'b0;
+    loop_peak = 0;
+    stale_mark = -1;
+    stale_watch = 1'b0;
+    bist_watch = 1'b0;
+    first_busy_time = -1;
+    credit_in_reset = 1'b0;
+    if ($value$plusargs("se_credit_delay=%d", default_credit_delay)) begin
+      credit_delay_given = 1'b1;
+    end else begin
+      credit_delay_given = 1'b0;
+      default_credit_delay = 1;
+    end
     worst_latency = 0;
     latency_samples = 0;
     warps_checked = 0;
@@ -298,6 +351,11 @@ module vbc_tb;
     foreach (offer_percent[s]) begin
       offer_percent[s] = 100;
       drain_percent[s] = 100;
+      se_credit_delay[s] = default_credit_delay;
+      undefined_tile[s] = -1;
+      loop_first[s] = -1;
+      loop_last[s] = -1;
+      loop_flits[s] = 0;
       first_accept_cycle[s] = -1;
       first_accept_time[s] = 0;
       ready_rise_cycle[s] = -1;
@@ -339,7 +397,7 @@ module vbc_tb;
     if (open_slots[se].size() != item.slots.size()) begin
       fail($sformatf("SE %0d slice %0d tile %0d tag %h: %0d pixels, expected %0d", se, slice,
                      item.tile, item.tag, open_slots[se].size(), item.slots.size()));
-    end else begin
+    end else if (item.tile != undefined_tile[slice]) begin
       foreach (item.slots[p]) begin
         if (open_slots[se][p] !== item.slots[p]) begin
           fail($sformatf("SE %0d slice %0d tile %0d tag %h: pixel %0d is %h (offset %0d), expected %h (offset %0d)",
@@ -396,14 +454,22 @@ module vbc_tb;
 
     if (!core_rst_n) begin
       reset_edges = reset_edges + 1;
+      release_edges = 0;
     end else begin
+      if (reset_edges != 0) reset_length = reset_edges;
       reset_edges = 0;
+      release_edges = release_edges + 1;
     end
 
-    // no transfer while the core is in reset
-    if (reset_edges >= RESET_QUIET_EDGES) begin
+    // No transfer while the core domain is in reset. The values checked at
+    // an edge are those that the edge before it left.
+    if (reset_edges > RESET_QUIET_EDGES ||
+        (core_rst_n && reset_length > RESET_QUIET_EDGES && release_edges <= RELEASE_EDGES)) begin
       if (pix_ready != '0) fail($sformatf("pix_ready %b during core reset", pix_ready));
       if (warp_valid != '0) fail($sformatf("warp_valid %b during core reset", warp_valid));
+    end
+    if (bist_watch) begin
+      foreach (ready_high_time[s]) if (pix_ready[s]) ready_high_time[s].push_back($realtime);
     end
 
     // accepted beats
@@ -444,6 +510,20 @@ module vbc_tb;
         source = int'(flit[FLIT_SRC_LSB +: 3]);
         flits_checked++;
         if (se_in_flight[se] >= SE_CREDITS - 1) credit_limited++;
+        if (loop_measure) begin
+          if (loop_first[se] < 0) loop_first[se] = cycle;
+          loop_last[se] = cycle;
+          loop_flits[se]++;
+        end
+        if (stale_watch) begin
+          for (int k = 0; k < count && k < LANES; k++) begin
+            if (flit[k*SLOT_BITS + SLOT_BITS - 1] === 1'b1) begin
+              fail($sformatf("SE %0d: slot %0d carries a pixel from before the core reset (offset %0d)", se, k,
+                             flit[k*SLOT_BITS +: OFFSET_BITS]));
+              break;
+            end
+          end
+        end
 
         if ($isunknown(flit[FLIT_BITS-1:FLIT_HEAD]) || $isunknown(tag)) begin
           fail($sformatf("SE %0d: unknown bits in flit control %b or tag %h", se,
@@ -497,6 +577,9 @@ module vbc_tb;
 
     if (!core_rst_n) model.reset();
     update_waiting();
+    if (loop_measure) begin
+      foreach (se_in_flight[se]) if (se_in_flight[se] > loop_peak) loop_peak = se_in_flight[se];
+    end
 
     // offer the next beats; an offered beat stays until it is taken
     for (int s = 0; s < SLICES; s++) begin
@@ -691,6 +774,7 @@ module vbc_tb;
         logic [LANES*PIX_BITS-1:0] data;
         for (int lane = 0; lane < LANES; lane++) begin
           if (($urandom % 8) == 0) primitive_id = PRIM_BITS'($urandom);
+          if (stale_mark >= 0) primitive_id[PRIM_BITS-1] = stale_mark[0];
           data[lane*PIX_BITS +: PIX_BITS] = {tile_draw[b*LANES + lane], primitive_id};
         end
         beats[s].push_back(data);
@@ -990,11 +1074,17 @@ module vbc_tb;
 
     // Held at the minimum length. While it is held, the slices' queues are
     // replaced by fresh tiles so that the first beat waits at the port for
-    // the first cycle of pix_ready.
+    // the first cycle of pix_ready. An SE told to return credits during the
+    // reset stops at the edge before the release, so warp_credit is high
+    // only while core_rst_n is low.
     task automatic core_reset(input int cycles, input int fresh_tiles, input bit workload_tiles);
       @(posedge core_clk);
       core_rst_n <= 1'b0;
       repeat (RESET_QUIET_EDGES + 1) @(posedge core_clk);
+      if (stale_mark >= 0) begin
+        stale_mark = 0;
+        stale_watch = 1'b1;
+      end
       foreach (beats[s]) begin
         beats[s].delete();
         ready_rise_cycle[s] = -1;
@@ -1009,8 +1099,37 @@ module vbc_tb;
           push_tile(s);
         end
       end
-        repeat (cycles - RESET_QUIET_EDGES - 1) @(posedge core_clk);
+      repeat (cycles - RESET_QUIET_EDGES - 2) @(posedge core_clk);
+      credit_in_reset = 1'b0;
+      @(posedge core_clk);
       core_rst_n <= 1'b1;
+    endtask
+
+    function automatic void end_stale_watch();
+      stale_mark = -1;
+      stale_watch = 1'b0;
+    endfunction
+
+    // waits until `count` streams have been held at the port with a beat
+    // offered for a few cycles
+    task automatic wait_held_streams(input int count, input int limit_cycles);
+      int held_for [SLICES] = '{default: 0};
+      int held = 0;
+      int waited = 0;
+      while (held < count && waited < limit_cycles) begin
+        @(posedge core_clk);
+        waited++;
+        held = 0;
+        foreach (held_for[s]) begin
+          held_for[s] = (pix_valid[s] && !pix_ready[s]) ? held_for[s] + 1 : 0;
+          if (held_for[s] >= 4) held++;
+        end
+      end
+      if (held < count) begin
+        fail($sformatf("only %0d streams held at the port after %0d cycles", held, waited));
+      end else begin
+        $display("%0d streams held at the port with beats in their skids", held);
+      end
     endtask
 
     // the first beat goes in at the first edge that sees pix_ready
@@ -1116,6 +1235,8 @@ module vbc_tb;
       int frame_tiles;
       int tiles_per_slice = 8;
       int tile_cycles = 0;
+      int stalls;
+      int slice_latency;
       realtime traffic_start;
 
       power_on_reset();
@@ -1130,9 +1251,11 @@ module vbc_tb;
         end
       end
       measure = 1'b1;
+      stalls = input_stalls;
       traffic_start = $realtime;
       wait_idle(tiles_per_slice * TILE_BEATS * 2);
       measure = 1'b0;
+      stalls = input_stalls - stalls;
       $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
       $display("FIGURE traffic_end_ns %0d", int'($realtime));
 
@@ -1151,11 +1274,15 @@ module vbc_tb;
           if (gap > tile_cycles) tile_cycles = gap;
         end
       end
+      // Without a stall every skid holds one beat, and the four top cycles are exact.
+      slice_latency = worst_latency - TOP_LATENCY_CYCLES;
+      $display("tile latency at the ports %0d cycles, in the slice %0d", worst_latency, slice_latency);
       $display("FIGURE tile_cycles %0d", tile_cycles);
-      $display("FIGURE tile_latency_cycles %0d", worst_latency);
+      $display("FIGURE tile_latency_cycles %0d", slice_latency);
       if (tile_cycles > TILE_CYCLES_LIMIT) fail($sformatf("tile_cycles %0d above %0d", tile_cycles, TILE_CYCLES_LIMIT));
       if (latency_samples != SLICES * tiles_per_slice) fail($sformatf("latency measured on %0d tiles", latency_samples));
-      if (worst_latency > LATENCY_LIMIT) fail($sformatf("tile latency %0d above %0d", worst_latency, LATENCY_LIMIT));
+      if (slice_latency > LATENCY_LIMIT) fail($sformatf("tile latency %0d above %0d", slice_latency, LATENCY_LIMIT));
+      if (stalls != 0) fail($sformatf("%0d pixel beats stalled at the ports in the workload", stalls));
 
       check_frame(frame_tiles);
       ahb_expect(REG_FLUSHES, 32'hffff, 32'h0);
@@ -1391,6 +1518,77 @@ module vbc_tb;
       if (contended < 4 * SLICES) fail($sformatf("only %0d warps granted past a waiting slice", contended));
     endtask
 
+    // Every slice streams workload tiles to its own SE, so each output has
+    // one source and no contention. Eight credits cover a loop of up to
+    // eight cycles at one flit per cycle. A longer loop sends eight flits in
+    // each loop, the first eight back to back.
+    task automatic measure_credit_loop(input int delay, input int tiles_per_slice);
+      int loop_cycles = CREDIT_LOOP_EDGES + delay;
+      int flits_per_output = tiles_per_slice * TILE_BEATS;
+      int expected;
+      int slowest = 0;
+      int slowest_se = 0;
+
+      foreach (se_credit_delay[se]) begin
+        se_credit_delay[se] = delay;
+        drain_percent[se] = 100;
+        loop_first[se] = -1;
+        loop_last[se] = -1;
+        loop_flits[se] = 0;
+      end
+      loop_peak = 0;
+      start_frame(12, 0, SLICES * tiles_per_slice);
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        for (int t = 0; t < tiles_per_slice; t++) begin
+          make_workload_tile(s);
+          push_tile(s);
+        end
+      end
+      loop_measure = 1'b1;
+      wait_idle(tiles_per_slice * TILE_BEATS * 3);
+      loop_measure = 1'b0;
+
+      if (loop_cycles <= SE_CREDITS) begin
+        expected = flits_per_output;
+      end else begin
+        expected = ((flits_per_output - 1) / SE_CREDITS) * loop_cycles + (flits_per_output - 1) % SE_CREDITS + 1;
+      end
+      foreach (loop_flits[se]) begin
+        int cycles = int'(loop_last[se] - loop_first[se]) + 1;
+        if (loop_flits[se] != flits_per_output) begin
+          fail($sformatf("SE %0d: %0d flits in the credit loop run, expected %0d", se, loop_flits[se],
+                         flits_per_output));
+        end else if (cycles != expected) begin
+          fail($sformatf("SE %0d: %0d flits in %0d cycles with credit delay %0d, expected %0d cycles", se,
+                         loop_flits[se], cycles, delay, expected));
+        end
+        if (cycles > slowest) begin
+          slowest = cycles;
+          slowest_se = se;
+        end
+      end
+      $display("credit loop d=%0d: %0d flits in %0d cycles (SE %0d, the slowest), loop %0d cycles, at most %0d flits held",
+               delay, loop_flits[slowest_se], slowest, slowest_se, loop_cycles, loop_peak);
+      if (loop_peak > SE_CREDITS) fail($sformatf("an SE held %0d flits, more than its %0d entries", loop_peak, SE_CREDITS));
+      check_frame(SLICES * tiles_per_slice);
+      foreach (se_credit_delay[se]) se_credit_delay[se] = default_credit_delay;
+    endtask
+
+    // The specification's depth of eight gives full rate up to d = 3 and
+    // eight flits in nine cycles at d = 4. A given +se_credit_delay is
+    // measured alone.
+    task automatic run_credit_loop();
+      power_on_reset();
+      load_workload_table();
+      if (credit_delay_given) begin
+        measure_credit_loop(default_credit_delay, 3);
+      end else begin
+        measure_credit_loop(3, 3);
+        measure_credit_loop(4, 3);
+      end
+    endtask
+
     // tiles that use only the given draw IDs
     function automatic void push_draw_tiles(int first_draw, int count, int tiles);
       foreach (beats[s]) begin
@@ -1583,6 +1781,7 @@ module vbc_tb;
         read_status(status);
         if (status[STATUS_BIST_BUSY]) begin
           if (busy_from < 0) busy_from = $realtime;
+          if (first_busy_time < 0) first_busy_time = $realtime;
           last_busy_time = $realtime;
         end
         done = (busy_from >= 0 && status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]);
@@ -1595,6 +1794,32 @@ module vbc_tb;
       if (!expect_fail && status[STATUS_BIST_FAIL]) fail("BIST failed on good memories");
       if (expect_fail && !status[STATUS_BIST_FAIL]) fail("BIST passed with a stuck cell");
     endtask
+
+    function automatic void watch_ready_in_bist();
+      foreach (ready_high_time[s]) ready_high_time[s].delete();
+      first_busy_time = -1;
+      bist_watch = 1'b1;
+    endfunction
+
+    // pix_ready is low at every edge of a run. STATUS shows busy through a
+    // two-flop synchronizer and a read, so the run surely covers the time
+    // from two hclk cycles after the first read that showed busy to six
+    // before the last one.
+    function automatic void check_ready_in_bist(string start);
+      realtime from = first_busy_time + 2 * HCLK_PERIOD;
+      realtime to = last_busy_time - 6 * HCLK_PERIOD;
+      bist_watch = 1'b0;
+      foreach (ready_high_time[s]) begin
+        foreach (ready_high_time[s][i]) begin
+          if (ready_high_time[s][i] >= from && ready_high_time[s][i] <= to) begin
+            fail($sformatf("slice %0d: pix_ready high at %0.1f ns in the BIST run %s (busy %0.1f to %0.1f ns)", s,
+                           ready_high_time[s][i], start, first_busy_time, last_busy_time));
+            break;
+          end
+        end
+        ready_high_time[s].delete();
+      end
+    endfunction
 
     task automatic check_bist_records_ahb();
       int macros [4] = '{0, 3, 4, 11};
@@ -1750,10 +1975,15 @@ module vbc_tb;
       // the core reset clears the records before any run
       check_bist_records_clear();
 
-      // over the TAP, with a tile waiting at the port during the run
+      // Over the TAP, with a tile offered at the port well inside the run, so
+      // that a skid which took beats for a busy slice would show pix_ready
+      // high in the checked window.
+      watch_ready_in_bist();
       tap_bist_start();
       wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the TAP start");
+      first_busy_time = $realtime;
       model.lookup.clear();
+      repeat (64) @(posedge core_clk);
       foreach (beats[s]) begin
         first_accept_cycle[s] = -1;
         pick_materials(4);
@@ -1761,6 +1991,7 @@ module vbc_tb;
         push_tile(s);
       end
       wait_bist(single_ns);
+      check_ready_in_bist("started over the TAP");
 
       // STATUS trails the core by a few hclk cycles and a read takes two more
       repeat (20) @(posedge core_clk);
@@ -1772,20 +2003,31 @@ module vbc_tb;
                          first_accept_time[s], last_busy_time));
         end
       end
-      check_bist_result_tap(0, 0);
-      check_bist_records_ahb();
 
-      // every entry is zero after BIST, so the waiting tile goes to SE 0
-      wait_idle(4000);
-  
-      // over AHB
+      // Over AHB, while every stream takes that tile at full rate, so each
+      // skid holds a beat when its slice stops. Every entry is zero after
+      // BIST, so the tile goes to SE 0 whichever side of the run a pixel is
+      // classified on. The run overwrites the rows that the tile wrote
+      // before it, so only the sizes and tags of its warps are checked.
+      foreach (beats[s]) begin
+        while (beats[s].size() > TILE_BEATS - 32) @(posedge core_clk);
+        undefined_tile[s] = model.slices[s].tile;
+      end
+      watch_ready_in_bist();
       ahb_write(REG_BIST_CTRL, 32'h1);
+      foreach (beats[s]) begin
+        if (beats[s].size() == 0) fail($sformatf("slice %0d took its whole tile before the BIST run", s));
+      end
       model.lookup.clear();
       wait_bist(single_ns);
+      check_ready_in_bist("started over AHB");
       $display("BIST run: %0d ns busy", int'(single_ns));
       check_bist_rec0_every_macro();
       check_bist_records_ahb();
+      check_bist_result_tap(0, 0);
       check_bist_result_tap(7, 11);
+      wait_idle(4000);
+      foreach (undefined_tile[s]) undefined_tile[s] = -1;
 
       // both at once: Update-DR comes 15 tck cycles after this edge
       u_tap.move(1'b0);
@@ -1999,6 +2241,7 @@ module vbc_tb;
 
       // random start state: traffic with back-pressure
       start_frame(6, 1, 32'hffff);
+      stale_mark = 1;
       foreach (beats[s]) begin
         offer_percent[s] = 90;
         pick_materials(16);
@@ -2010,9 +2253,11 @@ module vbc_tb;
       foreach (drain_percent[se]) drain_percent[se] = 40;
       repeat (400 + $urandom % 200) @(posedge core_clk);
 
-      // Core reset in mid-traffic. The SEs then return no credit, so each
-      // must receive exactly 8 flits from the full counters.
+      // Core reset in mid-traffic. The SEs hold warp_credit high through the
+      // reset and return no credit after it, so each must receive exactly 8
+      // flits from the full counters.
       foreach (offer_percent[s]) offer_percent[s] = 100;
+      credit_in_reset = 1'b1;
       core_reset(core_reset_cycles(), 2, 1'b1);
       foreach (drain_percent[se]) drain_percent[se] = 0;
       released = cycle;
@@ -2026,6 +2271,26 @@ module vbc_tb;
       end
       foreach (drain_percent[se]) drain_percent[se] = 100;
       wait_idle(6000);
+      end_stale_watch();
+
+      // Core reset with beats held in every skid. The SEs return no credit,
+      // the slices fill their list rings and stop, and each skid fills
+      // behind its slice until pix_ready falls at the port.
+      stale_mark = 1;
+      foreach (beats[s]) begin
+        for (int t = 0; t < 4; t++) begin
+          make_workload_tile(s);
+          push_tile(s);
+        end
+      end
+      foreach (drain_percent[se]) drain_percent[se] = 0;
+      wait_held_streams(SLICES, 4000);
+      core_reset(core_reset_cycles(), 2, 1'b1);
+      foreach (drain_percent[se]) drain_percent[se] = 100;
+      released = cycle;
+      check_first_beats(released);
+      wait_idle(6000);
+      end_stale_watch();
 
       // a core access during a long core reset ends with ERROR, a local one is served
       @(posedge core_clk);
@@ -2216,6 +2481,7 @@ module vbc_tb;
       power_on_reset();
       load_random_table();
       start_frame(5, 1, 32'hffff);
+      stale_mark = 1;
       foreach (beats[s]) begin
         offer_percent[s] = 85;
         pick_materials(20);
@@ -2224,8 +2490,12 @@ module vbc_tb;
         make_exact_tile(BINS + 4);
         push_tile(s);
       end
-      foreach (drain_percent[se]) drain_percent[se] = 50;
+
+      // SEs 0 to 2, which most materials go to, return no credit, so some
+      // streams are held at the port with beats in their skids
+      foreach (drain_percent[se]) drain_percent[se] = (se < 3) ? 0 : 50;
       repeat (300 + $urandom % 300) @(posedge core_clk);
+      wait_held_streams(SLICES / 2, 4000);
 
       // all three at once, each released at its own minimum
       foreach (offer_percent[s]) offer_percent[s] = 100;
@@ -2255,6 +2525,7 @@ module vbc_tb;
       ahb_write(REG_SCREEN, 32'h0000_0123);
       ahb_expect(REG_SCREEN, 32'h3ff, 32'h123);
       wait_idle(8000);
+      end_stale_watch();
 
       start_frame(5, 1, SLICES);
       foreach (beats[s]) begin
@@ -2320,6 +2591,7 @@ module vbc_tb;
       "flush": runs.run_flush();
       "conflict": runs.run_conflict();
       "credit": runs.run_credit();
+      "credit_loop": runs.run_credit_loop();
       "dtwrite": runs.run_dtwrite();
       "ahb": runs.run_ahb();
       "bist": runs.run_bist();

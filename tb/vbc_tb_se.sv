@@ -6,53 +6,47 @@ module vbc_tb_se
   input  logic rst_n,
   input  logic flit_valid,
   input  int   drain_percent,
+  input  int   credit_delay,
+  input  bit   credit_in_reset,
   output logic credit,
   output int   in_flight,
   output int   overruns
 );
 
-  int occupancy;
-  int received;
-  int returned;
+  // edge at which each held flit was taken, oldest first
+  longint arrival [$];
+  longint edge_count;
 
   initial begin
     credit = 1'b0;
-    occupancy = 0;
-    returned = 0;
     in_flight = 0;
-    received = 0;
     overruns = 0;
+    edge_count = 0;
   end
 
   // The buffer resets with the core, as the SE side of the link does, so a
-  // flit that arrives while core_rst_n is low is dropped here as well.
+  // flit that arrives while core_rst_n is low is dropped here as well. A
+  // faulty SE can be made to hold warp_credit high through the reset, which
+  // the block must ignore.
+  //
+  // A flit taken at edge E can be freed at edge E + credit_delay at the
+  // earliest, and warp_credit is high in the cycle after the edge that frees it.
   always @(posedge clk) begin
-    int level;
-    int sent;
-    int back;
     bit drain;
 
+    edge_count <= edge_count + 1;
     if (!rst_n) begin
-      occupancy <= 0;
-      returned <= 0;
+      arrival.delete();
       in_flight <= 0;
-      received <= 0;
-      credit <= 1'b0;
+      credit <= credit_in_reset;
     end else begin
-      level = occupancy;
-      drain = (level > 0) && (drain_percent > 0) && (($urandom % 100) < drain_percent);
-      if (drain) level--;
-      if (flit_valid) level++;
-      occupancy <= level;
+      drain = (arrival.size() > 0) && (edge_count - arrival[0] >= longint'(credit_delay)) &&
+              (drain_percent > 0) && (($urandom % 100) < drain_percent);
+      if (drain) void'(arrival.pop_front());
+      if (flit_valid) arrival.push_back(edge_count);
       credit <= drain;
-
-      // flits sent and not yet credited back, at this edge
-      sent = received + (flit_valid ? 1 : 0);
-      back = returned + (credit ? 1 : 0);
-      received <= sent;
-      returned <= back;
-      in_flight <= sent - back;
-      if (sent - back > SE_CREDITS) overruns <= overruns + 1;
+      in_flight <= arrival.size();
+      if (arrival.size() > SE_CREDITS) overruns <= overruns + 1;
     end
   end
 
