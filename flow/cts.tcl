@@ -60,6 +60,21 @@ foreach inst [$block getInsts] {
     set block_root [[$pin getNet] getName]
     $pin disconnect
 }
+# Strip registers off the tree
+# Hung at the ends of the spine's tree, the warp port registers in the north
+# strip arrived 116 ps after the mean of the port registers (run top-eco-2).
+# They get a branch of their own after the tree.
+set strip_pins {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![llength [lmap pattern $strip_registers {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend strip_pins $pin
+    $pin disconnect
+}
+if {[llength $strip_registers] && ![llength $strip_pins]} { error "no strip register clock pin matches $strip_registers" }
+
 foreach inst $direct_gates { lappend leaf_sinks [$inst findITerm CLK] }
 set leaf_roots {}
 foreach pin $leaf_sinks {
@@ -241,6 +256,70 @@ if {[llength $block_pins]} {
         lassign [[$early getInst] getLocation] x y
         $early disconnect
         $early connect [clock_buffer block_delay_$delays $x $y $input]
+        incr delays
+        global_connect
+        detailed_placement
+    }
+}
+
+# Strip branch
+# From the same branch point as the slices' branch, straight to the strip,
+# then a tree along the strip that splits west and east down to leaves of
+# strip_leaf_size registers. It starts ahead of the tree builder's root
+# buffer, so it comes out early, and is delayed at its root until it meets
+# the mean arrival of the other registers.
+proc strip_branch {pins input x0 y0 level} {
+    global strip_leaf_size strip_buffers
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set name strip_clkbuf_${level}_[incr strip_buffers]
+    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
+    if {[llength $pins] <= $strip_leaf_size} {
+        foreach pin $pins { $pin connect $output }
+        return
+    }
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $pins]
+    set half [expr {[llength $sorted] / 2}]
+    strip_branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}]
+    strip_branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}]
+}
+
+if {[llength $strip_pins]} {
+    if {![llength $block_pins]} { error "strip branch: no branch point without a block branch" }
+    set strip_buffers 0
+    lassign [[$tree_root getInst] getLocation] x y
+    strip_branch $strip_pins $branch_net $x $y 0
+    global_connect
+    detailed_placement
+
+    set_propagated_clock [all_clocks]
+    set strip_sinks [lmap pin $strip_pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    set all_sinks [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
+    set strip_root [lindex [lmap iterm [$branch_net getITerms] {
+        expr {[string match strip_clkbuf_0_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }] 0]
+    set delays 0
+    while 1 {
+        estimate_parasitics -placement
+        set strip [mean_arrival $strip_sinks]
+        set others [expr {([mean_arrival $all_sinks] * [llength $all_sinks] - $strip * [llength $strip_sinks]) \
+            / ([llength $all_sinks] - [llength $strip_sinks])}]
+        puts [format "strip branch: registers %.1f ps, strip registers %.1f ps, %d delay buffers" $others $strip $delays]
+        if {$strip >= $others - 12.0} break
+        if {$delays >= 40} { error "strip branch: still [expr {$others - $strip}] ps early" }
+        set input [$strip_root getNet]
+        lassign [[$strip_root getInst] getLocation] x y
+        $strip_root disconnect
+        $strip_root connect [clock_buffer strip_delay_$delays $x $y $input]
         incr delays
         global_connect
         detailed_placement

@@ -73,10 +73,12 @@ switch $level {
     }
     vbc_top {
         set slices {}
+        set slice_insts {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne "vbc_slice"} continue
             regexp {\[(\d+)} [$inst getName] -> index
             dict set slices $index [$inst getBBox]
+            dict set slice_insts $index $inst
         }
 
         # North edge: each SE's warp bus in one piece, all eight over the two
@@ -92,11 +94,11 @@ switch $level {
         set to [ord::dbu_to_microns [[dict get $slices 2] xMax]]
         spread_pins $warps top M7 $from $to
 
-        # South edge: every pixel pin straight below the slice pin that it
-        # feeds, one M7 track west of it for the south row and one track east
-        # for the north row. The two rows' buses then run up over the south
-        # row without a jog, because the global router has no horizontal layer
-        # over a slice.
+        # South edge: every pixel pin straight below the slice pin of the same
+        # bit (through the spine skid), one M7 track west of it for the south
+        # row and one track east for the north row. The two rows' buses then
+        # run up over the south row without a jog, because the global router
+        # has no horizontal layer over a slice.
         set layer [[ord::get_db_tech] findLayer M7]
         set pitch [ord::dbu_to_microns [$layer getPitch]]
         set first [ord::dbu_to_microns [lindex [[$block findTrackGrid $layer] getGridX] 0]]
@@ -104,11 +106,12 @@ switch $level {
         set length [expr {max(0.3, [$layer getArea] / $width)}]
         set pixel_tracks {}
         foreach name [ports_matching {pix_*}] {
-            set slice_pin {}
-            foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-                if {[[[$iterm getInst] getMaster] getName] eq "vbc_slice"} { set slice_pin $iterm }
-            }
-            if {$slice_pin eq ""} { error "$name reaches no slice" }
+            regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base bit
+            set bus_width [expr {$base eq "pix_data" ? 128 : 1}]
+            set slice_index [expr {$bit / $bus_width}]
+            set slice_name [expr {$bus_width > 1 ? "$base\[[expr {$bit % $bus_width}]\]" : $base}]
+            set slice_pin [[dict get $slice_insts $slice_index] findITerm $slice_name]
+            if {$slice_pin eq "NULL"} { error "$name has no slice pin $slice_name" }
             set box [$slice_pin getBBox]
             set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
             set side [expr {[[$slice_pin getInst] getOrient] eq "MX" ? -1 : 1}]
