@@ -85,7 +85,6 @@
    "+test=flush",
    "+test=conflict",
    "+test=credit",
-   "+test=credit_loop",
    "+test=dtwrite",
    "+test=ahb",
    "+test=bist +stuck_macro=gen_slice[0].u_slice.u_mem.g_list[5] +stuck_address=150 +stuck_bit=33 +stuck_value=0 +stuck_from_ns=36000",

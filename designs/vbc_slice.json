@@ -64,7 +64,6 @@
    "+test=flush",
    "+test=conflict",
    "+test=credit",
-   "+test=credit_loop",
    "+test=dtwrite",
    "+test=bist +stuck_macro=gen_slice[0].u_slice.u_mem.g_list[5] +stuck_address=150 +stuck_bit=33 +stuck_value=0 +stuck_from_ns=36000",
    "+test=bist_faults +stuck_cell0=0,31,1,gen_slice[5].u_slice.u_mem.g_draw_table[0] +stuck_cell1=201,6,1,gen_slice[5].u_slice.u_mem.g_draw_table[1] +stuck_cell2=77,19,0,gen_slice[5].u_slice.u_mem.g_draw_table[2] +stuck_cell3=255,0,0,gen_slice[5].u_slice.u_mem.g_draw_table[3] +stuck_cell4=18,33,1,gen_slice[5].u_slice.u_mem.g_list[0] +stuck_cell5=140,32,0,gen_slice[5].u_slice.u_mem.g_list[1] +stuck_cell6=1,12,0,gen_slice[5].u_slice.u_mem.g_list[2] +stuck_cell7=254,27,1,gen_slice[5].u_slice.u_mem.g_list[3] +stuck_cell8=99,3,1,gen_slice[5].u_slice.u_mem.g_list[4] +stuck_cell9=163,24,0,gen_slice[5].u_slice.u_mem.g_list[5] +stuck_cell10=42,9,1,gen_slice[5].u_slice.u_mem.g_list[6] +stuck_cell11=128,15,0,gen_slice[5].u_slice.u_mem.g_list[7]",

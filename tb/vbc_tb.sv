@@ -80,6 +80,16 @@ module vbc_tb;
   // its address phase, whatever the slices are doing.
   localparam int DT_WRITE_CYCLES_LIMIT = 40;
 
+  // Writes around a change of bist_select. A slice applies a draw-table
+  // write at most APPLY_CYCLES core cycles after its data phase has ended.
+  localparam realtime TCK_PERIOD = 40.0;
+  localparam int APPLY_CYCLES = 9;
+  localparam int SELECT_FIRST_DRAW = 240;
+
+  // A refused write ends as any core access does: the address cycle, up to
+  // six data-phase cycles, and the second cycle of ERROR.
+  localparam int REFUSED_WRITE_CYCLES_LIMIT = 8;
+
   // clocks and resets
   real core_period;
   realtime core_high;
@@ -754,6 +764,71 @@ module vbc_tb;
       timed_dt_write(draw, entry, cycles);
     endtask
 
+    // first hclk edge after the given time; a transfer called there has its
+    // address phase sampled one hclk cycle later
+    task automatic hclk_after(input realtime at);
+      if ($realtime < at) #(at - $realtime);
+      @(posedge hclk);
+    endtask
+
+    // One draw-table write called at an hclk edge, with its response, the
+    // edges of its address phase and of its end, and its length in hclk
+    // cycles from the call. The model is left to the caller.
+    task automatic raw_dt_write(input int draw, input logic [31:0] entry, output bit error,
+                                output realtime address_time, output realtime end_time, output int cycles);
+      logic [31:0] rdata;
+      bit aborted;
+      int waits;
+      longint start = hcycle;
+      address_time = $realtime + HCLK_PERIOD;
+      u_ahb.transfer(1'b1, REG_DRAW_TABLE + 32'(4 * draw), entry, 3'd2, rdata, error, aborted, waits);
+      end_time = $realtime;
+      cycles = int'(hcycle - start);
+      if (aborted) fail($sformatf("draw-table write to draw %0d aborted", draw));
+    endtask
+
+    function automatic string response_name(bit error);
+      return error ? "ERROR" : "OKAY";
+    endfunction
+
+    // A refused write ends with ERROR after an ordinary core access, sets
+    // STATUS.abort and never raises STATUS bit 6. STATUS is read at once,
+    // because a write that went through shows bit 6 only for a few cycles.
+    task automatic check_refused(input int draw, input bit error, input int cycles, input string when);
+      logic [31:0] status;
+      if (!error) begin
+        fail($sformatf("draw-table write to draw %0d %s ended OKAY, expected ERROR", draw, when));
+      end else if (cycles > REFUSED_WRITE_CYCLES_LIMIT) begin
+        fail($sformatf("refused draw-table write to draw %0d %s took %0d hclk cycles, limit %0d", draw, when,
+                       cycles, REFUSED_WRITE_CYCLES_LIMIT));
+      end
+      for (int i = 0; i < 3; i++) begin
+        read_status(status);
+        if (status[STATUS_DT_PENDING]) begin
+          fail($sformatf("STATUS %h shows a pending draw-table write after the refused write %s", status, when));
+        end
+      end
+      if (error && !status[STATUS_ABORT]) fail($sformatf("refused draw-table write %s left STATUS.abort clear", when));
+      ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_ABORT, 32'h0);
+    endtask
+
+    task automatic refused_dt_write(input int draw, input logic [31:0] entry, input string when);
+      bit error;
+      realtime address_time;
+      realtime end_time;
+      int cycles;
+      @(posedge hclk);
+      raw_dt_write(draw, entry, error, address_time, end_time, cycles);
+      check_refused(draw, error, cycles, when);
+    endtask
+
+    // Draws SELECT_FIRST_DRAW + index: an old entry, and a new one for another SE.
+    function automatic logic [31:0] select_entry(int index, bit new_entry);
+      if (new_entry) return table_entry(8'(232 + index), (index + 5) % SLICES, 7100 + index);
+      return table_entry(8'(248 + index), index % SLICES, 7000 + index);
+    endfunction
+
     task automatic load_workload_table();
       for (int d = 0; d < SLICES * WORKLOAD_MATERIALS; d++) dt_write(d, workload_entry(d));
     endtask
@@ -1184,6 +1259,73 @@ module vbc_tb;
       result = data_out[48:0];
     endtask
 
+    // Exit1-DR of a scan of the given length started now, at the rising edge
+    // of tck that ended the TAP's last operation. Update-DR follows one tck
+    // period later, and the update registers load half a period after that.
+    function automatic realtime scan_exit1_time(int length);
+      return $realtime + (3 + length) * TCK_PERIOD;
+    endfunction
+
+    // A SCAN_CFG scan with a draw-table write on each side of the falling
+    // edge in Update-DR, where bist_select changes. The first write is sampled
+    // a core cycle after the rising edge that enters Update-DR and ends before
+    // the falling edge, so it sees the old bist_select. The second is sampled
+    // a core cycle after the falling edge and sees the new one. An update half
+    // a period early or late would change the outcome of one of the two.
+    task automatic update_edge_writes(input logic [1:0] value, input bit select_before, input int before_index,
+                                      input int after_index);
+      logic [63:0] data_out;
+      logic [31:0] status;
+      int draw [2] = '{SELECT_FIRST_DRAW + before_index, SELECT_FIRST_DRAW + after_index};
+      bit refused [2] = '{select_before, value[1]};
+      bit error [2];
+      realtime address_time [2];
+      realtime end_time [2];
+      int cycles [2];
+      realtime exit1;
+      realtime rise;
+      realtime fall;
+
+      // A write taken after the edge must reach every slice.
+      if (!value[1]) model.lookup.entry[draw[1]] = select_entry(after_index, 1'b1);
+
+      tap_instruction(IR_SCAN_CFG);
+      exit1 = scan_exit1_time(2);
+      rise = exit1 + TCK_PERIOD;
+      fall = rise + TCK_PERIOD / 2.0;
+      fork
+        u_tap.scan_dr(2, 64'(value), data_out);
+        begin
+          hclk_after(rise + core_period - HCLK_PERIOD);
+          raw_dt_write(draw[0], select_entry(before_index, 1'b1), error[0], address_time[0], end_time[0], cycles[0]);
+          hclk_after(fall + core_period - HCLK_PERIOD);
+          raw_dt_write(draw[1], select_entry(after_index, 1'b1), error[1], address_time[1], end_time[1], cycles[1]);
+        end
+      join
+
+      if (u_tap.exit1_time != exit1 || address_time[0] < rise + core_period || end_time[0] >= fall ||
+          address_time[1] < fall + core_period) begin
+        fail($sformatf("writes around Update-DR mistimed: %0.3f to %0.3f ns and from %0.3f ns, update edges %0.3f and %0.3f ns",
+                       address_time[0], end_time[0], address_time[1], rise, fall));
+      end
+      foreach (draw[i]) begin
+        $display("SCAN_CFG %b: write to draw %0d sampled %0.3f ns after the falling edge in Update-DR, %s after %0d hclk cycles",
+                 value, draw[i], address_time[i] - fall, response_name(error[i]), cycles[i]);
+        if (error[i] != refused[i]) begin
+          fail($sformatf("SCAN_CFG %b: write to draw %0d sampled %0.3f ns from the falling edge in Update-DR ended %s, expected %s as with bist_select %0d",
+                         value, draw[i], address_time[i] - fall, response_name(error[i]),
+                         response_name(refused[i]), refused[i]));
+        end
+      end
+
+      read_status(status);
+      if (status[STATUS_ABORT] != (refused[0] || refused[1])) begin
+        fail($sformatf("STATUS %h after the writes around Update-DR of SCAN_CFG %b", status, value));
+      end
+      ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes around Update-DR to be applied");
+    endtask
+
     // ---------------------------------------------------------------------
     // Traffic shaping
 
@@ -1516,6 +1658,17 @@ module vbc_tb;
       contended = warps_past_waiting - contended;
       $display("contention: %0d warps granted past a waiting slice", contended);
       if (contended < 4 * SLICES) fail($sformatf("only %0d warps granted past a waiting slice", contended));
+
+      // Credit loop at the bench's own delay and at the two delays that
+      // bracket the depth of eight. A given +se_credit_delay is measured alone.
+      load_workload_table();
+      if (credit_delay_given) begin
+        measure_credit_loop(default_credit_delay, 3);
+      end else begin
+        measure_credit_loop(1, 3);
+        measure_credit_loop(3, 3);
+        measure_credit_loop(4, 3);
+      end
     endtask
 
     // Every slice streams workload tiles to its own SE, so each output has
@@ -1573,20 +1726,6 @@ module vbc_tb;
       if (loop_peak > SE_CREDITS) fail($sformatf("an SE held %0d flits, more than its %0d entries", loop_peak, SE_CREDITS));
       check_frame(SLICES * tiles_per_slice);
       foreach (se_credit_delay[se]) se_credit_delay[se] = default_credit_delay;
-    endtask
-
-    // The specification's depth of eight gives full rate up to d = 3 and
-    // eight flits in nine cycles at d = 4. A given +se_credit_delay is
-    // measured alone.
-    task automatic run_credit_loop();
-      power_on_reset();
-      load_workload_table();
-      if (credit_delay_given) begin
-        measure_credit_loop(default_credit_delay, 3);
-      end else begin
-        measure_credit_loop(3, 3);
-        measure_credit_loop(4, 3);
-      end
     endtask
 
     // tiles that use only the given draw IDs
@@ -1660,6 +1799,111 @@ module vbc_tb;
       check_frame(32'hffff);
     endtask
 
+    // Draw-table writes while the TAP holds bist_select. Draw
+    // SELECT_FIRST_DRAW + 0 keeps its old entry through refused writes, + 1 is
+    // written well before the rise and + 2 so that its data phase ends nine
+    // core cycles before it. No pixel is sent while bist_select is high.
+    task automatic select_writes();
+      int first = SELECT_FIRST_DRAW;
+      logic [63:0] data_out;
+      logic [31:0] status;
+      logic [1:0] captured;
+      bit error;
+      realtime address_time;
+      realtime end_time;
+      realtime exit1;
+      realtime last_end;
+      realtime busy_seen;
+      realtime busy_ns;
+      int cycles;
+
+      for (int i = 0; i < 4; i++) dt_write(first + i, select_entry(i, 1'b0));
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes to be applied");
+      timed_dt_write(first + 1, select_entry(1, 1'b1), cycles);
+
+      // The last write that must reach every slice ends nine core cycles
+      // before the falling edge in Update-DR, timed by the write above.
+      model.lookup.entry[first + 2] = select_entry(2, 1'b1);
+      tap_instruction(IR_SCAN_CFG);
+      exit1 = scan_exit1_time(2);
+      last_end = exit1 + 1.5 * TCK_PERIOD - APPLY_CYCLES * core_period;
+      fork
+        u_tap.scan_dr(2, 64'b10, data_out);
+        begin
+          hclk_after(last_end - (cycles + 1) * HCLK_PERIOD - 0.001);
+          raw_dt_write(first + 2, select_entry(2, 1'b1), error, address_time, end_time, cycles);
+        end
+      join
+      if (u_tap.exit1_time != exit1) fail($sformatf("SCAN_CFG scan reached Exit1-DR at %0.3f ns, expected %0.3f ns",
+                                                    u_tap.exit1_time, exit1));
+      $display("draw-table write ended %0.3f ns before bist_select rose: %s", last_end + APPLY_CYCLES * core_period - end_time,
+               response_name(error));
+      if (error) fail("draw-table write that ended nine core cycles before bist_select rose: ERROR");
+      if (end_time > last_end || end_time < last_end - 2.0 * HCLK_PERIOD) begin
+        fail($sformatf("draw-table write before the rise of bist_select ended at %0.3f ns, wanted %0.3f ns", end_time,
+                       last_end));
+      end
+
+      // refused, also for an entry written before the rise, while other
+      // core registers are served
+      refused_dt_write(first, select_entry(0, 1'b1), "with bist_select high");
+      refused_dt_write(first + 1, select_entry(1, 1'b0), "with bist_select high");
+      ahb_write(REG_SCREEN, 32'h0000_0155);
+      ahb_expect(REG_SCREEN, 32'h3ff, 32'h155);
+      ahb_expect(REG_DRAW_TABLE + 32'(4 * first), 32'hffffffff, 32'h0);
+
+      // the old and the new entries after bist_select falls
+      tap_scan_cfg(2'b00, captured);
+      if (captured !== 2'b10) fail($sformatf("SCAN_CFG captured %b with bist_select high", captured));
+      push_draw_tiles(first, 4, 1);
+      wait_idle(6000);
+
+      // A BIST run started over the TAP with bist_select high. The write is
+      // refused while the run is busy, and the run leaves every entry at zero.
+      tap_scan_cfg(2'b10, captured);
+      tap_bist_start();
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the TAP start");
+      refused_dt_write(first + 3, select_entry(3, 1'b1), "in a BIST run with bist_select high");
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY]) fail("the refused write in the BIST run ended after the run");
+      model.lookup.clear();
+      wait_bist(busy_ns);
+      tap_scan_cfg(2'b00, captured);
+      push_draw_tiles(first, 4, 1);
+      wait_idle(6000);
+
+      // With bist_select low a run holds the first write and applies it
+      // after the run, and a second write waits in its data phase till then.
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the AHB start");
+      busy_seen = $realtime;
+      model.lookup.clear();
+      dt_write(first, select_entry(0, 1'b1));
+      repeat (3) @(posedge hclk);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY] || !status[STATUS_DT_PENDING]) begin
+        fail($sformatf("STATUS %h with a draw-table write held in a BIST run", status));
+      end
+      // about 600 ns before the run ends, within the bus driver's 400 wait cycles
+      #(busy_seen + 1800.0 - $realtime);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY]) fail("the BIST run ended before the second draw-table write");
+      model.lookup.entry[first + 1] = select_entry(1, 1'b1);
+      @(posedge hclk);
+      raw_dt_write(first + 1, select_entry(1, 1'b1), error, address_time, end_time, cycles);
+      $display("second draw-table write in a BIST run: %0d hclk cycles", cycles);
+      if (error) fail("second draw-table write in a BIST run ended with ERROR");
+      repeat (4) @(posedge hclk);
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
+        fail($sformatf("STATUS %h: the second draw-table write ended while the BIST run was busy", status));
+      end
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes held in the BIST run to be applied");
+      push_draw_tiles(first, 4, 1);
+      wait_idle(6000);
+      check_frame(32'hffff);
+    endtask
+
     task automatic run_dtwrite();
       power_on_reset();
       load_random_table();
@@ -1693,6 +1937,7 @@ module vbc_tb;
       check_frame(32'hffff);
 
       held_slice_writes();
+      select_writes();
     endtask
 
     task automatic run_ahb();
@@ -2215,7 +2460,7 @@ module vbc_tb;
       wait_core_ready();
       read_status(status);
       if (status[STATUS_ABORT] != error) begin
-        fail($sformatf("core reset at %0d: response %s but STATUS.abort %0d", offset, error ? "ERROR" : "OKAY",
+        fail($sformatf("core reset at %0d: response %s but STATUS.abort %0d", offset, response_name(error),
                        status[STATUS_ABORT]));
       end
       if (status[STATUS_ABORT]) begin
@@ -2446,6 +2691,41 @@ module vbc_tb;
       tap_read_idcode_from_reset();
       load_random_table();
 
+      // bist_select rises and falls on the falling edge of tck in Update-DR
+      for (int i = 0; i < 5; i++) dt_write(SELECT_FIRST_DRAW + i, select_entry(i, 1'b0));
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes to be applied");
+      update_edge_writes(2'b10, 1'b0, 0, 1);
+      update_edge_writes(2'b00, 1'b1, 2, 3);
+
+      // the write that ended just before the rise may have reached only some slices
+      dt_write(SELECT_FIRST_DRAW, select_entry(0, 1'b1));
+
+      // trst_n with tck stopped drops bist_select, and a write a core cycle later is taken
+      tap_scan_cfg(2'b10, captured);
+      refused_dt_write(SELECT_FIRST_DRAW + 4, select_entry(4, 1'b1), "before trst_n");
+      u_tap.stop();
+      #(200.0);
+      model.lookup.entry[SELECT_FIRST_DRAW + 4] = select_entry(4, 1'b1);
+      fork
+        begin
+          trst_n = 1'b0;
+          #(TAP_RESET_NS);
+          trst_n = 1'b1;
+        end
+        begin
+          bit error;
+          realtime address_time;
+          realtime end_time;
+          int cycles;
+          hclk_after($realtime + core_period - HCLK_PERIOD);
+          raw_dt_write(SELECT_FIRST_DRAW + 4, select_entry(4, 1'b1), error, address_time, end_time, cycles);
+          if (error) fail("draw-table write a core cycle after trst_n fell ended with ERROR");
+        end
+      join
+      #(200.0);
+      u_tap.start();
+      tap_read_idcode_from_reset();
+
       // trst_n with tck stopped clears test_mode and bist_select
       tap_scan_cfg(2'b11, captured);
       tap_scan_cfg(2'b11, captured);
@@ -2461,13 +2741,15 @@ module vbc_tb;
       tap_scan_cfg(2'b00, captured);
       if (captured !== 2'b00) fail($sformatf("SCAN_CFG %b after trst_n with tck stopped", captured));
 
-      // functional memories are back on their own path
+      // functional memories are back on their own path, and the draws
+      // written around bist_select hold the outcomes above
       foreach (beats[s]) begin
         pick_materials(BINS);
         make_random_tile(30);
         push_tile(s);
       end
-      wait_idle(6000);
+      push_draw_tiles(SELECT_FIRST_DRAW, 5, 1);
+      wait_idle(8000);
       check_frame(32'hffff);
     endtask
 
@@ -2591,7 +2873,6 @@ module vbc_tb;
       "flush": runs.run_flush();
       "conflict": runs.run_conflict();
       "credit": runs.run_credit();
-      "credit_loop": runs.run_credit_loop();
       "dtwrite": runs.run_dtwrite();
       "ahb": runs.run_ahb();
       "bist": runs.run_bist();

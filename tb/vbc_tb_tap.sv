@@ -67,6 +67,9 @@ module vbc_tb_tap (
   // bit, rests in Pause for a few cycles and comes back through Exit2.
   localparam int PAUSE_CYCLES = 3;
 
+  // rising edge that entered Exit1-IR or Exit1-DR in the last scan
+  realtime exit1_time = 0;
+
   always begin
     bit out;
     bit pause_here;
@@ -91,6 +94,7 @@ module vbc_tb_tap (
             step(1'b0, 1'b0, out);
           end
         end
+        exit1_time = $realtime;
         step(1'b1, 1'b0, out);
         step(1'b0, 1'b0, out);
       end
