@@ -19,8 +19,10 @@ source constraints/vbc_top_interface.sdc
 source constraints/vbc_top_crossings.sdc
 
 # Before the chains are stitched, the scan outputs are tied low and no
-# scan path exists, so the exceptions below apply to stitched netlists.
-if {[llength [get_cells -quiet scan_lockup_*]]} {
+# scan path exists, so the exceptions below apply to stitched netlists: the
+# top's own, or any top whose flow reads the routed slices' views, which
+# carry the slices' chains (slices_stitched, set by the flow).
+if {[llength [get_cells -quiet scan_lockup_*]] || [info exists ::slices_stitched]} {
     # Outside shift, scan_en is held low and scan_out carries no meaning
     # (Interface of lautoka-vbc, Test access), so nothing reads it: its budget binds in
     # shift mode only. The last element of each chain is a falling-edge lockup

@@ -114,7 +114,8 @@ proc read_views {checkpoint {corners slow}} {
 # A constraint that matches nothing only warns in OpenSTA. We collect every
 # warning raised while the SDC is read and stop on the first file that has one.
 proc read_constraints {{mode func}} {
-    global mode_constraints
+    global mode_constraints blocks
+    if {[llength $blocks]} { set ::slices_stitched 1 }
     set ::constraint_warnings {}
     rename ::sta::sta_warn ::sta::sta_warn_quiet
     proc ::sta::sta_warn {id message} {
