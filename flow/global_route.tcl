@@ -85,4 +85,9 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# worst paths on the router's parasitics, for the record of the run
+set report $build_dir/global_route_timing.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $report
+
 write_db $build_dir/13_global_route.odb

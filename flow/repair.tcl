@@ -35,6 +35,12 @@ foreach bterm [$block getBTerms] {
 # wires can stay beside the edge.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 
+# Synthesis maps every constant to one tie cell of each kind, which at the
+# top drove the set and reset pins of all TAP registers (2.9 ns of slew at
+# global route). Each load gets a tie of its own.
+repair_tie_fanout -separation 2 $tie_high_cell/H
+repair_tie_fanout -separation 2 $tie_low_cell/L
+
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_controls
 
