@@ -1066,6 +1066,54 @@ module vbc_tb;
       end
     endfunction
 
+    // ring material m of slice s, where m = BINS is the slice's extra material
+    function automatic void ring_beat(int s, int b, int m0, int m1, int m2, int m3);
+      int lane_material [LANES] = '{m0, m1, m2, m3};
+      foreach (lane_material[lane]) begin
+        int m = lane_material[lane];
+        tile_draw[b*LANES + lane] = (m < BINS) ? ring_draw(s, m) : 8'(RING_EXTRA_DRAW + s);
+      end
+    endfunction
+
+    function automatic void ring_beats(int s, int first, int last, int m);
+      for (int b = first; b <= last; b++) ring_beat(s, b, m, m, m, m);
+    endfunction
+
+    // Bin 0 (A) takes its last row in the tile's last group, [A, B, B, B],
+    // whose link lands one edge after the hand-over. With three rows, bin 0's
+    // head entry is still old when the hand-over looks it up. With four, the
+    // link of its second row lands at the edge before the walk asks for it.
+    // The conflicting variant ends on [B, B, B, C], [C x 4], [A, B, C, C],
+    // whose first three lanes meet in one bank, so S3 holds the last group
+    // for two more cycles while bin 0's link is pending.
+    function automatic void make_late_link_tile(int s, int rows, bit conflict);
+      ring_beats(s, 0, rows - 2, 0);
+      if (conflict) begin
+        ring_beats(s, rows - 1, 252, 1);
+        ring_beat(s, 253, 1, 1, 1, 2);
+        ring_beats(s, 254, 254, 2);
+        ring_beat(s, 255, 0, 1, 2, 2);
+      end else begin
+        ring_beats(s, rows - 1, 254, 1);
+        ring_beat(s, 255, 0, 1, 1, 1);
+      end
+    endfunction
+
+    // A tile that flushes twice. Its first part is short, so the emitter is
+    // idle when the second part ends. The group ahead of the second flush
+    // gives bin 0 of that part (the extra material) its third row, and the
+    // link lands at the edge before the hand-over looks up bin 0's head.
+    function automatic void make_flush_link_tile(int s);
+      for (int b = 0; b < 4; b++) ring_beat(s, b, 4*b, 4*b + 1, 4*b + 2, 4*b + 3);
+      ring_beats(s, 4, 7, 0);
+      ring_beats(s, 8, 9, BINS);
+      for (int b = 0; b < 3; b++) ring_beat(s, 10 + b, 4*b, 4*b + 1, 4*b + 2, 4*b + 3);
+      ring_beat(s, 13, 12, 13, 14, 14);
+      ring_beats(s, 14, 198, 0);
+      ring_beats(s, 199, 199, BINS);
+      ring_beats(s, 200, 255, BINS - 1);
+    endfunction
+
     // all beats taken and every expected warp seen
     task automatic wait_idle(input int limit_cycles);
       int waited = 0;
@@ -1581,6 +1629,31 @@ module vbc_tb;
       end
       wait_idle(30000);
       check_frame(SLICES * tiles_per_slice);
+      check_hand_over_links();
+    endtask
+
+    // Links that land around a hand-over. Each tile waits for an idle
+    // emitter, so its last part is handed over in the cycle after its last
+    // group is placed and the walk starts on bin 0 at once.
+    task automatic check_hand_over_links();
+      int tiles = 4;
+      start_frame(0, 0, SLICES * tiles);
+      for (int t = 0; t < tiles; t++) begin
+        foreach (beats[s]) begin
+          case (t)
+            0: make_late_link_tile(s, 4, 1'b0);
+            1: make_late_link_tile(s, 3, 1'b0);
+            2: make_late_link_tile(s, 3, 1'b1);
+            default: make_flush_link_tile(s);
+          endcase
+          push_tile(s);
+        end
+        wait_idle(3000);
+      end
+      check_frame(SLICES * tiles);
+      if (model.flushes() != 2 * SLICES) begin
+        fail($sformatf("%0d flushes in the hand-over frame, expected %0d", model.flushes(), 2 * SLICES));
+      end
     endtask
 
     task automatic run_conflict();
