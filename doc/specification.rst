@@ -190,7 +190,13 @@ The table holds 512 entries in flops, each holding by enable, since at most four
 
 The read takes two cycles. In the first, the low five bits of the row asked for pick one entry in each of the 16 groups of 32 rows, and the 16 entries are registered. In the second, the high four bits pick the group and the carry is added. The emitter keeps the row it stands on and the next one, and in each cycle it asks for the link of the row it will stand on in the next cycle. The answer is the row after its next one, which is what the walk needs then.
 
-One case goes around the table. The lookup of bin 0's first row is made in the hand-over cycle, before the link written by the part's last group has landed. That link matters only when it joins bin 0's first row to its third, so when bin 0 has exactly three rows the walk takes the third from the bin's last row instead.
+Link writes are registered with their group as it enters the S3 register (edge 3 in the pipeline table), and the entries take them at the next edge (edge 4). Their enables are a one-cycle pulse from the placing of the group, and a group is placed once, when the S3 register is free to take it. The writes do not wait for the group to leave the S3 register, so nothing that holds it there moves them: the extra steps of a bank conflict, a full ring, a write step that waits for the emitter's read, or a BIST hold. A held S3 register therefore delays no link write and repeats none, and no new one starts until the next group is placed. A flushing group writes no link, because it is not placed in the old table, and when it is placed in the fresh table after the hand-over it only opens bins. A draw-table write holds only S1 and reaches S3 as a cycle without a group.
+
+Example. Group g gives bin A (rows 40 and 45, current row 45) its third row 52, and two of its other lanes meet lane 0 in one bank, so its stall count is 2. It enters the S3 register at edge e and leaves it for S4 at edge e + 3, after three write steps. Entry 40 takes 52 at edge e + 1 all the same, and the next group enters the S3 register at edge e + 3.
+
+A lookup sees every write that landed at the edge that began its cycle or earlier. The hand-over comes at the earliest in the cycle after the part's last group is placed, so every link of the part has landed by the edge that ends the hand-over cycle, and every lookup from the next cycle on sees them all. The tightest case is a bin 0 that takes its fourth row in the last group. The link written into the entry of its second row lands at the edge that begins the cycle after the hand-over, which is the first cycle in which the walk can ask for it. The writer never writes the entry of a row that the emitted part still holds, because the row before a bin's current row was taken by a group that has already passed the ring check.
+
+One case goes around the table. The lookup of bin 0's first row is made in the hand-over cycle, before the link written by the part's last group has landed. That link matters only when it joins bin 0's first row to its third, so when bin 0 has exactly three rows the walk takes the third from the bin's last row instead. The ``flush`` run ends with tiles that are handed over to an idle emitter and give bin 0 its third or fourth row in the last group, once with a bank conflict in that group, and its third row in the group ahead of a flush.
 
 Example. Bin A opens at row 40 and fills columns 0 to 3. Its fifth pixel gets row 45, which becomes A's second row, and no link is written. Its ninth pixel gets row 52, and S3 writes 52 into entry 40, the row before A's current row 45. Its thirteenth pixel gets row 60, and S3 writes 60 into entry 45. When the emitter reaches bin A it loads rows 40 and 45 and asks for entry 40. It reads row 40 and moves to 45, with 52 from entry 40 as its next row, while it asks for entry 45. It reads row 45 and moves to 52 with 60 next, then reads 52 and 60. Row 60 is A's last row, and the walk moves to the first row of the next bin without using the entries it asked for on the way.
 
@@ -251,6 +257,10 @@ The emitter walks the bins of the finished part in bin order and follows each bi
      - port register (``warp_valid``, ``warp_flit``, ``warp_tag``)
 
 The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only once the part's end-of-part marker has been written, or in the cycle whose edge writes it, which means a cycle in which the marker's write step is in the S4 register and no emitter read meets it. A marker write that waits for a read therefore also holds the walk, and the walk cannot read a row before the row's last write. An assertion in ``vbc_slice`` (``read_met_write``) checks that the emitter never reads a row while S4 holds a write to that same row. The next bin waits in a queue register, loaded with bin 1 at the hand-over and refilled from the emit table at each change of bin, so the walk goes from one bin's last row to the next bin's first row without a gap.
+
+While the walk waits, it asks the link table for the row it stands on. It waits while it has no credit and while the part's end-of-part marker has not been written, which includes a cycle in which the marker's write step meets the emitter's own read in one half. The answer is the row after its next one, which is the link that the walk needs when it moves on. The lookup is made again in every cycle of the wait, so the walk moves on with the entry as it was one cycle earlier, and a link that lands during the wait is used. A wait at bin 0's first row after the hand-over replaces the hand-over cycle's lookup in the same way.
+
+Example. Bin A is as in the example in List ring and link table. The walk stands on row 45 with 52 next, and has no credit for three cycles. It asks for entry 45 in each of them and gets 60. In the cycle in which a credit is back, it fetches row 45, moves to 52 with 60 next, and asks for entry 52.
 
 Latency
 ~~~~~~~
@@ -662,7 +672,7 @@ Slices route M1 to M6. The top routes signals up to M7, and M8 and M9 carry only
 Power grid
 ~~~~~~~~~~
 
-A slice has rails on M1 and M2 at the 0.54 um row pitch, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAM supply pins are M4 bars, which the M5 straps above them pick up. The top has M7 straps over the slices that land on those M6 straps, and an M8 and M9 mesh fed from bumps on a 50 um grid over the whole block.
+A slice has rails on M1 and M2 at the 0.54 um row pitch, M5 straps (0.12 um wide) at a 2.7 um pitch and M6 straps (0.288 um wide) at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAM supply pins are M4 bars, which the M5 straps above them pick up. The channels between macro pairs hold rows only 6.5 um wide, and at a 5.4 um M5 pitch some got a single strap of a net, or none with a via stack down to the rows. VSS reached the rows of the west channel through one column 4.5 um from the worst cell and dropped 0.82% against the slice's 0.6% share (signoff-slice-3). At 2.7 um every channel has at least two straps of each net and every macro three, and the same sign-off check on the routed slice with the new grid read 0.26% on VSS and 0.30% on VDD. The straps take about 14% of the M5 tracks instead of 7%. The top has M7 straps over the slices that land on those M6 straps, and an M8 and M9 mesh fed from bumps on a 50 um grid over the whole block.
 
 The static drop budget is 3% of the supply at 1.25 times the peak power of the full-rate workload, which is 2.4% at peak power. The drops of the two levels add. The top takes 1.8% from bump to slice pin and the slice 0.6% from pin to cell, both at the workload's power. At the typical 0.70 V these are 12.6 mV and 4.2 mV. Each macro is counted at 1.2 mW, or 14.4 mW per slice and 115.2 mW for the block, and the logic's share is taken from the power of the ``workload`` run at each level.
 

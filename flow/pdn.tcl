@@ -15,7 +15,13 @@ switch $level {
         define_pdn_grid -name core -voltage_domains CORE -pins M6
         add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
         add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+        # The rows between macro pairs are only 6.5 um wide. At a 2.7 um
+        # pitch every such channel gets at least two M5 straps of each net
+        # (at 5.4 some had one, fed from one end) and every macro three.
+        # The offset keeps the straps off the channels' row ends, where
+        # pdngen drops a via stack that does not fit.
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.1
         add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
         add_pdn_connect -grid core -layers {M1 M2}
         add_pdn_connect -grid core -layers {M2 M5}
