@@ -101,6 +101,7 @@ The warp links are credit based, with no ready. Each SE must follow these rules:
 * It has an input buffer of exactly 8 flits for this block, because the block starts each link with 8 credits.
 * It returns one credit, a one-cycle pulse on ``warp_credit``, for every flit entry it frees, and never more than one per cycle.
 * It never returns more credits than it was given. The block does not check this.
+* For one flit per cycle it returns a credit within 3 cycles of taking the flit. The block registers ``warp_credit`` at the north edge and again in the spine, so the credit loop is 5 + d cycles for an SE that raises its credit d cycles after taking a flit, and 8 entries cover d up to 3. An SE with a slower credit path still works, at 8 flits per 5 + d cycles.
 * It resets its buffer and its credit state with ``core_rst_n``. A core reset returns every credit counter in the block to 8, so an SE that kept flits across that reset would be overrun.
 * It accepts a warp's flits in any spacing, because the crossbar may leave idle cycles between two flits of one warp, and it takes warps from different slices in any order.
 
@@ -112,7 +113,7 @@ Software sequence
 The register map is tabled in *Interface of lautoka-vbc*, section AHB-Lite registers. A frame is run as follows:
 
 #. Read ``ID`` (0x5642_4301) and wait until ``STATUS`` bit 0 is zero.
-#. Write all 256 entries of ``DRAW_TABLE`` (0x400 to 0x7FC). Each write completes when the draw-table broadcast unit has taken it. Wait until ``STATUS`` bit 6 is zero before the first pixel of the frame, so that every slice sees the new table.
+#. Write all 256 entries of ``DRAW_TABLE`` (0x400 to 0x7FC). Each write completes when the draw-table broadcast unit has taken it. The TAP's BIST select must be low: while it is high, a table write ends with an ERROR response and nothing is written. Wait until ``STATUS`` bit 6 is zero before the first pixel of the frame, so that every slice sees the new table.
 #. Write ``SCREEN`` with the screen width in tiles and the interleave ``k``, and ``FRAME_TILES`` with the number of tiles in the frame.
 #. Write 1 to ``FRAME_CTRL``. The write completes when every slice has its first tile coordinates.
 #. Stream the frame's tiles into the slices, tile ``n`` to slice (n >> k) & 7.
