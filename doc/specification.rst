@@ -55,7 +55,7 @@ The whole block is about 210,000 cells in the first estimate and 96 macros. The 
 
 The first synthesis of the slice with ``B`` = 32 gave 57,127 cells, 48,421 of them without buffers and ties, which was twice the plan and over the limit. The link table took almost half of them (24,614 cells), because each of its 512 entries compared its row with four write ports, and it does not depend on ``B``. Its entries now hold a base row and an offset, and each write port is decoded once (see List ring and link table). The revised RTL gave 47,629 cells at ``B`` = 32 and 40,683 at ``B`` = 16, and the slice is built with ``B`` = 16, the setting nearest the plan (run record *Slice size at the first synthesis and the choice of bins per tile*). The timing changes that followed (held draw-table register, ring check at the write stage, two-cycle link read) brought it to 37,209 cells. That is still about 1.5 times the estimate, in parts that do not depend on ``B``: the link table, the emitter, and BIST with the memory wrappers. With 16 bins, a tile with more than 16 materials flushes.
 
-The top's first synthesis gave 42,449 cells without buffers and ties, against a first estimate of 18,000 that had left out the crossbar input buffers. These are 11,264 flops on their own (eight slices, eight entries of 176 bits), and their depth is set by the credit round trip (see Input buffer depth). The register stages of the pixel and warp paths (see Pixel skid buffers and Warp port registers) add 2,072 flops in the skids, 1,424 in the port registers and about 2,000 cells of select and hold multiplexers, because the kit has no flop with an enable. The top's plan is therefore 48,000 cells. The synthesis with the stages gave 53,536 cells without buffers and ties, 11,078 more than before them: the 3,496 flops, about 5,100 cells for the skids' select and hold (2,048 bits), and about 2,500 inverters, because the kit's flops have only an inverted output and the new registers drive ports and slice pins. That is over the plan and well under the ceiling of 96,000.
+The top's first synthesis gave 42,449 cells without buffers and ties, against a first estimate of 18,000 that had left out the crossbar input buffers. These are 11,264 flops on their own (eight slices, eight entries of 176 bits), and their depth is set by the credit round trip (see Input buffer depth). The register stages of the pixel and warp paths (see Pixel skid buffers and Warp port registers) add 2,072 flops in the skids, 1,424 in the port registers and about 2,000 cells of select and hold multiplexers, because the kit has no flop with an enable. The top's plan is therefore 48,000 cells. The synthesis with the stages gave 53,536 cells without buffers and ties, 11,078 more than before them: the 3,496 flops, about 5,100 cells for the skids' select and hold (2,048 bits), and about 2,500 inverters, because the kit's flops have only an inverted output and the new registers drive ports and slice pins. The crossbar input buffers' one-hot read select (see Crossbar) then brought it to 49,751, which is near the plan and well under the ceiling of 96,000.
 
 Clocks, modes and corners
 -------------------------
@@ -337,6 +337,8 @@ Crossbar
 --------
 
 Each slice sends at most one flit per cycle into its crossbar input buffer and gets one credit back for each entry freed. The crossbar has one round-robin allocator per output. A free output grants the next requesting input after the last winner whose head flit is a warp head for that output, and then stays with that input until the warp's tail flit has gone. Warps therefore never interleave on one output. An output register drives each SE port, and an output sends only while it holds a credit from its SE. The data multiplexer is steered by the grant alone, which keeps the credit check off the 176-bit path.
+
+The input buffer keeps the fields that the allocators need (valid, SE, head and tail) in a small shift queue beside its flit entries. A dequeue is registered and the queue shifts in the next cycle. Until then the allocators see the second entry as the head, so the allocator loop ends at a flop. This needs no extra entry, because the credit of a dequeued flit reaches the slice a cycle after the dequeue and no flit can arrive in the cycle in which a full buffer is dequeued. A credit returned in the dequeue cycle itself would need a ninth entry.
 
 From slice ``warp_valid`` to the block's ``warp_valid`` takes exactly three cycles without contention: one in the input buffer, one in the spine register behind the output multiplexer, and one in the port register at the north edge.
 

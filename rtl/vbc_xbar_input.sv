@@ -1,9 +1,11 @@
 // Crossbar input buffer of one slice.
 // Flits are written into a ring of XBAR_IN_DEPTH entries, each behind its own
-// clock gate, and read through one mux at the read pointer. The few fields that
-// the allocators need (valid, SE, head, tail) also go into a small shift queue,
-// so that the head flit's fields come straight from flops. Every dequeue returns
-// one credit to the slice through a register.
+// clock gate, and read through an AND-OR at a one-hot read select. The few
+// fields that the allocators need (valid, SE, head, tail) also go into a small
+// shift queue. A dequeue is only registered, and the queue and the read select
+// move in the next cycle while the head is read one place further on, so the
+// allocators' dequeue ends at a flop. Every dequeue returns one credit through
+// a register.
 module vbc_xbar_input
   import vbc_pkg::*;
 (
@@ -31,7 +33,8 @@ module vbc_xbar_input
 
   // payload ring
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] read_select_next;
   logic [DEPTH-1:0][FLIT_BITS-1:0] entry_flit;
   logic [DEPTH-1:0][TAG_BITS-1:0] entry_tag;
 
@@ -57,22 +60,51 @@ module vbc_xbar_input
     assign entry_tag[index] = tag_q;
   end
 
+  // The queue and the read select follow a dequeue one cycle late, so a full
+  // queue has no room in the cycle of its dequeue. No flit can arrive then,
+  // because the slice holds XBAR_IN_DEPTH credits and gets this one back a
+  // cycle later. The flop is kept apart from in_credit, which equals it but
+  // drives the long wire back to the slice.
+  (* keep *) logic shift_pending;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      shift_pending <= 1'b0;
+    end else begin
+      shift_pending <= dequeue;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
+      read_select_next <= DEPTH'(2);
     end else begin
       if (in_valid) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (dequeue) begin
-        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      if (shift_pending) begin
+        read_select <= read_select_next;
+        read_select_next <= {read_select_next[DEPTH-2:0], read_select_next[DEPTH-1]};
       end
     end
   end
 
-  assign head_flit = entry_flit[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
+  // head entry after the pending shift
+  logic [DEPTH-1:0] head_select;
+
+  assign head_select = shift_pending ? read_select_next : read_select;
+
+  always_comb begin
+    head_flit = '0;
+    head_tag = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_flit = head_flit | (entry_flit[index] & {FLIT_BITS{head_select[index]}});
+      head_tag = head_tag | (entry_tag[index] & {TAG_BITS{head_select[index]}});
+    end
+  end
 
   // allocator fields, head at index 0
   logic [DEPTH-1:0] field_valid;
@@ -82,10 +114,10 @@ module vbc_xbar_input
 
   assign in_field = {in_tag[TAG_SE_LSB +: SE_BITS], in_flit[FLIT_HEAD], in_flit[FLIT_TAIL]};
 
-  // After a dequeue the queue shifts by one, so the new flit lands one place lower.
+  // While a shift is pending the new flit lands one place lower.
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (dequeue) begin
+      if (shift_pending) begin
         write_here[index] = field_valid[index] && (index == DEPTH - 1 || !field_valid[(index + 1) % DEPTH]);
       end else begin
         write_here[index] = !field_valid[index] && (index == 0 || field_valid[(index + DEPTH - 1) % DEPTH]);
@@ -100,7 +132,7 @@ module vbc_xbar_input
       for (int index = 0; index < DEPTH; index++) begin
         if (in_valid && write_here[index]) begin
           field_valid[index] <= 1'b1;
-        end else if (dequeue) begin
+        end else if (shift_pending) begin
           field_valid[index] <= index < DEPTH - 1 && field_valid[(index + 1) % DEPTH];
         end
       end
@@ -111,16 +143,20 @@ module vbc_xbar_input
     for (int index = 0; index < DEPTH; index++) begin
       if (in_valid && write_here[index]) begin
         field[index] <= in_field;
-      end else if (dequeue && index < DEPTH - 1) begin
+      end else if (shift_pending && index < DEPTH - 1) begin
         field[index] <= field[(index + 1) % DEPTH];
       end
     end
   end
 
-  assign head_valid = field_valid[0];
-  assign head_se = field[0][FIELD_BITS-1 -: SE_BITS];
-  assign head_first = field[0][1];
-  assign head_last = field[0][0];
+  // head after the pending shift
+  logic [FIELD_BITS-1:0] head_field;
+
+  assign head_valid = shift_pending ? field_valid[1] : field_valid[0];
+  assign head_field = shift_pending ? field[1] : field[0];
+  assign head_se = head_field[FIELD_BITS-1 -: SE_BITS];
+  assign head_first = head_field[1];
+  assign head_last = head_field[0];
 
   // credit return
   always_ff @(posedge core_clk) begin
