@@ -60,20 +60,33 @@ foreach inst [$block getInsts] {
     set block_root [[$pin getNet] getName]
     $pin disconnect
 }
-# Strip registers off the tree
+# Registers with a branch of their own, off the tree
 # Hung at the ends of the spine's tree, the warp port registers in the north
-# strip arrived 116 ps after the mean of the port registers (run top-eco-2).
-# They get a branch of their own after the tree.
-set strip_pins {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![llength [lmap pattern $strip_registers {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-    lappend strip_pins $pin
-    $pin disconnect
+# strip arrived 116 ps after the mean of the port registers (run top-eco-2),
+# and the crossbar's allocator loop lost 122 ps to the skew between two of
+# the tree builder's branches (run top-r5). Each group in own_branches gets
+# a branch of its own after the tree. Gated registers stay on the tree.
+set branch_pins [dict create]
+foreach {branch patterns leaf_size} $own_branches {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set gated 0
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+        }
+        if {$gated} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} { error "$branch branch: no register clock pin matches $patterns" }
+    foreach pin $pins { $pin disconnect }
+    dict set branch_pins $branch $pins
+    puts "$branch branch: [llength $pins] registers off the tree"
 }
-if {[llength $strip_registers] && ![llength $strip_pins]} { error "no strip register clock pin matches $strip_registers" }
 
 foreach inst $direct_gates { lappend leaf_sinks [$inst findITerm CLK] }
 set leaf_roots {}
@@ -262,64 +275,69 @@ if {[llength $block_pins]} {
     }
 }
 
-# Strip branch
-# From the same branch point as the slices' branch, straight to the strip,
-# then a tree along the strip that splits west and east down to leaves of
-# strip_leaf_size registers. It starts ahead of the tree builder's root
-# buffer, so it comes out early, and is delayed at its root until it meets
-# the mean arrival of the other registers.
-proc strip_branch {pins input x0 y0 level} {
-    global strip_leaf_size strip_buffers
-    set x 0
-    set y 0
+# Own branches
+# From the same branch point as the slices' branch, straight to the group's
+# centre, then a tree that halves the group across its longer side down to
+# leaves of leaf_size registers. A branch starts ahead of the tree builder's
+# root buffer, so it comes out early, and is delayed at its root until it
+# meets the mean arrival of the other registers.
+proc own_branch {branch pins input x0 y0 level leaf_size} {
+    global branch_buffers
+    set xs {}
+    set ys {}
     foreach pin $pins {
         lassign [$pin getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
+        lappend xs $pin_x
+        lappend ys $pin_y
     }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set name strip_clkbuf_${level}_[incr strip_buffers]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $pins]}]
+    set name ${branch}_clkbuf_${level}_[incr branch_buffers]
     set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
-    if {[llength $pins] <= $strip_leaf_size} {
+    if {[llength $pins] <= $leaf_size} {
         foreach pin $pins { $pin connect $output }
         return
     }
-    set sorted [lsort -command {apply {{a b} {
-        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
-    }}} $pins]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -command [list apply {{index a b} {
+        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+    }} $index] $pins]
     set half [expr {[llength $sorted] / 2}]
-    strip_branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}]
-    strip_branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}]
+    own_branch $branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}] $leaf_size
+    own_branch $branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}] $leaf_size
 }
 
-if {[llength $strip_pins]} {
-    if {![llength $block_pins]} { error "strip branch: no branch point without a block branch" }
-    set strip_buffers 0
+foreach {branch patterns leaf_size} $own_branches {
+    if {![llength $block_pins]} { error "$branch branch: no branch point without a block branch" }
+    set pins [dict get $branch_pins $branch]
+    set branch_buffers 0
     lassign [[$tree_root getInst] getLocation] x y
-    strip_branch $strip_pins $branch_net $x $y 0
+    own_branch $branch $pins $branch_net $x $y 0 $leaf_size
     global_connect
     detailed_placement
 
     set_propagated_clock [all_clocks]
-    set strip_sinks [lmap pin $strip_pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
-    set all_sinks [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
-    set strip_root [lindex [lmap iterm [$branch_net getITerms] {
-        expr {[string match strip_clkbuf_0_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    set sinks [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    set own_names [dict create]
+    foreach sink $sinks { dict set own_names [get_full_name $sink] 1 }
+    set other_sinks [lmap sink [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+        expr {[dict exists $own_names [get_full_name $sink]] ? [continue] : $sink}
+    }]
+    set root [lindex [lmap iterm [$branch_net getITerms] {
+        expr {[string match ${branch}_clkbuf_0_* [[$iterm getInst] getName]] ? $iterm : [continue]}
     }] 0]
     set delays 0
     while 1 {
         estimate_parasitics -placement
-        set strip [mean_arrival $strip_sinks]
-        set others [expr {([mean_arrival $all_sinks] * [llength $all_sinks] - $strip * [llength $strip_sinks]) \
-            / ([llength $all_sinks] - [llength $strip_sinks])}]
-        puts [format "strip branch: registers %.1f ps, strip registers %.1f ps, %d delay buffers" $others $strip $delays]
-        if {$strip >= $others - 12.0} break
-        if {$delays >= 40} { error "strip branch: still [expr {$others - $strip}] ps early" }
-        set input [$strip_root getNet]
-        lassign [[$strip_root getInst] getLocation] x y
-        $strip_root disconnect
-        $strip_root connect [clock_buffer strip_delay_$delays $x $y $input]
+        set own [mean_arrival $sinks]
+        set others [mean_arrival $other_sinks]
+        puts [format "%s branch: registers %.1f ps, its registers %.1f ps, %d delay buffers" $branch $others $own $delays]
+        if {$own >= $others - 12.0} break
+        if {$delays >= 40} { error "$branch branch: still [expr {$others - $own}] ps early" }
+        set input [$root getNet]
+        lassign [[$root getInst] getLocation] x y
+        $root disconnect
+        $root connect [clock_buffer ${branch}_delay_$delays $x $y $input]
         incr delays
         global_connect
         detailed_placement

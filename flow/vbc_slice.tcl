@@ -52,6 +52,9 @@ set global_route_closed_layers {}
 # registers placed at their pins: none
 set strip_registers {}
 
+# clock branches of their own: none
+set own_branches {}
+
 # port buffers placed at their pins: none, the ports face the spine
 set edge_buffer_ports {}
 

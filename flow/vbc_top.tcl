@@ -75,7 +75,15 @@ set global_route_closed_layers {M8}
 # warp port registers, placed in the north strip above their pins
 set strip_registers {gen_warp*.u_port.*}
 set strip_buffer_rows 2
-set strip_leaf_size 16
+
+# Registers with a clock branch of their own (cts.tcl): name, instance
+# patterns, registers per leaf buffer. The warp port registers sit in the
+# north strip, and the crossbar's ungated registers hold the allocator loop,
+# which cannot afford the skew between two of the tree builder's branches.
+set own_branches {
+    strip {gen_warp*.u_port.*} 16
+    crossbar {u_xbar.*} 16
+}
 
 # port buffers placed at their pins, in the edge strips
 set edge_buffer_ports {pix_* warp_*}
