@@ -103,3 +103,20 @@ The scratch copy was not kept. On the design every run passes, and the mutant it
 The top's own run on commit 681eafd, whose link-table entries hold by enable instead of clock gates, caught 28 of 30 and 20 of 20 in 773 s. Its clock-gate survivor now sits in a crossbar input entry (``u_xbar.gen_input[7].u_input.gen_entry[4]``), with the same effect as before: the entry takes its data half a cycle early, when the gate's enable latch opens, and no bench run shows a difference. Why no port shows it for a crossbar entry was not traced.
 
 The top's bench already has twelve runs, the most that the sign-off's design check takes, so ``bist_faults`` is in the slice's list only. In a trial with it as a thirteenth run of the top, which the design check refuses (``fail bench/runs: 13 runs (at most 12)``), every top run passed and the top's mutants caught 28 of 30 and 20 of 20 in 791 s, with the two survivors listed above for the top.
+
+Survivors after the register stages
+-----------------------------------
+
+The mutant runs on the RTL with the top's register stages and the crossbar's deferred shift (CI on commit 7946b80's parent, and ``signoff run signoff/vbc_top.toml --only coverage,mutants`` on commit c27af8e's RTL: 28 of 30 and 20 of 20 at the top, lines 98.9% and branches 98.4%) leave the same three survivors. Each was read against the RTL and the specification, and each is equivalent at the ports for every input the block can receive. No test was added, because none can tell them apart, and the design was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port can show it
+   * - ``vbc_bist_ctrl.sv:73``, ``select_rise`` stuck at 1: the core's copy of the TAP's BIST selection loads every cycle instead of on the rise of the request
+     - The TAP holds the selection word stable from its Update-DR until after the core has acknowledged it, so every load takes the same word, at most two core cycles earlier than the rise would. The first capture of the selected record is 8 ``tck`` cycles after Update-DR (320 ns), and the core refreshes the held record every four cycles, so a capture sees the same record either way. A word that changes while the core loads it is loaded again in the next cycle, long before any capture.
+   * - ``vbc_clock_gate.sv:17`` in ``u_xbar.gen_input[7].u_input.gen_entry[4]``: the gated clock is the enable latch's output instead of the clock ANDed with it
+     - The entry's flops then take ``in_flit`` and ``in_tag`` when the latch opens, in the low half of the write cycle, instead of at the next rising edge. The slice launches both from its E3 port register at the rising edge, so they are stable over that whole cycle and the entry holds the same word after the edge. An entry is never written in two cycles running (the write pointer moves on after each write) and never read in the cycle it is written (the head reads the entry from the cycle after), so the half-cycle-early write is never seen.
+   * - ``vbc_slice_input.sv:116``, ``~hold`` stuck at 1: a pending table write is applied during a BIST hold
+     - The broadcast unit launches a write or a BIST start, never both, and launches the next only when every slice has reported the last one done. A write that meets a run is held in the broadcast unit and launched after the run, when the slices' hold has already ended. So ``dtw_pending`` is never high while a slice holds for BIST, and the mutated term equals the original in every cycle the top can produce.
