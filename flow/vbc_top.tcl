@@ -51,8 +51,8 @@ set mode_constraints {
 set core_margin 1.08
 # The north strip holds the warp port registers (1,424 scan flops, about
 # six rows over the two middle slices), their port buffers and the strip's
-# clock branch, and is 3.24 um (12 rows) taller than the south strip.
-set north_strip_extra 3.24
+# clock branch, and is 5.94 um (22 rows) taller than the south strip.
+set north_strip_extra 5.94
 set macro_halo 1.0
 
 # placement and the layers its routing estimates use
