@@ -1,8 +1,8 @@
 name,figure,value
 vbc_slice,bench_padded_tile_cycles,475
 vbc_slice,bench_tile_cycles,256
-vbc_slice,bench_tile_latency_cycles,11
-vbc_slice,bench_traffic_end_ns,3605
+vbc_slice,bench_tile_latency_cycles,9
+vbc_slice,bench_traffic_end_ns,3607
 vbc_slice,bench_traffic_start_ns,1416
 vbc_slice,cell_area_um2,8280.01
 vbc_slice,core_area_um2,18096.7
@@ -18,8 +18,8 @@ vbc_slice,timed_endpoints,64453
 vbc_slice,wire_length_um,445068
 vbc_top,bench_padded_tile_cycles,475
 vbc_top,bench_tile_cycles,256
-vbc_top,bench_tile_latency_cycles,11
-vbc_top,bench_traffic_end_ns,3605
+vbc_top,bench_tile_latency_cycles,9
+vbc_top,bench_traffic_end_ns,3607
 vbc_top,bench_traffic_start_ns,1416
 vbc_top,cell_area_um2,10602
 vbc_top,core_area_um2,216084
