@@ -303,8 +303,63 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - deck passes, router 1
      - 42,441 without buffers
      - signoff_runs.rst
+   * - top-r5
+     - 2b2d8a5 (RTL), flow to 883ce61, by hand, slice views of slice-route-3
+     - top
+     - global route (trial)
+     - -137.5 ps after the tree, -258.1 ps at global route
+     - -79.2 ns, -239.8 ns
+     - +9.9 ps, -33.2 ps at global route
+     - 0
+     - not run
+     - 53,536 without buffers
+     - top_stages.rst
+   * - top-r6
+     - c27af8e (RTL), flow of 7946b80, by hand
+     - top
+     - global route, stopped with overflow
+     - -69.7 ps after the tree
+     - -30.3 ns
+     - +10.0 ps
+     - 5
+     - not run
+     - 49,763 without buffers
+     - top_stages.rst
+   * - top-r7
+     - 75ca1bf, by hand, synthesis of top-r6
+     - top
+     - global route
+     - -90.5 ps after the tree
+     - -45.9 ns
+     - +9.8 ps
+     - 0
+     - not run
+     - 49,763 without buffers
+     - top_stages.rst
+   * - slice-route-4
+     - a6fc67e, make
+     - slice
+     - GDS
+     - -27.0 ps (extracted)
+     - -0.79 ns
+     - -0.9 ps
+     - 0
+     - 0
+     - 44,016 without buffers
+     - slice_route.rst
+   * - signoff-slice-4
+     - 75ca1bf, on slice-route-4
+     - slice
+     - whole sign-off run, SIGNOFF FAIL (slack and clocks open; ir and record failed on a stale pending row and a re-counted latency, both since renewed)
+     - -27.0 ps
+     - -0.79 ns
+     - -0.9 ps
+     - 
+     - deck passes, router 0
+     - 49,153 with buffers
+     - signoff_runs.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-3 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-4 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 
@@ -316,3 +371,5 @@ RTL freeze
 The RTL is frozen at commit 681eafd. Its last change, the slice's per-bin and link-table registers held by enable instead of behind 528 clock gates, was called for by run slice-route-2 (setup −233.2 ps at a link-table gate's enable, 713 clock pins over the slew limit) and took the routed slice to −24.3 ps in slice-route-3. Commits after it changed the testbench, its memory models, constraints and flow scripts, but no file under rtl/, until signoff-top-1.
 
 That run called for one more change, in assertion code only. The list-macro assertions of vbc_slice fired at time 0 in every gate-level run of the top, where the slices run as RTL from random and all-ones starts. They are now held off until the core reset has been seen once (commit cca3754). No synthesized logic changed: the slice's rtl check passes against the netlist of slice-route-3, and the slice's bench and coverage pass. The RTL freeze now stands at cca3754.
+
+After the freeze the RTL changed twice more, each time for a reason from a report. Commit 2b2d8a5 added the top's register stages (pixel skids, spine and port registers on the warp outputs, two credit registers), for signoff-top-2's −124.6 ps into the warp port registers and flat timing's −242.5 ps from ``pix_data[500]``, and with them two open points of the specification: the TAP's update registers load on the falling edge of ``tck`` as IEEE 1149.1 requires, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late, for top-r5's allocator loop (runs/top_stages.rst). The slice's RTL is unchanged since cca3754.

@@ -184,3 +184,20 @@ The second whole run of the top, on the database of run top-eco-2 (top-route aft
 Against signoff-top-1, the configuration and constraint faults are gone (power, crossings, constrained and gatesim pass), setup inside the top went from −238.6 to −124.6 ps and at the warp outputs from −362.4 to −118.9 ps, hold from −10.6 ps at SS to −5.5 ps at FF, the slew misses from 251 to 86 pins, and the clock-pin slew at warp_flit[867] passes. lvs passes with the 11 nets whose guides missed a pin (runs/top_eco.rst). Port skew rose from 84.7 to 116.5 ps at the same register, warp_tag[44], and this was not traced.
 
 The ir check still loads each slice at its centre column. With the new grid it reads 4.12% and 4.38%, against 7.44% and 6.02% on top-route, and our own check with the slices' power spread reads 1.08% on VDD on the same database (runs/top_ir.rst).
+
+signoff-slice-4: the slice of slice-route-4
+-------------------------------------------
+
+The whole run of the slice of run slice-route-4 (built by ``make`` from the sources of commit a6fc67e, runs/slice_route.rst), ``signoff run signoff/vbc_slice.toml -D level_build=build/slice_r4 -j 8`` at commit 75ca1bf, 20 minutes. Verdict SIGNOFF FAIL: 25 checks pass, slack and clocks are open under their pending rows, ir failed only because its pending row had nothing left under it (the row has gone since), and record failed only on the tile latency, which is now counted at the slice (9 cycles, recorded as 11). The bench figures of both levels were then recorded again (``--only bench --record``).
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -27.0 ps, s3_bank[5] to s2_state[2]; 136 of 21,253 endpoints, 0.79 ns in all (bist alike)
+                      hold/func/FF -0.9 ps, list_wdata[234] to u_mem.g_list[6] wd_in[30]; 1 endpoint (shift alike)
+   OPEN  clocks       slew/TT 72.9 ps (at most 60) at list_wdata[76]/CLK, 31 of 10,368 pins
+                      port_skew/SS 50.1 ps (at most 47.15), draw-table wrapper bist_addr[6] at 351.8 ps, mean 301.7 ps
+   PASS  ir           drop/VSS 0.21%, 1.47 mV; drop/VDD 0.22%, 1.51 mV (at most 0.6%)
+   PASS  lock, design, placement, size, structure, grid, equiv, macros, crossings, lvs, bench, coverage, parasitics,
+         electrical, corners, exceptions, constrained, sdc, rtl, routing, drc, gatesim, power, mutants, goals
+
+Against signoff-slice-3 the static drop fell from 0.82% to 0.21% on VSS with the M5 straps every 2.7 um, the output lockup latches left the clock-slew list (they now sit beside the last flop of their chain), and setup went from −24.3 ps on 213 endpoints to −27.0 ps on 136. The worst setup paths moved to the bin-tail loop (s3_bank to s2_state) and link_row into the link-table entries, ahead of the write stage into the link table's group register (−23.1 ps). The 31 clock pins over the slew limit and the three port registers over the skew limit are new in this build and were not traced.

@@ -146,3 +146,44 @@ The run used the stage scripts of commit 681eafd, at 8 threads. Two small differ
      - 12,790 um², 71% of the core
 
 The die grew with the cells, from 153.1 x 111.8 um to 158.8 x 117.7 um, because the floorplan keeps the slice at 56% as the plan defines it. The worst path now ends at a link-table group register (``u_link.group_q``), the read of the table, rather than at a clock gate.
+
+Fourth pass, frozen outline and new grid (run slice-route-4)
+------------------------------------------------------------
+
+The slice was built by ``make LEVEL=vbc_slice BUILD=build/slice_r4 final`` at 6 threads, from synthesis on, with the sources of commit a6fc67e: the outline taken as the frozen 158.76 x 117.72 um, the pixel ports budgeted 425 ps from the top's skid, the test controls released for every slew and hold repair, each tie load with its own tie, the M5 straps every 2.7 um, and the output lockup latches beside the last flop of their chain. Three later commits changed only the top's settings and flow files that the slice reads without effect (an empty list of clock branches), so ``make`` would now start the slice again from synthesis; the database is the one that sign-off judged. The views for the top were then written by ``flow/views.tcl``, one corner per session, by hand, because ``make views`` would have rebuilt the slice for those settings edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-3
+     - slice-route-4
+   * - cells without buffers and ties at synthesis (the flow's count)
+     - 43,950
+     - 44,016
+   * - utilization at the floorplan (the plan's definition)
+     - 55.7%
+     - 55.8%
+   * - placed, ideal clocks
+     - +3.0 ps
+     - +5.6 ps
+   * - after the tree and repair
+     - −20.1 ps
+     - +8.3 ps on placement estimates
+   * - global route, after repair
+     - −49.5 ps, no overflow
+     - −39.9 ps, TNS −7.19 ns, no overflow
+   * - detailed route
+     - 0 violations, 44 minutes
+     - 0 violations, 57 minutes
+   * - ECO
+     - 316 cells, every wire routed again, 54 minutes
+     - 235 cells on 40 nets, every wire routed again, 4 + 56 minutes
+   * - final, extracted (the flow's own timing)
+     - −24.3 ps, TNS −1.56 ns, hold +3.4 ps
+     - −27.0 ps, TNS −0.79 ns, hold −0.9 ps
+   * - scan chains
+     - 2,590 / 2,588 / 2,590 / 2,596 (0.19%)
+     - 2,593 / 2,590 / 2,587 / 2,594 (0.15%), 4 lockup latches
+
+The whole build took 139 minutes, of which detailed routing and the ECO's routing were 113. The ECO's route step keeps the global route but routes every signal wire again in detail, which for 40 changed nets costs as much as the first detailed route. Routing only the changed nets in detail is the obvious saving and was not done. The sign-off run on this database is signoff-slice-4 (runs/signoff_runs.rst).

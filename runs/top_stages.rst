@@ -1,0 +1,91 @@
+Top with register stages
+========================
+
+The first full pass left the top 124.6 ps short on the warp outputs, with the north strip's registers 116 ps late on the clock, and flat timing 242.5 ps short from a south pixel pin into a north slice (signoff-top-2, runs/top_eco.rst). The top now has a pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link fixed in the north strip, and two credit registers (*Specification of lautoka-vbc*, Register stages of the top). This record follows the first build of it.
+
+Run top-r5
+----------
+
+The top's stages 1 to 13 were run by hand, each with its own flow script, at 8 threads, from the RTL of commit 2b2d8a5 and the flow of commits 5b32a05 to 883ce61, with the slice views of slice-route-3. It is a trial of the new top, not a build from ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 53,536 cells without buffers and ties (42,458 before the stages); 3,496 more flops
+   * - north strip
+     - 3.24 um taller; the 1,424 warp port registers fixed above their pins in 20 rows, port buffers in the two rows above them
+   * - global placement
+     - setup −229.8 ps, TNS −195 ns before repair (the first attempt read −658 ps: the scan exceptions of func were off, because the top was not yet stitched while the slices' views were, and commit 883ce61 applies them then too)
+   * - detailed placement, ideal clocks
+     - setup −51.5 ps, TNS −8.8 ns; worst paths in the crossbar's allocator loop
+   * - clock tree
+     - slices' branch 771.3 ps against the registers' 774.1 ps (4 delay buffers); north strip branch 790.5 ps against 788.4 ps (6 delay buffers), within ±1 ps along the strip
+   * - tree repair (no setup repair at the top)
+     - setup −137.5 ps, TNS −79.2 ns; hold +9.9 ps in func
+   * - global route
+     - no overflow in the first pass (20.5% of the resources used); setup −258.1 ps, TNS −239.8 ns on the router's parasitics after repair; hold −33.2 ps
+   * - run time
+     - synthesis 39 s, placement 7 min, repair 7 min, detailed placement 3 min, tree 5 min, tree repair 3 min, global route 34 min
+
+What the stages fixed. The skids placed themselves as planned: the south streams' skids sit on the spine's south edge (y 125 to 137 um), and the north streams' at mid-spine to its north edge (y 163 to 205 um), where the two cycles' slacks balance. The spine registers spread from x 186 to 486 um under the warp pins, the port registers sit above their pins, and no path across the north row or from a pixel pin appears among the worst 400 endpoints. The global route of the whole top from scratch has no overflow, against 636 edges for top-route's netlist (run top-groute-base).
+
+What is left. Every one of the worst 400 endpoints after the tree is in the crossbar's allocator loop: from an input buffer's head fields through an output's request, round-robin grant and send, the OR of the outputs' dequeues, into the shift of another input's field queue.
+
+.. code-block:: text
+
+   u_xbar.gen_input[3].u_input.head_first   clock 801.8 ps
+   ... 25 cells, 880 ps of logic ...
+   u_xbar.gen_input[1].u_input.field[36]/D  clock 679.3 ps   slack -137.5 ps
+
+The field queues placed themselves around the crossbar (x 274 to 452 um), so the loop is short in wire. It is long in logic (about 20 levels), and the two ends see 122 ps of clock skew. The two clock paths part at the root buffer of the tree builder's register tree and run through 12 levels each, and 5% of derate on each side of about 400 ps of separate tree is some 40 ps of it. The rest is leaf loading (69.4 ps against 36.6 ps at the last buffer) and the tree builder's own balance, which spreads the spine's ungated registers from 720 to 858 ps.
+
+Tried on the same database:
+
+* Setup repair of the tree stage's database, five passes at 5 threads: 1,001 s, WNS −137.5 to −130.1 ps, TNS −79.2 to −34.0 ns. The loop's logic does not shorten by resizing.
+* The tree built with ``-sink_clustering_size 16 -sink_clustering_max_diameter 40 -balance_levels -obstruction_aware``: spine registers 730 to 855 ps instead of 720 to 858 ps. No gain, and not kept.
+
+Two fixes were taken. In the RTL (commit c27af8e), the input buffer's field queue applies each dequeue one cycle later and its head is read through a multiplexer on the registered dequeue, so the loop ends at the dequeue register instead of running on through the queue's shift logic. Nothing changes at any port (see Crossbar in the specification). In the flow (commit 7946b80), the crossbar's 2,088 ungated registers get a clock branch of their own, as the north strip does, so that the loop's two ends share a long trunk. On top-r5's placement the branch alone took the worst endpoint at the tree stage from −128.1 to −97.1 ps, with the effective skew of that path down from about 101 to 43 ps.
+
+Other findings of the run, fixed in the flow: the TAP registers' set and reset pins shared one tie cell (1.4 ns of slew at global route), so each tie load now gets its own tie at repair, and the global route stage writes its worst paths.
+
+Not run on top-r5: detailed route, extraction, sign-off.
+
+Runs top-r6 and top-r7
+----------------------
+
+top-r6 is the same trial on the RTL of commit c27af8e with both fixes, at 6 to 8 threads. top-r7 took top-r6's synthesis and the north strip made 5.94 um taller than the south one instead of 3.24 um (commit 75ca1bf), from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r5
+     - top-r6
+     - top-r7
+   * - cells without buffers and ties
+     - 53,536
+     - 49,763
+     - 49,763
+   * - detailed placement, ideal clocks
+     - −51.5 ps, TNS −8.8 ns
+     - −66.8 ps, TNS −0.39 ns
+     - −33.2 ps, TNS −2.07 ns
+   * - tree repair
+     - −137.5 ps, TNS −79.2 ns, hold +9.9 ps
+     - −69.7 ps, TNS −30.3 ns, hold +10.0 ps
+     - −90.5 ps, TNS −45.9 ns, hold +9.8 ps
+   * - branches: strip / crossbar / slices against the other registers
+     - 790.5 / on the tree / 771.3 against 774 to 788 ps
+     - 791.5 / 811.3 / 771.8 against 774 to 801 ps
+     - 792.8 / 810.9 / 771.5 against 776 to 802 ps
+   * - global route
+     - no overflow, −258.1 ps after repair
+     - stopped with 5 overflowing edges (M4 3, M6 2)
+     - no overflow in the first pass (21.0% of the resources used), setup −309.3 ps and hold −112.4 ps on the router's parasitics before repair
+
+After the fixes the allocator loop is gone from the worst endpoints. On placement estimates after the tree, top-r6's 400 worst endpoints are 287 spine flit and 66 spine tag registers (the data path from an input buffer entry through the output multiplexer), then a few allocator registers and the BIST records that the TAP and AHB-Lite read across the die (``tap_result``, ``reg_bist_record``), at −69.7 ps and better. top-r7 has the same classes. The top's tree stage skips setup repair (flow/cts_repair.tcl), so these are left to the ECO stage's repair, which was not reached.
+
+top-r6's global route left one congested spot, at (169.3, 322.1 um) on the west end of the north strip, where a net from a spine buffer to an inverter of the port registers found no horizontal track beside the packed registers (capacity 0, usage 1). The strip then held 1,424 fixed registers in 20 rows over the two middle slices, with their port buffers, the strip's clock branch and repair buffers. top-r7 gives it 10 more rows (the registers now fill 30 rows), within the die-area goal.
