@@ -88,4 +88,6 @@ top-r6 is the same trial on the RTL of commit c27af8e with both fixes, at 6 to 8
 
 After the fixes the allocator loop is gone from the worst endpoints. On placement estimates after the tree, top-r6's 400 worst endpoints are 287 spine flit and 66 spine tag registers (the data path from an input buffer entry through the output multiplexer), then a few allocator registers and the BIST records that the TAP and AHB-Lite read across the die (``tap_result``, ``reg_bist_record``), at −69.7 ps and better. top-r7 has the same classes. The top's tree stage skips setup repair (flow/cts_repair.tcl), so these are left to the ECO stage's repair, which was not reached.
 
+top-r7's global route then repaired 287 nets for slew and found 6,907 hold endpoints, worst −112.4 ps at a crossbar entry's scan input (``u_xbar.gen_input[2].u_input.entry_flit[24]/SI``), where the gated entries, still on the tree builder's tree, meet the crossbar's own branch. Hold repair was still running when the runs of this pass ended, so top-r7 has no repaired global-route figure. The gated entries should hang on the crossbar's branch as well.
+
 top-r6's global route left one congested spot, at (169.3, 322.1 um) on the west end of the north strip, where a net from a spine buffer to an inverter of the port registers found no horizontal track beside the packed registers (capacity 0, usage 1). The strip then held 1,424 fixed registers in 20 rows over the two middle slices, with their port buffers, the strip's clock branch and repair buffers. top-r7 gives it 10 more rows (the registers now fill 30 rows), within the die-area goal.
