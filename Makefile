@@ -84,7 +84,7 @@ $(eval $(call stage_inputs,11_scan,$(BUILD)/10_cts.odb $(SETTINGS) $(CONSTRAINT_
 $(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts_repair.tcl))
 $(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl))
 $(eval $(call stage_inputs,14_detail_route,$(BUILD)/13_global_route.odb $(SETTINGS) flow/detail_route.tcl))
-$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl))
+$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl))
 $(eval $(call stage_inputs,final,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
 
 # stage runner: log, elapsed time, and the log's tail on failure
@@ -136,8 +136,9 @@ $(BUILD)/13_global_route.odb: $(BUILD)/13_global_route.inputs
 $(BUILD)/14_detail_route.odb: $(BUILD)/14_detail_route.inputs
 	$(call openroad_stage,14_detail_route,detail_route)
 
-# The ECO repairs and legalizes (15_eco_placed.odb), then routes.
+# The ECO extracts, repairs and legalizes (15_eco_placed.odb), then routes.
 $(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
+	$(call openroad_stage,15_eco_extract,eco_extract)
 	$(call openroad_stage,15_eco,eco)
 	$(call openroad_stage,15_eco_route,eco_route)
 

@@ -148,23 +148,38 @@ proc nearest_net {pin nets} {
     return $best
 }
 
-# An SRAM goes onto the nearest leaf. A clock gate goes one level higher,
-# because its own delay and load then bring its registers close to the
-# leaves, which the port budgets are measured from.
+# A clock gate goes one level above the leaves, because its own delay and
+# load then bring its registers close to the leaves, which the port budgets
+# are measured from. An SRAM goes there too, through a buffer of its own at
+# its pin: hung on a leaf, its pin and the wire to the macro's edge slowed
+# that leaf's registers to 72.9 ps of slew and 50 ps of skew (signoff-slice-4).
 set nets_of [dict create]
+set macro_buffers 0
 foreach pin $leaf_sinks root $leaf_roots {
     if {![dict exists $nets_of $root]} { dict set nets_of $root [ungated_nets [$block findNet $root]] }
     lassign [dict get $nets_of $root] leaves parents
-    set macro [[[$pin getInst] getMaster] isBlock]
-    set candidates [expr {$macro || ![llength $parents] ? $leaves : $parents}]
+    set candidates [expr {[llength $parents] ? $parents : $leaves}]
     if {![llength $candidates]} { error "clock $root has no ungated leaf for [[$pin getInst] getName]" }
     lassign [nearest_net $pin $candidates] distance net
-    $pin connect $net
-    if {$macro} {
-        puts [format "macro clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-            [$net getName] [ord::dbu_to_microns $distance]]
+    if {![[[$pin getInst] getMaster] isBlock]} {
+        $pin connect $net
+        continue
     }
+    set name macro_clkbuf_[incr macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] $name]
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    puts [format "macro clock: %s through %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
+        $name [$net getName] [ord::dbu_to_microns $distance]]
 }
+global_connect
+detailed_placement
 
 # Block branch
 # A slice's view carries its insertion delay in its arcs, so its clock pin

@@ -28,7 +28,11 @@ set setup_repair [expr {[llength $blocks] == 0}]
 release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-if {$setup_repair} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 }
+# Routing cost the slice's worst paths 48 ps against these estimates
+# (slice-route-4: +8.3 ps here, -39.9 ps at global route), so setup is
+# repaired with that much margin.
+set tree_setup_margin 40
+if {$setup_repair} { repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_passes 10 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 1 [get_ports scan_en]

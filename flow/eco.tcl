@@ -4,7 +4,6 @@ source flow/common.tcl
 read_views $build_dir/14_detail_route.odb {slow fast}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-define_process_corner -ext_model_index 0 X
 set spef $build_dir/eco.spef
 
 source flow/eco_common.tcl
@@ -120,7 +119,7 @@ set before_nets [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set before_nets [$net getName] [net_pins $net] }
 }
-load_parasitics
+read_parasitics
 set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
@@ -132,7 +131,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # A dry run leaves out setup repair and detailed routing, to try the edits.
 set dry_run [info exists ::env(ECO_DRY_RUN)]
 if {!$dry_run} {
-    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 2
@@ -168,18 +167,27 @@ puts "eco: [llength $changed] new or resized cells"
 # The cells of every net whose pins or cells changed, for the route step
 set aside [dict create]
 foreach inst $changed { dict set aside [$inst getName] 1 }
-set changed_nets 0
+set moved_nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set moved_nets [[$iterm getNet] getName] 1 }
+    }
+}
+set changed_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
-    incr changed_nets
+    if {![dict exists $moved_nets $name] && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
+    lappend changed_nets $name
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock]} { dict set aside [$inst getName] 1 }
     }
 }
-puts "eco: $changed_nets changed nets, [dict size $aside] cells on them"
+puts "eco: [llength $changed_nets] changed nets, [dict size $aside] cells on them"
+set channel [open $build_dir/eco_nets.txt w]
+puts $channel [join $changed_nets "\n"]
+close $channel
 set channel [open $build_dir/eco_aside.txt w]
 puts $channel [join [dict keys $aside] "\n"]
 close $channel

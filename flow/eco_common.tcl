@@ -6,16 +6,20 @@
 # Placement estimates are made first, so that the repairs below estimate each
 # net that they change; every other net keeps its extracted parasitics. With
 # the SPEF alone, the resizer took changed nets as wire-load models.
-#
-# The extracted network is taken out of the database once written, since the
-# timer reads it from the SPEF and the repairs' edits need not keep it.
+proc read_parasitics {} {
+    global spef
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# Extraction of the routed ECO. The extracted network is taken out of the
+# database once written, since the timer reads it from the SPEF.
 proc load_parasitics {} {
     global rcx_rules spef
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
     foreach net [[ord::get_db_block] getNets] { $net destroyParasitics }
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    read_parasitics
 }
 
 # Misses in functional timing with BIST free, as in repair, and in hold

@@ -103,19 +103,23 @@ if {$dry_run} {
     exit
 }
 
-# Routed over the old wires, the detailed router reported 931,632
-# violations at 30% (run slice-route-2), so every signal wire is removed and
-# the whole block is routed in detail on the guides.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
+# Only the changed nets lose their wires and are routed again in detail,
+# with every other wire kept as the detailed route left it.
+set channel [open $build_dir/eco_nets.txt]
+set rerouted [dict create]
+foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of eco_nets.txt is not in the database" }
+    dict set rerouted $name $net
 }
-puts "eco: wires of $rerouted nets removed"
+close $channel
+foreach net $uncovered { dict set rerouted [$net getName] $net }
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: wires of [dict size $rerouted] nets removed"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
