@@ -1,7 +1,11 @@
 # vbc_top ports, derates
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# The hand-off Liberty is written without the input driver, because
+# write_timing_model would count its delay into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
