@@ -82,9 +82,9 @@ $(eval $(call stage_inputs,9_detail_place,$(BUILD)/8_repair.odb $(SETTINGS) $(CO
 $(eval $(call stage_inputs,10_cts,$(BUILD)/9_detail_place.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,11_scan,$(BUILD)/10_cts.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts_repair.tcl))
-$(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl))
+$(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl flow/branch_balance.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,14_detail_route,$(BUILD)/13_global_route.odb $(SETTINGS) flow/detail_route.tcl))
-$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl))
+$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/branch_balance.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,final,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
 
 # stage runner: log, elapsed time, and the log's tail on failure
@@ -140,7 +140,14 @@ $(BUILD)/14_detail_route.odb: $(BUILD)/14_detail_route.inputs
 $(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
 	$(call openroad_stage,15_eco_extract,eco_extract)
 	$(call openroad_stage,15_eco,eco)
-	$(call openroad_stage,15_eco_route,eco_route)
+	start=$$(date +%s); \
+	if $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_route.tcl > $(BUILD)/logs/15_eco_route.log 2>&1; then \
+	  echo "15_eco_route $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
+	else \
+	  grep -m1 ERROR $(BUILD)/logs/15_eco_route.log; \
+	  echo "15_eco_route failed after $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
+	  $(call run_stage,15_eco_route_full,ECO_FULL_ROUTE=1 $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_route.tcl); \
+	fi
 
 FINAL_FILES := $(addprefix $(BUILD)/,final.odb final.def final.v final_slow.spef final_fast.spef final_typical.spef)
 $(FINAL_FILES) &: $(BUILD)/final.inputs

@@ -358,7 +358,7 @@ Each slice has its own March C- engine, which tests all twelve of its macros at 
      - any
      - read 0
 
-For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. With ``bist_select`` high the write is refused instead (see AHB-Lite registers). A start from the TAP or from ``BIST_CTRL`` clears every record. A start that arrives while a run is busy is ignored, so a TAP start and an AHB start that meet give one run. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
+For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. With ``bist_select`` high the write is refused instead (see AHB-Lite registers). A start from the TAP or from ``BIST_CTRL`` clears every record. ``STATUS`` bits 2 to 4 reach ``hclk`` through synchronizers a few cycles after the core, so a read just after a ``BIST_CTRL`` write can still show the done flag of the previous run. Software therefore waits until it has read busy high, and then until busy is low with done set. A start that arrives while a run is busy is ignored, so a TAP start and an AHB start that meet give one run. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
 
 Test access (west edge)
 -----------------------

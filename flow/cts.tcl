@@ -65,27 +65,38 @@ foreach inst [$block getInsts] {
 # strip arrived 116 ps after the mean of the port registers (run top-eco-2),
 # and the crossbar's allocator loop lost 122 ps to the skew between two of
 # the tree builder's branches (run top-r5). Each group in own_branches gets
-# a branch of its own after the tree. Gated registers stay on the tree.
+# a branch of its own after the tree. A gated register goes with its clock
+# gate, which leaves the tree too: on the tree, the crossbar's gated entries
+# arrived 150 ps after its own branch at global route (run top-r7).
 set branch_pins [dict create]
+set branch_gates [dict create]
 foreach {branch patterns leaf_size} $own_branches {
     set pins {}
+    set gates [dict create]
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         set pin [$inst findITerm CLK]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        set gated 0
+        set gate ""
         foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
         }
-        if {$gated} continue
-        lappend pins $pin
+        if {$gate eq ""} {
+            lappend pins $pin
+        } else {
+            dict set gates [$gate getName] $gate
+        }
     }
     if {![llength $pins]} { error "$branch branch: no register clock pin matches $patterns" }
     foreach pin $pins { $pin disconnect }
+    set gates [dict values $gates]
+    foreach gate $gates { [$gate findITerm CLK] disconnect }
+    set direct_gates [lmap inst $direct_gates { expr {$inst in $gates ? [continue] : $inst} }]
     dict set branch_pins $branch $pins
-    puts "$branch branch: [llength $pins] registers off the tree"
+    dict set branch_gates $branch $gates
+    puts "$branch branch: [llength $pins] registers and [llength $gates] clock gates off the tree"
 }
 
 foreach inst $direct_gates { lappend leaf_sinks [$inst findITerm CLK] }
@@ -293,10 +304,20 @@ if {[llength $block_pins]} {
 # Own branches
 # From the same branch point as the slices' branch, straight to the group's
 # centre, then a tree that halves the group across its longer side down to
-# leaves of leaf_size registers. A branch starts ahead of the tree builder's
-# root buffer, so it comes out early, and is delayed at its root until it
-# meets the mean arrival of the other registers.
-proc own_branch {branch pins input x0 y0 level leaf_size} {
+# leaves of at most leaf_size registers. Every leaf lies at the same depth:
+# split by count alone, a group of 17 got one level more than a group of 16,
+# and the crossbar lost 111 ps between two such ends (run top-r7). A clock
+# gate of the group is a sink of the branch, with a tree of its own below
+# it, and is then hung higher up by its insertion. A branch starts ahead of
+# the tree builder's root buffer, so it comes out early, and is delayed at
+# its root until it meets the mean arrival of the other registers.
+proc branch_depth {count leaf_size} {
+    set depth 0
+    while {$count > $leaf_size * (1 << $depth)} { incr depth }
+    return $depth
+}
+
+proc own_branch {branch pins input x0 y0 level depth} {
     global branch_buffers
     set xs {}
     set ys {}
@@ -309,7 +330,7 @@ proc own_branch {branch pins input x0 y0 level leaf_size} {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $pins]}]
     set name ${branch}_clkbuf_${level}_[incr branch_buffers]
     set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
-    if {[llength $pins] <= $leaf_size} {
+    if {$level >= $depth || [llength $pins] == 1} {
         foreach pin $pins { $pin connect $output }
         return
     }
@@ -318,21 +339,75 @@ proc own_branch {branch pins input x0 y0 level leaf_size} {
         expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
     }} $index] $pins]
     set half [expr {[llength $sorted] / 2}]
-    own_branch $branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}] $leaf_size
-    own_branch $branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}] $leaf_size
+    own_branch $branch [lrange $sorted 0 [expr {$half - 1}]] $output $x $y [expr {$level + 1}] $depth
+    own_branch $branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}] $depth
+}
+
+# For each clock gate, the net among its branch's nets whose arrival plus
+# the gate's own insertion comes closest to the branch's registers.
+proc gate_net {gate target} {
+    set clk [$gate findITerm CLK]
+    set gated [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set net [$clk getNet]
+    set best ""
+    while 1 {
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver eq "" || ![string match *_clkbuf_* [[$driver getInst] getName]]} break
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        set error [expr {abs($arrival + $::gate_insertion([$gate getName]) - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [lindex $best 1]
 }
 
 foreach {branch patterns leaf_size} $own_branches {
     if {![llength $block_pins]} { error "$branch branch: no branch point without a block branch" }
     set pins [dict get $branch_pins $branch]
+    set gates [dict get $branch_gates $branch]
     set branch_buffers 0
+    set gated_pins {}
+    foreach gate $gates {
+        set output [$gate findITerm GCLK]
+        set registers [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        foreach pin $registers { $pin disconnect }
+        lassign [$output getAvgXY] found x y
+        own_branch ${branch}_gate $registers [$output getNet] $x $y 0 [branch_depth [llength $registers] $leaf_size]
+        set gate_registers([$gate getName]) $registers
+        lappend gated_pins {*}$registers
+    }
+    set gate_pins [lmap gate $gates { $gate findITerm CLK }]
     lassign [[$tree_root getInst] getLocation] x y
-    own_branch $branch $pins $branch_net $x $y 0 $leaf_size
+    own_branch $branch [concat $pins $gate_pins] $branch_net $x $y 0 [branch_depth [expr {[llength $pins] + [llength $gate_pins]}] $leaf_size]
     global_connect
     detailed_placement
 
     set_propagated_clock [all_clocks]
-    set sinks [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    if {[llength $gates]} {
+        estimate_parasitics -placement
+        set ungated [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+        set target [mean_arrival $ungated]
+        foreach gate $gates {
+            set registers [lmap iterm $gate_registers([$gate getName]) { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            set ::gate_insertion([$gate getName]) [expr {[mean_arrival $registers] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+        }
+        foreach gate $gates {
+            set net [gate_net $gate $target]
+            set clk [$gate findITerm CLK]
+            if {$net ne [$clk getNet]} {
+                $clk disconnect
+                $clk connect $net
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set gated [lmap iterm $gated_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        puts [format "%s branch: ungated registers %.1f ps, gated registers %.1f ps, gate insertion %.1f to %.1f ps" $branch \
+            [mean_arrival $ungated] [mean_arrival $gated] \
+            [tcl::mathfunc::min {*}[lmap {name value} [array get ::gate_insertion] {set value}]] \
+            [tcl::mathfunc::max {*}[lmap {name value} [array get ::gate_insertion] {set value}]]]
+    }
+    set sinks [lmap pin [concat $pins $gated_pins] { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
     set own_names [dict create]
     foreach sink $sinks { dict set own_names [get_full_name $sink] 1 }
     set other_sinks [lmap sink [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {

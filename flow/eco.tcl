@@ -124,6 +124,13 @@ set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
+# Clock branches evened out on the extracted parasitics, ahead of the
+# repairs (see the global route stage)
+if {[llength $blocks]} {
+    source flow/branch_balance.tcl
+    add_branch_delays [branch_delays [branch_groups]] eco
+}
+
 # The repairs always run, and the misses are reported after routing.
 release_test_controls
 set_case_analysis 0 [get_ports scan_en]
@@ -190,6 +197,9 @@ puts $channel [join $changed_nets "\n"]
 close $channel
 set channel [open $build_dir/eco_aside.txt w]
 puts $channel [join [dict keys $aside] "\n"]
+close $channel
+set channel [open $build_dir/eco_cells.txt w]
+puts $channel [join [lmap inst $changed { $inst getName }] "\n"]
 close $channel
 write_db $build_dir/15_eco_placed.odb
 if {$dry_run} {
