@@ -140,14 +140,7 @@ $(BUILD)/14_detail_route.odb: $(BUILD)/14_detail_route.inputs
 $(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
 	$(call openroad_stage,15_eco_extract,eco_extract)
 	$(call openroad_stage,15_eco,eco)
-	start=$$(date +%s); \
-	if $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_route.tcl > $(BUILD)/logs/15_eco_route.log 2>&1; then \
-	  echo "15_eco_route $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	else \
-	  grep -m1 ERROR $(BUILD)/logs/15_eco_route.log; \
-	  echo "15_eco_route failed after $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	  $(call run_stage,15_eco_route_full,ECO_FULL_ROUTE=1 $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_route.tcl); \
-	fi
+	$(call openroad_stage,15_eco_route,eco_route)
 
 FINAL_FILES := $(addprefix $(BUILD)/,final.odb final.def final.v final_slow.spef final_fast.spef final_typical.spef)
 $(FINAL_FILES) &: $(BUILD)/final.inputs

@@ -212,8 +212,8 @@ proc clock_buffer {name x y input} {
     return $output
 }
 
-proc clock_hop {name input x0 y0 x1 y1} {
-    set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu 80])}]
+proc clock_hop {name input x0 y0 x1 y1 {spacing 80}} {
+    set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu $spacing])}]
     for {set step 1} {$step <= $steps} {incr step} {
         set x [expr {$x0 + ($x1 - $x0) * $step / ($steps + 1)}]
         set y [expr {$y0 + ($y1 - $y0) * $step / ($steps + 1)}]
@@ -318,7 +318,7 @@ proc branch_depth {count leaf_size} {
 }
 
 proc own_branch {branch pins input x0 y0 level depth} {
-    global branch_buffers
+    global branch_buffers branch_leaves
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -329,9 +329,10 @@ proc own_branch {branch pins input x0 y0 level depth} {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $pins]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $pins]}]
     set name ${branch}_clkbuf_${level}_[incr branch_buffers]
-    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y]]
+    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y 40]]
     if {$level >= $depth || [llength $pins] == 1} {
         foreach pin $pins { $pin connect $output }
+        lappend branch_leaves [[ord::get_db_block] findInst $name]
         return
     }
     set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
@@ -378,11 +379,45 @@ foreach {branch patterns leaf_size} $own_branches {
     }
     set gate_pins [lmap gate $gates { $gate findITerm CLK }]
     lassign [[$tree_root getInst] getLocation] x y
+    set branch_leaves {}
     own_branch $branch [concat $pins $gate_pins] $branch_net $x $y 0 [branch_depth [expr {[llength $pins] + [llength $gate_pins]}] $leaf_size]
     global_connect
     detailed_placement
 
+    # Leaves evened out
+    # Equal depth still left the crossbar's leaves 148 ps apart at SS, from
+    # unequal wires at the upper levels (run top-r8). Each leaf that comes
+    # early gets small delay buffers ahead of it, up to the latest leaf.
     set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals [lmap leaf $branch_leaves { get_property [get_pins [$leaf getName]/Y] arrival_max_rise }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set padding 0
+    foreach leaf $branch_leaves arrival $arrivals {
+        set count [expr {int(round(($latest - $arrival) / 20.0))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [[$leaf findITerm A] getNet]
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set name [$leaf getName]_pad$index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] $name]
+            $buffer setLocation $leaf_x $leaf_y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$leaf findITerm A] disconnect
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            [$leaf findITerm A] connect $output
+            incr padding
+        }
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [lmap leaf $branch_leaves { get_property [get_pins [$leaf getName]/Y] arrival_max_rise }]
+    puts [format "%s branch: %d leaves, %d padding buffers, leaves now %.1f to %.1f ps" $branch [llength $branch_leaves] $padding \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
     if {[llength $gates]} {
         estimate_parasitics -placement
         set ungated [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]

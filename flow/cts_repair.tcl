@@ -14,13 +14,12 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# At the top, setup repair stalled here for over ten minutes a pass in full
-# arrival updates while the crossbar's allocator loop was the worst path
-# (run top-route), and the top took only five passes (top-r5, 1,001 s). It
-# now has misses that sizing mends, across the die from the slices' BIST
-# records to the TAP and AHB-Lite registers, so a level with hardened blocks
-# gets five passes.
-set setup_passes [expr {[llength $blocks] ? 5 : 10}]
+# At the top, setup repair of the endpoints between the slices and the
+# crossbar stalled after each pass for over ten minutes in full arrival
+# updates, at every effort tried (run top-route). A level with hardened
+# blocks therefore skips it here, which leaves its misses to the ECO.
+set setup_repair [expr {[llength $blocks] == 0}]
+
 # BIST is timed at speed with the functional paths. Scan enable stays low
 # for setup, because it only switches at the shift rate. Shift hold is
 # repaired apart with scan enable high: the repair leaves alone any endpoint
@@ -33,7 +32,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # (slice-route-4: +8.3 ps here, -39.9 ps at global route), so setup is
 # repaired with that much margin.
 set tree_setup_margin 40
-repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_passes $setup_passes
+if {$setup_repair} { repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_passes 10 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 1 [get_ports scan_en]

@@ -103,73 +103,22 @@ if {$dry_run} {
     exit
 }
 
-# Only the changed nets lose their wires and are routed again in detail,
-# with every other wire kept as the detailed route left it. The nets of
-# every cell beside a new or resized one go too: kept, such a net stopped
-# the router with DRT-1231 at a pin whose access the new neighbour had
-# taken (slice-route-4's database). With ECO_FULL_ROUTE set, which the
-# Makefile does when the first attempt fails, every wire is routed again.
-proc read_names {file} {
-    set channel [open $file]
-    set names [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] {}]
-    close $channel
-    return $names
-}
-
-proc add_nets {inst} {
-    global rerouted
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
-    }
-}
-
-set rerouted [dict create]
-if {[info exists ::env(ECO_FULL_ROUTE)]} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set rerouted [$net getName] $net }
-    }
-} else {
-    foreach name [read_names $build_dir/eco_nets.txt] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "net $name of eco_nets.txt is not in the database" }
-        dict set rerouted $name $net
-    }
-    foreach net $uncovered { dict set rerouted [$net getName] $net }
-
-    # neighbours within a row and a micron of each new or resized cell
-    set halo [ord::microns_to_dbu 1.0]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] $inst
-    }
-    set row_height [ord::microns_to_dbu 0.27]
-    set neighbours 0
-    foreach name [read_names $build_dir/eco_cells.txt] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "cell $name of eco_cells.txt is not in the database" }
-        set box [$inst getBBox]
-        add_nets $inst
-        for {set y [expr {[$box yMin] - 2 * $row_height}]} {$y <= [$box yMax] + $row_height} {incr y $row_height} {
-            if {![dict exists $rows $y]} continue
-            foreach other [dict get $rows $y] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] + $halo < [$box xMin] || [$other_box xMin] - $halo > [$box xMax]} continue
-                add_nets $other
-                incr neighbours
-            }
-        }
-    }
-    puts "eco: $neighbours cells beside the new or resized ones"
-}
-dict for {name net} $rerouted {
+# Every signal wire is removed and the whole block routed in detail on the
+# guides. Routed over the old wires, the detailed router reported 931,632
+# violations at 30% (run slice-route-2). With only the changed nets and
+# their neighbours' nets removed (4,054 nets on slice-route-4's database),
+# it stopped after 45 minutes with DRT-1231 at a pin of an untouched
+# register, as it had at 40 minutes with the changed nets alone.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
 }
-puts "eco: wires of [dict size $rerouted] nets removed"
+puts "eco: wires of $rerouted nets removed"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
