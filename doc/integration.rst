@@ -386,7 +386,7 @@ A start from either port while a run is busy is ignored, so a TAP start and an A
      - 48:15
      - ``BIST_REC1`` 31:0, ``BIST_REC2`` 1:0
 
-The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) gives one macro model a stuck bit and checks that the record names that macro, address and bit. It passed on the netlists of top-eco-2 and slice-route-3 and has not been run on the current ones.
+The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. It has not been run on a routed netlist of the current top.
 
 Scan
 ----

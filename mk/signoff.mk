@@ -152,7 +152,11 @@ own-check-cases:
 	  > $(CASES_DIR)/scan_swapped.log 2>&1; \
 	  grep -E '^FAIL: (chain trace|scan shift)' $(CASES_DIR)/scan_swapped.log
 	scripts/sim/bist_sim.sh $$(grep -v '^#' tests/cases/bist_wrong_bit.args) $(FINAL_NETLISTS) > $(CASES_DIR)/bist_wrong_bit.log 2>&1; \
-	  grep '^FAIL' $(CASES_DIR)/bist_wrong_bit.log
+	  grep '^FAIL: fault run: AHB-Lite record of slice 6 macro 2 differs in bits:' $(CASES_DIR)/bist_wrong_bit.log && \
+	  grep '^record TAP slice 6 macro 2: .*differs$$' $(CASES_DIR)/bist_wrong_bit.log
+	scripts/sim/bist_sim.sh $$(grep -v '^#' tests/cases/bist_wrong_element.args) $(FINAL_NETLISTS) > $(CASES_DIR)/bist_wrong_element.log 2>&1; \
+	  grep '^FAIL: fault run: AHB-Lite record of slice 7 macro 11 differs in element:' $(CASES_DIR)/bist_wrong_element.log && \
+	  grep '^record TAP slice 7 macro 11: .*differs$$' $(CASES_DIR)/bist_wrong_element.log
 	for reset in ahb core tap; do \
 	  scripts/sim/reset_sim.sh $$(grep -v '^#' tests/cases/reset_$${reset}_missing.args) $(FINAL_NETLISTS) \
 	    > $(CASES_DIR)/reset_$${reset}_missing.log 2>&1; \

@@ -100,8 +100,22 @@ flat_netlists() {
     release_lock
 }
 
+# The slice netlist alone, for a bench with the top as RTL
+flat_slice_netlist() {
+    local slice=$1
+    need_file "$slice" "slice netlist"
+    mkdir -p "$SIM_BUILD"
+    cell_models
+    flat_dir=$SIM_BUILD/netlists/slice_$(build_key "$slice" "$cell_file")
+    mkdir -p "$flat_dir"
+    hold_lock "$flat_dir/flatten"
+    [ -s "$flat_dir/vbc_slice.v" ] || flatten_netlist "$slice" vbc_slice "$flat_dir/vbc_slice.v"
+    release_lock
+}
+
 # The netlist bench of BIST and scan, built once for each pair of netlists.
-# "rtl" in place of both netlists builds it on the RTL instead.
+# "rtl" in place of both netlists builds it on the RTL instead, and "rtl"
+# for the top alone puts the slice netlist under the RTL top.
 gate_model() {
     local top=$1 slice=$2
     local bench=("$ROOT/tb/gate/vbc_gate_fault.sv" "$ROOT/tb/gate/fakeram7_256x32.sv"
@@ -111,6 +125,11 @@ gate_model() {
 
     if [ "$top" = rtl ] && [ "$slice" = rtl ]; then
         sources=($(rtl_files))
+    elif [ "$top" = rtl ]; then
+        flat_slice_netlist "$slice"
+        sources=($(rtl_files | tr ' ' '\n' | grep -v '/rtl/vbc_slice\.sv$') "$flat_dir/vbc_slice.v")
+    elif [ "$slice" = rtl ]; then
+        fail "a top netlist needs the slice netlist that it was built with"
     else
         flat_netlists "$top" "$slice"
         sources=("$flat_dir/vbc_slice.v" "$flat_dir/vbc_top.v")

@@ -1,5 +1,7 @@
-// Stuck-at cell for the netlist BIST simulation, chosen by plusargs
+// Stuck-at cells for the netlist BIST simulation, chosen by plusargs
 package vbc_gate_fault;
+
+  localparam int FAULT_LIMIT = 16;
 
   // A macro finds its slice and macro number in its own hierarchical name,
   // which is the same in the RTL and in the netlists apart from the escapes
@@ -28,22 +30,25 @@ package vbc_gate_fault;
     return -1;
   endfunction
 
-  // +fault_slice, +fault_macro, +fault_address, +fault_bit and +fault_value
+  // +fault0=slice,macro,address,bit,value and up to +fault15, at most one per macro
   function automatic bit selected(string path, output int address, output int position,
                                   output bit value);
+    string text;
     int slice;
     int macro;
-    int stuck_value = 0;
+    int stuck_value;
     address = 0;
     position = 0;
     value = 1'b0;
-    if (!$value$plusargs("fault_slice=%d", slice)) return 1'b0;
-    if (!$value$plusargs("fault_macro=%d", macro)) return 1'b0;
-    void'($value$plusargs("fault_address=%d", address));
-    void'($value$plusargs("fault_bit=%d", position));
-    void'($value$plusargs("fault_value=%d", stuck_value));
-    value = (stuck_value != 0);
-    return index_after(path, "gen_slice[") == slice && macro_number(path) == macro;
+    for (int i = 0; i < FAULT_LIMIT; i++) begin
+      if (!$value$plusargs($sformatf("fault%0d=%%s", i), text)) continue;
+      if ($sscanf(text, "%d,%d,%d,%d,%d", slice, macro, address, position, stuck_value) != 5) continue;
+      if (index_after(path, "gen_slice[") == slice && macro_number(path) == macro) begin
+        value = (stuck_value != 0);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
 endpackage

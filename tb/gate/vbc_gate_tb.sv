@@ -143,36 +143,79 @@ module vbc_gate_tb;
     errors++;
   endfunction
 
-  // expected record, from +expect_* or else from the injected fault
-  bit fault_expected;
-  int expect_slice;
-  int expect_macro;
-  int expect_address;
-  int expect_bit;
-  int expect_value;
+  // Expected failing records (+expect0=slice,macro,address,bits,element and
+  // on, bits in hex) and the macros to read over the TAP (+tap0=slice,macro
+  // and on, or +tap_all). Both are keyed by the BIST_SEL word.
+  localparam int LIST_LIMIT = SLICES * MACROS;
+  localparam int TAP_CAPTURES = 6;
 
-  function automatic void read_expectation();
-    fault_expected = $value$plusargs("fault_slice=%d", expect_slice);
-    void'($value$plusargs("fault_macro=%d", expect_macro));
-    void'($value$plusargs("fault_address=%d", expect_address));
-    void'($value$plusargs("fault_bit=%d", expect_bit));
-    void'($value$plusargs("fault_value=%d", expect_value));
-    if ($value$plusargs("expect_slice=%d", expect_slice)) fault_expected = 1'b1;
-    void'($value$plusargs("expect_macro=%d", expect_macro));
-    void'($value$plusargs("expect_address=%d", expect_address));
-    void'($value$plusargs("expect_bit=%d", expect_bit));
-    void'($value$plusargs("expect_value=%d", expect_value));
-    if ($test$plusargs("expect_none")) fault_expected = 1'b0;
+  logic [45:0] expected_records [int];
+  int tap_selections [$];
+
+  function automatic void read_plan();
+    string text;
+    int slice;
+    int macro;
+    int address;
+    int element;
+    logic [33:0] bits;
+    for (int i = 0; i < LIST_LIMIT; i++) begin
+      if ($value$plusargs($sformatf("expect%0d=%%s", i), text)) begin
+        if ($sscanf(text, "%d,%d,%d,%h,%d", slice, macro, address, bits, element) != 5) begin
+          fail($sformatf("cannot read +expect%0d=%s", i, text));
+        end else begin
+          expected_records[(slice << 4) | macro] = {bits, 8'(address), 3'(element), 1'b1};
+        end
+      end
+      if ($value$plusargs($sformatf("tap%0d=%%s", i), text)) begin
+        if ($sscanf(text, "%d,%d", slice, macro) != 2) fail($sformatf("cannot read +tap%0d=%s", i, text));
+        else tap_selections.push_back((slice << 4) | macro);
+      end
+    end
+    if ($test$plusargs("tap_all")) begin
+      tap_selections.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < MACROS; m++) tap_selections.push_back((s << 4) | m);
+      end
+    end
   endfunction
 
-  // A cell stuck at 1 fails the first read of 0 at its address (element 1,
-  // ascending). One stuck at 0 passes element 1 and fails the read of 1 in
-  // element 2.
-  function automatic logic [45:0] expected_record(int slice, int macro);
-    logic [33:0] bits = '0;
-    if (!fault_expected || slice != expect_slice || macro != expect_macro) return '0;
-    bits[expect_bit] = 1'b1;
-    return {bits, 8'(expect_address), 3'(expect_value != 0 ? 1 : 2), 1'b1};
+  function automatic logic [45:0] expected_record(int selection);
+    return expected_records.exists(selection) ? expected_records[selection] : '0;
+  endfunction
+
+  // Records are compared in the layout of the TAP's BIST_RESULT word, with
+  // zeros in place of the run status for an AHB-Lite record.
+  function automatic string describe(logic [45:0] record);
+    string flag = "fail";
+    if (record === '0) return "pass";
+    if (record[0] !== 1'b1) flag = $sformatf("fail flag %b,", record[0]);
+    return $sformatf("%s address %0d bits %h element %0d", flag, record[11:4], record[45:12], record[3:1]);
+  endfunction
+
+  function automatic string differing_fields(logic [48:0] word, logic [48:0] expected);
+    string names [7] = '{"busy", "done", "any macro failed", "fail flag", "element", "address", "bits"};
+    int low [7] = '{0, 1, 2, 3, 4, 7, 15};
+    int high [7] = '{0, 1, 2, 3, 6, 14, 48};
+    string fields = "";
+    logic [48:0] mask;
+    for (int f = 0; f < 7; f++) begin
+      mask = ((49'd1 << (high[f] - low[f] + 1)) - 49'd1) << low[f];
+      if ((word & mask) !== (expected & mask)) fields = (fields == "") ? names[f] : {fields, ", ", names[f]};
+    end
+    return fields;
+  endfunction
+
+  function automatic bit check_record(string port, int selection, logic [48:0] word, logic [48:0] expected);
+    string where = $sformatf("slice %0d macro %0d", selection >> 4, selection & 15);
+    if (word === expected) begin
+      $display("record %s %s: %s, as expected", port, where, describe(word[48:3]));
+      return 1'b1;
+    end
+    $display("record %s %s: %s, differs", port, where, describe(word[48:3]));
+    fail($sformatf("%s record of %s differs in %s: read %s, expected %s", port, where,
+                   differing_fields(word, expected), describe(word[48:3]), describe(expected[48:3])));
+    return 1'b0;
   endfunction
 
   // AHB-Lite access at an hclk edge
@@ -223,43 +266,64 @@ module vbc_gate_tb;
     logic [31:0] rec0;
     logic [31:0] rec1;
     logic [31:0] rec2;
-    logic [45:0] record;
-    logic [45:0] expected;
+    logic [48:0] expected;
+    int selection;
+    int failing = 0;
+    int differing = 0;
     for (int s = 0; s < SLICES; s++) begin
       for (int m = 0; m < MACROS; m++) begin
-        ahb_write(REG_BIST_SEL, 32'((s << 4) | m));
+        selection = (s << 4) | m;
+        ahb_write(REG_BIST_SEL, 32'(selection));
         ahb_read(REG_BIST_REC0, rec0);
         ahb_read(REG_BIST_REC1, rec1);
         ahb_read(REG_BIST_REC2, rec2);
-        record = {rec2[1:0], rec1, rec0[11:0]};
-        expected = expected_record(s, m);
-        if (record[0]) begin
-          $display("record: slice %0d macro %0d element %0d address %0d bits %h", s, m, record[3:1],
-                   record[11:4], record[45:12]);
-        end
-        if (record !== expected) begin
-          fail($sformatf("slice %0d macro %0d: record %h, expected %h", s, m, record, expected));
-        end
+        expected = {expected_record(selection), 3'b000};
+        if (rec0[0] !== 1'b0) failing++;
+        if (!check_record("AHB-Lite", selection, {rec2[1:0], rec1, rec0[11:0], 3'b000}, expected)) differing++;
       end
     end
+    $display("summary AHB-Lite: %0d records read, %0d with the fail flag, %0d differ from the expectation",
+             SLICES * MACROS, failing, differing);
   endtask
 
-  // the expected or first macro's result word over the TAP
-  task automatic check_record_tap();
-    int slice = fault_expected ? expect_slice : 0;
-    int macro = fault_expected ? expect_macro : 0;
+  // Selected records over the TAP, as a tester reads them: BIST_SEL, a wait
+  // of 8 tck, then BIST_RESULT until two captures in a row agree
+  task automatic check_records_tap();
     logic [63:0] data_out;
+    logic [63:0] previous;
     logic [48:0] expected;
-    tap_instruction(IR_BIST_SEL);
-    u_tap.scan_dr(7, 64'((slice << 4) | macro), data_out);
-    u_tap.idle(8);
-    tap_instruction(IR_BIST_RESULT);
-    u_tap.scan_dr(49, 64'h0, data_out);
-    expected = {expected_record(slice, macro), fault_expected, 1'b1, 1'b0};
-    if (data_out[48:0] !== expected) begin
-      fail($sformatf("TAP BIST_RESULT of slice %0d macro %0d: %h, expected %h", slice, macro,
-                     data_out[48:0], expected));
+    int selection;
+    int last_selection = -1;
+    int failing = 0;
+    int differing = 0;
+    bit steady;
+    foreach (tap_selections[i]) begin
+      selection = tap_selections[i];
+      tap_instruction(IR_BIST_SEL);
+      u_tap.scan_dr(7, 64'(selection), data_out);
+      if (last_selection >= 0 && data_out[6:0] !== 7'(last_selection)) begin
+        fail($sformatf("TAP BIST_SEL captured %h after %h was shifted in", data_out[6:0], last_selection));
+      end
+      last_selection = selection;
+      u_tap.idle(8);
+      tap_instruction(IR_BIST_RESULT);
+      u_tap.scan_dr(49, 64'h0, previous);
+      steady = 1'b0;
+      for (int capture = 1; capture < TAP_CAPTURES && !steady; capture++) begin
+        u_tap.scan_dr(49, 64'h0, data_out);
+        steady = (data_out[48:0] === previous[48:0]);
+        previous = data_out;
+      end
+      if (!steady) begin
+        fail($sformatf("TAP BIST_RESULT of slice %0d macro %0d: no two captures in a row agree in %0d",
+                       selection >> 4, selection & 15, TAP_CAPTURES));
+      end
+      expected = {expected_record(selection), 1'(expected_records.num() != 0), 1'b1, 1'b0};
+      if (data_out[3] !== 1'b0) failing++;
+      if (!check_record("TAP", selection, data_out[48:0], expected)) differing++;
     end
+    $display("summary TAP: %0d records read, %0d with the fail flag, %0d differ from the expectation",
+             tap_selections.size(), failing, differing);
   endtask
 
   task automatic run_bist();
@@ -268,7 +332,7 @@ module vbc_gate_tb;
     realtime started;
 
     functional_clocks = 1'b1;
-    read_expectation();
+    read_plan();
     power_on_reset();
 
     // start over the TAP and wait over AHB-Lite
@@ -284,11 +348,11 @@ module vbc_gate_tb;
     end while (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]);
     $display("BIST done %0.0f ns after the TAP start, STATUS %h", $realtime - started, status);
 
-    if (status[STATUS_BIST_FAIL] !== fault_expected) begin
-      fail($sformatf("STATUS.bist_fail %b, expected %b", status[STATUS_BIST_FAIL], fault_expected));
+    if (status[STATUS_BIST_FAIL] !== (expected_records.num() != 0)) begin
+      fail($sformatf("STATUS.bist_fail %b, expected %b", status[STATUS_BIST_FAIL], expected_records.num() != 0));
     end
     check_records_ahb();
-    check_record_tap();
+    check_records_tap();
     if (ahb_protocol_errors != 0) fail($sformatf("%0d AHB protocol errors", ahb_protocol_errors));
   endtask
 
