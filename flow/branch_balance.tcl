@@ -68,7 +68,9 @@ proc branch_root {group} {
 }
 
 # Adds delay buffers ahead of each branch's root, or takes back the last
-# ones added by an earlier stage where the branch is late.
+# ones added by an earlier stage where the branch is late. The resizer's
+# insert_buffer crashed here in the detailed placer (run top-r8), so the
+# edits are made in the database.
 proc add_branch_delays {delays stage} {
     global clock_root_buffer
     set block [ord::get_db_block]
@@ -90,7 +92,7 @@ proc add_branch_delays {delays stage} {
         for {set index 0} {$index < -$count} {incr index} {
             set input_net [[$root findITerm A] getNet]
             set driver [lindex [lmap iterm [$input_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-            if {![regexp "^${group}_((route|eco)_)?delay_" [$driver getName]]} {
+            if {$driver eq "" || ![regexp "^${group}_((route|eco)_)?delay_" [$driver getName]]} {
                 puts "branch balance: $group has no more delay buffers to take back"
                 break
             }

@@ -129,6 +129,7 @@ foreach corner {slow fast} { read_spef -corner $corner $spef }
 if {[llength $blocks]} {
     source flow/branch_balance.tcl
     add_branch_delays [branch_delays [branch_groups]] eco
+    read_parasitics
 }
 
 # The repairs always run, and the misses are reported after routing.

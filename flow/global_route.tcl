@@ -41,19 +41,19 @@ report_worst_slack -min -digits 1
 
 # Branch balance on the router's parasitics
 # The tree builder's tree runs on long wires, and the branches of our own
-# mostly on compact delay chains, so routed wires slow the first far more.
-# At top-r7's global route the crossbar's gated entries, on the tree, came
-# 150 ps after the crossbar's own branch at FF, and 6,907 endpoints missed
-# hold. Each branch that is now early gets more delay at its root, and the
-# ECO evens out what is left on extracted parasitics. The delay buffers go
-# in within the repairs' incremental route: a route of their own ahead of
-# the repairs left the parasitics inconsistent for repair_design (EST-0104).
+# mostly on compact delay chains, so routed wires slow the first more
+# (top-r7: the crossbar's gated entries, then on the tree, came 150 ps
+# after the crossbar's own branch at FF, and 6,907 endpoints missed hold).
+# The branches are only measured here, and the ECO evens them out on
+# extracted parasitics. Delay buffers added here, whether routed in a round
+# of their own, within the repairs' incremental route or by a second global
+# route, left the parasitics inconsistent for the resizer (EST-0104), and
+# the resizer's insert_buffer crashed in the detailed placer (run top-r8).
 if {[llength $blocks]} {
     source flow/branch_balance.tcl
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
     set groups [branch_groups]
-    set delays [branch_delays $groups]
+    branch_delays $groups
 }
 
 # Electrical and hold repair on global-route parasitics. Setup is left to
@@ -63,7 +63,6 @@ if {[llength $blocks]} {
 release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-if {[llength $blocks]} { add_branch_delays $delays route }
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

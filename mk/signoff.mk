@@ -25,12 +25,14 @@ PLACED_SLICE_DB ?= build/vbc_slice/9_detail_place.odb
 
 .PHONY: signoff own-checks
 
-# Every level from its sources to GDS, then sign-off at each level, slice
-# first, because the top's run needs the slice's.
+# Every level from its sources to GDS and its hand-off views, then sign-off
+# at each level, slice first, because the top's run needs the slice's.
 signoff:
 	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) final
 	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) views
 	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) final
+	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) handoff
+	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) handoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.status
 	for level in vbc_slice vbc_top; do \

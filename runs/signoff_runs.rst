@@ -201,3 +201,30 @@ The whole run of the slice of run slice-route-4 (built by ``make`` from the sour
          electrical, corners, exceptions, constrained, sdc, rtl, routing, drc, gatesim, power, mutants, goals
 
 Against signoff-slice-3 the static drop fell from 0.82% to 0.21% on VSS with the M5 straps every 2.7 um, the output lockup latches left the clock-slew list (they now sit beside the last flop of their chain), and setup went from −24.3 ps on 213 endpoints to −27.0 ps on 136. The worst setup paths moved to the bin-tail loop (s3_bank to s2_state) and link_row into the link-table entries, ahead of the write stage into the link table's group register (−23.1 ps). The 31 clock pins over the slew limit and the three port registers over the skew limit are new in this build and were not traced.
+
+signoff-slice-5: the slice of slice-route-5
+-------------------------------------------
+
+The whole run of the slice of run slice-route-5 (runs/slice_route.rst), ``signoff run signoff/vbc_slice.toml -D level_build=build/slice_r5 -j 6`` at commit f73dbc7, 22 minutes beside the top's global route. Verdict SIGNOFF FAIL: 27 checks pass, slack is open under its pending row, and clocks failed only because its pending row had nothing left under it (the row has gone since).
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -41.4 ps, u_write.write_macro[6] to u_link.group_q[88]; 36 of 21,253 endpoints,
+                      0.378 ns in all (bist alike); hold/func/FF +2.7 ps at list_wdata[159] to g_list[5] wd_in[23]
+   FAIL  clocks       pending/*: nothing fails under the pending row vbc_slice:clocks (clock-pin slew 24.3 ps,
+                      port skew 22.2 ps)
+   PASS  ir           0.32%, 2.21 mV (at most 0.6%)
+   PASS  lock, design, placement, size, structure, lvs, grid, equiv, crossings, bench, parasitics, electrical,
+         corners, routing, coverage, rtl, power, macros, drc, gatesim, mutants, exceptions, constrained, sdc,
+         goals, record
+
+The SRAMs' own clock buffers took the clock-pin slew from 72.9 to 24.3 ps and the port skew from 50.1 to 22.2 ps, and the one hold miss at a list macro's data input is gone (+2.7 ps). Setup got worse, from −27.0 ps on 136 endpoints to −41.4 ps on 36, the worst at the link table's group register, for the reason given in runs/slice_route.rst. Workload power is 77.7 mW at TT. The bench's own lines, for the figures that the integration notes quote:
+
+.. code-block:: text
+
+   FIGURE tile_cycles 256
+   FIGURE tile_latency_cycles 9
+   credit loop d=1: 768 flits in 768 cycles (SE 0, the slowest), loop 6 cycles, at most 1 flits held
+   credit loop d=3: 768 flits in 768 cycles (SE 0, the slowest), loop 8 cycles, at most 3 flits held
+   credit loop d=4: 768 flits in 863 cycles (SE 0, the slowest), loop 9 cycles, at most 4 flits held
+   BIST run: 2415 ns busy

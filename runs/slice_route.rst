@@ -187,3 +187,50 @@ The slice was built by ``make LEVEL=vbc_slice BUILD=build/slice_r4 final`` at 6 
      - 2,593 / 2,590 / 2,587 / 2,594 (0.15%), 4 lockup latches
 
 The whole build took 139 minutes, of which detailed routing and the ECO's routing were 113. The ECO's route step keeps the global route but routes every signal wire again in detail, which for 40 changed nets costs as much as the first detailed route. Routing only the changed nets in detail is the obvious saving and was not done. The sign-off run on this database is signoff-slice-4 (runs/signoff_runs.rst).
+
+Fifth pass, clock and ECO fixes (run slice-route-5)
+---------------------------------------------------
+
+The slice was built by ``make LEVEL=vbc_slice BUILD=build/slice_r5 THREADS=6 final`` from the sources of commit 2bbabe2, through the ECO's repair. Three fixes from slice-route-4 went in:
+
+* The SRAMs' clock pins hang one level above the register leaves, each on a BUFx12 of its own beside the pin. On a leaf, the macro's pin and the wire to the macro's edge had slowed that leaf's registers to 72.9 ps of clock slew (31 pins) and the draw-table wrapper's ``bist_addr`` registers to 50.1 ps of port skew in signoff-slice-4. On slice-route-4's placement, the macro pins now see 27 ps of slew at SS, and the ``bist_addr`` registers lie within 1 ps of each other (349 to 386 ps before).
+* The tree stage repairs setup with 40 ps of margin, the loss that routing gave slice-route-4's worst paths against the placement estimates.
+* The ECO extracts in a session of its own and its setup repair runs up to 10 passes. On slice-route-4's routed database the repair went from −52.9 ps to +0.1 ps before routing, against −27 ps with 3 passes.
+
+The ECO's route step was first changed to route only the changed nets in detail (commit 59827ac). On slice-route-4's database it stopped after 40 minutes with ``DRT-1231`` (no access point) at a scan input of an untouched register, and again after 45 minutes when the nets of every cell within a micron of a new or resized one were routed again as well (4,054 nets). The step routes every wire again, as before (commit f637ecd). slice-route-5's own ECO route had started on the incremental version, so it was stopped, and the full route and ``flow/final.tcl`` were run by hand on the ECO's database, with the scripts of commit f637ecd. Its GDS and views were also written by hand, one corner per session, because ``make`` would restart the slice at the tree stage for later edits of the top's clock scripts, which do not change the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-4
+     - slice-route-5
+   * - cells with buffers at synthesis
+     - 49,153
+     - 49,165
+   * - after the tree and repair, placement estimates
+     - +8.3 ps
+     - +19.3 ps, TNS 0, hold +10.1 ps
+   * - global route, after repair (functional)
+     - −39.9 ps, TNS −7.19 ns
+     - −1.8 ps, TNS −3.2 ps
+   * - detailed route
+     - 0 violations, 57 minutes
+     - 0 violations, 68 minutes
+   * - ECO repair on extracted parasitics
+     - 235 cells, result not recorded
+     - −21.6 ps to +1.7 ps, 16 new or resized cells, 49 changed nets
+   * - ECO route
+     - every wire, 56 minutes
+     - every wire, 0 violations, 67 minutes
+   * - final, extracted (the flow's own timing)
+     - −27.0 ps, TNS −0.79 ns, hold −0.9 ps
+     - −41.4 ps, TNS −0.38 ns (36 endpoints in sign-off), hold +2.7 ps
+   * - scan chains
+     - 2,593 / 2,590 / 2,587 / 2,594
+     - 2,593 / 2,590 / 2,587 / 2,594
+   * - whole build
+     - 139 minutes
+     - 163 minutes (at 6 threads beside the top's runs)
+
+Global routing is now nearly closed, and the ECO's repair closes what extraction shows. The full route of the ECO then moves the critical wires again and takes back 43 ps. The worst endpoints are the link table's group register (``u_link.group_q``) from the write stage's ``write_macro`` registers, the path of slice-route-3 and slice-route-4, with an ``OA22x2`` of 158.6 ps on a long wire and the capture clock 40.5 ps ahead of the launch (291 against 331 ps, on two leaves of the tree builder's tree). As long as the ECO's changes are routed by a full detailed route, the ECO's figure is not what the routed block shows. A route of the changed nets that the router accepts, or margin in the ECO's repair, is the next step; useful skew at ``u_link.group_q`` is the other.
