@@ -130,7 +130,10 @@ $(BUILD)/11_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/11_scan.inputs
 $(BUILD)/12_cts_repair.odb: $(BUILD)/12_cts_repair.inputs
 	$(call openroad_stage,12_cts_repair,cts_repair)
 
+# At a level with hardened blocks a first session measures the clock
+# branches on the router's parasitics, and the stage proper adds the delays.
 $(BUILD)/13_global_route.odb: $(BUILD)/13_global_route.inputs
+	$(if $(BLOCK_VIEWS),$(call run_stage,13_branch_measure,BRANCH_MEASURE=1 $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/global_route.tcl))
 	$(call openroad_stage,13_global_route,global_route)
 
 $(BUILD)/14_detail_route.odb: $(BUILD)/14_detail_route.inputs

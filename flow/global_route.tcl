@@ -8,6 +8,20 @@ read_constraints func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Branch delays that the measuring session found, ahead of the route
+if {[llength $blocks]} {
+    source flow/branch_balance.tcl
+    set delays_file $build_dir/branch_delays.txt
+    if {![info exists ::env(BRANCH_MEASURE)]} {
+        set channel [open $delays_file]
+        set delays [string trim [read $channel]]
+        close $channel
+        puts "branch balance: adding $delays"
+        add_branch_delays $delays route
+        detailed_placement
+    }
+}
+
 # layers and their capacity
 set_routing_layers -signal $global_route_layers -clock $clock_layers
 foreach {layers adjustment} $routing_adjustments {
@@ -44,16 +58,23 @@ report_worst_slack -min -digits 1
 # mostly on compact delay chains, so routed wires slow the first more
 # (top-r7: the crossbar's gated entries, then on the tree, came 150 ps
 # after the crossbar's own branch at FF, and 6,907 endpoints missed hold).
-# The branches are only measured here, and the ECO evens them out on
-# extracted parasitics. Delay buffers added here, whether routed in a round
-# of their own, within the repairs' incremental route or by a second global
-# route, left the parasitics inconsistent for the resizer (EST-0104), and
-# the resizer's insert_buffer crashed in the detailed placer (run top-r8).
+# A first session routes the block and measures each branch against the
+# tree's registers, and the second adds that delay at each branch's root
+# before it routes (top-r8: branches 30 to 107 ps early and 6,773 hold
+# misses, against 14 ps early to 35 ps late and 1,397 misses with the
+# delays). Delay added within one session left the resizer's parasitics
+# inconsistent (EST-0104), and its insert_buffer crashed in the detailed
+# placer. The ECO evens out what is left on extracted parasitics.
 if {[llength $blocks]} {
-    source flow/branch_balance.tcl
     set_propagated_clock [all_clocks]
     set groups [branch_groups]
-    branch_delays $groups
+    set measured [branch_delays $groups]
+    if {[info exists ::env(BRANCH_MEASURE)]} {
+        set channel [open $delays_file w]
+        puts $channel $measured
+        close $channel
+        exit
+    }
 }
 
 # Electrical and hold repair on global-route parasitics. Setup is left to
