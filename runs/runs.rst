@@ -358,8 +358,52 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - deck passes, router 0
      - 49,153 with buffers
      - signoff_runs.rst
+   * - slice-route-5
+     - 2bbabe2, make; ECO route and final by hand at f637ecd
+     - slice
+     - GDS
+     - -41.4 ps
+     - -0.38 ns
+     - +2.7 ps
+     - 0
+     - 0 (router)
+     - 49,165 with buffers
+     - slice_route.rst
+   * - signoff-slice-5
+     - f73dbc7, on slice-route-5
+     - slice
+     - sign-off, FAIL (clocks' pending row only), slack open
+     - -41.4 ps
+     - -0.38 ns
+     - +2.7 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
+   * - top-r8
+     - 59827ac to f637ecd, by hand, placement of top-r7
+     - top
+     - global route, stopped in hold repair
+     - -91.7 ps after the tree; -740.1 ps at global route before repair
+     - -63.4 ns after the tree
+     - -54.4 ps at global route before repair
+     - 0
+     - not run
+     - 49,763 without buffers
+     - top_stages.rst
+   * - top-r8b
+     - 538bb6e's global route, by hand, tree of top-r8
+     - top
+     - global route
+     - -263.9 ps after repair
+     - -240.2 ns
+     - -5.2 ps
+     - 0
+     - not run
+     - 49,763 without buffers
+     - top_stages.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-4 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-5 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

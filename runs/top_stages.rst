@@ -91,3 +91,93 @@ After the fixes the allocator loop is gone from the worst endpoints. On placemen
 top-r7's global route then repaired 287 nets for slew and found 6,907 hold endpoints, worst −112.4 ps at a crossbar entry's scan input (``u_xbar.gen_input[2].u_input.entry_flit[24]/SI``), where the gated entries, still on the tree builder's tree, meet the crossbar's own branch. Hold repair was still running when the runs of this pass ended, so top-r7 has no repaired global-route figure. The gated entries should hang on the crossbar's branch as well.
 
 top-r6's global route left one congested spot, at (169.3, 322.1 um) on the west end of the north strip, where a net from a spine buffer to an inverter of the port registers found no horizontal track beside the packed registers (capacity 0, usage 1). The strip then held 1,424 fixed registers in 20 rows over the two middle slices, with their port buffers, the strip's clock branch and repair buffers. top-r7 gives it 10 more rows (the registers now fill 30 rows), within the die-area goal.
+
+Clock branches on routed wires (runs top-r7 and top-r8)
+-------------------------------------------------------
+
+top-r7's global route was run again on its tree-repaired database, without repair, to read the 6,907 hold misses. They were all at the crossbar's input entries, which the RTL gates by entry, and whose gates were still on the tree builder's tree. At FF on the router's parasitics:
+
+.. code-block:: text
+
+   launch  u_xbar.gen_output[6].u_output.spine_flit[121]  crossbar branch   509.6 ps
+   capture u_xbar.gen_input[2].u_input.entry_flit[24]/SI  tree, gated       661.7 ps
+       clkbuf_leaf_3_core_clk      81.7 ps  (49.8 ps on placement estimates), 5 loads over 171 x 7 um
+       gen_entry[0].u_clock_gate   87.4 ps  (39.5 ps)
+   slack -112.4 ps
+
+The tree builder hangs the 64 entry gates on leaves that run up to 171 um, and the router's wires on such nets are twice as slow as the estimate the tree was balanced on. Our own branches are mostly compact delay chains and slow far less. Measured on the router's parasitics at SS, the tree's registers came at 959.2 ps, the slices' branch at 890.6 ps, the strip at 841.9 ps and the crossbar at 811.3 ps, against 802, 771.5, 792.8 and 810.9 ps at the tree stage. The same report showed a second fault of the crossbar branch. It split its 2,128 registers by count down to 16 a leaf, so a group of 17 got one level more than a group of 16. After the tree, the worst setup path (−90.5 ps, ``shift_pending`` into ``spine_flit[132]``) ran through 8 levels at launch and 7 at capture, 111 ps apart.
+
+Fixes, in commits 59827ac and f637ecd:
+
+* A branch's gated registers leave the tree with their gates. Each gate gets a tree of its own for its registers, is a sink of the branch, and is then hung on the branch net whose arrival plus the gate's insertion (209 to 252 ps) comes closest to the branch's other registers.
+* Every leaf of a branch lies at the same depth, with a repeater every 40 um instead of 80, and leaves that still come early get small buffers ahead of them, up to the latest leaf.
+* The global route stage measures each branch against the tree's registers on the router's parasitics and adds delay at the branch's root (flow/branch_balance.tcl), and the ECO does the same on extracted parasitics. A first version routed its buffers in a round of its own and overshot by 110 ps, after which ``repair_design`` stopped with EST-0104. The buffers now go in within the repairs' incremental route.
+
+top-r8 took top-r7's placement (commit 75ca1bf's settings) through these stages at 6 threads, with slice-route-3's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - top-r7
+     - top-r8
+   * - crossbar branch
+     - 2,128 ungated registers, leaves by count
+     - 2,128 ungated registers and 64 gates (11,264 gated registers), 256 leaves at depth 8, 444 padding buffers, leaves 603 to 633 ps
+   * - gated against ungated crossbar registers
+     - on the tree, 150 ps late at global route (FF)
+     - 688.7 ps against 689.7 ps
+   * - strip branch
+     - 792.8 ps
+     - 128 leaves within 2.5 ps
+   * - worst setup after the tree, placement estimates
+     - −90.5 ps, TNS −45.9 ns
+     - −91.7 ps, TNS −63.4 ns
+   * - hold after the tree, func
+     - +9.8 ps
+     - +9.9 ps, 1,271 hold buffers
+
+top-r8's first attempt built the tree without the 40 um repeaters and the padding, and its tree stage tried setup repair at the top with five passes (commit 59827ac). The repair ran 27 minutes without finishing a pass, as in top-route, so it is skipped again. On that attempt's tree the worst setup paths were the crossbar's data path into the spine registers, where unequal wires at the branch's upper levels left 148 ps between two leaves of the same depth (the reason for the padding), the entry gates' enables from the slices' ``warp_valid`` (−122 ps through an unsized ``INVx1`` of 167 ps and a gate setup of 111 ps), and the BIST records across the die. All are left to the ECO's setup repair.
+
+Global route of top-r8, with and without the branch delays
+----------------------------------------------------------
+
+top-r8's global route, with flow/global_route.tcl measuring the branches on the router's parasitics, found the tree builder's registers at 991.3 ps at SS, and the slices' branch (with their insertion) at 901.2 ps, the strip at 884.6 ps and the crossbar at 962.0 ps. Three ways of adding the delay within that session failed: buffers routed in a round of their own overshot (110 ps more than their own delay on the crossbar) and left ``repair_design`` with ``EST-0104 inconsistent parasitics state``; buffers added within the repairs' incremental route stopped with the same error at once; the resizer's ``insert_buffer`` crashed with a floating-point exception in the detailed placer (``dpl::Opendp::pointOffMacro``); and a second ``global_route`` in the same session left pins without a route (``EST-0026``) and ``EST-0104`` again. Without delays, the repair found 693 slew misses and 6,773 hold endpoints (worst −54.4 ps), and was stopped while it repaired hold.
+
+top-r8b is the same database with the measured delays (4 buffers at the slices' branch root, 5 at the strip's, 1 at the crossbar's) added in a new session before the route, which is what the global route stage now does in two sessions (commit 538bb6e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, SS and FF, router's parasitics
+     - top-r8
+     - top-r8b
+   * - slices' branch / strip / crossbar against the tree's registers
+     - −90.1 / −106.7 / −29.3 ps
+     - +35.5 / +17.6 / −14.4 ps
+   * - setup before repair
+     - −740.1 ps
+     - −288.7 ps
+   * - hold before repair
+     - −54.4 ps
+     - −37.9 ps
+   * - slew misses repaired
+     - 693 pins (1,051 buffers)
+     - 282 pins (359 buffers)
+   * - hold endpoints repaired
+     - 6,773, stopped
+     - 1,397 (1,334 hold buffers), then none
+   * - after repair, func
+     - not reached
+     - setup −263.9 ps, TNS −240.2 ns; hold −5.2 ps; 46 pins over the slew limit, worst 509 ps on one BUFx8 net of 6 loads (not traced)
+   * - run time
+     - stopped after about 50 minutes at 8 threads
+     - 32 minutes at 6 threads
+
+The delays bring the branches within 36 ps of the tree's registers and cut the hold work by a factor of five. Each added buffer counted about 38 ps at the slices' and the strip's roots, not the 23 ps of the tree stage's estimate, so those two overshot. The setup misses are the top's real problem now. The worst path runs from an input buffer's ``shift_pending`` register (957.2 ps) into a spine register (814.6 ps): the crossbar's own leaves, within 29 ps of each other on placement estimates, are 143 ps apart on the router's wires, because the upper levels of the branch are long wires and the padding buffers are compact. The data path itself is 1,059 ps with unsized cells (a ``BUFx4f`` of 158 ps on 11 loads, an ``OA211x2`` of 133 ps), since no stage of the top has repaired setup yet. Of the 300 worst endpoints, 270 are spine registers; the rest are the BIST records, the entry gates' enables and a few allocator registers.
+
+Detailed routing was not started: setup is far from met, and an ECO cannot be expected to recover 264 ps and 240 ns of TNS. What the next pass needs, from this run:
+
+* setup repair before detailed routing at the top, which stalls at the tree stage (a verbose probe on top-r8's tree is recorded below if it finished);
+* the crossbar's leaves evened out on the router's parasitics, as the branches now are, or upper levels of the branch that wires cannot skew (shorter hops on the upper layers);
+* a look at the 46 slew misses left after repair.

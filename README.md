@@ -4,7 +4,7 @@ lautoka-vbc is the visibility-buffer material classifier of a deferred-rendering
 
 ![routed slice](runs/vbc_slice_routed.png)
 
-The routed slice (run `slice-route-4` in runs/runs.rst, drawn by scripts/layout_picture.py): twelve macros along the north edge in back-to-back pairs, and the logic in the rows below them (orange: standard cells). The top places eight of these in two rows of four around a central spine.
+The routed slice (run `slice-route-5` in runs/runs.rst, drawn by scripts/layout_picture.py): twelve macros along the north edge in back-to-back pairs, and the logic in the rows below them (orange: standard cells). The top places eight of these in two rows of four around a central spine.
 
 ![routed top](runs/vbc_top_routed.png)
 
@@ -12,45 +12,47 @@ The routed top of the first full pass (run `top-eco-2`, before the register stag
 
 ## Status
 
-Nothing is signed off. The slice was rebuilt by `make` from the current sources (run slice-route-4) and its whole sign-off run, signoff-slice-4, passes 25 checks, among them drc, lvs, equiv, gatesim, bench, coverage, mutants, electrical and the static IR drop, and leaves setup (−27.0 ps), one hold endpoint (−0.9 ps) and two clock items open. The top's RTL gained register stages on the warp and pixel paths after the first full pass, and the new top has been taken through global routing only, by hand, in the trials top-r5 to top-r7 (runs/top_stages.rst). Its latest sign-off figures (signoff-top-2) are from the layout before those stages, top-eco-2, and no longer describe the design. A clean `make signoff` of both levels has not been run.
+Nothing is signed off. The slice was built again by `make` from the sources of commit 2bbabe2, with its ECO's route and final stage run by hand from the scripts of commit f637ecd (run slice-route-5). Its whole sign-off run, signoff-slice-5, passes 27 checks, among them drc, lvs, equiv, gatesim, bench, coverage, mutants, electrical, clocks (the clock-pin slew and port skew of signoff-slice-4 are fixed) and the static IR drop, and leaves setup open at −41.4 ps on 36 endpoints, all hold passing. The top with its register stages and new clock branches was taken by hand through global routing in runs top-r8 and top-r8b (runs/top_stages.rst), where setup misses by 263.9 ps because no stage of the top repairs setup yet; its latest sign-off figures (signoff-top-2) are from the layout before the register stages and no longer describe the design. A clean `make signoff` of both levels has not been run.
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed twice since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-4 (commit a6fc67e's sources, built by `make`) and its sign-off run signoff-slice-4 at commit 75ca1bf. The top's layout figures come from signoff-top-2 at commit c74be70 on top-eco-2, which predates the register stages, and from the trials top-r5 to top-r7. The function figures were measured by sign-off's bench at commit 75ca1bf.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-5 and its sign-off run signoff-slice-5 at commit f73dbc7. The top's layout figures come from signoff-top-2 at commit c74be70 on top-eco-2, which predates the register stages, and from the trials top-r5 to top-r8b. The function figures were measured by sign-off's bench in signoff-slice-5 and, for the top, at commit 75ca1bf.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-4, bench `workload` | met |
-| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-4, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL, 18 of 18 on its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-4; top on commit 75ca1bf's RTL (`--only bench`) | met on RTL; the top's netlists were not simulated after the register stages |
-| coverage | 90% of lines and branches | slice passes; top 98.9% / 98.4% | signoff-slice-4; `--only coverage,mutants` on commit c27af8e's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top 28/30, 20/20 (the three survivors are shown equivalent in runs/mutants.rst) | signoff-slice-4; commit c27af8e's RTL | met |
-| setup, all modes, SS | closed | slice −27.0 ps (136 endpoints, TNS −0.79 ns); top −90.5 ps after its tree (placement estimates, top-r7), not yet routed | signoff-slice-4, top-r7 | missed |
-| hold, all modes, FF | closed | slice −0.9 ps at one list-macro data input; top +9.8 ps after its tree | signoff-slice-4, top-r7 | missed at the slice |
-| clock-pin slew | 60 ps at TT | slice 72.9 ps on 31 of 10,368 pins | signoff-slice-4 | missed |
-| port skew | 47.2 ps | slice 50.1 ps on 3 of 1,232 port registers; top's north strip branch within 2 ps of the other registers' mean at its tree (top-r7), not yet routed | signoff-slice-4, top-r7 | missed at the slice |
-| slew and capacitance | Liberty's limits | slice pass; the top's test controls are now released for every repair, not yet measured on a routed top | signoff-slice-4 | met at the slice |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice VSS 0.21%, VDD 0.22%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-4; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
-| power | | slice 77.6 mW at the full-rate workload | signoff-slice-4 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations | signoff-slice-4 | met at the slice |
-| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-4 | met |
-| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,153 with buffers | signoff-slice-4 | met |
+| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-5, bench `workload` | met |
+| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-5, bench `workload` | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-5; top on commit 75ca1bf's RTL (`--only bench`) | met on RTL; the top's netlists were not simulated after the register stages |
+| coverage | 90% of lines and branches | slice passes; top 98.9% / 98.4% | signoff-slice-5; `--only coverage,mutants` on commit c27af8e's RTL | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top 28/30, 20/20 (the three survivors are shown equivalent in runs/mutants.rst) | signoff-slice-5; commit c27af8e's RTL | met |
+| setup, all modes, SS | closed | slice −41.4 ps (36 endpoints, TNS −0.38 ns); top −263.9 ps (TNS −240.2 ns) at global route after repair, no setup repair run yet at the top | signoff-slice-5, top-r8b | missed |
+| hold, all modes, FF | closed | slice +2.7 ps; top −5.2 ps at global route after repair | signoff-slice-5, top-r8b | met at the slice |
+| clock-pin slew | 60 ps at TT | slice 24.3 ps | signoff-slice-5 | met at the slice |
+| port skew | 47.2 ps | slice 22.2 ps; top not yet routed in detail | signoff-slice-5 | met at the slice |
+| slew and capacitance | Liberty's limits | slice pass; the top's test controls are now released for every repair, not yet measured on a routed top | signoff-slice-5 | met at the slice |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-5; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
+| power | | slice 77.7 mW at the full-rate workload | signoff-slice-5 | |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations | signoff-slice-5 | met at the slice |
+| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-5 | met |
+| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,165 with buffers | signoff-slice-5 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
-| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-4; the top's floorplan at commit 75ca1bf | met |
-| SLVT share | at most 25% of cells | slice 0% (synthesis); top 0% | synthesis of slice-route-4 and top-r6 | met at synthesis; not run on the new final netlists |
-| slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 | met |
+| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-5; the top's floorplan at commit 75ca1bf | met |
+| SLVT share | at most 25% of cells | slice 0% of 52,239 cells in its final netlist; top 0% at synthesis | scripts/check_slvt.tcl on slice-route-5; synthesis of top-r6 | met |
+| slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 (the same floorplan in slice-route-5) | met |
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
-| scan chain balance | within 5% | slice 0.15% | slice-route-4 | met at the slice |
-| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-4 | met at the slice |
+| scan chain balance | within 5% | slice 0.15% | scripts/check_chains.tcl on slice-route-5 | met at the slice |
+| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-5 | met at the slice |
 | flat timing across the hierarchy | closed | not run on the new design; on top-eco-2 with slice-route-3 it missed (pending) | scripts/flat_timing.tcl | missed |
-| BIST, scan and reset netlist simulations | pass | passed on top-eco-2 and slice-route-3; not run on the new netlists | scripts/sim/ | not run since the register stages |
+| BIST, scan and reset netlist simulations | pass | BIST with two stuck bits over both ports passes on the RTL and on slice-route-4's slice under the RTL top; scan and reset passed on top-eco-2 and slice-route-3 | scripts/sim/ | not run on a routed top since the register stages |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages has not been routed in detail or signed off. Its last trial, top-r7, reached global routing; after its tree the worst paths are the crossbar's data path into the spine registers and the BIST records read across the die, at −90.5 ps on placement estimates, which the ECO stage's repair has not yet been given. top-r6's global route stopped with 5 overflowing edges at the west end of the north strip, and top-r7 has a taller strip (runs/top_stages.rst).
-- The slice misses setup by 27.0 ps in the bin-tail loop and at the link table, with clock skew a large part of it. A retiming of the emitter's stop term and useful skew at the link table's group register were proposed from the routed paths and not built (runs/signoff_runs.rst, signoff-slice-4). Its 31 clock pins over the slew limit, three port registers over the skew limit and the one hold endpoint at a list macro are new in this build and were not traced.
-- The slice's ECO stage routes every signal wire again in detail, 56 minutes for 40 changed nets. Routing only the changed nets would bring a whole clean run nearer the 6 hours that it must fit in; no clean `make signoff` of both levels has been timed yet.
-- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it.
+- The top with its register stages has not been routed in detail or signed off. top-r8 took it through global routing with the new clock branches (runs/top_stages.rst): the crossbar's gated entries now hang on the crossbar's own branch (688.7 ps against 689.7 ps for the ungated registers at the tree stage), and every leaf of a branch lies at the same depth. On the router's parasitics the branches still come 30 to 107 ps ahead of the tree builder's registers, whose long wires slow far more than the estimates the tree is balanced on. Measured there and added in a second session before the route (top-r8b), the delays bring the branches within 36 ps and cut the hold repair from 6,773 to 1,397 endpoints. Setup after global routing is −263.9 ps with a TNS of −240.2 ns, mostly the crossbar's data path into the spine registers, whose own leaves come 143 ps apart on the router's wires and whose cells no stage has sized yet, so detailed routing was not started.
+- The top's setup misses after the tree (the crossbar's data path into the spine registers, the entry gates' enables, the BIST records read across the die) are left to the ECO's setup repair, because setup repair at the top's tree stage stalls for over ten minutes a pass.
+- The slice misses setup by 41.4 ps at the link table's group register. The ECO's repair closes it on the extracted parasitics (+1.7 ps), and the full detailed route that follows moves the wires and takes it back, because a route of only the changed nets stopped with DRT-1231 (runs/slice_route.rst, slice-route-5). Margin in the ECO's repair, useful skew at the group register (its clock comes 40.5 ps before the launching register's), or an ECO route that the router accepts, are the next steps.
+- The slice's ECO stage routes every signal wire again in detail (67 minutes). No clean `make signoff` of both levels has been timed against the 6 hours it must fit in.
+- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. No new top reached sign-off in this pass, so the item could not be tried again.
+- The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
 - Three mutants survive, one in the slice and two at the top; each is shown equivalent at the ports in runs/mutants.rst.
@@ -76,7 +78,7 @@ Where `signoff` cannot judge the design as it is built, the item stays open in s
 | `make signoff` | every level from the sources to GDS, `signoff run` on the slice and then the top, and our own checks, summarized in build/signoff/summary.txt |
 | `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels, the top's IR drop with the slices' power spread, and the netlist simulations |
 
-The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 25 minutes.
+The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 15 to 20 minutes.
 
 ## Layout of the repository
 
