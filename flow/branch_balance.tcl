@@ -105,3 +105,89 @@ proc add_branch_delays {delays stage} {
     }
     global_connect
 }
+
+# Leaves of each branch of own_branches: its buffers that clock registers
+# directly, without the gates' own trees and the inner buffers that the
+# gates hang on.
+proc branch_leaves {branch} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match ${branch}_clkbuf_* $name] || [string match *_pad* $name]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+# Pad buffers each leaf needs to meet the latest leaf of its branch, from
+# the delay that the tree stage's own pads show on these parasitics.
+proc leaf_pads {} {
+    global own_branches
+    set pads [dict create]
+    foreach {branch patterns leaf_size} $own_branches {
+        set delays {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match ${branch}_clkbuf_*_pad* [$inst getName]]} continue
+            lappend delays [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+        }
+        set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 20.0}]
+        set leaves [branch_leaves $branch]
+        set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/Y] arrival_max_rise }]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set added 0
+        foreach leaf $leaves arrival $arrivals {
+            set count [expr {int(round(($latest - $arrival) / $step))}]
+            if {$count > 0} {
+                dict set pads [$leaf getName] $count
+                incr added $count
+            }
+        }
+        # The branch's clock gates hang on inner nets, so they take the
+        # leaves' mean shift as pads of their own.
+        set gate_count [expr {int(round($added / double([llength $leaves])))}]
+        set gates 0
+        if {$gate_count > 0} {
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {![string match ICG* [[$inst getMaster] getName]]} continue
+                set clk [$inst findITerm CLK]
+                if {[$clk getNet] eq "NULL" || ![string match ${branch}_clkbuf_* [clock_driver_name $clk]]} continue
+                dict set pads [$inst getName] $gate_count
+                incr gates
+            }
+        }
+        puts [format "leaf balance: %s %d leaves from %.1f to %.1f ps, pad step %.1f ps, %d pads, %d on each of %d gates" $branch \
+            [llength $leaves] [tcl::mathfunc::min {*}$arrivals] $latest $step $added $gate_count $gates]
+    }
+    return $pads
+}
+
+proc add_leaf_pads {pads stage} {
+    global clock_buffers
+    set block [ord::get_db_block]
+    dict for {name count} $pads {
+        set leaf [$block findInst $name]
+        if {$leaf eq "NULL"} { error "leaf balance: no leaf $name" }
+        set pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [[$leaf findITerm $pin] getNet]
+            set pad_name ${name}_${stage}_pad$index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] $pad_name]
+            $buffer setLocation {*}[$leaf getLocation]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${pad_name}_out]
+            $output setSigType CLOCK
+            [$leaf findITerm $pin] disconnect
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            [$leaf findITerm $pin] connect $output
+        }
+    }
+    global_connect
+}
