@@ -14,12 +14,6 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# At the top, setup repair of the endpoints between the slices and the
-# crossbar stalled after each pass for over ten minutes in full arrival
-# updates, at every effort tried (run top-route). A level with hardened
-# blocks therefore skips it here, which leaves its misses to the ECO.
-set setup_repair [expr {[llength $blocks] == 0}]
-
 # BIST is timed at speed with the functional paths. Scan enable stays low
 # for setup, because it only switches at the shift rate. Shift hold is
 # repaired apart with scan enable high: the repair leaves alone any endpoint
@@ -32,7 +26,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # (slice-route-4: +8.3 ps here, -39.9 ps at global route), so setup is
 # repaired with that much margin.
 set tree_setup_margin 40
-if {$setup_repair} { repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_passes 10 }
+
+# At the top, a repair of every failing endpoint with margin ran for over
+# ten minutes a pass in full arrival updates (runs top-route and top-r8). A
+# fifth of them in three passes without margin took top-r8's tree from
+# -91.7 to -79.1 ps, TNS -63.4 to -39.1 ns, in 7 minutes at 8 threads.
+if {[llength $blocks]} {
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
+} else {
+    repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -max_passes 10
+}
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 1 [get_ports scan_en]

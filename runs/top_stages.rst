@@ -178,6 +178,6 @@ The delays bring the branches within 36 ps of the tree's registers and cut the h
 
 Detailed routing was not started: setup is far from met, and an ECO cannot be expected to recover 264 ps and 240 ns of TNS. What the next pass needs, from this run:
 
-* setup repair before detailed routing at the top, which stalls at the tree stage (a verbose probe on top-r8's tree is recorded below if it finished);
+* setup repair before detailed routing at the top. A verbose probe on top-r8's tree database (``repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3`` at 8 threads) finished in 6.6 minutes and took it from −91.7 to −79.1 ps and TNS −63.4 to −39.1 ns, with 2,201 cells resized (1,821 of them to the faster threshold), 107 buffers inserted and 97 removed. The earlier stalls were repairs of every failing endpoint with margin, so the tree stage now runs this narrower repair at the top;
 * the crossbar's leaves evened out on the router's parasitics, as the branches now are, or upper levels of the branch that wires cannot skew (shorter hops on the upper layers);
 * a look at the 46 slew misses left after repair.
