@@ -137,7 +137,7 @@ top-r8 took top-r7's placement (commit 75ca1bf's settings) through these stages 
      - +9.8 ps
      - +9.9 ps, 1,271 hold buffers
 
-top-r8's first attempt built the tree without the 40 um repeaters and the padding, and its tree stage tried setup repair at the top with five passes (commit 59827ac). The repair ran 27 minutes without finishing a pass, as in top-route, so it is skipped again. On that attempt's tree the worst setup paths were the crossbar's data path into the spine registers, where unequal wires at the branch's upper levels left 148 ps between two leaves of the same depth (the reason for the padding), the entry gates' enables from the slices' ``warp_valid`` (−122 ps through an unsized ``INVx1`` of 167 ps and a gate setup of 111 ps), and the BIST records across the die. All are left to the ECO's setup repair.
+top-r8's first attempt built the tree without the 40 um repeaters and the padding, and its tree stage tried setup repair at the top with five passes (commit 59827ac). That repair, of every failing endpoint with 40 ps of margin, ran 27 minutes without reporting a pass and was stopped, as in top-route (see the probe below for a narrower repair that finishes). On that attempt's tree the worst setup paths were the crossbar's data path into the spine registers, where unequal wires at the branch's upper levels left 148 ps between two leaves of the same depth (the reason for the padding), the entry gates' enables from the slices' ``warp_valid`` (−122 ps through an unsized ``INVx1`` of 167 ps and a gate setup of 111 ps), and the BIST records across the die. All are left to the ECO's setup repair.
 
 Global route of top-r8, with and without the branch delays
 ----------------------------------------------------------
