@@ -12,16 +12,11 @@ set_dont_use $dont_use_cells
 if {[llength $blocks]} {
     source flow/branch_balance.tcl
     set delays_file $build_dir/branch_delays.txt
-    set pads_file $build_dir/leaf_pads.txt
     if {![info exists ::env(BRANCH_MEASURE)]} {
         set channel [open $delays_file]
         set delays [string trim [read $channel]]
         close $channel
-        set channel [open $pads_file]
-        set pads [string trim [read $channel]]
-        close $channel
-        puts "branch balance: adding $delays and [llength [dict keys $pads]] leaf pads"
-        add_leaf_pads $pads route
+        puts "branch balance: adding $delays"
         add_branch_delays $delays route
         detailed_placement
     }
@@ -75,29 +70,8 @@ if {[llength $blocks]} {
     set groups [branch_groups]
     set measured [branch_delays $groups]
     if {[info exists ::env(BRANCH_MEASURE)]} {
-        # Leaves first: padding a branch's leaves to its latest moves the
-        # branch by their mean shift, which its root delay then allows for.
-        set pads [leaf_pads]
-        set tree [mean_arrival [dict get $groups tree]]
-        set delays [dict create]
-        dict for {group count} $measured {
-            set shift 0.0
-            if {$group ne "block"} {
-                set leaves [branch_leaves $group]
-                set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/Y] arrival_max_rise }]
-                set shift [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            }
-            set offset [expr {$group eq "block" ? [block_insertion] : 0.0}]
-            set own [expr {[mean_arrival [dict get $groups $group] $offset] + $shift}]
-            set count [expr {abs($tree - $own) <= 12.0 ? 0 : int(round(($tree - $own) / 23.0))}]
-            dict set delays $group $count
-            puts [format "branch balance: %s at %.1f ps after its leaves' shift of %.1f ps, %+d delay buffers" $group $own $shift $count]
-        }
         set channel [open $delays_file w]
-        puts $channel $delays
-        close $channel
-        set channel [open $pads_file w]
-        puts $channel $pads
+        puts $channel $measured
         close $channel
         exit
     }

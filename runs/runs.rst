@@ -402,6 +402,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 49,763 without buffers
      - top_stages.rst
+   * - top-r8c
+     - 148c101's global route, by hand, tree of top-r8
+     - top
+     - global route, stopped in hold repair
+     - -288.8 ps before repair
+     - 
+     - -40.1 ps before repair
+     - 0
+     - not run
+     - 49,763 without buffers
+     - top_stages.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-5 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 

@@ -181,3 +181,29 @@ Detailed routing was not started: setup is far from met, and an ECO cannot be ex
 * setup repair before detailed routing at the top. A verbose probe on top-r8's tree database (``repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3`` at 8 threads) finished in 6.6 minutes and took it from −91.7 to −79.1 ps and TNS −63.4 to −39.1 ns, with 2,201 cells resized (1,821 of them to the faster threshold), 107 buffers inserted and 97 removed. The earlier stalls were repairs of every failing endpoint with margin, so the tree stage now runs this narrower repair at the top;
 * the crossbar's leaves evened out on the router's parasitics, as the branches now are, or upper levels of the branch that wires cannot skew (shorter hops on the upper layers);
 * a look at the 46 slew misses left after repair.
+
+Leaf padding on the router's parasitics (run top-r8c)
+------------------------------------------------------
+
+Commit 148c101 let the measuring session of the global route stage also pad each own branch's early leaves up to its latest leaf, give the branch's clock gates the leaves' mean shift, and allow for that shift in the root delay. top-r8c ran both sessions on top-r8's tree database. The measuring session found the crossbar's 256 leaves between 932.4 and 986.8 ps at SS (54 ps; the 143 ps of top-r8b's worst path is that spread with the 5% derate on the branch below its root), with a pad step of 26.6 ps, and asked for 183 pads, one more buffer on each of the 64 gates and no crossbar root delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, before repair
+     - top-r8b (root delays)
+     - top-r8c (root delays and leaf pads)
+   * - slices' branch / strip / crossbar against the tree's registers
+     - +35.5 / +17.6 / −14.4 ps
+     - +30.3 / +33.3 / −21.8 ps
+   * - setup
+     - −288.7 ps
+     - −288.8 ps
+   * - hold
+     - −37.9 ps
+     - −40.1 ps
+   * - hold endpoints for repair
+     - 1,397
+     - 1,805
+
+The pads changed nothing at the worst setup path and gave the hold repair more work, so commit 148c101 was reverted. What separates the crossbar's two ends is the derate on some 500 ps of branch below the common point, not the leaves' own spread, and only a shorter branch below its root, or a path with less logic, reduces it. top-r8c was still repairing hold when this pass ended, and its repaired figures were not taken.
