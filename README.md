@@ -47,7 +47,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages has not been routed in detail or signed off. top-r8 took it through global routing with the new clock branches (runs/top_stages.rst): the crossbar's gated entries now hang on the crossbar's own branch (688.7 ps against 689.7 ps for the ungated registers at the tree stage), and every leaf of a branch lies at the same depth. On the router's parasitics the branches still come 30 to 107 ps ahead of the tree builder's registers, whose long wires slow far more than the estimates the tree is balanced on. Measured there and added in a second session before the route (top-r8b), the delays bring the branches within 36 ps and cut the hold repair from 6,773 to 1,397 endpoints. Setup after global routing is −263.9 ps with a TNS of −240.2 ns, mostly the crossbar's data path into the spine registers, whose own leaves come 143 ps apart on the router's wires and whose cells no stage has sized yet, so detailed routing was not started.
+- The top with its register stages has not been routed in detail or signed off. top-r8 took it through global routing with the new clock branches (runs/top_stages.rst): the crossbar's gated entries now hang on the crossbar's own branch (688.7 ps against 689.7 ps for the ungated registers at the tree stage), and every leaf of a branch lies at the same depth. On the router's parasitics the branches still come 30 to 107 ps ahead of the tree builder's registers, whose long wires slow far more than the estimates the tree is balanced on. Measured there and added in a second session before the route (top-r8b), the delays bring the branches within 36 ps and cut the hold repair from 6,773 to 1,397 endpoints. Setup after global routing is −263.9 ps with a TNS of −240.2 ns, mostly the crossbar's data path into the spine registers, whose two ends part by 143 ps on the router's wires, mostly the 5% derate on the branch below its root (the leaves themselves lie within 54 ps, and padding them changed nothing in run top-r8c), and whose cells no stage had sized yet, so detailed routing was not started.
 - The top's tree stage now repairs setup on a fifth of the failing endpoints in three passes (commit aa5b28c). A repair of all of them with margin had run for over ten minutes a pass, which was taken for a stall; a verbose probe on top-r8's tree took it from −91.7 to −79.1 ps and its TNS from −63.4 to −39.1 ns in 7 minutes. The crossbar's data path into the spine registers is still 1,059 ps of logic at global route, and no run has yet shown how far repair before and after routing takes it.
 - The slice misses setup by 41.4 ps at the link table's group register. The ECO's repair closes it on the extracted parasitics (+1.7 ps), and the full detailed route that follows moves the wires and takes it back, because a route of only the changed nets stopped with DRT-1231 (runs/slice_route.rst, slice-route-5). Margin in the ECO's repair, useful skew at the group register (its clock comes 40.5 ps before the launching register's), or an ECO route that the router accepts, are the next steps.
 - The slice's ECO stage routes every signal wire again in detail (67 minutes). No clean `make signoff` of both levels has been timed against the 6 hours it must fit in.
