@@ -138,8 +138,16 @@ set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 # A dry run leaves out setup repair and detailed routing, to try the edits.
 set dry_run [info exists ::env(ECO_DRY_RUN)]
+# The full detailed route that follows moves unchanged wires too: in run
+# slice-route-5 the repair had every path at +1.7 ps or more, and after the
+# route a net of 35 loads that the ECO had not touched (place7386) took
+# 80.7 ps to its far load instead of 27.4 ps, which left the link table's
+# group register at -41.4 ps, 43 ps below the repair's estimate. The slice
+# therefore repairs with the tree stage's 40 ps of margin. The top, still
+# far from closure, repairs to zero.
+set eco_setup_margin [expr {[llength $blocks] ? 0 : 40}]
 if {!$dry_run} {
-    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 20 -max_passes 10
 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 2
