@@ -18,8 +18,8 @@ module vbc_xbar
 );
 
   logic [SLICES-1:0] head_valid;
-  logic [SLICES-1:0][SE_BITS-1:0] head_se;
-  logic [SLICES-1:0] head_first;
+  logic [SLICES-1:0][SLICES-1:0] head_request;
+  logic [SLICES-1:0][SLICES-1:0] output_request;
   logic [SLICES-1:0] head_last;
   logic [SLICES-1:0][FLIT_BITS-1:0] head_flit;
   logic [SLICES-1:0][TAG_BITS-1:0] head_tag;
@@ -29,21 +29,27 @@ module vbc_xbar
   // input buffers, one per slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_input
     vbc_xbar_input u_input (
-      .core_clk   (core_clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .in_valid   (in_valid[slice]),
-      .in_flit    (in_flit[slice]),
-      .in_tag     (in_tag[slice]),
-      .in_credit  (in_credit[slice]),
-      .head_valid (head_valid[slice]),
-      .head_se    (head_se[slice]),
-      .head_first (head_first[slice]),
-      .head_last  (head_last[slice]),
-      .head_flit  (head_flit[slice]),
-      .head_tag   (head_tag[slice]),
-      .dequeue    (dequeue[slice])
+      .core_clk     (core_clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .in_valid     (in_valid[slice]),
+      .in_flit      (in_flit[slice]),
+      .in_tag       (in_tag[slice]),
+      .in_credit    (in_credit[slice]),
+      .head_valid   (head_valid[slice]),
+      .head_request (head_request[slice]),
+      .head_last    (head_last[slice]),
+      .head_flit    (head_flit[slice]),
+      .head_tag     (head_tag[slice]),
+      .dequeue      (dequeue[slice])
     );
+  end
+
+  // each SE's requests, one from each input
+  for (genvar engine = 0; engine < SLICES; engine++) begin : gen_output_request
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      assign output_request[engine][slice] = head_request[slice][engine];
+    end
   end
 
   // allocators and spine registers, one per SE
@@ -51,19 +57,18 @@ module vbc_xbar
     vbc_xbar_output #(
       .OUTPUT (engine)
     ) u_output (
-      .core_clk    (core_clk),
-      .rst_n       (rst_n),
-      .head_valid  (head_valid),
-      .head_se     (head_se),
-      .head_first  (head_first),
-      .head_last   (head_last),
-      .head_flit   (head_flit),
-      .head_tag    (head_tag),
-      .dequeue     (output_dequeue[engine]),
-      .spine_valid (spine_valid[engine]),
-      .spine_flit  (spine_flit[engine]),
-      .spine_tag   (spine_tag[engine]),
-      .port_credit (port_credit[engine])
+      .core_clk     (core_clk),
+      .rst_n        (rst_n),
+      .head_valid   (head_valid),
+      .head_request (output_request[engine]),
+      .head_last    (head_last),
+      .head_flit    (head_flit),
+      .head_tag     (head_tag),
+      .dequeue      (output_dequeue[engine]),
+      .spine_valid  (spine_valid[engine]),
+      .spine_flit   (spine_flit[engine]),
+      .spine_tag    (spine_tag[engine]),
+      .port_credit  (port_credit[engine])
     );
   end
 

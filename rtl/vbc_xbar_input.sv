@@ -1,11 +1,13 @@
 // Crossbar input buffer of one slice.
 // Flits are written into a ring of XBAR_IN_DEPTH entries, each behind its own
-// clock gate, and read through an AND-OR at a one-hot read select. The few
+// clock gate, and read through an AND-OR at a one-hot head select. The few
 // fields that the allocators need (valid, SE, head, tail) also go into a small
-// shift queue. A dequeue is only registered, and the queue and the read select
-// move in the next cycle while the head is read one place further on, so the
-// allocators' dequeue ends at a flop. Every dequeue returns one credit through
-// a register.
+// shift queue. A dequeue is only registered, and the queue moves in the next
+// cycle, so the allocators' dequeue ends at a flop. The head that the
+// allocators see (its valid, its tail, its request to each SE and its select
+// into the ring) is itself a register, loaded with the head of the next cycle,
+// so the allocators' requests and the ring's read start at flops. Every
+// dequeue returns one credit through a register.
 module vbc_xbar_input
   import vbc_pkg::*;
 (
@@ -19,8 +21,7 @@ module vbc_xbar_input
   output logic                 in_credit,
 
   output logic                 head_valid,
-  output logic [SE_BITS-1:0]   head_se,
-  output logic                 head_first,
+  output logic [SLICES-1:0]    head_request,
   output logic                 head_last,
   output logic [FLIT_BITS-1:0] head_flit,
   output logic [TAG_BITS-1:0]  head_tag,
@@ -33,7 +34,7 @@ module vbc_xbar_input
 
   // payload ring
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] read_select_next;
   logic [DEPTH-1:0][FLIT_BITS-1:0] entry_flit;
   logic [DEPTH-1:0][TAG_BITS-1:0] entry_tag;
@@ -60,11 +61,11 @@ module vbc_xbar_input
     assign entry_tag[index] = tag_q;
   end
 
-  // The queue and the read select follow a dequeue one cycle late, so a full
-  // queue has no room in the cycle of its dequeue. No flit can arrive then,
-  // because the slice holds XBAR_IN_DEPTH credits and gets this one back a
-  // cycle later. The flop is kept apart from in_credit, which equals it but
-  // drives the long wire back to the slice.
+  // The queue and the ring's second entry follow a dequeue one cycle late, so
+  // a full queue has no room in the cycle of its dequeue. No flit can arrive
+  // then, because the slice holds XBAR_IN_DEPTH credits and gets this one
+  // back a cycle later. The flop is kept apart from in_credit, which equals it
+  // but drives the long wire back to the slice.
   (* keep *) logic shift_pending;
 
   (* keep *)
@@ -76,26 +77,27 @@ module vbc_xbar_input
     end
   end
 
+  // The head select moves to the second entry in the cycle of a dequeue. The
+  // second entry moves on one cycle later, with the pending shift.
+  logic [DEPTH-1:0] read_select_next_d;
+
+  assign read_select_next_d = shift_pending ? {read_select_next[DEPTH-2:0], read_select_next[DEPTH-1]} : read_select_next;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_select <= DEPTH'(1);
+      head_select <= DEPTH'(1);
       read_select_next <= DEPTH'(2);
     end else begin
       if (in_valid) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (shift_pending) begin
-        read_select <= read_select_next;
-        read_select_next <= {read_select_next[DEPTH-2:0], read_select_next[DEPTH-1]};
+      if (dequeue) begin
+        head_select <= read_select_next_d;
       end
+      read_select_next <= read_select_next_d;
     end
   end
-
-  // head entry after the pending shift
-  logic [DEPTH-1:0] head_select;
-
-  assign head_select = shift_pending ? read_select_next : read_select;
 
   always_comb begin
     head_flit = '0;
@@ -109,6 +111,8 @@ module vbc_xbar_input
   // allocator fields, head at index 0
   logic [DEPTH-1:0] field_valid;
   logic [DEPTH-1:0][FIELD_BITS-1:0] field;
+  logic [DEPTH-1:0] field_valid_d;
+  logic [DEPTH-1:0][FIELD_BITS-1:0] field_d;
   logic [FIELD_BITS-1:0] in_field;
   logic [DEPTH-1:0] write_here;
 
@@ -125,37 +129,63 @@ module vbc_xbar_input
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      field_valid <= '0;
-    end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (in_valid && write_here[index]) begin
-          field_valid[index] <= 1'b1;
-        end else if (shift_pending) begin
-          field_valid[index] <= index < DEPTH - 1 && field_valid[(index + 1) % DEPTH];
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      field_valid_d[index] = field_valid[index];
+      field_d[index] = field[index];
+      if (in_valid && write_here[index]) begin
+        field_valid_d[index] = 1'b1;
+        field_d[index] = in_field;
+      end else if (shift_pending) begin
+        field_valid_d[index] = index < DEPTH - 1 && field_valid[(index + 1) % DEPTH];
+        if (index < DEPTH - 1) begin
+          field_d[index] = field[(index + 1) % DEPTH];
         end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (in_valid && write_here[index]) begin
-        field[index] <= in_field;
-      end else if (shift_pending && index < DEPTH - 1) begin
-        field[index] <= field[(index + 1) % DEPTH];
-      end
+    if (!rst_n) begin
+      field_valid <= '0;
+    end else begin
+      field_valid <= field_valid_d;
     end
   end
 
-  // head after the pending shift
+  always_ff @(posedge core_clk) begin
+    field <= field_d;
+  end
+
+  // The head of the next cycle: one place further on after a dequeue, since
+  // the queue then shifts one cycle later.
+  logic head_valid_d;
+  logic [FIELD_BITS-1:0] head_field_d;
+  logic [SLICES-1:0] head_request_d;
   logic [FIELD_BITS-1:0] head_field;
 
-  assign head_valid = shift_pending ? field_valid[1] : field_valid[0];
-  assign head_field = shift_pending ? field[1] : field[0];
-  assign head_se = head_field[FIELD_BITS-1 -: SE_BITS];
-  assign head_first = head_field[1];
+  assign head_valid_d = dequeue ? field_valid_d[1] : field_valid_d[0];
+  assign head_field_d = dequeue ? field_d[1] : field_d[0];
+
+  // a head flit's request for a new warp at the SE that it names
+  for (genvar engine = 0; engine < SLICES; engine++) begin : gen_request
+    assign head_request_d[engine] = head_valid_d && head_field_d[1] && head_field_d[FIELD_BITS-1 -: SE_BITS] == SE_BITS'(engine);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_request <= '0;
+    end else begin
+      head_valid <= head_valid_d;
+      head_request <= head_request_d;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_field <= head_field_d;
+  end
+
   assign head_last = head_field[0];
 
   // credit return

@@ -14,8 +14,7 @@ module vbc_xbar_output
   input  logic                              rst_n,
 
   input  logic [SLICES-1:0]                 head_valid,
-  input  logic [SLICES-1:0][SE_BITS-1:0]    head_se,
-  input  logic [SLICES-1:0]                 head_first,
+  input  logic [SLICES-1:0]                 head_request,
   input  logic [SLICES-1:0]                 head_last,
   input  logic [SLICES-1:0][FLIT_BITS-1:0]  head_flit,
   input  logic [SLICES-1:0][TAG_BITS-1:0]   head_tag,
@@ -44,10 +43,9 @@ module vbc_xbar_output
   logic credit_available;
   logic send;
 
-  // requests for a new warp
-  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_request
-    assign request[slice] = head_valid[slice] && head_first[slice] && head_se[slice] == SE_BITS'(OUTPUT);
-  end
+  // requests for a new warp: each input's head flit that is a warp head for
+  // this SE, decoded and registered in the input buffer
+  assign request = head_request;
 
   // round robin, lowest index above the last winner first
   assign masked_request = request & priority_mask;
