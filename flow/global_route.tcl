@@ -95,6 +95,21 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 
+# The repaired nets' new routes are longer than the resizer's estimate:
+# top-r8b kept 46 pins over the slew limit, up to 509 ps, all on buffers that
+# repair_design had placed (place29754, wire41981). Up to two more rounds
+# repair the electrical misses on the router's own parasitics.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "global route: $electrical slew or capacitance misses before round $round"
+    if {$electrical == 0} break
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+}
+
 # no guide may use a closed layer
 set closed_use 0
 foreach net [[ord::get_db_block] getNets] {
