@@ -345,21 +345,34 @@ proc own_branch {branch pins input x0 y0 level depth} {
 }
 
 # For each clock gate, the net among its branch's nets whose arrival plus
-# the gate's own insertion comes closest to the branch's registers.
+# the gate's own insertion comes closest to the branch's registers. A gate
+# hung on a net higher up reaches it through repeaters every 40 um: hung
+# straight on it, the gates at the crossbar's ends took 342 to 361 ps of
+# clock slew at global route (run top-r9). Each repeater counts the 23 ps
+# that a delay buffer adds at the tree stage.
+set gate_hop_spacing 40
+set gate_hop_delay 23.0
+
+proc gate_hops {driver gate} {
+    lassign [$driver getLocation] x0 y0
+    lassign [$gate getLocation] x1 y1
+    return [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu $::gate_hop_spacing])}]
+}
+
 proc gate_net {gate target} {
     set clk [$gate findITerm CLK]
-    set gated [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set net [$clk getNet]
     set best ""
     while 1 {
         set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
         if {$driver eq "" || ![string match *_clkbuf_* [[$driver getInst] getName]]} break
+        set hops [expr {$net eq [$clk getNet] ? 0 : [gate_hops [$driver getInst] $gate]}]
         set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-        set error [expr {abs($arrival + $::gate_insertion([$gate getName]) - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net] }
+        set error [expr {abs($arrival + $hops * $::gate_hop_delay + $::gate_insertion([$gate getName]) - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $driver] }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    return [lindex $best 1]
+    return [lrange $best 1 2]
 }
 
 foreach {branch patterns leaf_size} $own_branches {
@@ -426,14 +439,18 @@ foreach {branch patterns leaf_size} $own_branches {
             set registers [lmap iterm $gate_registers([$gate getName]) { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
             set ::gate_insertion([$gate getName]) [expr {[mean_arrival $registers] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
         }
+        set hung 0
         foreach gate $gates {
-            set net [gate_net $gate $target]
+            lassign [gate_net $gate $target] net driver
             set clk [$gate findITerm CLK]
             if {$net ne [$clk getNet]} {
+                lassign [[$driver getInst] getLocation] x0 y0
+                lassign [$gate getLocation] x1 y1
                 $clk disconnect
-                $clk connect $net
+                $clk connect [clock_hop ${branch}_clkbuf_hang_[incr hung] $net $x0 $y0 $x1 $y1 $gate_hop_spacing]
             }
         }
+        global_connect
         detailed_placement
         estimate_parasitics -placement
         set gated [lmap iterm $gated_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]

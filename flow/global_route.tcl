@@ -77,14 +77,21 @@ if {[llength $blocks]} {
     }
 }
 
-# Electrical and hold repair on global-route parasitics. Setup is left to
-# the ECO on extracted parasitics: a setup repair here took the slice from
-# -83 to -195 ps once the moved cells were legalized and routed again. Only
-# the nets that repair touched are routed again.
+# Electrical and hold repair on global-route parasitics. At the slice setup
+# is left to the ECO on extracted parasitics: a setup repair here took the
+# slice from -83 to -195 ps once the moved cells were legalized and routed
+# again. The top repairs setup narrowly, as at the tree stage, because its
+# crossbar loop lost 154 ps from the tree stage's estimates to the router's
+# wires (top-r9: -40.9 to -194.7 ps, on cells sized for shorter wires), and
+# detailed routing starts only with timing nearly met. Only the nets that
+# repair touched are routed again.
 release_test_controls
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+if {[llength $blocks]} {
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
+}
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 1 [get_ports scan_en]

@@ -158,19 +158,27 @@ module vbc_xbar_input
   end
 
   // The head of the next cycle: one place further on after a dequeue, since
-  // the queue then shifts one cycle later.
+  // the queue then shifts one cycle later. The dequeue comes last, from the
+  // allocators, so it only selects between two heads decoded beforehand.
   logic head_valid_d;
   logic [FIELD_BITS-1:0] head_field_d;
+  logic [1:0][SLICES-1:0] place_request;
   logic [SLICES-1:0] head_request_d;
   logic [FIELD_BITS-1:0] head_field;
 
   assign head_valid_d = dequeue ? field_valid_d[1] : field_valid_d[0];
   assign head_field_d = dequeue ? field_d[1] : field_d[0];
 
-  // a head flit's request for a new warp at the SE that it names
-  for (genvar engine = 0; engine < SLICES; engine++) begin : gen_request
-    assign head_request_d[engine] = head_valid_d && head_field_d[1] && head_field_d[FIELD_BITS-1 -: SE_BITS] == SE_BITS'(engine);
+  // a head flit's request for a new warp at the SE that it names, for the
+  // first two places of the queue
+  for (genvar place = 0; place < 2; place++) begin : gen_place
+    for (genvar engine = 0; engine < SLICES; engine++) begin : gen_request
+      assign place_request[place][engine] = field_valid_d[place] && field_d[place][1]
+          && field_d[place][FIELD_BITS-1 -: SE_BITS] == SE_BITS'(engine);
+    end
   end
+
+  assign head_request_d = dequeue ? place_request[1] : place_request[0];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -52,7 +52,11 @@ module vbc_xbar_output
   assign grant = masked_request != '0 ? masked_request & (~masked_request + 1'b1) : request & (~request + 1'b1);
   assign select = locked ? owner : grant;
 
-  assign selected_valid = (select & head_valid) != '0;
+  // An input requests only with a valid head, so a free output has a valid
+  // flit selected whenever any input requests it. The grant then stays off
+  // the send and dequeue logic, which closes the loop back to the inputs'
+  // head registers in one cycle.
+  assign selected_valid = locked ? (owner & head_valid) != '0 : request != '0;
   assign selected_last = (select & head_last) != '0;
 
   // SE credits, from the north-edge credit register
