@@ -24,7 +24,7 @@ CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)_*.sdc constraints/common_*.s
 SETTINGS := flow/common.tcl flow/$(LEVEL).tcl
 
 STAGES := 1_synth 2_floorplan 3_place_macros 4_place_pins 5_tapcell 6_pdn 7_global_place 8_repair 9_detail_place \
-	10_cts 11_scan 12_cts_repair 13_global_route 14_detail_route 15_eco
+	10_cts 11_scan 12_cts_repair 13_global_route 14_detail_route 15_eco 16_eco_vt
 
 # the top reads the slice's views, and its GDS goes into the top's
 BLOCK_VIEWS := $(if $(filter vbc_top,$(LEVEL)),build/vbc_slice/vbc_slice.lef build/vbc_slice/vbc_slice_slow.lib build/vbc_slice/vbc_slice_fast.lib build/vbc_slice/vbc_slice_typical.lib)
@@ -48,7 +48,7 @@ scan: $(BUILD)/11_scan.odb
 cts_repair: $(BUILD)/12_cts_repair.odb
 global_route: $(BUILD)/13_global_route.odb
 detail_route route: $(BUILD)/14_detail_route.odb
-eco: $(BUILD)/15_eco.odb
+eco: $(BUILD)/16_eco_vt.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 
@@ -85,7 +85,8 @@ $(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONS
 $(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl flow/branch_balance.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,14_detail_route,$(BUILD)/13_global_route.odb $(SETTINGS) flow/detail_route.tcl))
 $(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/branch_balance.tcl flow/blocks.tcl))
-$(eval $(call stage_inputs,final,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
+$(eval $(call stage_inputs,16_eco_vt,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_vt.tcl flow/eco_common.tcl))
+$(eval $(call stage_inputs,final,$(BUILD)/16_eco_vt.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
 
 # stage runner: log, elapsed time, and the log's tail on failure
 run_stage = start=$$(date +%s); \
@@ -144,6 +145,10 @@ $(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
 	$(call openroad_stage,15_eco_extract,eco_extract)
 	$(call openroad_stage,15_eco,eco)
 	$(call openroad_stage,15_eco_route,eco_route)
+
+# The last setup misses by threshold swaps alone, on the ECO's routed wires
+$(BUILD)/16_eco_vt.odb: $(BUILD)/16_eco_vt.inputs
+	$(call openroad_stage,16_eco_vt,eco_vt)
 
 FINAL_FILES := $(addprefix $(BUILD)/,final.odb final.def final.v final_slow.spef final_fast.spef final_typical.spef)
 $(FINAL_FILES) &: $(BUILD)/final.inputs

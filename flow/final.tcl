@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics for the hand-off
 
 source flow/common.tcl
-read_views $build_dir/15_eco.odb {slow fast typical}
+read_views $build_dir/16_eco_vt.odb {slow fast typical}
 
 filler_placement $fill_cells
 global_connect
