@@ -80,9 +80,13 @@ set strip_buffer_rows 2
 # patterns, registers per leaf buffer. The warp port registers sit in the
 # north strip, and the crossbar's ungated registers hold the allocator loop,
 # which cannot afford the skew between two of the tree builder's branches.
+# The pixel skids are port registers: on the tree builder's tree they came
+# up to 135 ps ahead of the mean arrival at global route (run top-r10,
+# gen_pixel[2]), which broke the pixel budget and the port-skew limit.
 set own_branches {
     strip {gen_warp*.u_port.*} 16
     crossbar {u_xbar.*} 16
+    skid {gen_pixel*.u_skid.*} 16
 }
 
 # port buffers placed at their pins, in the edge strips

@@ -234,3 +234,14 @@ The ECO's route step was first changed to route only the changed nets in detail 
      - 163 minutes (at 6 threads beside the top's runs)
 
 Global routing is now nearly closed, and the ECO's repair closes what extraction shows. The full route of the ECO then moves the critical wires again and takes back 43 ps. The worst endpoints are the link table's group register (``u_link.group_q``) from the write stage's ``write_macro`` registers, the path of slice-route-3 and slice-route-4, with an ``OA22x2`` of 158.6 ps on a long wire and the capture clock 40.5 ps ahead of the launch (291 against 331 ps, on two leaves of the tree builder's tree). As long as the ECO's changes are routed by a full detailed route, the ECO's figure is not what the routed block shows. A route of the changed nets that the router accepts, or margin in the ECO's repair, is the next step; useful skew at ``u_link.group_q`` is the other.
+
+Reading of slice-route-5's final miss
+-------------------------------------
+
+The path of the miss was read on three databases of slice-route-5 at SS with ``report_checks -format full_clock_expanded``: the routed block before the ECO (``14_detail_route.odb``, extracted again), the ECO's legalized database with its placement estimates over that extraction (what the ECO's repair saw), and the final database with its own SPEF.
+
+* The clock did not move. Launch (``u_write.write_macro[6]``) and capture (``u_link.group_q[88]``) sit on two leaves of the tree builder's tree at 331.0 and 292.2 ps before the ECO and at 331.2 and 291.7 ps after it; their 39 ps is the derate over two branches that part at the tree's root, as before.
+* The ECO did not touch the path. Before the ECO the worst path into ``group_q[88]`` ran through ``place8063``; the path that fails after the ECO runs through ``place7386`` (a ``BUFx6f`` with 35 loads and 53 fF), whose net the ECO did not change. Through that buffer the endpoint had +19.9 ps before the ECO and +18.4 ps on the ECO's estimates.
+* The full detailed route of the ECO moved that net's wires: its delay to the far load ``_51003_/B1`` rose from 27.4 to 80.7 ps and the slew there from 118 to 246 ps, and the ``OA22x2`` behind it from 61.7 to 77.9 ps. The endpoint went to −41.4 ps.
+
+So the ECO's repair, at +1.7 ps or better on every endpoint, was right about what it saw, and the route that follows re-draws every wire, including high-fanout nets that are sensitive to where their branches run. The ECO now repairs the slice with the tree stage's 40 ps of margin (commit c0253ea).

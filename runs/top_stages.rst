@@ -207,3 +207,44 @@ Commit 148c101 let the measuring session of the global route stage also pad each
      - 1,805
 
 The pads changed nothing at the worst setup path and gave the hold repair more work, so commit 148c101 was reverted. What separates the crossbar's two ends is the derate on some 500 ps of branch below the common point, not the leaves' own spread, and only a shorter branch below its root, or a path with less logic, reduces it. top-r8c was still repairing hold when this pass ended, and its repaired figures were not taken.
+
+Registered crossbar heads (run top-r9)
+--------------------------------------
+
+top-r8b's worst path started at an input buffer's ``shift_pending`` register and ran through the head multiplexer, the SE compare, the allocator and the output multiplexer into a spine register. Commit 67f0f44 registers, in each input buffer, the head that the allocators see: its valid and tail bits, a decoded request for each SE, and the one-hot select into the ring, each loaded with the head of the next cycle. The ports do not change: a unit run of 400,000 cycles of random traffic with core resets (986,745 flits) matched the crossbar of commit c0253ea at every output and every cycle, and failed at once with a fault planted in the head-valid register's input. The top's bench, coverage and mutants passed on it (``signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants``: bench 17 of 17, mutants with the same two survivors as before). Commit 16ae5b8 also repeats the global route stage's electrical repair, up to two rounds, on the router's parasitics of the repaired nets.
+
+top-r9 ran stages 1 to 13 by hand, each flow script in turn as for top-r8, at 6 threads on the sources of commit 16ae5b8, with slice-route-5's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r8b
+     - top-r9
+   * - cells without buffers and ties at synthesis
+     - 49,763
+     - 49,262
+   * - after the tree, before repair (placement estimates)
+     - −91.7 ps (probe on top-r8's tree)
+     - −109.5 ps
+   * - after the tree stage's narrow setup repair and hold repair
+     - −79.1 ps, TNS −39.1 ns (probe)
+     - −40.9 ps, TNS −0.51 ns; hold +10.0 ps
+   * - global route (second session), before repair
+     - −288.7 ps
+     - −262.3 ps, no overflow
+   * - slew or capacitance misses after the first repair / after the second
+     - 46 left
+     - 19 / 14, all on the crossbar's entry gates' clock pins
+   * - after repair, func
+     - −263.9 ps, TNS −240.2 ns; hold −5.2 ps
+     - −194.7 ps, TNS −73.7 ns; hold −8.6 ps (BIST free), +9.3 ps in shift
+   * - global route time
+     - 32 minutes
+     - 19.5 minutes for the measuring session (47 of 50 overflow iterations), 4 for the second, and the repairs
+
+With the heads registered, the tree stage's narrow repair reaches −40.9 ps and a TNS of half a nanosecond, where top-r8's probe ended at −79.1 ps and 39 ns. The router's wires then take 154 ps back. The worst path is now the allocator loop itself: from an input's ``head_request`` register through the round-robin grant, the send and the OR of the outputs' dequeues, into the dequeue multiplexer of another ``head_request`` register (1,011 ps of data path on the router's parasitics, 15 levels, cells sized for placement's shorter wires, such as an ``AOI211x1`` of 103 ps with 229 ps of slew). Its two ends, in one input buffer, are 121 ps apart with the derate (936.6 and 815.1 ps), 50.6 ps of which the common path gives back. Of the 300 worst endpoints, 119 are spine flit registers, 56 ``head_request`` registers, 45 BIST record registers read over AHB-Lite, 19 TAP result registers and 19 pixel skid registers; the 300th is at −79.8 ps. The control registers of the loop placed themselves at the crossbar's centre (the ``head_request`` registers at x 286 to 350 um beside the allocators at x 276 to 323 um), so the loop is long in logic rather than in wire.
+
+The 14 remaining slew misses are the clock pins of the entry gates of inputs 0 and 3, 342 to 361 ps: the tree stage hangs each gate on a net higher up its branch by the gate's insertion, and at the crossbar's two ends that net runs 100 um or more to the gates.
+
+Fixes from this run, in commit bbcb830: the send of a free output no longer waits for its grant (an input requests only with a valid head), and each input decodes the requests of its first two queue places before the dequeue selects one, so the loop loses its grant-to-valid leg and the SE compare; the ports do not change (the unit run again, at four seeds). A gate hung higher up reaches its net through repeaters every 40 um, counted in the choice of net. The top's global route stage repairs setup narrowly before hold, as its tree stage does.
