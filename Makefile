@@ -146,9 +146,11 @@ $(BUILD)/15_eco.odb: $(BUILD)/15_eco.inputs
 	$(call openroad_stage,15_eco,eco)
 	$(call openroad_stage,15_eco_route,eco_route)
 
-# The last setup misses by threshold swaps alone, on the ECO's routed wires
+# The last setup misses by threshold swaps alone, on the ECO's routed wires:
+# one session chooses them, a second applies them to the untouched database.
 $(BUILD)/16_eco_vt.odb: $(BUILD)/16_eco_vt.inputs
-	$(call openroad_stage,16_eco_vt,eco_vt)
+	$(call openroad_stage,16_eco_vt_choose,eco_vt)
+	$(call run_stage,16_eco_vt,ECO_VT_APPLY=1 $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_vt.tcl)
 
 FINAL_FILES := $(addprefix $(BUILD)/,final.odb final.def final.v final_slow.spef final_fast.spef final_typical.spef)
 $(FINAL_FILES) &: $(BUILD)/final.inputs
