@@ -413,8 +413,63 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 49,763 without buffers
      - top_stages.rst
+   * - slice-route-6
+     - 16ae5b8, make to the ECO's route and views; stage 16 (threshold ECO), final, GDS and views by hand at b0f7dfd
+     - slice
+     - GDS
+     - -35.2 ps after the ECO's route; +1.0 ps after the threshold ECO
+     - 0
+     - +1.1 ps
+     - 0
+     - 0 (router)
+     - 49,165 with buffers
+     - slice_route.rst
+   * - signoff-slice-6
+     - 16ae5b8's slice, on slice-route-6 before the threshold ECO
+     - slice
+     - sign-off, OPEN (slack only), 28 pass
+     - -35.2 ps
+     - -0.32 ns
+     - +1.1 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
+   * - signoff-slice-7
+     - 64bdd18, on slice-route-6 after the first threshold ECO
+     - slice
+     - sign-off, FAIL: 325 nets open (the resizer's swaps took their wires)
+     - +6.7 ps
+     - 0
+     - +1.1 ps
+     - 
+     - 325 opens
+     - 
+     - signoff_runs.rst
+   * - signoff-slice-8
+     - b0f7dfd, on slice-route-6 after the threshold ECO
+     - slice
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.96 ps
+     - 0
+     - +1.1 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
+   * - top-r9
+     - 16ae5b8, by hand, stages 1 to 13
+     - top
+     - global route
+     - -40.9 ps after the tree; -194.7 ps at global route after repair
+     - -73.7 ns
+     - -8.6 ps (BIST free)
+     - 0
+     - not run
+     - 49,262 without buffers
+     - top_stages.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-5 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

@@ -4,18 +4,18 @@ vbc_slice,bench_tile_cycles,256
 vbc_slice,bench_tile_latency_cycles,9
 vbc_slice,bench_traffic_end_ns,3607
 vbc_slice,bench_traffic_start_ns,1416
-vbc_slice,cell_area_um2,8280.01
-vbc_slice,core_area_um2,18096.7
-vbc_slice,die_area_um2,18689.2
+vbc_slice,cell_area_um2,8300.6
+vbc_slice,core_area_um2,18097
+vbc_slice,die_area_um2,18689
 vbc_slice,excepted_endpoints,8
 vbc_slice,exceptions,10
-vbc_slice,hold_slack_ns,0.003516
+vbc_slice,hold_slack_ns,0.001112
 vbc_slice,period_ns,0.943
-vbc_slice,power_mw,77.4938
-vbc_slice,setup_slack_ns,-0.024296
-vbc_slice,synth_cells,49128
+vbc_slice,power_mw,77.699
+vbc_slice,setup_slack_ns,0.000956
+vbc_slice,synth_cells,49153
 vbc_slice,timed_endpoints,64453
-vbc_slice,wire_length_um,445068
+vbc_slice,wire_length_um,442050
 vbc_top,bench_padded_tile_cycles,475
 vbc_top,bench_tile_cycles,256
 vbc_top,bench_tile_latency_cycles,9

@@ -228,3 +228,30 @@ The SRAMs' own clock buffers took the clock-pin slew from 72.9 to 24.3 ps and th
    credit loop d=3: 768 flits in 768 cycles (SE 0, the slowest), loop 8 cycles, at most 3 flits held
    credit loop d=4: 768 flits in 863 cycles (SE 0, the slowest), loop 9 cycles, at most 4 flits held
    BIST run: 2415 ns busy
+
+signoff-slice-6 and signoff-slice-7: the slice of slice-route-6
+---------------------------------------------------------------
+
+signoff-slice-6 is the whole run of slice-route-6 as ``make`` left it, after the ECO's route (``signoff run signoff/vbc_slice.toml -j 6``, the slice's sources of commit 16ae5b8, 16 minutes). Verdict SIGNOFF OPEN: 28 checks pass, among them drc, lvs, ir, electrical, clocks, bench and gatesim, and slack is open at −35.2 ps (``u_write.write_macro[6]`` to ``u_link.group_q[54]``, 33 of 21,253 endpoints, 0.320 ns in all, func and bist alike), with hold at +1.1 ps.
+
+signoff-slice-7 judged the same slice after a first threshold ECO (commit 64bdd18), which left the resizer's swaps in the database it wrote. Verdict SIGNOFF FAIL: routing and lvs found 325 nets open, and parasitics found the same 325 without parasitics. The resizer had taken the wires off every net of each of the 77 cells it swapped; ``odb`` alone keeps them, as a one-cell trial showed. The stage now chooses the swaps in one session and applies them in another (commit b0f7dfd), and it stops if any routed net loses its wire. signoff-slice-7's slack passed (+6.7 ps) and failed only under the pending row, which has been removed.
+
+signoff-slice-8: the slice of slice-route-6, signed off
+-------------------------------------------------------
+
+The whole run of slice-route-6 after the threshold ECO in two sessions (commit b0f7dfd), ``signoff run signoff/vbc_slice.toml -j 6``, 19 minutes, with the ``vbc_slice:slack`` pending row removed. Verdict **SIGNOFF PASS**: 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS +0.96 ps, u_write.write_macro[6] to u_link.group_q[54]; output setup +208.7 ps;
+                      hold +1.1 ps (all modes and corners pass)
+   PASS  clocks       clock-pin slew 24.4 ps at TT (at most 60); port skew 20.2 ps at SS (at most 47.15), 0 of 1,232
+                      port registers over
+   PASS  ir           VDD 0.315%, VSS 0.313% (at most 0.6%), 2.21 mV at macro_clkbuf_2
+   PASS  power        77.7 mW on the workload at TT
+   PASS  drc          0 violations; 0 wires, vias or pins of the database missing from the GDS
+   PASS  lock, design, size, structure, equiv, crossings, lvs, placement, grid, bench, macros, coverage,
+         parasitics, electrical, corners, routing, rtl, gatesim, mutants, constrained, exceptions, sdc, goals,
+         record
+
+Setup passes by less than a picosecond. The block's figure comes from the ECO route's extraction with no wire moved after it, so there is no routing step left that could move it, and sign-off's timing agreed with the flow's (+1.0 ps). The slice's database, GDS and views in the build are this run's; the top's trials below used slice-route-5's views, which have the same outline and pins.

@@ -245,3 +245,45 @@ The path of the miss was read on three databases of slice-route-5 at SS with ``r
 * The full detailed route of the ECO moved that net's wires: its delay to the far load ``_51003_/B1`` rose from 27.4 to 80.7 ps and the slew there from 118 to 246 ps, and the ``OA22x2`` behind it from 61.7 to 77.9 ps. The endpoint went to −41.4 ps.
 
 So the ECO's repair, at +1.7 ps or better on every endpoint, was right about what it saw, and the route that follows re-draws every wire, including high-fanout nets that are sensitive to where their branches run. The ECO now repairs the slice with the tree stage's 40 ps of margin (commit c0253ea).
+
+Sixth pass, ECO margin and threshold ECO (run slice-route-6)
+-------------------------------------------------------------
+
+The slice was built by ``make LEVEL=vbc_slice THREADS=6 final views`` into an empty build folder, from synthesis, with the slice's sources as of commit 16ae5b8 (the ECO's 40 ps of setup margin from commit c0253ea, and the global route stage's repeated electrical repair, which found nothing to repeat at the slice). The make took 152.5 minutes. Every stage up to detailed routing gave the same figures as slice-route-5, as a run at the same thread count should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-5
+     - slice-route-6
+   * - global route, after repair (functional)
+     - −1.8 ps, TNS −3.2 ps
+     - −1.8 ps, TNS −3.2 ps, no overflow
+   * - detailed route
+     - 0 violations, 68 minutes
+     - 0 violations, 56 minutes
+   * - ECO repair on extracted parasitics
+     - −21.6 to +1.7 ps, 16 cells
+     - −21.6 to +30.1 ps against a 40 ps margin, 577 cells resized (504 to the other threshold, 73 up), 31 buffers, 1,448 changed nets
+   * - ECO route
+     - every wire, 67 minutes
+     - every wire, 0 violations, 66 minutes
+   * - after the ECO's route (extracted)
+     - −41.4 ps, TNS −0.38 ns, hold +2.7 ps
+     - −35.2 ps, TNS −0.32 ns, hold +1.1 ps
+   * - threshold ECO (stage 16, by hand)
+     - 
+     - 77 cells swapped between LVT and RVT, −35.2 to +1.0 ps, hold +1.1 ps unchanged, no slew or capacitance miss
+   * - final (fill, extraction)
+     - −41.4 ps
+     - +1.0 ps, TNS 0, hold +1.1 ps
+   * - sign-off
+     - signoff-slice-5, FAIL (slack open)
+     - signoff-slice-8, SIGNOFF PASS
+
+The margin did not help: the ECO's route again moved wires that the ECO had not touched, and the same family of paths, ``u_write.write_macro[6]`` into ``u_link.group_q``, came out 65 ps below the repair's figure, now through a 162.4 ps ``OA222x2`` behind a long branch of ``place7748``'s net. These paths broadcast the link table's one-hot read line to all 16 groups of 32 entries, so each line drives a buffer tree over most of the slice, and where the router draws those branches sets the slack.
+
+The fix that holds is to leave the wires alone. A new stage, flow/eco_vt.tcl (commit 64bdd18), takes the ECO's routed and extracted database and repairs setup by swapping cells between the LVT and RVT flavours only, whose views share footprint and pins. The stage checks that every changed cell kept its size, place, orientation and the net on every pin, and stops otherwise. With no wire moved, the ECO route's extraction stays exact, and the stage's figure is the block's. The resizer's cell swap first crashed with signal 11 in the global router's callback (``GlobalRouter::addDirtyNet``); started incrementally and never ended, the router routes nothing and the swap works. The first version of the stage wrote the resizer's own database, and signoff-slice-7 found 325 nets open: the resizer takes the wires off every net of a cell that it swaps, while ``odb``'s own ``swapMaster`` keeps them (tried on one cell). The stage therefore runs in two sessions (commit b0f7dfd): the first lets the resizer choose the swaps and writes their list, the second applies the list to the ECO's routed database by ``odb``, refuses any swap that is not a threshold swap of the same size, and stops if a routed net has lost its wire. The refusal was seen to fail once on a bad input: tests/cases/eco_vt_bad_swap.txt, a drive-strength swap, gives ``threshold ECO: place11032 from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R is not a threshold swap`` on this database, and the stage writes nothing.
+
+slice-route-6's stage 16, final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because the make that built the slice had already finished, and a new ``make`` would start again at the global route stage: its script changed afterwards for the top alone (commit bbcb830). Sign-off of this database is signoff-slice-8, SIGNOFF PASS (runs/signoff_runs.rst); signoff-slice-6 judged it before stage 16 and signoff-slice-7 after the first, faulty version of it.

@@ -4,7 +4,7 @@ lautoka-vbc is the visibility-buffer material classifier of a deferred-rendering
 
 ![routed slice](runs/vbc_slice_routed.png)
 
-The routed slice (run `slice-route-5` in runs/runs.rst, drawn by scripts/layout_picture.py): twelve macros along the north edge in back-to-back pairs, and the logic in the rows below them (orange: standard cells). The top places eight of these in two rows of four around a central spine.
+The routed slice (run `slice-route-6` in runs/runs.rst, drawn by scripts/layout_picture.py): twelve macros along the north edge in back-to-back pairs, and the logic in the rows below them (orange: standard cells). The top places eight of these in two rows of four around a central spine.
 
 ![routed top](runs/vbc_top_routed.png)
 
@@ -12,36 +12,36 @@ The routed top of the first full pass (run `top-eco-2`, before the register stag
 
 ## Status
 
-Nothing is signed off. The slice was built again by `make` from the sources of commit 2bbabe2, with its ECO's route and final stage run by hand from the scripts of commit f637ecd (run slice-route-5). Its whole sign-off run, signoff-slice-5, passes 27 checks, among them drc, lvs, equiv, gatesim, bench, coverage, mutants, electrical, clocks (the clock-pin slew and port skew of signoff-slice-4 are fixed) and the static IR drop, and leaves setup open at −41.4 ps on 36 endpoints, all hold passing. The top with its register stages and new clock branches was taken by hand through global routing in runs top-r8 and top-r8b (runs/top_stages.rst), where setup misses by 263.9 ps because no stage of the top repairs setup yet; its latest sign-off figures (signoff-top-2) are from the layout before the register stages and no longer describe the design. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-8 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-6, which `make` built from synthesis through the ECO's route at commit 16ae5b8, and whose new last stage (a threshold-swap ECO that moves no wire), final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because a new `make` would have started again at global routing for a script edit that concerns the top alone (runs/slice_route.rst). The top is not signed off. With its crossbar heads registered and its allocator loop shortened in the RTL, top-r10 reached −67.5 ps at global route after repair (hold +7.6 ps, no slew miss), against −263.9 ps in top-r8b, and is the first top with the register stages to be routed in detail (runs/top_stages.rst); its latest sign-off figures (signoff-top-2) are from the layout before the register stages. A clean `make signoff` of both levels has not been run.
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed twice since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed four times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-5 and its sign-off run signoff-slice-5 at commit f73dbc7. The top's layout figures come from signoff-top-2 at commit c74be70 on top-eco-2, which predates the register stages, and from the trials top-r5 to top-r8b. The function figures were measured by sign-off's bench in signoff-slice-5 and, for the top, at commit 75ca1bf.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-6 and its sign-off run signoff-slice-8 at commit b0f7dfd. The top's layout figures come from signoff-top-2 at commit c74be70 on top-eco-2, which predates the register stages, and from the trials top-r5 to top-r10. The function figures were measured by sign-off's bench in signoff-slice-8 and, for the top, on the RTL of commit bbcb830 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-5, bench `workload` | met |
-| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-5, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-5; top on commit 75ca1bf's RTL (`--only bench`) | met on RTL; the top's netlists were not simulated after the register stages |
-| coverage | 90% of lines and branches | slice passes; top 98.9% / 98.4% | signoff-slice-5; `--only coverage,mutants` on commit c27af8e's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top 28/30, 20/20 (the three survivors are shown equivalent in runs/mutants.rst) | signoff-slice-5; commit c27af8e's RTL | met |
-| setup, all modes, SS | closed | slice −41.4 ps (36 endpoints, TNS −0.38 ns); top −263.9 ps (TNS −240.2 ns) at global route after repair, no setup repair run yet at the top | signoff-slice-5, top-r8b | missed |
-| hold, all modes, FF | closed | slice +2.7 ps; top −5.2 ps at global route after repair | signoff-slice-5, top-r8b | met at the slice |
-| clock-pin slew | 60 ps at TT | slice 24.3 ps | signoff-slice-5 | met at the slice |
-| port skew | 47.2 ps | slice 22.2 ps; top not yet routed in detail | signoff-slice-5 | met at the slice |
-| slew and capacitance | Liberty's limits | slice pass; the top's test controls are now released for every repair, not yet measured on a routed top | signoff-slice-5 | met at the slice |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-5; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
-| power | | slice 77.7 mW at the full-rate workload | signoff-slice-5 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations | signoff-slice-5 | met at the slice |
-| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-5 | met |
-| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,165 with buffers | signoff-slice-5 | met |
+| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-8, bench `workload` | met |
+| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-8, bench `workload` | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-8; top on commit bbcb830's RTL | met on RTL; the top's netlists were not simulated after the register stages |
+| coverage | 90% of lines and branches | slice passes; top passes | signoff-slice-8; top on commit bbcb830's RTL | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-8; top on commit bbcb830's RTL | met |
+| setup, all modes, SS | closed | slice +0.96 ps; top −67.5 ps (TNS −5.1 ns) at global route after repair | signoff-slice-8, top-r10 | met at the slice |
+| hold, all modes, FF | closed | slice +1.1 ps; top +7.6 ps at global route after repair | signoff-slice-8, top-r10 | met at the slice |
+| clock-pin slew | 60 ps at TT | slice 24.4 ps | signoff-slice-8 | met at the slice |
+| port skew | 47.2 ps | slice 20.2 ps; top: the pixel skids came up to 135 ps early at global route in top-r10 and now have a branch of their own (top-r11) | signoff-slice-8, top-r10 | met at the slice |
+| slew and capacitance | Liberty's limits | slice pass; top none over at global route (top-r10), not yet measured on a routed top | signoff-slice-8, top-r10 | met at the slice |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
+| power | | slice 77.7 mW at the full-rate workload | signoff-slice-8 | |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations | signoff-slice-8 | met at the slice |
+| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-8 | met |
+| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,165 with buffers | signoff-slice-8 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
-| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-5; the top's floorplan at commit 75ca1bf | met |
-| SLVT share | at most 25% of cells | slice 0% of 52,239 cells in its final netlist; top 0% at synthesis | scripts/check_slvt.tcl on slice-route-5; synthesis of top-r6 | met |
-| slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 (the same floorplan in slice-route-5) | met |
+| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-8; the top's floorplan at commit 75ca1bf | met |
+| SLVT share | at most 25% of cells | slice 0% of 52,272 cells in its final netlist (LVT 33.2%, RVT 66.8%); top 0% at synthesis | scripts/check_slvt.tcl on slice-route-6; synthesis of top-r6 | met |
+| slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 (the same floorplan in slice-route-6) | met |
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
-| scan chain balance | within 5% | slice 0.15% | scripts/check_chains.tcl on slice-route-5 | met at the slice |
-| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-5 | met at the slice |
+| scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594) | scripts/check_chains.tcl on slice-route-6 | met at the slice |
+| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-8 | met at the slice |
 | flat timing across the hierarchy | closed | not run on the new design; on top-eco-2 with slice-route-3 it missed (pending) | scripts/flat_timing.tcl | missed |
 | BIST, scan and reset netlist simulations | pass | BIST with two stuck bits over both ports passes on the RTL and on slice-route-4's slice under the RTL top; scan and reset passed on top-eco-2 and slice-route-3 | scripts/sim/ | not run on a routed top since the register stages |
 
@@ -49,8 +49,8 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The top with its register stages has not been routed in detail or signed off. top-r8 took it through global routing with the new clock branches (runs/top_stages.rst): the crossbar's gated entries now hang on the crossbar's own branch (688.7 ps against 689.7 ps for the ungated registers at the tree stage), and every leaf of a branch lies at the same depth. On the router's parasitics the branches still come 30 to 107 ps ahead of the tree builder's registers, whose long wires slow far more than the estimates the tree is balanced on. Measured there and added in a second session before the route (top-r8b), the delays bring the branches within 36 ps and cut the hold repair from 6,773 to 1,397 endpoints. Setup after global routing is −263.9 ps with a TNS of −240.2 ns, mostly the crossbar's data path into the spine registers, whose two ends part by 143 ps on the router's wires, mostly the 5% derate on the branch below its root (the leaves themselves lie within 54 ps, and padding them changed nothing in run top-r8c), and whose cells no stage had sized yet, so detailed routing was not started.
 - The top's tree stage now repairs setup on a fifth of the failing endpoints in three passes (commit aa5b28c). A repair of all of them with margin had run for over ten minutes a pass, which was taken for a stall; a verbose probe on top-r8's tree took it from −91.7 to −79.1 ps and its TNS from −63.4 to −39.1 ns in 7 minutes. The crossbar's data path into the spine registers is still 1,059 ps of logic at global route, and no run has yet shown how far repair before and after routing takes it.
-- The slice misses setup by 41.4 ps at the link table's group register. The ECO's repair closes it on the extracted parasitics (+1.7 ps), and the full detailed route that follows moves the wires and takes it back, because a route of only the changed nets stopped with DRT-1231 (runs/slice_route.rst, slice-route-5). Margin in the ECO's repair, useful skew at the group register (its clock comes 40.5 ps before the launching register's), or an ECO route that the router accepts, are the next steps.
-- The slice's ECO stage routes every signal wire again in detail (67 minutes). No clean `make signoff` of both levels has been timed against the 6 hours it must fit in.
+- The slice's setup closes by +0.96 ps in signoff-slice-8, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (66 minutes), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
+- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. slice-route-6's `make` took 152.5 minutes to the ECO's route and views at 6 threads.
 - The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. No new top reached sign-off in this pass, so the item could not be tried again.
 - The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
