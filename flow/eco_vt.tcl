@@ -57,6 +57,22 @@ if {![info exists ::env(ECO_VT_APPLY)]} {
     set ::clock_tree_built 1
     read_constraints func
     set before [cell_state]
+    # A cell whose own threshold twin is barred from repair (the hold
+    # buffers, HB*xp67) is left alone: the resizer otherwise turned such a
+    # cell into another family's cell of the same footprint (top-r10,
+    # HB4xp67_R to BUFx4_L).
+    set untouched 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $master]} {
+                $inst setDoNotTouch 1
+                incr untouched
+                break
+            }
+        }
+    }
+    puts "threshold ECO: $untouched cells of barred masters left alone"
     release_test_controls
     set_case_analysis 0 [get_ports scan_en]
     # The resizer's cell swap reports each change to the global router,
