@@ -468,6 +468,28 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 49,262 without buffers
      - top_stages.rst
+   * - top-r10
+     - bbcb830, by hand, stages 1 to 14; threshold ECO straight after the detailed route (19b0b73)
+     - top
+     - detailed route, extracted
+     - -67.5 ps at global route after repair; -117.6 ps routed; -64.4 ps after the threshold ECO
+     - -5.1 ns at global route
+     - +7.6 ps at global route; -35.0 ps routed, no hold repair after routing
+     - 0
+     - 0 (router)
+     - 49,262 without buffers
+     - top_stages.rst
+   * - top-r11
+     - 576cd9e, by hand, stages 10 to 13 on top-r10's placement
+     - top
+     - global route
+     - -32.5 ps after the tree; -128.2 ps at global route after repair
+     - -12.4 ns
+     - -21.8 ps (BIST free)
+     - 0
+     - not run
+     - 49,262 without buffers
+     - top_stages.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-eco-2, drawn by scripts/layout_picture.py.
 

@@ -248,3 +248,54 @@ With the heads registered, the tree stage's narrow repair reaches −40.9 ps and
 The 14 remaining slew misses are the clock pins of the entry gates of inputs 0 and 3, 342 to 361 ps: the tree stage hangs each gate on a net higher up its branch by the gate's insertion, and at the crossbar's two ends that net runs 100 um or more to the gates.
 
 Fixes from this run, in commit bbcb830: the send of a free output no longer waits for its grant (an input requests only with a valid head), and each input decodes the requests of its first two queue places before the dequeue selects one, so the loop loses its grant-to-valid leg and the SE compare; the ports do not change (the unit run again, at four seeds). A gate hung higher up reaches its net through repeaters every 40 um, counted in the choice of net. The top's global route stage repairs setup narrowly before hold, as its tree stage does.
+
+A shorter allocator loop, routed in detail (run top-r10)
+--------------------------------------------------------
+
+top-r10 ran stages 1 to 14 by hand, each flow script in turn, on the sources of commit bbcb830 with slice-route-5's views: 6 threads to global route, 8 for the detailed route. Its RTL has the shorter allocator loop (a free output sends without waiting for its grant; each input decodes the requests of its first two queue places before the dequeue picks one), its tree hangs the crossbar's entry gates through repeaters, and its global route stage repairs setup narrowly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r9
+     - top-r10
+   * - after the tree stage's repairs (placement estimates)
+     - −40.9 ps, TNS −0.51 ns, hold +10.0 ps
+     - −33.1 ps, TNS −0.31 ns, hold +6.7 ps
+   * - crossbar's gated against ungated registers at the tree stage
+     - 680.0 against 689.9 ps
+     - 709.6 against 693.7 ps
+   * - global route, before repair (second session)
+     - −262.3 ps
+     - −153.5 ps
+   * - slew or capacitance misses after repair
+     - 14 (entry gates' clock pins)
+     - 55 in the first round, none after it
+   * - after repair, func
+     - −194.7 ps, TNS −73.7 ns, hold −8.6 ps
+     - −67.5 ps, TNS −5.1 ns, hold +7.6 ps, shift hold +9.2 ps
+   * - global route stage time
+     - 
+     - 24.6 minutes (3.8 and 4.5 minutes of routing in its two sessions)
+   * - detailed route
+     - not run
+     - 0 violations after 22 iterations, 88.7 minutes at 8 threads, 26 GB at its peak
+   * - routed and extracted (the ECO's repair, before any change)
+     - 
+     - −117.6 ps, 1,163 endpoints, TNS −22.8 ns
+
+At global route, 153 of the 300 worst endpoints were pixel skid registers (``gen_pixel[*].u_skid.out_data``), 81 spine flit registers and 13 spine tag registers; the allocator loop's ``head_request`` registers had dropped to 4. The skids are port registers with a 425 ps input budget from the mean clock arrival, and they sat on the tree builder's tree, which clocked ``gen_pixel[2]``'s at 703.8 ps (with the early derate) against the 876.3 ps of the budget's reference; the path from ``pix_data[275]`` ran 162.7 ps on one repeater of the wire from the south edge to the spine. Commit 576cd9e gives the skids a clock branch of their own (run top-r11 below).
+
+top-r10 was the first top with the register stages to be routed in detail. The ECO's repair and route (stage 15) were not run on it, for lack of time in the pass: the threshold ECO (stage 16) was run straight on the routed database, with ``15_eco.odb`` a copy of ``14_detail_route.odb`` and ``eco.spef`` from the ECO's own extraction session. Its first choice failed the stage's own check, which is what the check is for: the resizer had turned a hold buffer (``HB4xp67_R``, whose LVT twin is barred from repair) into a ``BUFx4_L`` of the same footprint. The stage now holds the cells of barred masters (commit 19b0b73), and chose 1,642 swaps, which took the resizer's figure from −117.6 to −64.4 ps and the failing endpoints from 1,163 to 143, the worst a pixel skid register.
+
+The pixel skids on a branch of their own (run top-r11)
+------------------------------------------------------
+
+top-r11 took top-r10's placement (commit bbcb830) through the tree and global route stages again at 4 threads, with commit 576cd9e's pixel skid branch.
+
+* Tree stage: the skid branch has 256 leaves at equal depth (791.8 to 823.9 ps after 247 padding buffers) and came at 808.5 ps against the other registers' 808.7 ps, with no delay at its root. After the tree stage's repairs, −32.5 ps with a TNS of −0.15 ns.
+* Global route, measuring session: with the skids gone from the tree builder's tree, the ~1,200 registers still on it sit farther apart, and their mean came at 983.9 ps on the router's parasitics (921.5 ps in top-r10). Every branch was then 6 or 7 delay buffers early, and got them; the whole clock is some 60 ps longer.
+* After repair: −128.2 ps, TNS −12.4 ns, hold −21.8 ps (BIST free), against top-r10's −67.5 ps and +7.6 ps. The worst are the skids again, now through hold buffers: from ``pix_data[743]`` an ``HB4xp67`` of 106 ps, the port's ``BUFx2``, and a second ``HB4xp67`` that drives the wire from the south edge to the spine (268.8 ps), into ``gen_pixel[5].u_skid.held_data[103]`` (−122.5 ps). The pixel inputs' minimum input delay is 0 from the mean arrival, so a skid at the mean needs hold delay, and the hold repair put it ahead of the long wire.
+
+So a branch at the mean arrival does not settle the skids by itself. What the next pass needs, from these two runs: the hold delay of the pixel inputs placed beside the skids, after the wire (or a pixel minimum input delay that the interface can promise), and a tree builder's tree that does not grow slower when its largest groups leave it, for instance by measuring the branches against the slices' registers rather than the few that remain on it. Detailed routing was not started on top-r11.

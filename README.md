@@ -47,8 +47,8 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages has not been routed in detail or signed off. top-r8 took it through global routing with the new clock branches (runs/top_stages.rst): the crossbar's gated entries now hang on the crossbar's own branch (688.7 ps against 689.7 ps for the ungated registers at the tree stage), and every leaf of a branch lies at the same depth. On the router's parasitics the branches still come 30 to 107 ps ahead of the tree builder's registers, whose long wires slow far more than the estimates the tree is balanced on. Measured there and added in a second session before the route (top-r8b), the delays bring the branches within 36 ps and cut the hold repair from 6,773 to 1,397 endpoints. Setup after global routing is −263.9 ps with a TNS of −240.2 ns, mostly the crossbar's data path into the spine registers, whose two ends part by 143 ps on the router's wires, mostly the 5% derate on the branch below its root (the leaves themselves lie within 54 ps, and padding them changed nothing in run top-r8c), and whose cells no stage had sized yet, so detailed routing was not started.
-- The top's tree stage now repairs setup on a fifth of the failing endpoints in three passes (commit aa5b28c). A repair of all of them with margin had run for over ten minutes a pass, which was taken for a stall; a verbose probe on top-r8's tree took it from −91.7 to −79.1 ps and its TNS from −63.4 to −39.1 ns in 7 minutes. The crossbar's data path into the spine registers is still 1,059 ps of logic at global route, and no run has yet shown how far repair before and after routing takes it.
+- The top with its register stages is not signed off. Two RTL changes shortened the crossbar's allocator loop (see RTL above), the tree stage repairs setup narrowly, the global route stage repairs setup narrowly and repeats its electrical repair on the router's wires, and the entry gates hang on their branch through repeaters. top-r10 then reached −67.5 ps (TNS −5.1 ns, hold +7.6 ps, no slew miss) at global route after repair and was routed in detail with no violation in 88.7 minutes at 8 threads (runs/top_stages.rst). Extracted, it reads −117.6 ps on 1,163 endpoints; the threshold ECO alone took that to −64.4 ps on 143, with hold at −35.0 ps and 300 slew or capacitance misses left for the ECO's repair, which was not run on it. The worst endpoints are the pixel skids, which the tree builder clocked up to 135 ps ahead of the mean arrival.
+- Giving the pixel skids a branch of their own (top-r11) put them at the mean arrival but made the tree builder's remaining registers 60 ps slower on the router's wires, so every branch got 6 or 7 more delay buffers, and the pixel inputs then took hold buffers ahead of their long wire (−128.2 ps, hold −21.8 ps at global route). The skids' hold delay belongs after the wire, and the branches want a reference that does not move when a group leaves the tree builder's tree.
 - The slice's setup closes by +0.96 ps in signoff-slice-8, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (66 minutes), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
 - No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. slice-route-6's `make` took 152.5 minutes to the ECO's route and views at 6 threads.
 - The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. No new top reached sign-off in this pass, so the item could not be tried again.
