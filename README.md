@@ -8,7 +8,7 @@ The routed slice (run `slice-route-6` in runs/runs.rst, drawn by scripts/layout_
 
 ![routed top](runs/vbc_top_routed.png)
 
-The routed top of the first full pass (run `top-eco-2`, before the register stages): the eight slices (blue, the southern row mirrored) and the crossbar, tile distributor, registers and TAP in the spine between them.
+The top of run `top-r10`, routed in detail but not signed off: the eight slices (blue, the southern row mirrored), the crossbar, pixel skids, tile distributor, registers and TAP in the spine between them, and the warp port registers in the strip along the north edge.
 
 ## Status
 
