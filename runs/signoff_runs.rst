@@ -255,3 +255,23 @@ The whole run of slice-route-6 after the threshold ECO in two sessions (commit b
          record
 
 Setup passes by less than a picosecond. The block's figure comes from the ECO route's extraction with no wire moved after it, so there is no routing step left that could move it, and sign-off's timing agreed with the flow's (+1.0 ps). The slice's database, GDS and views in the build are this run's; the top's trials below used slice-route-5's views, which have the same outline and pins.
+
+signoff-top-3: the top of top-r10, in part
+-------------------------------------------
+
+``signoff run signoff/vbc_top.toml -D level_build=build/top_r10 -j 8 --only lock,design,size,structure,crossings,placement,macros,grid,routing,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir,levels`` on top-r10 after its threshold ECO (runs/top_stages.rst), at commit b4883c5, beside the landing checks. drc and the function checks (bench, coverage, mutants, gatesim, equiv, rtl) were left out: the function checks passed on the RTL, and at the top drc is most of a run. top-r10 had no ECO repair after its detailed route, so hold and slew misses were expected.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -66.3 ps, pix_data[410] to gen_pixel[3].u_skid.out_data[26]; 142 of 38,172
+                      endpoints, 2.21 ns in all; hold -16.5 ps at SS, -26.9 ps at TT, -35.0 ps at FF (338
+                      endpoints), spine registers into the warp port registers
+   OPEN  electrical   300 pins over the slew limit at SS (161 at TT, 117 at FF), worst 506.9 ps at
+                      gen_warp[7].u_port.gen_flit[127].flit_q/D
+   OPEN  ir           VSS 4.41%, VDD 4.25% (at most 1.8%), at the slices' centres (the tool: row)
+   FAIL  macros       lef/vbc_slice: 10 differences from the LEF that the layout was made with (threshold
+                      obstructions and M1): top-r10 was built on slice-route-5's views, and the slice now in
+                      the build is slice-route-6's
+   FAIL  routing      passes on the layout; fails only because the pending row vbc_top:routing had nothing left
+                      under it, and the row has been removed
+   PASS  lock, design, size, structure, crossings, placement, grid, power, lvs, parasitics, corners
