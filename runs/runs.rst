@@ -479,6 +479,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 0 (router)
      - 49,262 without buffers
      - top_stages.rst
+   * - signoff-top-3
+     - b4883c5, on top-r10, --only without drc and the function checks
+     - top
+     - sign-off in part: lvs, routing (its stale row), parasitics pass; slack, electrical, ir open; macros failed on slice-route-5's LEF
+     - -66.3 ps
+     - -2.21 ns
+     - -35.0 ps at FF
+     - 
+     - lvs and routing pass
+     - 
+     - signoff_runs.rst
    * - top-r11
      - 576cd9e, by hand, stages 10 to 13 on top-r10's placement
      - top

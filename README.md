@@ -12,7 +12,7 @@ The top of run `top-r10`, routed in detail but not signed off: the eight slices 
 
 ## Status
 
-The slice is signed off: signoff-slice-8 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-6, which `make` built from synthesis through the ECO's route at commit 16ae5b8, and whose new last stage (a threshold-swap ECO that moves no wire), final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because a new `make` would have started again at global routing for a script edit that concerns the top alone (runs/slice_route.rst). The top is not signed off. With its crossbar heads registered and its allocator loop shortened in the RTL, top-r10 reached −67.5 ps at global route after repair (hold +7.6 ps, no slew miss), against −263.9 ps in top-r8b, and is the first top with the register stages to be routed in detail (runs/top_stages.rst); its latest sign-off figures (signoff-top-2) are from the layout before the register stages. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-8 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-6, which `make` built from synthesis through the ECO's route at commit 16ae5b8, and whose new last stage (a threshold-swap ECO that moves no wire), final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because a new `make` would have started again at global routing for a script edit that concerns the top alone (runs/slice_route.rst). The top is not signed off. With its crossbar heads registered and its allocator loop shortened in the RTL, top-r10 reached −67.5 ps at global route after repair (hold +7.6 ps, no slew miss), against −263.9 ps in top-r8b, and is the first top with the register stages to be routed in detail (runs/top_stages.rst). A partial sign-off run on it (signoff-top-3, without drc and the function checks) passes lvs and routing, and leaves setup at −66.3 ps, hold at −35.0 ps and 300 slew misses, since the ECO's repair was not run on it. A clean `make signoff` of both levels has not been run.
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed four times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). The slice's RTL is unchanged.
 
@@ -32,7 +32,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | slew and capacitance | Liberty's limits | slice pass; top none over at global route (top-r10), not yet measured on a routed top | signoff-slice-8, top-r10 | met at the slice |
 | static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
 | power | | slice 77.7 mW at the full-rate workload | signoff-slice-8 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations | signoff-slice-8 | met at the slice |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r10: lvs and routing pass, router 0 violations, drc not run | signoff-slice-8, signoff-top-3 | met at the slice |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-8 | met |
 | slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,165 with buffers | signoff-slice-8 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
