@@ -274,4 +274,10 @@ signoff-top-3: the top of top-r10, in part
                       the build is slice-route-6's
    FAIL  routing      passes on the layout; fails only because the pending row vbc_top:routing had nothing left
                       under it, and the row has been removed
-   PASS  lock, design, size, structure, crossings, placement, grid, power, lvs, parasitics, corners
+   OPEN  clocks       port skew 85.0 ps at SS (at most 47.15): gen_pixel[2].u_skid.out_data[126] at 694.3 ps
+                      against a mean of 779.3 ps, 3,129 of 3,496 port registers over (58.2 ps at TT, 53.8 ps at FF);
+                      clock-pin slew 135.3 ps at TT on 29 pins, worst core_addr[9]
+   PASS  lock, design, size, structure, crossings, placement, grid, power, lvs, parasitics, corners,
+         constrained, exceptions, sdc, levels
+
+Verdict SIGNOFF FAIL, 15 checks pass, in 34 minutes. levels now passes: the slice in the build passed its whole run (signoff-slice-8). The port skew confirms what the global route showed: the pixel skids, on the tree builder's tree, come some 85 ps ahead of the mean arrival, and with them most of the 3,496 port registers lie outside the limit, because the mean is pulled by the crossbar's and the strip's branches. The 29 clock pins over the slew limit are AHB-Lite registers (``core_addr``) on the tree builder's tree; they were not traced further.
