@@ -280,4 +280,4 @@ signoff-top-3: the top of top-r10, in part
    PASS  lock, design, size, structure, crossings, placement, grid, power, lvs, parasitics, corners,
          constrained, exceptions, sdc, levels
 
-Verdict SIGNOFF FAIL, 15 checks pass, in 34 minutes. levels now passes: the slice in the build passed its whole run (signoff-slice-8). The port skew confirms what the global route showed: the pixel skids, on the tree builder's tree, come some 85 ps ahead of the mean arrival, and with them most of the 3,496 port registers lie outside the limit, because the mean is pulled by the crossbar's and the strip's branches. The 29 clock pins over the slew limit are AHB-Lite registers (``core_addr``) on the tree builder's tree; they were not traced further.
+Verdict SIGNOFF FAIL, 15 checks pass, in 34 minutes. levels now passes: the slice in the build passed its whole run (signoff-slice-8). The port skew confirms what the global route showed: the pixel skids, on the tree builder's tree, come some 85 ps ahead of the mean arrival, and with them most of the 3,496 port registers lie outside the limit, because the mean is pulled by the crossbar's and the strip's branches. The 29 clock pins over the slew limit are registers of ``core_addr`` and its neighbours on the tree builder's tree; they were not traced further.

@@ -27,8 +27,8 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-8; top on commit bbcb830's RTL | met |
 | setup, all modes, SS | closed | slice +0.96 ps; top −67.5 ps (TNS −5.1 ns) at global route after repair | signoff-slice-8, top-r10 | met at the slice |
 | hold, all modes, FF | closed | slice +1.1 ps; top +7.6 ps at global route after repair | signoff-slice-8, top-r10 | met at the slice |
-| clock-pin slew | 60 ps at TT | slice 24.4 ps | signoff-slice-8 | met at the slice |
-| port skew | 47.2 ps | slice 20.2 ps; top: the pixel skids came up to 135 ps early at global route in top-r10 and now have a branch of their own (top-r11) | signoff-slice-8, top-r10 | met at the slice |
+| clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins | signoff-slice-8, signoff-top-3 | met at the slice |
+| port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (a branch of their own is being tried, top-r11) | signoff-slice-8, signoff-top-3 | met at the slice |
 | slew and capacitance | Liberty's limits | slice pass; top none over at global route (top-r10), not yet measured on a routed top | signoff-slice-8, top-r10 | met at the slice |
 | static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
 | power | | slice 77.7 mW at the full-rate workload | signoff-slice-8 | |
