@@ -120,3 +120,8 @@ Checks on the check
 -------------------
 
 The bad case tests/cases/top_ir_overload.args gives every slice four times its power, and the check fails with 108.2 mV on VDD and 111.4 mV on VSS. With the old grid the check failed on the real design as well, so the case did not tell the two apart; with the new grid the real design reads 1.08% and 1.36%. In a scratch run with the slices' power put back on the slice instances, the same setup read 50.6 mV on VDD and 41.8 mV on VSS, within 3% of sign-off's figures; that mode is not kept in the script. The M8 and M9 sheet resistance, which the kit's RC table does not give, is taken from M7 (0.401 ohm per square), as in sign-off's run, and is the assumption that weighs most on the result. The slice's power is taken as even over its area, which it is not.
+
+On top-r10 (signoff-top-3)
+--------------------------
+
+The ``tool:`` row was tried again on the first top with the register stages routed in detail. Sign-off's ir check still loads each slice at its centre column and reads VSS 4.41% (30.9 mV at ``gen_slice[4].u_slice``) and VDD 4.25% (29.8 mV at ``gen_slice[5].u_slice``) against 1.8%, so the row stands. scripts/top_ir.tcl, run on top-r10's final database with signoff-top-3's power table (657.0 mW in all, each slice at 77.70 mW spread over 5,104 loads on its straps), reads VDD 10.21 mV (1.46%) and VSS 10.10 mV (1.44%), and passes against 1.8%. The drop grew from top-eco-2's 1.08% and 1.36% with the top's new logic; the worst VDD terminal is a filler cell in the north strip at (387.6, 328.6 um).

@@ -30,7 +30,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins | signoff-slice-8, signoff-top-3 | met at the slice |
 | port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (a branch of their own is being tried, top-r11) | signoff-slice-8, signoff-top-3 | met at the slice |
 | slew and capacitance | Liberty's limits | slice pass; top none over at global route (top-r10), not yet measured on a routed top | signoff-slice-8, top-r10 | met at the slice |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.08%, VSS 1.36% on top-eco-2 with our own check (sign-off's centre-fed reading is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-eco-2 | met at the slice; the top not measured since |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.46%, VSS 1.44% on top-r10 with our own check (sign-off's centre-fed reading, 4.25% and 4.41%, is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-r10 (signoff-top-3's power) | met at the slice; the top by our own check |
 | power | | slice 77.7 mW at the full-rate workload | signoff-slice-8 | |
 | DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r10: lvs and routing pass, router 0 violations, drc not run | signoff-slice-8, signoff-top-3 | met at the slice |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-8 | met |
@@ -51,7 +51,7 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 - Giving the pixel skids a branch of their own (top-r11) put them at the mean arrival but made the tree builder's remaining registers 60 ps slower on the router's wires, so every branch got 6 or 7 more delay buffers, and the pixel inputs then took hold buffers ahead of their long wire (−128.2 ps, hold −21.8 ps at global route). The skids' hold delay belongs after the wire, and the branches want a reference that does not move when a group leaves the tree builder's tree.
 - The slice's setup closes by +0.96 ps in signoff-slice-8, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (66 minutes), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
 - No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. slice-route-6's `make` took 152.5 minutes to the ECO's route and views at 6 threads.
-- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. No new top reached sign-off in this pass, so the item could not be tried again.
+- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes.
 - The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
