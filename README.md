@@ -16,7 +16,7 @@ The slice is signed off: signoff-slice-8 gives **SIGNOFF PASS** at `vbc_slice` (
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed four times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-6 and its sign-off run signoff-slice-8 at commit b0f7dfd. The top's layout figures come from signoff-top-2 at commit c74be70 on top-eco-2, which predates the register stages, and from the trials top-r5 to top-r10. The function figures were measured by sign-off's bench in signoff-slice-8 and, for the top, on the RTL of commit bbcb830 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-6 and its sign-off run signoff-slice-8 at commit b0f7dfd. The top's layout figures come from signoff-top-3 at commit b4883c5 on top-r10 (the flow of commit bbcb830 with the threshold ECO of commit 19b0b73), from the trials top-r5 to top-r11, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures were measured by sign-off's bench in signoff-slice-8 and, for the top, on the RTL of commit bbcb830 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
