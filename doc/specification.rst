@@ -231,7 +231,7 @@ A macro's read data is valid only in the cycle after the read. When S2 cannot ta
 
 Example. A bank conflict stops S2 at cycle t while group g+2's table data are on the macro outputs. They go into the held register, and S1 takes g+3 and reads it. While the conflict lasts, S1 reads g+3 again in every cycle. When S2 takes g+2 from the held register, g+3's data are on the outputs in the next cycle. Without the held register, g+2's data would be gone at the next edge, when the macros take g+3's address.
 
-The emitter avoids the same loss differently. It reserves a credit for a row before it starts the read, and once a row is read nothing downstream of the macros can stall. While it waits for a credit, it keeps its row address and fetches nothing.
+The emitter avoids the same loss differently. It reserves a credit for a row before it starts the read, and once a row is read nothing downstream of the macros can stall. While it waits for a credit, it fetches nothing and keeps asking the link table for the row it stands on (see Emitter).
 
 Emitter
 ~~~~~~~
@@ -258,9 +258,35 @@ The emitter walks the bins of the finished part in bin order and follows each bi
 
 The hand-over copies the finished table into the emit table and loads bin 0 into the walk in the same cycle. It happens while the part's last group is in the S3 register, and the walk can fetch the first row in the next cycle, when the last group is in S4. The first row address is registered at the same edge as the part's last write, and the macro reads it one edge later. The walk fetches a row only once the part's end-of-part marker has been written, or in the cycle whose edge writes it, which means a cycle in which the marker's write step is in the S4 register and no emitter read meets it. A marker write that waits for a read therefore also holds the walk, and the walk cannot read a row before the row's last write. An assertion in ``vbc_slice`` (``read_met_write``) checks that the emitter never reads a row while S4 holds a write to that same row. The next bin waits in a queue register, loaded with bin 1 at the hand-over and refilled from the emit table at each change of bin, so the walk goes from one bin's last row to the next bin's first row without a gap.
 
-While the walk waits, it asks the link table for the row it stands on. It waits while it has no credit and while the part's end-of-part marker has not been written, which includes a cycle in which the marker's write step meets the emitter's own read in one half. The answer is the row after its next one, which is the link that the walk needs when it moves on. The lookup is made again in every cycle of the wait, so the walk moves on with the entry as it was one cycle earlier, and a link that lands during the wait is used. A wait at bin 0's first row after the hand-over replaces the hand-over cycle's lookup in the same way.
+The walk waits while it has no credit, while the part's end-of-part marker has not been written, and while a BIST run holds the pipe. Whatever it waits for, it asks the link table for the row it stands on (``walk_row``), so the lookup is made again in every cycle of the wait. The answer is the row after its next one, which is the link that the walk needs when it moves on, and the walk takes it as the entry stood in the last cycle of the wait. A link that landed at the edge which began that cycle is therefore used. The row asked for in each cycle is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - row asked for
+   * - hand-over
+     - first row of the new part's bin 0
+   * - fetch within a bin
+     - the row the walk moves to
+   * - fetch of a bin's last row, with a bin queued
+     - first row of the queued bin
+   * - fetch of the part's last row, with no part to hand over
+     - the row fetched
+   * - wait for a credit, for the marker or for a BIST hold
+     - the row the walk stands on
+   * - walk idle
+     - the row it last stood on
+
+A wait at bin 0's first row after the hand-over thus replaces the hand-over cycle's lookup. A wait at a bin's last row asks for that row's own entry, which the walk never uses, because it moves on to the queued bin and asks for that bin's first row in the cycle of the fetch. The walk also ignores the answer for the first row of any bin of exactly three rows and takes the third row from the bin's last row, although only bin 0 needs that (see List ring and link table).
 
 Example. Bin A is as in the example in List ring and link table. The walk stands on row 45 with 52 next, and has no credit for three cycles. It asks for entry 45 in each of them and gets 60. In the cycle in which a credit is back, it fetches row 45, moves to 52 with 60 next, and asks for entry 52.
+
+The marker's write step waits for the emitter's read like every other write step, so the walk can wait for its own read. The emitter fetches the old part's last row in the hand-over cycle, and the new part's last write step moves into S4 at the edge that ends that cycle, with a write into the half of that row. The step then waits one cycle for the read, and the walk, which waits for the marker, waits with it and asks for the first row of bin 0 again. In the next cycle nothing is read, the marker is written and the walk fetches, so the wait for the read lasts exactly one cycle. The new part's first flit leaves one cycle later than it would from an idle emitter.
+
+The case needs the old part's last row and the new part's last write in one half, which half alignment allows only after a part of more than 256 rows. The new part must also be the last part of a flushed tile. A flush marker writes nothing, and a whole tile needs more rows than the ring has free before the old part is released, so its last group would come after the release.
+
+Example. A tile's 16 bins each leave two slots of their last row empty, so its first 251 beats take 259 rows, 0 to 258, and the first part ends on [14, 14, 15, 15], which puts bin 15's last row at 258. The next beat brings a 17th material and flushes, and the last part, five groups of that material, takes rows 259 to 263. When the last beat is accepted three edges before the cycle in which the emitter fetches row 258, the last group enters the S3 register at the edge that begins that cycle, which is then also the hand-over cycle, and its write step into row 263 meets the read of row 258 in the upper half at the next edge. The walk asks for entry 259 in the hand-over cycle and again in the waiting cycle, and fetches row 259 one cycle later. The ``flush`` run ends with this tile in every slice, with the last beat held back by 257 to 264 cycles, and exactly one slice (260 cycles) meets the case. At the ports it shows as a one-cycle gap between the two parts' flits together with one more cycle from the last beat to the last part's first flit than the slices whose emitter was idle.
 
 Latency
 ~~~~~~~

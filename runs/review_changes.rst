@@ -9,4 +9,4 @@ In all three the RTL already followed the safe rule and the documents did not. T
 
 On the design, all twelve runs pass with it.
 
-The review also listed places where two designers could read the documents differently. Three are now settled in the specification: an aligned pointer that already stands on a boundary stays put, the pointer distances are taken modulo 1,024 (the gap reaches at most 771 rows), and S1 is empty after a write cycle in which its group went into the held register. Two are not yet written down: the link address the walk asks for while it waits for a credit or the marker, and whether a link write lands one edge after its group enters S3 or after it leaves. The RTL writes the link one edge after the group enters S3, and its lookup during a wait was not traced for this record. The ``credit`` run (long credit waits) and the ``conflict`` run check every pixel of those cases through the scoreboard, but the specification does not yet say either.
+The review also listed places where two designers could read the documents differently. Three are now settled in the specification: an aligned pointer that already stands on a boundary stays put, the pointer distances are taken modulo 1,024 (the gap reaches at most 771 rows), and S1 is empty after a write cycle in which its group went into the held register. Two more were later traced in the RTL and written into the specification. The walk asks the link table for the row it stands on in every cycle of a wait, for a credit, the marker or its own read (section Emitter), and a link write lands one edge after its group enters S3, however long S3 then holds the group (section List ring and link table). The run record *Link address during waits and link writes under an S3 hold* gives the trace, the ``flush`` run's tile that makes the walk wait for its own read, and what the bench can and cannot check of both.

@@ -48,6 +48,7 @@ module vbc_tb;
   localparam int RING_FIRST_DRAW = 128;
   localparam int RING_EXTRA_DRAW = 112;
   localparam int RING_EXTRA_MATERIAL = 160;
+  localparam int RING_EXTRA_STATE = 3500;
 
   // Minimum reset lengths. The core reset must also cover 4 hclk cycles.
   localparam int CORE_RESET_CYCLES = 16;
@@ -265,6 +266,11 @@ module vbc_tb;
 
   logic [LANES*PIX_BITS-1:0] beats [SLICES][$];
   int offer_percent [SLICES];
+
+  // no offer for pause_cycles cycles once exactly pause_left beats are queued
+  int pause_left [SLICES];
+  int pause_cycles [SLICES];
+
   longint cycle;
   int reset_edges;
   int release_edges;
@@ -279,6 +285,14 @@ module vbc_tb;
   longint tile_out_cycle [SLICES][$];
   int worst_latency;
   int latency_samples;
+
+  // own-read frame: the last beat of each slice, and the first flit of its
+  // last part at its own SE with the gap before it
+  bit part_watch;
+  longint last_beat_cycle [SLICES];
+  longint last_flit_cycle [SLICES];
+  longint part_head_cycle [SLICES];
+  int part_gap [SLICES];
 
   // credit loop: first and last flit of each output while measured
   bit loop_measure;
@@ -338,6 +352,7 @@ module vbc_tb;
     measure = 1'b0;
     loop_measure = 1'b0;
     loop_peak = 0;
+    part_watch = 1'b0;
     stale_mark = -1;
     stale_watch = 1'b0;
     bist_watch = 1'b0;
@@ -360,6 +375,8 @@ module vbc_tb;
     errors = 0;
     foreach (offer_percent[s]) begin
       offer_percent[s] = 100;
+      pause_left[s] = -1;
+      pause_cycles[s] = 0;
       drain_percent[s] = 100;
       se_credit_delay[s] = default_credit_delay;
       undefined_tile[s] = -1;
@@ -497,6 +514,7 @@ module vbc_tb;
               first_accept_time[s] = $realtime;
             end
             if (measure && model.slices[s].beat == 1) tile_in_cycle[s].push_back(cycle);
+            if (part_watch) last_beat_cycle[s] = cycle;
           end
           void'(beats[s].pop_front());
         end
@@ -520,6 +538,14 @@ module vbc_tb;
         source = int'(flit[FLIT_SRC_LSB +: 3]);
         flits_checked++;
         if (se_in_flight[se] >= SE_CREDITS - 1) credit_limited++;
+        if (part_watch) begin
+          if (flit[FLIT_HEAD] && part_head_cycle[se] < 0 &&
+              tag[TAG_STATE_LSB +: STATE_BITS] == STATE_BITS'(RING_EXTRA_STATE + se)) begin
+            part_head_cycle[se] = cycle;
+            part_gap[se] = int'(cycle - last_flit_cycle[se]) - 1;
+          end
+          last_flit_cycle[se] = cycle;
+        end
         if (loop_measure) begin
           if (loop_first[se] < 0) loop_first[se] = cycle;
           loop_last[se] = cycle;
@@ -598,6 +624,8 @@ module vbc_tb;
       if (beats[s].size() > 0) begin
         if (pix_valid[s] && !pix_ready[s]) begin
           offer = 1'b1;
+        end else if (beats[s].size() == pause_left[s] && pause_cycles[s] > 0) begin
+          pause_cycles[s]--;
         end else begin
           offer = (($urandom % 100) < offer_percent[s]);
         end
@@ -1114,6 +1142,26 @@ module vbc_tb;
       ring_beats(s, 200, 255, BINS - 1);
     endfunction
 
+    // A tile whose first part takes 259 rows and flushes, so that its last
+    // part of five groups follows in the same half without alignment.
+    // Counted from the first part's first row, which stands on a half
+    // boundary, the first part ends on [14, 14, 15, 15] with bin 15's last
+    // row at 258, past the boundary, and the last group, of the extra
+    // material, writes row 263.
+    function automatic void make_own_read_tile(int s);
+      int b = 0;
+      for (int m = 0; m < BINS; m++) begin
+        int run = (m == BINS - 1) ? 18 : 15;
+        ring_beats(s, b, b + run - 1, m);
+        b += run;
+      end
+      for (int m = 0; m < BINS; m += 2) begin
+        ring_beat(s, b, m, m, m + 1, m + 1);
+        b++;
+      end
+      ring_beats(s, b, TILE_BEATS - 1, BINS);
+    endfunction
+
     // all beats taken and every expected warp seen
     task automatic wait_idle(input int limit_cycles);
       int waited = 0;
@@ -1577,7 +1625,7 @@ module vbc_tb;
 
       for (int s = 0; s < SLICES; s++) begin
         for (int m = 0; m < BINS; m++) dt_write(ring_draw(s, m), ring_entry(s, m));
-        dt_write(RING_EXTRA_DRAW + s, table_entry(8'(RING_EXTRA_MATERIAL + s), s, 3500 + s));
+        dt_write(RING_EXTRA_DRAW + s, table_entry(8'(RING_EXTRA_MATERIAL + s), s, RING_EXTRA_STATE + s));
       end
       start_frame(0, 0, SLICES * tiles);
       foreach (beats[s]) begin
@@ -1630,6 +1678,74 @@ module vbc_tb;
       wait_idle(30000);
       check_frame(SLICES * tiles_per_slice);
       check_hand_over_links();
+      check_own_read_wait();
+    endtask
+
+    // The emitter reads the first part's last row in the cycle in which it
+    // hands the last part over, and the marker's write step meets that read
+    // in one half, so the walk waits one cycle for its own read. The last
+    // beat comes after a pause that brings the last group into S3 in the
+    // hand-over cycle. Slice s pauses for PAUSE_FIRST + s cycles, around the
+    // one pause that fits. At the ports the wait shows as a one-cycle gap
+    // after the first part and one cycle more from the last beat to the last
+    // part's first flit than a slice whose emitter was idle takes. The frame
+    // follows the hand-over frame, so every slice starts idle with its ring
+    // pointer on a half boundary.
+    task automatic check_own_read_wait();
+      localparam int PAUSE_FIRST = 257;
+      int latency [SLICES];
+      int idle_latency = -1;
+      int own_read = 0;
+
+      start_frame(0, 0, SLICES);
+      foreach (beats[s]) begin
+        offer_percent[s] = 100;
+        pause_left[s] = 1;
+        pause_cycles[s] = PAUSE_FIRST + s;
+        last_flit_cycle[s] = -1;
+        part_head_cycle[s] = -1;
+        part_gap[s] = -1;
+        make_own_read_tile(s);
+        push_tile(s);
+      end
+      part_watch = 1'b1;
+      wait_idle(3000);
+      part_watch = 1'b0;
+      foreach (beats[s]) pause_left[s] = -1;
+      check_frame(SLICES);
+      if (model.flushes() != SLICES) begin
+        fail($sformatf("%0d flushes in the own-read frame, expected %0d", model.flushes(), SLICES));
+      end
+
+      // the least latency among the slices whose emitter was idle before the last part
+      foreach (latency[s]) begin
+        latency[s] = int'(part_head_cycle[s] - last_beat_cycle[s]);
+        if (part_head_cycle[s] < 0) begin
+          fail($sformatf("own-read frame: no flit of slice %0d's last part", s));
+        end else if (part_gap[s] > 0 && (idle_latency < 0 || latency[s] < idle_latency)) begin
+          idle_latency = latency[s];
+        end
+      end
+
+      foreach (latency[s]) begin
+        string kind;
+        if (part_gap[s] == 0) begin
+          kind = "emitter busy";
+        end else if (latency[s] == idle_latency) begin
+          kind = "emitter idle";
+        end else if (part_gap[s] == 1 && latency[s] == idle_latency + 1) begin
+          kind = "own read";
+          own_read++;
+        end else begin
+          kind = "unexpected";
+          fail($sformatf("own-read frame: slice %0d's last part has a gap of %0d and a latency of %0d, against %0d",
+                         s, part_gap[s], latency[s], idle_latency));
+        end
+        $display("own-read frame: slice %0d paused %0d cycles, last part's first flit %0d cycles after the last beat, %0d after the first part (%s)",
+                 s, PAUSE_FIRST + s, latency[s], part_gap[s], kind);
+      end
+      $display("own-read frame: slices whose walk waited for its own read: %0d", own_read);
+      if (own_read != 1) fail($sformatf("%0d slices waited for their own read, expected 1", own_read));
     endtask
 
     // Links that land around a hand-over. Each tile waits for an idle
