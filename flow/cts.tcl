@@ -252,6 +252,70 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# Leaves that span the die
+# Where a clock has few registers over a wide area, the tree builder's
+# upper levels drive registers directly: at the top, one hclk buffer drove
+# 14 registers from x 49 to 199 um, and 29 clock pins took 135.3 ps of slew
+# against 60 ps (signoff-top-3, core_addr). A level with a net wider than
+# leaf_span_limit um is split into parts no wider than leaf_span_part um,
+# each behind a buffer of its own at its centre, reached through repeaters
+# every 40 um. Zero leaves the tree as built.
+proc pin_span {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc split_leaf {name pins input x0 y0 part} {
+    lassign [pin_span $pins] xl yl xh yh
+    if {[llength $pins] == 1 || ($xh - $xl) + ($yh - $yl) <= $part} {
+        set x [expr {($xl + $xh) / 2}]
+        set y [expr {($yl + $yh) / 2}]
+        set output [clock_buffer ${name}_[incr ::leaf_splits] $x $y [clock_hop ${name}_$::leaf_splits $input $x0 $y0 $x $y 40]]
+        foreach pin $pins { $pin connect $output }
+        return
+    }
+    set index [expr {$xh - $xl >= $yh - $yl ? 1 : 2}]
+    set sorted [lsort -command [list apply {{index a b} {
+        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+    }} $index] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    split_leaf $name [lrange $sorted 0 [expr {$half - 1}]] $input $x0 $y0 $part
+    split_leaf $name [lrange $sorted $half end] $input $x0 $y0 $part
+}
+
+set leaf_splits 0
+if {$leaf_span_limit > 0} {
+    set limit [ord::microns_to_dbu $leaf_span_limit]
+    set part [ord::microns_to_dbu $leaf_span_part]
+    set split_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend pins $iterm }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $pins] < 2} continue
+        lassign [pin_span $pins] xl yl xh yh
+        if {($xh - $xl) + ($yh - $yl) <= $limit} continue
+        lassign [$driver getLocation] x0 y0
+        foreach pin $pins { $pin disconnect }
+        split_leaf leafsplit_[incr split_nets] $pins $net $x0 $y0 $part
+        puts [format "leaf split: %s drove %d clock pins over %.1f um, now %d buffers" [$net getName] [llength $pins] \
+            [ord::dbu_to_microns [expr {($xh - $xl) + ($yh - $yl)}]] $::leaf_splits]
+    }
+    puts "leaf split: $split_nets nets split, $leaf_splits buffers"
+    global_connect
+    detailed_placement
+}
+
 if {[llength $block_pins]} {
     # The root chain runs from the port through buffers of one load each
     # to the tree builder's root buffer, whose input net is the branch point.
@@ -310,7 +374,8 @@ if {[llength $block_pins]} {
 # gate of the group is a sink of the branch, with a tree of its own below
 # it, and is then hung higher up by its insertion. A branch starts ahead of
 # the tree builder's root buffer, so it comes out early, and is delayed at
-# its root until it meets the mean arrival of the other registers.
+# its root until it meets the mean arrival of the other registers, or the
+# target that branch_offsets gives it against that mean.
 proc branch_depth {count leaf_size} {
     set depth 0
     while {$count > $leaf_size * (1 << $depth)} { incr depth }
@@ -468,13 +533,15 @@ foreach {branch patterns leaf_size} $own_branches {
     set root [lindex [lmap iterm [$branch_net getITerms] {
         expr {[string match ${branch}_clkbuf_0_* [[$iterm getInst] getName]] ? $iterm : [continue]}
     }] 0]
+    set offset [expr {[dict exists $branch_offsets $branch] ? [dict get $branch_offsets $branch] : 0.0}]
     set delays 0
     while 1 {
         estimate_parasitics -placement
         set own [mean_arrival $sinks]
         set others [mean_arrival $other_sinks]
-        puts [format "%s branch: registers %.1f ps, its registers %.1f ps, %d delay buffers" $branch $others $own $delays]
-        if {$own >= $others - 12.0} break
+        puts [format "%s branch: registers %.1f ps, its registers %.1f ps (target %+.1f ps), %d delay buffers" \
+            $branch $others $own $offset $delays]
+        if {$own >= $others + $offset - 12.0} break
         if {$delays >= 40} { error "$branch branch: still [expr {$others - $own}] ps early" }
         set input [$root getNet]
         lassign [[$root getInst] getLocation] x y

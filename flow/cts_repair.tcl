@@ -10,6 +10,21 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+
+# Clock branches evened out
+# The tree stage can only delay a branch of our own, so one that comes out
+# later than its target stays so: the pixel skids' leaves, padded to the
+# latest of them, came at 820.0 ps against a target of 767.6 ps (top-r12).
+# Every branch, the slices and the tree builder's registers are brought to
+# one reference here, as at global route.
+if {[llength $blocks]} {
+    source flow/branch_balance.tcl
+    set_propagated_clock [all_clocks]
+    add_branch_delays [branch_delays [branch_groups]] cts
+    detailed_placement
+    estimate_parasitics -placement
+    branch_delays [branch_groups]
+}
 puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

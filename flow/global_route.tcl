@@ -46,6 +46,7 @@ puts "global route: non-default rule taken off $relaxed clock nets"
 global_route \
     -congestion_report_file $build_dir/congestion.rpt \
     -congestion_iterations 50 \
+    {*}$global_route_options \
     -verbose
 
 estimate_parasitics -global_routing

@@ -54,6 +54,7 @@ set strip_registers {}
 
 # clock branches of their own: none
 set own_branches {}
+set branch_offsets {}
 
 # port buffers placed at their pins: none, the ports face the spine
 set edge_buffer_ports {}
@@ -64,3 +65,10 @@ set test_control_nets {}
 
 # endpoints that may stay unconstrained: none
 set unconstrained_allowed {}
+
+# tree builder's wide nets split: not at the slice
+set leaf_span_limit 0
+set leaf_span_part 0
+
+# global route as the tool sets it
+set global_route_options {}

@@ -89,6 +89,15 @@ set own_branches {
     skid {gen_pixel*.u_skid.*} 16
 }
 
+# Target of a branch against the reference arrival, in ps, where it is not
+# the reference itself. The pixel inputs' minimum input delay is 0 from the
+# mean arrival, so a skid clocked at the mean needs hold delay on the pixel
+# path, and the hold repair put it ahead of the wire from the south edge
+# (top-r11: -128.2 ps at global route, 268.8 ps on one hold buffer driving
+# that wire). Clocked 25 ps ahead, within the port-skew limit, the skids
+# take the pixel inputs' hold from the clock instead.
+set branch_offsets {skid -25.0}
+
 # port buffers placed at their pins, in the edge strips
 set edge_buffer_ports {pix_* warp_*}
 
@@ -100,3 +109,15 @@ set test_control_nets {test_mode bist_select}
 # The slices tie their scan outputs until their chains are stitched, so the
 # top's scan outputs have no timing arc yet.
 set unconstrained_allowed {scan_out*}
+
+# Clock nets of the tree builder whose register pins span more than the
+# limit (half perimeter, um) are split into parts of at most the second
+# figure (cts.tcl).
+set leaf_span_limit 100
+set leaf_span_part 50
+
+# Layer assignment by resistance for the nets of worst slack. Without it the
+# router left long spine and pixel wires on M2 and M3: the wire from the
+# south edge to gen_pixel[3]'s skid ran 192 um on M2 and M3 and took 184 ps,
+# and the BIST record wires across the spine 100 ps (top-r12).
+set global_route_options {-critical_nets_percentage 10 -resistance_aware}

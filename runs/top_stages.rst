@@ -299,3 +299,53 @@ top-r11 took top-r10's placement (commit bbcb830) through the tree and global ro
 * After repair: −128.2 ps, TNS −12.4 ns, hold −21.8 ps (BIST free), against top-r10's −67.5 ps and +7.6 ps. The worst are the skids again, now through hold buffers: from ``pix_data[743]`` an ``HB4xp67`` of 106 ps, the port's ``BUFx2``, and a second ``HB4xp67`` that drives the wire from the south edge to the spine (268.8 ps), into ``gen_pixel[5].u_skid.held_data[103]`` (−122.5 ps). The pixel inputs' minimum input delay is 0 from the mean arrival, so a skid at the mean needs hold delay, and the hold repair put it ahead of the long wire.
 
 So a branch at the mean arrival does not settle the skids by itself. What the next pass needs, from these two runs: the hold delay of the pixel inputs placed beside the skids, after the wire (or a pixel minimum input delay that the interface can promise), and a tree builder's tree that does not grow slower when its largest groups leave it, for instance by measuring the branches against the slices' registers rather than the few that remain on it. Detailed routing was not started on top-r11.
+
+One reference for every branch (run top-r12)
+--------------------------------------------
+
+top-r12 ran stages 1 to 13 by hand at 6 threads on the RTL of commit 2b816a2, with slice-route-6's views and these flow changes over top-r11:
+
+* The pixel skids' branch is clocked 25 ps ahead of the reference (``branch_offsets`` in flow/vbc_top.tcl), within the port-skew limit, so that the pixel inputs take their hold from the clock and not from buffers ahead of the wire.
+* Every group (the tree builder's registers, the slices with their insertion, the skids, the north strip and the crossbar) is measured against one reference, the earliest arrival that the latest group can reach by giving back its own delay buffers, and the balance runs at the tree stage's repair as well as at global route (flow/branch_balance.tcl).
+* A clock net of the tree builder whose register pins span more than 100 um is split into parts of at most 50 um, each behind a buffer of its own. signoff-top-3's 135.3 ps of clock-pin slew around ``core_addr`` came from one such net, ``clknet_3_6_0_hclk``, which drove 11 registers over 191 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r10
+     - top-r12
+   * - tree stage
+     - 
+     - 3 wide nets split into 12 buffers; slices at 763.0 ps with 239.4 ps of insertion; skid branch 820.0 ps against 792.6 ps for the other registers
+   * - after the tree stage's repairs (placement estimates)
+     - −33.1 ps, TNS −0.31 ns, hold +6.7 ps
+     - −96.7 ps, TNS −1.52 ns, hold +7.7 ps (−32.4 ps with BIST and shift free)
+   * - branch balance at global route, measuring session
+     - 
+     - tree 933.1, skids 873.8, slices 896.0, strip 894.9, crossbar 957.6 ps
+   * - global route, before repair (second session)
+     - −153.5 ps
+     - −169.5 ps, 1,460 endpoints
+   * - after repair, func
+     - −67.5 ps, TNS −5.1 ns, hold +7.6 ps
+     - −140.0 ps, TNS −12.24 ns, hold −19.5 ps (BIST free), shift hold +9.6 ps
+   * - slew or capacitance misses after repair
+     - none
+     - 65, then 4, then none
+   * - global route stage time
+     - 24.6 minutes
+     - 38.2 minutes
+
+The branches ended within 25 ps of each other at global route (tree 971.1, skids 961.5 against a target of 964.2, slices 989.2, strip 980.2, crossbar 979.4 ps), but the reference had followed the crossbar, the group that the router slows most, and the whole clock came some 50 ps later than in top-r10. With 5% OCV on each side, the paths between branches lose about a tenth of that latency.
+
+Of the 300 worst endpoints, 171 were crossbar outputs (``spine_flit``, ``spine_tag``), 35 ``reg_bist_record``, 31 the TAP's ``tap_result``, 24 in the tile distributor, 19 pixel skids and 12 crossbar inputs; the rest were the slices' BIST start, busy, done and fail.
+
+* ``reg_bist_record[35]`` (−140.0 ps): slice 7's ``bist_record`` leaves 580 ps after the slice's clock pin (its timing view), and 453 ps of top wire and the record multiplexer across the slices follow.
+* ``gen_pixel[3].u_skid.out_data[90]`` (−88.6 ps): the wire from the south edge runs 192 um on M2 and M3 and takes 184 ps, and the skid's clock came at 834.7 ps (early derate) against the reference's 970.5 ps.
+* A crossbar output's ``head_select`` to ``spine_flit`` (−80.5 ps): an INVx1 after a long wire takes 145 ps, and after reconvergence the leaves inside the crossbar's branch differ by 67 ps.
+* The tile distributor's divider path (−47 ps) has 16 levels of logic.
+
+2,690 hold cells were placed, 436 of them on the pixel ports' nets, so the 25 ps offset does not cover the pixel inputs' hold at FF. Detailed routing was not started.
+
+Two runs that followed, a global route of top-r12's tree stage with resistance-aware layer assignment for the 10% of nets with the worst slack (top-r12b), and the ECO's repair and route (stage 15) on top-r10's routed database (top-r10e), were cut off when their machine was replaced, and left no figures.
