@@ -358,7 +358,7 @@ Each slice has its own March C- engine, which tests all twelve of its macros at 
      - any
      - read 0
 
-For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. With ``bist_select`` high the write is refused instead (see AHB-Lite registers). A start from the TAP or from ``BIST_CTRL`` clears every record. ``STATUS`` bits 2 to 4 reach ``hclk`` through synchronizers a few cycles after the core, so a read just after a ``BIST_CTRL`` write can still show the done flag of the previous run. Software therefore waits until it has read busy high, and then until busy is low with done set. A start that arrives while a run is busy is ignored, so a TAP start and an AHB start that meet give one run. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
+For each macro the engine records a fail flag, the element and address of the first failing read and the bits that differed there. A run takes about 2,600 core cycles. During it ``pix_ready`` is low, no flit is sent, and a draw-table write is held and applied after the run. With ``bist_select`` high the write is refused instead (see AHB-Lite registers). A start from the TAP or from ``BIST_CTRL`` clears every record. ``STATUS`` bits 2 to 4 reach ``hclk`` through synchronizers a few cycles after the core, so a read just after a ``BIST_CTRL`` write can still show the done flag of the previous run. Software therefore waits until it has read busy high, and then until busy is low with done set. A start that arrives while another start waits or a run is busy is ignored, so a TAP start and an AHB start that meet give exactly one run, in either order and however close together. A start made after ``STATUS`` or BIST_RESULT has shown the run done starts a new run. Once ``STATUS`` shows done with busy low, every record is final, and a read of ``BIST_REC0`` to ``BIST_REC2`` right after it returns the run's record for the selection in ``BIST_SEL``. A read behind a write of ``BIST_SEL`` returns the newly selected record. BIST should be started while no tile is in flight, because a run overwrites the list macros, and tiles in flight then come out with undefined pixels.
 
 Test access (west edge)
 -----------------------
@@ -409,6 +409,6 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b00
      - BIST_RESULT
      - 49 bits captured: 0 busy, 1 done, 2 any macro failed, 3 fail, 6:4 element, 14:7 address, 48:15 failing bits, of the macro selected by BIST_SEL
 
-``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The update registers load on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires. They are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load, so ``test_mode`` and ``bist_select`` change, and a BIST start request leaves for the core, on the falling edge of ``tck`` in Update-DR. The instruction returns to IDCODE on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change.
+``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The update registers load on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires. They are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load, so ``test_mode`` and ``bist_select`` change, and a BIST start request leaves for the core, on the falling edge of ``tck`` in Update-DR. The instruction returns to IDCODE on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change, and a capture that shows ``done`` already holds the final record in the same word.
 
 In functional use and during BIST ``scan_en`` is held low, ``scan_in`` is not read and ``scan_out`` carries no meaning, so nothing may read it then. Their timing is therefore specified for scan shift only, and the functional and BIST constraints declare paths to ``scan_out`` false at both levels and paths from ``scan_in`` false at the top.

@@ -506,13 +506,17 @@ A register held in the core domain is reached through one four-phase request and
 
 The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates reach the slice 12 cycles after the edge that samples ``tile_take``. A slice takes at least 256 cycles per tile, and the division never delays one.
 
-The draw-table broadcast holds one write or BIST start at a time and launches it through one register per slice, placed near that slice. It launches the next only when all slices have reported the previous one finished (``dtw_pending`` or ``bist_busy`` low). These reports return through one register. The round trip from a launch to the first report is three cycles, and the unit ignores the reports for four cycles after a launch. A BIST start that meets a held write goes first, and the write is applied after the run.
+The draw-table broadcast holds one write or BIST start at a time and launches it through one register per slice, placed near that slice. It launches the next only when all slices have reported the previous one finished (``dtw_pending`` or ``bist_busy`` low). ``dtw_pending`` returns through one register, so the round trip from a write's launch to its first report is three cycles, and the unit ignores the report for four cycles after the launch. ``bist_busy`` is first registered at its slice (see below) and takes four cycles, and the unit ignores it for five after a start. A BIST start that meets a held write goes first, and the write is applied after the run.
 
 A slice applies a broadcast write in the cycle after it arrives, whatever its pipe is doing, except during a BIST run. The write takes the draw-table copies ahead of S1's own read and ahead of the re-read of a held group. S1 then reads its group again in a later cycle and offers it to S2 only after that read, so the held group never sees the written word as its own data. A slice that is held by its SE's credits, a full ring or a bank conflict therefore takes every write in fixed time, the broadcast finishes each write within six cycles of its launch, and an AHB-Lite draw-table write never waits on a shader engine. Each write costs the stream up to two cycles (the write and the re-read).
 
 A slice applies a write through memory wrappers that follow ``bist_select`` straight from the TAP, so with ``bist_select`` high the write would go nowhere and the slice would still report it done. The core side therefore hands a draw-table write to the broadcast unit only while ``bist_select`` is low. It takes ``bist_select`` through a ``vbc_sync`` of its own (``u_bist_select_sync``) and checks it in every cycle in which the write waits for the unit. While it is high, the write is acknowledged with the error flag and never reaches the unit, and the AHB side ends it with ERROR and sets ``STATUS.abort``. The check cannot cover a write that is already past it. The synchronizer sees a rise at the second or third core edge after it, and a write reaches the macros three core cycles after the hand-off when the unit is free, or up to seven behind another write. A write handed over within about ten core cycles around the rise may therefore be applied in some slices and dropped in others. The interface states this window in terms of the data phase and leaves the outcome in it free.
 
-The core side of the test controller starts the engines on a pulse from ``BIST_CTRL`` or a request from the TAP, and drops either while any slice is busy. It serves the two readers of the records by alternating ``bist_macro`` between the AHB and the TAP selection, two cycles each, and captures each reader's record into a holding register of its own.
+The core side of the test controller passes a pulse from ``BIST_CTRL`` or a request from the TAP to the broadcast unit through one start register. The unit holds one start and drops every start that arrives while it holds one or while a run is in flight, from the launch until it sees the slices' busy flags low again. The busy flags themselves cannot serve for this check, because they reach the unit four cycles after the launch, and a start in those cycles would otherwise be held and run again after the first run. A TAP start reaches the unit at the third core edge after the falling edge of ``tck`` in Update-DR (two synchronizer flops and the start register). A ``BIST_CTRL`` write reaches it at the fourth core edge after its request rises (two synchronizer flops, the core register and the start register), and the request rises at the ``hclk`` edge after the one that samples the write's address phase. Two starts that reach the unit 0 to 3 cycles apart, in either order, therefore give exactly one run, and so does any later start before the run has ended.
+
+Every slice's ``bist_busy``, ``bist_done``, ``bist_fail`` and ``bist_record`` is registered at the top before any logic across the slices, that is, before the OR of the flags and the record multiplexer. A slice drives these outputs late in its cycle, 580 ps after its clock pin in its timing view. In run top-r12 the top wire and the record multiplexer after them took another 453 ps and set the worst setup path of the top at global route (run record *BIST returns registered at the slices*). Every reader of these outputs at the top, the broadcast unit and the test controller, takes the registered copy.
+
+The test controller serves the two readers of the records by alternating ``bist_macro`` between the AHB selection, in phases 1 and 2 of a four-cycle count, and the TAP selection, in phases 3 and 0. A record reaches the top three cycles after ``bist_macro``, two in the slice and one in the return register, so the AHB holding register takes it in phase 0 and the TAP's in phase 2. A new ``BIST_SEL`` value is in the AHB holding register at most seven core cycles after its write is acknowledged. A read behind that write cannot reach the core side sooner than 15 core cycles after the acknowledge at the nominal clocks, because the hclk side must first see the acknowledge fall. After a run the AHB holding register has the final record two cycles after ``STATUS`` done is set in the core domain, and ``STATUS`` takes two more flops into ``hclk``. The run flags in the TAP's word pass the same return register and one flop more, so a capture that shows done holds the final record of its selection in the same word.
 
 Resets
 ------

@@ -1,8 +1,9 @@
 // Core side of BIST control: starts the slice engines and collects records.
 // Starts come from the AHB path as a pulse and from the TAP as a four-phase
-// request, and either one is dropped while any slice is busy. bist_macro
-// alternates between the AHB and the TAP selection, two cycles each, and each
-// reader's record is captured into its own holding register.
+// request and go on to the broadcast unit, which holds one start and drops
+// every other until that run has ended. bist_macro alternates between the AHB
+// and the TAP selection, two cycles each, and each reader's record is
+// captured into its own holding register.
 module vbc_bist_ctrl
   import vbc_pkg::*;
 (
@@ -76,13 +77,16 @@ module vbc_bist_ctrl
   end
 
   // start pulse
+  // Starts are not checked against the slices' busy here, which comes back
+  // too late to cover the first cycles of a run. The broadcast unit drops
+  // every start that meets one already taken.
   logic start_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 1'b0;
     end else begin
-      start_q <= (tap_start || reg_bist_start) && (slice_bist_busy == '0) && !start_q;
+      start_q <= tap_start || reg_bist_start;
     end
   end
 
@@ -111,9 +115,10 @@ module vbc_bist_ctrl
 
   // record selection
   // bist_macro shows the AHB selection in phases 1 and 2 and the TAP
-  // selection in phases 3 and 0. A holding register takes the record two
-  // phases after its selection started, which is right whether a slice
-  // returns the record one or two cycles after bist_macro.
+  // selection in phases 3 and 0. A record arrives three cycles after
+  // bist_macro (two in the slice and one in the top's return register), so a
+  // holding register takes it three phases after its selection started, in
+  // phase 0 for AHB and in phase 2 for the TAP.
   logic [1:0] phase_q;
   logic [3:0] macro_q;
 
@@ -134,6 +139,8 @@ module vbc_bist_ctrl
   assign bist_macro = macro_q;
 
   // holding registers
+  // busy, done and fail pass the same return register as the record, so a
+  // TAP word that shows done always holds the final record.
   logic [BIST_REC_BITS-1:0] ahb_record_q;
   logic [BIST_REC_BITS+2:0] tap_result_q;
   logic [BIST_REC_BITS-1:0] ahb_slice_record;
@@ -147,10 +154,10 @@ module vbc_bist_ctrl
       ahb_record_q <= '0;
       tap_result_q <= '0;
     end else begin
-      if (phase_q == 2'd3) begin
+      if (phase_q == 2'd0) begin
         ahb_record_q <= ahb_slice_record;
       end
-      if (phase_q == 2'd1) begin
+      if (phase_q == 2'd2) begin
         tap_result_q <= {tap_slice_record, fail_q, done_q, busy_q};
       end
     end

@@ -27,10 +27,12 @@ module vbc_dt_bcast
   input  logic [SLICES-1:0]                 bist_busy
 );
 
-  // Launch to first sight of the slices' dtw_pending or bist_busy takes three
-  // cycles (slice register, slice flop, return register). The wait ignores
-  // those returns for four cycles to keep one cycle of margin.
-  localparam int GUARD_CYCLES = 4;
+  // Launch to first sight of the slices' dtw_pending takes three cycles (slice
+  // register, slice flop, return register) and of bist_busy four, because the
+  // top registers every BIST output at its slice first. The wait ignores
+  // those returns for one cycle more than that.
+  localparam int WRITE_GUARD_CYCLES = 4;
+  localparam int START_GUARD_CYCLES = 5;
 
   logic write_held;
   logic [DRAW_BITS-1:0] held_addr;
@@ -51,6 +53,10 @@ module vbc_dt_bcast
   assign pending = write_held || write_wait;
 
   // returns from the slices
+  // keep stops synthesis from merging slice_busy_any with the equal busy
+  // register of the test controller, whose readers sit at the west end, far
+  // from the launch logic.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       slice_pending_any <= 1'b0;
@@ -116,12 +122,12 @@ module vbc_dt_bcast
 
       if (launch_start) begin
         bist_wait <= 1'b1;
-        guard <= 3'(GUARD_CYCLES);
+        guard <= 3'(START_GUARD_CYCLES);
       end
 
       if (launch_write) begin
         write_wait <= 1'b1;
-        guard <= 3'(GUARD_CYCLES);
+        guard <= 3'(WRITE_GUARD_CYCLES);
       end
     end
   end

@@ -129,6 +129,34 @@ module vbc_top
     );
   end
 
+  // BIST returns
+  // Every slice BIST output is registered at the slice's edge of the spine,
+  // ahead of the OR and the record multiplexer across the slices, because the
+  // slice sends them late in the cycle. The record needs no reset, since it
+  // follows the slice's own record, which the same core reset clears.
+  logic [SLICES-1:0] slice_bist_busy_q;
+  logic [SLICES-1:0] slice_bist_done_q;
+  logic [SLICES-1:0] slice_bist_fail_q;
+  logic [SLICES-1:0][BIST_REC_BITS-1:0] slice_bist_record_q;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_bist_return
+    always_ff @(posedge core_clk) begin
+      if (!top_rst_n) begin
+        slice_bist_busy_q[s] <= 1'b0;
+        slice_bist_done_q[s] <= 1'b0;
+        slice_bist_fail_q[s] <= 1'b0;
+      end else begin
+        slice_bist_busy_q[s] <= slice_bist_busy[s];
+        slice_bist_done_q[s] <= slice_bist_done[s];
+        slice_bist_fail_q[s] <= slice_bist_fail[s];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      slice_bist_record_q[s] <= slice_bist_record[s];
+    end
+  end
+
   // top chains are stitched in the netlist
   assign scan_out[3:0] = 4'd0;
 
@@ -301,7 +329,7 @@ module vbc_top
     .dtw_data     (dtw_data),
     .dtw_pending  (dtw_pending),
     .bist_start   (slice_bist_start),
-    .bist_busy    (slice_bist_busy)
+    .bist_busy    (slice_bist_busy_q)
   );
 
   // test controller
@@ -323,10 +351,10 @@ module vbc_top
     .reg_bist_fail     (reg_bist_fail),
     .bist_start        (test_bist_start),
     .bist_macro        (bist_macro),
-    .slice_bist_busy   (slice_bist_busy),
-    .slice_bist_done   (slice_bist_done),
-    .slice_bist_fail   (slice_bist_fail),
-    .slice_bist_record (slice_bist_record)
+    .slice_bist_busy   (slice_bist_busy_q),
+    .slice_bist_done   (slice_bist_done_q),
+    .slice_bist_fail   (slice_bist_fail_q),
+    .slice_bist_record (slice_bist_record_q)
   );
 
 endmodule

@@ -648,6 +648,24 @@ module vbc_tb;
 
   always @(posedge hclk) hcycle <= hcycle + 1;
 
+  // last rising edge of each clock, for aiming accesses at a core edge
+  longint core_edges;
+  realtime last_core_edge;
+  realtime last_hclk_edge;
+
+  initial begin
+    core_edges = 0;
+    last_core_edge = 0;
+    last_hclk_edge = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge hclk) last_hclk_edge = $realtime;
+
   always @(posedge hclk) begin
     if (!hresetn) begin
       ahb_reset_edges++;
@@ -2279,13 +2297,17 @@ module vbc_tb;
       end
     endtask
 
-    // REC0 of every macro: no fail flag, and element and address still zero
-    task automatic check_bist_rec0_every_macro();
+    // REC0 of every macro: no fail flag, and element and address still zero.
+    // The failing bits are read once in each slice, so that a stuck bit in
+    // any slice's record return shows.
+    task automatic check_bist_records_every_slice();
       for (int s = 0; s < SLICES; s++) begin
         for (int m = 0; m < SLICE_MACROS; m++) begin
           ahb_write(REG_BIST_SEL, 32'((s << 4) | m));
           ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
         end
+        ahb_expect(REG_BIST_REC1, 32'hffffffff, 32'h0);
+        ahb_expect(REG_BIST_REC2, 32'h3, 32'h0);
       end
     endtask
 
@@ -2396,6 +2418,142 @@ module vbc_tb;
                                              stuck_macro));
     endtask
 
+    // Index of the first core edge after the given time, or -1 when the time
+    // lies within 100 ps of an edge, where a synchronizer may take either.
+    function automatic longint core_edge_after(realtime at);
+      real edges = (at - last_core_edge) / core_period;
+      longint whole = longint'($floor(edges));
+      real past = (edges - real'(whole)) * core_period;
+      if (past < 0.1 || past > core_period - 0.1) return -1;
+      return core_edges + whole + 1;
+    endfunction
+
+    // A TAP start and a BIST_CTRL write that reach the broadcast unit
+    // `offset` core cycles apart, the write later for a positive offset. The
+    // TAP start arrives at the third core edge after the falling edge of tck
+    // in Update-DR, and the write at the fourth after its request rises,
+    // which is two hclk edges after the transfer is called. tck runs at 16
+    // hclk periods, so each try moves it by 0.3 ns against hclk until some
+    // hclk edge gives the offset with both crossings clear of a core edge.
+    // BIST_START must be loaded.
+    task automatic meeting_starts(input int offset, input realtime single_ns);
+      logic [63:0] data_out;
+      logic [31:0] rdata;
+      logic [31:0] status;
+      realtime fall = 0;
+      realtime call = -1;
+      realtime busy_ns;
+      longint tap_edge;
+      longint ahb_edge;
+      bit error;
+      bit aborted;
+      int waits;
+      string order = (offset > 0) ? "TAP first" : (offset < 0) ? "AHB-Lite first" : "together";
+
+      u_tap.idle(1);
+      for (int tries = 0; tries < 16 && call < 0; tries++) begin
+        fall = scan_exit1_time(1) + 1.5 * TCK_PERIOD;
+        tap_edge = core_edge_after(fall);
+        for (realtime candidate = last_hclk_edge + HCLK_PERIOD; tap_edge >= 0 && call < 0 && candidate < fall;
+             candidate += HCLK_PERIOD) begin
+          ahb_edge = core_edge_after(candidate + 2.0 * HCLK_PERIOD);
+          if (candidate > $realtime + 1.0 && ahb_edge >= 0 && ahb_edge + 3 == tap_edge + 2 + offset) call = candidate;
+        end
+        if (call < 0) begin
+          u_tap.stretch_low(0.3);
+          u_tap.idle(1);
+        end
+      end
+      if (call < 0) begin
+        fail($sformatf("no hclk edge puts the BIST starts %0d core cycles apart", offset));
+        return;
+      end
+
+      fork
+        u_tap.scan_dr(1, 64'h1, data_out);
+        begin
+          #(call - 1.0 - $realtime);
+          @(posedge hclk);
+          u_ahb.transfer(1'b1, REG_BIST_CTRL, 32'h1, 3'd2, rdata, error, aborted, waits);
+        end
+      join
+      if (u_tap.exit1_time + 1.5 * TCK_PERIOD != fall || error || aborted) begin
+        fail($sformatf("BIST starts %0d core cycles apart mistimed: Update-DR falls at %0.3f ns, expected %0.3f ns, write error %0d aborted %0d",
+                       offset, u_tap.exit1_time + 1.5 * TCK_PERIOD, fall, error, aborted));
+      end
+
+      // one run, and no second one behind it
+      model.lookup.clear();
+      wait_bist(busy_ns, 1'b1);
+      repeat (100) @(posedge core_clk);
+      read_status(status);
+      $display("BIST starts %0d core cycles apart, %s: %0d ns busy, STATUS %h after the run", offset, order,
+               int'(busy_ns), status);
+      if (busy_ns > 1.5 * single_ns || status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
+        fail($sformatf("BIST starts %0d core cycles apart (%s) gave two runs: %0d ns busy, STATUS %h", offset,
+                       order, int'(busy_ns), status));
+        wait_status(32'h1 << STATUS_BIST_BUSY, 32'h0, 6000, "the second BIST run to end");
+      end
+    endtask
+
+    task automatic tap_bist_select(input int selection);
+      logic [63:0] data_out;
+      tap_instruction(IR_BIST_SEL);
+      u_tap.scan_dr(7, 64'(selection), data_out);
+      u_tap.idle(8);
+    endtask
+
+    // Records read as soon as the run is seen done, with no selection written
+    // after it. The two readers select different macros, one of them the
+    // stuck cell's, so a record taken in the other reader's phase of
+    // bist_macro reads as the wrong macro.
+    task automatic records_after_done();
+      realtime busy_ns;
+      logic [63:0] data_out;
+      logic [48:0] result;
+      logic [48:0] previous;
+      logic [SLOT_BITS-1:0] bits = SLOT_BITS'(1) << stuck_bit;
+      logic [2:0] element = (stuck_value != 0) ? 3'd1 : 3'd2;
+      logic [BIST_REC_BITS-1:0] record = {bits, 8'(stuck_address), element, 1'b1};
+      int stuck_selection = (stuck_slice << 4) | stuck_macro;
+      int other_selection = (((stuck_slice + 3) % SLICES) << 4) | ((stuck_macro + 5) % SLICE_MACROS);
+      bit busy_seen = 1'b0;
+      int captures = 0;
+
+      // over AHB-Lite, the TAP on a good macro
+      tap_bist_select(other_selection);
+      ahb_write(REG_BIST_SEL, 32'(stuck_selection));
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_bist(busy_ns, 1'b1);
+      ahb_expect(REG_BIST_REC0, 32'hfff, 32'(record[11:0]));
+      ahb_expect(REG_BIST_REC1, 32'hffffffff, record[43:12]);
+      ahb_expect(REG_BIST_REC2, 32'h3, 32'(record[45:44]));
+
+      // over the TAP, AHB-Lite on a good macro: the capture that first shows
+      // done must hold the record, and so must the next
+      ahb_write(REG_BIST_SEL, 32'(other_selection));
+      tap_bist_select(stuck_selection);
+      tap_instruction(IR_BIST_START);
+      u_tap.scan_dr(1, 64'h1, data_out);
+      tap_instruction(IR_BIST_RESULT);
+      do begin
+        u_tap.scan_dr(49, 64'h0, data_out);
+        result = data_out[48:0];
+        busy_seen |= result[0];
+        captures++;
+      end while (!(busy_seen && result[1] && !result[0]) && captures < 8);
+      u_tap.scan_dr(49, 64'h0, data_out);
+      previous = result;
+      result = data_out[48:0];
+      if (!busy_seen || previous !== {record, 3'b110} || result !== previous) begin
+        fail($sformatf("TAP BIST_RESULT %h when done was first captured (%0d captures, busy seen %0d) and %h after it, expected %h",
+                       previous, captures, busy_seen, result, {record, 3'b110}));
+      end
+      ahb_expect(REG_BIST_REC0, 32'hfff, 32'h0);
+      $display("records read right after done: AHB-Lite slice %0d macro %0d, TAP after %0d captures",
+               stuck_slice, stuck_macro, captures);
+    endtask
+
     task automatic run_bist();
       realtime single_ns;
       realtime both_ns;
@@ -2456,7 +2614,7 @@ module vbc_tb;
       wait_bist(single_ns);
       check_ready_in_bist("started over AHB");
       $display("BIST run: %0d ns busy", int'(single_ns));
-      check_bist_rec0_every_macro();
+      check_bist_records_every_slice();
       check_bist_records_ahb();
       check_bist_result_tap(0, 0);
       check_bist_result_tap(7, 11);
@@ -2498,7 +2656,14 @@ module vbc_tb;
       $display("good-memory BIST passes and traffic ended at %0d ns", int'($realtime));
 
       // the stuck cell appears now
-      if (faulty) faulty_bist();
+      if (faulty) begin
+        faulty_bist();
+
+        // starts that meet, in either order, and records right after done
+        tap_instruction(IR_BIST_START);
+        for (int offset = -3; offset <= 3; offset++) meeting_starts(offset, single_ns);
+        records_after_done();
+      end
     endtask
 
     // Stuck cells of the bist_faults run, one in each macro of one slice,

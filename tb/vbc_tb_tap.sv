@@ -9,6 +9,7 @@ module vbc_tb_tap (
   localparam realtime HALF_PERIOD = 20.0;
 
   bit running = 1'b1;
+  realtime stretch = 0;
 
   initial begin
     tck = 1'b0;
@@ -19,8 +20,17 @@ module vbc_tb_tap (
   // tck finishes its high phase and parks low while stopped
   always begin
     #(HALF_PERIOD);
+    if (!tck && stretch > 0) begin
+      #(stretch);
+      stretch = 0;
+    end
     if (running || tck) tck = ~tck;
   end
+
+  // lengthens the next low phase, which moves every later edge against the other clocks
+  task automatic stretch_low(input realtime amount);
+    stretch = amount;
+  endtask
 
   task automatic stop();
     running = 1'b0;
