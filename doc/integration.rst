@@ -3,7 +3,7 @@ Integration of lautoka-vbc
 
 lautoka-vbc is delivered as one hard block, ``vbc_top``, which contains eight instances of the hardened classifier slice ``vbc_slice``. Each slice takes a stream of four pixels per cycle from the south edge, and the top switches the resulting warps to the eight shader engines (SEs) on the north edge. Clocks, resets, AHB-Lite, the TAP and scan enter on the west edge. This document gives what the chip team needs to place, connect, constrain, test and power the block. The behaviour at the ports and registers is specified in *Interface of lautoka-vbc*, and the design and its budgets are derived in *Specification of lautoka-vbc*.
 
-The block is not signed off. Neither level has had SIGNOFF PASS, and no run of ``make signoff`` from a clean checkout has been made yet (see Open items). Every figure below names the run that gave it, by the names used in the project's run records.
+The block is not signed off. The slice is, with SIGNOFF PASS at ``vbc_slice`` in signoff-slice-8 on run slice-route-6, but the top has not passed, and no run of ``make signoff`` from a clean checkout has been made yet (see Open items). Every figure below names the run that gave it, by the names used in the project's run records.
 
 Hand-off views
 --------------
@@ -56,7 +56,9 @@ Each Liberty corner is written from the routed database with the functional SDC 
 * Both levels' Liberty views are written without an input driver, because the timing model would otherwise count the driver's delay into every arc. The interface SDCs leave out ``set_driving_cell`` in these sessions and set a ``BUFx2_ASAP7_75t_R`` driver in every other one.
 * The SDCs take every budget from the mean clock arrival at the level's port registers through ``at_mean_arrival``, which they source from the installed sign-off command's SDC helper. A chip timing session needs that helper, or must put in the block's mean arrival (see Clocks) by hand.
 
-None of these views has come from a clean ``make signoff``. The slice figures in this document are those of run slice-route-4 and its sign-off run signoff-slice-4. Its GDS, netlist and SPEF were built by ``make LEVEL=vbc_slice final``, and its LEF and Liberty were written by flow/views.tcl by hand, one corner per session, because ``make views`` would have rebuilt the slice after edits that do not change it. The top with its register stages has reached global routing only (run top-r7), so no GDS, netlist, SPEF, LEF or Liberty of the current top exists. The last routed top, top-eco-2, predates the register stages and must not be handed off. No LEF or Liberty of the top has been written in a recorded run.
+None of these views has come from a clean ``make signoff``. The slice's views, and the slice figures in this document where no other run is named, are those of run slice-route-6 and its sign-off run signoff-slice-8. ``make LEVEL=vbc_slice final views`` built slice-route-6 through the ECO's route. Its threshold ECO, final stage, GDS and views were then run by hand from the scripts of commit b0f7dfd, because a new ``make`` would have started again at global routing for a script edit that concerns the top alone.
+
+No view of the top comes from a recorded run, and the top must not be handed off. The top with its register stages has been routed in detail once, in run top-r10, and sign-off judged it in part (signoff-top-3, SIGNOFF FAIL). That run was made stage by stage by hand, on slice-route-5's views and without the ECO's repair. The top's RTL has changed since (commit bae737f), and that top has not been synthesized. The last top built to GDS, top-eco-2, predates the register stages and must not be handed off either.
 
 Placing the block
 -----------------
@@ -89,7 +91,7 @@ Placing the block
    * - slice
      - 158.76 x 117.72 um
    * - channels between slices
-     - 5 um, no cells (5.0 um measured on top-eco-2 by our floorplan check, against a limit of 10 um)
+     - 5 um, no cells (5.0 um measured on top-eco-2 by our floorplan check, against a limit of 10 um, and not yet measured on a top with the register stages)
    * - spine between the rows
      - 85 um
    * - south strip
@@ -154,7 +156,7 @@ Clocks
 
 The three clocks are asynchronous to each other and may come from any source. The block does not divide or forward any of them, and every crossing between them is inside the block. The pixel streams and the warp links are timed against ``core_clk``, so the pixel sources and the SEs must run on ``core_clk``. Timing uses SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold and TT (0.70 V, 25 C) for power, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
-The port budgets count from the mean clock arrival at the block's port registers, and the block is built to keep every port register within 47.2 ps of that mean (the port-skew limit). The chip's ``core_clk`` is therefore balanced against that arrival, not against the pin. On top-eco-2 the mean was 747.0 ps at SS (signoff-top-2). The current top has not been measured routed. At the tree stage of top-r7 its register branches arrived between 771.5 and 810.9 ps at SS on placement parasitics.
+The port budgets count from the mean clock arrival at the block's port registers, and the block is built to keep every port register within 47.2 ps of that mean (the port-skew limit). The chip's ``core_clk`` is therefore balanced against that arrival, not against the pin. On top-r10, the only top with the register stages routed in detail, the mean was 779.3 ps at SS (signoff-top-3), and most port registers lay outside the limit (see Open items). On top-eco-2 it was 747.0 ps (signoff-top-2). The top's clock flow has changed since top-r10 (run top-r12 reached global routing only), and the top of the current RTL has not been built, so its mean arrival has not been measured.
 
 Resets
 ------
@@ -181,7 +183,7 @@ Resets
 
 The core reset needs ``core_clk`` while it is low. The 4 ``hclk`` cycles let the AHB-Lite side see it and end a waiting core access with ERROR, and are stated for a system that runs ``hclk`` slower than 400 MHz. The lengths are derived in *Specification of lautoka-vbc*, section Resets.
 
-The resets are independent. Each may be asserted alone, in mid-traffic, and released at its own minimum, and they may be asserted together and released in any order. At power-up ``trst_n`` must be low at least once before functional use, because the TAP's ``test_mode`` and ``bist_select`` registers come up undefined until it is. Tying ``trst_n`` to the chip's power-on reset does this. The SEs and their side of the warp links must reset with ``core_rst_n`` (see SE credits).
+The resets are independent. Each may be asserted alone, in mid-traffic, and released at its own minimum, and they may be asserted together and released in any order. At power-up ``trst_n`` must be low at least once before functional use, because the TAP's ``test_mode`` and ``bist_select`` registers come up undefined until it is. Tying ``trst_n`` to the chip's power-on reset does this. Only ``trst_n`` and SCAN_CFG change ``test_mode`` and ``bist_select``. A TAP reset through ``tap_tms`` alone (Test-Logic-Reset) returns the instruction to IDCODE but leaves scan or BIST mode on, although IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. A chip that resets its TAPs through TMS must therefore also pulse ``trst_n``, or shift 0b00 into SCAN_CFG, to return the block to functional use. This is an open point and the RTL is not changed. The SEs and their side of the warp links must reset with ``core_rst_n`` (see SE credits).
 
 .. list-table:: Ports while a reset is low
    :header-rows: 1
@@ -221,7 +223,7 @@ The resets are independent. Each may be asserted alone, in mid-traffic, and rele
 
 After a core reset, software waits until ``STATUS`` bit 0 reads zero before it accesses a core register, and writes the draw table again, because a write cut off by the reset may have reached some slices only. The first pixel beat is taken in the cycle after ``pix_ready`` rises. After ``hresetn`` the slave takes a transfer on the edge of the release. A BIST run that has started goes on to its end through a TAP reset. What each reset does to the other domains is tabled in *Interface of lautoka-vbc*, section Clocks and resets.
 
-The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. All four are in the top's bench, which passed on the RTL of commit 75ca1bf, and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-4 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the netlists of top-eco-2 and slice-route-3 and has not been run on the current ones.
+The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. All four are in the top's bench, which passed on the RTL of commit bae737f (12 of 12 runs), and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-8 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the netlists of top-eco-2 and slice-route-3 and has not been run on slice-route-6 or on a top with the register stages.
 
 Port budgets
 ------------
@@ -290,7 +292,7 @@ The warp links are credit based, with no ready. The block starts each link with 
 * It accepts a warp's flits with idle cycles between them, and warps from different slices in any order.
 * It resets its buffer and its credit state with ``core_rst_n``. A core reset returns every counter in the block to 8, so an SE that kept flits across it would be overrun.
 
-``warp_credit`` is registered at the north edge and again in the spine. For an SE that raises ``warp_credit`` ``d`` cycles after it takes a flit, the credit loop is 5 + ``d`` cycles, so 8 credits give one flit per cycle for ``d`` up to 3. The loop is counted edge by edge in *Specification of lautoka-vbc*, section SE credits. The testbench's ``credit`` run measures the loop at three delays and fails unless every SE receives its flits in exactly the predicted number of cycles.
+``warp_credit`` is registered at the north edge and again in the spine. For an SE that raises ``warp_credit`` ``d`` cycles after it takes a flit, the credit loop is 5 + ``d`` cycles, so 8 credits give one flit per cycle for ``d`` up to 3. The loop is counted edge by edge in *Specification of lautoka-vbc*, section SE credits. The testbench's ``credit`` run measures the loop at three delays and fails unless every SE receives its flits in exactly the predicted number of cycles. It passes in the top's bench on the RTL of commit bae737f. The figures below are the bench's own lines as recorded for signoff-slice-5.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +300,7 @@ The warp links are credit based, with no ready. The block starts each link with 
    * - SE credit delay ``d``
      - loop
      - rate with 8 credits
-     - ``credit`` run, signoff-slice-4
+     - ``credit`` run, signoff-slice-5
    * - 1
      - 6 cycles
      - one flit per cycle
@@ -339,13 +341,13 @@ A frame must be started while no tile is in flight. The draw table can be rewrit
 Memory BIST
 -----------
 
-Each slice has its own March C- engine, and the top starts all eight together, so one run tests all 96 macros at core speed. A run is 2,560 macro operations and a few cycles of pipeline, about 2,600 core cycles or 2.45 us at 943 ps. The bench's ``bist`` run saw ``STATUS`` busy for 2,415 ns (signoff-slice-4). The core domain must be out of reset. During the run ``pix_ready`` is low and no flit is sent. The run overwrites the list macros and leaves every draw-table entry at zero, so it must start with no tile in flight, and software writes the draw table again afterwards.
+Each slice has its own March C- engine, and the top starts all eight together, so one run tests all 96 macros at core speed. A run is 2,560 macro operations and a few cycles of pipeline, about 2,600 core cycles or 2.45 us at 943 ps. At commit bae737f the top bench's ``bist`` run saw ``STATUS`` busy for 2,423 ns after a start over AHB-Lite. (run record *BIST returns registered at the slices*, section Sign-off). The core domain must be out of reset. During the run ``pix_ready`` is low and no flit is sent. The run overwrites the list macros and leaves every draw-table entry at zero, so it must start with no tile in flight, and software writes the draw table again afterwards.
 
 Over AHB-Lite:
 
 #. Write 1 to ``BIST_CTRL``.
-#. Poll ``STATUS`` until bit 2 (busy) has read one and then reads zero with bit 3 (done) one. ``STATUS`` trails the core domain by a few cycles, so a read right after the write can still show the done flag of an earlier run. Bit 4 is one if any macro failed.
-#. For each macro to be read, write ``BIST_SEL`` with the slice in bits 6 to 4 and the macro in bits 3 to 0, then read ``BIST_REC0``, ``BIST_REC1`` and ``BIST_REC2``.
+#. Poll ``STATUS`` until bit 2 (busy) has read one and then reads zero with bit 3 (done) one. ``STATUS`` trails the core domain by a few cycles, so a read right after the write can still show the done flag of an earlier run. Bit 4 is one if any macro failed. Once ``STATUS`` shows done with busy low, every record is final.
+#. For each macro to be read, write ``BIST_SEL`` with the slice in bits 6 to 4 and the macro in bits 3 to 0, then read ``BIST_REC0``, ``BIST_REC1`` and ``BIST_REC2``. No wait is needed, because a read right behind the ``BIST_SEL`` write returns the newly selected record.
 
 While a run is busy with ``bist_select`` low, one draw-table write is held and applied after the run, and a second waits in its data phase until the run ends.
 
@@ -353,10 +355,10 @@ Over the TAP:
 
 #. If the memory wrappers are to be held on their BIST path (the ``bist`` timing mode), load SCAN_CFG (0010) and shift 0b10 (bit 0 ``test_mode`` = 0, bit 1 ``bist_select`` = 1). Draw-table writes then end with ERROR until ``bist_select`` falls again.
 #. Load BIST_START (0011) and shift a 1 into its data register. The start request leaves for the core on the falling edge of ``tck`` in Update-DR.
-#. Load BIST_RESULT (0101) and repeat Capture-DR and Shift-DR until bit 0 (busy) is zero and bit 1 (done) is one. Bit 2 is one if any macro failed. The word is captured from the core domain without a handshake, so a result is used only when two captures in a row agree.
-#. For each macro, load BIST_SEL (0100) and shift {slice, macro} (7 bits, least significant bit first). Wait 8 ``tck`` cycles after Update-DR, then load BIST_RESULT and shift out its 49 bits, again until two captures agree.
+#. Load BIST_RESULT (0101) and repeat Capture-DR and Shift-DR until bit 0 (busy) is zero and bit 1 (done) is one. Bit 2 is one if any macro failed. The word is captured from the core domain without a handshake, so a capture while the run is busy can mix bits of two cycles. A capture that shows done already holds the final record of the selected macro in the same word.
+#. For each macro, load BIST_SEL (0100) and shift {slice, macro} (7 bits, least significant bit first). Wait 8 ``tck`` cycles after Update-DR, then load BIST_RESULT and shift out its 49 bits. The records no longer change once done is set, so one capture is enough.
 
-A start from either port while a run is busy is ignored, so a TAP start and an AHB-Lite start that meet give one run. Macros 0 to 3 of a slice are its draw-table copies (one per lane), and macros 4 to 11 its list macros, bank ``b`` being macro 4 + 2b for rows 0 to 255 and macro 5 + 2b for rows 256 to 511. The record holds the first failing read of the macro.
+A start from either port that arrives while another start waits or a run is busy is ignored, so a TAP start and an AHB-Lite start that meet give exactly one run, in either order and however close together. A start made after ``STATUS`` or BIST_RESULT has shown the run done starts a new run, which clears every record. Macros 0 to 3 of a slice are its draw-table copies (one per lane), and macros 4 to 11 its list macros, bank ``b`` being macro 4 + 2b for rows 0 to 255 and macro 5 + 2b for rows 256 to 511. The record holds the first failing read of the macro.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +388,7 @@ A start from either port while a run is busy is ignored, so a TAP start and an A
      - 48:15
      - ``BIST_REC1`` 31:0, ``BIST_REC2`` 1:0
 
-The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. It has not been run on a routed netlist of the current top.
+The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. At commit bae737f it passed again on the RTL of both levels and on the slice's synthesized netlist under the RTL top. It has not been run on the final netlist of slice-route-6 or on a routed netlist of a top with the register stages.
 
 Scan
 ----
@@ -407,14 +409,14 @@ A lockup latch (the kit's ``DLL``, transparent while its clock is low) sits at t
      - ``vbc_slice``
      - 2,593, 2,590, 2,587, 2,594 (0.15% from the mean)
      - 4, one at each scan output
-     - slice-route-4
+     - slice-route-6 (scripts/check_chains.tcl), the same chains as slice-route-4
    * - 0 to 3
      - ``vbc_top``
      - 3,652, 3,638, 3,655, 3,638 (0.25% from the mean)
      - 5, one at each scan output and one where chain 0 leaves its ``hclk`` flops
      - top-route, kept by top-eco-2, before the register stages
 
-The current top's chains have not been recorded. They will be longer, because the register stages added 3,496 flops to the top (*Specification of lautoka-vbc*, section Levels and size). On top-route the longest chain has 3,655 flops, which is 36.6 us of shift at 100 MHz, and the longest slice chain has 2,594 (25.9 us).
+The chains of a top with the register stages have not been recorded. They will be longer, because the register stages added 3,496 flops to the top (*Specification of lautoka-vbc*, section Levels and size). On top-route the longest chain has 3,655 flops, which is 36.6 us of shift at 100 MHz, and the longest slice chain has 2,594 (25.9 us).
 
 The scan protocol is as follows:
 
@@ -422,7 +424,7 @@ The scan protocol is as follows:
 #. Park ``tck`` and keep ``trst_n`` high, so that the TAP holds ``test_mode`` through the test.
 #. To shift, hold ``scan_en`` high and run ``core_clk`` and ``hclk`` at up to 100 MHz, each from its own port and in phase with the other, because the shift constraints time the ``hclk`` to ``core_clk`` lockup latch that way. The scan ports have 300 ps in and 350 ps out.
 #. To capture, drop ``scan_en`` and keep ``test_mode`` high. The clock gates then follow their functional enables (their test enable is ``scan_en``). ``core_rst_n`` reaches the forwarding flops without the synchronizer, and ``hresetn`` is used directly, so the tester controls both resets.
-#. To leave test, shift 0b00 into SCAN_CFG or pulse ``trst_n``.
+#. To leave test, shift 0b00 into SCAN_CFG or pulse ``trst_n``. Test-Logic-Reset through ``tap_tms`` alone does not leave it (see Resets).
 
 The chain list of each level (``scan_chains.txt``) gives, for each chain, a header line, one line per element from the scan input, and ``end``. Names are the level's own, so chain ``i`` of the slice's list is chain 4s + 4 + i at the top of every slice ``s``. Every scan flop shifts through its inverting output, and the list marks each element and counts the inversions.
 
@@ -434,7 +436,7 @@ The chain list of each level (``scan_chains.txt``) gives, for each chain, a head
      2594 scan_lockup_0_out DLLx1_ASAP7_75t_L core_clk keeps
    end
 
-The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the netlists of top-eco-2 and slice-route-3 and has not been run on the current ones.
+The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the netlists of top-eco-2 and slice-route-3 and has not been run on slice-route-6 or on a top with the register stages.
 
 Power and static drop
 ---------------------
@@ -450,24 +452,24 @@ The block draws the most while all eight slices classify at full rate, which the
      - static drop, measured
      - run
    * - ``vbc_slice``
-     - 77.6 mW
+     - 77.7 mW
      - 0.6%
-     - VDD 0.22% (1.51 mV), VSS 0.21% (1.47 mV)
-     - signoff-slice-4 on slice-route-4
+     - VDD 0.315% (2.21 mV), VSS 0.313%
+     - signoff-slice-8 on slice-route-6
    * - ``vbc_top``, bump to slice pin
-     - 642.4 mW for the whole block, each slice at 77.5 mW
+     - 657.0 mW for the whole block, each slice at 77.70 mW
      - 1.8%
-     - VDD 1.08% (7.6 mV), VSS 1.36% (9.5 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.12% (28.8 mV) and VSS 4.38% (30.7 mV)
-     - signoff-top-2 on top-eco-2, with the slice views of slice-route-3
+     - VDD 1.46% (10.21 mV), VSS 1.44% (10.10 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.9 mV)
+     - signoff-top-3 on top-r10, with the slice views of slice-route-5
 
-Per rail the two levels' worst drops add to 1.30% on VDD and 1.57% on VSS at the workload's power, against 2.4%. The top's figures are from top-eco-2, before the register stages, and have not been measured on the current top. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
+Per rail the two levels' worst drops add to 1.78% on VDD and 1.75% on VSS at the workload's power, against 2.4%. The top's figures are from top-r10, whose RTL predates commit bae737f, and have not been measured on the top of the current RTL. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
 
 The slice's grid has M1 and M2 rails at the 0.54 um row pitch, M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, which are its supply pins. The top's grid is described in Placing the block.
 
 Open items
 ----------
 
-Neither level has SIGNOFF PASS, and no clean ``make signoff`` of both levels has been run. Each miss stands in the project's pending list with its figure.
+The slice passed its sign-off run (signoff-slice-8), and its rows have left the project's pending list. The top has not passed, and no clean ``make signoff`` of both levels has been run. Each miss of the top, and of flat timing, stands in the pending list with its figure. The last row is an open point of the design that no check measures.
 
 .. list-table::
    :header-rows: 1
@@ -476,31 +478,25 @@ Neither level has SIGNOFF PASS, and no clean ``make signoff`` of both levels has
      - figure
      - run
    * - top setup and hold
-     - setup −124.6 ps at SS in func and bist (crossbar input entry across a north slice to ``warp_flit[1020]``), hold −5.5 ps at FF. The current top reads −90.5 ps after its tree on placement estimates, and its global route found 6,907 hold endpoints (worst −112.4 ps) before hold repair, which did not finish
-     - signoff-top-2 on top-eco-2, top-r7
+     - setup −66.3 ps at SS in func (``pix_data[410]`` into a pixel skid register, 142 of 38,172 endpoints, TNS −2.21 ns), hold −35.0 ps at FF (338 endpoints, spine registers into the warp port registers), with no ECO repair after the detailed route. With the clock flow of commit db2cd2e, top-r12 read −140.0 ps at global route after repair, worst at ``reg_bist_record[35]`` on the BIST record path across the slices, which commit bae737f breaks with a return register per slice. The top of that commit has not been built
+     - signoff-top-3 on top-r10, top-r12
    * - top slew and capacitance
-     - 86 pins over the slew limit, worst 2.13 ns on the BIST-select net. The flow now buffers that net, not yet measured routed
-     - signoff-top-2
+     - 300 pins over the slew limit at SS, worst 506.9 ps at ``gen_warp[7].u_port.gen_flit[127].flit_q/D``, with no ECO repair after the detailed route. None were left at global route after repair
+     - signoff-top-3 on top-r10
    * - top clocks
-     - port skew 116.5 ps against 47.2 ps (``warp_tag[44]`` at 863.5 ps, mean 747.0 ps). The north strip now has its own clock branch, within 3 ps of the mean at the tree stage, not yet measured routed
-     - signoff-top-2, top-r6
-   * - top routing
-     - one M6 short between ``gen_slice[2].u_slice`` and a top net. The current top's global route has no overflow
-     - signoff-top-2, top-r7
+     - port skew 85.0 ps against 47.2 ps at SS (``gen_pixel[2].u_skid.out_data[126]`` at 694.3 ps, mean 779.3 ps, 3,129 of 3,496 port registers over), clock-pin slew 135.3 ps against 60 ps at TT on 29 pins (``core_addr[9]``). The flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets, measured at global route only
+     - signoff-top-3 on top-r10, top-r11, top-r12
+   * - top DRC
+     - drc has not been run on a top with the register stages. On top-r10 the router left no violation and sign-off's routing and lvs pass. Sign-off's macros check failed on it because top-r10 was built on slice-route-5's views, not those of the signed-off slice
+     - top-r10, signoff-top-3
    * - top static drop
-     - sign-off's ``ir`` 4.12% (VDD) and 4.38% (VSS) against 1.8%, a tool item. Our own check reads 1.08% and 1.36%
-     - signoff-top-2 on top-eco-2
-   * - top levels
-     - the slice's run is open, so the top cannot pass
-     - signoff-slice-4
-   * - slice setup and hold
-     - setup −27.0 ps at SS in func and bist, 136 of 21,253 endpoints, TNS −0.79 ns (bin-tail loop and link table). Hold −0.9 ps at FF at one list-macro data input
-     - signoff-slice-4 on slice-route-4
-   * - slice clocks
-     - clock-pin slew 72.9 ps against 60 ps on 31 of 10,368 pins. Port skew 50.1 ps against 47.15 ps on 3 of 1,232 port registers
-     - signoff-slice-4 on slice-route-4
+     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.46% and 1.44%
+     - signoff-top-3 on top-r10
    * - flat timing
      - func and bist setup −242.5 ps at SS (``pix_data[500]`` into slice 3, the path that the pixel skids now cut), shift setup −1,098.2 ps at SS on the BIST-select net. Not run on the current design
      - scripts/flat_timing.tcl on top-eco-2 with slice-route-3
+   * - TAP reset through TMS
+     - Test-Logic-Reset leaves ``test_mode`` and ``bist_select`` as they are, and only ``trst_n`` or SCAN_CFG clears them (see Resets)
+     - found by reading the RTL against IEEE 1149.1, no run
 
-Besides these, the top's netlists have not been simulated since the register stages, our netlist simulations and the SLVT count have not been run on the current final netlists, and the current top has not been routed in detail, extracted or signed off.
+Besides these, the top's netlists have not been simulated since the register stages, our netlist simulations have not been run on slice-route-6 or on a routed top with the register stages, and the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit bae737f) has not been synthesized, placed or routed. The top with the register stages has been routed in detail once (top-r10), and sign-off judged it in part (signoff-top-3, SIGNOFF FAIL, without drc and the function checks).

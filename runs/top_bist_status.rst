@@ -60,7 +60,7 @@ Sign-off
 
 The first run's new survivor was ``rtl/vbc_top.sv:155: slice_bist_record_q[86] stuck at 1``, bit 40 of slice 1's record return, which no run read. The other two are the survivors already explained in *Mutants of the top-level testbench*, section Survivors after the register stages (``select_rise`` stuck at 1, and the clock gate of crossbar input 7's entry 4). The second run's ``bist`` run catches it, and the two explained survivors remain. No test was written for them, for the reasons given there.
 
-The bench's ``bist`` run now takes about 8.6 s of the twelve runs' 24 s on this machine (5.6 s before). The ``workload`` figures are unchanged (``tile_cycles`` 256, ``tile_latency_cycles`` 9). The slice's own ``signoff run signoff/vbc_slice.toml --only lock,design,bench -j 3``, whose bench is the top bench with slice 0 as its instance, passes lock, design and all nine of its runs, ``bist_faults`` among them.
+In the second run the ``bist`` run's own line reads ``BIST run: 2423 ns busy`` (from a start over AHB-Lite to ``STATUS`` busy low). The bench's ``bist`` run now takes about 8.6 s of the twelve runs' 24 s on this machine (5.6 s before). The ``workload`` figures are unchanged (``tile_cycles`` 256, ``tile_latency_cycles`` 9). The slice's own ``signoff run signoff/vbc_slice.toml --only lock,design,bench -j 3``, whose bench is the top bench with slice 0 as its instance, passes lock, design and all nine of its runs, ``bist_faults`` among them.
 
 Not run
 -------

@@ -349,3 +349,32 @@ Of the 300 worst endpoints, 171 were crossbar outputs (``spine_flit``, ``spine_t
 2,690 hold cells were placed, 436 of them on the pixel ports' nets, so the 25 ps offset does not cover the pixel inputs' hold at FF. Detailed routing was not started.
 
 Two runs that followed, a global route of top-r12's tree stage with resistance-aware layer assignment for the 10% of nets with the worst slack (top-r12b), and the ECO's repair and route (stage 15) on top-r10's routed database (top-r10e), were cut off when their machine was replaced, and left no figures.
+
+Leaf size and hop spacing of our own branches (runs top-e1 to top-e3)
+---------------------------------------------------------------------
+
+These three runs were made while the slice was being built again, so they used early views of the placed slice, in a scratch copy whose clock pin was given 2 fF in place of the whole unbuffered clock net (4,769 fF) and whose clock tree path was set to slice-route-6's 239.4 ps. Their slice arcs have ideal clocks, so only the top's own paths and its clock tree are judged from them. All three ran at commit db2cd2e, top-e1 at 6 threads through global route, top-e2 and top-e3 from top-e1's placement through the tree stage (top-e2 also through its repair) at 4 and 2 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - top-e1: leaves of 16, hops every 40 um
+     - top-e2: skids 33, crossbar 36
+     - top-e3: as top-e2, hops every 80 um
+   * - skid branch: leaves, padding, arrivals
+     - 256, 325, 795.3 to 827.5 ps
+     - 64, 50, 738.5 to 764.3 ps
+     - 64, 53, 672.0 to 697.9 ps
+   * - crossbar branch: leaves, padding, arrivals
+     - 256, 362, 606.0 to 644.7 ps
+     - 64, 87, 565.0 to 602.6 ps
+     - 64, 62, 534.2 to 565.5 ps
+   * - reference of the tree stage's balance
+     - 838.1 ps, set by the skids
+     - 784.3 ps, set by the skids and the slices (781.0 ps)
+     - 
+
+The skids' 2,072 registers are just over 16 times 128, so leaves of 16 gave them 8 levels, and the branch, which spans the die, came 48 ps after the other registers where its target is 25 ps ahead. Every other branch then had to wait for it. Leaves of 33 give 6 levels, and repeaters every 80 um, as on the block branch, bring the skids' leaves another 66 ps earlier, so that they now get delay buffers at their root, which the later balances can give back. The crossbar's leaves of 36 likewise give 6 levels.
+
+At global route top-e1 read −58.8 ps before repair and −72.8 ps after it (TNS −2.45 ns, hold −1.1 ps), with resistance-aware layer assignment on the worst 10% of nets. Its branches measured within 37 ps of each other on the router's parasitics (790.7 to 827.9 ps), against 84 ps in top-r12. Of the 300 worst endpoints 186 were ``spine_flit`` and 48 ``spine_tag``. The worst path runs inside one crossbar input, from ``head_request[0]`` through the allocator to ``head_select[0]`` (795 ps of logic): its launch and capture clocks part 511 ps down the tree, so the derate costs 26 ps on the 264 ps after the split, and the narrow repair left a NAND2x1 driving 15.4 fF with 200 ps of slew.
