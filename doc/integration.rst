@@ -341,7 +341,7 @@ A frame must be started while no tile is in flight. The draw table can be rewrit
 Memory BIST
 -----------
 
-Each slice has its own March C- engine, and the top starts all eight together, so one run tests all 96 macros at core speed. A run is 2,560 macro operations and a few cycles of pipeline, about 2,600 core cycles or 2.45 us at 943 ps. At commit bae737f the top bench's ``bist`` run saw ``STATUS`` busy for 2,423 ns after a start over AHB-Lite. (run record *BIST returns registered at the slices*, section Sign-off). The core domain must be out of reset. During the run ``pix_ready`` is low and no flit is sent. The run overwrites the list macros and leaves every draw-table entry at zero, so it must start with no tile in flight, and software writes the draw table again afterwards.
+Each slice has its own March C- engine, and the top starts all eight together, so one run tests all 96 macros at core speed. A run is 2,560 macro operations and a few cycles of pipeline, about 2,600 core cycles or 2.45 us at 943 ps. At commit bae737f the top bench's ``bist`` run saw ``STATUS`` busy for 2,423 ns after a start over AHB-Lite (run record *BIST returns registered at the slices*, section Sign-off). The core domain must be out of reset. During the run ``pix_ready`` is low and no flit is sent. The run overwrites the list macros and leaves every draw-table entry at zero, so it must start with no tile in flight, and software writes the draw table again afterwards.
 
 Over AHB-Lite:
 
