@@ -382,6 +382,11 @@ proc branch_depth {count leaf_size} {
     return $depth
 }
 
+# Repeaters every 80 um on a branch's own hops, as on the block branch. At
+# 40 um the skids' branch, which spans the die, reached its leaves at 738.5
+# to 764.3 ps, and at 80 um at 672.0 to 697.9 ps (runs top-e2 and top-e3).
+set branch_hop_spacing 80
+
 proc own_branch {branch pins input x0 y0 level depth} {
     global branch_buffers branch_leaves
     set xs {}
@@ -394,7 +399,7 @@ proc own_branch {branch pins input x0 y0 level depth} {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $pins]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $pins]}]
     set name ${branch}_clkbuf_${level}_[incr branch_buffers]
-    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y 40]]
+    set output [clock_buffer $name $x $y [clock_hop $name $input $x0 $y0 $x $y $::branch_hop_spacing]]
     if {$level >= $depth || [llength $pins] == 1} {
         foreach pin $pins { $pin connect $output }
         lappend branch_leaves [[ord::get_db_block] findInst $name]

@@ -83,10 +83,16 @@ set strip_buffer_rows 2
 # The pixel skids are port registers: on the tree builder's tree they came
 # up to 135 ps ahead of the mean arrival at global route (run top-r10,
 # gen_pixel[2]), which broke the pixel budget and the port-skew limit.
+#
+# A leaf size just below the group's size over a power of two saves a level:
+# at 16, the skids' 2,072 registers took 8 levels and came 48 ps late at the
+# tree stage, 73 ps behind their target, which set the reference for every
+# other branch, and the crossbar's 2,272 sinks took 8 levels and 362 padding
+# buffers (run top-e1). At 33 and 36 both take 6.
 set own_branches {
     strip {gen_warp*.u_port.*} 16
-    crossbar {u_xbar.*} 16
-    skid {gen_pixel*.u_skid.*} 16
+    crossbar {u_xbar.*} 36
+    skid {gen_pixel*.u_skid.*} 33
 }
 
 # Target of a branch against the reference arrival, in ps, where it is not
