@@ -26,20 +26,24 @@ PLACED_SLICE_DB ?= build/vbc_slice/9_detail_place.odb
 .PHONY: signoff own-checks
 
 # Every level from its sources to GDS and its hand-off views, then sign-off
-# at each level, slice first, because the top's run needs the slice's.
+# at each level. The slice's sign-off run needs only the slice, so it runs
+# beside the top's flow, on SIGNOFF_JOBS cores of its own.
+SIGNOFF_JOBS ?= 6
+
 signoff:
 	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) final
 	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) views
-	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) final
-	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) handoff
-	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) handoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.status
-	for level in vbc_slice vbc_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/$$level.status; \
-	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
-	done
+	{ signoff run signoff/vbc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vbc_slice > $(SIGNOFF_DIR)/vbc_slice.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/vbc_slice.status; } & \
+	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) final; top=$$?; \
+	wait; tail -1 $(SIGNOFF_DIR)/vbc_slice.log; exit $$top
+	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) handoff
+	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) handoff
+	signoff run signoff/vbc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/vbc_top > $(SIGNOFF_DIR)/vbc_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/vbc_top.status; \
+	  tail -1 $(SIGNOFF_DIR)/vbc_top.log
 	$(MAKE) THREADS=$(THREADS) own-checks SIGNOFF_LEVELS="vbc_slice vbc_top"
 
 # A check's log and exit status. A failing check never stops the others.
