@@ -457,6 +457,28 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - pass
      - 
      - signoff_runs.rst
+   * - slice-route-7
+     - db2cd2e, ``make LEVEL=vbc_slice THREADS=6 final views`` from an empty build folder
+     - slice
+     - GDS and views
+     - +1.0 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0 (router)
+     - 
+     - slice_route.rst
+   * - signoff-slice-9
+     - 58aaac8, on slice-route-7
+     - slice
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.96 ps
+     - 0
+     - +1.1 ps
+     - 
+     - pass
+     - 
+     - signoff_runs.rst
    * - top-r9
      - 16ae5b8, by hand, stages 1 to 13
      - top

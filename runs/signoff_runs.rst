@@ -256,6 +256,25 @@ The whole run of slice-route-6 after the threshold ECO in two sessions (commit b
 
 Setup passes by less than a picosecond. The block's figure comes from the ECO route's extraction with no wire moved after it, so there is no routing step left that could move it, and sign-off's timing agreed with the flow's (+1.0 ps). The slice's database, GDS and views in the build are this run's; the top's trials below used slice-route-5's views, which have the same outline and pins.
 
+signoff-slice-9: the slice built by ``make`` alone
+--------------------------------------------------
+
+The whole run of slice-route-7, the slice that ``make`` built from an empty build folder through every stage (runs/slice_route.rst), ``signoff run signoff/vbc_slice.toml -j 6`` at commit 58aaac8, whose slice files are those of slice-route-7's sources. 26.8 minutes, on a machine otherwise running one top trial. Verdict **SIGNOFF PASS**: 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS +0.96 ps, u_write.write_macro[6] to u_link.group_q[54]; output setup +208.7 ps;
+                      hold +1.1 ps at FF (list_wdata[159] into list macro 5), all modes and corners pass
+   PASS  clocks       clock-pin slew 24.4 ps at TT; port skew 20.2 ps at SS (at most 47.15), 0 of 1,232 over
+   PASS  ir           VDD 0.315%, VSS 0.313% (at most 0.6%), 2.21 mV at macro_clkbuf_2
+   PASS  mutants      29 of 30, control 20 of 20; survivor rtl/vbc_slice_input.sv:116 (the one in runs/mutants.rst)
+   PASS  coverage     lines 99.6%, branches 99.6%
+   PASS  drc          0 violations (258 rules); lock, design, placement, size, structure, equiv, crossings, lvs,
+                      grid, macros, parasitics, electrical, corners, routing, bench, exceptions, constrained, sdc,
+                      power (77.7 mW), rtl, gatesim, goals, record
+
+Every figure equals signoff-slice-8's, as the layout does. The signed-off slice no longer depends on a stage run by hand.
+
 signoff-top-3: the top of top-r10, in part
 -------------------------------------------
 

@@ -287,3 +287,38 @@ The margin did not help: the ECO's route again moved wires that the ECO had not 
 The fix that holds is to leave the wires alone. A new stage, flow/eco_vt.tcl (commit 64bdd18), takes the ECO's routed and extracted database and repairs setup by swapping cells between the LVT and RVT flavours only, whose views share footprint and pins. The stage checks that every changed cell kept its size, place, orientation and the net on every pin, and stops otherwise. With no wire moved, the ECO route's extraction stays exact, and the stage's figure is the block's. The resizer's cell swap first crashed with signal 11 in the global router's callback (``GlobalRouter::addDirtyNet``); started incrementally and never ended, the router routes nothing and the swap works. The first version of the stage wrote the resizer's own database, and signoff-slice-7 found 325 nets open: the resizer takes the wires off every net of a cell that it swaps, while ``odb``'s own ``swapMaster`` keeps them (tried on one cell). The stage therefore runs in two sessions (commit b0f7dfd): the first lets the resizer choose the swaps and writes their list, the second applies the list to the ECO's routed database by ``odb``, refuses any swap that is not a threshold swap of the same size, and stops if a routed net has lost its wire. The refusal was seen to fail once on a bad input: tests/cases/eco_vt_bad_swap.txt, a drive-strength swap, gives ``threshold ECO: place11032 from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R is not a threshold swap`` on this database, and the stage writes nothing.
 
 slice-route-6's stage 16, final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because the make that built the slice had already finished, and a new ``make`` would start again at the global route stage: its script changed afterwards for the top alone (commit bbcb830). Sign-off of this database is signoff-slice-8, SIGNOFF PASS (runs/signoff_runs.rst); signoff-slice-6 judged it before stage 16 and signoff-slice-7 after the first, faulty version of it.
+
+Seventh pass, the slice from ``make`` alone (run slice-route-7)
+---------------------------------------------------------------
+
+The build folder was lost with its machine, so the slice was built again from an empty build/ by ``make LEVEL=vbc_slice THREADS=6 final`` and ``make LEVEL=vbc_slice THREADS=6 views``, on the sources of commit db2cd2e. Its own files are those of slice-route-6, and the flow's later changes concern the top alone. This time every stage ran under ``make``, the threshold ECO, final stage, GDS and views included.
+
+At the same thread count the run repeated slice-route-6 exactly: setup +1.0 ps and hold +1.1 ps in the final stage's report, the same worst endpoint (``u_link.group_q[54]``), and the same figures at every stage that slice-route-6's record gives: −1.8 ps at global route after repair, 577 cells resized and 31 buffers in the ECO's repair on 1,448 changed nets, −35.2 ps after its route, and 77 threshold swaps to +1.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis to detailed placement (1 to 9)
+     - 5.7 minutes
+   * - tree, scan, tree repair (10 to 12)
+     - 10.0 minutes
+   * - global route
+     - 3.5 minutes
+   * - detailed route
+     - 59.5 minutes
+   * - ECO extraction and repair
+     - 5.3 minutes
+   * - ECO route (every signal wire again)
+     - 81.5 minutes
+   * - threshold ECO (two sessions)
+     - 5.1 minutes
+   * - final, GDS
+     - 4.2 minutes
+   * - views, three corners
+     - 2.3 minutes
+   * - total
+     - 177.3 minutes
+
+The two detailed routes take three quarters of the time. The ECO's route alone is 81.5 minutes, longer than in slice-route-6 (66 minutes) while the rest of the machine carried three top trials, and it is the first place to save time for a ``make signoff`` within 6 hours.
