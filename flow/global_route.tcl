@@ -86,9 +86,13 @@ if {[llength $blocks]} {
 # wires (top-r9: -40.9 to -194.7 ps, on cells sized for shorter wires), and
 # detailed routing starts only with timing nearly met. Only the nets that
 # repair touched are routed again.
+# The incremental routes take the main route's options too. Without them
+# top-r13 went from -83.6 ps after the setup repair to -231.1 ps once the
+# repaired nets were routed again, with 695 ps of slew where a slice output
+# ran 226 um on M2. With them the same database ended at -30.2 ps (top-r13i).
 release_test_controls
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_options
 repair_design -slew_margin 10 -cap_margin 10
 if {[llength $blocks]} {
     repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 3
@@ -101,7 +105,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+global_route -end_incremental {*}$global_route_options -congestion_report_file $build_dir/congestion_repair.rpt
 
 # The repaired nets' new routes are longer than the resizer's estimate:
 # top-r8b kept 46 pins over the slew limit, up to 509 ps, all on buffers that
@@ -112,10 +116,10 @@ for {set round 1} {$round <= 2} {incr round} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "global route: $electrical slew or capacitance misses before round $round"
     if {$electrical == 0} break
-    global_route -start_incremental
+    global_route -start_incremental {*}$global_route_options
     repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+    global_route -end_incremental {*}$global_route_options -congestion_report_file $build_dir/congestion_repair.rpt
 }
 
 # no guide may use a closed layer
