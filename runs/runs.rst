@@ -545,6 +545,28 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - top_stages.rst
+   * - top-r13
+     - 58aaac8, by hand, stages 1 to 13, on scratch views of slice-route-7 before its ECO
+     - top
+     - global route
+     - -19.1 ps after the tree; -231.1 ps at global route after repair (-107.6 ps before)
+     - -17.19 ns
+     - -11.1 ps
+     - 0
+     - not run
+     - 
+     - top_stages.rst
+   * - top-r13i
+     - 0b63874, top-r13's tree stage through global route again
+     - top
+     - global route
+     - -30.2 ps at global route after repair
+     - -0.83 ns
+     - -0.4 ps
+     - 0
+     - not run
+     - 
+     - top_stages.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r10, drawn by scripts/layout_picture.py.
 

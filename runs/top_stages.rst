@@ -378,3 +378,60 @@ These three runs were made while the slice was being built again, so they used e
 The skids' 2,072 registers are just over 16 times 128, so leaves of 16 gave them 8 levels, and the branch, which spans the die, came 48 ps after the other registers where its target is 25 ps ahead. Every other branch then had to wait for it. Leaves of 33 give 6 levels, and repeaters every 80 um, as on the block branch, bring the skids' leaves another 66 ps earlier, so that they now get delay buffers at their root, which the later balances can give back. The crossbar's leaves of 36 likewise give 6 levels.
 
 At global route top-e1 read −58.8 ps before repair and −72.8 ps after it (TNS −2.45 ns, hold −1.1 ps), with resistance-aware layer assignment on the worst 10% of nets. Its branches measured within 37 ps of each other on the router's parasitics (790.7 to 827.9 ps), against 84 ps in top-r12. Of the 300 worst endpoints 186 were ``spine_flit`` and 48 ``spine_tag``. The worst path runs inside one crossbar input, from ``head_request[0]`` through the allocator to ``head_select[0]`` (795 ps of logic): its launch and capture clocks part 511 ps down the tree, so the derate costs 26 ps on the 264 ps after the split, and the narrow repair left a NAND2x1 driving 15.4 fF with 200 ps of slew.
+
+BIST returns registered, shorter branches, layers by resistance (runs top-r13 and top-r13i)
+-------------------------------------------------------------------------------------------
+
+top-r13 ran stages 1 to 13 by hand at 6 threads on the sources of commit 58aaac8: the BIST returns registered at the slices (commit bae737f, runs/top_bist_status.rst), leaves of 33 skids and 36 crossbar registers with repeaters every 80 um, and resistance-aware layer assignment for the worst 10% of nets. The slice was being built again, so top-r13 used scratch views of slice-route-7 written from its detailed route and the ECO's extraction, before the ECO (the same outline and pins as the final views; its clock tree path reads 278.4 ps at SS). top-r13i took top-r13's tree stage and branch measure through the global route stage again at 8 threads, with the incremental routes after repair given the same options (commit 0b63874).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r12
+     - top-r13
+     - top-r13i
+   * - tree stage
+     - skids 256 leaves, 8 levels
+     - skids 64 leaves (663.9 to 690.6 ps), crossbar 64 (528.0 to 553.4 ps), strip 128; 4 wide nets split
+     - as top-r13
+   * - after the tree stage's repairs (placement estimates)
+     - −96.7 ps, TNS −1.52 ns
+     - −19.1 ps, TNS −0.10 ns, hold −6.8 ps
+     - as top-r13
+   * - branches on the router's parasitics, measuring session
+     - 873.8 to 957.6 ps
+     - 751.8 to 809.8 ps
+     - as top-r13
+   * - global route, before repair
+     - −169.5 ps
+     - −107.6 ps
+     - −107.6 ps
+   * - after the setup repair
+     - 
+     - −83.6 ps
+     - −83.6 ps
+   * - slew or capacitance misses in the rounds after repair
+     - 65, 4, 0
+     - 113, 26, then 8 left
+     - 20, 8, then 8 left
+   * - after repair, func
+     - −140.0 ps, TNS −12.24 ns, hold −19.5 ps
+     - −231.1 ps, TNS −17.19 ns, hold −11.1 ps
+     - −30.2 ps, TNS −0.83 ns, hold −0.4 ps, shift hold −0.4 ps
+   * - branches at the end
+     - 961.5 to 989.2 ps
+     - 751.1 to 772.2 ps
+     - 
+   * - global route stage time
+     - 38.2 minutes
+     - 67 minutes (two sessions at 6 threads)
+     - 40.5 minutes (second session only, 8 threads)
+
+The BIST returns have left the worst paths: after the tree stage they no longer appear, and at global route 12 ``reg_bist_record`` endpoints remain among the 300 worst, 7 of them failing, against 74 BIST endpoints in top-r12. The shorter skid and crossbar trees moved the reference from the skids to the strip and the slices, and the whole clock came about 200 ps shorter than in top-r12 on the router's wires.
+
+In top-r13 the repair itself was sound (−107.6 to −83.6 ps), but the incremental route that followed took the design to −231.1 ps: the nets that the repair had touched were routed again without the options of the main route. A run of the same stage without resistance-aware layer assignment at all (top-r13n) read −350.7 ps before repair and was stopped there. With the options on the incremental routes as well (top-r13i) the stage ended at −30.2 ps, the best top at global route so far (top-r10: −67.5 ps).
+
+Of top-r13i's 300 worst endpoints 137 fail. 116 are ``spine_flit`` (54 failing) and 22 ``spine_tag`` (8), 78 the skids' ``out_data`` (43) and 48 their ``held_data`` (18), and 12 ``reg_bist_record`` (7). The worst path runs from crossbar input 2's ``head_request[0]`` through the allocator and output 0's multiplexer into ``spine_flit[42]``, 851 ps of data. Its launch clock comes at 737.1 ps and its capture clock at 614.6 ps with their derates, about 702 and 647 ps without, so within the crossbar's own branch these two registers are still clocked some 55 ps apart, and the reconvergence credit (46.6 ps) returns only part of the derate.
+
+One net keeps 8 slew misses (695 ps against 320 ps): slice 4's ``in_flit[143]`` output runs 226 um on M2 to the eight entries of crossbar input 4, and the electrical rounds do not buffer it. Its cause was not traced. Detailed routing was not started on top-r13i, for lack of time in the pass.

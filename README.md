@@ -12,46 +12,45 @@ The top of run `top-r10`, routed in detail but not signed off: the eight slices 
 
 ## Status
 
-The slice is signed off: signoff-slice-8 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-6, which `make` built from synthesis through the ECO's route at commit 16ae5b8, and whose new last stage (a threshold-swap ECO that moves no wire), final stage, GDS and views were run by hand from the scripts of commit b0f7dfd, because a new `make` would have started again at global routing for a script edit that concerns the top alone (runs/slice_route.rst). The top is not signed off. With its crossbar heads registered and its allocator loop shortened in the RTL, top-r10 reached −67.5 ps at global route after repair (hold +7.6 ps, no slew miss), against −263.9 ps in top-r8b, and is the first top with the register stages to be routed in detail (runs/top_stages.rst). A partial sign-off run on it (signoff-top-3, without drc and the function checks) passes lvs and routing, and leaves setup at −66.3 ps, hold at −35.0 ps and 300 slew misses, since the ECO's repair was not run on it. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. With the BIST returns registered at the slices (commit bae737f), shorter trees on its own clock branches and resistance-aware layer assignment kept through the repair's reroutes, top-r13i reached −30.2 ps at global route after repair (TNS −0.83 ns, hold −0.4 ps), the best top so far, against −67.5 ps in top-r10 and −140.0 ps in top-r12 (runs/top_stages.rst). It has not been routed in detail. top-r10 is still the only top with the register stages routed in detail; a partial sign-off run on it (signoff-top-3) passes lvs and routing and leaves setup at −66.3 ps, hold at −35.0 ps and 300 slew misses. A clean `make signoff` of both levels has not been run.
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed four times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed five times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-6 and its sign-off run signoff-slice-8 at commit b0f7dfd. The top's layout figures come from signoff-top-3 at commit b4883c5 on top-r10 (the flow of commit bbcb830 with the threshold ECO of commit 19b0b73), from the trials top-r5 to top-r11, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures were measured by sign-off's bench in signoff-slice-8 and, for the top, on the RTL of commit bbcb830 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off run signoff-slice-9 at commit 58aaac8. The top's come from the trials top-r5 to top-r13i, the latest at commit 0b63874, from signoff-top-3 at commit b4883c5 on top-r10 where a row names it, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit bae737f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-8, bench `workload` | met |
-| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-8, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-8; top on commit bbcb830's RTL | met on RTL; the top's netlists were not simulated after the register stages |
-| coverage | 90% of lines and branches | slice passes; top passes | signoff-slice-8; top on commit bbcb830's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-8; top on commit bbcb830's RTL | met |
-| setup, all modes, SS | closed | slice +0.96 ps; top −67.5 ps (TNS −5.1 ns) at global route after repair | signoff-slice-8, top-r10 | met at the slice |
-| hold, all modes, FF | closed | slice +1.1 ps; top +7.6 ps at global route after repair | signoff-slice-8, top-r10 | met at the slice |
-| clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins | signoff-slice-8, signoff-top-3 | met at the slice |
-| port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (a branch of their own is being tried, top-r11) | signoff-slice-8, signoff-top-3 | met at the slice |
-| slew and capacitance | Liberty's limits | slice pass; top none over at global route (top-r10), not yet measured on a routed top | signoff-slice-8, top-r10 | met at the slice |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.46%, VSS 1.44% on top-r10 with our own check (sign-off's centre-fed reading, 4.25% and 4.41%, is a tool item) | signoff-slice-8; scripts/top_ir.tcl on top-r10 (signoff-top-3's power) | met at the slice; the top by our own check |
-| power | | slice 77.7 mW at the full-rate workload | signoff-slice-8 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r10: lvs and routing pass, router 0 violations, drc not run | signoff-slice-8, signoff-top-3 | met at the slice |
-| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-8 | met |
-| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 49,165 with buffers | signoff-slice-8 | met |
+| tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-9, bench `workload` | met |
+| tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-9, bench `workload` | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit bae737f's RTL | met on RTL; the top's netlists were not simulated after the register stages |
+| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit bae737f's RTL | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit bae737f's RTL (28 of 30, 20 of 20) | met |
+| setup, all modes, SS | closed | slice +0.96 ps; top −30.2 ps (TNS −0.83 ns) at global route after repair, not routed | signoff-slice-9, top-r13i | met at the slice |
+| hold, all modes, FF | closed | slice +1.1 ps; top −0.4 ps at global route after repair | signoff-slice-9, top-r13i | met at the slice |
+| clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
+| port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (since then on a branch of their own: every branch within 21 ps of the others at global route in top-r13) | signoff-slice-9, signoff-top-3 | met at the slice |
+| slew and capacitance | Liberty's limits | slice pass; top 8 pins over at global route, all on one slice output net (top-r13i), not yet measured on a routed top of the current flow | signoff-slice-9, top-r13i | met at the slice |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.46%, VSS 1.44% on top-r10 with our own check (sign-off's centre-fed reading, 4.25% and 4.41%, is a tool item) | signoff-slice-9; scripts/top_ir.tcl on top-r10 (signoff-top-3's power) | met at the slice; the top by our own check |
+| power | | slice 77.7 mW at the full-rate workload | signoff-slice-9 | |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r10: lvs and routing pass, router 0 violations, drc not run | signoff-slice-9, signoff-top-3 | met at the slice |
+| slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-9 | met |
+| slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 44,004 with buffers and ties aside (49,153 synthesized cells) | signoff-slice-9 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
-| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-8; the top's floorplan at commit 75ca1bf | met |
+| die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-9; the top's floorplan at commit 75ca1bf | met |
 | SLVT share | at most 25% of cells | slice 0% of 52,272 cells in its final netlist (LVT 33.2%, RVT 66.8%); top 0% at synthesis | scripts/check_slvt.tcl on slice-route-6; synthesis of top-r6 | met |
 | slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 (the same floorplan in slice-route-6) | met |
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
 | scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594) | scripts/check_chains.tcl on slice-route-6 | met at the slice |
-| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-8 | met at the slice |
+| clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-9 | met at the slice |
 | flat timing across the hierarchy | closed | not run on the new design; on top-eco-2 with slice-route-3 it missed (pending) | scripts/flat_timing.tcl | missed |
 | BIST, scan and reset netlist simulations | pass | BIST with two stuck bits over both ports passes on the RTL and on slice-route-4's slice under the RTL top; scan and reset passed on top-eco-2 and slice-route-3 | scripts/sim/ | not run on a routed top since the register stages |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages is not signed off. Two RTL changes shortened the crossbar's allocator loop (see RTL above), the tree stage repairs setup narrowly, the global route stage repairs setup narrowly and repeats its electrical repair on the router's wires, and the entry gates hang on their branch through repeaters. top-r10 then reached −67.5 ps (TNS −5.1 ns, hold +7.6 ps, no slew miss) at global route after repair and was routed in detail with no violation in 88.7 minutes at 8 threads (runs/top_stages.rst). Extracted, it reads −117.6 ps on 1,163 endpoints; the threshold ECO alone took that to −64.4 ps on 143, with hold at −35.0 ps and 300 slew or capacitance misses left for the ECO's repair, which was not run on it. The worst endpoints are the pixel skids, which the tree builder clocked up to 135 ps ahead of the mean arrival.
-- Giving the pixel skids a branch of their own (top-r11) put them at the mean arrival but made the tree builder's remaining registers 60 ps slower on the router's wires, so every branch got 6 or 7 more delay buffers, and the pixel inputs then took hold buffers ahead of their long wire (−128.2 ps, hold −21.8 ps at global route). The skids' hold delay belongs after the wire, and the branches want a reference that does not move when a group leaves the tree builder's tree.
-- The slice's setup closes by +0.96 ps in signoff-slice-8, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (66 minutes), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
-- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. slice-route-6's `make` took 152.5 minutes to the ECO's route and views at 6 threads.
-- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes.
+- The top with its register stages is not signed off. top-r10 (−67.5 ps at global route) is the only one routed in detail: extracted it read −117.6 ps on 1,163 endpoints, and the threshold ECO alone took that to −64.4 ps on 143, with hold at −35.0 ps and 300 slew or capacitance misses left for the ECO's repair, which was not run on it. Since then the pixel skids have a clock branch of their own 25 ps ahead of the others, every branch is brought to one reference at the tree stage and at global route, our own branches have fewer levels and longer repeater hops, the tree builder's wide nets are split, the BIST returns are registered, and the global route keeps resistance-aware layers for its worst nets through the repair's reroutes. top-r13i then read −30.2 ps at global route after repair (runs/top_stages.rst). Its worst paths run through the crossbar, from an input's `head_request` through the allocator and an output's multiplexer into `spine_flit` (851 ps of data, launch and capture clocked some 55 ps apart inside the crossbar's branch), and from the south edge into the pixel skids. One slice output net, `in_flit[143]` of slice 4, keeps 695 ps of slew on 226 um of M2, which the electrical repair does not buffer; the cause was not traced. The ECO's repair and route (stage 15) have never run on a top: the run that tried it on top-r10 (top-r10e) was cut off when its machine was replaced.
+- The slice's setup closes by +0.96 ps in signoff-slice-9, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (81.5 minutes in slice-route-7), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
+- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. The slice alone took 177 minutes at 6 threads in slice-route-7, three quarters of it in its two detailed routes, and its sign-off run 27 minutes; the top's stages to global route took 108 minutes in top-r13 at 6 threads, and its detailed route 89 minutes in top-r10. `make signoff` now runs the slice's sign-off beside the top's flow.
+- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. No top of the current flow has been routed, so the row could not be tried again since.
 - The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
@@ -75,7 +74,7 @@ Where `signoff` cannot judge the design as it is built, the item stays open in s
 | `make LEVEL=vbc_slice placed_views` | early views of the placed slice, which CI reads |
 | `make LEVEL=vbc_top final` | the top with eight slice instances, to GDS |
 | `make LEVEL=... handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level under build/handoff/ |
-| `make signoff` | every level from the sources to GDS, `signoff run` on the slice and then the top, and our own checks, summarized in build/signoff/summary.txt |
+| `make signoff` | every level from the sources to GDS, `signoff run` on the slice (beside the top's flow) and on the top, and our own checks, summarized in build/signoff/summary.txt |
 | `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels, the top's IR drop with the slices' power spread, and the netlist simulations |
 
 The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 15 to 20 minutes.
