@@ -567,6 +567,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 
      - top_stages.rst
+   * - top-r13p
+     - 0b63874 with the worst 30% of nets resistance-aware, top-r13's tree stage through global route again
+     - top
+     - global route
+     - -63.6 ps at global route after repair (-108.9 ps before)
+     - -1.13 ns
+     - +2.3 ps
+     - 0
+     - not run
+     - 
+     - top_stages.rst
 
 Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r10, drawn by scripts/layout_picture.py.
 

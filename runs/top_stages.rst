@@ -434,4 +434,6 @@ In top-r13 the repair itself was sound (−107.6 to −83.6 ps), but the increme
 
 Of top-r13i's 300 worst endpoints 137 fail. 116 are ``spine_flit`` (54 failing) and 22 ``spine_tag`` (8), 78 the skids' ``out_data`` (43) and 48 their ``held_data`` (18), and 12 ``reg_bist_record`` (7). The worst path runs from crossbar input 2's ``head_request[0]`` through the allocator and output 0's multiplexer into ``spine_flit[42]``, 851 ps of data. Its launch clock comes at 737.1 ps and its capture clock at 614.6 ps with their derates, about 702 and 647 ps without, so within the crossbar's own branch these two registers are still clocked some 55 ps apart, and the reconvergence credit (46.6 ps) returns only part of the derate.
 
+A third run of the same stage with resistance-aware assignment for the worst 30% of nets (top-r13p, otherwise as top-r13i) read −108.9 ps before repair and −63.6 ps after it (TNS −1.13 ns, hold +2.3 ps), so the flow keeps 10%.
+
 One net keeps 8 slew misses (695 ps against 320 ps): slice 4's ``in_flit[143]`` output runs 226 um on M2 to the eight entries of crossbar input 4, and the electrical rounds do not buffer it. Its cause was not traced. Detailed routing was not started on top-r13i, for lack of time in the pass.
