@@ -16,7 +16,9 @@ set dry_run [info exists ::env(ECO_DRY_RUN)]
 # incremental route stopped setup repair with GRT-0703, and started after
 # them it takes for changed only a net whose pins sit elsewhere than when it
 # started. So the cells of changed nets are set 3 um aside while the router
-# starts, and put back.
+# starts, and put back. The routes take the stage 13 options (at the top,
+# resistance-aware layers for the worst nets), without which top-r13's
+# repaired nets lost 148 ps when they were routed again.
 set_routing_layers -signal $global_route_layers -clock $clock_layers
 foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -36,9 +38,9 @@ proc route_again {cells} {
         lappend places $inst $x $y
         $inst setLocation [expr {$x < $centre ? $x + $step : $x - $step}] $y
     }
-    global_route -start_incremental
+    global_route -start_incremental {*}$::global_route_options
     foreach {inst x y} $places { $inst setLocation $x $y }
-    global_route -end_incremental -congestion_report_file [file join $::build_dir congestion_eco.rpt]
+    global_route -end_incremental {*}$::global_route_options -congestion_report_file [file join $::build_dir congestion_eco.rpt]
 }
 
 # nets with a pin outside their guides
