@@ -166,12 +166,25 @@ module vbc_top
   logic [SLICES-1:0][TAG_BITS-1:0] spine_tag;
   logic [SLICES-1:0] port_credit;
 
+  // Bit 143 of a flit is zero (interface, flit layout), and each slice
+  // drives it from a tie cell, with no timing arc in its view. Carried into
+  // the crossbar, slice 4's crossed 220 um of the spine unbuffered, with
+  // 685 ps of slew at its eight entry registers (runs top-r13i and top-r14),
+  // so the top sets the bit to zero at the crossbar's inputs.
+  logic [SLICES-1:0][FLIT_BITS-1:0] xbar_in_flit;
+  logic [SLICES-1:0] unused_flit_zero;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_flit_zero
+    assign xbar_in_flit[s] = {1'b0, slice_warp_flit[s][FLIT_BITS-2:0]};
+    assign unused_flit_zero[s] = slice_warp_flit[s][FLIT_BITS-1];
+  end
+
   vbc_xbar u_xbar (
     .core_clk    (core_clk),
     .rst_n       (top_rst_n),
     .scan_en     (scan_en),
     .in_valid    (slice_warp_valid),
-    .in_flit     (slice_warp_flit),
+    .in_flit     (xbar_in_flit),
     .in_tag      (slice_warp_tag),
     .in_credit   (slice_warp_credit),
     .spine_valid (spine_valid),

@@ -593,3 +593,5 @@ The RTL is frozen at commit 681eafd. Its last change, the slice's per-bin and li
 That run called for one more change, in assertion code only. The list-macro assertions of vbc_slice fired at time 0 in every gate-level run of the top, where the slices run as RTL from random and all-ones starts. They are now held off until the core reset has been seen once (commit cca3754). No synthesized logic changed: the slice's rtl check passes against the netlist of slice-route-3, and the slice's bench and coverage pass. The RTL freeze now stands at cca3754.
 
 After the freeze the RTL changed twice more, each time for a reason from a report. Commit 2b2d8a5 added the top's register stages (pixel skids, spine and port registers on the warp outputs, two credit registers), for signoff-top-2's −124.6 ps into the warp port registers and flat timing's −242.5 ps from ``pix_data[500]``, and with them two open points of the specification: the TAP's update registers load on the falling edge of ``tck`` as IEEE 1149.1 requires, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late, for top-r5's allocator loop (runs/top_stages.rst). The slice's RTL is unchanged since cca3754.
+
+Commit after 589bb10 (the flit's bit 143): the interface gives bit 143 of every flit as zero, and each slice drives it from a tie cell, so the slice's timing views carry no arc for it. At the top the crossbar's input buffers stored it, and slice 4's copy crossed 220 um of the spine on M2 as an untimed net that the electrical repair did not buffer: 8 pins at 685 to 695 ps of slew against 320 ps in top-r13i and top-r14 at global route. The top now sets the bit to zero at the crossbar's inputs, which removes its entry, spine and port registers and the wire. No port changes, since the slices drive zero. ``signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`` on the change: bench 17 of 17, lines 98.91% and branches 98.40%, mutants 28 of 30 and 20 of 20 with the same two survivors (runs/mutants.rst). No top has yet been built from it.

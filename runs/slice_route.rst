@@ -322,3 +322,11 @@ At the same thread count the run repeated slice-route-6 exactly: setup +1.0 ps a
      - 177.3 minutes
 
 The two detailed routes take three quarters of the time. The ECO's route alone is 81.5 minutes, longer than in slice-route-6 (66 minutes) while the rest of the machine carried three top trials, and it is the first place to save time for a ``make signoff`` within 6 hours.
+
+Eighth pass, ``make`` after flow changes for the top (run slice-route-8)
+-----------------------------------------------------------------------
+
+``make LEVEL=vbc_slice THREADS=6 final views gds`` on slice-route-7's build folder at commit ecf8de2. Three flow files had changed since db2cd2e, all in parts that act only at the top: the repeater spacing of our own clock branches (flow/cts.tcl, commit 58aaac8; the slice has no own branch), and the options of the incremental global routes (flow/global_route.tcl, commit 0b63874, and flow/eco_route.tcl, commit ecf8de2; the slice's option list is empty). Their digests changed, so ``make`` ran the stages that read them again: the tree (87 s), global route (4.6 minutes), and the ECO's extraction, repair and route (100 minutes, beside a top trial at 8 threads).
+
+Each of the three wrote a database identical to slice-route-7's, byte for byte, so the digests of the stages after them did not change and ``make`` kept scan stitching, the tree repair, the detailed route, the threshold ECO, the final stage, GDS and views as they were. The slice's views and GDS after the run equal those that signoff-slice-9 judged (compared with ``cmp``). The slice in the build is therefore slice-route-7's, now with the digests of the current sources, and a top built by ``make`` reads it without building the slice again.
+
