@@ -414,35 +414,39 @@ proc own_branch {branch pins input x0 y0 level depth} {
     own_branch $branch [lrange $sorted $half end] $output $x $y [expr {$level + 1}] $depth
 }
 
-# For each clock gate, the net among its branch's nets whose arrival plus
-# the gate's own insertion comes closest to the branch's registers. A gate
-# hung on a net higher up reaches it through repeaters every 40 um: hung
-# straight on it, the gates at the crossbar's ends took 342 to 361 ps of
-# clock slew at global route (run top-r9). Each repeater counts the 23 ps
-# that a delay buffer adds at the tree stage.
-set gate_hop_spacing 40
-set gate_hop_delay 23.0
-
-proc gate_hops {driver gate} {
-    lassign [$driver getLocation] x0 y0
-    lassign [$gate getLocation] x1 y1
-    return [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu $::gate_hop_spacing])}]
+# A branch with clock gates splits below a common root into two halves: a
+# tree of its ungated registers, and a trunk whose leaves feed the gates.
+# The gates used to hang on the branch's own nets at the height that their
+# insertion asked for, through repeaters. On top-r14's crossbar the 46
+# repeaters then loaded the branch's root net, the gated registers came 25
+# to 90 ps after the ungated ones and the ungated ones spread over 73 ps
+# at the tree repair, where the worst crossbar path ran between two ungated
+# registers clocked 77 ps apart. Each gate is now padded to the latest gate's
+# registers, and the two halves are balanced against each other by delay
+# buffers ahead of the earlier half's first buffer, on measured arrivals.
+proc pad_ahead {pin name count} {
+    global block clock_buffers
+    lassign [[$pin getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set input [$pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] ${name}_pad$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_pad${index}_out]
+        $output setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $pin connect $output
+    }
 }
 
-proc gate_net {gate target} {
-    set clk [$gate findITerm CLK]
-    set net [$clk getNet]
-    set best ""
-    while 1 {
-        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-        if {$driver eq "" || ![string match *_clkbuf_* [[$driver getInst] getName]]} break
-        set hops [expr {$net eq [$clk getNet] ? 0 : [gate_hops [$driver getInst] $gate]}]
-        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-        set error [expr {abs($arrival + $hops * $::gate_hop_delay + $::gate_insertion([$gate getName]) - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $driver] }
-        set net [[[$driver getInst] findITerm A] getNet]
+# the input pin, on the common root's net, of a half's first buffer
+proc half_input {common pattern} {
+    foreach iterm [$common getITerms] {
+        if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} { return $iterm }
     }
-    return [lrange $best 1 2]
+    error "no buffer $pattern on [$common getName]"
 }
 
 foreach {branch patterns leaf_size} $own_branches {
@@ -463,7 +467,24 @@ foreach {branch patterns leaf_size} $own_branches {
     set gate_pins [lmap gate $gates { $gate findITerm CLK }]
     lassign [[$tree_root getInst] getLocation] x y
     set branch_leaves {}
-    own_branch $branch [concat $pins $gate_pins] $branch_net $x $y 0 [branch_depth [expr {[llength $pins] + [llength $gate_pins]}] $leaf_size]
+    if {![llength $gates]} {
+        own_branch $branch $pins $branch_net $x $y 0 [branch_depth [llength $pins] $leaf_size]
+    } else {
+        set xs {}
+        set ys {}
+        foreach pin [concat $pins $gate_pins] {
+            lassign [$pin getAvgXY] found pin_x pin_y
+            lappend xs $pin_x
+            lappend ys $pin_y
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set name ${branch}_clkbuf_0_[incr branch_buffers]
+        set common [clock_buffer $name $cx $cy [clock_hop $name $branch_net $x $y $cx $cy $branch_hop_spacing]]
+        own_branch ${branch}_trunk $gate_pins $common $cx $cy 1 [expr {1 + [branch_depth [llength $gate_pins] $leaf_size]}]
+        set branch_leaves {}
+        own_branch $branch $pins $common $cx $cy 1 [expr {1 + [branch_depth [llength $pins] $leaf_size]}]
+    }
     global_connect
     detailed_placement
 
@@ -504,30 +525,47 @@ foreach {branch patterns leaf_size} $own_branches {
     if {[llength $gates]} {
         estimate_parasitics -placement
         set ungated [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
-        set target [mean_arrival $ungated]
+        set gated [lmap iterm $gated_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        set means [dict create]
         foreach gate $gates {
             set registers [lmap iterm $gate_registers([$gate getName]) { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-            set ::gate_insertion([$gate getName]) [expr {[mean_arrival $registers] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+            dict set means $gate [mean_arrival $registers]
         }
-        set hung 0
-        foreach gate $gates {
-            lassign [gate_net $gate $target] net driver
-            set clk [$gate findITerm CLK]
-            if {$net ne [$clk getNet]} {
-                lassign [[$driver getInst] getLocation] x0 y0
-                lassign [$gate getLocation] x1 y1
-                $clk disconnect
-                $clk connect [clock_hop ${branch}_clkbuf_hang_[incr hung] $net $x0 $y0 $x1 $y1 $gate_hop_spacing]
-            }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set earliest [tcl::mathfunc::min {*}[dict values $means]]
+        set padding 0
+        dict for {gate mean} $means {
+            set count [expr {int(round(($latest - $mean) / 20.0))}]
+            pad_ahead [$gate findITerm CLK] [string map {\\ {} [ _ ] _ . _} [$gate getName]] $count
+            incr padding $count
         }
         global_connect
         detailed_placement
         estimate_parasitics -placement
-        set gated [lmap iterm $gated_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-        puts [format "%s branch: ungated registers %.1f ps, gated registers %.1f ps, gate insertion %.1f to %.1f ps" $branch \
-            [mean_arrival $ungated] [mean_arrival $gated] \
-            [tcl::mathfunc::min {*}[lmap {name value} [array get ::gate_insertion] {set value}]] \
-            [tcl::mathfunc::max {*}[lmap {name value} [array get ::gate_insertion] {set value}]]]
+        puts [format "%s branch: gates' registers %.1f to %.1f ps, %d padding buffers ahead of %d gates" $branch \
+            $earliest $latest $padding [llength $gates]]
+        set split_delays 0
+        set half_pin(gated) [half_input $common "${branch}_trunk_clkbuf_1_*"]
+        set half_pin(ungated) [half_input $common "${branch}_clkbuf_1_*"]
+        while 1 {
+            set ungated_mean [mean_arrival $ungated]
+            set gated_mean [mean_arrival $gated]
+            puts [format "%s branch: ungated registers %.1f ps, gated registers %.1f ps, %d delay buffers between the halves" \
+                $branch $ungated_mean $gated_mean $split_delays]
+            if {abs($gated_mean - $ungated_mean) <= 12.0} break
+            if {$split_delays >= 12} { error "$branch branch: halves still [expr {$gated_mean - $ungated_mean}] ps apart" }
+            set half [expr {$gated_mean < $ungated_mean ? "gated" : "ungated"}]
+            set pin $half_pin($half)
+            lassign [[$pin getInst] getLocation] px py
+            $pin disconnect
+            set name ${branch}_split_delay_$split_delays
+            $pin connect [clock_buffer $name $px $py $common]
+            set half_pin($half) [[$block findInst $name] findITerm A]
+            incr split_delays
+            global_connect
+            detailed_placement
+            estimate_parasitics -placement
+        }
     }
     set sinks [lmap pin [concat $pins $gated_pins] { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
     set own_names [dict create]

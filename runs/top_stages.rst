@@ -437,3 +437,42 @@ Of top-r13i's 300 worst endpoints 137 fail. 116 are ``spine_flit`` (54 failing) 
 A third run of the same stage with resistance-aware assignment for the worst 30% of nets (top-r13p, otherwise as top-r13i) read −108.9 ps before repair and −63.6 ps after it (TNS −1.13 ns, hold +2.3 ps), so the flow keeps 10%.
 
 One net keeps 8 slew misses (695 ps against 320 ps): slice 4's ``in_flit[143]`` output runs 226 um on M2 to the eight entries of crossbar input 4, and the electrical rounds do not buffer it. Its cause was not traced. Detailed routing was not started on top-r13i, for lack of time in the pass.
+
+The current flow from synthesis, and the crossbar's clock halves (runs top-r14 and top-r15)
+------------------------------------------------------------------------------------------
+
+top-r14 ran stages 1 to 13 by hand at 8 threads on the sources of commit ecf8de2 (the flow of top-r13i, with the ECO route's incremental routes given the same options), in a checkout of its own, from synthesis, on the final views of slice-route-7 (the views that signoff-slice-9 judged). Its detailed route ran at 11 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r14
+   * - synthesis to detailed placement (1 to 9)
+     - 10.4 minutes
+   * - tree stage
+     - 19.6 minutes; crossbar leaves 549.4 to 575.5 ps; ungated registers 632.5 ps, gated 679.2 ps
+   * - scan stitching, tree repair
+     - 12.1 minutes; −1.7 ps, TNS −2.1 ps, hold +8.6 ps (placement estimates)
+   * - branch measure (router's parasitics)
+     - 18.5 minutes; tree 832.4, skid 796.5, block 811.7, strip 803.9, crossbar 851.6 ps
+   * - global route, before repair
+     - −56.4 ps, hold −35.9 ps; no overflow (38 minutes of routing)
+   * - slew or capacitance misses in the rounds after repair
+     - 31, 8, then 8 left
+   * - after repair, func
+     - −13.2 ps, TNS −86.5 ps, hold −24.7 ps (shift hold −24.7 ps)
+   * - global route stage time
+     - 78.5 minutes (second session)
+
+Setup after repair is the best at global route so far (top-r13i: −30.2 ps, TNS −0.83 ns), hold is worse (top-r13i: −0.4 ps). The 8 slew misses are again the eight entries of crossbar input 4 on slice 4's ``in_flit[143]``. That bit is a constant: the slice drives it from a tie cell, so the slice's views carry no timing arc for its pin, and the resizer leaves the net unbuffered over 220 um of M2. The top's RTL now sets the bit to zero at the crossbar's inputs (runs/runs.rst, RTL freeze); top-r14 was built before that change.
+
+A reading of top-r14's tree repair (placement estimates) traced the crossbar's worst paths to its clock. Its worst path ran from ``gen_input[1]``'s ``head_request[4]`` to ``gen_output[4]``'s ``spine_flit[53]`` (−28.1 ps at that stage), two ungated registers whose clocks part below the branch's root buffer and reach them at 906.4 ps and, early, 761.9 ps, some 48 ps apart without the derates. The 64 clock gates had been hung on the branch's own nets by their insertion, and 46 of them, each through a BUFx12 repeater, hung on the root buffer's net. Measured at the tree repair, the ungated registers lay at 846.7 to 919.5 ps and the gated ones at 854.3 to 1046.0 ps (means 892 to 982 ps by half of the branch).
+
+Commit 4th of this pass (flow/cts.tcl) builds a branch with clock gates as two halves below a common root: a tree of the ungated registers, and a trunk whose leaves feed the gates. Each gate is padded to the latest gate's registers, and the two halves are balanced against each other by delay buffers ahead of the earlier half, on measured arrivals. top-r15 took top-r14's detailed placement through the tree stage and its repair with the change (at 4 threads):
+
+* tree stage: the gates' registers came at 663.1 to 763.8 ps, and 187 padding buffers evened them; the ungated half then lay 170 ps ahead of the gated one and took 7 delay buffers, after which the halves stood at 755.9 and 760.1 ps;
+* tree repair: the crossbar's ungated registers lay at 892.0 to 926.6 ps and its gated ones at 910.9 to 959.7 ps, so the whole branch spans 68 ps, against 200 ps in top-r14; setup −0.3 ps, TNS −0.6 ps, hold +9.8 ps (top-r14: −1.7 ps, −2.1 ps, +8.6 ps).
+
+top-r15's global route was stopped in its measuring session, at 4 threads, to leave the cores to top-r14's sign-off steps, so the change is judged at the tree stage's placement estimates only. The gates' own insertion (about 170 ps more than the ungated half's) is why hanging them by height could not work: even at the root they came late.
+
