@@ -469,7 +469,7 @@ Setup after repair is the best at global route so far (top-r13i: −30.2 ps, TNS
 
 A reading of top-r14's tree repair (placement estimates) traced the crossbar's worst paths to its clock. Its worst path ran from ``gen_input[1]``'s ``head_request[4]`` to ``gen_output[4]``'s ``spine_flit[53]`` (−28.1 ps at that stage), two ungated registers whose clocks part below the branch's root buffer and reach them at 906.4 ps and, early, 761.9 ps, some 48 ps apart without the derates. The 64 clock gates had been hung on the branch's own nets by their insertion, and 46 of them, each through a BUFx12 repeater, hung on the root buffer's net. Measured at the tree repair, the ungated registers lay at 846.7 to 919.5 ps and the gated ones at 854.3 to 1046.0 ps (means 892 to 982 ps by half of the branch).
 
-Commit 4th of this pass (flow/cts.tcl) builds a branch with clock gates as two halves below a common root: a tree of the ungated registers, and a trunk whose leaves feed the gates. Each gate is padded to the latest gate's registers, and the two halves are balanced against each other by delay buffers ahead of the earlier half, on measured arrivals. top-r15 took top-r14's detailed placement through the tree stage and its repair with the change (at 4 threads):
+Commit 8616c4d (flow/cts.tcl) builds a branch with clock gates as two halves below a common root: a tree of the ungated registers, and a trunk whose leaves feed the gates. Each gate is padded to the latest gate's registers, and the two halves are balanced against each other by delay buffers ahead of the earlier half, on measured arrivals. top-r15 took top-r14's detailed placement through the tree stage and its repair with the change (at 4 threads):
 
 * tree stage: the gates' registers came at 663.1 to 763.8 ps, and 187 padding buffers evened them; the ungated half then lay 170 ps ahead of the gated one and took 7 delay buffers, after which the halves stood at 755.9 and 760.1 ps;
 * tree repair: the crossbar's ungated registers lay at 892.0 to 926.6 ps and its gated ones at 910.9 to 959.7 ps, so the whole branch spans 68 ps, against 200 ps in top-r14; setup −0.3 ps, TNS −0.6 ps, hold +9.8 ps (top-r14: −1.7 ps, −2.1 ps, +8.6 ps).
