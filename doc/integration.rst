@@ -87,7 +87,7 @@ Placing the block
    * - item
      - value
    * - die
-     - 660.312 x 336.420 um, 222,142 um² against the frozen goal of 222,200 um² (floorplan of run top-r7)
+     - 660.312 x 336.420 um, 222,142 um² against the frozen goal of 222,200 um² (floorplans of runs top-r7 and top-r14, the same outline)
    * - slice
      - 158.76 x 117.72 um
    * - channels between slices

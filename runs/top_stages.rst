@@ -476,3 +476,18 @@ Commit 8616c4d (flow/cts.tcl) builds a branch with clock gates as two halves bel
 
 top-r15's global route was stopped in its measuring session, at 4 threads, to leave the cores to top-r14's sign-off steps, so the change is judged at the tree stage's placement estimates only. The gates' own insertion (about 170 ps more than the ungated half's) is why hanging them by height could not work: even at the root they came late.
 
+top-r14 routed in detail, extracted, and the threshold ECO alone (runs top-r14e and top-r14d)
+--------------------------------------------------------------------------------------------
+
+top-r14's detailed route ran at 11 threads for 129.4 minutes (28.3 GB at its peak). After the first iterations (47,058, 14,038, 13,173 and 1,780 violations) it kept one violation through its last 40 iterations: an M6 spacing between ``gen_slice[1].u_slice`` and net27879 at (326.4, 281.7 um), again at a slice's edge on M6 like signoff-top-2's short. Antennas: none. The ECO's repair and route (stage 15) were not run, for lack of time in the pass; from the routed database two variants were taken by hand in the same checkout:
+
+* top-r14e: the final stage straight on the detailed route (6 minutes at 4 threads), and GDS. Setup −121.3 ps, TNS −37.96 ns, hold −27.3 ps in the final stage's report. Of the 300 worst endpoints all fail: 175 ``spine_flit``, 42 ``spine_tag``, 72 pixel skid ``out_data``, 7 ``port_credit``, 2 skid ``full``, one ``held_data`` and one ``reg_bist_record``. signoff-top-4 judged this layout (runs/signoff_runs.rst).
+* top-r14d: extraction, the threshold ECO (1,969 swaps, setup −121.3 to −68.3 ps, hold unchanged at −27.3 ps, 70,899 routed nets kept) and the final stage: setup −68.5 ps, TNS −1.29 ns, hold −27.3 ps.
+
+So the routed top reads about 108 ps worse than global route (−13.2 ps), as top-r10 did (−67.5 to −117.6 ps). Two paths read on top-r14e's SPEF show where:
+
+* ``pix_data[12]`` into ``gen_pixel[0].u_skid.out_data[12]`` (−123.2 ps): the input budget of 425 ps counts from the mean arrival of the core clock, which sign-off's SDC helper puts at a crossbar entry register clocked at 812.1 ps with the late derate, while the skid register is clocked at 650.6 ps with the early one. At global route the skid branch stood 30 ps ahead of the reference (771.9 against 801.4 ps), as its offset asks; routed, the gap is about 90 ps without the derates. The pixel wire itself, from the south edge through a BUFx12 and a BUFx3, takes 310 ps.
+* ``gen_input[0]``'s ``entry_tag[141]`` into ``gen_output[0]``'s ``spine_tag[13]`` (−121.3 ps): a gated entry register clocked at 955.5 ps, against the capture at 667.4 ps early (50.2 ps of reconvergence credit), through 682 ps of logic and wire. The gated registers of the crossbar came late, as the tree repair of top-r14 had already shown (see above).
+
+Both are clock arrivals that moved between the router's estimate and the routed wires. Stage 15 measures the branches again on the extracted parasitics and adds or gives back delay buffers before its repair (flow/eco.tcl with flow/branch_balance.tcl), and the crossbar's clock halves (commit 8616c4d) take away the gated registers' lateness at its source; neither was in top-r14d.
+

@@ -8,23 +8,23 @@ The routed slice (run `slice-route-6` in runs/runs.rst, drawn by scripts/layout_
 
 ![routed top](runs/vbc_top_routed.png)
 
-The top of run `top-r10`, routed in detail but not signed off: the eight slices (blue, the southern row mirrored), the crossbar, pixel skids, tile distributor, registers and TAP in the spine between them, and the warp port registers in the strip along the north edge.
+The top of run `top-r14`, routed in detail but not signed off: the eight slices (blue, the southern row mirrored), the crossbar, pixel skids, tile distributor, registers and TAP in the spine between them, and the warp port registers in the strip along the north edge.
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. With the BIST returns registered at the slices (commit bae737f), shorter trees on its own clock branches and resistance-aware layer assignment kept through the repair's reroutes, top-r13i reached −30.2 ps at global route after repair (TNS −0.83 ns, hold −0.4 ps), the best top so far, against −67.5 ps in top-r10 and −140.0 ps in top-r12 (runs/top_stages.rst). It has not been routed in detail. top-r10 is still the only top with the register stages routed in detail; a partial sign-off run on it (signoff-top-3) passes lvs and routing and leaves setup at −66.3 ps, hold at −35.0 ps and 300 slew misses. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. top-r14, built by hand from synthesis on the sources of commit ecf8de2 on the final slice views, reached −13.2 ps at global route after repair (TNS −86.5 ps, hold −24.7 ps), the best setup at that stage so far, and is the first top of the current flow routed in detail (one M6 spacing violation left at a slice's edge, 129 minutes at 11 threads). Extracted, it reads −121.3 ps (TNS −37.96 ns, hold −27.3 ps), and the threshold ECO alone takes it to −68.5 ps (TNS −1.29 ns, top-r14d); the ECO's repair and route (stage 15), which measures the clock branches again on the extracted wires, have still never run on a top. A partial sign-off run on top-r14's routed layout without any ECO (signoff-top-4, at commit ecf8de2) SIGNOFF_TOP4_SUMMARY (runs/top_stages.rst, runs/signoff_runs.rst). The gap between global route and the routed top is mostly clock: the crossbar's gated registers came up to 90 ps after its ungated ones, and the pixel skids about 90 ps ahead of the mean arrival that the input budget counts from. Commit 8616c4d gives the crossbar's clock gates a trunk of their own, balanced against the ungated registers, which took the crossbar's spread of clock arrivals from 200 to 68 ps at the tree repair (top-r15, not yet taken to global route), and the top's RTL now sets the flit's constant bit 143 at the crossbar's inputs instead of carrying it over the spine. The slice built by `make` at the current sources (slice-route-8) is slice-route-7, byte for byte. A clean `make signoff` of both levels has not been run.
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed five times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off run signoff-slice-9 at commit 58aaac8. The top's come from the trials top-r5 to top-r13i, the latest at commit 0b63874, from signoff-top-3 at commit b4883c5 on top-r10 where a row names it, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit bae737f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`).
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off run signoff-slice-9 at commit 58aaac8. The top's come from the trials top-r5 to top-r15 (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commit acccd4f.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-9, bench `workload` | met |
 | tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-9, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit bae737f's RTL | met on RTL; the top's netlists were not simulated after the register stages |
-| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit bae737f's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit bae737f's RTL (28 of 30, 20 of 20) | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit 27d5d85's RTL | met on RTL; the top's netlists were not simulated after the register stages |
+| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit 27d5d85's RTL | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit 27d5d85's RTL (28 of 30, 20 of 20) | met |
 | setup, all modes, SS | closed | slice +0.96 ps; top −30.2 ps (TNS −0.83 ns) at global route after repair, not routed | signoff-slice-9, top-r13i | met at the slice |
 | hold, all modes, FF | closed | slice +1.1 ps; top −0.4 ps at global route after repair | signoff-slice-9, top-r13i | met at the slice |
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
@@ -47,10 +47,10 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages is not signed off. top-r10 (−67.5 ps at global route) is the only one routed in detail: extracted it read −117.6 ps on 1,163 endpoints, and the threshold ECO alone took that to −64.4 ps on 143, with hold at −35.0 ps and 300 slew or capacitance misses left for the ECO's repair, which was not run on it. Since then the pixel skids have a clock branch of their own 25 ps ahead of the others, every branch is brought to one reference at the tree stage and at global route, our own branches have fewer levels and longer repeater hops, the tree builder's wide nets are split, the BIST returns are registered, and the global route keeps resistance-aware layers for its worst nets through the repair's reroutes. top-r13i then read −30.2 ps at global route after repair (runs/top_stages.rst). Its worst paths run through the crossbar, from an input's `head_request` through the allocator and an output's multiplexer into `spine_flit` (851 ps of data, launch and capture clocked some 55 ps apart inside the crossbar's branch), and from the south edge into the pixel skids. One slice output net, `in_flit[143]` of slice 4, keeps 695 ps of slew on 226 um of M2, which the electrical repair does not buffer; the cause was not traced. The ECO's repair and route (stage 15) have never run on a top: the run that tried it on top-r10 (top-r10e) was cut off when its machine was replaced.
+- The top with its register stages is not signed off. top-r14 (commit ecf8de2) is the first top of the current flow routed in detail: −13.2 ps at global route after repair, −121.3 ps extracted (1,130 endpoints at SS in signoff-top-4), −68.5 ps after the threshold ECO alone (top-r14d), hold −27.3 ps and 428 slew misses at SS, with no ECO repair. Its 300 worst endpoints are the crossbar's `spine_flit` (175) and `spine_tag` (42), the pixel skids' `out_data` (72) and a few `port_credit`. Read on its SPEF, the two worst classes are clock arrivals that moved between the router's estimate and the routed wires: a gated crossbar entry register clocked at 955.5 ps launches into a spine register clocked at 667.4 ps early, and the skids are clocked about 90 ps ahead of the mean arrival that the pixel budget counts from (runs/top_stages.rst). The ECO (stage 15), which balances the branches again on the extracted parasitics and repairs setup, hold and slew, has never run on a top; the crossbar's clock halves (commit 8616c4d) have been judged at the tree stage only (top-r15). The routed top keeps one M6 spacing violation between slice 1 and a top net at (326.4, 281.7 um), at a slice's edge like signoff-top-2's short; not traced.
 - The slice's setup closes by +0.96 ps in signoff-slice-9, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (81.5 minutes in slice-route-7), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
-- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. The slice alone took 177 minutes at 6 threads in slice-route-7, three quarters of it in its two detailed routes, and its sign-off run 27 minutes; the top's stages to global route took 108 minutes in top-r13 at 6 threads, and its detailed route 89 minutes in top-r10. `make signoff` now runs the slice's sign-off beside the top's flow.
-- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. No top of the current flow has been routed, so the row could not be tried again since.
+- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. The slice alone took 177 minutes at 6 threads in slice-route-7, three quarters of it in its two detailed routes, and its sign-off run 27 minutes. top-r14's stages to global route took 10.4 minutes to placement, 32 for the tree, scan and tree repair, and 97 for global route with its measuring session at 8 threads; its detailed route 129 minutes at 11 threads, 40 of them on one violation that stayed. The top's ECO would route every wire again. `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8).
+- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. Tried again on top-r14's routed layout (signoff-top-4), sign-off read 4.25% on VDD and 4.41% on VSS at the slices' centres, so the row stands; our own check was not run on that layout.
 - The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
