@@ -578,8 +578,74 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - not run
      - 
      - top_stages.rst
+   * - slice-route-8
+     - ecf8de2, make on slice-route-7's build
+     - slice
+     - views and GDS (tree, global route, ECO rebuilt; each identical)
+     - +1.0 ps (unchanged)
+     - 
+     - +1.1 ps
+     - 0
+     - 0
+     - 
+     - slice_route.rst
+   * - top-r14
+     - ecf8de2, by hand, stages 1 to 14, on the final slice views
+     - top
+     - detailed route
+     - -13.2 ps at global route after repair
+     - -86.5 ps
+     - -24.7 ps
+     - 0
+     - 1 (M6 spacing at slice 1)
+     - 
+     - top_stages.rst
+   * - top-r14e
+     - ecf8de2, top-r14's detailed route straight to final and GDS
+     - top
+     - final
+     - -121.3 ps
+     - -37.96 ns
+     - -27.3 ps
+     - 
+     - 1
+     - 
+     - top_stages.rst
+   * - top-r14d
+     - ecf8de2, top-r14's detailed route, extraction, threshold ECO, final
+     - top
+     - final
+     - -68.5 ps
+     - -1.29 ns
+     - -27.3 ps
+     - 
+     - 1
+     - 
+     - top_stages.rst
+   * - top-r15
+     - 8616c4d, top-r14's detailed placement through the tree repair (global route stopped)
+     - top
+     - tree repair
+     - -0.3 ps (placement estimates)
+     - -0.6 ps
+     - +9.8 ps
+     - 
+     - 
+     - 
+     - top_stages.rst
+   * - signoff-top-4
+     - ecf8de2, on top-r14e, in part, stopped before its clock and constraint checks reported
+     - top
+     - sign-off
+     - -121.3 ps
+     - -37.2 ns
+     - -27.3 ps
+     - 
+     - routing: 1; drc not run
+     - 
+     - signoff_runs.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r10, drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r14 (its detailed route), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

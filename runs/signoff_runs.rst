@@ -300,3 +300,22 @@ signoff-top-3: the top of top-r10, in part
          constrained, exceptions, sdc, levels
 
 Verdict SIGNOFF FAIL, 15 checks pass, in 34 minutes. levels now passes: the slice in the build passed its whole run (signoff-slice-8). The port skew confirms what the global route showed: the pixel skids, on the tree builder's tree, come some 85 ps ahead of the mean arrival, and with them most of the 3,496 port registers lie outside the limit, because the mean is pulled by the crossbar's and the strip's branches. The 29 clock pins over the slew limit are registers of ``core_addr`` and its neighbours on the tree builder's tree; they were not traced further.
+
+signoff-top-4: top-r14 routed in detail, without any ECO, in part
+-----------------------------------------------------------------
+
+``signoff run signoff/vbc_top.toml -D level_build=build/top_r14e -j 6 --only design,size,structure,crossings,placement,macros,grid,routing,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir,levels`` on top-r14e (top-r14's detailed route taken straight to the final stage and GDS, runs/top_stages.rst), in top-r14's own checkout at commit ecf8de2, with the slice's build and signoff-slice-9's report linked in. drc and the function checks were left out (the function checks passed on the RTL, and drc is most of a top's run), and lock too, because the separate checkout has no lock folder beside it.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -121.3 ps (bist the same), gen_input[0] entry_tag[141] to gen_output[0]
+                      spine_tag[13]; 1,130 of 38,956 endpoints, 37.2 ns in all; hold -26.3 ps at SS
+                      (336 endpoints, gen_slice[3] warp_flit[105] into its crossbar entry), -15.5 ps at TT,
+                      -27.3 ps at FF (443 endpoints, a reset synchronizer into a crossbar entry's scan-in)
+   OPEN  electrical   428 pins over the slew limit at SS (241 at TT, 176 at FF), worst 512 ps at _64697_/A
+   OPEN  ir           VSS 4.41%, VDD 4.25% (at most 1.8%), at the slices' centres (the tool: row)
+   FAIL  routing      one Metal_Spacing on M6: gen_slice[1].u_slice and net27879 at (326.5, 285.5 um)
+   PASS  design, size, structure, placement, crossings, grid, macros, power, parasitics, corners, lvs
+
+clocks, sdc, constrained, exceptions and levels had not reported when the run was stopped after 61 minutes, at the end of the pass: its timing audits of each mode at SS took about 20 minutes each, one after another. They have no figures from this run. The setup figure equals the final stage's report on the same layout (−121.3 ps), and the macros check passes on the final slice views. The routing violation is the one the detailed router kept; it now has a pending row.
+

@@ -12,7 +12,7 @@ The top of run `top-r14`, routed in detail but not signed off: the eight slices 
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. top-r14, built by hand from synthesis on the sources of commit ecf8de2 on the final slice views, reached −13.2 ps at global route after repair (TNS −86.5 ps, hold −24.7 ps), the best setup at that stage so far, and is the first top of the current flow routed in detail (one M6 spacing violation left at a slice's edge, 129 minutes at 11 threads). Extracted, it reads −121.3 ps (TNS −37.96 ns, hold −27.3 ps), and the threshold ECO alone takes it to −68.5 ps (TNS −1.29 ns, top-r14d); the ECO's repair and route (stage 15), which measures the clock branches again on the extracted wires, have still never run on a top. A partial sign-off run on top-r14's routed layout without any ECO (signoff-top-4, at commit ecf8de2) SIGNOFF_TOP4_SUMMARY (runs/top_stages.rst, runs/signoff_runs.rst). The gap between global route and the routed top is mostly clock: the crossbar's gated registers came up to 90 ps after its ungated ones, and the pixel skids about 90 ps ahead of the mean arrival that the input budget counts from. Commit 8616c4d gives the crossbar's clock gates a trunk of their own, balanced against the ungated registers, which took the crossbar's spread of clock arrivals from 200 to 68 ps at the tree repair (top-r15, not yet taken to global route), and the top's RTL now sets the flit's constant bit 143 at the crossbar's inputs instead of carrying it over the spine. The slice built by `make` at the current sources (slice-route-8) is slice-route-7, byte for byte. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. top-r14, built by hand from synthesis on the sources of commit ecf8de2 on the final slice views, reached −13.2 ps at global route after repair (TNS −86.5 ps, hold −24.7 ps), the best setup at that stage so far, and is the first top of the current flow routed in detail (one M6 spacing violation left at a slice's edge, 129 minutes at 11 threads). Extracted, it reads −121.3 ps (TNS −37.96 ns, hold −27.3 ps), and the threshold ECO alone takes it to −68.5 ps (TNS −1.29 ns, top-r14d); the ECO's repair and route (stage 15), which measures the clock branches again on the extracted wires, have still never run on a top. A partial sign-off run on top-r14's routed layout without any ECO (signoff-top-4, at commit ecf8de2) passes lvs, macros, grid, power, parasitics, placement and structure, reads setup −121.3 ps on 1,130 endpoints at SS, hold −27.3 ps at FF, 428 slew misses at SS and the tool's IR figures, and fails routing on that one M6 spacing; its clock, constraint and levels checks had not reported when it was stopped at the end of the pass (runs/top_stages.rst, runs/signoff_runs.rst). The gap between global route and the routed top is mostly clock: the crossbar's gated registers came up to 90 ps after its ungated ones, and the pixel skids about 90 ps ahead of the mean arrival that the input budget counts from. Commit 8616c4d gives the crossbar's clock gates a trunk of their own, balanced against the ungated registers, which took the crossbar's spread of clock arrivals from 200 to 68 ps at the tree repair (top-r15, not yet taken to global route), and the top's RTL now sets the flit's constant bit 143 at the crossbar's inputs instead of carrying it over the spine. The slice built by `make` at the current sources (slice-route-8) is slice-route-7, byte for byte. A clean `make signoff` of both levels has not been run.
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed five times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). The slice's RTL is unchanged.
 
@@ -25,14 +25,14 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit 27d5d85's RTL | met on RTL; the top's netlists were not simulated after the register stages |
 | coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit 27d5d85's RTL | met |
 | mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit 27d5d85's RTL (28 of 30, 20 of 20) | met |
-| setup, all modes, SS | closed | slice +0.96 ps; top −30.2 ps (TNS −0.83 ns) at global route after repair, not routed | signoff-slice-9, top-r13i | met at the slice |
-| hold, all modes, FF | closed | slice +1.1 ps; top −0.4 ps at global route after repair | signoff-slice-9, top-r13i | met at the slice |
+| setup, all modes, SS | closed | slice +0.96 ps; top −121.3 ps routed without any ECO (1,130 endpoints), −68.5 ps after the threshold ECO alone, −13.2 ps at global route after repair | signoff-slice-9; signoff-top-4 on top-r14e; top-r14d; top-r14 | met at the slice |
+| hold, all modes, FF | closed | slice +1.1 ps; top −27.3 ps at FF routed without any ECO (443 endpoints) | signoff-slice-9, signoff-top-4 | met at the slice |
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
 | port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (since then on a branch of their own: every branch within 21 ps of the others at global route in top-r13) | signoff-slice-9, signoff-top-3 | met at the slice |
-| slew and capacitance | Liberty's limits | slice pass; top 8 pins over at global route, all on one slice output net (top-r13i), not yet measured on a routed top of the current flow | signoff-slice-9, top-r13i | met at the slice |
-| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.46%, VSS 1.44% on top-r10 with our own check (sign-off's centre-fed reading, 4.25% and 4.41%, is a tool item) | signoff-slice-9; scripts/top_ir.tcl on top-r10 (signoff-top-3's power) | met at the slice; the top by our own check |
+| slew and capacitance | Liberty's limits | slice pass; top 428 pins over at SS routed without any ECO's repair, worst 512 ps | signoff-slice-9, signoff-top-4 | met at the slice |
+| static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.46%, VSS 1.44% on top-r10 with our own check (sign-off's centre-fed reading, 4.25% and 4.41% on top-r10 and again on top-r14e, is a tool item) | signoff-slice-9; scripts/top_ir.tcl on top-r10 (signoff-top-3's power) | met at the slice; the top by our own check |
 | power | | slice 77.7 mW at the full-rate workload | signoff-slice-9 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r10: lvs and routing pass, router 0 violations, drc not run | signoff-slice-9, signoff-top-3 | met at the slice |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r14e: lvs passes, routing fails on one M6 spacing at slice 1's edge, drc not run | signoff-slice-9, signoff-top-4 | met at the slice |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-9 | met |
 | slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 44,004 with buffers and ties aside (49,153 synthesized cells) | signoff-slice-9 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
