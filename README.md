@@ -14,7 +14,7 @@ The top of run `top-r14`, routed in detail but not signed off: the eight slices 
 
 The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. top-r14, built by hand from synthesis on the sources of commit ecf8de2 on the final slice views, reached −13.2 ps at global route after repair (TNS −86.5 ps, hold −24.7 ps), the best setup at that stage so far, and is the first top of the current flow routed in detail (one M6 spacing violation left at a slice's edge, 129 minutes at 11 threads). Extracted, it reads −121.3 ps (TNS −37.96 ns, hold −27.3 ps), and the threshold ECO alone takes it to −68.5 ps (TNS −1.29 ns, top-r14d); the ECO's repair and route (stage 15), which measures the clock branches again on the extracted wires, have still never run on a top. A partial sign-off run on top-r14's routed layout without any ECO (signoff-top-4, at commit ecf8de2) passes lvs, macros, grid, power, parasitics, placement and structure, reads setup −121.3 ps on 1,130 endpoints at SS, hold −27.3 ps at FF, 428 slew misses at SS and the tool's IR figures, and fails routing on that one M6 spacing; its clock, constraint and levels checks had not reported when it was stopped at the end of the pass (runs/top_stages.rst, runs/signoff_runs.rst). The gap between global route and the routed top is mostly clock: the crossbar's gated registers came up to 90 ps after its ungated ones, and the pixel skids about 90 ps ahead of the mean arrival that the input budget counts from. Commit 8616c4d gives the crossbar's clock gates a trunk of their own, balanced against the ungated registers, which took the crossbar's spread of clock arrivals from 200 to 68 ps at the tree repair (top-r15, not yet taken to global route), and the top's RTL now sets the flit's constant bit 143 at the crossbar's inputs instead of carrying it over the spine. The slice built by `make` at the current sources (slice-route-8) is slice-route-7, byte for byte. A clean `make signoff` of both levels has not been run.
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed five times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed six times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. The slice's RTL is unchanged.
 
 Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off run signoff-slice-9 at commit 58aaac8. The top's come from the trials top-r5 to top-r15 (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commit acccd4f.
 
