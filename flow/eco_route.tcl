@@ -32,14 +32,21 @@ proc route_again {cells} {
     set die [$block getDieArea]
     set centre [expr {([$die xMin] + [$die xMax]) / 2}]
     set step [expr {3 * [$block getDbUnitsPerMicron]}]
+    # A FIRM cell (the top's warp port registers, fixed in the north strip)
+    # refuses a move (ODB-0359, top-r14x), so it is PLACED while aside.
     set places {}
     foreach inst $cells {
         lassign [$inst getLocation] x y
-        lappend places $inst $x $y
+        set status [$inst getPlacementStatus]
+        lappend places $inst $x $y $status
+        if {$status in {FIRM LOCKED}} { $inst setPlacementStatus PLACED }
         $inst setLocation [expr {$x < $centre ? $x + $step : $x - $step}] $y
     }
     global_route -start_incremental {*}$::global_route_options
-    foreach {inst x y} $places { $inst setLocation $x $y }
+    foreach {inst x y status} $places {
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    }
     global_route -end_incremental {*}$::global_route_options -congestion_report_file [file join $::build_dir congestion_eco.rpt]
 }
 

@@ -19,9 +19,57 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 0.27]
+proc edge_port {name} {
+    foreach pattern $::edge_buffer_ports {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# A constant edge output gets a tie cell of its own, placed below like a
+# port buffer. buffer_ports leaves constant nets alone, and synthesis drives
+# every constant zero from one tie net: since the crossbar's inputs set the
+# flit's bit 143 to zero (RTL commit 27d5d85), bit 143 of each warp port
+# shared that net with the slices' configuration pins, and the move below
+# stopped at a slice (ODB-0359).
+set split_ties 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![llength [lmap pattern $edge_buffer_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    if {![edge_port $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set tie_master ""
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [$master getName] in [list $tie_high_cell $tie_low_cell]} {
+            set tie_master $master
+            set tie_pin [[$iterm getMTerm] getName]
+        }
+    }
+    if {$tie_master eq ""} continue
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
+    set base tie_[regsub -all {[^A-Za-z0-9]+} $name _]
+    set tie_net [odb::dbNet_create $block $base]
+    $bterm disconnect
+    $bterm connect $tie_net
+    set tie [odb::dbInst_create $block $tie_master $base]
+    [$tie findITerm $tie_pin] connect $tie_net
+    incr split_ties
+}
+if {$split_ties} {
+    global_connect
+    puts "repair: $split_ties constant edge outputs get a tie cell of their own"
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![edge_port $name]} continue
+    set net [$bterm getNet]
+    # only the port's own buffer (or tie) moves, never a cell that the net
+    # shares with other loads
+    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+        error "edge port $name shares its net [$net getName] with [llength [$net getITerms]] cells and [llength [$net getBTerms]] ports after buffer_ports"
+    }
     set pin [$bterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] + $row_height : [$core yMax] - 2 * $row_height}]

@@ -118,6 +118,11 @@ reason = "scan flops are swapped in and chained by the flow after synthesis"
 # use haddr[11:2], every access is taken as a single word, and protection
 # is not checked; htrans[1] alone tells an access from IDLE and BUSY
 [[allow]]
+what = "constant_output"
+names = ["warp_flit[143]", "warp_flit[287]", "warp_flit[431]", "warp_flit[575]", "warp_flit[719]", "warp_flit[863]", "warp_flit[1007]", "warp_flit[1151]"]
+reason = "the top bit of each shader engine's flit control field is reserved and always sent as zero; the crossbar's inputs set it (RTL commit 27d5d85), so each warp port drives it from a tie cell"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the register map decodes haddr[11:2] of single-word accesses; bursts, sizes and protection need no decode"
