@@ -149,6 +149,40 @@ set eco_setup_margin [expr {[llength $blocks] ? 0 : 40}]
 if {!$dry_run} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 20 -max_passes 10
 }
+
+# Hold at the slices' edges. The slice's timing view has one table for each
+# arc, from its slowest path, so the top reads hold at a slice's outputs, and
+# at its inputs, more kindly than the flat netlists do: on top-r14e the
+# crossbar entries behind slice 3's warp_flit[105] read -26.3 ps with the
+# views (signoff-top-4) and -38.5 ps in flat timing at SS
+# (scripts/flat_timing.tcl), 7 ps of it inside the slice's arc. For the hold
+# repair alone, the registers that a slice output reaches, and the slices'
+# own clock pins, get that much more hold uncertainty than the SDC's.
+if {[llength $blocks]} {
+    set channel [open constraints/${level}_func.sdc]
+    set sdc_text [read $channel]
+    close $channel
+    if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> hold_uncertainty]} {
+        error "no hold uncertainty in constraints/${level}_func.sdc"
+    }
+    set slice_cells [get_cells -filter "ref_name == [lindex $blocks 0]" *]
+    set slice_clock_pins [get_pins -of_objects $slice_cells -filter "is_register_clock"]
+    if {[llength $slice_clock_pins] != [llength $slice_cells]} {
+        error "slice edges: [llength $slice_clock_pins] clock pins on [llength $slice_cells] slices"
+    }
+    # the registers whose hold from a slice output is within reach of the margin
+    set edge_clock_pins {}
+    set reach [expr {$edge_hold_margin + $hold_margin + 10}]
+    foreach path_end [find_timing_paths -from $slice_clock_pins -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $reach] {
+        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        if {[get_property $cell ref_name] eq [lindex $blocks 0]} continue
+        lappend edge_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    }
+    set edge_clock_pins [lsort -unique $edge_clock_pins]
+    set edge_hold [expr {$hold_uncertainty + $edge_hold_margin}]
+    set_clock_uncertainty -hold $edge_hold [concat $edge_clock_pins $slice_clock_pins]
+    puts "eco: hold uncertainty $edge_hold ps at [llength $edge_clock_pins] registers within $reach ps of hold slack behind slice outputs, and at the [llength $slice_clock_pins] slices' clock pins"
+}
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 2
 set_case_analysis 1 [get_ports scan_en]

@@ -127,3 +127,8 @@ set leaf_span_part 50
 # south edge to gen_pixel[3]'s skid ran 192 um on M2 and M3 and took 184 ps,
 # and the BIST record wires across the spine 100 ps (top-r12).
 set global_route_options {-critical_nets_percentage 10 -resistance_aware}
+
+# Extra hold uncertainty for the ECO's hold repair at the slices' edges
+# (flow/eco.tcl): flat timing of top-r14e read the crossbar entries behind
+# slice 3 12 ps worse at SS than the slice's timing view did.
+set edge_hold_margin 12
