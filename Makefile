@@ -188,10 +188,12 @@ $(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_slow.lib
 $(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.inputs $(BUILD)/$(LEVEL)_fast.lib
 	$(call run_stage,views_typical,VIEW_CORNER=typical $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl)
 
-# The slice is built in its own folder, whatever BUILD this run was given.
+# The slice is built in its own folder, whatever BUILD this run was given,
+# and at its own thread count, with which it repeats byte for byte.
+SLICE_THREADS ?= 6
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
-	$(MAKE) LEVEL=vbc_slice BUILD=build/vbc_slice views gds
+	$(MAKE) LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=$(SLICE_THREADS) views gds
 endif
 
 # hand-off of a level: GDS, LEF, Liberty, netlist, SPEF and SDC

@@ -238,6 +238,9 @@ puts "eco: [llength $changed_nets] changed nets, [dict size $aside] cells on the
 set channel [open $build_dir/eco_aside.txt w]
 puts $channel [join [dict keys $aside] "\n"]
 close $channel
+set channel [open $build_dir/eco_nets.txt w]
+puts $channel [join $changed_nets "\n"]
+close $channel
 write_db $build_dir/15_eco_placed.odb
 if {$dry_run} {
     estimate_parasitics -placement

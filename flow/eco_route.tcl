@@ -15,8 +15,17 @@ set dry_run [info exists ::env(ECO_DRY_RUN)]
 # had routed the same cells in place. Started before the repairs, the
 # incremental route stopped setup repair with GRT-0703, and started after
 # them it takes for changed only a net whose pins sit elsewhere than when it
-# started. So the cells of changed nets are set 3 um aside while the router
-# starts, and put back. The routes take the stage 13 options (at the top,
+# started; a pin taken off and put back does not count (1,004 nets of
+# top-r14x kept pins outside their guides). So cells of the changed nets
+# are set 3 um aside while the router starts, and put back. The slice moves
+# every cell of every changed net (eco_aside.txt), the rule it was signed
+# off with. A level with hardened blocks (the top) moves one cell of each
+# changed net (eco_nets.txt): a cell already chosen for another changed net,
+# else the one with the fewest nets, since the router routes every net of a
+# moved cell again. With every cell moved, top-r14x (11,960 cells) got 36%
+# fewer guides on M4 to M7 and more on M1 and M2 than stage 13 had, and the
+# detailed route still read 70,348 violations after its third iteration
+# (top-r14: 1,610), so it was stopped. The routes take the stage 13 options (at the top,
 # resistance-aware layers for the worst nets), without which top-r13's
 # repaired nets lost 148 ps when they were routed again.
 set_routing_layers -signal $global_route_layers -clock $clock_layers
@@ -25,6 +34,31 @@ foreach {layers adjustment} $routing_adjustments {
 }
 foreach layer $global_route_closed_layers {
     set_global_routing_layer_adjustment $layer 1.0
+}
+
+proc signal_net_count {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr count }
+    }
+    return $count
+}
+
+proc cells_to_move {nets} {
+    set chosen [dict create]
+    foreach net $nets {
+        set best ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[dict exists $chosen [$inst getName]]} { set best ""; break }
+            set count [signal_net_count $inst]
+            if {$best eq "" || $count < $fewest} { set best $inst; set fewest $count }
+        }
+        if {$best ne ""} { dict set chosen [$best getName] $best }
+    }
+    return [dict values $chosen]
 }
 
 proc route_again {cells} {
@@ -75,15 +109,29 @@ proc uncovered_nets {} {
     return $nets
 }
 
-set channel [open $build_dir/eco_aside.txt]
-set cells {}
-foreach name [split [string trim [read $channel]] "\n"] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "cell $name of eco_aside.txt is not in the database" }
-    lappend cells $inst
+if {[llength $blocks]} {
+    set channel [open $build_dir/eco_nets.txt]
+    set nets {}
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "net $name of eco_nets.txt is not in the database" }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    close $channel
+    set cells [cells_to_move $nets]
+    puts "eco: [llength $nets] changed nets, [llength $cells] of their cells set aside"
+} else {
+    set channel [open $build_dir/eco_aside.txt]
+    set cells {}
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "cell $name of eco_aside.txt is not in the database" }
+        lappend cells $inst
+    }
+    close $channel
+    puts "eco: [llength $cells] cells set aside"
 }
-close $channel
-puts "eco: [llength $cells] cells set aside"
 route_again $cells
 
 # After the incremental route, 11 nets of top-eco-2 kept guides that miss

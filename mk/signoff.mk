@@ -31,15 +31,15 @@ PLACED_SLICE_DB ?= build/vbc_slice/9_detail_place.odb
 SIGNOFF_JOBS ?= 6
 
 signoff:
-	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) final
-	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) views
+	$(MAKE) LEVEL=vbc_slice THREADS=$(SLICE_THREADS) final
+	$(MAKE) LEVEL=vbc_slice THREADS=$(SLICE_THREADS) views
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.status
 	{ signoff run signoff/vbc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vbc_slice > $(SIGNOFF_DIR)/vbc_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/vbc_slice.status; } & \
 	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) final; top=$$?; \
 	wait; tail -1 $(SIGNOFF_DIR)/vbc_slice.log; exit $$top
-	$(MAKE) LEVEL=vbc_slice THREADS=$(THREADS) handoff
+	$(MAKE) LEVEL=vbc_slice THREADS=$(SLICE_THREADS) handoff
 	$(MAKE) LEVEL=vbc_top THREADS=$(THREADS) handoff
 	signoff run signoff/vbc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/vbc_top > $(SIGNOFF_DIR)/vbc_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/vbc_top.status; \
