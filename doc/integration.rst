@@ -3,7 +3,7 @@ Integration of lautoka-vbc
 
 lautoka-vbc is delivered as one hard block, ``vbc_top``, which contains eight instances of the hardened classifier slice ``vbc_slice``. Each slice takes a stream of four pixels per cycle from the south edge, and the top switches the resulting warps to the eight shader engines (SEs) on the north edge. Clocks, resets, AHB-Lite, the TAP and scan enter on the west edge. This document gives what the chip team needs to place, connect, constrain, test and power the block. The behaviour at the ports and registers is specified in *Interface of lautoka-vbc*, and the design and its budgets are derived in *Specification of lautoka-vbc*.
 
-The block is not signed off. The slice is, with SIGNOFF PASS at ``vbc_slice`` in signoff-slice-8 on run slice-route-6, but the top has not passed, and no run of ``make signoff`` from a clean checkout has been made yet (see Open items). Every figure below names the run that gave it, by the names used in the project's run records.
+The block is not signed off. The slice is, with SIGNOFF PASS at ``vbc_slice`` in signoff-slice-8 on run slice-route-6, in signoff-slice-9 on slice-route-7 (which ``make`` built from an empty folder and which repeats slice-route-6 byte for byte), and in signoff-slice-10 with the release bars, but the top has not passed, and no run of ``make signoff`` from a clean checkout has been made yet (see Open items). Every figure below names the run that gave it, by the names used in the project's run records.
 
 Hand-off views
 --------------
@@ -388,7 +388,7 @@ A start from either port that arrives while another start waits or a run is busy
      - 48:15
      - ``BIST_REC1`` 31:0, ``BIST_REC2`` 1:0
 
-The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. At commit bae737f it passed again on the RTL of both levels and on the slice's synthesized netlist under the RTL top. It has not been run on the final netlist of slice-route-6 or on a routed netlist of a top with the register stages.
+The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. At commit bae737f it passed again on the RTL of both levels and on the slice's synthesized netlist under the RTL top. On the final netlists of top-r14e, a routed top with the register stages (sources of commit ecf8de2), and of slice-route-7, the signed-off slice, it passed as well, locating both faults over both ports (runs/netlist_sims.rst). The netlists of a release build have not been simulated, since there is none yet.
 
 Scan
 ----
@@ -436,7 +436,7 @@ The chain list of each level (``scan_chains.txt``) gives, for each chain, a head
      2594 scan_lockup_0_out DLLx1_ASAP7_75t_L core_clk keeps
    end
 
-The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the netlists of top-eco-2 and slice-route-3 and has not been run on slice-route-6 or on a top with the register stages.
+The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the netlists of top-eco-2 and slice-route-3, and on the final netlists of top-r14e and slice-route-7 (9,904 shift cycles, runs/netlist_sims.rst); the netlists of a release build have not been simulated.
 
 Power and static drop
 ---------------------
@@ -493,10 +493,10 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.46% and 1.44%
      - signoff-top-3 on top-r10
    * - flat timing
-     - func and bist setup −242.5 ps at SS (``pix_data[500]`` into slice 3, the path that the pixel skids now cut), shift setup −1,098.2 ps at SS on the BIST-select net. Not run on the current design
-     - scripts/flat_timing.tcl on top-eco-2 with slice-route-3
+     - func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; the worst hold runs from slice 3's ``warp_flit[105]`` into a crossbar entry, 12 ps worse than the top reads it on the slice's timing view. Shift hold −12.3 ps at FF (pixel skids into the slices' inputs), shift setup −188.4 ps at SS
+     - scripts/flat_timing.tcl on top-r14e with slice-route-7 (func and shift, slow and fast)
    * - TAP reset through TMS
      - Test-Logic-Reset leaves ``test_mode`` and ``bist_select`` as they are, and only ``trst_n`` or SCAN_CFG clears them (see Resets)
      - found by reading the RTL against IEEE 1149.1, no run
 
-Besides these, the top's netlists have not been simulated since the register stages, our netlist simulations have not been run on slice-route-6 or on a routed top with the register stages, and the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit bae737f) has not been synthesized, placed or routed. The top with the register stages has been routed in detail once (top-r10), and sign-off judged it in part (signoff-top-3, SIGNOFF FAIL, without drc and the function checks).
+Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been built to global route only (top-r16, commit b041743: −8.0 ps after repair). Tops with the register stages were routed in detail as top-r10 and top-r14, and sign-off judged them in part (signoff-top-3 and signoff-top-4, without drc and the function checks); the ECO's repair and route have run at the top only on top-r14's route (top-r14x).

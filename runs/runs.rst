@@ -645,7 +645,63 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - signoff_runs.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r14 (its detailed route), drawn by scripts/layout_picture.py.
+   * - slice-route-9
+     - 429d12f and b041743, ``make`` on slice-route-8's build (tree and repair stages run again, each identical)
+     - slice
+     - views and GDS (unchanged)
+     - +1.0 ps (unchanged)
+     - 
+     - +1.1 ps
+     - 0
+     - 0
+     - 
+     - slice_route.rst
+   * - slice-inc
+     - 429d12f, scratch script on slice-route-8's ECO database: detailed route of the changed nets only (stopped)
+     - slice
+     - ECO route, 80% of its first iteration
+     - 
+     - 
+     - 
+     - 
+     - 36,412 at 80% (full route: 28,800)
+     - 
+     - slice_route.rst
+   * - signoff-slice-10
+     - 429d12f, ``--release``, on slice-route-7's layout
+     - slice
+     - sign-off, SIGNOFF PASS with the release bars
+     - +0.96 ps
+     - 
+     - +1.1 ps
+     - 
+     - 0 (drc passes)
+     - 
+     - signoff_runs.rst
+   * - top-r14x
+     - 429d12f (extraction and repair), b041743 and 774beac (route), by hand on top-r14's detailed route
+     - top
+     - ECO repair; its route was stopped once (every cell of the changed nets set aside) and run again
+     - -0.035 ps after the ECO's repair on extracted wires (from -121.3 ps)
+     - 
+     - +0.04 ps (repair's view)
+     - 
+     - 70,348 after 3 iterations (stopped); see the record for the second route
+     - 
+     - top_stages.rst
+   * - top-r16
+     - 429d12f, b041743 (repair stage on), ``make LEVEL=vbc_top THREADS=8 global_route``
+     - top
+     - global route
+     - -8.0 ps at global route after repair
+     - -13.6 ps
+     - -17.8 ps
+     - 0
+     - 
+     - 
+     - top_stages.rst
+
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r14 (its detailed route), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

@@ -319,3 +319,19 @@ signoff-top-4: top-r14 routed in detail, without any ECO, in part
 
 clocks, sdc, constrained, exceptions and levels had not reported when the run was stopped after 61 minutes, at the end of the pass: its timing audits of each mode at SS took about 20 minutes each, one after another. They have no figures from this run. The setup figure equals the final stage's report on the same layout (−121.3 ps), and the macros check passes on the final slice views. The routing violation is the one the detailed router kept; it now has a pending row.
 
+
+signoff-slice-10: the slice with the release bars
+-------------------------------------------------
+
+``signoff run signoff/vbc_slice.toml --release -j 4 --out build/signoff-slice-10r`` at commit 429d12f, on the slice in the build (slice-route-7's layout and views, which slice-route-8 repeated byte for byte, and which signoff-slice-9 judged). 32.8 minutes, beside a top flow and an ECO. Verdict **SIGNOFF PASS** with the release bars, where any open item would have failed: 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge.
+
+.. code-block:: text
+
+   PASS  slack        setup +0.956 ps, hold +1.112 ps (64,453 timed endpoints, 10 exceptions on 8 endpoints)
+   PASS  mutants      survivor rtl/vbc_slice_input.sv:116 ('~hold' stuck at 1), the one in runs/mutants.rst
+   PASS  drc          3 of 3 items; the deck ran on 39 of the die's 192 windows (its own sampling)
+   PASS  lock, design, placement, size, structure, lvs, equiv, grid, routing, coverage, crossings, macros,
+         bench, rtl, power (77.7 mW), parasitics, electrical, corners, ir, gatesim, exceptions,
+         constrained, clocks, sdc, goals, record
+
+Every figure equals signoff-slice-9's. No release run has been made at the top. Its open items stand in signoff/pending, and with the release bars an open item fails.

@@ -324,9 +324,16 @@ At the same thread count the run repeated slice-route-6 exactly: setup +1.0 ps a
 The two detailed routes take three quarters of the time. The ECO's route alone is 81.5 minutes, longer than in slice-route-6 (66 minutes) while the rest of the machine carried three top trials, and it is the first place to save time for a ``make signoff`` within 6 hours.
 
 Eighth pass, ``make`` after flow changes for the top (run slice-route-8)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 ``make LEVEL=vbc_slice THREADS=6 final views gds`` on slice-route-7's build folder at commit ecf8de2. Three flow files had changed since db2cd2e, all in parts that act only at the top: the repeater spacing of our own clock branches (flow/cts.tcl, commit 58aaac8; the slice has no own branch), and the options of the incremental global routes (flow/global_route.tcl, commit 0b63874, and flow/eco_route.tcl, commit ecf8de2; the slice's option list is empty). Their digests changed, so ``make`` ran the stages that read them again: the tree (87 s), global route (4.6 minutes), and the ECO's extraction, repair and route (100 minutes, beside a top trial at 8 threads).
 
 Each of the three wrote a database identical to slice-route-7's, byte for byte, so the digests of the stages after them did not change and ``make`` kept scan stitching, the tree repair, the detailed route, the threshold ECO, the final stage, GDS and views as they were. The slice's views and GDS after the run equal those that signoff-slice-9 judged (compared with ``cmp``). The slice in the build is therefore slice-route-7's, now with the digests of the current sources, and a top built by ``make`` reads it without building the slice again.
 
+
+Ninth pass: flow edits for the top, and a trial of the ECO's route on changed nets (slice-route-9, slice-inc)
+-------------------------------------------------------------------------------------------------------------
+
+slice-route-9 is the slice in the build after two more ``make`` runs that flow edits for the top called for. ``make LEVEL=vbc_slice THREADS=6 views gds`` at commit 429d12f ran the tree stage again (64 s), since flow/cts.tcl had changed in commit 8616c4d; a top run of ``make`` after commit b041743 ran the repair stage again (129 s), since flow/repair.tcl had changed. Both wrote databases identical to those already in the build, so ``make`` kept every later stage, and the slice's views and GDS are still those that signoff-slice-9 and signoff-slice-10 judged. The second run went at 8 threads, the top's count; the Makefile now gives the slice's own runs ``SLICE_THREADS`` (6), the count that slice-route-7 was built at and that repeats it byte for byte. Commits 4fe6250 and 774beac changed flow/eco.tcl and flow/eco_route.tcl in parts that act at the top only (the slice's repair session also writes its changed nets to a file, and its route keeps its rule), so the next ``make`` of the slice runs its ECO stage again (about 100 minutes), and is expected to write the same databases. That run has not been made.
+
+slice-inc was a trial of a detailed route of the ECO's changed nets only, on slice-route-8's ECO database, by a scratch script not in the repository: the wires of the nets of new, resized or moved cells, of nets whose pins changed, of nets the incremental global route had left without wires, and of every net of a cell within 1 um of a changed cell were removed (21,281 nets of about 55,000), and the rest kept; on DRT-1231 it was to free the nets of the cell named and route again. At 4 threads, its first iteration reached 80% after 23.7 minutes with 36,412 violations, where the full route at 6 threads had reached 80% after 19.2 minutes with 28,800. Nothing pointed to a saving, and it was stopped after 33 minutes to give its memory (18 GB) to the top's ECO route.

@@ -12,21 +12,30 @@ The top of run `top-r14`, routed in detail but not signed off: the eight slices 
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps). It judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage, the threshold ECO, GDS and views included, at commit db2cd2e in 177 minutes, and which repeats the earlier slice-route-6 (signoff-slice-8) exactly (runs/slice_route.rst). The top is not signed off. top-r14, built by hand from synthesis on the sources of commit ecf8de2 on the final slice views, reached −13.2 ps at global route after repair (TNS −86.5 ps, hold −24.7 ps), the best setup at that stage so far, and is the first top of the current flow routed in detail (one M6 spacing violation left at a slice's edge, 129 minutes at 11 threads). Extracted, it reads −121.3 ps (TNS −37.96 ns, hold −27.3 ps), and the threshold ECO alone takes it to −68.5 ps (TNS −1.29 ns, top-r14d); the ECO's repair and route (stage 15), which measures the clock branches again on the extracted wires, have still never run on a top. A partial sign-off run on top-r14's routed layout without any ECO (signoff-top-4, at commit ecf8de2) passes lvs, macros, grid, power, parasitics, placement and structure, reads setup −121.3 ps on 1,130 endpoints at SS, hold −27.3 ps at FF, 428 slew misses at SS and the tool's IR figures, and fails routing on that one M6 spacing; its clock, constraint and levels checks had not reported when it was stopped at the end of the pass (runs/top_stages.rst, runs/signoff_runs.rst). The gap between global route and the routed top is mostly clock: the crossbar's gated registers came up to 90 ps after its ungated ones, and the pixel skids about 90 ps ahead of the mean arrival that the input budget counts from. Commit 8616c4d gives the crossbar's clock gates a trunk of their own, balanced against the ungated registers, which took the crossbar's spread of clock arrivals from 200 to 68 ps at the tree repair (top-r15, not yet taken to global route), and the top's RTL now sets the flit's constant bit 143 at the crossbar's inputs instead of carrying it over the spine. The slice built by `make` at the current sources (slice-route-8) is slice-route-7, byte for byte. A clean `make signoff` of both levels has not been run.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst).
+
+The top is not signed off, and no top has yet been routed, repaired and routed again as the flow intends. What stands:
+
+- top-r16, the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), is the first top with the flit's bit 143 set at the crossbar's inputs and the crossbar's clock halves beyond the tree stage: −8.0 ps at global route after repair, TNS −13.6 ps on 5 endpoints, hold −17.8 ps. That is the best global route so far (top-r14: −13.2 ps, TNS −86.5 ps). Its global route took 173 minutes, twice top-r14's, in the router's overflow iterations. It has not been routed in detail.
+- top-r14x ran the ECO's stage for the first time at the top, on top-r14's detailed route (commit ecf8de2's layout). On the extracted wires its repair took setup from −121.3 ps to −0.035 ps and hold from −26.0 ps to +0.04 ps. Its first route of the repaired cells set aside every cell of every changed net, which pushed the rerouted nets onto M1 and M2, and its detailed route was stopped at 70,348 violations after three iterations. Commit 774beac sets aside one cell per changed net; with it the second detailed route ended its first iteration at 54,298 violations (top-r14's own route: 35,411), and it had not finished when this was written.
+- top-r14 (commit ecf8de2), routed in detail without the ECO, reads −121.3 ps extracted and −68.5 ps after the threshold swaps alone (top-r14d). signoff-top-4 judged it in part: lvs, macros, grid, power and placement pass, and routing fails on one M6 spacing at a slice's edge (runs/signoff_runs.rst).
+- The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top now keeps 12 ps more margin at the slices' edges (commit 4fe6250, not yet run in a full ECO).
+
+A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed six times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off run signoff-slice-9 at commit 58aaac8. The top's come from the trials top-r5 to top-r15 (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commit acccd4f.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16 (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16's global route at commits 429d12f and b041743), from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commit acccd4f.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-9, bench `workload` | met |
 | tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-9, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit 27d5d85's RTL | met on RTL; the top's netlists were not simulated after the register stages |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL | signoff-slice-9; top on commit 27d5d85's RTL | met on RTL; sign-off's bench has not run on a routed top's netlist since the register stages |
 | coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit 27d5d85's RTL | met |
 | mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit 27d5d85's RTL (28 of 30, 20 of 20) | met |
-| setup, all modes, SS | closed | slice +0.96 ps; top −121.3 ps routed without any ECO (1,130 endpoints), −68.5 ps after the threshold ECO alone, −13.2 ps at global route after repair | signoff-slice-9; signoff-top-4 on top-r14e; top-r14d; top-r14 | met at the slice |
-| hold, all modes, FF | closed | slice +1.1 ps; top −27.3 ps at FF routed without any ECO (443 endpoints) | signoff-slice-9, signoff-top-4 | met at the slice |
+| setup, all modes, SS | closed | slice +0.96 ps; top −121.3 ps routed without any ECO (1,130 endpoints), −68.5 ps after the threshold ECO alone, −0.035 ps after the ECO's repair on extracted wires before its route; current sources −8.0 ps at global route after repair | signoff-slice-9; signoff-top-4 on top-r14e; top-r14d; top-r14x; top-r16 | met at the slice |
+| hold, all modes, FF | closed | slice +1.1 ps; top −27.3 ps at FF routed without any ECO (443 endpoints); current sources −17.8 ps at global route after repair | signoff-slice-9, signoff-top-4, top-r16 | met at the slice |
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
 | port skew | 47.2 ps | slice 20.2 ps; top 85.0 ps, the pixel skids on the tree builder's tree (since then on a branch of their own: every branch within 21 ps of the others at global route in top-r13) | signoff-slice-9, signoff-top-3 | met at the slice |
 | slew and capacitance | Liberty's limits | slice pass; top 428 pins over at SS routed without any ECO's repair, worst 512 ps | signoff-slice-9, signoff-top-4 | met at the slice |
@@ -42,14 +51,15 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
 | scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594) | scripts/check_chains.tcl on slice-route-6 | met at the slice |
 | clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-9 | met at the slice |
-| flat timing across the hierarchy | closed | not run on the new design; on top-eco-2 with slice-route-3 it missed (pending) | scripts/flat_timing.tcl | missed |
-| BIST, scan and reset netlist simulations | pass | BIST with two stuck bits over both ports passes on the RTL and on slice-route-4's slice under the RTL top; scan and reset passed on top-eco-2 and slice-route-3 | scripts/sim/ | not run on a routed top since the register stages |
+| flat timing across the hierarchy | closed | top-r14e with slice-route-7: func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; shift hold −12.3 ps at FF (pending) | scripts/flat_timing.tcl on top-r14e | missed |
+| BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass | scripts/sim/ on the final netlists of top-r14e and slice-route-7 (runs/netlist_sims.rst) | met on a routed top that is not the release build |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
-- The top with its register stages is not signed off. top-r14 (commit ecf8de2) is the first top of the current flow routed in detail: −13.2 ps at global route after repair, −121.3 ps extracted (1,130 endpoints at SS in signoff-top-4), −68.5 ps after the threshold ECO alone (top-r14d), hold −27.3 ps and 428 slew misses at SS, with no ECO repair. Its 300 worst endpoints are the crossbar's `spine_flit` (175) and `spine_tag` (42), the pixel skids' `out_data` (72) and a few `port_credit`. Read on its SPEF, the two worst classes are clock arrivals that moved between the router's estimate and the routed wires: a gated crossbar entry register clocked at 955.5 ps launches into a spine register clocked at 667.4 ps early, and the skids are clocked about 90 ps ahead of the mean arrival that the pixel budget counts from (runs/top_stages.rst). The ECO (stage 15), which balances the branches again on the extracted parasitics and repairs setup, hold and slew, has never run on a top; the crossbar's clock halves (commit 8616c4d) have been judged at the tree stage only (top-r15). The routed top keeps one M6 spacing violation between slice 1 and a top net at (326.4, 281.7 um), at a slice's edge like signoff-top-2's short; not traced.
+- The top is not signed off. The ECO (stage 15) has run at the top only on top-r14's route (top-r14x), where its repair on extracted wires reached −0.035 ps; whether that holds once the repaired cells are routed again is not yet known (see Status). top-r14's routed figures without the ECO: −121.3 ps at SS on 1,130 endpoints, hold −27.3 ps, 428 slew misses (signoff-top-4). There, the worst classes were clock arrivals that moved between the router's estimate and the routed wires: the crossbar's gated entries came late, which the clock halves of commit 8616c4d address at the source, and the pixel skids came about 90 ps ahead of the mean arrival that the pixel budget counts from (runs/top_stages.rst). The routed top-r14 keeps one M6 spacing violation between slice 1 and a top net at (326.4, 281.7 um), at a slice's edge like signoff-top-2's short; not traced.
+- The top's current sources (top-r16) need 173 minutes of global route, against 97 for top-r14, in the router's overflow iterations (39 and 45 of its 50). Global route after repair is the best so far (−8.0 ps), but the cause of the overflow is not traced, and the setup repair at that stage once ended at −164.0 ps on one endpoint before the incremental route mended it.
 - The slice's setup closes by +0.96 ps in signoff-slice-9, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (81.5 minutes in slice-route-7), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
-- No clean `make signoff` of both levels has been timed against the 6 hours it must fit in. The slice alone took 177 minutes at 6 threads in slice-route-7, three quarters of it in its two detailed routes, and its sign-off run 27 minutes. top-r14's stages to global route took 10.4 minutes to placement, 32 for the tree, scan and tree repair, and 97 for global route with its measuring session at 8 threads; its detailed route 129 minutes at 11 threads, 40 of them on one violation that stayed. The top's ECO would route every wire again. `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8).
+- No clean `make signoff` of both levels has been run, and as the flow stands it would not fit in the 6 hours it must: the slice takes about 3 hours at 6 threads (slice-route-7: 177 minutes, three quarters of it in its two detailed routes), and the top's stages measured so far add up to about 7 hours at 8 threads (top-r16: 9 minutes to placement, 25 for the tree and its repair, 173 for global route; top-r14: 129 minutes of detailed route at 11 threads; the ECO routes every wire again, about as long again). The trial of routing only the slice's changed nets went no faster (slice-inc, runs/slice_route.rst). `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs at the same thread count, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8, slice-route-9); edits of the ECO's scripts (commits 4fe6250 and 774beac) make the slice's ECO stage run again, about 100 minutes, which has not yet been done.
 - The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. Tried again on top-r14's routed layout (signoff-top-4), sign-off read 4.25% on VDD and 4.41% on VSS at the slices' centres, so the row stands; our own check was not run on that layout.
 - The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
@@ -76,8 +86,9 @@ Where `signoff` cannot judge the design as it is built, the item stays open in s
 | `make LEVEL=... handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level under build/handoff/ |
 | `make signoff` | every level from the sources to GDS, `signoff run` on the slice (beside the top's flow) and on the top, and our own checks, summarized in build/signoff/summary.txt |
 | `make own-checks` | our own checks alone: flat timing, SLVT share, chains, utilization, channels, the top's IR drop with the slices' power spread, and the netlist simulations |
+| `scripts/sim/scan_sim.sh TOP.v SLICE.v` (likewise `bist_sim.sh`, `reset_sim.sh`) | one netlist simulation on two final netlists: scan shift through all 36 chains, BIST on good memories and with two stuck bits read over the TAP and AHB-Lite, or the four-state reset check (runs/netlist_sims.rst) |
 
-The thread count is pinned by `THREADS` (default 8). `make check` is the test command of CI, and takes about 15 to 20 minutes.
+The thread count is pinned by `THREADS` (default 8) and, for the slice's runs under the top's or the sign-off target, by `SLICE_THREADS` (default 6). `make check` is the test command of CI, and takes about 15 to 20 minutes.
 
 ## Layout of the repository
 
