@@ -686,7 +686,7 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - +0.04 ps (repair's view)
      - 
-     - 70,348 after 3 iterations (stopped); see the record for the second route
+     - first route 70,348 after 3 iterations, second 11,069 after 5 (both stopped)
      - 
      - top_stages.rst
    * - top-r16

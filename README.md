@@ -17,7 +17,7 @@ The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (
 The top is not signed off, and no top has yet been routed, repaired and routed again as the flow intends. What stands:
 
 - top-r16, the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), is the first top with the flit's bit 143 set at the crossbar's inputs and the crossbar's clock halves beyond the tree stage: −8.0 ps at global route after repair, TNS −13.6 ps on 5 endpoints, hold −17.8 ps. That is the best global route so far (top-r14: −13.2 ps, TNS −86.5 ps). Its global route took 173 minutes, twice top-r14's, in the router's overflow iterations. It has not been routed in detail.
-- top-r14x ran the ECO's stage for the first time at the top, on top-r14's detailed route (commit ecf8de2's layout). On the extracted wires its repair took setup from −121.3 ps to −0.035 ps and hold from −26.0 ps to +0.04 ps. Its first route of the repaired cells set aside every cell of every changed net, which pushed the rerouted nets onto M1 and M2, and its detailed route was stopped at 70,348 violations after three iterations. Commit 774beac sets aside one cell per changed net; with it the second detailed route ended its first iteration at 54,298 violations (top-r14's own route: 35,411), and it had not finished when this was written.
+- top-r14x ran the ECO's stage for the first time at the top, on top-r14's detailed route (commit ecf8de2's layout). On the extracted wires its repair took setup from −121.3 ps to −0.035 ps and hold from −26.0 ps to +0.04 ps. Its first route of the repaired cells set aside every cell of every changed net, which pushed the rerouted nets onto M1 and M2, and its detailed route was stopped at 70,348 violations after three iterations. Commit 774beac sets aside one cell per changed net; with it the second detailed route converged slowly (11,069 violations after five iterations, where top-r14's own route had 478), 97% of them in one 80 by 20 um window at the middle of the spine where the cell area had not changed, and it was stopped unfinished at the end of the pass. So no top has yet been repaired on extracted wires and routed again.
 - top-r14 (commit ecf8de2), routed in detail without the ECO, reads −121.3 ps extracted and −68.5 ps after the threshold swaps alone (top-r14d). signoff-top-4 judged it in part: lvs, macros, grid, power and placement pass, and routing fails on one M6 spacing at a slice's edge (runs/signoff_runs.rst).
 - The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top now keeps 12 ps more margin at the slices' edges (commit 4fe6250, not yet run in a full ECO).
 
