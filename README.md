@@ -16,14 +16,14 @@ The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (
 
 The top is not signed off, and no top has yet been routed, repaired and routed again as the flow intends. What stands:
 
-- top-r16, the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), is the first top with the flit's bit 143 set at the crossbar's inputs and the crossbar's clock halves beyond the tree stage: −8.0 ps at global route after repair, TNS −13.6 ps on 5 endpoints, hold −17.8 ps. That is the best global route so far (top-r14: −13.2 ps, TNS −86.5 ps). Its global route took 173 minutes, twice top-r14's, in the router's overflow iterations. It has not been routed in detail.
+- top-r16, the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), is the first top with the flit's bit 143 set at the crossbar's inputs and the crossbar's clock halves beyond the tree stage: −8.0 ps at global route after repair, TNS −13.6 ps on 5 endpoints, hold −17.8 ps. That is the best global route so far (top-r14: −13.2 ps, TNS −86.5 ps). Its global route took 173 minutes, nearly twice top-r14's 97, in the router's overflow iterations. It has not been routed in detail.
 - top-r14x ran the ECO's stage for the first time at the top, on top-r14's detailed route (commit ecf8de2's layout). On the extracted wires its repair took setup from −121.3 ps to −0.035 ps and hold from −26.0 ps to +0.04 ps. Its first route of the repaired cells set aside every cell of every changed net, which pushed the rerouted nets onto M1 and M2, and its detailed route was stopped at 70,348 violations after three iterations. Commit 774beac sets aside one cell per changed net; with it the second detailed route converged slowly (11,069 violations after five iterations, where top-r14's own route had 478), 97% of them in one 80 by 20 um window at the middle of the spine where the cell area had not changed, and it was stopped unfinished at the end of the pass. So no top has yet been repaired on extracted wires and routed again.
 - top-r14 (commit ecf8de2), routed in detail without the ECO, reads −121.3 ps extracted and −68.5 ps after the threshold swaps alone (top-r14d). signoff-top-4 judged it in part: lvs, macros, grid, power and placement pass, and routing fails on one M6 spacing at a slice's edge (runs/signoff_runs.rst).
 - The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top now keeps 12 ps more margin at the slices' edges (commit 4fe6250, not yet run in a full ECO).
 
 A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed six times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed six times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
 
 Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16 (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16's global route at commits 429d12f and b041743), from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commit acccd4f.
 
