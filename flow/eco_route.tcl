@@ -16,16 +16,24 @@ set dry_run [info exists ::env(ECO_DRY_RUN)]
 # incremental route stopped setup repair with GRT-0703, and started after
 # them it takes for changed only a net whose pins sit elsewhere than when it
 # started; a pin taken off and put back does not count (1,004 nets of
-# top-r14x kept pins outside their guides). So cells of the changed nets
-# are set 3 um aside while the router starts, and put back. The slice moves
-# every cell of every changed net (eco_aside.txt), the rule it was signed
-# off with. A level with hardened blocks (the top) moves one cell of each
-# changed net (eco_nets.txt): a cell already chosen for another changed net,
-# else the one with the fewest nets, since the router routes every net of a
-# moved cell again. With every cell moved, top-r14x (11,960 cells) got 36%
-# fewer guides on M4 to M7 and more on M1 and M2 than stage 13 had, and the
-# detailed route still read 70,348 violations after its third iteration
-# (top-r14: 1,610), so it was stopped. The routes take the stage 13 options (at the top,
+# top-r14x kept pins outside their guides). So cells are set 3 um aside
+# while the router starts, and put back; the router then routes every net
+# of a moved cell again. The slice moves every cell of every changed net
+# (eco_aside.txt), the rule it was signed off with. A level with hardened
+# blocks (the top) moves one cell of each net that has a pin outside its
+# guides (new nets have none), and a changed net whose pins all still lie
+# in its guides (a resized cell, a net that lost a load) keeps its guides.
+# On top-r14x the nets routed again lost most of their guides on M4 to M7
+# to M2 and M3: moving every cell of its 3,842 changed nets cut the guides
+# on M4 to M7 by 36%, and one cell of each changed net (2,358 cells) still
+# left the 1,262 changed nets that cross the crossbar's outputs at the
+# spine's middle with 1,941 guides on M4 where stage 13 had 7,040; the
+# detailed route read 11,069 violations after five iterations, 97% of them
+# in that window (top-r14: 478). Moving one cell of each of the 1,004 nets
+# with a pin outside its guides (666 cells, trial top-r14z) left 1 such net
+# and the guides within 2% of stage 13's on every layer from M2 to M7 (M4:
+# 108,349 against 109,627; in the window 18,702 against 19,211).
+# The routes take the stage 13 options (at the top,
 # resistance-aware layers for the worst nets), without which top-r13's
 # repaired nets lost 148 ps when they were routed again.
 set_routing_layers -signal $global_route_layers -clock $clock_layers
@@ -111,16 +119,11 @@ proc uncovered_nets {} {
 
 if {[llength $blocks]} {
     set channel [open $build_dir/eco_nets.txt]
-    set nets {}
-    foreach name [split [string trim [read $channel]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "net $name of eco_nets.txt is not in the database" }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        lappend nets $net
-    }
+    set changed [llength [split [string trim [read $channel]] "\n"]]
     close $channel
-    set cells [cells_to_move $nets]
-    puts "eco: [llength $nets] changed nets, [llength $cells] of their cells set aside"
+    set uncovered [uncovered_nets]
+    set cells [cells_to_move $uncovered]
+    puts "eco: $changed changed nets, [llength $uncovered] nets with a pin outside their guides, [llength $cells] of their cells set aside"
 } else {
     set channel [open $build_dir/eco_aside.txt]
     set cells {}
