@@ -103,6 +103,25 @@ if {[llength $strip_registers]} {
     puts [format "strip registers: %d placed in %d rows" [llength $registers] [llength $rows]]
 }
 
+# The routability mode judges congestion with the global router's layers.
+# At the top those are M2 to M8 with M8 closed, so that M7 counts over the
+# slices (vbc_top.tcl); with the signal layers alone it took every tile
+# over a slice as overflowing (44% of the tiles in top-r16), inflated 0.6%
+# of the cell area, and left the crossbar's output multiplexers at the
+# spine's middle so dense that the first global route of top-r16 overflowed
+# 14,391 times there and needed 45 of its 50 extra iterations. With the
+# router's layers 13% of the tiles overflow, mostly at that middle, and the
+# global route of the detailed placement overflows 3,497 times against
+# 9,018 (trial top-r16q), at the same slack after repair (+10.4 ps).
+if {[llength $blocks]} {
+    set_routing_layers -signal $global_route_layers -clock $clock_layers
+    foreach {layers adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    foreach layer $global_route_closed_layers {
+        set_global_routing_layer_adjustment $layer 1.0
+    }
+}
 global_placement -density $place_density -timing_driven -routability_driven
 
 global_connect
