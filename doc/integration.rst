@@ -457,12 +457,12 @@ The block draws the most while all eight slices classify at full rate, which the
      - VDD 0.315% (2.21 mV), VSS 0.313%
      - signoff-slice-8 on slice-route-6
    * - ``vbc_top``, bump to slice pin
-     - 657.0 mW for the whole block, each slice at 77.70 mW
+     - 652.6 mW for the whole block, each slice at 77.70 mW
      - 1.8%
-     - VDD 1.46% (10.21 mV), VSS 1.44% (10.10 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.9 mV)
-     - signoff-top-3 on top-r10, with the slice views of slice-route-5
+     - VDD 1.43% (10.00 mV), VSS 1.44% (10.10 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.8 mV)
+     - signoff-top-5 on top-r16 (653.0 mW in our own check's power table)
 
-Per rail the two levels' worst drops add to 1.78% on VDD and 1.75% on VSS at the workload's power, against 2.4%. The top's figures are from top-r10, whose RTL predates commit bae737f, and have not been measured on the top of the current RTL. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
+Per rail the two levels' worst drops add to 1.75% on VDD and 1.75% on VSS at the workload's power, against 2.4%. The top's figures are from top-r16, the top of the current RTL, which is not signed off. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
 
 The slice's grid has M1 and M2 rails at the 0.54 um row pitch, M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, which are its supply pins. The top's grid is described in Placing the block.
 
@@ -478,20 +478,20 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - figure
      - run
    * - top setup and hold
-     - setup −66.3 ps at SS in func (``pix_data[410]`` into a pixel skid register, 142 of 38,172 endpoints, TNS −2.21 ns), hold −35.0 ps at FF (338 endpoints, spine registers into the warp port registers), with no ECO repair after the detailed route. With the clock flow of commit db2cd2e, top-r12 read −140.0 ps at global route after repair, worst at ``reg_bist_record[35]`` on the BIST record path across the slices, which commit bae737f breaks with a return register per slice. The top of that commit has not been built
-     - signoff-top-3 on top-r10, top-r12
+     - setup −75.8 ps at SS in func and bist on 26 endpoints (``gen_input[1]`` ``head_request[7]`` to ``gen_output[7]`` ``spine_flit[13]``), hold −20.2 ps at FF on 146 endpoints (``dtw_data[235]`` into ``gen_slice[7]``'s ``dtw_data[11]``), on top-r16, the first top through every stage of the flow. The ECO's repair had reached −5.4 ps before its route; the two worst paths end on nets that its buffer removal joined, which the flow now keeps (commit 4f2f679), and with the placement of commit 7c784d7 setup closes at global route (top-r16q), neither yet routed
+     - signoff-top-5 on top-r16, top-r16x, top-r16q
    * - top slew and capacitance
-     - 300 pins over the slew limit at SS, worst 506.9 ps at ``gen_warp[7].u_port.gen_flit[127].flit_q/D``, with no ECO repair after the detailed route. None were left at global route after repair
-     - signoff-top-3 on top-r10
+     - 125 pins over the slew limit at SS (76 at TT, 72 at FF), worst 817 ps at ``_68401_/A``
+     - signoff-top-5 on top-r16
    * - top clocks
-     - port skew 85.0 ps against 47.2 ps at SS (``gen_pixel[2].u_skid.out_data[126]`` at 694.3 ps, mean 779.3 ps, 3,129 of 3,496 port registers over), clock-pin slew 135.3 ps against 60 ps at TT on 29 pins (``core_addr[9]``). The flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets, measured at global route only
-     - signoff-top-3 on top-r10, top-r11, top-r12
+     - port skew 85.0 ps against 47.2 ps at SS and clock-pin slew 135.3 ps against 60 ps at TT on top-r10; the flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets. On top-r16 the clocks check had not reported when its run was stopped
+     - signoff-top-3 on top-r10; signoff-top-5 on top-r16
    * - top DRC
-     - drc has not been run on a top with the register stages. On top-r10 the router left no violation and sign-off's routing and lvs pass. Sign-off's macros check failed on it because top-r10 was built on slice-route-5's views, not those of the signed-off slice
-     - top-r10, signoff-top-3
+     - top-r16: the router left no violation after the ECO's route, and sign-off's routing and lvs pass; its drc had not reported when the run was stopped, so drc has not yet judged a top with the register stages
+     - signoff-top-5 on top-r16
    * - top static drop
-     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.46% and 1.44%
-     - signoff-top-3 on top-r10
+     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.43% and 1.44% on top-r16
+     - signoff-top-5 and scripts/top_ir.tcl on top-r16
    * - flat timing
      - func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; the worst hold runs from slice 3's ``warp_flit[105]`` into a crossbar entry, 12 ps worse than the top reads it on the slice's timing view. Shift hold −12.3 ps at FF (pixel skids into the slices' inputs), shift setup −188.4 ps at SS
      - scripts/flat_timing.tcl on top-r14e with slice-route-7 (func and shift, slow and fast)
@@ -499,4 +499,4 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - Test-Logic-Reset leaves ``test_mode`` and ``bist_select`` as they are, and only ``trst_n`` or SCAN_CFG clears them (see Resets)
      - found by reading the RTL against IEEE 1149.1, no run
 
-Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been built to global route only (top-r16, commit b041743: −8.0 ps after repair). Tops with the register stages were routed in detail as top-r10 and top-r14, and sign-off judged them in part (signoff-top-3 and signoff-top-4, without drc and the function checks); the ECO's repair and route have run at the top only on top-r14's route (top-r14x).
+Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been taken through every stage once, as top-r16 (to global route by ``make`` at commit b041743, then stage by stage by hand), and sign-off judged it in part (signoff-top-5, without the function checks on the RTL). Its netlist simulations and flat timing have not been run; those figures are from top-r14e.

@@ -690,18 +690,62 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - top_stages.rst
    * - top-r16
-     - 429d12f, b041743 (repair stage on), ``make LEVEL=vbc_top THREADS=8 global_route``
+     - 429d12f, b041743 (repair stage on), ``make LEVEL=vbc_top THREADS=8 global_route``; then by hand at 14 threads: detailed route (eca0567), ECO (0d932f1), threshold ECO, final, GDS
      - top
-     - global route
-     - -8.0 ps at global route after repair
-     - -13.6 ps
-     - -17.8 ps
+     - final and GDS
+     - -8.0 ps at global route after repair; -5.4 ps after the ECO's repair on stage 14's wires; -190.7 ps after the ECO's route; -75.8 ps final (after the threshold ECO)
+     - -672.4 ps final (34 endpoints)
+     - -20.2 ps final
      - 0
+     - stage 14: 2 (M6 at slice 1's edge); ECO route: 0
+     - 
+     - top_stages.rst
+   * - top-r14z
+     - 0d932f1, scratch copies of flow/eco_route.tcl up to its global route, on top-r14x's ECO database
+     - top
+     - ECO global route (three rules for the cells set aside)
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - top_stages.rst
+   * - top-r16q
+     - 0d932f1 and a scratch copy of flow/global_place.tcl (the change of 7c784d7), from top-r16's grid; 2 threads to stage 9, 1 thread after
+     - top
+     - global route
+     - 0.0 ps at global route after repair (-42.2 ps before)
+     - 0
+     - -8.6 ps
+     - 0 (first route 4,319 at stage 12, top-r16: 14,391)
+     - 
+     - 
+     - top_stages.rst
+   * - top-r16x
+     - 4f2f679, top-r16's stage 14 extracted again, and the ECO's repair session without buffer removal
+     - top
+     - ECO repair (not routed)
+     - -5.4 ps after the repair (2 endpoints)
+     - -10.2 ps
+     - 
+     - 
+     - 
+     - 
+     - top_stages.rst
+   * - signoff-top-5
+     - 9805375, sign-off in groups side by side on top-r16's final layout
+     - top
+     - sign-off, in part
+     - -75.8 ps (26 endpoints)
+     - -0.67 ns
+     - -20.2 ps at FF
+     - 
+     - routing and lvs pass; drc not reported (stopped)
+     - 
+     - signoff_runs.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r14 (its detailed route), drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16 (its final layout), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

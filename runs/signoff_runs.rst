@@ -320,6 +320,29 @@ signoff-top-4: top-r14 routed in detail, without any ECO, in part
 clocks, sdc, constrained, exceptions and levels had not reported when the run was stopped after 61 minutes, at the end of the pass: its timing audits of each mode at SS took about 20 minutes each, one after another. They have no figures from this run. The setup figure equals the final stage's report on the same layout (−121.3 ps), and the macros check passes on the final slice views. The routing violation is the one the detailed router kept; it now has a pending row.
 
 
+signoff-top-5: top-r16's final layout, in groups side by side
+-------------------------------------------------------------
+
+``signoff run signoff/vbc_top.toml -D level_build=build/top_r16 -j 2 --only GROUP --out build/sf_r16_GROUP`` at commit 9805375, on top-r16's final database and GDS (runs/top_stages.rst), with signoff-slice-10's report as the slice's level run. The groups ran side by side, each in its own folder: layout (lock, design, size, structure, crossings, placement, macros, grid, routing, antenna, levels), timing (corners, parasitics, slack, electrical), power and ir, decks (drc, lvs), logic (equiv, rtl), gatesim, and the audits (clocks, sdc, constrained, exceptions). The audits first ran as three groups, which were stopped after about 3 minutes, since each group starts its own timing sessions of every mode and corner and memory ran short; they then ran as one group. bench, coverage and mutants judge the RTL, which CI judges at every commit, and were left out.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -75.8 ps (bist the same), gen_input[1] head_request[7] to gen_output[7]
+                      spine_flit[13]; 26 of 38,860 endpoints, 0.67 ns in all; hold -1.8 ps at SS (1 endpoint,
+                      gen_output[6] spine_flit[110] into gen_input[2]'s entry_flit[516] scan-in), -7.5 ps at TT,
+                      -20.2 ps at FF (146 endpoints, 0.82 ns in all, dtw_data[235] into gen_slice[7]'s dtw_data[11])
+   OPEN  electrical   125 pins over the slew limit at SS (76 at TT, 72 at FF), worst 817 ps at _68401_/A
+   OPEN  ir           VSS 4.41%, VDD 4.25% (at most 1.8%), at the slices' centres (the tool: row)
+   FAIL  routing      only because the pending row vbc_top:routing had nothing left to hold: the row is removed
+   PASS  lock, design, size, structure, crossings, placement, macros (551 s), grid, levels, equiv, rtl,
+         gatesim (24 of 24, 717 s), power (652.6 mW), parasitics, corners, lvs (1,029 s)
+   N/A   antenna      the kit has no antenna rules
+
+drc and the audits (clocks, sdc, constrained, exceptions) had not reported when their runs were stopped at the end of the pass, 63 and 58 minutes in: the drc deck had finished 77 of its windows, and the audits had finished func at SS and were in shift at SS, one mode after another as in signoff-top-4. They have no figures from this run.
+
+So top-r16's layout passes every layout, logic and netlist check that ran, and routing passes for the first time at the top (0 router violations after the ECO's route). Setup, hold at FF, slew and the ir row stay open. Our own IR check on the same layout and power (scripts/top_ir.tcl with signoff-top-5's instance power): VDD 10.00 mV (1.43%) and VSS 10.10 mV (1.44%) against 1.8% at 653.0 mW, PASS, so the tool row stands with our own check passing.
+
+
 signoff-slice-10: the slice with the release bars
 -------------------------------------------------
 

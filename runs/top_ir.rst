@@ -125,3 +125,8 @@ On top-r10 (signoff-top-3)
 --------------------------
 
 The ``tool:`` row was tried again on the first top with the register stages routed in detail. Sign-off's ir check still loads each slice at its centre column and reads VSS 4.41% (30.9 mV at ``gen_slice[4].u_slice``) and VDD 4.25% (29.8 mV at ``gen_slice[5].u_slice``) against 1.8%, so the row stands. scripts/top_ir.tcl, run on top-r10's final database with signoff-top-3's power table (657.0 mW in all, each slice at 77.70 mW spread over 5,104 loads on its straps), reads VDD 10.21 mV (1.46%) and VSS 10.10 mV (1.44%), and passes against 1.8%. The drop grew from top-eco-2's 1.08% and 1.36% with the top's new logic; the worst VDD terminal is a filler cell in the north strip at (387.6, 328.6 um).
+
+top-r16 (signoff-top-5)
+-----------------------
+
+On top-r16's final layout, sign-off's ir check read 4.25% on VDD (29.8 mV at slice 5) and 4.41% on VSS (30.8 mV at slice 4) at 652.6 mW, as on top-r10 and top-r14e. ``scripts/top_ir.tcl`` with ``TOP_IR_ODB=build/top_r16/final.odb``, signoff-top-5's instance power and the slice's typical view read VDD 10.00 mV (1.43%) at a north-strip clock buffer and VSS 10.10 mV (1.44%), both within 1.8%, PASS (10 minutes at 2 threads).
