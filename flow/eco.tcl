@@ -128,8 +128,16 @@ foreach corner {slow fast} { read_spef -corner $corner $spef }
 # repairs (see the global route stage)
 if {[llength $blocks]} {
     source flow/branch_balance.tcl
-    add_branch_delays [branch_delays [branch_groups]] eco
-    read_parasitics
+    set delays [branch_delays [branch_groups]]
+    # the roots' input nets before and after the edits change their pins
+    set roots [dict create]
+    dict for {group count} $delays {
+        if {$count} { dict set roots $group [expr {$group eq "tree" ? [tree_root] : [branch_root $group]}] }
+    }
+    set root_nets [lmap root [dict values $roots] { [[$root findITerm A] getNet] getName }]
+    add_branch_delays $delays eco
+    foreach root [dict values $roots] { lappend root_nets [[[$root findITerm A] getNet] getName] }
+    read_parasitics $root_nets
 }
 
 # The repairs always run, and the misses are reported after routing.
