@@ -722,6 +722,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - top_stages.rst
+   * - top-r16q, routed
+     - detailed route at 14 threads, then stages 15 and 16, final and GDS by hand with the scripts of 01f7ef9
+     - top
+     - final and GDS
+     - -35.5 ps (ECO repair +0.015 ps, after the ECO's route -78.3 ps)
+     - -180.2 ps
+     - -20.4 ps
+     - 
+     - router 0 after stage 14 and after the ECO's route
+     - 
+     - top_stages.rst
    * - top-r16x
      - 4f2f679, top-r16's stage 14 extracted again, and the ECO's repair session without buffer removal
      - top
