@@ -459,10 +459,10 @@ The block draws the most while all eight slices classify at full rate, which the
    * - ``vbc_top``, bump to slice pin
      - 652.6 mW for the whole block, each slice at 77.70 mW
      - 1.8%
-     - VDD 1.43% (10.00 mV), VSS 1.44% (10.10 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.8 mV)
-     - signoff-top-5 on top-r16 (653.0 mW in our own check's power table)
+     - VDD 1.50% (10.50 mV), VSS 1.46% (10.20 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.8 mV)
+     - signoff-top-6 on top-r16q (652.0 mW in our own check's power table)
 
-Per rail the two levels' worst drops add to 1.75% on VDD and 1.75% on VSS at the workload's power, against 2.4%. The top's figures are from top-r16, the top of the current RTL, which is not signed off. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
+Per rail the two levels' worst drops add to 1.82% on VDD and 1.77% on VSS at the workload's power, against 2.4%. The top's figures are from top-r16q, the top of the current RTL, which is not signed off. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
 
 The slice's grid has M1 and M2 rails at the 0.54 um row pitch, M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, which are its supply pins. The top's grid is described in Placing the block.
 
@@ -478,20 +478,20 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - figure
      - run
    * - top setup and hold
-     - setup −75.8 ps at SS in func and bist on 26 endpoints (``gen_input[1]`` ``head_request[7]`` to ``gen_output[7]`` ``spine_flit[13]``), hold −20.2 ps at FF on 146 endpoints (``dtw_data[235]`` into ``gen_slice[7]``'s ``dtw_data[11]``), on top-r16, the first top through every stage of the flow. The ECO's repair had reached −5.4 ps before its route; the two worst paths end on nets that its buffer removal joined, which the flow now keeps (commit 4f2f679), and with the placement of commit 7c784d7 setup closes at global route (top-r16q), neither yet routed
-     - signoff-top-5 on top-r16, top-r16x, top-r16q
+     - setup −35.5 ps at SS in func and bist on 17 endpoints (``gen_input[1]`` ``head_request[7]`` to ``gen_output[7]`` ``spine_flit[67]``), hold −21.7 ps at FF on 30 endpoints, all pixel skid registers (``pix_data[788]`` into ``gen_pixel[6]``'s ``held_data[20]``), on top-r16q. The ECO's repair had reached +0.015 ps before its route; a view of its legalized database already reads about −38 ps (trial top-r16m). On top-r16: −75.8 ps and −20.2 ps at the slices' inputs
+     - signoff-top-6 on top-r16q, top-r16m; signoff-top-5 on top-r16
    * - top slew and capacitance
-     - 125 pins over the slew limit at SS (76 at TT, 72 at FF), worst 817 ps at ``_68401_/A``
-     - signoff-top-5 on top-r16
+     - 87 pins over the slew limit at SS (45 at TT, 31 at FF), worst 511 ps at ``place30863/A``
+     - signoff-top-6 on top-r16q
    * - top clocks
-     - port skew 85.0 ps against 47.2 ps at SS and clock-pin slew 135.3 ps against 60 ps at TT on top-r10; the flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets. On top-r16 the clocks check had not reported when its run was stopped
-     - signoff-top-3 on top-r10; signoff-top-5 on top-r16
+     - port skew 85.0 ps against 47.2 ps at SS and clock-pin slew 135.3 ps against 60 ps at TT on top-r10; the flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets. On top-r16 and top-r16q the clocks check had not reported when the records were written
+     - signoff-top-3 on top-r10; signoff-top-5 on top-r16; signoff-top-6 on top-r16q
    * - top DRC
-     - top-r16: the router left no violation after the ECO's route, and sign-off's routing and lvs pass; its drc had not reported when the run was stopped, so drc has not yet judged a top with the register stages
-     - signoff-top-5 on top-r16
+     - passes on top-r16q: the router left no violation, and sign-off's drc (on 456 of the die's 2,278 windows, its own sampling), routing and lvs pass. This row leaves the open items once the top is signed off as a whole
+     - signoff-top-6 on top-r16q
    * - top static drop
-     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.43% and 1.44% on top-r16
-     - signoff-top-5 and scripts/top_ir.tcl on top-r16
+     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.50% and 1.46% on top-r16q
+     - signoff-top-6 and scripts/top_ir.tcl on top-r16q
    * - flat timing
      - func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; the worst hold runs from slice 3's ``warp_flit[105]`` into a crossbar entry, 12 ps worse than the top reads it on the slice's timing view. Shift hold −12.3 ps at FF (pixel skids into the slices' inputs), shift setup −188.4 ps at SS
      - scripts/flat_timing.tcl on top-r14e with slice-route-7 (func and shift, slow and fast)
@@ -499,4 +499,4 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - Test-Logic-Reset leaves ``test_mode`` and ``bist_select`` as they are, and only ``trst_n`` or SCAN_CFG clears them (see Resets)
      - found by reading the RTL against IEEE 1149.1, no run
 
-Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been taken through every stage once, as top-r16 (to global route by ``make`` at commit b041743, then stage by stage by hand), and sign-off judged it in part (signoff-top-5, without the function checks on the RTL). Its netlist simulations and flat timing have not been run; those figures are from top-r14e.
+Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been taken through every stage twice, as top-r16 (to global route by ``make`` at commit b041743, then stage by stage by hand) and top-r16q (from top-r16's grid with the placement of commit 7c784d7, by hand after global route), and sign-off judged each in part (signoff-top-5 and signoff-top-6, without the function checks on the RTL). Its netlist simulations have not been run on either, and flat timing only in part on top-r16q (runs/signoff_runs.rst); the flat timing row above is from top-r14e.

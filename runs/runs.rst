@@ -755,8 +755,30 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - routing and lvs pass; drc not reported (stopped)
      - 
      - signoff_runs.rst
+   * - signoff-top-6
+     - 031b4fc, sign-off in groups side by side on top-r16q's final layout
+     - top
+     - sign-off, in part (audits not reported)
+     - -35.5 ps (17 endpoints)
+     - -0.18 ns
+     - -21.7 ps at FF
+     - 
+     - drc, routing and lvs pass
+     - 
+     - signoff_runs.rst
+   * - top-r16m
+     - 031b4fc with a scratch copy of flow/eco.tcl (40 ps setup margin, second repair after legalization), on top-r16q's stage 14
+     - top
+     - ECO repair (not routed)
+     - +13.9 ps after the first repair, -35.6 ps legalized, +29.2 ps after the second round
+     - 
+     - -53.5 ps in a view that estimates the tree's changed nets without wire
+     - 
+     - 
+     - 
+     - top_stages.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16 (its final layout), drawn by scripts/layout_picture.py.
+Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

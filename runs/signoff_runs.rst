@@ -343,6 +343,28 @@ drc and the audits (clocks, sdc, constrained, exceptions) had not reported when 
 So top-r16's layout passes every layout, logic and netlist check that ran, and routing passes for the first time at the top (0 router violations after the ECO's route). Setup, hold at FF, slew and the ir row stay open. Our own IR check on the same layout and power (scripts/top_ir.tcl with signoff-top-5's instance power): VDD 10.00 mV (1.43%) and VSS 10.10 mV (1.44%) against 1.8% at 653.0 mW, PASS, so the tool row stands with our own check passing.
 
 
+signoff-top-6: top-r16q's final layout, in groups side by side
+--------------------------------------------------------------
+
+``signoff run signoff/vbc_top.toml -D level_build=build/top_r16q -j J --only GROUP --out build/sf_r16q_GROUP`` at commit 031b4fc, on top-r16q's final database and GDS (runs/top_stages.rst), with signoff-slice-10's report as the slice's level run, started at 01:37 UTC. The groups ran side by side: decks (drc, lvs) at 8 jobs; timing (corners, parasitics, slack, electrical) and the audits (clocks, sdc, exceptions, constrained) at 2; layout (lock, design, size, structure, crossings, placement, macros, grid, routing, antenna, levels), power and ir, logic (equiv, rtl) and gatesim at 1. bench, coverage and mutants judge the RTL, which CI judges at every commit, and were left out.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -35.5 ps (bist the same), gen_input[1] head_request[7] to gen_output[7]
+                      spine_flit[67]; 17 of 38,860 endpoints, 0.18 ns in all; TT +90.1 ps, FF +136.7 ps;
+                      hold -3.7 ps at SS (2 endpoints), -13.4 ps at TT (7), -21.7 ps at FF (30 endpoints,
+                      0.21 ns in all), pix_data[788] into gen_pixel[6]'s held_data[20]; shift the same
+   OPEN  electrical   87 pins over the slew limit at SS (45 at TT, 31 at FF), worst 511 ps at place30863/A
+   OPEN  ir           VSS 4.41%, VDD 4.25% (at most 1.8%), at the slices' centres (the tool: row)
+   PASS  drc          3 of 3 items, 4,483 s; the deck ran on 456 of the die's 2,278 windows; 0 violations,
+                      476,075 markers in 18 rules that stock blocks break too, not judged
+   PASS  lvs (1,111 s), routing (3,758 s), lock, design, size, structure, crossings, placement, macros,
+         grid, levels, equiv, rtl, gatesim (24 of 24, 1,595 s), power (652.5 mW), parasitics, corners
+   N/A   antenna      the kit has no antenna rules
+
+So drc judged a top with the register stages for the first time, and passes; every layout, logic and netlist check that ran passes. Setup, hold, slew and the ir row stay open, with setup and the slew count about half of top-r16's and hold now only at the pixel skids. The audits (clocks, sdc, exceptions, constrained) had not reported when this record was written: they run one mode after another at SS, and func at SS alone took over 35 minutes. Our own IR check on the same layout and power: VDD 1.50% and VSS 1.46% against 1.8%, PASS (runs/top_ir.rst).
+
+
 signoff-slice-10: the slice with the release bars
 -------------------------------------------------
 

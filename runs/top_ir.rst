@@ -130,3 +130,8 @@ top-r16 (signoff-top-5)
 -----------------------
 
 On top-r16's final layout, sign-off's ir check read 4.25% on VDD (29.8 mV at slice 5) and 4.41% on VSS (30.8 mV at slice 4) at 652.6 mW, as on top-r10 and top-r14e. ``scripts/top_ir.tcl`` with ``TOP_IR_ODB=build/top_r16/final.odb``, signoff-top-5's instance power and the slice's typical view read VDD 10.00 mV (1.43%) at a north-strip clock buffer and VSS 10.10 mV (1.44%), both within 1.8%, PASS (10 minutes at 2 threads).
+
+top-r16q (signoff-top-6)
+------------------------
+
+On top-r16q's final layout, sign-off's ir check read 4.25% on VDD (29.8 mV at slice 5) and 4.41% on VSS (30.8 mV at slice 4) at 652.5 mW, the same as on the earlier tops, so the ``tool:`` row stands. ``scripts/top_ir.tcl`` with ``TOP_IR_ODB=build/top_r16q/final.odb``, signoff-top-6's instance power and the slice's typical view read VDD 10.50 mV (1.50%) at a north-strip clock buffer (``strip_clkbuf_2_66``) and VSS 10.20 mV (1.46%), both within 1.8%, PASS.
