@@ -51,7 +51,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
 | scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594) | scripts/check_chains.tcl on slice-route-6 | met at the slice |
 | clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-9 | met at the slice |
-| flat timing across the hierarchy | closed | top-r14e with slice-route-7: func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; shift hold −12.3 ps at FF (pending) | scripts/flat_timing.tcl on top-r14e | missed |
+| flat timing across the hierarchy | closed | top-r16q with slice-route-7, func: setup −90.6 ps at SS (the crossbar into slice 7's emitter), hold −2.5 ps at FF; shift and bist not run on it (top-r14e: shift hold −12.3 ps at FF) | scripts/flat_timing.tcl on top-r16q and top-r14e | missed |
 | BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass | scripts/sim/ on the final netlists of top-r14e and slice-route-7 (runs/netlist_sims.rst) | met on a routed top that is not the release build |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
