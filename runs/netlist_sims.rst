@@ -62,3 +62,16 @@ What these do not show
 ----------------------
 
 The netlists are top-r14e's, whose timing is not closed (−121.3 ps at SS in signoff-top-4), and the simulations are zero-delay: they show the connectivity of the chains, the BIST and the resets, not timing. The top's sources have changed since commit ecf8de2 (the flit's bit 143, commit 27d5d85; the clock tree, commit 8616c4d), so the release build's netlists need these runs again.
+
+On top-r16q
+-----------
+
+The same scripts, at commit 031b4fc, ran on top-r16q's final netlist (runs/top_stages.rst) with slice-route-7's, one after another beside signoff-top-6's last groups and flat timing::
+
+    SIM_BUILD=build/sims_r16q THREADS=4 scripts/sim/scan_sim.sh  build/top_r16q/final.v build/vbc_slice/final.v
+    SIM_BUILD=build/sims_r16q THREADS=4 scripts/sim/reset_sim.sh build/top_r16q/final.v build/vbc_slice/final.v
+    SIM_BUILD=build/sims_r16q THREADS=4 scripts/sim/bist_sim.sh  build/top_r16q/final.v build/vbc_slice/final.v
+
+Scan shift through all 36 chains passes: the bench built in 907 s and shifted 9,840 cycles in 378 s (1,386 s in all). Four lockup latches, one per top chain, had been resized after stitching (to DLLx2 and DLLx3), and the script followed the netlist's cells; the top's four chains hold 4,638, 4,637, 4,646 and 4,656 flops, and the slices' 32 chains between 2,587 and 2,594.
+
+The reset simulation was still building its Icarus netlist, and the BIST simulation had not started, when the work was stopped for the landing; neither has a result on top-r16q.

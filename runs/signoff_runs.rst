@@ -364,14 +364,16 @@ signoff-top-6: top-r16q's final layout, in groups side by side
 
 So drc judged a top with the register stages for the first time, and passes; every layout, logic and netlist check that ran passes. Setup, hold, slew and the ir row stay open, with setup and the slew count about half of top-r16's and hold now only at the pixel skids. The audits (clocks, sdc, exceptions, constrained) had not reported when this record was written: they run one mode after another at SS, and func at SS alone took over 35 minutes. Our own IR check on the same layout and power: VDD 1.50% and VSS 1.46% against 1.8%, PASS (runs/top_ir.rst).
 
-Flat timing (scripts/flat_timing.tcl at commit 031b4fc, with ``TOP_NETLIST`` and ``TOP_SPEF`` set to top-r16q's final netlist and SPEF, and the signed-off slice's final netlist and SPEF, 2 threads, beside the sign-off groups) ran on func at FF (911 s) and at SS (769 s). Both fail:
+Flat timing (scripts/flat_timing.tcl at commit 031b4fc, with ``TOP_NETLIST`` and ``TOP_SPEF`` set to top-r16q's final netlist and SPEF, and the signed-off slice's final netlist and SPEF, 2 threads, beside the sign-off groups) ran on func and shift at FF and SS (911, 769, 832 and 735 s). All four fail:
 
 .. code-block:: text
 
    FAIL flat timing func fast: setup WNS 109.4 ps TNS 0.0 ps, hold WNS -2.5 ps TNS -13.2 ps (negative hold slack)
    FAIL flat timing func slow: setup WNS -90.6 ps TNS -1273.4 ps, hold WNS 13.8 ps TNS 0.0 ps (negative setup slack)
+   FAIL flat timing shift fast: setup WNS 205.1 ps TNS 0.0 ps, hold WNS -2.5 ps TNS -13.2 ps (negative hold slack)
+   FAIL flat timing shift slow: setup WNS -130.4 ps TNS -75846.2 ps, hold WNS 21.3 ps TNS 0.0 ps (negative setup slack)
 
-The worst setup path in flat timing crosses into a slice: from ``gen_input[7]``'s ``shift_pending`` in the crossbar to ``gen_slice[7]``'s ``u_emitter.credit_ok`` (−90.6 ps), a path that the top's sign-off times only to the slice's pin, against the slice's timing view. The top's own worst paths follow (−35.5 ps at ``spine_flit[67]``, the pixel skids at −33.9 ps). The hold misses at FF are small (−2.5 ps at most, a crossbar entry's scan-in and slice input registers). The pixel skids' hold misses that sign-off reads at FF (−21.7 ps) do not appear among flat timing's worst hold endpoints; the difference was not traced. Shift and bist were not run.
+The worst setup path in flat timing crosses into a slice: from ``gen_input[7]``'s ``shift_pending`` in the crossbar to ``gen_slice[7]``'s ``u_emitter.credit_ok`` (−90.6 ps), a path that the top's sign-off times only to the slice's pin, against the slice's timing view. The top's own worst paths follow (−35.5 ps at ``spine_flit[67]``, the pixel skids at −33.9 ps). The hold misses at FF are small (−2.5 ps at most, a crossbar entry's scan-in and slice input registers). The pixel skids' hold misses that sign-off reads at FF (−21.7 ps) do not appear among flat timing's worst hold endpoints; the difference was not traced. In shift at SS the worst setup endpoints are the draw-table macros' write-data pins in the slices (``gen_slice[7]``'s ``g_draw_table[0]`` ``wd_in[8]``, −130.4 ps), not traced either; bist was not run. The audits group of signoff-top-6 was still in bist at SS, and the reset and BIST netlist simulations on top-r16q were still running (runs/netlist_sims.rst), when the work was stopped for the landing.
 
 
 signoff-slice-10: the slice with the release bars

@@ -19,7 +19,7 @@ The top is not signed off. What stands:
 - top-r16q is the best top so far, routed in detail through every stage (runs/top_stages.rst): its grid and stages to global route as below, then by hand at 14 threads the detailed route (92 minutes, **0 router violations**), the ECO with the scripts of commit 01f7ef9 (repair to +0.015 ps setup and +2.0 ps hold on stage 14's extracted wires; its route, 95 minutes, again 0 violations), the threshold ECO, the final stage and the GDS. signoff-top-6 judged it at commit 031b4fc (runs/signoff_runs.rst): setup −35.5 ps at SS on 17 of 38,860 endpoints (0.18 ns in all; top-r16: −75.8 ps), hold −21.7 ps at FF on 30 endpoints (−13.4 ps at TT, −3.7 ps at SS), all pixel skid registers, most of `gen_pixel[6]`; 87 pins over the slew limit at SS, worst 511 ps; the ir tool row as before, with our own check passing (1.50% and 1.46%); lock, design, size, structure, crossings, placement, macros, grid, routing, levels, equiv, rtl, gatesim (24 of 24), power (652.5 mW), parasitics, corners, lvs and, for the first time at the top, drc pass; the clock and constraint audits had not reported when this was written. Commit 01f7ef9 closed top-r16's worst hold class (the slices' inputs): the ECO had read the slices' clock 27 ps early after its branch balance. The route still costs setup (+0.015 ps at the repair, −78.3 ps after the ECO's route, −35.5 ps after the threshold ECO); a view of the legalized repair (trial top-r16m) reads about −38 ps already before the route.
 - top-r16 is the first top taken through every stage of the flow: the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), then by hand at 14 threads the detailed route (commit eca0567), the ECO (stage 15, commit 0d932f1), the threshold ECO (stage 16), the final stage and the GDS. Its ECO route ended with **0 router violations**, the first top route of the flow without one, because the ECO's incremental global route now re-routes only the nets with a pin outside their guides and keeps stage 13's guides for the rest (commit 0d932f1, trial top-r14z). Timing did not hold through that route: the ECO's repair took setup from −106.5 ps to −5.4 ps on stage 14's extracted wires, the route of every signal wire again gave −190.7 ps, and the threshold ECO −75.8 ps on 34 endpoints (TNS −672.4 ps), hold −20.2 ps, 129 slew or capacitance misses. The worst paths are the crossbar's, from an input's `head_request` to an output's spine register, with about 200 ps on the last net. That net had been joined from two by the repair's removal of a buffer, and the ECO's incremental global route laid it again mostly on M2 and M3 (29.8 to 53.4 fF). Commit 4f2f679 therefore keeps every buffer in the top's ECO repair, which on the same database reaches the same −5.4 ps (trial top-r16x), and top-r16q was routed with it. signoff-top-5 judged this layout in part (runs/signoff_runs.rst): routing (for the first time at the top), lvs, gatesim on the top's synthesized and final netlists, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners and levels pass; slack, electrical (125 pins over the slew limit at SS) and the ir tool row stay open; drc and the clock and constraint audits had not reported when the run was stopped at the end of the pass.
 - top-r16q repeats top-r16 from its grid with the placement's routability mode on the global router's layers (commit 7c784d7). Before, that mode took every tile over a slice as overflowing and did not spread the crossbar's output multiplexers at the spine's middle. With it, the global route stage takes 64 minutes instead of 173, and setup at global route after repair is 0.0 ps (TNS 0), hold −8.6 ps (top-r16: −8.0 ps, TNS −13.6 ps, hold −17.8 ps). It was then routed (above).
-- The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). They have not been run on top-r16 or top-r16q. Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top keeps 12 ps more margin at the slices' edges (commit 4fe6250, run in top-r16's ECO).
+- The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). On top-r16q the scan simulation through all 36 chains passes; its reset and BIST simulations had not finished at the landing. Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top keeps 12 ps more margin at the slices' edges (commit 4fe6250, run in top-r16's ECO).
 
 A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
@@ -51,8 +51,8 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | channels between slices | at most 10 um | 5.0 um, no cell inside | scripts/check_floorplan.tcl on top-eco-2 | met on the old top |
 | scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594) | scripts/check_chains.tcl on slice-route-6 | met at the slice |
 | clock-domain crossings | every crossing listed and bounded | slice 4 of 4 | signoff-slice-9 | met at the slice |
-| flat timing across the hierarchy | closed | top-r16q with slice-route-7, func: setup −90.6 ps at SS (the crossbar into slice 7's emitter), hold −2.5 ps at FF; shift and bist not run on it (top-r14e: shift hold −12.3 ps at FF) | scripts/flat_timing.tcl on top-r16q and top-r14e | missed |
-| BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass | scripts/sim/ on the final netlists of top-r14e and slice-route-7 (runs/netlist_sims.rst) | met on a routed top that is not the release build |
+| flat timing across the hierarchy | closed | top-r16q with slice-route-7: func setup −90.6 ps at SS (the crossbar into slice 7's emitter), hold −2.5 ps at FF; shift setup −130.4 ps at SS (draw-table write data in the slices), hold −2.5 ps at FF; bist not run | scripts/flat_timing.tcl on top-r16q and top-r14e | missed |
+| BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass on top-r14e; scan through all 36 chains passes on top-r16q (reset and BIST not finished there) | scripts/sim/ on the final netlists of top-r14e, top-r16q and slice-route-7 (runs/netlist_sims.rst) | met on routed tops that are not the release build |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
