@@ -137,6 +137,9 @@ module vbc_tap_regs
     if (!trst_n) begin
       test_mode_q <= 1'b0;
       bist_select_q <= 1'b0;
+    end else if (test_logic_reset) begin
+      test_mode_q <= 1'b0;
+      bist_select_q <= 1'b0;
     end else if (update_dr && (instruction_q == SCAN_CFG)) begin
       test_mode_q <= dr_q[0];
       bist_select_q <= dr_q[1];

@@ -136,7 +136,7 @@ reason = "request, acknowledge, reset state and status bits, each through a two-
 [[crossing]]
 scheme = "qualified"
 from = ["core_addr", "core_wdata", "core_write"]
-reason = "AHB-Lite request words, held by the hclk side from before the request rises until the acknowledge falls"
+reason = "AHB-Lite request words, held by the hclk side from before the request rises until the acknowledge falls or hresetn withdraws the request; the core copies the draw-table words that it still needs when it starts the request"
 
 [[crossing]]
 scheme = "qualified"
