@@ -21,7 +21,7 @@ proc read_file {path} {
 set odb_file [setting TOP_IR_ODB build/vbc_top/final.odb]
 set power_table [setting TOP_IR_POWER build/signoff/vbc_top/power/instances.tsv]
 set power_report [setting TOP_IR_REPORT build/signoff/vbc_top/report.json]
-set slice_liberty [setting TOP_IR_SLICE_LIBERTY build/views_r3/vbc_slice/vbc_slice_typical.lib]
+set slice_liberty [setting TOP_IR_SLICE_LIBERTY build/vbc_slice/vbc_slice_typical.lib]
 set config [setting TOP_IR_CONFIG signoff/vbc_top.toml]
 set limits [setting TOP_IR_LIMITS signoff/vbc_top.limits.toml]
 set out_dir [setting TOP_IR_OUT build/top_ir]
