@@ -183,7 +183,7 @@ Resets
 
 The core reset needs ``core_clk`` while it is low. The 4 ``hclk`` cycles let the AHB-Lite side see it and end a waiting core access with ERROR, and are stated for a system that runs ``hclk`` slower than 400 MHz. The lengths are derived in *Specification of lautoka-vbc*, section Resets.
 
-The resets are independent. Each may be asserted alone, in mid-traffic, and released at its own minimum, and they may be asserted together and released in any order. At power-up ``trst_n`` must be low at least once before functional use, because the TAP's ``test_mode`` and ``bist_select`` registers come up undefined until it is. Tying ``trst_n`` to the chip's power-on reset does this. Only ``trst_n`` and SCAN_CFG change ``test_mode`` and ``bist_select``. A TAP reset through ``tap_tms`` alone (Test-Logic-Reset) returns the instruction to IDCODE but leaves scan or BIST mode on, although IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. A chip that resets its TAPs through TMS must therefore also pulse ``trst_n``, or shift 0b00 into SCAN_CFG, to return the block to functional use. This is an open point and the RTL is not changed. The SEs and their side of the warp links must reset with ``core_rst_n`` (see SE credits).
+The resets are independent. Each may be asserted alone, in mid-traffic, and released at its own minimum, and they may be asserted together and released in any order. At power-up ``trst_n`` must be low at least once before functional use, because the TAP's ``test_mode`` and ``bist_select`` registers come up undefined until it is. Tying ``trst_n`` to the chip's power-on reset does this. A TAP reset through ``tap_tms`` alone (Test-Logic-Reset) also returns the block to functional use, as ``trst_n`` does (*Interface of lautoka-vbc*, section Test access). The SEs and their side of the warp links must reset with ``core_rst_n`` (see SE credits).
 
 .. list-table:: Ports while a reset is low
    :header-rows: 1
@@ -424,7 +424,7 @@ The scan protocol is as follows:
 #. Park ``tck`` and keep ``trst_n`` high, so that the TAP holds ``test_mode`` through the test.
 #. To shift, hold ``scan_en`` high and run ``core_clk`` and ``hclk`` at up to 100 MHz, each from its own port and in phase with the other, because the shift constraints time the ``hclk`` to ``core_clk`` lockup latch that way. The scan ports have 300 ps in and 350 ps out.
 #. To capture, drop ``scan_en`` and keep ``test_mode`` high. The clock gates then follow their functional enables (their test enable is ``scan_en``). ``core_rst_n`` reaches the forwarding flops without the synchronizer, and ``hresetn`` is used directly, so the tester controls both resets.
-#. To leave test, shift 0b00 into SCAN_CFG or pulse ``trst_n``. Test-Logic-Reset through ``tap_tms`` alone does not leave it (see Resets).
+#. To leave test, shift 0b00 into SCAN_CFG, pulse ``trst_n`` or take the TAP to Test-Logic-Reset.
 
 The chain list of each level (``scan_chains.txt``) gives, for each chain, a header line, one line per element from the scan input, and ``end``. Names are the level's own, so chain ``i`` of the slice's list is chain 4s + 4 + i at the top of every slice ``s``. Every scan flop shifts through its inverting output, and the list marks each element and counts the inversions.
 
@@ -495,8 +495,5 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
    * - flat timing
      - func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; the worst hold runs from slice 3's ``warp_flit[105]`` into a crossbar entry, 12 ps worse than the top reads it on the slice's timing view. Shift hold −12.3 ps at FF (pixel skids into the slices' inputs), shift setup −188.4 ps at SS
      - scripts/flat_timing.tcl on top-r14e with slice-route-7 (func and shift, slow and fast)
-   * - TAP reset through TMS
-     - Test-Logic-Reset leaves ``test_mode`` and ``bist_select`` as they are, and only ``trst_n`` or SCAN_CFG clears them (see Resets)
-     - found by reading the RTL against IEEE 1149.1, no run
 
 Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been taken through every stage twice, as top-r16 (to global route by ``make`` at commit b041743, then stage by stage by hand) and top-r16q (from top-r16's grid with the placement of commit 7c784d7, by hand after global route), and sign-off judged each in part (signoff-top-5 and signoff-top-6, without the function checks on the RTL). Its netlist simulations have not been run on either, and flat timing only in part on top-r16q (runs/signoff_runs.rst); the flat timing row above is from top-r14e.

@@ -22,7 +22,7 @@ Clocks and resets
      - 40 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous to each other. The resets are active low.
+The three clocks are asynchronous to each other. ``hclk`` and ``tck`` may run slower than stated, and ``core_clk`` runs at 943 ps outside scan shift. The resets are active low.
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +52,12 @@ What one reset does to the other domains:
      - AHB side
      - TAP side
    * - ``core_rst_n`` alone
-     - every slice, the crossbar and the BIST engines return to idle. Tiles and warps in flight are dropped. Every credit counter returns to its full count, because the SEs reset their side of the warp links with the same reset. BIST records are cleared
+     - every slice, the crossbar and the BIST engines return to idle. Tiles and warps in flight are dropped. Every credit counter returns to its full count, because the SEs reset their side of the warp links with the same reset. BIST records and ``STATUS`` bits 2 to 4 are cleared
      - registers in the core domain are not accessible. An access to them gets an ERROR response, and an access that was waiting for the core domain when the reset came is ended with ERROR and sets ``STATUS.abort``. Local registers work normally
      - the TAP keeps its state. A BIST start requested over the TAP while the core is in reset is lost, and ``BIST_RESULT`` captures zeros
    * - ``hresetn`` alone
      - keeps running. A draw-table or register write that was handed over before the reset is completed whole. One that was not handed over is dropped whole
-     - the slave returns to idle with ``ahb_hreadyout`` high
+     - the slave returns to idle with ``ahb_hreadyout`` high. A core access after the release waits in its data phase until the core domain has finished the access that the reset cut off
      - no effect
    * - ``trst_n`` alone
      - keeps running. A BIST run that has started goes on to its end
@@ -89,7 +89,7 @@ Pixel input (south edge)
      - 1 per slice
      - the slice takes the beat
 
-A beat moves when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``core_clk``. A pixel is a 32-bit ID, with the draw ID in bits 31 to 24 and the primitive ID in bits 23 to 0. Every pixel of a tile is classified. A tile is 32 by 32 pixels sent as 256 consecutive beats in raster order, so lane ``l`` of beat ``b`` is the pixel at in-tile offset ``4*b + l`` (row ``offset / 32``, column ``offset % 32``). The first beat accepted after reset starts a tile, and beats are counted modulo 256 from there. ``pix_valid`` may drop between beats.
+A beat moves when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``core_clk``. A pixel is a 32-bit ID, with the draw ID in bits 31 to 24 and the primitive ID in bits 23 to 0. Every pixel of a tile is classified. A tile is 32 by 32 pixels sent as 256 consecutive beats in raster order, so lane ``l`` of beat ``b`` is the pixel at in-tile offset ``4*b + l`` (row ``offset / 32``, column ``offset % 32``). The first beat accepted after reset starts a tile, and beats are counted modulo 256 from there. ``pix_valid`` may fall in any cycle, also while an offered beat has not moved. Only beats that move count.
 
 ``pix_ready`` is low during reset, during a BIST run, for up to two cycles for each draw-table write that a slice applies, while a bank conflict is being written out, while the write stage waits for the emitter's read of the same list macro, while a flush waits for the emitter to release the other bin table, and while the list ring is full. Each stream passes a two-entry skid buffer in the top before its slice, so ``pix_ready`` at the port falls one cycle after the slice stops taking beats, and one more beat can be accepted in that cycle. It rises one cycle after the slice takes beats again.
 
@@ -152,7 +152,7 @@ Slots at and above the valid count carry no meaning and must be ignored.
    * - bits
      - field
    * - 7:0
-     - tile y, in tiles
+     - tile y, in tiles, modulo 256
    * - 15:8
      - tile x, in tiles
    * - 28:16
@@ -190,7 +190,7 @@ Each slice holds the table in four copies, one per lane. Writes go to all copies
    * - 31:24
      - ignored, write zero
 
-The table contents after power-up are undefined, and a BIST run leaves every entry at zero. Software writes the whole table before the first frame and again after a BIST run.
+The table contents after power-up are undefined, and a BIST run leaves every entry at zero. A core reset leaves the entries as they are, except one whose write it cuts off. A BIST run that a core reset cuts off leaves the table undefined. Software writes the whole table before the first frame and again after a BIST run.
 
 A write reaches every slice within a fixed time, even while a slice is held by its SE's credits or a full list ring, so a draw-table write on AHB-Lite never waits on a shader engine's progress. Outside a BIST run, a slice applies the write at most nine core cycles after the AHB-Lite data phase has ended. Pixels that are accepted on ``pix_valid`` later than that are classified with the new entry, and pixels accepted earlier with either, so software changes the entry of a draw only while none of its pixels is in flight. During a BIST run with ``bist_select`` low, the broadcast unit holds one write and applies it after the run, so a second table write waits in its data phase until the run has ended (about 2,600 core cycles).
 
@@ -233,9 +233,9 @@ AHB-Lite registers (west edge)
      - out
      - 32
 
-The slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) are supported: any other size gets a two-cycle ERROR response and changes nothing. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and bursts are served as single transfers. Unmapped addresses read zero and ignore writes with OKAY.
+The slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) are supported: any other size gets a two-cycle ERROR response and changes nothing, ``STATUS.abort`` included. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and bursts are served as single transfers. Unmapped addresses read zero and ignore writes with OKAY.
 
-Registers marked local, and unmapped addresses, answer with no wait state. Registers marked core are held in the core domain and are reached through a request and acknowledge handshake, so a core access takes 5 ``hclk`` cycles in its data phase, or 6 right behind another core access. Reads of write-only registers return zero and writes to read-only registers are ignored, both with OKAY.
+Registers marked local, and unmapped addresses, answer with no wait state. Registers marked core are held in the core domain and are reached through a request and acknowledge handshake, so a core access takes 5 or 6 ``hclk`` cycles in its data phase, or 6 or 7 right behind another core access, at the nominal clocks. Reads of write-only registers return zero and writes to read-only registers are ignored, both with OKAY. ``SCREEN``, ``FRAME_TILES`` and ``BIST_SEL`` read zero after a core reset.
 
 A core access ends with a two-cycle ERROR and sets ``STATUS.abort`` when the core domain is in reset (``STATUS`` bit 0 set), when a core reset cuts it off, or when the core domain comes out of reset with the request still raised (for example with ``hclk`` stopped during the core reset), because it then cannot tell whether the access was done. A set of ``STATUS.abort`` and a write of 1 to clear it in the same cycle leave it set.
 
@@ -317,7 +317,7 @@ STATUS bits 2 to 6 are synchronized from the core domain and trail it by up to t
 
 A write to ``DRAW_TABLE`` completes when the broadcast unit has taken it. One write can be held and one in flight, so a third write waits. ``STATUS`` bit 6 then stays high until every slice has applied the write. A pixel accepted after bit 6 reads zero again sees the new entry. A pixel accepted while the write is pending may see the old entry or the new one, lane by lane, and the order is free. A write cut off by a core reset may reach some slices and not others, so software rewrites the entry after a core reset.
 
-While the TAP holds ``bist_select`` high, the memory wrappers are on their BIST path and cannot take a table write, so a ``DRAW_TABLE`` write is refused. Its data phase ends with the two-cycle ERROR response after the usual wait for the core domain, no entry changes, ``STATUS`` bit 6 stays low, and ``STATUS.abort`` is set as for any core access that ends with ERROR. We answer with ERROR because that is what a driver expects from a write the block did not carry out, and it reaches software with the write itself.
+While the TAP holds ``bist_select`` high, the memory wrappers are on their BIST path and cannot take a table write, so a ``DRAW_TABLE`` write is refused. Its data phase ends with the two-cycle ERROR response after the usual wait for the core domain, no entry changes, ``STATUS`` bit 6 stays low, and ``STATUS.abort`` is set, as it is when a core access meets the core domain in reset or is cut off by a core reset. We answer with ERROR because that is what a driver expects from a write the block did not carry out, and it reaches software with the write itself.
 
 The core domain sees ``bist_select`` through a two-flop synchronizer and checks it when the write is about to be handed to the broadcast unit. A write whose address phase is sampled one ``core_clk`` cycle or more after the falling edge of ``tck`` at which ``bist_select`` rises is refused, provided ``bist_select`` stays high until the write ends. This holds during a BIST run as well, and such a write is not held for the end of the run. Once ``bist_select`` has fallen again (through SCAN_CFG or ``trst_n``), a write whose address phase is sampled one ``core_clk`` cycle or more later is taken as usual.
 
@@ -326,7 +326,7 @@ The memory wrappers switch as soon as ``bist_select`` rises, without the synchro
 Tile distribution
 -----------------
 
-Tiles of a frame are numbered in raster order, ``n = y * W + x`` with ``W`` the screen width in tiles. Tile ``n`` goes to slice ``(n >> k) & 7``, so each slice takes runs of ``2**k`` neighbouring tiles. Each slice labels the tiles it receives with the coordinates of its next tile in that sequence, starting from its first tile at frame start, whatever the pixel data. Writing ``FRAME_CTRL`` resets every slice's sequence and the counters, and clears ``STATUS.frame_done``. The write completes once every slice's first coordinates are in place (about 13 core cycles). ``SCREEN`` takes effect at the next frame start, and after a core reset the distributor behaves as if a frame had started with ``W`` = 256 and ``k`` = 0. The frame is done when ``TILES_DONE`` reaches ``FRAME_TILES``, and the counters wrap at 16 bits. A frame should be started while no tile is in flight; otherwise the labels of the tiles in flight are undefined.
+Tiles of a frame are numbered in raster order, ``n = y * W + x`` with ``W`` the screen width in tiles. Tile ``n`` goes to slice ``(n >> k) & 7``, so each slice takes runs of ``2**k`` neighbouring tiles. Each slice labels the tiles it receives with the coordinates of its next tile in that sequence, starting from its first tile at frame start, whatever the pixel data. Writing ``FRAME_CTRL`` resets every slice's sequence and the counters. The write completes once every slice's first coordinates are in place (about 13 core cycles). ``SCREEN`` takes effect at the next frame start, and after a core reset the distributor behaves as if a frame had started with ``W`` = 256 and ``k`` = 0. ``STATUS.frame_done`` is set once ``TILES_DONE`` reaches ``FRAME_TILES`` after a frame start (at once for a frame of 0 tiles), and stays set until the next frame start or a core reset. The counters wrap at 16 bits. A frame should be started while no tile is in flight; otherwise the labels of the tiles in flight are undefined.
 
 Memory BIST
 -----------
@@ -409,6 +409,6 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b00
      - BIST_RESULT
      - 49 bits captured: 0 busy, 1 done, 2 any macro failed, 3 fail, 6:4 element, 14:7 address, 48:15 failing bits, of the macro selected by BIST_SEL
 
-``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path. Both are low after ``trst_n`` and are changed only by SCAN_CFG. The update registers load on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires. They are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load, so ``test_mode`` and ``bist_select`` change, and a BIST start request leaves for the core, on the falling edge of ``tck`` in Update-DR. The instruction returns to IDCODE on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change, and a capture that shows ``done`` already holds the final record in the same word.
+``test_mode`` puts the clock gates and the reset path under scan control and is needed for scan shift. ``bist_select`` holds every memory wrapper on its BIST path, and no pixel may be sent while it is high. Both are low after ``trst_n`` and after Test-Logic-Reset, and are otherwise changed only by SCAN_CFG. The update registers load on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires. They are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load, so ``test_mode`` and ``bist_select`` change, and a BIST start request leaves for the core, on the falling edge of ``tck`` in Update-DR. The instruction returns to IDCODE, and ``test_mode`` and ``bist_select`` go low, on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``. The record selected by BIST_SEL is ready for capture 8 ``tck`` cycles after Update-DR. BIST_RESULT is captured from a core register without a handshake, so a capture while a run is busy can mix bits of two cycles. Records are read once ``done`` is set, when they no longer change, and a capture that shows ``done`` already holds the final record in the same word.
 
 In functional use and during BIST ``scan_en`` is held low, ``scan_in`` is not read and ``scan_out`` carries no meaning, so nothing may read it then. Their timing is therefore specified for scan shift only, and the functional and BIST constraints declare paths to ``scan_out`` false at both levels and paths from ``scan_in`` false at the top.

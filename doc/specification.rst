@@ -209,7 +209,7 @@ Full tiles reach 256 cycles only when each one fills one half of the ring (rows 
 
 Example. After reset, eight tiles of 264 rows each (16 materials, each count 2 mod 4) leave the pointer at 8 x 264 mod 512 = 64. Full tiles with beats alternating between materials X and Y follow. The first, F1, takes rows 64 to 319, because the tile before it was longer than a half. Without alignment every later tile would straddle the boundary in the same way, and with X on every other row the emitter reads the upper macros for part of each tile while the writer is there, which cost a tile about 64 cycles for good. With alignment, F1 ends at 320 and moves the pointer to 512, so F2 starts at row 0. F2 writes rows 0 to 63 and then waits for F1's rows to be freed, so F2 is slow once. F3 starts at row 256, the upper half, while F2 is read from the lower half, and from F3 on every full tile takes 256 cycles. In the ``flush`` run, which sends exactly this stream, F1 and F2 take 448 cycles each by the workload's measure and F3 to F7 take 256. Without alignment every full tile took 288 cycles.
 
-The cost of an alignment is the wait for the previous part's rows in the new half, up to one tile's emission, paid once. A stream in which a padded tile comes before every second or third full tile is therefore slower than it was without alignment, and the specification gives no throughput for such streams. A stream of padded tiles alone is never aligned and is not affected. Such a tile never waits for the whole emission of the tile before it, so a tile of 264 rows in a stream of them takes at most 528 cycles, two emissions (475 in the ``flush`` run, whose padded tiles also meet bank conflicts).
+The cost of an alignment is the wait for the previous part's rows in the new half, up to one tile's emission, paid once. A stream in which a padded tile comes before every second or third full tile is therefore slower than it was without alignment, and the specification gives no throughput for such streams. A stream of padded tiles alone is never aligned and is not affected. Two parts of 264 rows do not fit in the 512-row ring, so the last rows of each such tile wait for the release of the tile before it, at the end of that tile's emission. Without bank conflicts a tile of 264 rows in a stream of them therefore takes at most 528 cycles, two emissions. With bank conflicts the wait grows from tile to tile, and the specification gives no throughput for tiles with bank conflicts or partial flits.
 
 Bank skew and the stall count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +502,7 @@ Top units
      - ``core_clk``
      - core reset synchronizer and its forwarding flops
 
-A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, for the number of ``hclk`` cycles given in *Interface of lautoka-vbc*, section AHB-Lite registers. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place.
+A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, for the number of ``hclk`` cycles given in *Interface of lautoka-vbc*, section AHB-Lite registers. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place. Each request is acknowledged at most once (see AHB reset).
 
 The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates reach the slice 12 cycles after the edge that samples ``tile_take``. A slice takes at least 256 cycles per tile, and the division never delays one.
 
@@ -544,7 +544,7 @@ AHB reset
 
 ``hresetn`` is released on an ``hclk`` edge by the AHB system, and the slave uses it directly as its synchronous reset and leaves reset on the same edge as the master. A second synchronizer would keep the slave in reset for two more edges, and a NONSEQ transfer in that window would be answered OKAY and lost. Two ``hclk`` cycles clear the slave's state machine, its request and ``STATUS.abort``, and during them ``ahb_hreadyout`` is high and no transfer is taken.
 
-The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. A new core access after the reset waits until the acknowledge of the old one has fallen.
+The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. After the reset the hclk side no longer knows whether its last request was acknowledged, and it raises the next one as soon as it sees the acknowledge low. The core side therefore copies a draw-table write's address and data when it starts the request, and when the request it serves falls before it has acknowledged it, it finishes that access without an acknowledge. A request that rose in the meantime is taken once the core side is idle. A new core access after the reset thus waits in its data phase until the one that the reset cut off has been carried out, for example up to the end of a BIST run behind a held draw-table write.
 
 TAP reset
 ~~~~~~~~~
@@ -714,7 +714,7 @@ Test
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The TAP controller, the instruction shift stage and the shared data shift register work on the rising edge of ``tck``, and TDO and the update registers on the falling edge, as IEEE 1149.1 requires. The update registers are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load (``test_mode``, ``bist_select``, the BIST start request and the TAP's BIST selection). Each loads on the falling edge of ``tck`` in Update-IR or Update-DR, half a cycle after the rising edge that entered the state, and the instruction returns to IDCODE on the falling edge in Test-Logic-Reset. All of them keep the asynchronous reset on ``trst_n`` (see TAP reset). The BIST start request is its own update register and falls on the first falling edge after its acknowledge has been seen. The selection handshake still starts on the rising edge that leaves Update-DR, half a cycle after the selection was loaded, so the record is ready for capture 8 ``tck`` cycles after Update-DR.
+The TAP controller, the instruction shift stage and the shared data shift register work on the rising edge of ``tck``, and TDO and the update registers on the falling edge, as IEEE 1149.1 requires. The update registers are the instruction register's update stage and the registers that SCAN_CFG, BIST_START and BIST_SEL load (``test_mode``, ``bist_select``, the BIST start request and the TAP's BIST selection). Each loads on the falling edge of ``tck`` in Update-IR or Update-DR, half a cycle after the rising edge that entered the state, and in Test-Logic-Reset the instruction returns to IDCODE and ``test_mode`` and ``bist_select`` clear, on the falling edge, so that the test logic leaves the system alone as IEEE 1149.1 requires. All of them keep the asynchronous reset on ``trst_n`` (see TAP reset). The BIST start request is its own update register and falls on the first falling edge after its acknowledge has been seen. The selection handshake still starts on the rising edge that leaves Update-DR, half a cycle after the selection was loaded, so the record is ready for capture 8 ``tck`` cycles after Update-DR.
 
 The kit has no flop that takes the falling edge and has an asynchronous reset. ``DFFLQNx1`` takes the falling edge but has no reset, and ``DFFASRHQNx1`` has set and reset but takes the rising edge. Yosys (``dfflibmap``) maps a falling-edge flop with a reset onto ``DFFASRHQNx1`` behind a clock inverter. In the top's netlist a single ``INVx1`` on ``tck`` clocks the fourteen update flops and the TDO flop. Instruction bit 0, which resets to one, uses the cell's set input.
 

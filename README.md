@@ -60,7 +60,6 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 - The slice's setup closes by +0.96 ps in signoff-slice-9, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (81.5 minutes in slice-route-7), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
 - No clean `make signoff` of both levels has been run, and as the flow stands it would not fit in the 6 hours it must: the slice takes about 3 hours at 6 threads (slice-route-7: 177 minutes, three quarters of it in its two detailed routes), and top-r16's stages add up to about 7.5 hours (9 minutes to placement and 25 for the tree and its repair at 8 threads, 173 for global route at 8 threads, 118 for the detailed route and 136 for the ECO at 14 threads, 17 for the threshold ECO, final and GDS). top-r16q's placement takes the global route stage to 64 minutes at one thread, and its detailed route took 92 minutes and its ECO 107 at 14 threads, so the top alone comes to about 5.5 hours; a route of only the changed nets would shorten the ECO. No full build has these yet. The trial of routing only the slice's changed nets went no faster (slice-inc, runs/slice_route.rst). `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs at the same thread count, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8, slice-route-9); edits of the ECO's scripts (commits 4fe6250, 774beac, 0d932f1 and 01f7ef9) and of global placement (7c784d7, where the slice's path is unchanged) make the slice's global placement and its ECO stage run again, which has not yet been done.
 - The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. Tried again on top-r14's routed layout (signoff-top-4), sign-off read 4.25% on VDD and 4.41% on VSS at the slices' centres, so the row stands; our own check was not run on that layout.
-- The TAP's `test_mode` and `bist_select` registers are cleared by `trst_n` and written by SCAN_CFG only, so a TAP reset through TMS alone (Test-Logic-Reset) leaves scan or BIST mode on. IEEE 1149.1 expects Test-Logic-Reset to leave the test logic without effect on the system. This was found by reading the RTL against the standard and is not changed.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
 - Three mutants survive, one in the slice and two at the top; each is shown equivalent at the ports in runs/mutants.rst.
