@@ -2937,6 +2937,156 @@ module vbc_tb;
       check_frame(SLICES);
     endtask
 
+    // A SCREEN write on the release edge of hresetn, behind a core access
+    // that the reset cut off after its request had risen. The write must be
+    // carried out once that access is done, or end with ERROR.
+    task automatic check_screen_after_hresetn(input string behind, input bit error, input bit aborted, input int waits,
+                                              input logic [31:0] old_value, input logic [31:0] new_value);
+      logic [31:0] status;
+      logic [31:0] data;
+
+      $display("SCREEN write on the release of hresetn behind %s: %s after %0d wait cycles", behind,
+               response_name(error), waits);
+      if (aborted) fail($sformatf("SCREEN write on the release of hresetn behind %s aborted", behind));
+      read_status(status);
+      ahb_read(REG_SCREEN, data);
+      data &= 32'h3ff;
+      if (!error && data != new_value) begin
+        fail($sformatf("SCREEN write %h on the release of hresetn behind %s ended OKAY, but SCREEN reads %h",
+                       new_value, behind, data));
+      end
+      if (error && data != old_value) begin
+        fail($sformatf("SCREEN write %h on the release of hresetn behind %s ended with ERROR, but SCREEN reads %h, expected %h",
+                       new_value, behind, data, old_value));
+      end
+      if (status[STATUS_ABORT] != error) begin
+        fail($sformatf("SCREEN write on the release of hresetn behind %s ended %s with STATUS.abort %0d", behind,
+                       response_name(error), status[STATUS_ABORT]));
+      end
+      if (status[STATUS_ABORT]) begin
+        ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+        ahb_expect(REG_STATUS, 32'h1 << STATUS_ABORT, 32'h0);
+      end
+    endtask
+
+    // A FRAME_CTRL write whose request has risen, with hresetn low from
+    // `offset` hclk edges after its address phase. The core still acknowledges
+    // it late, and the frame must start with the SCREEN it found.
+    task automatic frame_start_cut(input int offset);
+      logic [31:0] old_screen = 32'h011;
+      logic [31:0] new_screen = 32'h022;
+      logic [31:0] data;
+      bit frame_error;
+      bit frame_aborted;
+      bit error;
+      bit aborted;
+      int waits;
+      string behind = $sformatf("FRAME_CTRL (hresetn low %0d edges after its address phase)", offset);
+
+      ahb_write(REG_FRAME_TILES, 32'(SLICES + 2));
+      ahb_write(REG_SCREEN, old_screen);
+      ahb_expect(REG_SCREEN, 32'h3ff, old_screen);
+
+      // frame start cut by hresetn, SCREEN written on the release edge
+      @(posedge hclk);
+      fork
+        u_ahb.transfer(1'b1, REG_FRAME_CTRL, 32'h1, 3'd2, data, frame_error, frame_aborted, waits);
+        begin
+          repeat (offset) @(posedge hclk);
+          hresetn <= 1'b0;
+          repeat (AHB_RESET_CYCLES) @(posedge hclk);
+        end
+      join
+      if (!frame_aborted) fail($sformatf("FRAME_CTRL write ended %s before hresetn at edge %0d",
+                                         response_name(frame_error), offset));
+      hresetn <= 1'b1;
+      u_ahb.transfer(1'b1, REG_SCREEN, new_screen, 3'd2, data, error, aborted, waits);
+      check_screen_after_hresetn(behind, error, aborted, waits, old_screen, new_screen);
+
+      // The frame runs from its start with the old SCREEN. Slice 1 takes
+      // tiles 1, 9 and 17, and tile 17 is at x 0, y 1 only on a screen 17
+      // tiles wide.
+      model.start_frame(int'(old_screen[7:0]), int'(old_screen[9:8]));
+      tiles_seen = 0;
+      foreach (beats[s]) begin
+        for (int t = 0; t < ((s == 1) ? 3 : 1); t++) begin
+          pick_materials(BINS);
+          make_random_tile(40);
+          push_tile(s);
+        end
+      end
+      wait_idle(4000);
+      check_frame(SLICES + 2);
+    endtask
+
+    // Entry 7 is held by a BIST run and entry 9 waits in its data phase
+    // behind it until hresetn, from `offset` hclk edges after its address
+    // phase. Entry 9 was handed over, so it is written whole after the run,
+    // and entry 5, at SCREEN's word address, keeps what the run left.
+    task automatic table_write_cut(input int offset);
+      int held_draw = 7;
+      int waiting_draw = 9;
+      logic [31:0] held_entry = table_entry(8'(112 + offset), 3, 700 + offset);
+      logic [31:0] waiting_entry = table_entry(8'(144 + offset), 6, 900 + offset);
+      logic [31:0] old_screen = 32'h011;
+      logic [31:0] new_screen = 32'h022;
+      logic [31:0] data;
+      logic [31:0] status;
+      realtime busy_seen;
+      bit table_error;
+      bit table_aborted;
+      bit error;
+      bit aborted;
+      int waits;
+      string behind = $sformatf("draw-table write in a BIST run (hresetn low %0d edges after its address phase)",
+                                offset);
+
+      ahb_write(REG_SCREEN, old_screen);
+      ahb_expect(REG_SCREEN, 32'h3ff, old_screen);
+
+      // one write held in the run
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the AHB start");
+      busy_seen = $realtime;
+      model.lookup.clear();
+      dt_write(held_draw, held_entry);
+      repeat (3) @(posedge hclk);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY] || !status[STATUS_DT_PENDING]) begin
+        fail($sformatf("STATUS %h with a draw-table write held in a BIST run", status));
+      end
+
+      // About 600 ns before the run ends, so that the SCREEN write behind it
+      // stays within the bus driver's 400 wait cycles.
+      #(busy_seen + 1800.0 - $realtime);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY]) fail("the BIST run ended before the second draw-table write");
+      model.lookup.entry[waiting_draw] = waiting_entry;
+      @(posedge hclk);
+      fork
+        u_ahb.transfer(1'b1, REG_DRAW_TABLE + 32'(4 * waiting_draw), waiting_entry, 3'd2, data, table_error,
+                       table_aborted, waits);
+        begin
+          repeat (offset) @(posedge hclk);
+          hresetn <= 1'b0;
+          repeat (AHB_RESET_CYCLES) @(posedge hclk);
+        end
+      join
+      if (!table_aborted) fail($sformatf("draw-table write to draw %0d ended %s before hresetn at edge %0d",
+                                         waiting_draw, response_name(table_error), offset));
+      hresetn <= 1'b1;
+      u_ahb.transfer(1'b1, REG_SCREEN, new_screen, 3'd2, data, error, aborted, waits);
+      check_screen_after_hresetn(behind, error, aborted, waits, old_screen, new_screen);
+
+      // draws 5 to 9 after the run: 7 and 9 new, the others at zero
+      wait_status(32'h3 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_DONE, 3000, "the BIST run to end");
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes held in the BIST run to be applied");
+      start_frame(5, 0, 32'hffff);
+      push_draw_tiles(5, 5, 1);
+      wait_idle(4000);
+      check_frame(32'hffff);
+    endtask
+
     task automatic run_reset_ahb();
       logic [31:0] data;
       bit error;
@@ -2993,6 +3143,51 @@ module vbc_tb;
       // the counters of the core were not touched
       ahb_write(REG_FRAME_TILES, 32'h0000_ffff);
       check_frame(32'hffff);
+
+      // hresetn behind a core access that the core acknowledges late
+      frame_start_cut(2);
+      frame_start_cut(3);
+      table_write_cut(4);
+      table_write_cut(8);
+    endtask
+
+    // SCAN_CFG loaded with `value` and left through Test-Logic-Reset, reached
+    // with tap_tms alone. Both bits fall there, so the draw-table write
+    // behind it is taken as in functional use.
+    task automatic logic_reset_by_tms(input logic [1:0] value, input int index);
+      int draw = SELECT_FIRST_DRAW + index;
+      logic [63:0] data_out;
+      logic [31:0] status;
+      logic [1:0] captured;
+      bit error;
+      realtime address_time;
+      realtime end_time;
+      int cycles;
+
+      dt_write(draw, select_entry(index, 1'b0));
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table write to be applied");
+      tap_scan_cfg(value, captured);
+      u_tap.scan_dr(2, 64'(value), data_out);
+      if (data_out[1:0] !== value) fail($sformatf("SCAN_CFG captured %b after writing %b", data_out[1:0], value));
+      refused_dt_write(draw, select_entry(index, 1'b1), $sformatf("with SCAN_CFG %b", value));
+
+      // five tck cycles with tap_tms high reach Test-Logic-Reset from any state
+      repeat (5) u_tap.move(1'b1);
+      model.lookup.entry[draw] = select_entry(index, 1'b1);
+      @(posedge hclk);
+      raw_dt_write(draw, select_entry(index, 1'b1), error, address_time, end_time, cycles);
+      read_status(status);
+      if (error) fail($sformatf("draw-table write after Test-Logic-Reset from SCAN_CFG %b ended with ERROR", value));
+      if (status[STATUS_ABORT]) begin
+        fail($sformatf("STATUS %h after the draw-table write behind Test-Logic-Reset from SCAN_CFG %b", status, value));
+        ahb_write(REG_STATUS, 32'h1 << STATUS_ABORT);
+      end
+      u_tap.move(1'b0);
+      tap_scan_cfg(2'b00, captured);
+      if (captured !== 2'b00) begin
+        fail($sformatf("SCAN_CFG captured %b after Test-Logic-Reset through tap_tms, loaded with %b", captured, value));
+      end
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table write after Test-Logic-Reset to be applied");
     endtask
 
     task automatic run_reset_tap();
@@ -3095,6 +3290,10 @@ module vbc_tb;
       tap_scan_cfg(2'b00, captured);
       if (captured !== 2'b00) fail($sformatf("SCAN_CFG %b after trst_n with tck stopped", captured));
 
+      // Test-Logic-Reset through tap_tms alone ends scan and BIST mode
+      logic_reset_by_tms(2'b10, 5);
+      logic_reset_by_tms(2'b11, 6);
+
       // functional memories are back on their own path, and the draws
       // written around bist_select hold the outcomes above
       foreach (beats[s]) begin
@@ -3103,6 +3302,7 @@ module vbc_tb;
         push_tile(s);
       end
       push_draw_tiles(SELECT_FIRST_DRAW, 5, 1);
+      push_draw_tiles(SELECT_FIRST_DRAW + 5, 2, 1);
       wait_idle(8000);
       check_frame(32'hffff);
     endtask
