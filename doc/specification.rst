@@ -502,7 +502,7 @@ Top units
      - ``core_clk``
      - core reset synchronizer and its forwarding flops
 
-A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, for the number of ``hclk`` cycles given in *Interface of lautoka-vbc*, section AHB-Lite registers. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place. Each request is acknowledged at most once (see AHB reset).
+A register held in the core domain is reached through one four-phase request and acknowledge handshake. The hclk side holds the address, write flag and write data steady beside the request, and the core side executes a request once, on its synchronized rising edge, and holds the acknowledge with the read data until the request falls. The AHB data phase waits with ``ahb_hreadyout`` low in the meantime, for the number of ``hclk`` cycles given in *Interface of lautoka-vbc*, section AHB-Lite registers. A draw-table write is acknowledged only when the broadcast unit has taken it, and a frame start only when all slices' first tile coordinates are in place.
 
 The tile distributor gives slice ``s`` runs of 2\ :sup:`k` neighbouring tiles, starting at tile s·2\ :sup:`k` and 8·2\ :sup:`k` tiles apart. After each ``tile_take`` it advances the slice's tile number and divides it by the screen width with a 9-step restoring division, and the next coordinates reach the slice 12 cycles after the edge that samples ``tile_take``. A slice takes at least 256 cycles per tile, and the division never delays one.
 
@@ -544,7 +544,7 @@ AHB reset
 
 ``hresetn`` is released on an ``hclk`` edge by the AHB system, and the slave uses it directly as its synchronous reset and leaves reset on the same edge as the master. A second synchronizer would keep the slave in reset for two more edges, and a NONSEQ transfer in that window would be answered OKAY and lost. Two ``hclk`` cycles clear the slave's state machine, its request and ``STATUS.abort``, and during them ``ahb_hreadyout`` is high and no transfer is taken.
 
-The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. After the reset the hclk side no longer knows whether its last request was acknowledged, and it raises the next one as soon as it sees the acknowledge low. The core side therefore copies a draw-table write's address and data when it starts the request, and when the request it serves falls before it has acknowledged it, it finishes that access without an acknowledge. A request that rose in the meantime is taken once the core side is idle. A new core access after the reset thus waits in its data phase until the one that the reset cut off has been carried out, for example up to the end of a BIST run behind a held draw-table write.
+The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. After the reset the hclk side no longer knows whether its last request has been served, and a low acknowledge can also mean that the core side has not finished it yet (a frame start, or a draw-table write that waits for the broadcast unit). The core side therefore drives a busy flag, high from the start of a request until its acknowledge falls, and the hclk side raises a new request only when both the synchronized acknowledge and the synchronized busy flag are low. A new core access after the reset thus waits in its data phase until the one that the reset cut off has been carried out, for example up to the end of a BIST run behind a held draw-table write. The cut-off request stayed high for at least one ``hclk`` cycle, so the core side starts it and raises busy within three core cycles (2.8 ns) of its rise. The earliest new request rises four ``hclk`` edges after the old one (the cut, the second reset cycle, the release with its address phase, then the request), and it is decided on busy as sampled two edges earlier, 5 ns after the old request rose, which leaves about 2 ns at the nominal clocks. A slower ``hclk`` only adds to that.
 
 TAP reset
 ~~~~~~~~~
@@ -576,7 +576,7 @@ Every crossing between the three clocks goes through a wrapper: ``vbc_sync`` (tw
      - ``core_clk``
      - ``hclk``
      - four-phase handshake
-   * - core reset, ``STATUS`` bits 2 to 6
+   * - core reset, register busy flag, ``STATUS`` bits 2 to 6
      - ``core_clk``
      - ``hclk``
      - ``vbc_sync`` for each bit

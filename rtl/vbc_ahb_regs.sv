@@ -2,6 +2,8 @@
 // ID and STATUS answer with no wait state. A core register access raises one
 // request with the address, write flag and write data held beside it, and the
 // data phase waits with hreadyout low until the synchronized acknowledge returns.
+// A new request waits until the core side is idle as well, because after
+// hresetn the core may still be serving the request that the reset cut off.
 // A core access made while the core domain is seen in reset, cut off by a core
 // reset, or answered with the core's error flag gets a two-cycle ERROR and sets
 // STATUS.abort.
@@ -25,6 +27,7 @@ module vbc_ahb_regs (
   output logic        core_write,
   output logic [31:0] core_wdata,
   input  logic        core_acknowledge,
+  input  logic        core_busy,
   input  logic        core_acknowledge_error,
   input  logic [31:0] core_rdata,
 
@@ -60,6 +63,8 @@ module vbc_ahb_regs (
 
   logic core_running;
   logic acknowledge_sync;
+  logic busy_sync;
+  logic request_free;
   logic [6:2] status_sync;
 
   logic transfer;
@@ -94,6 +99,13 @@ module vbc_ahb_regs (
     .q     (acknowledge_sync)
   );
 
+  vbc_sync u_busy_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_busy),
+    .q     (busy_sync)
+  );
+
   for (genvar index = 2; index <= 6; index++) begin : gen_status_sync
     vbc_sync u_sync (
       .clk   (hclk),
@@ -107,6 +119,7 @@ module vbc_ahb_regs (
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign word_size = ahb_hsize == 3'b010;
   assign accepting = state == STATE_IDLE || state == STATE_ERROR_LAST;
+  assign request_free = !acknowledge_sync && !busy_sync;
 
   always_comb begin
     case (ahb_haddr)
@@ -185,7 +198,7 @@ module vbc_ahb_regs (
           if (core_cut_off) begin
             state <= STATE_ERROR_FIRST;
             ahb_hresp <= 1'b1;
-          end else if (!acknowledge_sync) begin
+          end else if (request_free) begin
             state <= STATE_CORE_WAIT;
             core_request <= 1'b1;
           end
@@ -230,7 +243,7 @@ module vbc_ahb_regs (
   // Held words change only when the request rises, because a request cut
   // short by hresetn may still be sampled by the core domain.
   always_ff @(posedge hclk) begin
-    if (state == STATE_CORE_START && !core_cut_off && !acknowledge_sync) begin
+    if (state == STATE_CORE_START && !core_cut_off && request_free) begin
       core_addr <= phase_addr;
       core_write <= phase_write;
       core_wdata <= ahb_hwdata;

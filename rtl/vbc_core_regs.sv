@@ -5,8 +5,7 @@
 // instead. Draw-table writes and frame starts are acknowledged only once the
 // broadcast unit or the tile distributor has taken them, and a draw-table
 // write is refused with the error flag while the TAP holds the BIST select.
-// If hresetn withdraws a request while it waits, the core finishes it from
-// its own copy of the words, acknowledges nothing, and then takes the next.
+// The busy flag tells the hclk side that a request is still being served.
 module vbc_core_regs
   import vbc_pkg::*;
 (
@@ -20,6 +19,7 @@ module vbc_core_regs
   output logic                     acknowledge,
   output logic                     acknowledge_error,
   output logic [31:0]              acknowledge_rdata,
+  output logic                     busy,
 
   output logic [6:2]               status,
 
@@ -73,12 +73,7 @@ module vbc_core_regs
   logic request_seen;
   logic request_new;
   logic request_stale;
-  logic request_pending;
-  logic request_withdrawn;
-  logic request_start;
   logic table_write;
-  logic [DRAW_BITS-1:0] table_addr;
-  logic [31:0] table_data;
   logic [31:0] read_value;
 
   vbc_sync u_request_sync (
@@ -95,7 +90,6 @@ module vbc_core_regs
   end
 
   assign request_new = request_sync && !request_seen;
-  assign request_start = request_sync && (request_new || request_pending);
   assign table_write = request_write && request_addr[11:10] == 2'b01;
 
   // BIST select from the TAP
@@ -126,30 +120,22 @@ module vbc_core_regs
   end
 
   // draw-table hand-off
-  // The words are copied when the write starts, because after hresetn the
-  // hclk side may raise its next request while this write still waits.
-  always_ff @(posedge core_clk) begin
-    if (state == STATE_IDLE && !request_stale && request_start && table_write) begin
-      table_addr <= request_addr[9:2];
-      table_data <= request_wdata;
-    end
-  end
-
   assign dtw_take = state == STATE_WAIT_TABLE && dtw_ready && !bist_select_seen;
-  assign dtw_addr = table_addr;
-  assign dtw_data = table_data;
+  assign dtw_addr = request_addr[9:2];
+  assign dtw_data = request_wdata;
 
   // request execution
   // The read data word keeps its value through a core reset, because the hclk
   // side may still take it behind an acknowledge that the reset cut short.
+  // busy is high exactly while the state is not idle, from a flop of its own
+  // because it crosses into hclk.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      busy <= 1'b0;
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
       request_stale <= request_sync;
-      request_pending <= 1'b0;
-      request_withdrawn <= 1'b0;
       frame_start <= 1'b0;
       bist_start <= 1'b0;
       screen_width <= 8'd0;
@@ -160,13 +146,6 @@ module vbc_core_regs
       frame_start <= 1'b0;
       bist_start <= 1'b0;
 
-      // a request that rises while the core is busy waits for idle
-      if (!request_sync) begin
-        request_pending <= 1'b0;
-      end else if (request_new && state != STATE_IDLE) begin
-        request_pending <= 1'b1;
-      end
-
       case (state)
         STATE_IDLE: begin
           acknowledge_error <= 1'b0;
@@ -174,14 +153,14 @@ module vbc_core_regs
             request_stale <= 1'b0;
             if (request_sync) begin
               state <= STATE_ACKNOWLEDGE;
+              busy <= 1'b1;
               acknowledge <= 1'b1;
               acknowledge_error <= 1'b1;
               acknowledge_rdata <= 32'd0;
             end
-          end else if (request_start) begin
-            request_pending <= 1'b0;
-            request_withdrawn <= 1'b0;
+          end else if (request_new) begin
             state <= STATE_ACKNOWLEDGE;
+            busy <= 1'b1;
             acknowledge <= 1'b1;
             acknowledge_rdata <= request_write ? 32'd0 : read_value;
             if (table_write) begin
@@ -209,42 +188,36 @@ module vbc_core_regs
           end
         end
 
-        // A request withdrawn by hresetn is finished without an acknowledge.
         STATE_WAIT_TABLE: begin
-          request_withdrawn <= request_withdrawn || !request_sync;
-          if (bist_select_seen || dtw_take) begin
-            if (request_withdrawn || !request_sync) begin
-              state <= STATE_IDLE;
-            end else begin
-              state <= STATE_ACKNOWLEDGE;
-              acknowledge <= 1'b1;
-              acknowledge_error <= bist_select_seen;
-            end
+          if (bist_select_seen) begin
+            state <= STATE_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+            acknowledge_error <= 1'b1;
+          end else if (dtw_take) begin
+            state <= STATE_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
           end
         end
 
         // frame_ready still shows the old frame in the cycle of the start pulse
         STATE_WAIT_FRAME: begin
-          request_withdrawn <= request_withdrawn || !request_sync;
           if (!frame_start && frame_ready) begin
-            if (request_withdrawn || !request_sync) begin
-              state <= STATE_IDLE;
-            end else begin
-              state <= STATE_ACKNOWLEDGE;
-              acknowledge <= 1'b1;
-            end
+            state <= STATE_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
           end
         end
 
         STATE_ACKNOWLEDGE: begin
           if (!request_sync) begin
             state <= STATE_IDLE;
+            busy <= 1'b0;
             acknowledge <= 1'b0;
           end
         end
 
         default: begin
           state <= STATE_IDLE;
+          busy <= 1'b0;
           acknowledge <= 1'b0;
         end
       endcase

@@ -215,6 +215,7 @@ module vbc_top
   logic core_write;
   logic [31:0] core_wdata;
   logic core_acknowledge;
+  logic core_busy;
   logic core_acknowledge_error;
   logic [31:0] core_rdata;
   logic [6:2] core_status;
@@ -237,6 +238,7 @@ module vbc_top
     .core_write             (core_write),
     .core_wdata             (core_wdata),
     .core_acknowledge       (core_acknowledge),
+    .core_busy              (core_busy),
     .core_acknowledge_error (core_acknowledge_error),
     .core_rdata             (core_rdata),
     .core_rst_n             (top_rst_n),
@@ -281,6 +283,7 @@ module vbc_top
     .request_write     (core_write),
     .request_wdata     (core_wdata),
     .acknowledge       (core_acknowledge),
+    .busy              (core_busy),
     .acknowledge_error (core_acknowledge_error),
     .acknowledge_rdata (core_rdata),
     .status            (core_status),

@@ -130,13 +130,13 @@ reason = "the register map decodes haddr[11:2] of single-word accesses; bursts, 
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_acknowledge", "core_request", "top_rst_n", "u_ahb_regs.gen_status_sync[*].u_sync.d", "u_test_ctrl.select_ack", "u_test_ctrl.select_request", "u_test_ctrl.start_ack", "u_test_ctrl.start_request"]
-reason = "request, acknowledge, reset state and status bits, each through a two-flop vbc_sync"
+from = ["core_acknowledge", "core_busy", "core_request", "top_rst_n", "u_ahb_regs.gen_status_sync[*].u_sync.d", "u_test_ctrl.select_ack", "u_test_ctrl.select_request", "u_test_ctrl.start_ack", "u_test_ctrl.start_request"]
+reason = "request, acknowledge, busy flag, reset state and status bits, each through a two-flop vbc_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["core_addr", "core_wdata", "core_write"]
-reason = "AHB-Lite request words, held by the hclk side from before the request rises until the acknowledge falls or hresetn withdraws the request; the core copies the draw-table words that it still needs when it starts the request"
+reason = "AHB-Lite request words, held by the hclk side from before the request rises until the acknowledge falls"
 
 [[crossing]]
 scheme = "qualified"
