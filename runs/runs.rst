@@ -778,7 +778,7 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - top_stages.rst
 
-Other records: review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
+Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 
@@ -794,3 +794,5 @@ That run called for one more change, in assertion code only. The list-macro asse
 After the freeze the RTL changed twice more, each time for a reason from a report. Commit 2b2d8a5 added the top's register stages (pixel skids, spine and port registers on the warp outputs, two credit registers), for signoff-top-2's −124.6 ps into the warp port registers and flat timing's −242.5 ps from ``pix_data[500]``, and with them two open points of the specification: the TAP's update registers load on the falling edge of ``tck`` as IEEE 1149.1 requires, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late, for top-r5's allocator loop (runs/top_stages.rst). The slice's RTL is unchanged since cca3754.
 
 Commit after 589bb10 (the flit's bit 143): the interface gives bit 143 of every flit as zero, and each slice drives it from a tie cell, so the slice's timing views carry no arc for it. At the top the crossbar's input buffers stored it, and slice 4's copy crossed 220 um of the spine on M2 as an untimed net that the electrical repair did not buffer: 8 pins at 685 to 695 ps of slew against 320 ps in top-r13i and top-r14 at global route. The top now sets the bit to zero at the crossbar's inputs, which removes its entry, spine and port registers and the wire. No port changes, since the slices drive zero. ``signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`` on the change: bench 17 of 17, lines 98.91% and branches 98.40%, mutants 28 of 30 and 20 of 20 with the same two survivors (runs/mutants.rst). No top has yet been built from it.
+
+Commits 250858f and 86fb35f changed the top's RTL again, for two defects found by probing the block against its interface (runs/reset_defects.rst). After ``hresetn`` a new core access could overtake one that the core side had not yet acknowledged, and now the hclk side raises a request only while the core side's synchronized busy flag is low. Test-Logic-Reset now clears ``test_mode`` and ``bist_select``. The slice's RTL is unchanged. Every top layout named above is of the RTL before these commits.

@@ -1,0 +1,81 @@
+AHB reset behind a late acknowledge, and Test-Logic-Reset
+=========================================================
+
+Two defects of the top's RTL were found by probing the block against its interface, and both were mended in the RTL with tests in the top-level bench. A third, in the flow's own IR check, is recorded at the end.
+
+An access after ``hresetn`` overtook the one the reset cut off
+--------------------------------------------------------------
+
+With ``SCREEN`` at 0x011, a write of 1 to ``FRAME_CTRL`` raised its request to the core, and ``hresetn`` was then low for two ``hclk`` edges before the core side had acknowledged the frame start. A write of 0x022 to ``SCREEN`` on the release edge ended OKAY, and ``SCREEN`` still read 0x011. The same happened behind a draw-table write that waited in its data phase for a BIST run, and there the table write that the core side handed to the broadcast unit after the run carried ``SCREEN``'s word address and data: entry 5 took the bus data and entry 9, the write that had been handed over, was never written.
+
+The cause was in the handshake. After ``hresetn`` the hclk side had forgotten its request and raised the next one as soon as it saw the acknowledge low, which also meant "not acknowledged yet" while the core side waited for the tile distributor (``STATE_WAIT_FRAME``) or the broadcast unit (``STATE_WAIT_TABLE``). The core side then acknowledged the old access while the new request was up, the hclk side took that acknowledge for the new one, and the table write's words had meanwhile changed under the waiting core side.
+
+The first mend (commit 250858f) stayed in the core side: it copied the table write's words when it started a request, finished a request that fell before its acknowledge without acknowledging it, and took a request that rose meanwhile once it was idle. The function checks passed on it (below), with one new mutant survivor, ``u_core_regs.request_pending inverted``, which only delays that late start by a core cycle. Reading it again showed a weakness as well. A request that rose while the core side still finished a cut-off access, and that a second ``hresetn`` cut off in turn before the core side was idle, was dropped although it had been raised.
+
+Commit 86fb35f replaces it. The core side drives a busy flag from a flop of its own, high from the start of a request until its acknowledge falls, and the hclk side raises a request only while the synchronized acknowledge and the synchronized busy flag are both low. Every request that rises is then executed whole, the table words stay put until the core side is idle, and the flag is one more ``vbc_sync`` crossing. The timing argument, that the core side raises busy for a cut-off request before the hclk side can decide on the next one, is in *Specification of lautoka-vbc*, section AHB reset.
+
+Test-Logic-Reset left scan and BIST mode on
+--------------------------------------------
+
+``test_mode`` and ``bist_select`` were cleared by ``trst_n`` only. After SCAN_CFG had been loaded with 0b10, five ``tck`` cycles with ``tap_tms`` high took the TAP to Test-Logic-Reset, and a draw-table write then still ended with the two-cycle ERROR, ``STATUS.abort`` set and SCAN_CFG capturing 0b10, with the memory wrappers on their BIST path. IEEE 1149.1 has the test logic disabled in Test-Logic-Reset. Both bits now clear on the falling edge of ``tck`` in Test-Logic-Reset, as the instruction register already did (commit 250858f, unchanged by 86fb35f).
+
+Tests
+-----
+
+The bench's ``reset_ahb`` run gained the two ``hresetn`` cases, each twice (``hresetn`` low from 2 and from 3 edges after the ``FRAME_CTRL`` address phase, and from 4 and from 8 edges after the address phase of the waiting table write), and ``reset_tap`` the Test-Logic-Reset case from SCAN_CFG 0b10 and 0b11 (commit fa95844). The bench has twelve runs at most, so the cases went into existing runs. Each was run with a Verilator build of the bench (``--binary --timing``), the run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL of commit ae96985 (before the mends)
+     - commits 250858f and 86fb35f
+   * - ``SCREEN`` write behind a cut-off frame start
+     - ``BENCH FAIL 2791.2 ns: SCREEN write 00000022 on the release of hresetn behind FRAME_CTRL (hresetn low 2 edges after its address phase) ended OKAY, but SCREEN reads 00000011``, and the same at 3 edges
+     - OKAY, ``SCREEN`` reads 0x022 (5 and 6 wait cycles on 250858f, 9 and 9 on 86fb35f), and the frame completes
+   * - ``SCREEN`` write behind a cut-off table write in a BIST run
+     - ``BENCH FAIL 9226.2 ns: SCREEN write 00000022 on the release of hresetn behind draw-table write in a BIST run (hresetn low 4 edges after its address phase) ended OKAY, but SCREEN reads 00000011``, then pixels of draw 5 in a bin of their own (entry 5 overwritten); offsets 5 to 8 alone fail the same way
+     - OKAY after the run (232 to 240 wait cycles), ``SCREEN`` reads 0x022, and the pixels of draws 5 to 9 match the model
+   * - draw-table write after Test-Logic-Reset
+     - ``BENCH FAIL 23848.8 ns: draw-table write after Test-Logic-Reset from SCAN_CFG 10 ended with ERROR``, ``STATUS 0000000a``, ``SCAN_CFG captured 10 after Test-Logic-Reset through tap_tms``, and the same from 0b11
+     - OKAY, ``STATUS.abort`` clear, SCAN_CFG captures 0b00
+
+The bench's own AHB-Lite driver gives up after 400 wait cycles, so the table-write case puts its second write about 600 ns before the end of the run. A real access behind a write held early in a run waits up to about 2,600 core cycles.
+
+Sign-off's function checks (``signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants``, and the same for the slice, whose bench is the top bench), each with an --out folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top, RTL of commit 27d5d85 (earlier record)
+     - top, commits 250858f and fa95844
+     - top, commit 86fb35f
+     - slice, commit 86fb35f
+   * - bench
+     - 12 runs, 17 of 17 items
+     - 17 of 17, 114 s
+     - 17 of 17, 109 s
+     - pass, 259 s with coverage
+   * - coverage, lines and branches
+     - 98.91%, 98.40%
+     - 98.93% (1,381 of 1,396), 98.42% (562 of 571)
+     - 98.84% (1,367 of 1,383), 98.40% (554 of 563)
+     - 99.61%, 99.62%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20 (new survivor ``u_core_regs.request_pending inverted``)
+     - 28 of 30, 20 of 20, 845 s
+     - 29 of 30, 20 of 20
+
+The top's two survivors on 86fb35f are the two already explained in *Mutants of the top-level testbench* (``select_rise`` stuck at 1, and the clock gate of crossbar input 7's entry 4), and the slice's is its known one (``~hold`` stuck at 1 in ``vbc_slice_input``).
+
+Not run
+-------
+
+No test covers a second ``hresetn`` that cuts off a request raised while the core side is still busy with the first; the busy flag's reasoning covers it, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
+
+The top's own IR check
+----------------------
+
+scripts/top_ir.tcl read the slice's typical view from a folder of earlier hand runs (``build/views_r3``), which nothing in the repository writes. In a clean checkout ``make signoff`` would have ended the check with ``top_ir: FAIL cannot read``, and the bad-input case ``top_ir_overload`` would have failed for the missing file rather than the overload. It now reads ``build/vbc_slice/vbc_slice_typical.lib``, which ``make LEVEL=vbc_slice views`` writes (commit dda953b). The case's pass condition already asks for the overload's own FAIL line. Neither has been run on a layout of the current RTL yet.
