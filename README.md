@@ -14,7 +14,7 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst).
 
-The top is not signed off. What stands:
+The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every top layout named here is of the RTL before them (commit 27d5d85), and the top of the current RTL has not yet been laid out. What stands:
 
 - top-r16q is the best top so far, routed in detail through every stage (runs/top_stages.rst): its grid and stages to global route as below, then by hand at 14 threads the detailed route (92 minutes, **0 router violations**), the ECO with the scripts of commit 01f7ef9 (repair to +0.015 ps setup and +2.0 ps hold on stage 14's extracted wires; its route, 95 minutes, again 0 violations), the threshold ECO, the final stage and the GDS. signoff-top-6 judged it at commit 031b4fc (runs/signoff_runs.rst): setup −35.5 ps at SS on 17 of 38,860 endpoints (0.18 ns in all; top-r16: −75.8 ps), hold −21.7 ps at FF on 30 endpoints (−13.4 ps at TT, −3.7 ps at SS), all pixel skid registers, most of `gen_pixel[6]`; 87 pins over the slew limit at SS, worst 511 ps; the ir tool row as before, with our own check passing (1.50% and 1.46%); lock, design, size, structure, crossings, placement, macros, grid, routing, levels, equiv, rtl, gatesim (24 of 24), power (652.5 mW), parasitics, corners, lvs and, for the first time at the top, drc pass; the clock and constraint audits had not reported when this was written. Commit 01f7ef9 closed top-r16's worst hold class (the slices' inputs): the ECO had read the slices' clock 27 ps early after its branch balance. The route still costs setup (+0.015 ps at the repair, −78.3 ps after the ECO's route, −35.5 ps after the threshold ECO); a view of the legalized repair (trial top-r16m) reads about −38 ps already before the route.
 - top-r16 is the first top taken through every stage of the flow: the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), then by hand at 14 threads the detailed route (commit eca0567), the ECO (stage 15, commit 0d932f1), the threshold ECO (stage 16), the final stage and the GDS. Its ECO route ended with **0 router violations**, the first top route of the flow without one, because the ECO's incremental global route now re-routes only the nets with a pin outside their guides and keeps stage 13's guides for the rest (commit 0d932f1, trial top-r14z). Timing did not hold through that route: the ECO's repair took setup from −106.5 ps to −5.4 ps on stage 14's extracted wires, the route of every signal wire again gave −190.7 ps, and the threshold ECO −75.8 ps on 34 endpoints (TNS −672.4 ps), hold −20.2 ps, 129 slew or capacitance misses. The worst paths are the crossbar's, from an input's `head_request` to an output's spine register, with about 200 ps on the last net. That net had been joined from two by the repair's removal of a buffer, and the ECO's incremental global route laid it again mostly on M2 and M3 (29.8 to 53.4 fF). Commit 4f2f679 therefore keeps every buffer in the top's ECO repair, which on the same database reaches the same −5.4 ps (trial top-r16x), and top-r16q was routed with it. signoff-top-5 judged this layout in part (runs/signoff_runs.rst): routing (for the first time at the top), lvs, gatesim on the top's synthesized and final netlists, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners and levels pass; slack, electrical (125 pins over the slew limit at SS) and the ir tool row stay open; drc and the clock and constraint audits had not reported when the run was stopped at the end of the pass.
@@ -23,17 +23,17 @@ The top is not signed off. What stands:
 
 A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed six times since, each time for a reason from a report (runs/runs.rst, RTL freeze). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed seven times since, each time for a reason from a report (runs/runs.rst, RTL freeze). The latest, commits 250858f and 86fb35f, mend two defects found by probing the block against its interface (runs/reset_defects.rst): after `hresetn` a new core access could overtake one that the core side had not yet acknowledged (a frame start, or a draw-table write held by a BIST run), and it ended OKAY without being carried out; the hclk side now raises a core request only while the core side's synchronized busy flag is low. And Test-Logic-Reset reached through `tap_tms` left `test_mode` and `bist_select` set; they now clear there, as IEEE 1149.1 requires. The top bench has a case for each, which failed on the RTL before the mends. Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The top's function figures were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 27d5d85 (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`), and again by CI on commits 01f7ef9 and 6869c61.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-9, bench `workload` | met |
 | tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-9, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on RTL, and gatesim 24 of 24 on top-r16q's synthesized and final netlists | signoff-slice-9; top on commit 27d5d85's RTL; signoff-top-6 | met on RTL and on top-r16q's netlists |
-| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.9% and 98.4% | signoff-slice-9; top on commit 27d5d85's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | signoff-slice-9 (29 of 30, 20 of 20); top on commit 27d5d85's RTL (28 of 30, 20 of 20) | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on the RTL of commit 86fb35f; gatesim 24 of 24 on top-r16q's synthesized and final netlists, of the RTL before it | signoff-slice-9; top on commit 86fb35f's RTL; signoff-top-6 | met on RTL; netlists of the current top not built |
+| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.8% and 98.4% | both on commit 86fb35f's RTL | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | both on commit 86fb35f's RTL (slice 29 of 30, 20 of 20; top 28 of 30, 20 of 20) | met |
 | setup, all modes, SS | closed | slice +0.96 ps; top −35.5 ps on 17 endpoints at top-r16q's final stage (+0.015 ps after the ECO's repair before its route, −78.3 ps after the route, then the threshold ECO); top-r16: −75.8 ps | signoff-slice-9; signoff-top-6; signoff-top-5 | met at the slice |
 | hold, all modes, FF | closed | slice +1.1 ps; top −21.7 ps at FF on 30 endpoints (−3.7 ps at SS, −13.4 ps at TT), all pixel skid registers (top-r16: 146 endpoints, mostly slice inputs) | signoff-slice-9, signoff-top-6 | met at the slice |
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
