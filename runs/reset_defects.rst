@@ -73,7 +73,7 @@ The top's two survivors on 86fb35f are the two already explained in *Mutants of 
 Not run
 -------
 
-No test covers a second ``hresetn`` that cuts off a request raised while the core side is still busy with the first; the busy flag's reasoning covers it, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
+No test puts a second ``hresetn`` into the wait behind a cut-off access. With the busy flag the waiting access has not raised its request, so the second reset drops it before it is handed over, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
 
 The top's own IR check
 ----------------------
