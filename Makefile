@@ -84,7 +84,7 @@ $(eval $(call stage_inputs,11_scan,$(BUILD)/10_cts.odb $(SETTINGS) $(CONSTRAINT_
 $(eval $(call stage_inputs,12_cts_repair,$(BUILD)/11_scan.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/cts_repair.tcl))
 $(eval $(call stage_inputs,13_global_route,$(BUILD)/12_cts_repair.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/global_route.tcl flow/branch_balance.tcl flow/blocks.tcl))
 $(eval $(call stage_inputs,14_detail_route,$(BUILD)/13_global_route.odb $(SETTINGS) flow/detail_route.tcl))
-$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/branch_balance.tcl flow/blocks.tcl))
+$(eval $(call stage_inputs,15_eco,$(BUILD)/14_detail_route.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/branch_balance.tcl flow/blocks.tcl $(if $(BLOCK_VIEWS),flow/eco_top.tcl)))
 $(eval $(call stage_inputs,16_eco_vt,$(BUILD)/15_eco.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/eco_vt.tcl flow/eco_common.tcl))
 $(eval $(call stage_inputs,final,$(BUILD)/16_eco_vt.odb $(SETTINGS) $(CONSTRAINT_FILES) flow/final.tcl))
 

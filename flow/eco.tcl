@@ -151,19 +151,14 @@ set dry_run [info exists ::env(ECO_DRY_RUN)]
 # route a net of 35 loads that the ECO had not touched (place7386) took
 # 80.7 ps to its far load instead of 27.4 ps, which left the link table's
 # group register at -41.4 ps, 43 ps below the repair's estimate. The slice
-# therefore repairs with the tree stage's 40 ps of margin. The top, still
-# far from closure, repairs to zero.
-set eco_setup_margin [expr {[llength $blocks] ? 0 : 40}]
-# At the top the setup repair removes no buffer. A removed buffer joins two
-# nets, the joined net has pins outside its guides, and the ECO's route
-# routes it again, which put such nets on M2 and M3: on top-r16 the repair
-# removed 44 buffers, and the net that place21202 then drove straight to
-# gen_output[7]'s spine_flit[13] got 83 guides on M2 and 1 on M7 (its part
-# to place21201 before: 17 and 11), grew from 29.8 to 53.4 fF, and took
-# 199.8 ps of the final worst path, -75.8 ps against the repair's -5.4 ps.
-# Without removal the repair on the same database ends at the same -5.4 ps
-# (trial top-r16x: 645 cells resized, 29 buffers added, none removed).
-set eco_setup_options [expr {[llength $blocks] ? {-skip_buffer_removal} : {}}]
+# therefore repairs with the tree stage's 40 ps of margin.
+set eco_setup_margin 40
+set eco_setup_options {}
+
+# A level with hardened blocks keeps its own ECO settings and steps in a file
+# that only its own ECO stage reads, so that changing them leaves the blocks'
+# builds alone.
+if {[llength $blocks]} { source flow/eco_top.tcl }
 if {!$dry_run} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 20 -max_passes 10 {*}$eco_setup_options
 }
@@ -230,6 +225,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 check_placement -verbose
+if {[llength [info procs eco_after_placement]]} { eco_after_placement }
 puts "eco: [llength $changed] new or resized cells"
 
 # The cells of every net whose pins or cells changed, for the route step
