@@ -337,3 +337,26 @@ Ninth pass: flow edits for the top, and a trial of the ECO's route on changed ne
 slice-route-9 is the slice in the build after two more ``make`` runs that flow edits for the top called for. ``make LEVEL=vbc_slice THREADS=6 views gds`` at commit 429d12f ran the tree stage again (64 s), since flow/cts.tcl had changed in commit 8616c4d; a top run of ``make`` after commit b041743 ran the repair stage again (129 s), since flow/repair.tcl had changed. Both wrote databases identical to those already in the build, so ``make`` kept every later stage, and the slice's views and GDS are still those that signoff-slice-9 and signoff-slice-10 judged. The second run went at 8 threads, the top's count; the Makefile now gives the slice's own runs ``SLICE_THREADS`` (6), the count that slice-route-7 was built at and that repeats it byte for byte. Commits 4fe6250 and 774beac changed flow/eco.tcl and flow/eco_route.tcl in parts that act at the top only (the slice's repair session also writes its changed nets to a file, and its route keeps its rule), so the next ``make`` of the slice runs its ECO stage again (about 100 minutes), and is expected to write the same databases. That run has not been made.
 
 slice-inc was a trial of a detailed route of the ECO's changed nets only, on slice-route-8's ECO database, by a scratch script not in the repository: the wires of the nets of new, resized or moved cells, of nets whose pins changed, of nets the incremental global route had left without wires, and of every net of a cell within 1 um of a changed cell were removed (21,281 nets of about 55,000), and the rest kept; on DRT-1231 it was to free the nets of the cell named and route again. At 4 threads, its first iteration reached 80% after 23.7 minutes with 36,412 violations, where the full route at 6 threads had reached 80% after 19.2 minutes with 28,800. Nothing pointed to a saving, and it was stopped after 33 minutes to give its memory (18 GB) to the top's ECO route.
+
+Tenth pass, the slice from ``make`` on a new machine (run slice-route-10)
+--------------------------------------------------------------------------
+
+The build folder was lost with its machine again, so ``make LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=6 views gds`` (the command the top's build gives the slice) started from an empty build/ on the sources of commit ae96985. The ECO stage's inputs were taken at commit e1cacc9, which moves the top's ECO settings into flow/eco_top.tcl and leaves the slice's ECO commands as they were. The slice's own RTL and flow files are those of slice-route-7.
+
+The figures repeat slice-route-7 so far: −1.8 ps at global route after repair, router violations of 30,825, 7,794 and 6,675 after the first three iterations and 0 at the end, and in the ECO's repair −21.6 to +30.1 ps against the 40 ps margin, 577 cells resized (504 by threshold, 73 up), 31 buffers and 1,448 changed nets. This machine routes about half as fast per core: the detailed route took 132.5 minutes at 6 threads (11.4 CPU hours), against 59.5 minutes for slice-route-7, with the landing checks and two function runs beside it for about an hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis to detailed placement (1 to 9)
+     - 12.2 minutes
+   * - tree, scan, tree repair (10 to 12)
+     - 23.8 minutes (the tree repair 21.2 beside the function runs)
+   * - global route
+     - 7.7 minutes
+   * - detailed route
+     - 132.5 minutes
+   * - ECO extraction and repair
+     - 10.1 minutes
