@@ -12,7 +12,7 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst).
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 is building the slice again with the same `make` at 6 threads. Through the ECO's repair it repeats slice-route-7's figures, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5), and its ECO stage was still routing when this was written. The top of the current RTL has been synthesized only.
 
 The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every top layout named here is of the RTL before them (commit 27d5d85), and the top of the current RTL has not yet been laid out. What stands:
 
@@ -44,7 +44,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r16q: router 0 violations after stage 14 and after the ECO's route, and drc (456 of 2,278 windows, its own sampling), routing and lvs pass | signoff-slice-9, signoff-top-6 | met at both levels |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-9 | met |
 | slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 44,004 with buffers and ties aside (49,153 synthesized cells) | signoff-slice-9 | met |
-| top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,462 with buffers (49,763 without buffers and ties) | `signoff run --only size` on top-r6's synthesis (commit c27af8e) | met |
+| top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,112 with buffers (49,557 without buffers and ties, 18,677 registers) | `signoff run --only size` on the synthesis of commit 86fb35f's RTL, with the placed slice's views | met |
 | die area | slice 18,700 um², top 222,200 um² | slice 18,689 um²; top 222,142 um² (660.312 x 336.420 um, north strip 5.94 um taller) | signoff-slice-9; the top's floorplan at commit 75ca1bf | met |
 | SLVT share | at most 25% of cells | slice 0% of 52,272 cells in its final netlist (LVT 33.2%, RVT 66.8%); top 0% at synthesis | scripts/check_slvt.tcl on slice-route-6; synthesis of top-r6 | met |
 | slice utilization (as the plan defines it) | 56% | 55.8% at the floorplan | slice-route-4 (the same floorplan in slice-route-6) | met |
@@ -58,8 +58,8 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 
 - The top is not signed off. On top-r16q (signoff-top-6) setup misses by 35.5 ps on 17 endpoints, hold by 21.7 ps at FF on 30 pixel skid registers, and 87 pins are over the slew limit. The ECO's repair reached +0.015 ps and +2.0 ps on stage 14's wires, and its route gave −78.3 ps and −20.4 ps; the threshold ECO then took setup to −35.5 ps. A timing view of the repaired database after its legalization (changed nets estimated, the rest on stage 14's SPEF) already reads −38.1 ps setup and −4.4 ps hold at FF, so part of the loss lies between the repair and the database it writes: the changed cells move up to 60 um when legalized, and the tree and tie edits come after the repairs. Trial top-r16m (the slice's 40 ps margin at the top and a second repair after legalization) reached +29.2 ps setup in such a view, with hold not yet trusted there, and was not routed. The next steps are a view after legalization that the ECO can trust, a second repair on it, and a route; and a route of the changed nets alone that keeps every other wire. The flow's earlier losses through the ECO's route are fixed: the nets that buffer removal joined (commit 4f2f679) and the slices' clock read 27 ps early after the ECO's branch balance (commit 01f7ef9). The M6 margin that the slice's abstract leaves free at its west and east edges, where the top's centre-column straps run, gave the only violations of top-r16's and top-r14's first routes (slice 1's east edge); top-r16q's routes had none, and no blockage has been added.
 - The slice's setup closes by +0.96 ps in signoff-slice-9, through the threshold-swap ECO (flow/eco_vt.tcl), which moves no wire. The ECO before it still routes every signal wire again in detail (81.5 minutes in slice-route-7), and that route moved untouched wires by up to 65 ps in slice-route-5 and slice-route-6, so its repair's figure is not the block's; a route of only the changed nets stopped with DRT-1231 twice (runs/slice_route.rst). The margin is thin: the paths from the write stage into the link table's group register broadcast a one-hot read line over most of the slice.
-- No clean `make signoff` of both levels has been run, and as the flow stands it would not fit in the 6 hours it must: the slice takes about 3 hours at 6 threads (slice-route-7: 177 minutes, three quarters of it in its two detailed routes), and top-r16's stages add up to about 7.5 hours (9 minutes to placement and 25 for the tree and its repair at 8 threads, 173 for global route at 8 threads, 118 for the detailed route and 136 for the ECO at 14 threads, 17 for the threshold ECO, final and GDS). top-r16q's placement takes the global route stage to 64 minutes at one thread, and its detailed route took 92 minutes and its ECO 107 at 14 threads, so the top alone comes to about 5.5 hours; a route of only the changed nets would shorten the ECO. No full build has these yet. The trial of routing only the slice's changed nets went no faster (slice-inc, runs/slice_route.rst). `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs at the same thread count, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8, slice-route-9); edits of the ECO's scripts (commits 4fe6250, 774beac, 0d932f1 and 01f7ef9) and of global placement (7c784d7, where the slice's path is unchanged) make the slice's global placement and its ECO stage run again, which has not yet been done.
-- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. Tried again on top-r14's routed layout (signoff-top-4), sign-off read 4.25% on VDD and 4.41% on VSS at the slices' centres, so the row stands; our own check was not run on that layout.
+- No clean `make signoff` of both levels has been run, and as the flow stands it would not fit in the 6 hours it must: the slice takes about 3 hours at 6 threads (slice-route-7: 177 minutes, three quarters of it in its two detailed routes), and top-r16's stages add up to about 7.5 hours (9 minutes to placement and 25 for the tree and its repair at 8 threads, 173 for global route at 8 threads, 118 for the detailed route and 136 for the ECO at 14 threads, 17 for the threshold ECO, final and GDS). top-r16q's placement takes the global route stage to 64 minutes at one thread, and its detailed route took 92 minutes and its ECO 107 at 14 threads, so the top alone comes to about 5.5 hours; a route of only the changed nets would shorten the ECO. No full build has these yet. The trial of routing only the slice's changed nets went no faster (slice-inc, runs/slice_route.rst). `make signoff` runs the slice's sign-off beside the top's flow. Since `make` keeps a stage whose inputs' content is unchanged, and the flow writes identical databases from identical inputs at the same thread count, flow edits that touch only the top rebuild the slice in minutes where its own stages' outputs do not change (slice-route-8, slice-route-9); edits of the ECO's scripts (commits 4fe6250, 774beac, 0d932f1 and 01f7ef9) and of global placement (7c784d7, where the slice's path is unchanged) made the slice's global placement and its ECO stage run again; slice-route-10 runs them. The top's own ECO settings now live in flow/eco_top.tcl, which only the top's ECO stage reads (commit e1cacc9), so tuning them no longer reruns the slice's ECO. On the machine of slice-route-10 the slice's detailed route took 2.2 times as long as in slice-route-7, and every time above would grow in proportion there.
+- The top's grid was changed (runs/top_ir.rst): both rails' bumps reach every die edge, and M8 and M9 carry 2 um straps in a pair every 8 um. Sign-off's ir check feeds each slice's power at the slice's centre column and read 4.12% on VDD and 4.38% on VSS on top-eco-2, against the top's 1.8% share. That is the tool's load model, since the slices' current enters the top's straps along every strap, so the item stands in the pending list as a tool item, and our own check scripts/top_ir.tcl, which spreads each slice's power over its straps, stands in for it. Tried again on top-r10 (signoff-top-3), sign-off read 4.25% on VDD and 4.41% on VSS the same way, and our own check 1.46% and 1.44%, which passes. Tried again on top-r14's routed layout (signoff-top-4), sign-off read 4.25% on VDD and 4.41% on VSS at the slices' centres, so the row stands; our own check was not run on that layout. Until commit dda953b our own check read the slice's view from a folder that no rule writes, so in a clean `make signoff` it and its overload case would have failed on the missing file; it now reads the view that `make LEVEL=vbc_slice views` writes, and has not been run since, because no top of the current RTL exists.
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
 - Three mutants survive, one in the slice and two at the top; each is shown equivalent at the ports in runs/mutants.rst.
