@@ -73,7 +73,7 @@ The top's two survivors on 86fb35f are the two already explained in *Mutants of 
 Not run
 -------
 
-No test puts a second ``hresetn`` into the wait behind a cut-off access. With the busy flag the waiting access has not raised its request, so the second reset drops it before it is handed over, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The netlist simulations' scripts also take the RTL, and two were run that way on commit 86fb35f: ``scripts/sim/reset_sim.sh rtl`` (the four-state reset check, PASS in 16 s) and ``scripts/sim/bist_sim.sh rtl rtl`` (PASS: no macro fails on good memories, and both stuck bits are located over the TAP and AHB-Lite, 3.5 minutes). The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
+No test puts a second ``hresetn`` into the wait behind a cut-off access. With the busy flag the waiting access has not raised its request, so the second reset drops it before it is handed over, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The netlist simulations' scripts also take the RTL, and two were run that way on commit 86fb35f: ``scripts/sim/reset_sim.sh rtl`` (the four-state reset check, PASS in 16 s) and ``scripts/sim/bist_sim.sh rtl rtl`` (PASS: no macro fails on good memories, and both stuck bits are located over the TAP and AHB-Lite, 3.5 minutes). On the synthesized netlists of both levels (``build/vbc_top/1_synth.v`` of that RTL and the slice's ``1_synth.v``, before scan), the reset check passed in 20 minutes and the BIST simulation in 15. The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
 
 The top's own IR check
 ----------------------
