@@ -681,10 +681,10 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
    * - slice-route-10
      - ae96985 (stages 1 to 14) and e1cacc9 (ECO stage), ``make LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=6 views gds`` from an empty build folder on a new machine
      - slice
-     - ECO route (threshold ECO, final, GDS and views not reached)
-     - -1.8 ps at global route after repair; +30.1 ps after the ECO's repair; -35.2 ps after its route (each as slice-route-7)
+     - threshold ECO (final, GDS and views not reached)
+     - -1.8 ps at global route after repair; +30.1 ps after the ECO's repair; -35.2 ps after its route; +1.0 ps after 77 threshold swaps (each as slice-route-7)
      - 
-     - +1.1 ps after the ECO's route
+     - +1.1 ps after the threshold ECO
      - 0
      - stage 14: 0; ECO route: 0
      - 

@@ -12,7 +12,7 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 is building the slice again with the same `make` at 6 threads. Through the ECO's repair it repeats slice-route-7's figures, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5), and its ECO route 148.6 minutes (81.5), with the same figures (−35.2 ps and +1.1 ps after that route). Its threshold ECO, final stage, GDS and views had not run when this was written, so no sign-off run has judged it yet. The top of the current RTL has been synthesized only.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 is building the slice again with the same `make` at 6 threads. Through the ECO's repair it repeats slice-route-7's figures, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5), and its ECO route 148.6 minutes (81.5), with the same figures (−35.2 ps and +1.1 ps after that route, +1.0 ps after the same 77 threshold swaps). Its final stage, GDS and views had not run when this was written, so no sign-off run has judged it yet. The top of the current RTL has been synthesized only.
 
 The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every top layout named here is of the RTL before them (commit 27d5d85), and the top of the current RTL has not yet been laid out. What stands:
 
