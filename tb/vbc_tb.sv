@@ -81,6 +81,9 @@ module vbc_tb;
   // its address phase, whatever the slices are doing.
   localparam int DT_WRITE_CYCLES_LIMIT = 40;
 
+  // a BIST run, from its start to its end in the core domain
+  localparam int BIST_RUN_CYCLES = 2600;
+
   // Writes around a change of bist_select. A slice applies a draw-table
   // write at most APPLY_CYCLES core cycles after its data phase has ended.
   localparam realtime TCK_PERIOD = 40.0;
@@ -3087,6 +3090,115 @@ module vbc_tb;
       check_frame(32'hffff);
     endtask
 
+    // A write called at an hclk edge and cut off by hresetn from `offset`
+    // edges after the call. It returns on the edge that releases the reset,
+    // where the next access may start its address phase.
+    task automatic write_cut(input logic [31:0] address, input logic [31:0] data, input int offset,
+                             input string what);
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      int waits;
+
+      fork
+        u_ahb.transfer(1'b1, address, data, 3'd2, rdata, error, aborted, waits);
+        begin
+          repeat (offset) @(posedge hclk);
+          hresetn <= 1'b0;
+          repeat (AHB_RESET_CYCLES) @(posedge hclk);
+        end
+      join
+      if (!aborted) fail($sformatf("%s ended %s before hresetn at edge %0d", what, response_name(error), offset));
+      hresetn <= 1'b1;
+    endtask
+
+    // Entry 7 is held by a BIST run and entry 9, which waits behind it, is cut
+    // off by hresetn after its request has risen. Every access made after a
+    // release then waits for entry 9, which the core side finishes only
+    // after the run, so the next hresetn drops it whole: entries 6 and 8 and
+    // SCREEN keep their values, and entry 9 is written with its own words.
+    // The read after the last release waits for the run and then completes
+    // normally.
+    task automatic waiting_access_cut(input int first_offset);
+      int held_draw = 7;
+      int cut_draw = 9;
+      logic [31:0] held_entry = table_entry(8'(96 + first_offset), 2, 600 + first_offset);
+      logic [31:0] cut_entry = table_entry(8'(176 + first_offset), 5, 1100 + first_offset);
+      logic [31:0] old_screen = 32'h011;
+      logic [31:0] dropped_address [3] = '{REG_DRAW_TABLE + 32'(4 * 6), REG_SCREEN, REG_DRAW_TABLE + 32'(4 * 8)};
+      logic [31:0] dropped_data [3];
+      int dropped_offsets [3] = '{2, 3, 6};
+      logic [31:0] data;
+      logic [31:0] status;
+      realtime busy_seen;
+      bit error;
+      bit aborted;
+      int waits;
+
+      // draw 6, SCREEN and draw 8, all to be dropped
+      dropped_data[0] = table_entry(8'd200, 1, 1600);
+      dropped_data[1] = 32'h233;
+      dropped_data[2] = table_entry(8'd208, 4, 1800);
+
+      ahb_write(REG_SCREEN, old_screen);
+      ahb_expect(REG_SCREEN, 32'h3ff, old_screen);
+
+      // one write held in the run
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 3000, "BIST busy after the AHB start");
+      busy_seen = $realtime;
+      model.lookup.clear();
+      dt_write(held_draw, held_entry);
+
+      // The cuts start about 700 ns before the run ends, reckoned from its
+      // length in core cycles, so that the read behind them stays within the
+      // bus driver's 400 wait cycles at any core period.
+      #(busy_seen + BIST_RUN_CYCLES * core_period - 700.0 - $realtime);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY] || !status[STATUS_DT_PENDING]) begin
+        fail($sformatf("STATUS %h before the write cut off in a BIST run", status));
+      end
+
+      // cut after its request has risen, so carried out after the run
+      model.lookup.entry[cut_draw] = cut_entry;
+      @(posedge hclk);
+      write_cut(REG_DRAW_TABLE + 32'(4 * cut_draw), cut_entry, first_offset,
+                $sformatf("draw-table write to draw %0d", cut_draw));
+
+      // each cut while it waits behind draw 9, so dropped
+      foreach (dropped_address[i]) begin
+        write_cut(dropped_address[i], dropped_data[i], dropped_offsets[i],
+                  $sformatf("write %h to %h behind draw %0d", dropped_data[i], dropped_address[i], cut_draw));
+      end
+
+      // the first access after the last release
+      u_ahb.transfer(1'b0, REG_SCREEN, 32'h0, 3'd2, data, error, aborted, waits);
+      $display("SCREEN read on the release of hresetn behind draw %0d cut off in a BIST run: %s after %0d wait cycles",
+               cut_draw, response_name(error), waits);
+      if (error || aborted) begin
+        fail($sformatf("SCREEN read after the last hresetn: error %0d aborted %0d", error, aborted));
+      end else if ((data & 32'h3ff) != old_screen) begin
+        fail($sformatf("SCREEN reads %h after a write to it was cut off before its request rose, expected %h",
+                       data & 32'h3ff, old_screen));
+      end
+
+      // The read could start only after draw 9 had left for the broadcast
+      // unit, which takes it after the run, so STATUS shows the run over.
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
+        fail($sformatf("STATUS %h after the read that waited behind draw %0d, expected the BIST run done", status,
+                       cut_draw));
+      end
+      if (status[STATUS_ABORT]) fail($sformatf("STATUS %h shows an abort after hresetn alone", status));
+
+      // draws 5 to 9: 7 and 9 new, the others at zero
+      wait_status(32'h1 << STATUS_DT_PENDING, 32'h0, 2000, "draw-table writes held in the BIST run to be applied");
+      start_frame(5, 0, 32'hffff);
+      push_draw_tiles(5, 5, 1);
+      wait_idle(4000);
+      check_frame(32'hffff);
+    endtask
+
     task automatic run_reset_ahb();
       logic [31:0] data;
       bit error;
@@ -3149,6 +3261,9 @@ module vbc_tb;
       frame_start_cut(3);
       table_write_cut(4);
       table_write_cut(8);
+
+      // hresetn again while the next access waits behind the cut one
+      waiting_access_cut(2);
     endtask
 
     // SCAN_CFG loaded with `value` and left through Test-Logic-Reset, reached
