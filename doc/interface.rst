@@ -57,7 +57,7 @@ What one reset does to the other domains:
      - the TAP keeps its state. A BIST start requested over the TAP while the core is in reset is lost, and ``BIST_RESULT`` captures zeros
    * - ``hresetn`` alone
      - keeps running. A draw-table or register write that was handed over before the reset is completed whole. One that was not handed over is dropped whole
-     - the slave returns to idle with ``ahb_hreadyout`` high. A core access after the release waits in its data phase until the core domain has finished the access that the reset cut off, which for a draw-table write held behind a BIST run is the end of the run
+     - the slave returns to idle with ``ahb_hreadyout`` high. A core access after the release waits in its data phase until the core domain has finished the access that the reset cut off, which for a draw-table write held behind a BIST run is the end of the run. This needs ``core_clk`` at its stated period, since a core period above about 1.6 ns can let the new access overtake the cut-off one
      - no effect
    * - ``trst_n`` alone
      - keeps running. A BIST run that has started goes on to its end

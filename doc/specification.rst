@@ -544,7 +544,7 @@ AHB reset
 
 ``hresetn`` is released on an ``hclk`` edge by the AHB system, and the slave uses it directly as its synchronous reset and leaves reset on the same edge as the master. A second synchronizer would keep the slave in reset for two more edges, and a NONSEQ transfer in that window would be answered OKAY and lost. Two ``hclk`` cycles clear the slave's state machine, its request and ``STATUS.abort``, and during them ``ahb_hreadyout`` is high and no transfer is taken.
 
-The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. After the reset the hclk side no longer knows whether its last request has been served, and a low acknowledge can also mean that the core side has not finished it yet (a frame start, or a draw-table write that waits for the broadcast unit). The core side therefore drives a busy flag, high from the start of a request until its acknowledge falls, and the hclk side raises a new request only when both the synchronized acknowledge and the synchronized busy flag are low. A new core access after the reset thus waits in its data phase until the one that the reset cut off has been carried out, for example up to the end of a BIST run behind a held draw-table write. The cut-off request stayed high for at least one ``hclk`` cycle, so the core side starts it and raises busy within three core cycles (2.8 ns) of its rise. The earliest new request rises four ``hclk`` edges after the old one (the cut, the second reset cycle, the release with its address phase, then the request), and it is decided on busy as sampled two edges earlier, 5 ns after the old request rose, which leaves about 2 ns at the nominal clocks. A slower ``hclk`` only adds to that.
+The synchronizers from the core domain (core reset, acknowledge and ``STATUS`` bits 2 to 6) are not reset by ``hresetn``. They show the core domain's real state in the first cycle after the release. An AHB reset alone leaves the core domain running. A request that was raised before the reset was high for at least one ``hclk`` cycle, which the core synchronizer always sees, and the core side completes it whole. A draw-table write in it reaches every slice. An access that had not raised its request is dropped whole. The held address and data words change only when a request rises, which keeps the core side from seeing a torn word. After the reset the hclk side no longer knows whether its last request has been served, and a low acknowledge can also mean that the core side has not finished it yet (a frame start, or a draw-table write that waits for the broadcast unit). The core side therefore drives a busy flag, high from the start of a request until its acknowledge falls, and the hclk side raises a new request only when both the synchronized acknowledge and the synchronized busy flag are low. A new core access after the reset thus waits in its data phase until the one that the reset cut off has been carried out, for example up to the end of a BIST run behind a held draw-table write. The cut-off request stayed high for at least one ``hclk`` cycle, so the core side starts it and raises busy within three core cycles (2.8 ns) of its rise. The earliest new request rises four ``hclk`` edges after the old one (the cut, the second reset cycle, the release with its address phase, then the request), and it is decided on busy as sampled two edges earlier, 5 ns after the old request rose, which leaves about 2 ns at the nominal clocks. A slower ``hclk`` only adds to that, but a slower core clock does not: the hand-off needs a core period below about 1.6 ns, and ``core_clk`` must run at its nominal 943 ps whenever ``hresetn`` can be asserted outside scan shift.
 
 TAP reset
 ~~~~~~~~~

@@ -70,10 +70,44 @@ Sign-off's function checks (``signoff run signoff/vbc_top.toml --only lock,desig
 
 The top's two survivors on 86fb35f are the two already explained in *Mutants of the top-level testbench* (``select_rise`` stuck at 1, and the clock gate of crossbar input 7's entry 4), and the slice's is its known one (``~hold`` stuck at 1 in ``vbc_slice_input``).
 
+A second ``hresetn`` in the wait
+--------------------------------
+
+The ``reset_ahb`` run now also puts a second ``hresetn`` into the wait behind a cut-off access (commit 3ea4b57, written from the specification and the interface). A BIST run holds a write to draw 7, and a write to draw 9 behind it is cut off two edges after its address phase, after its request has risen. On each release a new write starts at once (draw 6, then ``SCREEN``, then draw 8), waits in its data phase for draw 9, and is cut off by the next ``hresetn`` 2, 3 and 6 edges after its address phase. A ``SCREEN`` read on the last release must end OKAY after the run with ``SCREEN`` unchanged, ``STATUS`` must show the run done and no abort, and pixels of draws 5 to 9 must match the model, with only draws 7 and 9 changed. The run passes on commit 3ea4b57's RTL (``reset_ahb`` alone 2.4 to 2.9 s, before 2.0 to 2.2 s; all twelve runs 33.2 s). On two scratch copies of the RTL that were not kept, the case alone failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch change
+     - first failure
+   * - the hclk side ignores the busy flag
+     - ``BENCH FAIL 3418.8 ns: SCREEN reads 00000000 after a write to it was cut off before its request rose, expected 00000011``, then pixel mismatches
+   * - the held words are loaded without waiting for a free request
+     - ``BENCH FAIL 3941.3 ns: SE 0 slice 3 tile 0 tag 00000300: pixel 1 is 0962eb801 (offset 1), expected 0962eb803 (offset 3)``
+
+Other core clock periods
+------------------------
+
+The busy flag must reach the hclk side before the earliest new request is decided, 5 ns after the cut-off request rose, and the core side raises it within three core cycles. The hand-off therefore holds for core periods up to about 1.6 ns at the nominal ``hclk``, and the interface fixes ``core_clk`` at 943 ps outside scan shift. The ``reset_ahb`` run of commit 3ea4b57 was run alone at other core periods (``+period_ns``, ``hclk`` fixed at 2.5 ns, one clock phase each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - result
+   * - 0.943 ns
+     - BENCH PASS
+   * - 1.25 to 2.0 ns
+     - BENCH FAIL, from the bench: the existing table-write case places its cut 1,800 ns after the run starts, and the run lasts 2,600 core cycles, so the ``SCREEN`` write behind it waits over the driver's 400 cycles (``AHB transfer to 00000014 never completed``). With the limit raised to 4,000 in a scratch copy of the bench, the run passes at 1.25, 1.5 and 2.0 ns and fails at 1.75 ns in the new case's pixel check
+   * - 2.25 and 2.5 ns
+     - BENCH FAIL from the design, as the margin above predicts: pixel mismatches in the new case, and a frame start cut by ``hresetn`` that runs with the new ``SCREEN`` (also at 2.49 and 2.51 ns)
+
+So the busy flag is correct only at core periods below about 1.6 ns, and passes at 2.0 ns came from a favourable phase. This is a limit of the design, stated in the specification's AHB reset section. The bench's AHB-Lite driver says nothing when it gives up in an address phase and goes on to the data phase, and the 1,800 ns placement of the table-write case holds only at the nominal core clock. Both are left as they are and listed here.
+
 Not run
 -------
 
-No test puts a second ``hresetn`` into the wait behind a cut-off access. With the busy flag the waiting access has not raised its request, so the second reset drops it before it is handed over, but no run has shown it. The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The netlist simulations' scripts also take the RTL, and two were run that way on commit 86fb35f: ``scripts/sim/reset_sim.sh rtl`` (the four-state reset check, PASS in 16 s) and ``scripts/sim/bist_sim.sh rtl rtl`` (PASS: no macro fails on good memories, and both stuck bits are located over the TAP and AHB-Lite, 3.5 minutes). On the synthesized netlists of both levels (``build/vbc_top/1_synth.v`` of that RTL and the slice's ``1_synth.v``, before scan), the reset check passed in 20 minutes and the BIST simulation in 15. The timing argument for the busy flag holds at the nominal clocks and with a slower ``hclk``; it is not checked by a run with ``hclk`` at other ratios.
+The gate-level benches (gatesim), the netlist simulations and every check past the function group need the layouts of the new RTL, which are recorded in runs.rst as they are built. The netlist simulations' scripts also take the RTL, and two were run that way on commit 86fb35f: ``scripts/sim/reset_sim.sh rtl`` (the four-state reset check, PASS in 16 s) and ``scripts/sim/bist_sim.sh rtl rtl`` (PASS: no macro fails on good memories, and both stuck bits are located over the TAP and AHB-Lite, 3.5 minutes). On the synthesized netlists of both levels (``build/vbc_top/1_synth.v`` of that RTL and the slice's ``1_synth.v``, before scan), the reset check passed in 20 minutes and the BIST simulation in 15. No run has put ``hclk`` at another period.
 
 The top's own IR check
 ----------------------
