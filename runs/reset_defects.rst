@@ -85,6 +85,8 @@ The ``reset_ahb`` run now also puts a second ``hresetn`` into the wait behind a 
    * - the held words are loaded without waiting for a free request
      - ``BENCH FAIL 3941.3 ns: SE 0 slice 3 tile 0 tag 00000300: pixel 1 is 0962eb801 (offset 1), expected 0962eb803 (offset 3)``
 
+Sign-off's function checks of the top on commit d2bde09 (the same RTL, in a clean clone, ``--only lock,design,bench,coverage,mutants``): bench 17 of 17 in 263 s, coverage 98.84% of lines and 98.40% of branches, mutants 28 of 30 and 20 of 20 with the same two survivors. signoff-slice-11's gatesim and mutants ran the new case at the slice (runs/signoff_runs.rst).
+
 Other core clock periods
 ------------------------
 

@@ -681,7 +681,7 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
    * - slice-route-10
      - ae96985 (stages 1 to 14) and e1cacc9 (ECO stage), ``make LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=6 views gds`` from an empty build folder on a new machine
      - slice
-     - threshold ECO (final, GDS and views not reached)
+     - final, GDS and views (the final stage's own report not written)
      - -1.8 ps at global route after repair; +30.1 ps after the ECO's repair; -35.2 ps after its route; +1.0 ps after 77 threshold swaps (each as slice-route-7)
      - 
      - +1.1 ps after the threshold ECO
@@ -689,6 +689,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - stage 14: 0; ECO route: 0
      - 
      - slice_route.rst
+   * - signoff-slice-11
+     - 04160e5, on slice-route-10's layout (bench changed during the run, see the record)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +0.96 ps
+     - 
+     - +1.1 ps
+     - 
+     - 0 (drc passes)
+     - 
+     - signoff_runs.rst
    * - top-r14x
      - 429d12f (extraction and repair), b041743 and 774beac (route), by hand on top-r14's detailed route
      - top

@@ -391,3 +391,22 @@ signoff-slice-10: the slice with the release bars
          constrained, clocks, sdc, goals, record
 
 Every figure equals signoff-slice-9's. No release run has been made at the top. Its open items stand in signoff/pending, and with the release bars an open item fails.
+
+signoff-slice-11: the slice of slice-route-10
+---------------------------------------------
+
+``signoff run signoff/vbc_slice.toml -j 3 --out build/signoff-slice-11`` at commit 04160e5, on slice-route-10 (runs/slice_route.rst), the slice that ``make`` rebuilt from an empty build folder on a slower machine. 72 minutes, beside the top's flow. Verdict **SIGNOFF PASS**: 29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS +0.956 ps, u_write.write_macro[6] to u_link.group_q[54]; output setup +208.7 ps;
+                      hold/func/SS +23.1 ps (scan_in[0] into u_input.skid_data[5]); hold +1.1 ps at FF
+   PASS  clocks       clock-pin slew 24.4 ps at TT; port skew 20.2 ps at SS (at most 47.15), 0 of 1,232 over
+   PASS  ir           VDD 0.315%, VSS 0.313% (at most 0.6%), 2.21 mV at macro_clkbuf_2
+   PASS  mutants      29 of 30, control 20 of 20; survivor rtl/vbc_slice_input.sv:116 ('~hold' stuck at 1)
+   PASS  coverage     lines 99.61%, branches 99.62%
+   PASS  drc          258 rules, no marker; lock, design, size, structure, equiv, lvs, crossings, placement,
+                      grid, macros, parasitics, electrical, corners, routing, bench, rtl, power (77.7 mW),
+                      constrained, exceptions, clocks, sdc, gatesim, goals, record
+
+Every figure equals signoff-slice-9's. The bench changed during the run (commit 3ea4b57 added a case to the ``reset_ahb`` run, which does not touch the slice's logic): bench and coverage had built the bench of 04160e5 before that, and gatesim and mutants built theirs after it, so they ran the new case.

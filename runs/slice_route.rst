@@ -363,4 +363,4 @@ The figures repeat slice-route-7 so far: −1.8 ps at global route after repair,
    * - ECO route (every signal wire again)
      - 148.6 minutes (slice-route-7: 81.5)
 
-The ECO's route went through 44,254, 10,937, 8,936, 657, 73, 15, 9, 8 and 8 violations to 0, and its extraction read setup −35.2 ps, hold +1.1 ps (shift the same) and no slew or capacitance miss, again slice-route-7's figures. The threshold ECO (6.6 minutes in its two sessions) then swapped the same 77 cells, to setup +1.0 ps and hold +1.1 ps with every routed net kept. The final stage, GDS and views were still to run when the landing ended the build, so this run has no views yet, and no sign-off run has judged it. The stages that finished stay in the build folder with their digests.
+The ECO's route went through 44,254, 10,937, 8,936, 657, 73, 15, 9, 8 and 8 violations to 0, and its extraction read setup −35.2 ps, hold +1.1 ps (shift the same) and no slew or capacitance miss, again slice-route-7's figures. The threshold ECO (6.6 minutes in its two sessions) then swapped the same 77 cells, to setup +1.0 ps and hold +1.1 ps with every routed net kept. The final stage ran as that session ended. Its databases and its three SPEFs were written (each SPEF has 51,931 nets and ends in ``*END``), but its own timing report (final_timing.txt) was not, and ``runtimes.txt`` has no line for it. The next ``make LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=6 views gds`` took the final stage's outputs as up to date and wrote the views (2.4 minutes for the three corners) and the GDS (13 s). signoff-slice-11 judged the result and gives **SIGNOFF PASS** with slice-route-7's figures (runs/signoff_runs.rst).

@@ -12,7 +12,7 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 is building the slice again with the same `make` at 6 threads. Through the ECO's repair it repeats slice-route-7's figures, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5), and its ECO route 148.6 minutes (81.5), with the same figures (−35.2 ps and +1.1 ps after that route, +1.0 ps after the same 77 threshold swaps). Its final stage, GDS and views had not run when this was written, so no sign-off run has judged it yet. The top of the current RTL has been synthesized only.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 is building the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which reaches the slice's own `make` first and found it up to date.
 
 The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every top layout named here is of the RTL before them (commit 27d5d85), and the top of the current RTL has not yet been laid out. What stands:
 
@@ -23,9 +23,9 @@ The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see R
 
 A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
-**RTL.** The RTL was frozen at commit cca3754 and has changed seven times since, each time for a reason from a report (runs/runs.rst, RTL freeze). The latest, commits 250858f and 86fb35f, mend two defects found by probing the block against its interface (runs/reset_defects.rst): after `hresetn` a new core access could overtake one that the core side had not yet acknowledged (a frame start, or a draw-table write held by a BIST run), and it ended OKAY without being carried out; the hclk side now raises a core request only while the core side's synchronized busy flag is low. And Test-Logic-Reset reached through `tap_tms` left `test_mode` and `bist_select` set; they now clear there, as IEEE 1149.1 requires. The top bench has a case for each, which failed on the RTL before the mends. Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
+**RTL.** The RTL was frozen at commit cca3754 and has changed seven times since, each time for a reason from a report (runs/runs.rst, RTL freeze). The latest, commits 250858f and 86fb35f, mend two defects found by probing the block against its interface (runs/reset_defects.rst): after `hresetn` a new core access could overtake one that the core side had not yet acknowledged (a frame start, or a draw-table write held by a BIST run), and it ended OKAY without being carried out; the hclk side now raises a core request only while the core side's synchronized busy flag is low. And Test-Logic-Reset reached through `tap_tms` left `test_mode` and `bist_select` set; they now clear there, as IEEE 1149.1 requires. The top bench has a case for each, which failed on the RTL before the mends, and a case with a second `hresetn` while an access waits behind a cut-off one (commit 3ea4b57). The busy flag's hand-off holds for core periods up to about 1.6 ns, which the interface's 943 ps meets; runs at slower core clocks fail as predicted (runs/reset_defects.rst). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst).
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst), and the top's again with the bench of commit 3ea4b57 (17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20) and the slice's in signoff-slice-11.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
