@@ -799,6 +799,28 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - top_stages.rst
+   * - top-r17
+     - 04160e5, ``make LEVEL=vbc_top THREADS=14 final``, the current RTL from synthesis
+     - top
+     - global route (detailed route running)
+     - -4.3 ps at global route after repair (-89.2 ps before)
+     - -6.9 ps
+     - -3.9 ps
+     - 0 at global route
+     - 
+     - 
+     - top_stages.rst
+   * - top-r17h
+     - 04160e5 with a scratch second ECO round, on top-r17's tree repair database with a placement-estimate SPEF
+     - top
+     - ECO repair, two rounds (not routed)
+     - +0.2 ps after the first round, legalized; -61.6 ps after the second (one skid register; next -3.0 ps)
+     - 
+     - -82.5 ps, then -30.5 ps, in the trial's view
+     - 
+     - 
+     - 
+     - top_stages.rst
 
 Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
 
