@@ -802,12 +802,12 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
    * - top-r17
      - 04160e5, ``make LEVEL=vbc_top THREADS=14 final``, the current RTL from synthesis
      - top
-     - global route (detailed route running)
+     - detailed route (198.5 minutes), ECO not run
      - -4.3 ps at global route after repair (-89.2 ps before)
      - -6.9 ps
      - -3.9 ps
      - 0 at global route
-     - 
+     - router 0 after stage 14
      - 
      - top_stages.rst
    * - top-r17h

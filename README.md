@@ -12,9 +12,9 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route was running when this was written (runs/top_stages.rst).
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO, threshold ECO and final stage have not run yet.
 
-The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every routed top named here is of the RTL before them (commit 27d5d85), and the top of the current RTL (top-r17) has reached detailed routing only. What stands:
+The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every routed top named here is of the RTL before them (commit 27d5d85), and the top of the current RTL (top-r17) has been routed in detail but has had no ECO yet. What stands:
 
 - top-r16q is the best top so far, routed in detail through every stage (runs/top_stages.rst): its grid and stages to global route as below, then by hand at 14 threads the detailed route (92 minutes, **0 router violations**), the ECO with the scripts of commit 01f7ef9 (repair to +0.015 ps setup and +2.0 ps hold on stage 14's extracted wires; its route, 95 minutes, again 0 violations), the threshold ECO, the final stage and the GDS. signoff-top-6 judged it at commit 031b4fc (runs/signoff_runs.rst): setup −35.5 ps at SS on 17 of 38,860 endpoints (0.18 ns in all; top-r16: −75.8 ps), hold −21.7 ps at FF on 30 endpoints (−13.4 ps at TT, −3.7 ps at SS), all pixel skid registers, most of `gen_pixel[6]`; 87 pins over the slew limit at SS, worst 511 ps; the ir tool row as before, with our own check passing (1.50% and 1.46%); lock, design, size, structure, crossings, placement, macros, grid, routing, levels, equiv, rtl, gatesim (24 of 24), power (652.5 mW), parasitics, corners, lvs and, for the first time at the top, drc pass; the clock and constraint audits had not reported when this was written. Commit 01f7ef9 closed top-r16's worst hold class (the slices' inputs): the ECO had read the slices' clock 27 ps early after its branch balance. The route still costs setup (+0.015 ps at the repair, −78.3 ps after the ECO's route, −35.5 ps after the threshold ECO); a view of the legalized repair (trial top-r16m) reads about −38 ps already before the route.
 - top-r16 is the first top taken through every stage of the flow: the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), then by hand at 14 threads the detailed route (commit eca0567), the ECO (stage 15, commit 0d932f1), the threshold ECO (stage 16), the final stage and the GDS. Its ECO route ended with **0 router violations**, the first top route of the flow without one, because the ECO's incremental global route now re-routes only the nets with a pin outside their guides and keeps stage 13's guides for the rest (commit 0d932f1, trial top-r14z). Timing did not hold through that route: the ECO's repair took setup from −106.5 ps to −5.4 ps on stage 14's extracted wires, the route of every signal wire again gave −190.7 ps, and the threshold ECO −75.8 ps on 34 endpoints (TNS −672.4 ps), hold −20.2 ps, 129 slew or capacitance misses. The worst paths are the crossbar's, from an input's `head_request` to an output's spine register, with about 200 ps on the last net. That net had been joined from two by the repair's removal of a buffer, and the ECO's incremental global route laid it again mostly on M2 and M3 (29.8 to 53.4 fF). Commit 4f2f679 therefore keeps every buffer in the top's ECO repair, which on the same database reaches the same −5.4 ps (trial top-r16x), and top-r16q was routed with it. signoff-top-5 judged this layout in part (runs/signoff_runs.rst): routing (for the first time at the top), lvs, gatesim on the top's synthesized and final netlists, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners and levels pass; slack, electrical (125 pins over the slew limit at SS) and the ir tool row stay open; drc and the clock and constraint audits had not reported when the run was stopped at the end of the pass.
