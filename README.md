@@ -12,7 +12,7 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO, threshold ECO and final stage have not run yet.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO's repair session ran once (setup +0.26 ps on the extracted wires, and a hold repair that reported 536 misses mended with only 3 buffers, which is under study). The ECO's route, the threshold ECO and the final stage have not run yet.
 
 The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every routed top named here is of the RTL before them (commit 27d5d85), and the top of the current RTL (top-r17) has been routed in detail but has had no ECO yet. What stands:
 
