@@ -319,7 +319,7 @@ A write to ``DRAW_TABLE`` completes when the broadcast unit has taken it. One wr
 
 While the TAP holds ``bist_select`` high, the memory wrappers are on their BIST path and cannot take a table write, so a ``DRAW_TABLE`` write is refused. Its data phase ends with the two-cycle ERROR response after the usual wait for the core domain, no entry changes, ``STATUS`` bit 6 stays low, and ``STATUS.abort`` is set, as it is when a core access meets the core domain in reset or is cut off by a core reset. We answer with ERROR because that is what a driver expects from a write the block did not carry out, and it reaches software with the write itself.
 
-The core domain sees ``bist_select`` through a two-flop synchronizer and checks it when the write is about to be handed to the broadcast unit. A write whose address phase is sampled one ``core_clk`` cycle or more after the falling edge of ``tck`` at which ``bist_select`` rises is refused, provided ``bist_select`` stays high until the write ends. This holds during a BIST run as well, and such a write is not held for the end of the run. Once ``bist_select`` has fallen again (through SCAN_CFG or ``trst_n``), a write whose address phase is sampled one ``core_clk`` cycle or more later is taken as usual.
+The core domain sees ``bist_select`` through a two-flop synchronizer and checks it when the write is about to be handed to the broadcast unit. A write whose address phase is sampled one ``core_clk`` cycle or more after the falling edge of ``tck`` at which ``bist_select`` rises is refused, provided ``bist_select`` stays high until the write ends. This holds during a BIST run as well, and such a write is not held for the end of the run. Once ``bist_select`` has fallen again, a write whose address phase is sampled one ``core_clk`` cycle or more later is taken as usual.
 
 The memory wrappers switch as soon as ``bist_select`` rises, without the synchronizer. A write that was handed over before the core domain saw ``bist_select`` therefore ends with OKAY, and each slice applies it if ``bist_select`` is still low when the slice does so and drops it otherwise, with nothing to report the loss. This can only happen to a write whose OKAY data phase ends after the rise or less than nine core cycles before it, or to a write that a BIST run is holding when ``bist_select`` rises. The tester should therefore raise ``bist_select`` only while no draw-table write is in progress and ``STATUS`` bit 6 is low.
 
