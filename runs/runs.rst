@@ -821,6 +821,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - 
      - top_stages.rst
+   * - top-r17d
+     - b23bc6c with a scratch copy of flow/eco.tcl that adds reports and stops after the hold repairs, on top-r17's stage 14 and extraction
+     - top
+     - ECO repair (not legalized, not routed)
+     - +0.26 ps after the setup repair
+     - 
+     - 420 misses before the hold repair, 2 after (-0.36 ps); 388 hold buffers added where the log says 3
+     - 
+     - 
+     - 
+     - top_stages.rst
 
 Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
 

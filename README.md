@@ -12,13 +12,13 @@ The top of run `top-r16q` at its final stage, routed in detail but not signed of
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO's repair session ran once (setup +0.26 ps on the extracted wires, and a hold repair that reported 536 misses mended with only 3 buffers, which is under study). The ECO's route, the threshold ECO and the final stage have not run yet.
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO's repair reaches setup +0.26 ps and hold −0.36 ps on the extracted wires; the hold repair's log names 3 buffers, but it added 388, as a count of the database showed (trial top-r17d, runs/top_stages.rst). The ECO's route, the threshold ECO and the final stage run now and are not finished.
 
 The top is not signed off. Its RTL changed at commits 250858f and 86fb35f (see RTL below), so every routed top named here is of the RTL before them (commit 27d5d85), and the top of the current RTL (top-r17) has been routed in detail but has had no ECO yet. What stands:
 
 - top-r16q is the best top so far, routed in detail through every stage (runs/top_stages.rst): its grid and stages to global route as below, then by hand at 14 threads the detailed route (92 minutes, **0 router violations**), the ECO with the scripts of commit 01f7ef9 (repair to +0.015 ps setup and +2.0 ps hold on stage 14's extracted wires; its route, 95 minutes, again 0 violations), the threshold ECO, the final stage and the GDS. signoff-top-6 judged it at commit 031b4fc (runs/signoff_runs.rst): setup −35.5 ps at SS on 17 of 38,860 endpoints (0.18 ns in all; top-r16: −75.8 ps), hold −21.7 ps at FF on 30 endpoints (−13.4 ps at TT, −3.7 ps at SS), all pixel skid registers, most of `gen_pixel[6]`; 87 pins over the slew limit at SS, worst 511 ps; the ir tool row as before, with our own check passing (1.50% and 1.46%); lock, design, size, structure, crossings, placement, macros, grid, routing, levels, equiv, rtl, gatesim (24 of 24), power (652.5 mW), parasitics, corners, lvs and, for the first time at the top, drc pass; the clock and constraint audits had not reported when this was written. Commit 01f7ef9 closed top-r16's worst hold class (the slices' inputs): the ECO had read the slices' clock 27 ps early after its branch balance. The route still costs setup (+0.015 ps at the repair, −78.3 ps after the ECO's route, −35.5 ps after the threshold ECO); a view of the legalized repair (trial top-r16m) reads about −38 ps already before the route.
 - top-r16 is the first top taken through every stage of the flow: the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), then by hand at 14 threads the detailed route (commit eca0567), the ECO (stage 15, commit 0d932f1), the threshold ECO (stage 16), the final stage and the GDS. Its ECO route ended with **0 router violations**, the first top route of the flow without one, because the ECO's incremental global route now re-routes only the nets with a pin outside their guides and keeps stage 13's guides for the rest (commit 0d932f1, trial top-r14z). Timing did not hold through that route: the ECO's repair took setup from −106.5 ps to −5.4 ps on stage 14's extracted wires, the route of every signal wire again gave −190.7 ps, and the threshold ECO −75.8 ps on 34 endpoints (TNS −672.4 ps), hold −20.2 ps, 129 slew or capacitance misses. The worst paths are the crossbar's, from an input's `head_request` to an output's spine register, with about 200 ps on the last net. That net had been joined from two by the repair's removal of a buffer, and the ECO's incremental global route laid it again mostly on M2 and M3 (29.8 to 53.4 fF). Commit 4f2f679 therefore keeps every buffer in the top's ECO repair, which on the same database reaches the same −5.4 ps (trial top-r16x), and top-r16q was routed with it. signoff-top-5 judged this layout in part (runs/signoff_runs.rst): routing (for the first time at the top), lvs, gatesim on the top's synthesized and final netlists, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners and levels pass; slack, electrical (125 pins over the slew limit at SS) and the ir tool row stay open; drc and the clock and constraint audits had not reported when the run was stopped at the end of the pass.
-- Trial top-r17h tried a second ECO repair round on the legalized database, in a session of its own, on top-r17's tree stage with placement estimates in place of extraction. A hold repair that followed a setup repair in one session read too few misses there (48 against 436 when the view was read again), most likely because the resizer estimates the clock leaf of every register it resizes. The second round's own hold repair did not converge in that view (setup −61.6 ps at one skid register after it), so it is not in the flow, and the same trial on top-r17's routed database is the next step (runs/top_stages.rst).
+- Trial top-r17h tried a second ECO repair round on the legalized database, in a session of its own, on top-r17's tree stage with placement estimates in place of extraction. A hold repair that followed a setup repair in one session read too few misses there (48 against 436 when the view was read again); the cause was not shown. The second round's own hold repair did not converge in that view (setup −61.6 ps at one skid register after it), so it is not in the flow. On top-r17's routed database and its extraction, the first round's hold repair saw its misses (420 below 0 before it, 2 after), so stage 15 is unchanged (trial top-r17d, runs/top_stages.rst).
 - top-r16q repeats top-r16 from its grid with the placement's routability mode on the global router's layers (commit 7c784d7). Before, that mode took every tile over a slice as overflowing and did not spread the crossbar's output multiplexers at the spine's middle. With it, the global route stage takes 64 minutes instead of 173, and setup at global route after repair is 0.0 ps (TNS 0), hold −8.6 ps (top-r16: −8.0 ps, TNS −13.6 ps, hold −17.8 ps). It was then routed (above).
 - The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). On top-r16q the scan simulation through all 36 chains passes; its reset and BIST simulations had not finished at the landing. Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top keeps 12 ps more margin at the slices' edges (commit 4fe6250, run in top-r16's ECO).
 
