@@ -800,14 +800,14 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - top_stages.rst
    * - top-r17
-     - 04160e5, ``make LEVEL=vbc_top THREADS=14 final``, the current RTL from synthesis
+     - 04160e5 to stage 14 and b23bc6c from stage 15, ``make LEVEL=vbc_top THREADS=14 final``, the current RTL from synthesis
      - top
-     - detailed route (198.5 minutes), ECO not run
-     - -4.3 ps at global route after repair (-89.2 ps before)
-     - -6.9 ps
-     - -3.9 ps
+     - final stage and GDS
+     - -29.8 ps after the threshold ECO (-83.6 ps after the ECO's route; -4.3 ps at global route)
+     - -273.1 ps
+     - -23.8 ps
      - 0 at global route
-     - router 0 after stage 14
+     - router 0 after stage 14 and after the ECO's route
      - 
      - top_stages.rst
    * - top-r17h
@@ -833,7 +833,7 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - 
      - top_stages.rst
 
-Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r16q (its final layout), drawn by scripts/layout_picture.py.
+Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r17 (its final layout), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 
