@@ -75,3 +75,12 @@ The same scripts, at commit 031b4fc, ran on top-r16q's final netlist (runs/top_s
 Scan shift through all 36 chains passes: the bench built in 907 s and shifted 9,840 cycles in 378 s (1,386 s in all). Four lockup latches, one per top chain, had been resized after stitching (to DLLx2 and DLLx3), and the script followed the netlist's cells; the top's four chains hold 4,638, 4,637, 4,646 and 4,656 flops, and the slices' 32 chains between 2,587 and 2,594.
 
 The reset simulation was still building its Icarus netlist, and the BIST simulation had not started, when the work was stopped for the landing; neither has a result on top-r16q.
+
+On top-r17
+----------
+
+The scan simulation ran on top-r17's final netlist (the current RTL, runs/top_stages.rst) with slice-route-10's, at commit 45e908f, through its rule in mk/signoff.mk, beside signoff-top-7's groups::
+
+    make THREADS=1 build/signoff/own/sim_scan_sim.status
+
+which runs ``scripts/sim/scan_sim.sh build/vbc_top/final.v build/vbc_slice/final.v``. Scan shift through all 36 chains passes: the bench built in 1,492 s and shifted 9,820 cycles in 357 s. Five lockup latches had been resized after stitching (to DLLx2 and DLLx3), and the script followed the netlist's cells; the top's four chains hold 4,645, 4,643, 4,646 and 4,646 flops, and the slices' 32 chains between 2,587 and 2,594. The reset and BIST simulations were not run on top-r17.

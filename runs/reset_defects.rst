@@ -114,4 +114,17 @@ The gate-level benches (gatesim), the netlist simulations and every check past t
 The top's own IR check
 ----------------------
 
-scripts/top_ir.tcl read the slice's typical view from a folder of earlier hand runs (``build/views_r3``), which nothing in the repository writes. In a clean checkout ``make signoff`` would have ended the check with ``top_ir: FAIL cannot read``, and the bad-input case ``top_ir_overload`` would have failed for the missing file rather than the overload. It now reads ``build/vbc_slice/vbc_slice_typical.lib``, which ``make LEVEL=vbc_slice views`` writes (commit dda953b). The case's pass condition already asks for the overload's own FAIL line. Neither has been run on a layout of the current RTL yet.
+scripts/top_ir.tcl read the slice's typical view from a folder of earlier hand runs (``build/views_r3``), which nothing in the repository writes. In a clean checkout ``make signoff`` would have ended the check with ``top_ir: FAIL cannot read``, and the bad-input case ``top_ir_overload`` would have failed for the missing file rather than the overload. It now reads ``build/vbc_slice/vbc_slice_typical.lib``, which ``make LEVEL=vbc_slice views`` writes (commit dda953b). The case's pass condition already asks for the overload's own FAIL line.
+
+Both ran on top-r17, the layout of the current RTL, at commit 45e908f, in its build folder, after signoff-top-7's power and ir checks had written their results to build/signoff/vbc_top, the folder that ``make signoff`` gives the top's sign-off run. The check ran through its rule in mk/signoff.mk, ``make THREADS=4 build/signoff/own/ir_vbc_top.status``, and read the slice's view from build/vbc_slice; the case ran as the last command of the ``own-check-cases`` rule, by hand with ``CASES_DIR`` at build/signoff/cases:
+
+.. code-block:: text
+
+   check  top_ir: VDD power 652.0 mW, worst drop 10.40 mV (1.49%), limit 1.80% PASS
+          top_ir: VSS power 652.0 mW, worst drop 10.10 mV (1.44%), limit 1.80% PASS
+          top_ir: PASS  (exit 0)
+   case   top_ir: VDD power 2520.0 mW, worst drop 36.50 mV (5.21%), limit 1.80% FAIL
+          top_ir: VSS power 2520.0 mW, worst drop 39.92 mV (5.70%), limit 1.80% FAIL
+          top_ir: FAIL  (exit 1; the rule's grep for the overload's FAIL line matches)
+
+So the check passes on the files that make writes, and its bad-input case fails for the overload (every slice at four times its power), not for a missing file. The rest of ``make signoff`` was not run as one command: the top's flow, its sign-off and our other checks ran stage by stage and group by group (runs/top_stages.rst, runs/signoff_runs.rst).

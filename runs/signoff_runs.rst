@@ -410,3 +410,42 @@ signoff-slice-11: the slice of slice-route-10
                       constrained, exceptions, clocks, sdc, gatesim, goals, record
 
 Every figure equals signoff-slice-9's. The bench changed during the run (commit 3ea4b57 added a case to the ``reset_ahb`` run, which does not touch the slice's logic): bench and coverage had built the bench of 04160e5 before that, and gatesim and mutants built theirs after it, so they ran the new case.
+
+signoff-top-7: top-r17's final layout, the current RTL, in groups side by side
+------------------------------------------------------------------------------
+
+``signoff run signoff/vbc_top.toml -j J --only GROUP --out build/sf_r17_GROUP`` at commit 45e908f (whose flow and RTL are those that built top-r17's stages from 15 on; the commits after it change only records and the README), on top-r17's final database and GDS (runs/top_stages.rst), with signoff-slice-11's report as the slice's level run, started at 02:04 UTC. The groups ran side by side: timing (corners, parasitics, slack, electrical) at 3 jobs; power and ir at 1, written to build/signoff/vbc_top, where our own IR check reads them; layout (lock, design, size, structure, crossings, placement, macros, grid, levels, antenna), logic (equiv, rtl) and the audits (clocks, sdc, exceptions, constrained) at 1; lvs and gatesim at 2; routing at 4 and drc at 6 once the first groups had ended. bench, coverage and mutants judge the RTL, which is unchanged since commit 86fb35f and which CI judges at every commit, and were left out.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -29.8 ps (bist the same), gen_input[1] head_request[7] to gen_output[7]
+                      spine_flit[100]; 29 of 38,866 endpoints, 0.27 ns in all; TT and FF setup pass;
+                      hold -5.0 ps at SS (4 endpoints), -16.6 ps at TT (14), -22.3 ps at FF (39 endpoints,
+                      0.32 ns in all), pix_data[885] into gen_pixel[6]'s held_data[117]; shift the same
+   OPEN  electrical   120 pins over the slew limit at SS (62 at TT, 56 at FF), worst 452 ps at place30483/A
+   OPEN  ir           VSS 4.41%, VDD 4.25% (at most 1.8%), at the slices' centres (the tool: row), 2,169 s
+   PASS  routing (1,531 s), lvs (1,204 s), gatesim (24 of 24, 1,000 s), equiv, rtl, lock, design, size,
+         structure, crossings, placement, macros, grid, levels, power (652.5 mW), parasitics, corners
+   N/A   antenna      the kit has no antenna rules
+
+The figures are close to signoff-top-6's on top-r16q (setup −35.5 ps on 17 endpoints, hold −21.7 ps at FF on 30, 87 pins over the slew limit), and the misses are of the same two kinds. The worst setup path is again the crossbar's, from an input's ``head_request`` to an output's spine register; the ECO's repair had ended at +0.26 ps on stage 14's wires, its route read −83.6 ps, and the threshold ECO −29.8 ps. The FF hold report lists 20 paths, and the five of them below zero end at pixel skid registers (``gen_pixel[4]``, ``[6]`` and ``[7]``); the other 34 failing endpoints are not listed there and were not read. At FF the input's budget is measured from a crossbar entry register behind its clock gate (``gen_input[6]``'s ``entry_flit[827]``, clock at 421.2 ps), while the skid register's clock comes through the skid branch at 488.3 ps, 67 ps later; the data path from ``pix_data[885]`` is 60 ps (the input buffer, a wire buffer and an AO21). The ECO's hold repair had left these endpoints at −0.36 ps or better on stage 14's wires, so the ECO's route costs them about 22 ps. The ir row reads as on every top before, and our own check passes (below).
+
+Our own checks on the same layout, each through its rule in mk/signoff.mk (``make THREADS=N build/signoff/own/CHECK.status``):
+
+.. code-block:: text
+
+   PASS top_ir    VDD 652.0 mW, worst drop 10.40 mV (1.49%), VSS 10.10 mV (1.44%), limit 1.80%
+   PASS chains_vbc_top   4 chains of 4,645, 4,643, 4,646 and 4,646 flops, 0.04% from the mean; 32 pass to the slices
+   PASS slvt_vbc_top     0.0% of 67,685 cells (LVT 38.3%, RVT 61.7%)
+   PASS channels_vbc_top widest channel 5.02 um, no standard cell inside
+   PASS sim_scan_sim     shift through all 36 chains (9,820 shift cycles, 357 s; the bench built in 1,492 s)
+   FAIL flat func slow   setup -46.8 ps (TNS -4,344.1 ps), u_reset_sync gen_slice_reset[2].forward_q into gen_slice[2]'s
+                         bist_done; hold -0.7 ps at u_xbar gen_input[2] entry_flit[315]
+   FAIL flat func fast   hold -10.1 ps (TNS -15.6 ps), gen_slice_reset[0].forward_q into gen_pixel[0]'s in_ready;
+                         setup +134.2 ps
+   FAIL flat shift slow  setup -108.6 ps (TNS -37,821.2 ps), bist_select into gen_slice[3]'s draw-table macro
+                         wd_in[8]; hold +20.8 ps
+   FAIL flat shift fast  hold -10.1 ps (TNS -15.6 ps), as in func; setup +204.4 ps
+   case top_ir_overload  every slice at four times its power: VDD 5.21%, VSS 5.70%, FAIL as it must
+
+The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further.
