@@ -446,6 +446,10 @@ Our own checks on the same layout, each through its rule in mk/signoff.mk (``mak
    FAIL flat shift slow  setup -108.6 ps (TNS -37,821.2 ps), bist_select into gen_slice[3]'s draw-table macro
                          wd_in[8]; hold +20.8 ps
    FAIL flat shift fast  hold -10.1 ps (TNS -15.6 ps), as in func; setup +204.4 ps
+   FAIL flat bist slow   as func slow: setup -46.8 ps (TNS -4,344.1 ps), hold -0.7 ps
+   FAIL flat bist fast   as func fast: hold -10.1 ps (TNS -15.6 ps), setup +134.2 ps
    case top_ir_overload  every slice at four times its power: VDD 5.21%, VSS 5.70%, FAIL as it must
 
-The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further.
+The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further. Flat timing in bist mode ran for the first time and reads as func.
+
+drc and the audits group had not reported when the work stopped for the landing: drc had written 101 of the die's 456 windows in 47 minutes at 6 jobs, and the audits (clocks, sdc, exceptions, constrained, at 1 job) had run for about 90 minutes. Both were stopped with the session, so they have no result on top-r17; drc passed on top-r16q in signoff-top-6.
