@@ -452,4 +452,4 @@ Our own checks on the same layout, each through its rule in mk/signoff.mk (``mak
 
 The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further. Flat timing in bist mode ran for the first time and reads as func.
 
-drc and the audits group had not reported when the work stopped for the landing: drc had written 101 of the die's 456 windows in 47 minutes at 6 jobs, and the audits (clocks, sdc, exceptions, constrained, at 1 job) had run for about 90 minutes. Both were stopped with the session, so they have no result on top-r17; drc passed on top-r16q in signoff-top-6.
+drc and the audits group had not reported when the work stopped for the landing: drc had written 101 of the die's 456 windows in 47 minutes at 6 jobs, and the audits (clocks, sdc, exceptions, constrained, at 1 job) had run for about 90 minutes. drc was then stopped, to free its cores for the CI run before the landing, and the audits ended with the session, so neither has a result on top-r17; drc passed on top-r16q in signoff-top-6.
