@@ -83,4 +83,23 @@ The scan simulation ran on top-r17's final netlist (the current RTL, runs/top_st
 
     make THREADS=1 build/signoff/own/sim_scan_sim.status
 
-which runs ``scripts/sim/scan_sim.sh build/vbc_top/final.v build/vbc_slice/final.v``. Scan shift through all 36 chains passes: the bench built in 1,492 s and shifted 9,820 cycles in 357 s. Five lockup latches had been resized after stitching (to DLLx2 and DLLx3), and the script followed the netlist's cells; the top's four chains hold 4,645, 4,643, 4,646 and 4,646 flops, and the slices' 32 chains between 2,587 and 2,594. The reset and BIST simulations were not run on top-r17.
+which runs ``scripts/sim/scan_sim.sh build/vbc_top/final.v build/vbc_slice/final.v``. Scan shift through all 36 chains passes: the bench built in 1,492 s and shifted 9,820 cycles in 357 s. Five lockup latches had been resized after stitching (to DLLx2 and DLLx3), and the script followed the netlist's cells; the top's four chains hold 4,645, 4,643, 4,646 and 4,646 flops, and the slices' 32 chains between 2,587 and 2,594. The reset and BIST simulations followed, through their rules, at commit 8afd5cb (whose scripts and flow are those of commit 45e908f), beside signoff-top-7's drc and audits::
+
+    make THREADS=1 build/signoff/own/sim_reset_sim.status
+    make THREADS=1 build/signoff/own/sim_bist_sim.status
+
+Reset in four states passes in Icarus (1,554 s for the build and run)::
+
+    reset lengths: core 16 cycles, AHB 2 cycles, TAP 10.0 ns
+    PASS
+
+BIST passes on the scan simulation's Verilator bench: 494 s on good memories and 487 s with the two stuck bits (a draw-table macro of slice 2, a list macro of slice 5), each located at its slice, macro, address, bit and March element over AHB-Lite (96 records) and over the TAP (4 records)::
+
+    BIST done 2421 ns after the TAP start, STATUS 00000018
+    record AHB-Lite slice 2 macro 3: fail address 57 bits 040000000 element 2, as expected
+    record AHB-Lite slice 5 macro 9: fail address 200 bits 200000000 element 1, as expected
+    summary AHB-Lite: 96 records read, 2 with the fail flag, 0 differ from the expectation
+    summary TAP: 4 records read, 2 with the fail flag, 0 differ from the expectation
+    PASS: no macro fails on good memories, and 2 stuck bits are located over the TAP and AHB-Lite
+
+As on the earlier tops, these simulations are zero-delay and show connectivity, not timing; top-r17's timing is not closed (signoff-top-7, runs/signoff_runs.rst).

@@ -835,16 +835,16 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
    * - signoff-top-7
      - 45e908f, sign-off in groups side by side on top-r17's final layout
      - top
-     - sign-off, in part (drc and the audits: see the record)
+     - sign-off, in part (drc at commit 8afd5cb; the audits have no result: see the record)
      - -29.8 ps (29 endpoints)
      - -0.27 ns
      - -22.3 ps at FF
      - 
-     - routing and lvs pass
+     - routing, lvs and drc pass (drc: 0 violations)
      - 
      - signoff_runs.rst
 
-Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on top-r14e's and slice-route-7's final netlists). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r17 (its final layout), drawn by scripts/layout_picture.py.
+Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on the final netlists of top-r14e, top-r16q, top-r17 and slice-route-7). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r17 (its final layout), drawn by scripts/layout_picture.py.
 
 The run top-cts-trial stitched the top's four chains (0.25% from their mean, five lockup latches) and built its clock tree, and then the setup report read −23.4 ns at the core reset's forwarding flops, with 12,279 endpoints failing. Repair made no headway and was stopped. The cause was not traced; the slice views it used are early views of the placed slice with ideal clocks.
 

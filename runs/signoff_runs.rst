@@ -439,6 +439,8 @@ Our own checks on the same layout, each through its rule in mk/signoff.mk (``mak
    PASS slvt_vbc_top     0.0% of 67,685 cells (LVT 38.3%, RVT 61.7%)
    PASS channels_vbc_top widest channel 5.02 um, no standard cell inside
    PASS sim_scan_sim     shift through all 36 chains (9,820 shift cycles, 357 s; the bench built in 1,492 s)
+   PASS sim_reset_sim    four-state reset: core 16 cycles, AHB 2 cycles, TAP 10.0 ns (1,554 s; commit 8afd5cb)
+   PASS sim_bist_sim     no fail on good memories; 2 stuck bits located over the TAP and AHB-Lite (982 s; 8afd5cb)
    FAIL flat func slow   setup -46.8 ps (TNS -4,344.1 ps), u_reset_sync gen_slice_reset[2].forward_q into gen_slice[2]'s
                          bist_done; hold -0.7 ps at u_xbar gen_input[2] entry_flit[315]
    FAIL flat func fast   hold -10.1 ps (TNS -15.6 ps), gen_slice_reset[0].forward_q into gen_pixel[0]'s in_ready;
@@ -450,6 +452,21 @@ Our own checks on the same layout, each through its rule in mk/signoff.mk (``mak
    FAIL flat bist fast   as func fast: hold -10.1 ps (TNS -15.6 ps), setup +134.2 ps
    case top_ir_overload  every slice at four times its power: VDD 5.21%, VSS 5.70%, FAIL as it must
 
-The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further. Flat timing in bist mode ran for the first time and reads as func.
+The reset and BIST simulations ran in the next session, at commit 8afd5cb, on the same netlists (runs/netlist_sims.rst). The top's IR check read the slice's view that ``make LEVEL=vbc_slice views`` writes (build/vbc_slice/vbc_slice_typical.lib) and the power of this run's power check, from the rule that ``make signoff`` runs. Flat timing reads the two final netlists and their SPEFs; its worst setup path runs from the top's reset forwarding register for slice 2 into the slice's BIST state register, which the top's sign-off times only to the slice's pin against the slice's view. It was not traced further. Flat timing in bist mode ran for the first time and reads as func.
 
-drc and the audits group had not reported when the work stopped for the landing: drc had written 101 of the die's 456 windows in 47 minutes at 6 jobs, and the audits (clocks, sdc, exceptions, constrained, at 1 job) had run for about 90 minutes. drc was then stopped, to free its cores for the CI run before the landing, and the audits ended with the session, so neither has a result on top-r17; drc passed on top-r16q in signoff-top-6.
+drc and the audits group had not reported when the work stopped for that landing (drc had written 101 of 456 windows in 47 minutes at 6 jobs, and was stopped to free its cores for the CI run). Both were started again in the next session, at commit 8afd5cb (records and the README only after 45e908f), on the same final database and GDS:
+
+.. code-block:: text
+
+   signoff run signoff/vbc_top.toml -j 10 --only drc --out build/sf_r17_drc
+   signoff run signoff/vbc_top.toml -j 4 --only clocks,sdc,exceptions,constrained --out build/sf_r17_audits
+
+drc passes (SIGNOFF PARTIAL for the group left out, 5,104 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items: gds/wires (0 missing), gds/cells (0 differ), deck (258 rules); 0 violations;
+                      487,981 markers in the 18 rules that the stock blocks break too (not judged);
+                      456 of 2,278 windows (its own sampling)
+
+The audits ran one mode after another at SS, about 48 to 66 minutes each: func and shift had ended their timer sessions and bist was in its own when the machine was shut down, about 110 minutes after the start. No verdict or item was written before the shutdown, and the build folder, with top-r17's databases, was lost with the machine, so the audits have no result on top-r17. The audits last reported on top-r10 (signoff-top-3): clocks open (port skew 85.0 ps, clock-pin slew 135.3 ps on 29 pins; the row in signoff/pending), and sdc, exceptions and constrained pass; on top-r14e, top-r16 and top-r16q they were stopped before they reported. They need top-r17's layout again, which a rebuild through ``make LEVEL=vbc_top THREADS=14 final`` gives (about 8.6 hours on the machine of top-r17, after the slice's 3 to 5).
