@@ -56,9 +56,9 @@ Each Liberty corner is written from the routed database with the functional SDC 
 * Both levels' Liberty views are written without an input driver, because the timing model would otherwise count the driver's delay into every arc. The interface SDCs leave out ``set_driving_cell`` in these sessions and set a ``BUFx2_ASAP7_75t_R`` driver in every other one.
 * The SDCs take every budget from the mean clock arrival at the level's port registers through ``at_mean_arrival``, which they source from the installed sign-off command's SDC helper. A chip timing session needs that helper, or must put in the block's mean arrival (see Clocks) by hand.
 
-None of these views has come from a clean ``make signoff``. The slice's views, and the slice figures in this document where no other run is named, are those of run slice-route-6 and its sign-off run signoff-slice-8. ``make LEVEL=vbc_slice final views`` built slice-route-6 through the ECO's route. Its threshold ECO, final stage, GDS and views were then run by hand from the scripts of commit b0f7dfd, because a new ``make`` would have started again at global routing for a script edit that concerns the top alone.
+None of these views has come from a clean ``make signoff``. The slice's views are those of run slice-route-10, which ``make LEVEL=vbc_slice THREADS=6 final views`` built from an empty build folder; it repeats every figure of slice-route-7, and signoff-slice-11 signed it off. The slice figures in this document where no other run is named are those of slice-route-6 and its sign-off run signoff-slice-8.
 
-No view of the top comes from a recorded run, and the top must not be handed off. The top with its register stages has been routed in detail once, in run top-r10, and sign-off judged it in part (signoff-top-3, SIGNOFF FAIL). That run was made stage by stage by hand, on slice-route-5's views and without the ECO's repair. The top's RTL has changed since (commit bae737f), and that top has not been synthesized. The last top built to GDS, top-eco-2, predates the register stages and must not be handed off either.
+The top must not be handed off: it is not signed off. The top of the current RTL has been built through every stage once, as run top-r17 (``make LEVEL=vbc_top THREADS=14 final``), and sign-off judged it in part (signoff-top-7: setup, hold and slew open, see Open items). The tops built before it (top-eco-2 to top-r16q) are of earlier RTL and must not be handed off either.
 
 Placing the block
 -----------------
@@ -223,7 +223,7 @@ The resets are independent. Each may be asserted alone, in mid-traffic, and rele
 
 After a core reset, software waits until ``STATUS`` bit 0 reads zero before it accesses a core register, and writes the draw table again, because a write cut off by the reset may have reached some slices only. The first pixel beat is taken in the cycle after ``pix_ready`` rises. After ``hresetn`` the slave takes a transfer on the edge of the release. A BIST run that has started goes on to its end through a TAP reset. What each reset does to the other domains is tabled in *Interface of lautoka-vbc*, section Clocks and resets.
 
-The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. All four are in the top's bench, which passed on the RTL of commit bae737f (12 of 12 runs), and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-8 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the netlists of top-eco-2 and slice-route-3 and has not been run on slice-route-6 or on a top with the register stages.
+The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. All four are in the top's bench, which passed on the RTL of commit 86fb35f (17 of 17 items), and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-11 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the final netlists of top-r17 and slice-route-10, as before on top-r14e's and slice-route-7's (runs/netlist_sims.rst).
 
 Port budgets
 ------------
@@ -388,7 +388,7 @@ A start from either port that arrives while another start waits or a run is busy
      - 48:15
      - ``BIST_REC1`` 31:0, ``BIST_REC2`` 1:0
 
-The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. At commit bae737f it passed again on the RTL of both levels and on the slice's synthesized netlist under the RTL top. On the final netlists of top-r14e, a routed top with the register stages (sources of commit ecf8de2), and of slice-route-7, the signed-off slice, it passed as well, locating both faults over both ports (runs/netlist_sims.rst). The netlists of a release build have not been simulated, since there is none yet.
+The March elements are tabled in *Interface of lautoka-vbc*, section Memory BIST. Our BIST simulation of the netlists (scripts/sim/bist_sim.sh) runs once on good memories and once with two stuck bits, by default one in a list macro of slice 5 and one in a draw-table copy of slice 2. It reads every macro's record over AHB-Lite and the faulty slices' records over the TAP, and checks slice, macro, address, bit and March element, the element worked out from the stuck value and the March C- sequence. It passed on the RTL and on the routed slice of slice-route-4 under the RTL top. At commit bae737f it passed again on the RTL of both levels and on the slice's synthesized netlist under the RTL top. On the final netlists of top-r17, the top of the current RTL, and of slice-route-10, the signed-off slice, it passed as well, locating both faults over both ports, as before on top-r14e's and slice-route-7's (runs/netlist_sims.rst). The netlists of a release build have not been simulated, since there is none yet.
 
 Scan
 ----
@@ -436,7 +436,7 @@ The chain list of each level (``scan_chains.txt``) gives, for each chain, a head
      2594 scan_lockup_0_out DLLx1_ASAP7_75t_L core_clk keeps
    end
 
-The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the netlists of top-eco-2 and slice-route-3, and on the final netlists of top-r14e and slice-route-7 (9,904 shift cycles, runs/netlist_sims.rst); the netlists of a release build have not been simulated.
+The repair stages may resize an element, so the cell names in the list are those of the stitching stage. Our scan simulation of the netlists (scripts/sim/scan_sim.sh) shifts through all 36 chains from both lists. It passed on the final netlists of top-r17 and slice-route-10 (9,820 shift cycles), as before on top-r14e's, top-r16q's and slice-route-7's (runs/netlist_sims.rst); the netlists of a release build have not been simulated.
 
 Power and static drop
 ---------------------
@@ -457,12 +457,12 @@ The block draws the most while all eight slices classify at full rate, which the
      - VDD 0.315% (2.21 mV), VSS 0.313%
      - signoff-slice-8 on slice-route-6
    * - ``vbc_top``, bump to slice pin
-     - 652.6 mW for the whole block, each slice at 77.70 mW
+     - 652.5 mW for the whole block, each slice at 77.70 mW
      - 1.8%
-     - VDD 1.50% (10.50 mV), VSS 1.46% (10.20 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% (29.8 mV) and VSS 4.41% (30.8 mV)
-     - signoff-top-6 on top-r16q (652.0 mW in our own check's power table)
+     - VDD 1.49% (10.40 mV), VSS 1.44% (10.10 mV) with the slices' current spread over their straps (scripts/top_ir.tcl). Sign-off's ``ir`` check, which feeds each slice at its centre column, reads VDD 4.25% and VSS 4.41%
+     - signoff-top-7 on top-r17 (652.0 mW in our own check's power table)
 
-Per rail the two levels' worst drops add to 1.82% on VDD and 1.77% on VSS at the workload's power, against 2.4%. The top's figures are from top-r16q, the top of the current RTL, which is not signed off. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
+Per rail the two levels' worst drops add to 1.80% on VDD and 1.76% on VSS at the workload's power, against 2.4%. The top's figures are from top-r17, the top of the current RTL, which is not signed off. On top-eco-2, before the register stages, our own check read 1.08% and 1.36%. Sign-off's centre-fed reading of the top is a tool item (see Open items), and our own check stands in for it. Both power figures are estimates, because the SRAM macros have only a typical view and the activity comes from a simulation without cell delays.
 
 The slice's grid has M1 and M2 rails at the 0.54 um row pitch, M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, which are its supply pins. The top's grid is described in Placing the block.
 
@@ -478,22 +478,22 @@ The slice passed its sign-off run (signoff-slice-8), and its rows have left the 
      - figure
      - run
    * - top setup and hold
-     - setup −35.5 ps at SS in func and bist on 17 endpoints (``gen_input[1]`` ``head_request[7]`` to ``gen_output[7]`` ``spine_flit[67]``), hold −21.7 ps at FF on 30 endpoints, all pixel skid registers (``pix_data[788]`` into ``gen_pixel[6]``'s ``held_data[20]``), on top-r16q. The ECO's repair had reached +0.015 ps before its route; a view of its legalized database already reads about −38 ps (trial top-r16m). On top-r16: −75.8 ps and −20.2 ps at the slices' inputs
-     - signoff-top-6 on top-r16q, top-r16m; signoff-top-5 on top-r16
+     - setup −29.8 ps at SS in func and bist on 29 endpoints (``gen_input[1]`` ``head_request[7]`` to ``gen_output[7]`` ``spine_flit[100]``), hold −22.3 ps at FF on 39 endpoints (−16.6 ps at TT, −5.0 ps at SS), the worst at pixel skid registers (``pix_data[885]`` into ``gen_pixel[6]``'s ``held_data[117]``), on top-r17. The ECO's repair had reached +0.26 ps and −0.36 ps before its route, which took them to −83.6 ps and about −23 ps
+     - signoff-top-7 on top-r17
    * - top slew and capacitance
-     - 87 pins over the slew limit at SS (45 at TT, 31 at FF), worst 511 ps at ``place30863/A``
-     - signoff-top-6 on top-r16q
+     - 120 pins over the slew limit at SS (62 at TT, 56 at FF), worst 452 ps at ``place30483/A``
+     - signoff-top-7 on top-r17
    * - top clocks
-     - port skew 85.0 ps against 47.2 ps at SS and clock-pin slew 135.3 ps against 60 ps at TT on top-r10; the flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets. On top-r16 and top-r16q the clocks check had not reported when the records were written
-     - signoff-top-3 on top-r10; signoff-top-5 on top-r16; signoff-top-6 on top-r16q
+     - port skew 85.0 ps against 47.2 ps at SS and clock-pin slew 135.3 ps against 60 ps at TT on top-r10; the flow now gives the pixel skids a branch of their own, balances every branch against one reference and splits wide clock nets. On top-r16, top-r16q and top-r17 the clocks check had not reported when its run was stopped
+     - signoff-top-3 on top-r10; signoff-top-5, signoff-top-6 and signoff-top-7
    * - top DRC
-     - passes on top-r16q: the router left no violation, and sign-off's drc (on 456 of the die's 2,278 windows, its own sampling), routing and lvs pass. This row leaves the open items once the top is signed off as a whole
-     - signoff-top-6 on top-r16q
+     - passes on top-r17: the router left no violation, and sign-off's drc (0 violations on 456 of the die's 2,278 windows, its own sampling), routing and lvs pass. This row leaves the open items once the top is signed off as a whole
+     - signoff-top-7 on top-r17
    * - top static drop
-     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.50% and 1.46% on top-r16q
-     - signoff-top-6 and scripts/top_ir.tcl on top-r16q
+     - sign-off's ``ir`` 4.25% (VDD) and 4.41% (VSS) against 1.8%, a tool item. Our own check reads 1.49% and 1.44% on top-r17
+     - signoff-top-7 and scripts/top_ir.tcl on top-r17
    * - flat timing
-     - func setup −145.3 ps and hold −38.5 ps at SS, hold −27.3 ps at FF; the worst hold runs from slice 3's ``warp_flit[105]`` into a crossbar entry, 12 ps worse than the top reads it on the slice's timing view. Shift hold −12.3 ps at FF (pixel skids into the slices' inputs), shift setup −188.4 ps at SS
-     - scripts/flat_timing.tcl on top-r14e with slice-route-7 (func and shift, slow and fast)
+     - func setup −46.8 ps at SS (the top's reset forwarding register for slice 2 into the slice's ``bist_done``), hold −10.1 ps at FF (``gen_slice_reset[0]``'s forwarding register into ``gen_pixel[0]``'s ``in_ready``); shift setup −108.6 ps at SS (``bist_select`` into slice 3's draw-table write data), hold −10.1 ps at FF; bist as func
+     - scripts/flat_timing.tcl through its ``make signoff`` rules on top-r17 with slice-route-10 (func, shift and bist, slow and fast)
 
-Besides these, the top's SLVT share has been counted at synthesis only (top-r6). The top of the current RTL (commit 27d5d85) has been taken through every stage twice, as top-r16 (to global route by ``make`` at commit b041743, then stage by stage by hand) and top-r16q (from top-r16's grid with the placement of commit 7c784d7, by hand after global route), and sign-off judged each in part (signoff-top-5 and signoff-top-6, without the function checks on the RTL). Its netlist simulations have not been run on either, and flat timing only in part on top-r16q (runs/signoff_runs.rst); the flat timing row above is from top-r14e.
+Besides these, the clock and constraint audits (clocks, sdc, exceptions, constrained) have no result on top-r17: their run was in its third mode when its machine was shut down, and top-r17's databases were lost with it. They last reported on top-r10 (signoff-top-3), where sdc, exceptions and constrained passed. top-r17 was judged without the function checks on the RTL, which judge every commit (runs/signoff_runs.rst).

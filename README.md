@@ -16,19 +16,19 @@ The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (
 
 The top is not signed off. top-r17 is the only top of the current RTL (commits 250858f and 86fb35f, see RTL below); every other routed top named here is of the RTL before them (commit 27d5d85). What stands:
 
-- top-r17, the current RTL through `make LEVEL=vbc_top THREADS=14 final` (stages 1 to 14 at commit 04160e5, stage 15 on at commit b23bc6c, the same flow files). signoff-top-7 judged its final layout in groups at commit 45e908f (runs/signoff_runs.rst): setup −29.8 ps at SS on 29 of 38,866 endpoints (0.27 ns in all), again from a crossbar input's `head_request` to an output's spine register; hold −22.3 ps at FF on 39 endpoints (−16.6 ps at TT, −5.0 ps at SS), the worst at pixel skid registers, whose clock at FF arrives 67 ps after the crossbar register that the input budget is measured from; 120 pins over the slew limit at SS, worst 452 ps; the ir tool row as before (4.41% and 4.25%), with our own check passing from its `make signoff` rule (1.49% and 1.44%); routing, lvs, gatesim (24 of 24), equiv, rtl, lock, design, size, structure, crossings, placement, macros, grid, levels, power (652.5 mW), parasitics and corners pass. The ECO's repair had ended at +0.26 ps and −0.36 ps, so its route again costs both: −83.6 ps setup after the route, −29.8 ps after the threshold ECO, and about 22 ps of hold at the skids. drc (101 of its 456 windows done after 47 minutes at 6 jobs) and the clock and constraint audits had not reported when the work stopped for the landing; on top-r16q drc passed (signoff-top-6).
+- top-r17, the current RTL through `make LEVEL=vbc_top THREADS=14 final` (stages 1 to 14 at commit 04160e5, stage 15 on at commit b23bc6c, the same flow files). signoff-top-7 judged its final layout in groups at commit 45e908f (runs/signoff_runs.rst): setup −29.8 ps at SS on 29 of 38,866 endpoints (0.27 ns in all), again from a crossbar input's `head_request` to an output's spine register; hold −22.3 ps at FF on 39 endpoints (−16.6 ps at TT, −5.0 ps at SS), the worst at pixel skid registers, whose clock at FF arrives 67 ps after the crossbar register that the input budget is measured from; 120 pins over the slew limit at SS, worst 452 ps; the ir tool row as before (4.41% and 4.25%), with our own check passing from its `make signoff` rule (1.49% and 1.44%); routing, lvs, gatesim (24 of 24), equiv, rtl, lock, design, size, structure, crossings, placement, macros, grid, levels, power (652.5 mW), parasitics and corners pass. The ECO's repair had ended at +0.26 ps and −0.36 ps, so its route again costs both: −83.6 ps setup after the route, −29.8 ps after the threshold ECO, and about 22 ps of hold at the skids. drc passes (0 violations over its 456 of 2,278 windows, run again at commit 8afd5cb on the same layout). The clock and constraint audits (clocks, sdc, exceptions, constrained) have no result on top-r17: their run at commit 8afd5cb was in its third mode when the machine was shut down, and top-r17's databases were lost with it; they last reported on top-r10 (signoff-top-3: clocks open on port skew, the other three pass).
 
 - top-r16q is the best top of the RTL before the mends, routed in detail through every stage (runs/top_stages.rst): its grid and stages to global route as below, then by hand at 14 threads the detailed route (92 minutes, **0 router violations**), the ECO with the scripts of commit 01f7ef9 (repair to +0.015 ps setup and +2.0 ps hold on stage 14's extracted wires; its route, 95 minutes, again 0 violations), the threshold ECO, the final stage and the GDS. signoff-top-6 judged it at commit 031b4fc (runs/signoff_runs.rst): setup −35.5 ps at SS on 17 of 38,860 endpoints (0.18 ns in all; top-r16: −75.8 ps), hold −21.7 ps at FF on 30 endpoints (−13.4 ps at TT, −3.7 ps at SS), all pixel skid registers, most of `gen_pixel[6]`; 87 pins over the slew limit at SS, worst 511 ps; the ir tool row as before, with our own check passing (1.50% and 1.46%); lock, design, size, structure, crossings, placement, macros, grid, routing, levels, equiv, rtl, gatesim (24 of 24), power (652.5 mW), parasitics, corners, lvs and, for the first time at the top, drc pass; the clock and constraint audits had not reported when this was written. Commit 01f7ef9 closed top-r16's worst hold class (the slices' inputs): the ECO had read the slices' clock 27 ps early after its branch balance. The route still costs setup (+0.015 ps at the repair, −78.3 ps after the ECO's route, −35.5 ps after the threshold ECO); a view of the legalized repair (trial top-r16m) reads about −38 ps already before the route.
 - top-r16 is the first top taken through every stage of the flow: the current sources through `make LEVEL=vbc_top THREADS=8 global_route` (commits 429d12f and b041743), then by hand at 14 threads the detailed route (commit eca0567), the ECO (stage 15, commit 0d932f1), the threshold ECO (stage 16), the final stage and the GDS. Its ECO route ended with **0 router violations**, the first top route of the flow without one, because the ECO's incremental global route now re-routes only the nets with a pin outside their guides and keeps stage 13's guides for the rest (commit 0d932f1, trial top-r14z). Timing did not hold through that route: the ECO's repair took setup from −106.5 ps to −5.4 ps on stage 14's extracted wires, the route of every signal wire again gave −190.7 ps, and the threshold ECO −75.8 ps on 34 endpoints (TNS −672.4 ps), hold −20.2 ps, 129 slew or capacitance misses. The worst paths are the crossbar's, from an input's `head_request` to an output's spine register, with about 200 ps on the last net. That net had been joined from two by the repair's removal of a buffer, and the ECO's incremental global route laid it again mostly on M2 and M3 (29.8 to 53.4 fF). Commit 4f2f679 therefore keeps every buffer in the top's ECO repair, which on the same database reaches the same −5.4 ps (trial top-r16x), and top-r16q was routed with it. signoff-top-5 judged this layout in part (runs/signoff_runs.rst): routing (for the first time at the top), lvs, gatesim on the top's synthesized and final netlists, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners and levels pass; slack, electrical (125 pins over the slew limit at SS) and the ir tool row stay open; drc and the clock and constraint audits had not reported when the run was stopped at the end of the pass.
 - Trial top-r17h tried a second ECO repair round on the legalized database, in a session of its own, on top-r17's tree stage with placement estimates in place of extraction. A hold repair that followed a setup repair in one session read too few misses there (48 against 436 when the view was read again); the cause was not shown. The second round's own hold repair did not converge in that view (setup −61.6 ps at one skid register after it), so it is not in the flow. On top-r17's routed database and its extraction, the first round's hold repair saw its misses (420 below 0 before it, 2 after), so stage 15 is unchanged (trial top-r17d, runs/top_stages.rst).
 - top-r16q repeats top-r16 from its grid with the placement's routability mode on the global router's layers (commit 7c784d7). Before, that mode took every tile over a slice as overflowing and did not spread the crossbar's output multiplexers at the spine's middle. With it, the global route stage takes 64 minutes instead of 173, and setup at global route after repair is 0.0 ps (TNS 0), hold −8.6 ps (top-r16: −8.0 ps, TNS −13.6 ps, hold −17.8 ps). It was then routed (above).
-- The scan, BIST and reset simulations pass on the final netlists of top-r14e (top-r14 routed) and of the signed-off slice (runs/netlist_sims.rst). On top-r16q the scan simulation through all 36 chains passes; its reset and BIST simulations had not finished at the landing. Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top keeps 12 ps more margin at the slices' edges (commit 4fe6250, run in top-r16's ECO).
+- The scan, BIST and reset simulations pass on the final netlists of top-r17 and slice-route-10 (scan at commit 45e908f, reset and BIST at commit 8afd5cb), as on top-r14e's (runs/netlist_sims.rst). On top-r16q the scan simulation through all 36 chains passes; its reset and BIST simulations had not finished at the landing. Flat timing on the same netlists reads the slice-to-crossbar hold 12 ps worse than the slice's timing view does, so the ECO's hold repair at the top keeps 12 ps more margin at the slices' edges (commit 4fe6250, run in top-r16's ECO).
 
 A clean `make signoff` of both levels has not been run, and as the flow stands it would not fit in 6 hours (see below).
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed seven times since, each time for a reason from a report (runs/runs.rst, RTL freeze). The latest, commits 250858f and 86fb35f, mend two defects found by probing the block against its interface (runs/reset_defects.rst): after `hresetn` a new core access could overtake one that the core side had not yet acknowledged (a frame start, or a draw-table write held by a BIST run), and it ended OKAY without being carried out; the hclk side now raises a core request only while the core side's synchronized busy flag is low. And Test-Logic-Reset reached through `tap_tms` left `test_mode` and `bist_select` set; they now clear there, as IEEE 1149.1 requires. The top bench has a case for each, which failed on the RTL before the mends, and a case with a second `hresetn` while an access waits behind a cut-off one (commit 3ea4b57). The busy flag's hand-off holds for core periods up to about 1.6 ns, which the interface's 943 ps meets; runs at slower core clocks fail as predicted (runs/reset_defects.rst). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from top-r17 (the current RTL through `make`, stages 1 to 14 at commit 04160e5 and stage 15 on at commit b23bc6c, with trial top-r17d at commit b23bc6c), from signoff-top-7 at commit 45e908f on its final layout and our own checks on the same layout at the same commit (runs/signoff_runs.rst), and from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst), and the top's again with the bench of commit 3ea4b57 (17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20) and the slice's in signoff-slice-11.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from top-r17 (the current RTL through `make`, stages 1 to 14 at commit 04160e5 and stage 15 on at commit b23bc6c, with trial top-r17d at commit b23bc6c), from signoff-top-7 at commit 45e908f on its final layout and our own checks on the same layout at the same commit, with its drc and the reset and BIST simulations at commit 8afd5cb (runs/signoff_runs.rst, runs/netlist_sims.rst), and from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst), and the top's again with the bench of commit 3ea4b57 (17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20) and the slice's in signoff-slice-11.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | slew and capacitance | Liberty's limits | slice pass; top 120 pins over at SS (62 at TT, 56 at FF), worst 452 ps at place30483/A (top-r16q: 87 pins) | signoff-slice-9, signoff-top-7 | met at the slice |
 | static IR drop | 3% at 1.25 times peak power (slice share 0.6%, top 1.8%) | slice 0.32%; top VDD 1.49%, VSS 1.44% on top-r17 with our own check (sign-off's centre-fed reading, 4.25% and 4.41% on top-r10, top-r14e, top-r16, top-r16q and again on top-r17, is a tool item) | signoff-slice-9; scripts/top_ir.tcl through its `make signoff` rule on top-r17 with signoff-top-7's power | met at the slice; the top by our own check |
 | power | | slice 77.7 mW at the full-rate workload; top 652.5 mW with each slice at its own run's 77.7 mW | signoff-slice-9; signoff-top-7 | |
-| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r17: router 0 violations after stage 14 and after the ECO's route, routing and lvs pass, and drc had not finished; top-r16q: drc (456 of 2,278 windows, its own sampling), routing and lvs pass | signoff-slice-9, signoff-top-7, signoff-top-6 | met at the slice; at the top on top-r16q, and on top-r17 but for drc |
+| DRC and LVS | no marker beyond a stock block's | slice passes, router 0 violations; top-r17: router 0 violations after stage 14 and after the ECO's route; drc (0 violations over 456 of 2,278 windows, its own sampling), routing and lvs pass | signoff-slice-9, signoff-top-7 | met at the slice and on top-r17 |
 | slice equivalence | final netlist equals the synthesized one and the RTL | pass | signoff-slice-9 | met |
 | slice size (`size` check) | 67,500 cells (1.5 x 45,000) | 44,004 with buffers and ties aside (49,153 synthesized cells) | signoff-slice-9 | met |
 | top size (`size` check) | 96,000 cells (1.5 x 64,000) | 55,112 with buffers (49,557 without buffers and ties, 18,677 registers) | `signoff run --only size` on the synthesis of commit 86fb35f's RTL, with the placed slice's views | met |
@@ -55,7 +55,7 @@ Figures are from the runs named in the table (runs/runs.rst). The slice's come f
 | scan chain balance | within 5% | slice 0.15% (2,593 / 2,590 / 2,587 / 2,594); top 0.04% (4,645 / 4,643 / 4,646 / 4,646) | scripts/check_chains.tcl on slice-route-6 and top-r17 | met |
 | clock-domain crossings | every crossing listed and bounded | slice 4 of 4; top 12 of 12 items (four listed with their reasons and not verified) | signoff-slice-9, signoff-top-7 | met |
 | flat timing across the hierarchy | closed | top-r17 with slice-route-10: func setup −46.8 ps at SS (the top's reset forwarding into slice 2's BIST state), hold −10.1 ps at FF (the same forwarding into a pixel skid); shift setup −108.6 ps at SS (`bist_select` into slice 3's draw-table write data), hold −10.1 ps at FF; bist the same as func, run at the top for the first time (top-r16q: func −90.6 ps and −2.5 ps) | scripts/flat_timing.tcl through its `make signoff` rules on top-r17 | missed |
-| BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass on top-r14e; scan through all 36 chains passes on top-r16q and on top-r17 (reset and BIST not run on either) | scripts/sim/ on the final netlists of top-r14e, top-r16q, top-r17 and slice-route-7 (runs/netlist_sims.rst) | scan met on the current top; BIST and reset on an older top |
+| BIST, scan and reset netlist simulations | pass | scan through all 36 chains, BIST on good memories and with two stuck bits (each located over the TAP and AHB-Lite), and the four-state reset check pass on top-r17 and on top-r14e; on top-r16q scan passes (reset and BIST not run) | scripts/sim/ through their `make signoff` rules on the final netlists of top-r17 and slice-route-10; scripts/sim/ on top-r14e's, top-r16q's and slice-route-7's (runs/netlist_sims.rst) | met on the current top (zero-delay) |
 
 What is open, with its figure, stands in signoff/pending. Other open points:
 
