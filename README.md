@@ -104,3 +104,5 @@ The thread count is pinned by `THREADS` (default 8) and, for the slice's runs un
 | scripts/ | own checks, netlist simulations (scripts/sim/) and the layout picture |
 | runs/ | table of runs and their records |
 | tests/cases/ | inputs that our own checks must reject |
+
+Three scripts lie outside the build and CI and serve layouts that the current flow no longer makes: scripts/regrid_slice.tcl and scripts/regrid_top.tcl rebuild the supply grid on a layout routed before a grid change (runs/top_ir.rst), and flow/top_groute_trial.tcl global-routes a placed top as a trial (runs/top_route_trial.rst). Each runs with the flow of the commit that added it: a6fc67e, 402a948 and a2ddc6a.
