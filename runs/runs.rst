@@ -843,6 +843,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - routing, lvs and drc pass (drc: 0 violations)
      - 
      - signoff_runs.rst
+   * - slice-route-11
+     - 334d10a, ``make LEVEL=vbc_slice THREADS=6 final views`` from an empty build folder on a new machine
+     - slice
+     - final, GDS and views
+     - -1.8 ps at global route after repair; -35.2 ps after the ECO's route; +1.0 ps after 77 threshold swaps (each as slice-route-7 and slice-route-10)
+     - 0.0 at the final stage
+     - +1.1 ps at the final stage
+     - 0
+     - stage 14: 0; ECO route: 0
+     - 
+     - slice_route.rst
 
 Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on the final netlists of top-r14e, top-r16q, top-r17 and slice-route-7). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r17 (its final layout), drawn by scripts/layout_picture.py.
 

@@ -364,3 +364,32 @@ The figures repeat slice-route-7 so far: −1.8 ps at global route after repair,
      - 148.6 minutes (slice-route-7: 81.5)
 
 The ECO's route went through 44,254, 10,937, 8,936, 657, 73, 15, 9, 8 and 8 violations to 0, and its extraction read setup −35.2 ps, hold +1.1 ps (shift the same) and no slew or capacitance miss, again slice-route-7's figures. The threshold ECO (6.6 minutes in its two sessions) then swapped the same 77 cells, to setup +1.0 ps and hold +1.1 ps with every routed net kept. The final stage ran as that session ended. Its databases and its three SPEFs were written (each SPEF has 51,931 nets and ends in ``*END``), but its own timing report (final_timing.txt) was not, and ``runtimes.txt`` has no line for it. The next ``make LEVEL=vbc_slice BUILD=build/vbc_slice THREADS=6 views gds`` took the final stage's outputs as up to date and wrote the views (2.4 minutes for the three corners) and the GDS (13 s). signoff-slice-11 judged the result and gives **SIGNOFF PASS** with slice-route-7's figures (runs/signoff_runs.rst).
+
+Eleventh pass, the slice from ``make`` on another new machine (run slice-route-11)
+----------------------------------------------------------------------------------
+
+The build folder was lost with its machine once more, so ``make LEVEL=vbc_slice THREADS=6 final views`` started from an empty build/ at commit 334d10a, whose slice RTL and flow files are those of slice-route-10. It ran alone on the machine but for one CI run (16 minutes, 4 threads) during placement, and took 229 minutes wall time (3 h 49 min; 18.6 CPU hours, 20.8 GB peak resident).
+
+Every figure repeats slice-route-7 and slice-route-10: −78.1 ps before and −1.8 ps after the repair at global route, router violations of 30,825, 7,794 and 6,675 after the first three iterations and 0 at the end; in the ECO 31 buffers, 577 cells resized (504 by threshold, 73 up) and 1,448 changed nets; the ECO route's violations 44,254, 10,937, 8,936, 657, 73, 15, 9, 8, 8 and 0; setup −35.2 ps and hold +1.1 ps after it (shift the same, no slew or capacitance miss); 77 threshold swaps to setup +1.0 ps and hold +1.1 ps. This time the final stage wrote its own report (final_timing.txt): setup +1.0 ps at ``u_link.group_q[54]``, TNS 0.0, hold +1.1 ps. The databases of slice-route-10 went with their machine, so the two builds were compared by these figures and not byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis to detailed placement (1 to 9)
+     - 8.8 minutes
+   * - tree, scan, tree repair (10 to 12)
+     - 14.2 minutes
+   * - global route
+     - 5.5 minutes
+   * - detailed route
+     - 81.7 minutes
+   * - ECO extraction and repair
+     - 6.6 minutes
+   * - ECO route (every signal wire again)
+     - 100.4 minutes
+   * - threshold ECO, final stage, GDS and the three views
+     - 9.9 minutes
+
+For later comparison, the MD5 sums of its outputs: final.odb ff7c6353a2425822c8fd4b0a1b794ede, final.v 8382a45abd92f7dc934b9e5a491abea0, final.gds 92d8e062873d2947ac4c68d6a2a674df, 14_detail_route.odb 08d78837a7885ad5f6fee4287c470754.
