@@ -854,6 +854,17 @@ Each run that decided something, with the figures it gave. WNS and TNS are setup
      - stage 14: 0; ECO route: 0
      - 
      - slice_route.rst
+   * - signoff-slice-12
+     - 054d79f, on slice-route-11's layout
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +0.96 ps
+     - 
+     - +1.1 ps
+     - 
+     - 0 (drc passes)
+     - 
+     - signoff_runs.rst
 
 Other records: reset_defects.rst (the AHB-Lite access after ``hresetn``, Test-Logic-Reset and the top's IR check, with the bench cases that show them), review_changes.rst (a review of the slice's changes from the documents alone), assertion_write_waits.rst (the list-macro assertion seen to fail), floorplan_check.rst (the floorplan target check seen to fail), spec_points_r8.rst (the emitter's link address while it waits, and link writes under an S3 hold), top_bist_status.rst (the BIST returns registered at the slices), netlist_sims.rst (scan, BIST and reset simulations on the final netlists of top-r14e, top-r16q, top-r17 and slice-route-7). The pictures vbc_top_placed.png and vbc_slice_placed.png are from the runs top-place and slice-place, vbc_slice_routed.png from slice-route-6 and vbc_top_routed.png from top-r17 (its final layout), drawn by scripts/layout_picture.py.
 

@@ -12,7 +12,7 @@ The top of run `top-r17` (the current RTL) at its final stage, routed in detail 
 
 ## Status
 
-The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO's repair reached setup +0.26 ps and hold −0.36 ps on the extracted wires (the hold repair's log names 3 buffers, but it added 388, as a count of the database showed: trial top-r17d), the ECO's route took 157.6 minutes and ended with 0 router violations, and the threshold ECO, the final stage and the GDS followed (runs/top_stages.rst). signoff-top-7 judged that layout (below).
+The slice is signed off: signoff-slice-9 gives **SIGNOFF PASS** at `vbc_slice` (29 checks pass, setup +0.96 ps, hold +1.1 ps), and signoff-slice-10 gives SIGNOFF PASS again with the release bars (`signoff run --release`, commit 429d12f). They judged run slice-route-7, which `make LEVEL=vbc_slice THREADS=6 final views` built from an empty build folder through every stage at commit db2cd2e in 177 minutes; later `make` runs after flow edits for the top (slice-route-8 and slice-route-9) wrote the same databases byte for byte (runs/slice_route.rst). That build folder was lost with its machine, and run slice-route-10 built the slice again with the same `make` at 6 threads from an empty build folder (commits ae96985 and e1cacc9, the slice's files unchanged). Every figure repeats slice-route-7's, but on this machine its detailed route took 132.5 minutes (slice-route-7: 59.5) and its ECO route 148.6 minutes (81.5). signoff-slice-11 judged it at commit 04160e5 and gives **SIGNOFF PASS** again, with the same figures (runs/signoff_runs.rst). That folder too was lost with its machine: run slice-route-11 built the slice again with `make LEVEL=vbc_slice THREADS=6 final views` from an empty build folder at commit 334d10a in 229 minutes (detailed route 81.7 minutes, ECO route 100.4), with every figure of slice-route-7 (runs/slice_route.rst), and signoff-slice-12 judged it at commit 054d79f: **SIGNOFF PASS**, the same figures. Run top-r17 builds the top of the current RTL with `make LEVEL=vbc_top THREADS=14 final`, which runs the slice's own `make` first and found it up to date. It reached global route in about two hours on this machine, with setup −4.3 ps (TNS −6.9 ps) and hold −3.9 ps after repair and no overflow (top-r16q: 0.0 ps and −8.6 ps), and its detailed route took 198.5 minutes and ended with 0 router violations (runs/top_stages.rst). Its ECO's repair reached setup +0.26 ps and hold −0.36 ps on the extracted wires (the hold repair's log names 3 buffers, but it added 388, as a count of the database showed: trial top-r17d), the ECO's route took 157.6 minutes and ended with 0 router violations, and the threshold ECO, the final stage and the GDS followed (runs/top_stages.rst). signoff-top-7 judged that layout (below).
 
 The top is not signed off. top-r17 is the only top of the current RTL (commits 250858f and 86fb35f, see RTL below); every other routed top named here is of the RTL before them (commit 27d5d85). What stands:
 
