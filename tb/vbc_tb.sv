@@ -52,6 +52,8 @@ module vbc_tb;
 
   // Minimum reset lengths. The core reset must also cover 4 hclk cycles.
   localparam int CORE_RESET_CYCLES = 16;
+  // a core reset that outlasts any cut-off access's end by far (120.7 ns at the nominal core clock)
+  localparam int LONG_CORE_RESET_CYCLES = 128;
   localparam int AHB_RESET_CYCLES = 2;
   localparam realtime TAP_RESET_NS = 10.0;
   localparam realtime HCLK_PERIOD = 2.5;
@@ -309,6 +311,12 @@ module vbc_tb;
   // outlives the reset shows in the flits. -1 leaves the bit random.
   int stale_mark;
   bit stale_watch;
+
+  // longest time from the fall of a long core reset to the end of the
+  // core access that it cut off, and the number of accesses that it ended
+  // with ERROR, over the reset_core sweep
+  realtime longest_cut_ns;
+  int long_reset_errors;
 
   // pix_ready samples taken while a BIST run is watched
   bit bist_watch;
@@ -2788,28 +2796,57 @@ module vbc_tb;
       check_record_tap((cells_slice + 5) % SLICES, 5);
     endtask
 
-    // one access with a core reset starting `offset` core cycles after its address phase
-    task automatic sweep_core_access(input bit write, input int offset);
+    function automatic string access_name(bit write);
+      if (write) return "write";
+      return "read";
+    endfunction
+
+    // One access with a core reset of `reset_cycles` core cycles starting
+    // `offset` core cycles after its address phase. A reset of at least
+    // LONG_CORE_RESET_CYCLES must end the access while the core domain is
+    // still in reset: the AHB side answers only local registers during a
+    // core reset, and a core access that a core reset cuts off ends with
+    // ERROR (Interface of lautoka-vbc, sections Clocks and resets and
+    // AHB-Lite registers). An access that waited for the release would
+    // still end with ERROR, from the core side's answer to a request left
+    // up, and only this timing tells the two apart.
+    task automatic sweep_core_access(input bit write, input int offset, input int reset_cycles);
       logic [31:0] old_value = 32'h0000_0100 | 32'(offset);
       logic [31:0] data;
       logic [31:0] status;
       bit error;
       bit aborted;
       int waits;
+      realtime reset_fell;
+      realtime reset_rose;
+      realtime ended;
 
       ahb_write(REG_SCREEN, old_value);
       @(posedge hclk);
       fork
-        u_ahb.transfer(write, REG_SCREEN, 32'h0000_0200 | 32'(offset), 3'd2, data, error, aborted, waits);
+        begin
+          u_ahb.transfer(write, REG_SCREEN, 32'h0000_0200 | 32'(offset), 3'd2, data, error, aborted, waits);
+          ended = $realtime;
+        end
         begin
           @(posedge hclk);
           repeat (offset) @(posedge core_clk);
           core_rst_n <= 1'b0;
-          repeat (core_reset_cycles()) @(posedge core_clk);
+          reset_fell = $realtime;
+          repeat (reset_cycles) @(posedge core_clk);
           core_rst_n <= 1'b1;
+          reset_rose = $realtime;
         end
       join
       if (aborted) fail("AHB access aborted without hresetn");
+      if (reset_cycles >= LONG_CORE_RESET_CYCLES) begin
+        if (ended >= reset_rose) begin
+          fail($sformatf("%s cut by a core reset of %0d core cycles at %0d ended %s at %0.3f ns, after the release at %0.3f ns",
+                         access_name(write), reset_cycles, offset, response_name(error), ended, reset_rose));
+        end
+        if (ended > reset_fell && ended - reset_fell > longest_cut_ns) longest_cut_ns = ended - reset_fell;
+        if (error) long_reset_errors++;
+      end
       if (!write && !error && (data & 32'h3ff) != old_value) begin
         fail($sformatf("read cut by a core reset at %0d returned %h, expected %h or ERROR", offset, data, old_value));
       end
@@ -2926,8 +2963,21 @@ module vbc_tb;
         if (int'(cycle - from) > sweep_length) sweep_length = int'(cycle - from);
       end
       $display("core-register access: %0d core cycles", sweep_length);
-      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b0, offset);
-      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b1, offset);
+      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b0, offset, core_reset_cycles());
+      for (int offset = 0; offset <= sweep_length + 2; offset++) sweep_core_access(1'b1, offset, core_reset_cycles());
+
+      // the same sweep with a long core reset, which must end each access before its release
+      longest_cut_ns = 0.0;
+      long_reset_errors = 0;
+      for (int offset = 0; offset <= sweep_length + 2; offset++) begin
+        sweep_core_access(1'b0, offset, LONG_CORE_RESET_CYCLES);
+      end
+      for (int offset = 0; offset <= sweep_length + 2; offset++) begin
+        sweep_core_access(1'b1, offset, LONG_CORE_RESET_CYCLES);
+      end
+      $display("long core reset: %0d accesses ended with ERROR, at most %0.3f ns after core_rst_n fell",
+               long_reset_errors, longest_cut_ns);
+      if (long_reset_errors == 0) fail("no access of the long core reset sweep was cut off");
 
       // traffic again from a known frame
       start_frame(6, 1, SLICES);
