@@ -223,7 +223,7 @@ The resets are independent. Each may be asserted alone, in mid-traffic, and rele
 
 After a core reset, software waits until ``STATUS`` bit 0 reads zero before it accesses a core register, and writes the draw table again, because a write cut off by the reset may have reached some slices only. The first pixel beat is taken in the cycle after ``pix_ready`` rises. After ``hresetn`` the slave takes a transfer on the edge of the release. A BIST run that has started goes on to its end through a TAP reset. What each reset does to the other domains is tabled in *Interface of lautoka-vbc*, section Clocks and resets.
 
-The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. All four are in the top's bench, which passed on the RTL of commit 86fb35f (17 of 17 items), and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-11 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the final netlists of top-r17 and slice-route-10, as before on top-r14e's and slice-route-7's (runs/netlist_sims.rst).
+The testbench's ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all`` runs assert each reset alone in mid-traffic and all three together, at their minimum lengths, and make an access right after each release. ``reset_core`` also sweeps a core reset over every core cycle of a core-register access, at the minimum length and at 128 core cycles, and with the long reset each access must end before the release. All four are in the top's bench, which passed on the RTL of commit 86fb35f with the bench of commit 6e6fe5c (17 of 17 items), and ``reset_all`` is also in the slice's bench, which passed in signoff-slice-11 on RTL and netlists. The four-state reset simulation of the netlists (scripts/sim/reset_sim.sh) passed on the final netlists of top-r17 and slice-route-10, as before on top-r14e's and slice-route-7's (runs/netlist_sims.rst).
 
 Port budgets
 ------------

@@ -120,3 +120,20 @@ The mutant runs on the RTL with the top's register stages and the crossbar's def
      - The entry's flops then take ``in_flit`` and ``in_tag`` when the latch opens, in the low half of the write cycle, instead of at the next rising edge. The slice launches both from its E3 port register at the rising edge, so they are stable over that whole cycle and the entry holds the same word after the edge. An entry is never written in two cycles running (the write pointer moves on after each write) and never read in the cycle it is written (the head reads the entry from the cycle after), so the half-cycle-early write is never seen.
    * - ``vbc_slice_input.sv:116``, ``~hold`` stuck at 1: a pending table write is applied during a BIST hold
      - The broadcast unit launches a write or a BIST start, never both, and launches the next only when every slice has reported the last one done. A write that meets a run is held in the broadcast unit and launched after the run, when the slices' hold has already ended. So ``dtw_pending`` is never high while a slice holds for BIST, and the mutated term equals the original in every cycle the top can produce.
+
+Faults from outside the draw
+----------------------------
+
+One fault given from outside the sign-off's draw passed every run of the bench at commit f0ca21f: in ``vbc_ahb_regs.sv``, line 142, the ``||`` between the two states of ``core_cut_off`` turned into ``&&``, which holds the term at 0. The slave then never cuts off a core access when a core reset reaches it. The access waits through the reset, and after the release the core side answers the request that is still up with its error flag (the rule for a request left up through a core reset, *Interface of lautoka-vbc*, section AHB-Lite registers), so the access ends with the same two-cycle ERROR and sets ``STATUS.abort`` as on the design. Only the time at which it ends differs. The ``reset_core`` run swept a core reset of the minimum length (16 core cycles) over every core cycle of a core-register access and accepted either end.
+
+Commit 6e6fe5c runs the sweep again with a core reset of 128 core cycles (120.7 ns at the nominal core clock), and an access that ends after the release fails the run: the AHB side answers only local registers while the core domain is in reset, and a core access that a core reset cuts off ends with ERROR (*Interface of lautoka-vbc*, sections Clocks and resets and AHB-Lite registers). The run also fails when no access of the long sweep ends with ERROR, so that the check cannot pass by missing every access. A scratch copy of the bench whose long sweep starts only after the access has ended failed on that::
+
+   BENCH FAIL 16141.2 ns: no access of the long core reset sweep was cut off
+
+On the RTL, 6 accesses of the long sweep end with ERROR, the latest 14.869 ns after ``core_rst_n`` falls, and every run passes. On a scratch copy of the RTL with the fault, ``reset_core`` failed with 7 accesses that end about 15 ns after the release, the first of them::
+
+   BENCH FAIL 15406.2 ns: read cut by a core reset of 128 core cycles at 0 ended ERROR at 15406.250 ns, after the release at 15391.174 ns
+
+and the other eleven runs passed. The scratch copies were not kept. With the bench of commit 6e6fe5c, ``signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit 86fb35f passed 17 of 17 bench items, covered 98.84% of lines and 98.40% of branches, and caught 28 of 30 and 20 of 20 mutants, with the two survivors listed above; the slice's run is given in the README.
+
+The fault removes both arms of ``core_cut_off``, and the new check catches it through the arm for an access waiting for its acknowledge. The arm for an access that has not yet raised its request (``STATE_CORE_START``, line 198) is reached by no run: coverage lists it as unreached. An access waits there only while the core side is still busy with the access before it, a few cycles, or after ``hresetn`` behind a held draw-table write. By reasoning, not by simulation: if a core reset came then, the core side's busy flag would fall with its reset at about the time the reset reaches the slave, and the other arm would end the access a cycle or two later, so a fault on this arm alone would show only as that delay, which no bench check bounds. This is listed as a weakness of the bench.

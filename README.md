@@ -28,15 +28,15 @@ A clean `make signoff` of both levels has not been run, and as the flow stands i
 
 **RTL.** The RTL was frozen at commit cca3754 and has changed seven times since, each time for a reason from a report (runs/runs.rst, RTL freeze). The latest, commits 250858f and 86fb35f, mend two defects found by probing the block against its interface (runs/reset_defects.rst): after `hresetn` a new core access could overtake one that the core side had not yet acknowledged (a frame start, or a draw-table write held by a BIST run), and it ended OKAY without being carried out; the hclk side now raises a core request only while the core side's synchronized busy flag is low. And Test-Logic-Reset reached through `tap_tms` left `test_mode` and `bist_select` set; they now clear there, as IEEE 1149.1 requires. The top bench has a case for each, which failed on the RTL before the mends, and a case with a second `hresetn` while an access waits behind a cut-off one (commit 3ea4b57). The busy flag's hand-off holds for core periods up to about 1.6 ns, which the interface's 943 ps meets; runs at slower core clocks fail as predicted (runs/reset_defects.rst). Commit 2b2d8a5 added a two-entry pixel skid per stream in the spine, a spine register after each crossbar output multiplexer, a port register per warp link in the north strip and two credit registers (signoff-top-2: −124.6 ps into the warp port registers; flat timing: −242.5 ps from `pix_data[500]`), and settled two open points of the specification: the TAP's update registers load on the falling edge of `tck`, and a draw-table write under the TAP's BIST select ends with ERROR. Commit c27af8e made the crossbar input buffer's queue follow a dequeue one cycle late (top-r5: the allocator loop at −137.5 ps). Commit 67f0f44 registers each input buffer's head as the allocators see it (valid, tail, a decoded request per SE, the ring's head select), loaded with the next cycle's head (top-r8b: −263.9 ps from `shift_pending` through the head multiplexer), and commit bbcb830 lets a free output send without waiting for its grant and has each input decode its first two queue places before the dequeue picks one (top-r9: −194.7 ps around the allocator loop). Neither changes a port: a unit run of 400,000 cycles of random traffic matched the previous crossbar at every output, and the top's bench, coverage and mutants pass on both (runs/top_stages.rst). Commit bae737f registers every slice's BIST busy, done, fail and record at the top before the logic across the slices (top-r12: −140.0 ps at `reg_bist_record[35]`, 74 of the 300 worst endpoints on BIST returns); a start that meets one in flight is dropped by the broadcast unit, and the records are taken a cycle later, with new bench checks for both (runs/top_bist_status.rst). Commit 27d5d85 sets the flit's bit 143, zero by the interface and tied in every slice, at the crossbar's inputs instead of carrying it over the spine (top-r13i and top-r14: 8 pins at 685 ps of slew on slice 4's copy); no port changes, and the top's bench, coverage and mutants pass on it. Synthesis then drives bit 143 of each warp port from a tie cell; the flow gives each of these eight outputs a tie of its own beside its pin, and the top's sign-off configuration lists them as constant outputs, as the slice's lists its own (commit b041743). The slice's RTL is unchanged.
 
-Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from top-r17 (the current RTL through `make`, stages 1 to 14 at commit 04160e5 and stage 15 on at commit b23bc6c, with trial top-r17d at commit b23bc6c), from signoff-top-7 at commit 45e908f on its final layout and our own checks on the same layout at the same commit, with its drc and the reset and BIST simulations at commit 8afd5cb (runs/signoff_runs.rst, runs/netlist_sims.rst), and from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst), and the top's again with the bench of commit 3ea4b57 (17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20) and the slice's in signoff-slice-11.
+Figures are from the runs named in the table (runs/runs.rst). The slice's come from run slice-route-7 (commit db2cd2e) and its sign-off runs signoff-slice-9 at commit 58aaac8 and signoff-slice-10 (release bars) at commit 429d12f. The top's come from top-r17 (the current RTL through `make`, stages 1 to 14 at commit 04160e5 and stage 15 on at commit b23bc6c, with trial top-r17d at commit b23bc6c), from signoff-top-7 at commit 45e908f on its final layout and our own checks on the same layout at the same commit, with its drc and the reset and BIST simulations at commit 8afd5cb (runs/signoff_runs.rst, runs/netlist_sims.rst), and from the trials top-r5 to top-r16q (top-r14 and its routed variants top-r14e and top-r14d at commit ecf8de2, top-r15's tree stage at commit 8616c4d, top-r14x's ECO at commits 429d12f to 774beac, top-r16 to global route at commits 429d12f and b041743 and after it by hand at commits eca0567 (detailed route) and 0d932f1 (ECO to final), top-r16q at commit 0d932f1 with the placement change of 7c784d7 to global route and after it by hand at commit e1cd8b6 (detailed route) and 01f7ef9 (ECO to final), top-r16x at commits 4f2f679 and 01f7ef9, top-r16m at commit 031b4fc with a scratch ECO script), from signoff-top-6 at commit 031b4fc on top-r16q's final layout and signoff-top-5 at commit 9805375 on top-r16's, from the netlist simulations and flat timing on top-r14e (runs/netlist_sims.rst), from signoff-top-4 at commit ecf8de2 on top-r14e and signoff-top-3 at commit b4883c5 on top-r10 where a row names them, and, where a row says so, from signoff-top-2 on top-eco-2, which predates the register stages. The function figures of both levels were measured by sign-off's bench, coverage and mutant checks on the RTL of commit 86fb35f (`signoff run signoff/vbc_top.toml --only lock,design,bench,coverage,mutants`, and the same for the slice, whose bench is the top bench; runs/reset_defects.rst), the top's again with the bench of commit 3ea4b57 (17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20) and the slice's in signoff-slice-11, and both again with the bench of commit 6e6fe5c, whose `reset_core` run also sweeps a core reset of 128 core cycles over a core access and requires the access to end before the release (runs/mutants.rst, Faults from outside the draw): top 17 of 17, 98.84% and 98.40%, 28 of 30 and 20 of 20; slice 12 of 12, 99.61% and 99.62%, 29 of 30 and 20 of 20. Gatesim has not been run with that bench: top-r17's netlists were lost with its build folder, and the slice's gatesim runs do not include `reset_core`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | tile throughput (`bench_tile_cycles`) | at most 256 cycles | 256 | signoff-slice-9, bench `workload` | met |
 | tile latency at the slice (`bench_tile_latency_cycles`) | at most 11 cycles | 9 (13 from the block's pixel handshake to its `warp_valid`) | signoff-slice-9, bench `workload` | met |
-| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on the RTL of commit 86fb35f; gatesim 24 of 24 on top-r17's synthesized and final netlists | signoff-slice-9; top on commit 86fb35f's RTL; signoff-top-7 | met |
-| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.8% and 98.4% | both on commit 86fb35f's RTL | met |
-| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | both on commit 86fb35f's RTL (slice 29 of 30, 20 of 20; top 28 of 30, 20 of 20) | met |
+| bench runs | all pass | slice 12 of 12 on RTL and its netlists (gatesim); top 12 runs, 17 of 17 items on the RTL of commit 86fb35f with the bench of commit 6e6fe5c; gatesim 24 of 24 on top-r17's synthesized and final netlists with the bench before commit 6e6fe5c (not run with it) | signoff-slice-9; top on commit 86fb35f's RTL; signoff-top-7 | met |
+| coverage | 90% of lines and branches | slice 99.6% and 99.6%; top 98.8% and 98.4% (`vbc_ahb_regs.sv` line 198, the cut-off of an access that has not raised its request, is unreached; runs/mutants.rst) | both on commit 86fb35f's RTL with the bench of commit 6e6fe5c | met |
+| mutants | 85% of 30, 70% of 20 | slice passes; top passes with its two known survivors (all three survivors, one of them at the slice, are shown equivalent in runs/mutants.rst) | both on commit 86fb35f's RTL with the bench of commit 6e6fe5c (slice 29 of 30, 20 of 20; top 28 of 30, 20 of 20) | met |
 | setup, all modes, SS | closed | slice +0.96 ps; top −29.8 ps on 29 endpoints at top-r17's final stage (+0.26 ps after the ECO's repair before its route, −83.6 ps after the route, then the threshold ECO); top-r16q: −35.5 ps | signoff-slice-9; signoff-top-7; signoff-top-6 | met at the slice |
 | hold, all modes, FF | closed | slice +1.1 ps; top −22.3 ps at FF on 39 endpoints (−5.0 ps at SS, −16.6 ps at TT), the worst at pixel skid registers (top-r16q: −21.7 ps on 30) | signoff-slice-9, signoff-top-7 | met at the slice |
 | clock-pin slew | 60 ps at TT | slice 24.4 ps; top 135.3 ps on 29 pins (the flow now splits the wide net behind them) | signoff-slice-9, signoff-top-3 | met at the slice |
@@ -66,6 +66,7 @@ What is open, with its figure, stands in signoff/pending. Other open points:
 - The slice is about 1.4 times its first estimate of 24,000 cells, with the bins per tile at 16 (runs/slice_bins.rst). The specification's figures were corrected to 34,000 for the slice and 48,000 for the top at the RTL freeze.
 - The core reset's test-mode bypass is built from plain gates, which sign-off's reset-crossing search does not hold by case analysis, so that crossing is listed with its reason instead of being verified.
 - Three mutants survive, one in the slice and two at the top; each is shown equivalent at the ports in runs/mutants.rst.
+- No bench run reaches the cut-off of a core access that has not yet raised its request (`vbc_ahb_regs.sv` line 198, which coverage lists as unreached beside the state machine's default arm). By reasoning, a fault on that arm alone would end the access with ERROR a cycle or two later through the other arm, and no check bounds that delay (runs/mutants.rst, Faults from outside the draw).
 - The platform has no layout for the fakeram macros, so they are empty cells in the GDS.
 
 ## Tools
